@@ -1,0 +1,24 @@
+// fakeram7_256x34 behavioural model
+
+module fakeram7_256x34 (
+  output logic [34-1:0] rd_out,
+  input  logic [7:0]    addr_in,
+  input  logic          we_in,
+  input  logic [34-1:0] wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [34-1:0] mem [256];
+
+  // read returns the word from before a write to the same address
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
