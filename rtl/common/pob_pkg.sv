@@ -66,6 +66,18 @@ package pob_pkg;
   localparam logic [1:0] STATUS_ABORTED = 2'd2;
   localparam logic [1:0] STATUS_POISONED = 2'd3;
 
+  // hold-queue entry, stored as two 64-bit halves
+  // A read keeps its requester tag in value[7:0] and its length in value[9:8].
+  typedef struct packed {
+    logic [4:0] reserved;
+    logic [31:0] value;
+    logic [47:0] addr;
+    logic [8:0] stream;
+    logic is_read;
+    logic fence_valid;
+    logic [3:0][7:0] fence;
+  } hold_entry_t;
+
   // transmit FIFO and read-completion buffer sizes
   localparam int TX_ROWS = 16;
   localparam int RDC_BEATS = 8;
