@@ -1,0 +1,1174 @@
+========================
+Ruteng-POB specification
+========================
+
+Ruteng-POB is the posted-write ordering bridge of one quadrant of the server
+I/O die's root complex. Producers send posted writes, flag writes and reads
+over the die fabric. The bridge spreads the posted writes over four x4 links
+and holds each flag write and read until all earlier posted writes of its
+stream have completed, so a consumer never sees a flag before its data. It is
+built in ASAP7 with an 850 MHz core clock, in two hardened levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Module and instances
+     - Contents
+   * - Top
+     - ``pob_top``
+     - Fabric request and response ports, the ordering core ``pob_order``
+       (splitter, fence table, hold queue, released-flag table, poison marks
+       and four scan engines ``pob_scan``), one slice per link, the response
+       merge, the register port and all eight SRAMs.
+   * - Link partition
+     - ``pob_link``, placed as ``u_link0`` to ``u_link3``
+     - Four receive lanes with elastic buffers, lane deskew, completion
+       decode, the read-completion buffer, the flit packer and the transmit
+       FIFO.
+
+The modes are ``func`` and ``shift`` (scan shift). Ports, formats, registers
+and the port-visible effect of each reset are given in *Ruteng-POB
+interface*. Nothing in this specification has been run yet. Its figures are
+derived from the pipeline and the cell estimates below, and a figure marked
+*planned* is replaced by the value that the RTL or the first synthesis fixes.
+Figures that rest on the typical-only SRAM view are marked *estimate*.
+
+
+Ordering rules
+==============
+
+The bridge orders requests of one stream as follows. Requests of different
+streams are not ordered against each other.
+
+#. Posted writes are unordered among themselves, including two writes to one
+   address. A posted write can pass an earlier flag write or read.
+#. A flag write or read is ordered after every posted write of its stream
+   that was accepted before it. It leaves the bridge only after the
+   completions of those writes have been received.
+#. Held requests (flag writes and reads) leave the hold queue in arrival
+   order.
+#. A flag write must have received its own completion before any later held
+   request of the same stream leaves.
+#. Completion order between streams is free. Flag writes of two streams can
+   complete in either order.
+
+The rules rely on one property of the link partner: a write completion means
+that the write is visible to all later requests on any link. If you need two
+writes to one address to land in order, wait for the response of a read of
+the same stream between them. *Ruteng-POB interface*, section Where requests
+meet, gives the outcome for each pair of requests that can collide.
+
+
+Top units and pipeline
+======================
+
+The top takes one fabric transfer per core cycle, in order. Posted writes go
+straight to a link through the fabric lane of the splitter. Flag writes and
+reads pass through the same lane into the hold queue and leave later through
+the release lane, which runs beside the fabric lane in stages 2 to 4. Both
+lanes drive the broadcast issue bus, and each link slice copies its share of
+the bus into its issue port register, which drives the partition's ``iss``
+port.
+
+Port register and skid
+----------------------
+
+The fabric request port is registered at the north edge (stage 1).
+``fab_req_ready`` is a register output that is high only while the skid entry
+is empty. When stage 2 begins to hold, the transfer accepted in that cycle
+lands in the skid entry and ready falls in the next cycle.
+
+Splitter stages
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Fabric lane
+     - Release lane
+   * - 1
+     - Port register with one skid entry.
+     - (none)
+   * - 2
+     - Decode and request-error checks. For a write header, choose the link
+       and allocate its tag (A advances) and rows. Read the fence bank
+       (bank by stream bit 0, index by stream bits 8 to 1). For a flag or
+       read, check for hold-queue space.
+     - Take the head chosen by the release decision. Choose its link. A flag
+       allocates a tag and a row, a read takes read credits, an
+       outstanding-read entry and a row. The released-flag entry receives
+       its link and tag.
+   * - 3
+     - Fence data returns through forwarding. A write puts its tag into its
+       link's field and schedules the write-back. A flag or read takes the
+       fence word as it stands and is written into the hold queue. The link
+       header is formed.
+     - Link header and tracker word are formed. No fence access.
+   * - 4
+     - Fence write-back, tracker write, row on the issue bus, tag published
+       (bitmap bit cleared, I advances).
+     - Tracker write (flag) or outstanding-read entry (read), header on the
+       issue bus, tag published.
+
+Stages 3 and 4 and the release lane do not hold. Stages 1 and 2
+of the fabric lane hold for one cycle at a time when one of these is true:
+
+* a fence bank conflict occurs (see Fence table),
+* a write header finds no eligible link,
+* the release lane takes the only link that is eligible for a waiting write
+  header,
+* a flag or read finds the hold queue full (128 entries, counting the one in
+  stage 3).
+
+The later beats of a multi-beat write follow its header to the same link as
+the fabric delivers them and need neither fence nor tag. If the fabric pauses
+inside a write, the write stays open and its reserved rows stay reserved.
+
+Link choice and dual issue
+--------------------------
+
+A posted write goes to the least-loaded usable link that has a free tag
+(A - R < 255) and free transmit rows for the whole request (n rows for an
+n-beat write). The load of a link is its outstanding beats, added when a write
+is steered and removed when the tracker returns the write's length after its
+completion. Ties go to the lowest-numbered link. A released flag is steered in
+the same way and needs one row. A released read goes to the least-loaded
+usable link with read credits for its length and a free outstanding-read
+entry, and needs one row. When a release and a write compete for a link's last
+rows or tags in one cycle, the release wins.
+
+In one cycle the issue bus carries one fabric row for one link and one
+released header for a different link. The released header can go to the link
+of the fabric row only when that row is a data-only beat of an open write. The
+header then stands between two beats of the write, the write stays open
+across it, and the release takes no row. A release does not share a
+row with a write's first beat. The bus selects ``bus_hdr_link``,
+``bus_data_link`` and ``bus_rel_link`` are one-hot or zero, and
+``bus_rel_link & bus_hdr_link`` is always zero.
+
+Each link allocates at most one tag per cycle, and both lanes take
+two cycles from stage 2 to stage 4, so each link publishes its tags in
+allocation order and at most one per cycle. The release lane keeps a stage 3
+register for this reason although it has no fence to read.
+
+Fence table
+-----------
+
+Two ``fakeram7_256x34`` banks hold the even and odd streams. An entry holds
+four 8-bit tags (the stream's last posted write on each link), one valid bit
+and even parity. After core reset a sweep writes all 256 entries of both banks
+with zero tags and valid 0, one entry of each bank per cycle, while
+``fab_req_ready`` stays low.
+
+A read in stage 2 returns in stage 3. There it is merged with the youngest
+word of the same stream that the SRAM has not yet received, taken first from
+the stage 4 register and then from the bank's write-back buffer. A posted
+write then replaces its link's field, sets valid and carries the word to
+stage 4.
+
+The write-back goes to the SRAM in stage 4 when its bank has no read in that
+cycle. Otherwise it enters the bank's one-entry write-back buffer, which is
+forwarded to reads and is overwritten by a later write-back of the same
+stream. The buffer drains in the next cycle without a read of its bank. When
+the buffer holds another stream's word and a new write-back and a read of the
+same bank are both due, stages 1 and 2 hold for one cycle. In that cycle the
+SRAM takes the buffered word and the new write-back takes the buffer. One-beat
+writes of different streams in one bank therefore run at one per two cycles.
+Released flags do not touch the fence table.
+
+A word read with bad parity sets the fence parity error (ERROR_STATUS bit 14).
+The word is replaced by the last published tag (I - 1) of each link with valid
+set, so the request waits for all writes outstanding at that moment.
+
+Hold queue
+----------
+
+The hold queue is one 128-entry FIFO of 128-bit entries, held in two
+``fakeregfile_128x64`` register files (low and high halves). An entry holds the
+four fence tags and their valid bit, kind, stream, address, and either the
+requester tag with the length or the flag value. Entries are written in
+stage 3 in arrival order. The head and the next entry are prefetched into
+registers, and each register carries one passed bit per link. When the head
+leaves, the next entry becomes the head with its passed bits. At most one held
+request leaves per cycle.
+
+Released-flag table
+-------------------
+
+The table has eight entries of stream, link and tag. A flag's entry is
+written at the release decision, receives its link and tag in stage 2 and
+blocks its stream from the next release decision on. It is freed when the
+completion with its own link and tag is accepted, or by the abort of its link.
+A full table holds a flag head. Reads take no entry.
+
+Poison marks
+------------
+
+The top keeps one poison mark per stream (512 marks) and their count. A link
+abort marks the stream of each write it cannot confirm (see Link states and
+abort). Marks stay until software writes POISON, which clears all of them.
+
+Scan engine
+-----------
+
+Each link has a ``pob_scan`` with a 256-bit completion bitmap, the retire
+pointer R and the published issue pointer I. The retire loop stays in one
+cycle. It takes the window of eight bits from R out of the two octets chosen
+by R[7:3] and a funnel shift by R[2:0], finds the run of set bits from R,
+clamps it to I - R and adds it to R. It is estimated at 0.85 ns (about 22
+gates at 24 to 37 ps).
+
+The passed decision for the head's and the next entry's fence on this link is
+taken from R and I, or directly from the bitmap by registered octet-full flags
+for the 32 octets, masked by thermometers of R[7:3] and F[7:3], plus the two
+end octets. It is estimated at 0.4 ns. ``head_passed`` and ``next_passed`` are
+registered and are valid in the cycle after the bitmap register holds the
+completion's bit. No SRAM output feeds the retire loop or this decision.
+
+Write trackers
+--------------
+
+Each link has a ``fakeram7_256x32`` tracker addressed by tag. Stage 4 writes
+it for each posted write and released flag with the word below. Each accepted
+completion reads it to return the write's length to the load counter (0 for a
+flag), to count the completion and to record its latency. The abort walk reads
+it for the stream of each incomplete tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - stream
+   * - [11:9]
+     - len_m1
+   * - [13:12]
+     - kind
+   * - [29:14]
+     - issue time (16-bit free-running core cycle count at stage 4)
+   * - [30]
+     - 0
+   * - [31]
+     - even parity over [30:0]
+
+The tracker is a single-port SRAM and stage 4 writes take it first. Accepted
+completions wait for the port in a queue of 16 tags per link (planned). The
+queue cannot overflow because stage 4 writes to one link come in bursts of at
+most 16 (its transmit rows), while completions arrive at most once per 1.7
+core cycles (one flit per lane cycle). A word with bad parity sets the tracker
+parity error (ERROR_STATUS bit 15) and returns no beats and no latency. If the
+abort walk meets a bad word, it marks all 512 streams, because the stream
+whose write was lost is unknown.
+
+Reads and responses
+-------------------
+
+Each link has an outstanding-read table of 8 entries (requester tag and
+length), filled in stage 4 of the release lane. A read completion beat on
+``rdc`` is matched by requester tag and length on its first beat. An unmatched
+completion sets ERROR_STATUS bit 13 and its beats are accepted and dropped,
+returning no credits. A matched beat goes into the response merge and returns
+one read credit as it leaves the partition, and the last beat frees the entry.
+
+The merge is a two-level tree with round-robin arbitration: links 0 and 1 and
+links 2 and 3 at the first level, then the two pairs and the error responses
+made by the top at the second. A grant lasts for the whole response, so the
+beats of one response stay together. The fabric response port is registered at
+the north edge.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. ``reg_req`` passes a two-stage synchronizer into the core, where
+the registers live. The core performs the access, holds ``reg_rdata`` and
+raises its acknowledge, which passes a two-stage synchronizer back to
+``reg_ack``. Address and data need no synchronizer because the handshake holds
+them stable.
+
+
+Link partition
+==============
+
+Receive
+-------
+
+Each lane's ``rx_data_L``, ``rx_ctrl_L`` and ``rx_rst_L`` are captured on
+``rx_clk_L`` by registers at the pins on a shallow tree (about 120 ps). Idle
+words are dropped there, and the other words (data, markers and unknown
+control words, 33 bits each) are written into the lane's elastic buffer of
+``EB_DEPTH`` entries (16, even, 8 to 24). The core side reads it through Gray
+pointers. A pointer has 2 x ``EB_DEPTH`` states taken from the middle of a
+reflected Gray code, so each step changes one bit, the wrap included.
+
+Deskew starts in search after any reset of the link, after ``cfg_enable``
+rises and after alignment is lost. In search it discards each lane's words up
+to that lane's next marker and holds each lane at its marker until all four
+show one. It then pops the four lanes together, one flit per core cycle, and
+removes markers from the flit stream. A later marker that is not on all four
+lanes in the same pop means alignment lost (``sts_error[0]``), and an unknown
+control word pulses ``sts_error[1]``. Both send deskew back to search. A
+word that finds its elastic buffer full is dropped, and the loss shows as
+alignment lost at the next marker.
+
+Completion decode turns each flit into a write completion on ``cpl``
+(registered, at most one per cycle) or a read completion header with its data
+flits. Two data flits, low half first, form one 256-bit beat. A flit of any
+other type is a bad flit (``sts_error[1]``) and is dropped. A read completion
+is stored whole in the 8-beat read-completion buffer before its first beat is
+offered on ``rdc``, and ``rdc`` does not carry part of a read. If a beat finds
+the buffer full, the whole read is discarded and ``sts_error[2]`` pulses. A
+read completion that is partly received when the link goes out of alignment,
+enters a reset or sees ``cfg_enable`` fall is discarded. While ``cfg_enable``
+is low, received flits are discarded.
+
+Transmit
+--------
+
+The flit packer writes each issue row into the transmit FIFO of 16 rows. A
+row is one issue row, a header slot and two data slots of 128 bits with one
+valid bit each. The write pointer moves one row per core cycle, and both
+pointers are 5-bit Gray codes. The ``tx_clk`` side sends the valid flits of a
+row in the order header, data low, data high, one per cycle, on the registered
+outputs ``tx_valid``, ``tx_head`` and ``tx_data``. When a row's last flit has
+left, the freed row is returned to the top as one ``sts_tx_credit`` pulse.
+
+The packer tracks the open write. After any reset it starts at a header. Until
+the first row with a header it drops data-only rows, and it drops the data
+slots of a header-only row that arrives with no write open. Each dropped row
+still returns its credit.
+
+
+Tag, fence, bitmap and hold-queue rules
+=======================================
+
+These rules hold per link L. All tag arithmetic is modulo 256.
+
+#. A is the allocation pointer, I the published issue pointer and R the
+   retire pointer. A tag is allocated in stage 2 only when A - R < 255.
+#. A tag is published in stage 4 by clearing its bitmap bit and advancing I,
+   for both lanes, at most one per cycle and in allocation order.
+#. A completion of tag T is accepted when (T - R) < (I - R) and bit T is
+   clear. It then sets bit T. Any other completion is a completion error and
+   is dropped.
+#. Each cycle R advances over the run of set bits from R, at most 8 tags and
+   not past I. Retiring does not clear bits. A bit from an earlier lap stays
+   set until its tag is published again, and the clamp to I keeps it from
+   retiring a tag that is allocated but not yet published.
+#. A fence tag F has passed when (F - R) >= (I - R), or when every tag from R
+   to F is complete in the bitmap. A fence whose valid bit is 0 has passed on
+   all links.
+#. A held request's fence is compared first in the cycle after its
+   stage 3, and not earlier. By then the write that set the fence has been
+   published. A tag that is allocated but not published would pass rule 5, so
+   a bypass into the head register must keep this spacing.
+#. A fence field of a link the stream has not used for a lap, or a field left
+   at 0 by the sweep, can only make a request wait for the current holder of
+   that tag number. This is safe and ends within one lap.
+#. A passed bit is set at the first compare that shows its link passed and
+   holds until the entry leaves. A fence therefore costs at most one lap, even
+   while the link keeps issuing.
+#. The head is released when its four passed bits are set, the released-flag
+   table holds no entry of its stream, and a link is eligible for it. A flag
+   head also needs a free table entry.
+#. A head of a poisoned stream is removed under the same conditions, without
+   a link or table entry. A flag is dropped (ERROR_STATUS bit 16) and a read
+   is answered with a one-beat response of status 3.
+#. A released-flag entry blocks its stream from the cycle after its release
+   decision until the completion with its link and tag is accepted, or
+   until its link is aborted.
+
+
+Link states and abort
+=====================
+
+A link is DISABLED after core reset and becomes ACTIVE when you set its bit
+in LINK_ENABLE. It is usable, and new requests are steered to it, while it is
+ACTIVE and its partition reports ``sts_up``. It goes DOWN when ``sts_up``
+falls after it had been up, or when you clear its enable bit. The state table
+and register rules are in *Ruteng-POB interface*, section Link states.
+
+Nothing new is steered to a DOWN link, and the top does not wait on its issue
+port. A request already on the bus for it runs to its last beat, and its tag
+stays outstanding. Held requests fenced on the link keep waiting until you
+abort it.
+
+You start an abort by writing 1 to the link's bit in LINK_ABORT while it is
+DOWN and no other abort runs. The link is ABORTING while these steps run in
+order:
+
+#. The walk visits each tag in [R, I). For each tag whose completion bit is
+   clear, it reads the stream from the tracker and marks that stream
+   poisoned. Completions still accepted during the walk set their bits as
+   usual.
+#. ``abort_retire`` sets R := I, clears the link's load count, restores 8
+   read credits and 8 outstanding-read entries, and frees the link's
+   released-flag entries.
+#. Each outstanding read of the link that has not started its response gets a
+   one-beat error response with status 2. A response already under way
+   finishes normally.
+#. The sticky "link aborted" bit is set, and the link goes DISABLED once its
+   last error response has entered the merge.
+
+The walk takes one tag per cycle, so an abort takes at most about 270 core
+cycles (planned), 512 more if the walk meets a tracker parity error, plus the
+time the fabric takes to accept the error responses. All marks of the walk are
+visible to the release decision before ``abort_retire`` can set a passed bit,
+because a passed bit needs at least two cycles after R moves. A flag whose data
+was lost with the link is therefore dropped at release instead of passing,
+whether it was held before the abort or arrives after it. Re-enable the link
+only after its partner has been reset or drained.
+
+
+Resets
+======
+
+Each reset is active high and synchronous to its clock. The minimum
+lengths, the port behaviour and the planned latencies are given in
+*Ruteng-POB interface*, section Resets. This section gives what each reset
+clears inside the design and why its minimum length is enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Clears
+     - Passed on to, with its effect
+   * - ``core_rst``
+     - All core-domain registers of the top and the partitions: pointers,
+       bitmaps, link states (all DISABLED), credits (16 rows, 8 read beats,
+       8 read entries per link), hold queue and tables, poison marks,
+       counters and ERROR_STATUS. The fence sweep follows.
+     - Lane and transmit halves of all FIFOs, and the ``reg_clk`` side of
+       the register handshake.
+   * - ``linkN_rx_rst_L``
+     - Lane L's capture register and the write half of its elastic buffer.
+     - The core half of that buffer. Deskew of link N returns to search,
+       ``sts_up`` falls and link N goes DOWN.
+   * - ``linkN_tx_rst``
+     - The read half of link N's transmit FIFO and the ``tx`` output
+       register.
+     - The core half, which drops the rows in the FIFO and the rows arriving
+       at ``iss``, returning a credit for each. ``sts_up`` falls and link N
+       goes DOWN.
+   * - ``reg_rst``
+     - The ``reg_clk`` side of the register handshake.
+     - The core side, which drops an access that it has not yet performed.
+       Core registers are kept.
+
+Core reset passes two register stages in the top, which drive each
+partition's ``core_rst``, and two more in the partition. The top's logic
+takes its reset from two further stages, so the top and all four
+partitions enter and leave core reset in the same cycle. Nothing that a
+partition sends in its last cycle before reset is then counted by a top that
+has already restarted.
+
+At each clock crossing a FIFO half that enters reset, its own or the
+forwarded one, stops at once and keeps its outgoing pointer. It clears the
+pointer only after it has seen through a synchronizer that the far half is in
+reset too. A half that enters reset through the forwarded reset sees this at
+once. Each half leaves reset when both resets are low, and the port behind it
+stays not ready until then. The minimum lengths cover the whole handshake
+while the reset is still asserted. A two-stage synchronizer takes at most
+three cycles of its receiving clock, the first of which absorbs the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Step
+     - Cycles
+     - ns
+   * - **core_rst**, minimum 16 core cycles (18.82 ns)
+     -
+     -
+   * - two stages in the top, two in the partition
+     - 4 core
+     - 4.70
+   * - forwarded reset reaches the lane or transmit half
+     - 3 lane
+     - 6.00
+   * - far half clears its pointer and flags its reset
+     - 1 lane
+     - 2.00
+   * - flag returns to the core half
+     - 3 core
+     - 3.53
+   * - core half clears its pointer
+     - 1 core
+     - 1.18
+   * - pin to last pointer cleared
+     - 14.8 core
+     - 17.41
+   * - **rx_rst_L**, minimum 8 lane cycles (15.99 ns)
+     -
+     -
+   * - capture register at the pin, write half stops
+     - 1 lane
+     - 2.00
+   * - reset reaches the core half
+     - 3 core
+     - 3.53
+   * - core half clears its read pointer and flags its reset
+     - 1 core
+     - 1.18
+   * - flag returns to the write half
+     - 3 lane
+     - 6.00
+   * - write half clears its pointer
+     - 1 lane
+     - 2.00
+   * - pin to last pointer cleared
+     - 7.4 lane
+     - 14.70
+   * - **tx_rst**, minimum 8 tx cycles (16.00 ns)
+     -
+     -
+   * - the rx_rst_L steps with the transmit clock, pin to last pointer
+       cleared
+     - 7.4 tx
+     - 14.70
+   * - **reg_rst**, minimum 4 reg cycles (40 ns)
+     -
+     -
+   * - reg side holds ``reg_ack`` low and flags its reset
+     - 1 reg
+     - 10.0
+   * - core side sees the flag, drops a pending access, clears its
+       acknowledge and flags its reset, in time for the next reg edge
+     - 1 reg
+     - 4.7 of 10
+   * - flag returns through the two-stage reg synchronizer
+     - 2 reg
+     - 20.0
+   * - pin to reg side seeing the core side in reset
+     - 4 reg
+     - 40.0
+
+Core reset also passes to the ``reg_clk`` side, which samples it at 100 MHz.
+The 16-cycle minimum (18.8 ns) is longer than one reg period, so the reg side
+always sees it.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 16 12 26
+
+   * - Clock
+     - Source ports
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - core
+     - ``core_clk``
+     - 1.176 ns
+     - 35 ps
+     - top logic, partition core halves
+   * - lane receive (16)
+     - ``linkN_rx_clk_L``, in the partition ``rx_clk_L``
+     - 1.9994 ns (500 MHz + 300 ppm)
+     - 60 ps
+     - lane capture, elastic-buffer write halves
+   * - link transmit (4)
+     - ``linkN_tx_clk``, in the partition ``tx_clk``
+     - 2.0 ns
+     - 60 ps
+     - transmit FIFO read half, ``tx`` outputs
+   * - register
+     - ``reg_clk``
+     - 10 ns
+     - 35 ps
+     - ``reg_clk`` side of the register handshake
+   * - scan
+     - ``scan_clk``
+     - 10 ns (``shift`` only)
+     - 35 ps
+     - all registers in ``shift``
+
+Hold uncertainty is 10 ps on all clocks. All clocks except scan are
+asynchronous to each other, and each SDC clock is named after its source
+port. The four lanes of one link carry the same word rate (the partner's
+transmit clock), each with its phase.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and a test clock multiplexer
+(``pob_clkmux``) at each clock root selects ``scan_clk``. There is one at the
+core root in the top, and five in each partition (four lane clocks and the
+transmit clock), 21 in all. The partition's ``core_clk`` arrives already
+multiplexed. Clock gates are ``pob_icg`` cells with the test enable on
+``scan_en``. They are planned on each transmit-FIFO row slot (48 per
+partition), each read-buffer beat (8), each elastic-buffer entry (4 x
+``EB_DEPTH``), and in the top on each issue port register, the fabric port
+register and skid, and the head and next registers.
+
+The core tree is built across the hierarchy. The specification's limits are
+100 ps of skew over the top and all partitions and 595 ps of insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment (planned)
+     - Insertion
+   * - ``core_clk`` pin to each partition's ``core_clk`` pin, test multiplexer
+       included, matched over the four pins
+     - 195 to 205 ps
+   * - partition pin to its registers (internal skew at most 40 ps)
+     - 190 to 230 ps
+   * - partition registers in total
+     - 385 to 435 ps
+   * - ``core_clk`` pin to the top's registers
+     - 400 to 450 ps
+   * - worst skew and insertion
+     - 65 ps and 450 ps
+
+This leaves 35 ps of the skew limit and 145 ps of the insertion limit for
+on-chip variation and the slow corner.
+
+The lane and transmit trees are limited to 80 ps of skew and 350 ps of
+insertion from the partition pin. The lane capture registers sit on a shallow
+branch of about 120 ps and the elastic-buffer storage on the rest of the tree
+at up to about 200 ps. The lane inputs are valid 800 ps after the clock edge
+at the pin and hold 100 ps, so the capture path needs about 40 ps of
+delay for hold, which the pin wire and an input buffer give.
+
+Each Gray pointer bus, in both directions, has at most 1.0 ns of datapath
+delay and 250 ps of bit-to-bit spread at its first synchronizer stage. Each
+partition has ten such buses (two per elastic buffer, two for the transmit
+FIFO), and each bus is placed together with its synchronizers.
+
+
+Timing budgets
+==============
+
+The core period is 1,176 ps at SS 0.63 V 100 C with 5% OCV and 35 ps
+uncertainty. The SRAM outputs take 218 ps plus 10% for their typical-only view
+(*estimate*) and feed registers only. The fabric ports have 590 ps outside,
+so they are registered at the pin and leave 551 ps inside before setup. The
+register port has 3.5 ns outside on ``reg_clk``. Lane inputs have 800 ps and
+transmit outputs 900 ps outside, both timed from the clock pin.
+
+The outputs of a partition are registered. Each interface between the top and
+a partition splits the core period so that the top, whose side carries the
+longer wires and the bitmap update, gets 60% and the partition 40%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 22 22
+
+   * - Partition port
+     - Direction
+     - Outside (top), max
+     - Inside (partition)
+   * - ``iss_*``, ``cfg_enable``, ``rdc_ready``
+     - in
+     - 706 ps (60%)
+     - 470 ps to the first register
+   * - ``core_rst``
+     - in
+     - 706 ps (60%)
+     - 470 ps to the first retiming stage
+   * - ``cpl_*``, ``rdc_*``, ``sts_*``
+     - out
+     - 706 ps (60%)
+     - 470 ps from the clock
+   * - ``tx_rst``
+     - in
+     - 800 ps after ``tx_clk`` at the pin, 100 ps hold
+     - 1,200 ps to the first register
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - in, out
+     - 5.0 ns (50%) of ``scan_clk``
+     - 5.0 ns
+
+The core budgets count from the mean clock arrival, with minimum delays of 0.
+At the top the interface is timed through each partition's Liberty. The top
+gets the same 60% on the cycle-0 path from ``cpl`` to the bitmap, which must
+do the window test, the bitmap set and the octet-full update in about 620 ps
+after uncertainty and setup.
+
+The partition's lane and transmit pins sit directly on the top's south edge,
+so clock and data see the same few micrometres of wire from the top's pins, and
+``linkN_tx_rst`` keeps the same 800 ps and 100 ps as the lane inputs. At the
+top, ``core_rst`` comes from the die's reset controller and gets the fabric's
+590 ps. The top's scan ports get 4.0 ns outside on ``scan_clk``, leaving 1 ns
+for the wire to each partition. ``test_mode`` and ``scan_en`` are constant in
+each mode and are set by case analysis.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline is drawn from the first synthesis at 58% utilization,
+planned at 90 um wide and 111 um tall (see Sizes and margins). The lane and
+transmit pins are on the south edge. Each lane's group (data, control, reset
+and clock) lies on M3 in its quarter with its clock pin in the middle, and the
+transmit group lies on M5 along the edge with ``tx_clk`` at the centre. The
+capture registers and elastic-buffer write sides sit next to their lane
+pins. Deskew, decode, the read buffer, the packer and the FIFO storage fill
+the middle. The ``iss``, ``cpl``, ``rdc``, ``sts``, ``cfg``, core clock,
+core reset and test pins (about 680) are on the north edge on M3 and M5. The
+partition routes M1 to M6.
+
+Top
+---
+
+The top is about 2:1, planned at 410 x 205 um. The four partitions sit side by
+side on the south edge, ``u_link0`` in the west, with 12 um channels between
+them and 7 um at each end, facing their PHYs. The band of about 94 um above
+the partitions holds the top's logic.
+
+* Above each partition lies its link slice: tracker SRAM, bitmap and retire
+  logic, load counter, credits, issue port register, outstanding-read table
+  and the core reset stages for that partition.
+* The centre column, above the channel between partitions 1 and 2, holds the
+  fence banks, the hold queue, the splitter and the release logic.
+* The fabric and register port registers lie along the north edge over the
+  centre, with the second merge level. The fabric, register, core clock,
+  core reset and scan pins (about 790) are on the north edge on M5.
+
+The issue bus is one broadcast bus with a select per link, and read data
+merges in the tree above the slices. The worst vertical cut, between slice 0
+and slice 1 or between slice 1 and the centre, carries about 850 signals (the
+448 used bus bits, tracker writes, credits and status, and one link's 269
+read-data bits). The band's horizontal M4 and M6 tracks number about 3,400,
+so the cut takes about a quarter of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 46
+
+   * - SRAM
+     - Macro
+     - Count
+     - Place and orientation
+   * - write tracker
+     - ``fakeram7_256x32``
+     - 4
+     - In its slice. MY for links 0 and 1 (pins east), R0 for links 2 and 3
+       (pins west), so the pins face the slice logic.
+   * - fence bank, even and odd
+     - ``fakeram7_256x34``
+     - 2
+     - Centre column, even bank west of the splitter (MY), odd bank east
+       (R0).
+   * - hold queue, low and high
+     - ``fakeregfile_128x64``
+     - 2
+     - Centre column, low half west (MY), high half east (R0).
+
+The SRAM pins are on the macro's west edge in R0, so only R0 and MY are used.
+The top routes M1 to M7. M7 routing blockages in a regular vertical stripe
+over the whole outline keep a third of the M7 tracks free for the die's
+fabric buses (planned as 4 um blocked per 12 um), and the top's M7 power
+straps lie in the other two thirds.
+
+
+Power
+=====
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top has the same lower grid, M7 straps over the whole outline
+as its supply pins, M6 to M7 connections over each partition and M4 to M5
+rings around the SRAMs. The static drop of 2% per rail is shared between the
+levels because their drops add: 0.5% (3.5 mV at 0.7 V) inside a partition and
+1.5% (10.5 mV) in the top. The drop analysis counts 3 mW for each SRAM, 24 mW
+in all.
+
+
+Sizes and margins
+=================
+
+Cells per partition
+-------------------
+
+The partition is planned at about 23,000 cells with ``EB_DEPTH`` = 16. The
+flip-flop count below is planned and is replaced by the per-unit count of the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Unit
+     - Basis
+     - Flip-flops
+   * - transmit FIFO rows
+     - 16 x 384 + 16 x 3 valid
+     - 6,192
+   * - elastic buffers
+     - 4 x ``EB_DEPTH`` x 33
+     - 2,112
+   * - read-completion buffer
+     - 8 x 256 + 8 x 11 (tag, status, last)
+     - 2,136
+   * - ``rdc`` output register
+     - 256 + 12
+     - 268
+   * - deskew and flit register
+     -
+     - 200
+   * - completion decode and beat assembly
+     - 128-bit half beat and control
+     - 320
+   * - elastic-buffer pointers, synchronizers, reset handshake
+     - 4 x 40
+     - 160
+   * - lane capture
+     - 4 x 34
+     - 136
+   * - transmit output register and flit select
+     -
+     - 131
+   * - transmit FIFO pointers and synchronizers
+     -
+     - 50
+   * - status, credits, core reset stages
+     -
+     - 40
+   * - **total flip-flops**
+     -
+     - **about 11,750**
+   * - other cells: selection for the transmit FIFO (48 to 1 over 128 bits),
+       read buffer and elastic buffers about 4,600, decode and control about
+       3,000, buffering and clock tree about 3,650
+     -
+     - **about 11,250**
+
+``EB_DEPTH`` moves the count most. One entry adds 132 flip-flops and about 70
+other cells, about 200 cells in all, so 8 gives about 21,400 cells and 24 about
+24,600. The depth does not change throughput, only the skew that the buffer
+tolerates. A word waits in the early lane's buffer for the skew, the late
+lane's write-pointer synchronizer and pop (about 4.7 ns), and the read
+pointer's return to the write side (about 7.2 ns). At 2 ns per word the
+tolerated skew is ``EB_DEPTH`` x 2 ns - 11.9 ns, which is 20 ns at 16. The
+6 ns of skew in the requirements needs at least 10 entries, so of the allowed
+even values from 8 to 24 only 10 and above meet it with the worst phases.
+``EB_DEPTH`` is set after the first synthesis to the allowed value that comes
+nearest 23,000 cells.
+
+Area and outline
+----------------
+
+A scan flip-flop takes 0.36 um2 and another cell about 0.09 um2, because the
+platform bars the xp cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Partition (planned)
+     - Value
+   * - flip-flops, 11,750 x 0.36 um2
+     - 4,230 um2
+   * - other cells, 11,250 x 0.09 um2
+     - 1,010 um2
+   * - with 10% growth for repair and the clock tree
+     - 5,770 um2
+   * - core area at 58%
+     - 9,940 um2
+   * - outline
+     - 90 x 111 um
+
+The top's logic is planned at about 9,000 flip-flops and 11,000 other
+cells, about 20,000 cells and 4,650 um2 with growth. The largest parts are
+the four issue port registers (1,544 flip-flops), the scan engines (1,264),
+the response merge (807), the fabric port register and skid (774), the poison
+marks (522) and the release lane with the issue bus (764). The eight SRAMs
+take 2,716 um2. The top's outline follows from the partitions: 4 x 90 um +
+3 x 12 um + 2 x 7 um = 410 um wide, and 205 um tall at 2:1.
+
+Transmit FIFO depth
+-------------------
+
+A row's credit is held for the row's transmission plus about 13 core cycles
+of loop (planned): 3 cycles from stage 2 to the ``iss`` port, the write
+pointer's crossing (3 ``tx_clk`` cycles), the read pointer's crossing (3 core
+cycles) and 2 cycles to the top's counter. To keep a link busy the top needs
+this many rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Traffic on one link
+     - Rows per core cycle
+     - Loop (cycles)
+     - Rows needed
+   * - one-beat writes (3 flits a row)
+     - 0.196
+     - 18.2
+     - 3.6
+   * - eight-beat writes (2.1 flits a row)
+     - 0.277
+     - 16.7
+     - 4.6
+   * - header-only requests (1 flit a row)
+     - 0.588
+     - 14.8
+     - 8.7
+
+Sixteen rows cover the worst case with 7 rows to spare. Ten one-beat writes
+sent back to back to one link need 10 rows and fit.
+
+Sustained rate
+--------------
+
+The four links carry 4 x 500 / 850 = 2.35 flits per core cycle. An n-beat
+write needs 2n + 1 flits and n fabric transfers, so the bridge accepts
+min(1, 2.35 n / (2n + 1)) beats per cycle. One-beat writes of different
+streams in one fence bank are held to one per two cycles by the fence
+write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Beats n
+     - Beats per cycle
+     - Link load at that rate
+     - Limit
+   * - 1
+     - 0.784 (0.5 in one bank)
+     - 100%
+     - links, or fence bank
+   * - 2
+     - 0.941
+     - 100%
+     - links
+   * - 3
+     - 1
+     - 99.2%
+     - fabric port
+   * - 4
+     - 1
+     - 95.6%
+     - fabric port
+   * - 6
+     - 1
+     - 92.1%
+     - fabric port
+   * - 8
+     - 1
+     - 90.3%
+     - fabric port
+
+At three beats the links have under 1% headroom, so any stall shows. The
+throughput workload uses writes of 4 to 8 beats.
+
+Link partner assumption
+-----------------------
+
+The read bandwidth and the flag rate depend on the far end. This
+specification assumes 100 ns from the request's last flit at ``tx_data`` to the
+first word of its completion at ``rx_data`` of the last lane, for reads and
+writes alike.
+
+Read bandwidth
+--------------
+
+Each link has 8 beats of read credit, held from the release in stage 2 until
+the beat leaves the partition. For 4-beat reads the round trip is as follows
+(pipeline steps planned).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Cycles
+     - ns
+   * - stage 2 to the ``iss`` port
+     - 3 core
+     - 3.5
+   * - write pointer crossing and ``tx`` output register
+     - 4 tx
+     - 8.0
+   * - far end (assumed)
+     -
+     - 100.0
+   * - header and 8 data flits on the lanes
+     - 9 lane
+     - 18.0
+   * - lane capture, elastic buffer, pointer crossing
+     - 2 lane + 3 core
+     - 7.5
+   * - deskew, decode, buffer, ``rdc`` register, credit counter
+     - 5 core
+     - 5.9
+   * - credit to the next release in stage 2
+     - 3 core
+     - 3.5
+   * - round trip
+     - 125 core
+     - 146.5
+
+Two 4-beat reads per round trip give 8 beats per 125 core cycles, 0.064 beats
+per cycle or 1.75 GB/s per link, and 0.26 beats per cycle (7.0 GB/s) for the
+bridge. For a far end of latency T the rate per link is 8 beats per (T +
+46.5 ns). One-beat reads save 6 flits and reach 0.070 beats per cycle per
+link.
+
+Flag rate
+---------
+
+A released flag holds its table entry from the release decision to its
+accepted completion, about 128 ns or 109 core cycles with the assumed far end.
+The eight entries therefore sustain one flag per 13.6 core cycles (0.073 per
+cycle) for the bridge. A faster rate waits in the hold queue, and posted
+writes continue until the queue fills. The workload stays at one flag in 20
+transfers.
+
+Release latency
+---------------
+
+The requirement is at most 7 core cycles from a completion valid at the top's
+partition port (cycle 0) to the released request valid at a partition's
+``iss`` port, however many tags the completion lets retire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Register holding the event
+     - Work in the cycle
+   * - 0
+     - partition ``cpl`` output register
+     - window test, bitmap set, octet-full update
+   * - 1
+     - slice bitmap and octet-full flags
+     - passed decision for head and next (``cpl_accepted`` pulses)
+   * - 2
+     - slice ``head_passed``
+     - transport to the centre (and of ``cpl_accepted``)
+   * - 3
+     - centre passed bits (released-flag entry cleared)
+     - release decision
+   * - 4
+     - release lane stage 2
+     - link choice, tag allocation, table entry gets link and tag
+   * - 5
+     - release lane stage 3
+     - header and tracker word
+   * - 6
+     - stage 4, issue bus
+     - broadcast, tag published
+   * - 7
+     - slice issue port register
+     - request valid at the ``iss`` port
+
+The path fits in 7 cycles. The bitmap decision makes it independent of how far
+R has to move. When only a released-flag entry holds the head, the completion
+of the entry's flag is accepted in cycle 1, reaches the centre in cycle 2 and
+clears the entry in time for the release decision in cycle 3, so that case also
+takes 7 cycles. The bound assumes that a link is eligible for the head when the
+completion arrives.
+
+
+Test plan
+=========
+
+The self-checking testbench drives the top and models each link partner:
+out-of-order completion within a link, lane skew up to 6 ns, alignment markers
+at most every 64 flits, idle words, and lane clocks at +/-300 ppm. The
+partner returns each completion 80 to 120 ns after the request's last flit
+unless a run says otherwise. It checks order at the consumer against the
+ordering rules. Each run has a watchdog and the runs take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Run
+     - What it does and checks
+     - Findings
+   * - ``workload``
+     - Offers one transfer per core cycle: posted writes of 4 to 8 beats on
+       64 streams, one flag in 20 transfers and one read (1 to 4 beats) in
+       40, all four links up. Prints ``FIGURE accepted_beats_per_kcycle N``
+       (accepted transfers per 1,000 core cycles over 10,000 cycles after
+       2,000 of warm-up), which must be at least 1,000, and gives the activity
+       for power.
+     - R9, R10, R21
+   * - ``ordering``
+     - Random stress over few addresses and many streams, with completion
+       latency spread from 20 to 400 ns. Checks that no flag or read passes
+       an earlier write of its stream, that flags of one stream complete in
+       order while flags of two streams may not, and that nothing is lost or
+       repeated.
+     - R17, R20
+   * - ``short_writes``
+     - One-beat writes at full offered load over both banks (at least 745
+       per 1,000 cycles) and in one bank (at least 475), back to back to one
+       bank with a flag behind each stream, and ten one-beat writes to a
+       link just re-enabled while the others are loaded.
+     - R6, R9, R18
+   * - ``reset_each``
+     - Each reset alone in mid-traffic (core, register, each lane, each
+       transmit clock) with an access in the first cycle after it ends. A
+       transmit reset during an 8-beat write keeps the other links running and
+       sends no malformed flit. A stale completion after core reset is dropped.
+     - R1, R4, R5
+   * - ``reset_min``
+     - All resets at their minimum length, alone and together, from a random
+       start state, and started in each cycle of a transfer between clocks.
+       Checks that no word, flit or row is repeated or invented.
+     - R1
+   * - ``link_abort``
+     - Lane reset in mid-traffic, abort and re-enable with ordering checked
+       throughout. A flag behind a lost write is dropped (poison), a read lost
+       across the reset gets status 2, a read of a poisoned stream status 3,
+       and POISON clears the marks.
+     - R3, R4, R15
+   * - ``errors``
+     - Request errors (kind 3, long read, wrong last), completions out of
+       window and duplicated, an unrequested read completion, unknown control
+       words, bad flits, a misplaced marker, a full read buffer, and parity
+       errors injected through the SRAM models.
+     - R3
+   * - ``wrap``
+     - Two links with 255 tags in flight and a held flag, released within one
+       lap. Writes to a drained link after its first lap with a flag right
+       behind.
+     - R2, R8
+   * - ``release_mix``
+     - Releases during sustained posted writes (tags unique per link), a
+       release to the only link during an 8-beat write (framing checked at the
+       partner), two flags of one stream back to back, a flag held only by a
+       released-flag entry, and flags that must not cost fabric transfers.
+     - R11, R16, R17, R19, R21
+   * - ``reads``
+     - Reads of 1 to 4 beats on all links. Measures read bandwidth against
+       the stated 0.26 beats per cycle for 4-beat reads (within 10%) and
+       checks that beats of a response stay together.
+     - R13
+   * - ``registers``
+     - Register map, reset values, RW1C, LINK_ENABLE and LINK_ABORT rules,
+       POISON during an abort, writes during an abort, ``reg_rst`` in mid
+       handshake, and no access completing during core reset.
+     - R4
+   * - pointer unit test
+     - Steps the elastic-buffer pointer code over a full wrap at each even
+       depth from 8 to 24, checking one bit per step. It is seen to fail once
+       on a binary code.
+     - R7
+
+Other checks cover the rest of the findings. The message model and the
+fence-pipeline model in ``model/murphi`` (``make model``) check order, loss
+and deadlock before the ordering RTL. The latency script measures the release
+path on the layout for a completion that frees one tag, one that frees a run of
+254, and one that frees a released-flag entry (R12, R19). The first synthesis
+gives the per-unit cell count that sets ``EB_DEPTH`` and the outline (R14).
