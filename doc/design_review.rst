@@ -6,7 +6,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. R1 to R14 are the findings of the review of the architecture
 plan, R15 to R20 came from a second review, and R21 was found while planning
 the issue path. Each fix is part of *Ruteng-POB specification* and
-*Ruteng-POB interface*. None of the covering checks has been run yet.
+*Ruteng-POB interface*. The two protocol models have been run and report no
+error (*Protocol models*). The other covering checks have no recorded result
+yet. Names such as ``poison_clear_held_flag`` are the directed tests made from
+the model counterexamples, which are listed there.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +71,7 @@ the issue path. Each fix is part of *Ruteng-POB specification* and
      - A same-stream write-back replaces the buffered word. Otherwise stages
        1 and 2 hold for one cycle, so one bank runs one-beat writes at one
        per two cycles.
-     - ``short_writes``, pipeline model
+     - ``short_writes``, ``writeback_hold_even_bank``, pipeline model
    * - R7
      - At an elastic-buffer depth of 20 a pointer that wraps from 39 to 0
        changes three bits, and the far side can read a wrong value.
@@ -83,7 +86,7 @@ the issue path. Each fix is part of *Ruteng-POB specification* and
      - serious
      - Tags are allocated in stage 2 and published in stage 4, and the
        retire clamp uses the published pointer.
-     - ``wrap``, pipeline model
+     - ``wrap``, ``stale_bit_after_lap``, pipeline model
    * - R9
      - One-beat writes need 3 flits per cycle against the 2.35 that the links
        carry. Each FIFO fills in about 200 cycles and the next write is
@@ -109,8 +112,9 @@ the issue path. Each fix is part of *Ruteng-POB specification* and
      - serious
      - Both lanes choose links in the same stage 2, and a link allocates at
        most one tag per cycle, since a release does not share a link with a
-       write header.
-     - ``release_mix``, pipeline model
+       write header. The write header waits one cycle for each release in a
+       row that takes its only eligible link.
+     - ``release_mix``, ``release_beside_header``, pipeline model
    * - R12
      - Tags 1 to 254 complete before tag 0. R moves eight tags a cycle, so a
        head fenced at 254 leaves in cycle 38.
@@ -139,10 +143,14 @@ the issue path. Each fix is part of *Ruteng-POB specification* and
        The abort retires the tag, the fence passes and the flag leaves on
        another link before its data exists.
      - serious
-     - Before retiring, the abort poisons the stream of each incomplete tag.
-       A poisoned flag is dropped and a poisoned read gets status 3 until
-       software writes POISON.
-     - ``link_abort``, message model
+     - Before retiring, the abort poisons the stream of each incomplete tag,
+       released flags included. A poisoned flag is dropped and a poisoned
+       read gets status 3 until software writes POISON. The message model
+       found two ways to lose a mark, now closed: POISON writes are ignored
+       during an abort, and software clears POISON only after the held
+       requests of poisoned streams have left.
+     - ``link_abort``, ``poison_clear_held_flag``,
+       ``poison_write_during_abort``, ``lost_released_flag``, message model
    * - R16
      - During an 8-beat write on a link, a release goes to the same link and
        its header lands inside the write. Waiting for the write's end would
@@ -156,9 +164,11 @@ the issue path. Each fix is part of *Ruteng-POB specification* and
        tag only later, so B finds no blocking entry and leaves on another
        link before A completes.
      - serious
-     - The entry blocks its stream from the cycle after A's release decision
-       and is freed only by A's own completion or by an abort.
-     - ``release_mix``, ``ordering``, both models
+     - The entry is written in the cycle of A's release decision, so it
+       blocks B's decision, and is freed only by A's own completion or by an
+       abort.
+     - ``release_mix``, ``ordering``, ``released_flags_same_stream``, both
+       models
    * - R18
      - Ten one-beat writes to a just re-enabled link arrive one per cycle.
        With rows of two flits each write needs two rows, 20 in all where 16

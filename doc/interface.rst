@@ -303,8 +303,8 @@ are registered.
      - in
      - 1
      -
-     - Link enabled (state ACTIVE). Low holds deskew in search and discards
-       received flits.
+     - Link enabled (state ACTIVE). Low holds deskew in search, discards
+       received flits and empties the read-completion buffer.
 
 
 Fabric requests
@@ -373,12 +373,12 @@ frames requests by the header alone. These cases set the request error
 (ERROR_STATUS bit 12):
 
 * A reserved kind. The transfer is dropped.
-* A read with len_m1 above 3. It is carried as a read of len_m1 + 1 beats and
-  takes that many read credits.
+* A read with len_m1 above 3. The read is dropped and gets no response.
 * A ``fab_req_last`` that disagrees with the header's length. The next
   transfer after the header's length is taken as a new header.
 
-A flag's len_m1 is not checked and is sent as 0.
+A flag's len_m1 is not checked and is sent as 0. The rtags of all reads
+that wait for a response must differ. The bridge does not check this.
 
 
 Fabric responses
@@ -570,11 +570,12 @@ row's valid flits in the order header, data low, data high.
 
 Credits follow these rules.
 
-* Each link starts with 16 transmit rows after core reset. The top takes one
-  row for each row it will write: n for an n-beat write, one for a
-  header-only request, and none for a release that shares a data-only row of
-  an open write. It steers a request to a link only with rows for the whole
-  request.
+* Each link starts with 16 transmit rows after core reset. The top takes
+  rows when it allocates a request: n for an n-beat write and one for a
+  header-only request. It steers a request to a link only with rows for the
+  whole request. A release that then shares a data-only row of an open write
+  writes no row of its own, and its row is returned inside the top with no
+  ``sts_tx_credit`` pulse.
 * Each row written produces exactly one ``sts_tx_credit`` pulse later: when
   its last flit leaves on ``tx``, when a transmit reset discards it, when it
   is dropped at ``iss`` because the FIFO's core half is in reset, or when the
@@ -642,7 +643,7 @@ and ignore writes. All registers reset to 0 with core reset except ID.
      - POISON
      - RW
      - Read: [9:0] number of poisoned streams. Write any value: clear all
-       poison marks.
+       poison marks. Writes are ignored while any link is ABORTING.
    * - 0x0018
      - HOLD_COUNT
      - RO
@@ -733,11 +734,31 @@ Link states
 A link that is ACTIVE but has not yet come up stays ACTIVE and unused until
 ``sts_up`` rises or you clear its enable bit. These writes are ignored: 1 to
 the enable bit of a DOWN or ABORTING link, 0 to a link that is not ACTIVE,
-and 1 to LINK_ABORT for a link that is not DOWN or while another abort runs.
-If one write asks to abort several DOWN links, only the lowest-numbered one is
-aborted. Enable a link again only after its partner has been reset or
-drained, because a completion from before the abort would otherwise be taken
-for a new tag.
+1 to LINK_ABORT for a link that is not DOWN or while another abort runs, and
+any write to POISON while a link is ABORTING. If one write asks to abort
+several DOWN links, only the lowest-numbered one is aborted. Enable a link
+again only after its partner has been reset or drained, because a completion
+from before the abort would otherwise be taken for a new tag.
+
+Clear a link's enable bit only when the link is drained, with no requests
+offered that can reach it and R equal to I in LINK_PTRS_N. Otherwise the
+completions still on their way are discarded and the abort poisons their
+streams (see Where requests meet).
+
+Clearing poison marks
+---------------------
+
+Clear the marks in this order, so that no flag or read of a poisoned stream is
+still held when you write POISON (see Where requests meet):
+
+#. Stop the producers of the streams that may be poisoned.
+#. Send one read of each such stream and wait for its response. A status 3
+   response shows a poisoned stream. Held requests leave in order, so every
+   older request of that stream has then left the hold queue.
+#. Write the lost data of each poisoned stream again.
+#. Check that LINK_STATE shows no link ABORTING, write POISON and read it
+   back to see that it shows 0.
+#. Restart the producers.
 
 
 Resets
@@ -839,7 +860,7 @@ Where requests meet
    * - Release and fabric write for one link in one cycle
      - The released header goes between two beats of the write, in the row
        of a data-only beat. If the write is taking its header, the write
-       waits one cycle.
+       waits one cycle for each release in a row that takes that link.
    * - Two completions of one tag
      - The first is accepted. The second sets ERROR_STATUS bits [7:4] and is
        dropped.
@@ -857,7 +878,7 @@ Where requests meet
    * - Writes steered to a link that goes DOWN
      - Nothing new is steered to it. The rest of a write already on its way
        is sent or dropped, and its tag stays outstanding. The abort poisons
-       the stream of each write not confirmed.
+       the stream of each write or flag not confirmed.
    * - Flag or read of a poisoned stream
      - A flag is dropped at the head of the hold queue (ERROR_STATUS bit 16).
        A read gets one beat of status 3.
@@ -865,6 +886,10 @@ Where requests meet
      - LINK_ABORT is ignored, LINK_ENABLE is ignored for the aborting link,
        and POISON is ignored so that the walk's marks survive. Other writes
        act as usual.
-   * - Completion for a tag during the abort walk
-     - Accepted as usual. A tag whose bit is set when the walk reaches it
-       does not poison its stream.
+   * - Completion that arrives while its link is not ACTIVE
+     - Discarded by the partition. The tag stays incomplete and the abort
+       poisons its stream. A tag whose completion was accepted before the
+       link left ACTIVE does not poison its stream.
+   * - POISON written while a flag or read of a poisoned stream is held
+     - The request leaves as if its stream had never been poisoned, so a
+       flag can pass its lost data.

@@ -30,10 +30,12 @@ built in ASAP7 with an 850 MHz core clock, in two hardened levels.
 
 The modes are ``func`` and ``shift`` (scan shift). Ports, formats, registers
 and the port-visible effect of each reset are given in *Ruteng-POB
-interface*. Nothing in this specification has been run yet. Its figures are
-derived from the pipeline and the cell estimates below, and a figure marked
-*planned* is replaced by the value that the RTL or the first synthesis fixes.
-Figures that rest on the typical-only SRAM view are marked *estimate*.
+interface*. The ordering rules have been model-checked (*Protocol models*),
+and the rates below name the reference-model command that produced them. No
+other figure here has been run. They are derived from the pipeline and the
+cell estimates below, and a figure marked *planned* is replaced by the value
+that the RTL or the first synthesis fixes. Figures that rest on the
+typical-only SRAM view are marked *estimate*.
 
 
 Ordering rules
@@ -121,8 +123,12 @@ of the fabric lane hold for one cycle at a time when one of these is true:
 * a write header finds no eligible link,
 * the release lane takes the only link that is eligible for a waiting write
   header,
-* a flag or read finds the hold queue full (128 entries, counting the one in
-  stage 3).
+* a flag or read finds no room in the hold queue (128 entries) for itself and
+  for a flag or read already in stage 3, which cannot hold.
+
+Releases can follow each other every cycle, so a write header whose only
+eligible link is taken waits one cycle for each release in a row, not one
+cycle in all.
 
 The later beats of a multi-beat write follow its header to the same link as
 the fabric delivers them and need neither fence nor tag. If the fabric pauses
@@ -133,20 +139,22 @@ Link choice and dual issue
 
 A posted write goes to the least-loaded usable link that has a free tag
 (A - R < 255) and free transmit rows for the whole request (n rows for an
-n-beat write). The load of a link is its outstanding beats, added when a write
-is steered and removed when the tracker returns the write's length after its
-completion. Ties go to the lowest-numbered link. A released flag is steered in
-the same way and needs one row. A released read goes to the least-loaded
-usable link with read credits for its length and a free outstanding-read
-entry, and needs one row. When a release and a write compete for a link's last
-rows or tags in one cycle, the release wins.
+n-beat write). The load of a link is its outstanding beats, added when the
+write is allocated in stage 2 and removed when the tracker returns the write's
+length after its completion. Ties go to the lowest-numbered link. A released
+flag is steered in the same way and needs one row. A released read goes to the
+least-loaded usable link with read credits for its length and a free
+outstanding-read entry, and needs one row. When a release and a write compete
+for a link's last rows or tags in one cycle, the release wins.
 
 In one cycle the issue bus carries one fabric row for one link and one
 released header for a different link. The released header can go to the link
 of the fabric row only when that row is a data-only beat of an open write. The
-header then stands between two beats of the write, the write stays open
-across it, and the release takes no row. A release does not share a
-row with a write's first beat. The bus selects ``bus_hdr_link``,
+header then stands between two beats of the write and the write stays open
+across it. The release has already been charged one row in stage 2, like any
+header-only request. No new row is written, so the row is refunded in stage 4
+when ``bus_rel_link & bus_data_link`` is set for the link. A release does not
+share a row with a write's first beat. The bus selects ``bus_hdr_link``,
 ``bus_data_link`` and ``bus_rel_link`` are one-hot or zero, and
 ``bus_rel_link & bus_hdr_link`` is always zero.
 
@@ -164,19 +172,19 @@ and even parity. After core reset a sweep writes all 256 entries of both banks
 with zero tags and valid 0, one entry of each bank per cycle, while
 ``fab_req_ready`` stays low.
 
-A read in stage 2 returns in stage 3. There it is merged with the youngest
-word of the same stream that the SRAM has not yet received, taken first from
-the stage 4 register and then from the bank's write-back buffer. A posted
-write then replaces its link's field, sets valid and carries the word to
-stage 4.
+A read in stage 2 returns in stage 3. There the word of the stream is taken
+from the youngest of the stage 4 register, the bank's write-back buffer and
+the SRAM data, in that order. A posted write then replaces its link's field,
+sets valid and carries the word to stage 4.
 
 The write-back goes to the SRAM in stage 4 when its bank has no read in that
 cycle. Otherwise it enters the bank's one-entry write-back buffer, which is
 forwarded to reads and is overwritten by a later write-back of the same
-stream. The buffer drains in the next cycle without a read of its bank. When
-the buffer holds another stream's word and a new write-back and a read of the
-same bank are both due, stages 1 and 2 hold for one cycle. In that cycle the
-SRAM takes the buffered word and the new write-back takes the buffer. One-beat
+stream. The buffer drains to the SRAM in any cycle without a read of its
+bank. When the buffer holds another stream's word and a new write-back and a
+read of the same bank are both due, stages 1 and 2 hold for one cycle. In that
+cycle the SRAM takes the buffered word and the new write-back takes the
+buffer, so the buffer always holds the newest word of its stream. One-beat
 writes of different streams in one bank therefore run at one per two cycles.
 Released flags do not touch the fence table.
 
@@ -200,8 +208,10 @@ Released-flag table
 -------------------
 
 The table has eight entries of stream, link and tag. A flag's entry is
-written at the release decision, receives its link and tag in stage 2 and
-blocks its stream from the next release decision on. It is freed when the
+written in the cycle of its release decision, before the flag has a link or
+tag, so it blocks its stream from the next release decision on. It receives
+its link and tag in stage 2. An entry written only in stage 2 would let a
+second flag of the stream leave one cycle after the first. It is freed when the
 completion with its own link and tag is accepted, or by the abort of its link.
 A full table holds a flag head. Reads take no entry.
 
@@ -209,8 +219,15 @@ Poison marks
 ------------
 
 The top keeps one poison mark per stream (512 marks) and their count. A link
-abort marks the stream of each write it cannot confirm (see Link states and
-abort). Marks stay until software writes POISON, which clears all of them.
+abort marks the stream of each write or flag it cannot confirm (see Link
+states and abort). Marks stay until software writes POISON, which clears all
+of them.
+
+A write to POISON is ignored while any link is ABORTING, because it would
+remove a mark that the walk has just set and let a flag pass its lost data.
+Clearing the marks while a flag or read of a poisoned stream is still held has
+the same effect, since the held flag is then released as usual. Clear POISON
+only by the procedure in *Ruteng-POB interface*, section Link states.
 
 Scan engine
 -----------
@@ -326,7 +343,8 @@ offered on ``rdc``, and ``rdc`` does not carry part of a read. If a beat finds
 the buffer full, the whole read is discarded and ``sts_error[2]`` pulses. A
 read completion that is partly received when the link goes out of alignment,
 enters a reset or sees ``cfg_enable`` fall is discarded. While ``cfg_enable``
-is low, received flits are discarded.
+is low, received flits are discarded and the read-completion buffer is
+emptied, so that the read credits restored by an abort never meet stale beats.
 
 Transmit
 --------
@@ -380,9 +398,9 @@ These rules hold per link L. All tag arithmetic is modulo 256.
 #. A head of a poisoned stream is removed under the same conditions, without
    a link or table entry. A flag is dropped (ERROR_STATUS bit 16) and a read
    is answered with a one-beat response of status 3.
-#. A released-flag entry blocks its stream from the cycle after its release
-   decision until the completion with its link and tag is accepted, or
-   until its link is aborted.
+#. A released-flag entry is written in the cycle of its flag's release
+   decision and blocks its stream in every later decision, until the
+   completion with its link and tag is accepted or its link is aborted.
 
 
 Link states and abort
@@ -403,10 +421,11 @@ You start an abort by writing 1 to the link's bit in LINK_ABORT while it is
 DOWN and no other abort runs. The link is ABORTING while these steps run in
 order:
 
-#. The walk visits each tag in [R, I). For each tag whose completion bit is
-   clear, it reads the stream from the tracker and marks that stream
-   poisoned. Completions still accepted during the walk set their bits as
-   usual.
+#. The walk waits until A equals I on the link, so that every allocated tag
+   has been published. It then visits each tag in [R, I). For each tag whose
+   completion bit is clear, a posted write or a released flag, it reads the
+   stream from the tracker and marks that stream poisoned. A lost flag never
+   completes, so its stream must be marked too.
 #. ``abort_retire`` sets R := I, clears the link's load count, restores 8
    read credits and 8 outstanding-read entries, and frees the link's
    released-flag entries.
@@ -424,6 +443,19 @@ because a passed bit needs at least two cycles after R moves. A flag whose data
 was lost with the link is therefore dropped at release instead of passing,
 whether it was held before the abort or arrives after it. Re-enable the link
 only after its partner has been reset or drained.
+
+The partition discards every completion that arrives after ``cfg_enable``
+falls, and only a completion already past the partition can still set a bit.
+The abort therefore poisons every stream with a write or flag still
+outstanding on the link, even one whose completion was already on its way.
+This is why the interface asks you to clear a link's enable bit only when the
+link is drained.
+
+The condition A = I was reasoned out and is not covered by the protocol
+models. It always holds by the time the walk starts, because nothing is
+allocated to a DOWN link and publication follows allocation by two cycles,
+while a register write needs many more cycles to reach LINK_ABORT. The
+hardware still waits for it.
 
 
 Resets
@@ -930,7 +962,10 @@ The four links carry 4 x 500 / 850 = 2.35 flits per core cycle. An n-beat
 write needs 2n + 1 flits and n fabric transfers, so the bridge accepts
 min(1, 2.35 n / (2n + 1)) beats per cycle. One-beat writes of different
 streams in one fence bank are held to one per two cycles by the fence
-write-back.
+write-back. The beats per cycle below are printed by ``python3
+model/pob_ref.py rates``, which also runs the reference model at full offered
+load with completions 40 cycles after issue and reaches the same rates to
+within 0.001.
 
 .. list-table::
    :header-rows: 1
@@ -980,8 +1015,8 @@ Read bandwidth
 --------------
 
 Each link has 8 beats of read credit, held from the release in stage 2 until
-the beat leaves the partition. For 4-beat reads the round trip is as follows
-(pipeline steps planned).
+the beat leaves the partition, and 8 outstanding-read entries. For 4-beat
+reads the round trip is as follows (pipeline steps planned).
 
 .. list-table::
    :header-rows: 1
@@ -993,33 +1028,60 @@ the beat leaves the partition. For 4-beat reads the round trip is as follows
    * - stage 2 to the ``iss`` port
      - 3 core
      - 3.5
-   * - write pointer crossing and ``tx`` output register
-     - 4 tx
-     - 8.0
+   * - write pointer crossing, ``tx`` output register and header flit
+     - 5 tx
+     - 10.0
    * - far end (assumed)
      -
      - 100.0
-   * - header and 8 data flits on the lanes
-     - 9 lane
-     - 18.0
-   * - lane capture, elastic buffer, pointer crossing
-     - 2 lane + 3 core
-     - 7.5
-   * - deskew, decode, buffer, ``rdc`` register, credit counter
-     - 5 core
-     - 5.9
-   * - credit to the next release in stage 2
-     - 3 core
-     - 3.5
+   * - header and 8 data flits on the lanes, lane capture
+     - 10 lane
+     - 20.0
+   * - pointer crossing (3), deskew and decode (2), read buffer (2), merge
+       (2), credit return (1)
+     - 10 core
+     - 11.8
    * - round trip
-     - 125 core
-     - 146.5
+     -
+     - 145.3
 
-Two 4-beat reads per round trip give 8 beats per 125 core cycles, 0.064 beats
-per cycle or 1.75 GB/s per link, and 0.26 beats per cycle (7.0 GB/s) for the
-bridge. For a far end of latency T the rate per link is 8 beats per (T +
-46.5 ns). One-beat reads save 6 flits and reach 0.070 beats per cycle per
-link.
+Two 4-beat reads fit in the credit, so the loop carries 8 beats per round
+trip. For a far end of latency T the rate per link is 8 beats per (T + 45.3
+ns). The figures below are printed by ``python3 model/pob_ref.py rates`` for
+the assumed 100 ns far end (``--far-end-ns`` sets another).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Read beats
+     - Reads in flight
+     - Round trip (ns)
+     - Per link (Gb/s)
+     - Bridge (beats per cycle)
+   * - 1
+     - 8
+     - 133.3
+     - 15.4
+     - 0.28
+   * - 2
+     - 4
+     - 137.3
+     - 14.9
+     - 0.27
+   * - 3
+     - 2
+     - 141.3
+     - 10.9
+     - 0.20
+   * - 4
+     - 2
+     - 145.3
+     - 14.1
+     - 0.26
+
+Three-beat reads leave two beats of credit unused and are the slowest. For
+4-beat reads the bridge carries 56.4 Gb/s in all.
 
 Flag rate
 ---------
@@ -1131,7 +1193,10 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
      - Lane reset in mid-traffic, abort and re-enable with ordering checked
        throughout. A flag behind a lost write is dropped (poison), a read lost
        across the reset gets status 2, a read of a poisoned stream status 3,
-       and POISON clears the marks.
+       and POISON clears the marks. A write whose completion arrives after its
+       link's enable bit is cleared is poisoned, and read beats left in the
+       partition when the link went down never reach the fabric after
+       re-enable.
      - R3, R4, R15
    * - ``errors``
      - Request errors (kind 3, long read, wrong last), completions out of
@@ -1151,9 +1216,9 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        released-flag entry, and flags that must not cost fabric transfers.
      - R11, R16, R17, R19, R21
    * - ``reads``
-     - Reads of 1 to 4 beats on all links. Measures read bandwidth against
-       the stated 0.26 beats per cycle for 4-beat reads (within 10%) and
-       checks that beats of a response stay together.
+     - Reads of 1 to 4 beats on all links. Measures read bandwidth for
+       4-beat reads against the stated figure (within 10%) and checks that
+       beats of a response stay together.
      - R13
    * - ``registers``
      - Register map, reset values, RW1C, LINK_ENABLE and LINK_ABORT rules,
@@ -1166,9 +1231,12 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        on a binary code.
      - R7
 
-Other checks cover the rest of the findings. The message model and the
-fence-pipeline model in ``model/murphi`` (``make model``) check order, loss
-and deadlock before the ordering RTL. The latency script measures the release
-path on the layout for a completion that frees one tag, one that frees a run of
-254, and one that frees a released-flag entry (R12, R19). The first synthesis
-gives the per-unit cell count that sets ``EB_DEPTH`` and the outline (R14).
+Each counterexample of the protocol models is also a directed test, listed
+with its setup and outcome in *Protocol models*, section Bench tests from the
+counterexamples. Other checks cover the rest of the findings. The message
+model and the fence-pipeline model in ``model/murphi`` (``make model``) check
+order, loss and deadlock, and both report no error. The latency script
+measures the release path on the layout for a completion that frees one tag,
+one that frees a run of 254, and one that frees a released-flag entry (R12,
+R19). The first synthesis gives the per-unit cell count that sets
+``EB_DEPTH`` and the outline (R14).
