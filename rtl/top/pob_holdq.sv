@@ -29,4 +29,237 @@ module pob_holdq
   input  logic [NUM_LINKS-1:0]      scan_next_passed
 );
 
+  // queue pointers
+  logic [6:0]             head_index;
+  logic [6:0]             write_index;
+  logic [6:0]             read_index;
+  logic                   read;
+  logic                   have_three;
+
+  // third entry, read ahead from the register files
+  logic [63:0]            ram_low;
+  logic [63:0]            ram_high;
+  hold_entry_t            push_copy;
+  logic                   third_from_push;
+  hold_entry_t            third_entry;
+
+  // register next states
+  hold_entry_t            head_entry_next;
+  logic                   head_valid_next;
+  hold_entry_t            next_entry_next;
+  logic                   next_valid_next;
+
+  // passed bits and decisions in flight
+  logic [NUM_LINKS-1:0]   head_bits;
+  logic [NUM_LINKS-1:0]   next_bits;
+  logic [NUM_LINKS-1:0]   head_bits_now;
+  logic [NUM_LINKS-1:0]   next_bits_now;
+  logic [NUM_LINKS-1:0]   head_bits_next;
+  logic [NUM_LINKS-1:0]   next_bits_next;
+  logic [NUM_LINKS-1:0]   push_bits;
+  logic [NUM_LINKS-1:0]   third_bits;
+  logic [NUM_LINKS-1:0]   transport_head;
+  logic [NUM_LINKS-1:0]   transport_next;
+  logic [NUM_LINKS-1:0]   arrive_head;
+  logic [NUM_LINKS-1:0]   arrive_next;
+  logic                   asked_head_to_head;
+  logic                   asked_next_to_head;
+  logic                   asked_next_to_next;
+  logic                   flight_head_to_head;
+  logic                   flight_next_to_head;
+  logic                   flight_next_to_next;
+
+  assign have_three = count > 8'd2;
+
+  // room for the flags and reads in stages 2 and 3
+  assign almost_full = count[7] || (count == 8'd127 && push_valid);
+
+  // Read the entry that will be third after this cycle. Without a pop or a push the word does not change, except
+  // after a read that missed a push at the same edge, which is repeated once.
+  assign read_index = head_index + (pop ? 7'd3 : 7'd2);
+  assign read = pop || push_valid || third_from_push;
+
+  pob_ram_128x64 u_ram_low (
+    .clk(clk),
+    .read(read),
+    .read_addr(read_index),
+    .rdata(ram_low),
+    .write(push_valid),
+    .write_addr(write_index),
+    .wdata(push_entry[63:0])
+  );
+
+  pob_ram_128x64 u_ram_high (
+    .clk(clk),
+    .read(read),
+    .read_addr(read_index),
+    .rdata(ram_high),
+    .write(push_valid),
+    .write_addr(write_index),
+    .wdata(push_entry[127:64])
+  );
+
+  // A read of the address written at the same edge returns the old word, so the pushed entry is kept for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      third_from_push <= 1'b0;
+    end else begin
+      third_from_push <= push_valid && write_index == read_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      push_copy <= push_entry;
+    end
+  end
+
+  assign third_entry = third_from_push ? push_copy : hold_entry_t'({ram_high, ram_low});
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (pop) begin
+        head_index <= head_index + 7'd1;
+      end
+      if (push_valid) begin
+        write_index <= write_index + 7'd1;
+      end
+      count <= count + 8'(push_valid) - 8'(pop);
+    end
+  end
+
+  // move entries up on a pop, fill the first empty register from a push
+  always_comb begin
+    head_entry_next = head_entry;
+    head_valid_next = head_valid;
+    next_entry_next = next_entry;
+    next_valid_next = next_valid;
+    if (pop) begin
+      if (next_valid) begin
+        head_entry_next = next_entry;
+        head_valid_next = 1'b1;
+        if (have_three) begin
+          next_entry_next = third_entry;
+          next_valid_next = 1'b1;
+        end else begin
+          next_entry_next = push_entry;
+          next_valid_next = push_valid;
+        end
+      end else begin
+        head_entry_next = push_entry;
+        head_valid_next = push_valid;
+        next_valid_next = 1'b0;
+      end
+    end else if (!head_valid) begin
+      head_entry_next = push_entry;
+      head_valid_next = push_valid;
+    end else if (!next_valid) begin
+      next_entry_next = push_entry;
+      next_valid_next = push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      next_valid <= next_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_entry <= head_entry_next;
+    next_entry <= next_entry_next;
+  end
+
+  // fences go out straight from the head and next registers
+  assign head_fence_valid = {NUM_LINKS{head_valid && head_entry.fence_valid}};
+  assign head_fence = head_entry.fence;
+  assign next_fence_valid = {NUM_LINKS{next_valid && next_entry.fence_valid}};
+  assign next_fence = next_entry.fence;
+
+  // Each decision comes back two cycles after its fence went out. Track which register holds the entry it was
+  // taken for, so that a decision taken before a pop is credited to the entry that moved up, or to none.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      asked_head_to_head <= 1'b0;
+      asked_next_to_head <= 1'b0;
+      asked_next_to_next <= 1'b0;
+      flight_head_to_head <= 1'b0;
+      flight_next_to_head <= 1'b0;
+      flight_next_to_next <= 1'b0;
+    end else begin
+      asked_head_to_head <= head_valid && !pop;
+      asked_next_to_head <= next_valid && pop;
+      asked_next_to_next <= next_valid && !pop;
+      flight_head_to_head <= asked_head_to_head && !pop;
+      flight_next_to_head <= (asked_next_to_head && !pop) || (asked_next_to_next && pop);
+      flight_next_to_next <= asked_next_to_next && !pop;
+    end
+  end
+
+  // register the decisions once more for the transport from the slices
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transport_head <= '0;
+      transport_next <= '0;
+    end else begin
+      transport_head <= scan_head_passed;
+      transport_next <= scan_next_passed;
+    end
+  end
+
+  assign arrive_head = ({NUM_LINKS{flight_head_to_head}} & transport_head)
+                     | ({NUM_LINKS{flight_next_to_head}} & transport_next);
+  assign arrive_next = {NUM_LINKS{flight_next_to_next}} & transport_next;
+
+  assign head_bits_now = head_bits | arrive_head;
+  assign next_bits_now = next_bits | arrive_next;
+
+  // the head can leave in the cycle its last decision arrives
+  assign head_passed = head_valid && (&head_bits_now);
+
+  // An entry without a valid fence has passed on every link from the start.
+  assign push_bits = {NUM_LINKS{!push_entry.fence_valid}};
+  assign third_bits = {NUM_LINKS{!third_entry.fence_valid}};
+
+  // passed bits move with their entry
+  always_comb begin
+    head_bits_next = head_bits_now;
+    next_bits_next = next_bits_now;
+    if (pop) begin
+      if (next_valid) begin
+        head_bits_next = next_bits_now;
+        next_bits_next = have_three ? third_bits : push_bits;
+      end else begin
+        head_bits_next = push_bits;
+      end
+    end else if (!head_valid) begin
+      head_bits_next = push_bits;
+    end else if (!next_valid) begin
+      next_bits_next = push_bits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_bits <= '0;
+      next_bits <= '0;
+    end else begin
+      head_bits <= head_bits_next;
+      next_bits <= next_bits_next;
+    end
+  end
+
+  // queue discipline
+  assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst) !(push_valid && !pop && count[7]));
+
 endmodule

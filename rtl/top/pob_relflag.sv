@@ -23,4 +23,82 @@ module pob_relflag
   output logic [3:0]                used
 );
 
+  localparam int ENTRIES = RELEASED_FLAG_ENTRIES;
+
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0]       entry_valid_next;
+  logic [ENTRIES-1:0][8:0]  entry_stream;
+  logic [ENTRIES-1:0][1:0]  entry_link;
+  logic [ENTRIES-1:0][7:0]  entry_tag;
+  logic [ENTRIES-1:0]       own_completion;
+  logic [ENTRIES-1:0]       freed;
+  logic [ENTRIES-1:0]       free_slot;
+  logic [ENTRIES-1:0]       taken;
+  logic [ENTRIES-1:0]       hit;
+  logic [3:0]               used_next;
+
+  // free on the entry's own completion or on the abort of its link
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      own_completion[e] = cpl_accepted[entry_link[e]] && cpl_accepted_tag[entry_link[e]] == entry_tag[e];
+      freed[e] = own_completion[e] || abort_free[entry_link[e]];
+    end
+  end
+
+  // insert into the lowest free entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_slot[e] = !entry_valid[e];
+    end
+    taken = free_slot & (~free_slot + 1'b1);
+  end
+
+  assign entry_valid_next = (entry_valid & ~freed) | (taken & {ENTRIES{insert_valid}});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (insert_valid && taken[e]) begin
+        entry_stream[e] <= insert_stream;
+        entry_link[e] <= insert_link;
+        entry_tag[e] <= insert_tag;
+      end
+    end
+  end
+
+  // count the entries from the next state, so that used is a register
+  always_comb begin
+    used_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      used_next = used_next + 4'(entry_valid_next[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used <= '0;
+    end else begin
+      used <= used_next;
+    end
+  end
+
+  // stream lookup
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit[e] = entry_valid[e] && entry_stream[e] == query_stream;
+    end
+  end
+
+  assign query_hit = |hit;
+
+  // the release logic never inserts into a full table
+  assert property (@(posedge clk) disable iff (rst) !(insert_valid && entry_valid == '1));
+
 endmodule
