@@ -1,0 +1,139 @@
+// Link allocation counters
+
+module pob_alloc
+  import pob_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // fabric lane, write header at stage 2
+  input  logic [NUM_LINKS-1:0]       write_take,
+  input  logic [3:0]                 write_beats,
+
+  // release lane, stage 2
+  input  logic [NUM_LINKS-1:0]       release_take,
+  input  logic                       release_flag,
+  input  logic [2:0]                 release_beats,
+
+  // shared rows seen at stage 4
+  input  logic [NUM_LINKS-1:0]       row_refund,
+
+  // returns
+  input  logic [NUM_LINKS-1:0]       tx_credit_return,
+  input  logic [NUM_LINKS-1:0]       read_credit_return,
+  input  logic [NUM_LINKS-1:0]       read_entry_return,
+  input  logic [NUM_LINKS-1:0]       load_return_valid,
+  input  logic [NUM_LINKS-1:0][3:0]  load_return_beats,
+  input  logic [NUM_LINKS-1:0]       abort_retire,
+  input  logic [NUM_LINKS-1:0][7:0]  retire_ptr,
+
+  output logic [NUM_LINKS-1:0][7:0]  alloc_ptr,
+  output logic [NUM_LINKS-1:0]       tag_free,
+  output logic [NUM_LINKS-1:0][4:0]  rows,
+  output logic [NUM_LINKS-1:0][3:0]  read_credits,
+  output logic [NUM_LINKS-1:0][3:0]  read_entries,
+  output logic [NUM_LINKS-1:0][11:0] load
+);
+
+  logic [NUM_LINKS-1:0]       tag_take;
+  logic [NUM_LINKS-1:0]       read_take;
+  logic [NUM_LINKS-1:0][4:0]  rows_base;
+  logic [NUM_LINKS-1:0][4:0]  rows_next;
+  logic [NUM_LINKS-1:0][3:0]  credits_next;
+  logic [NUM_LINKS-1:0][3:0]  entries_next;
+  logic [NUM_LINKS-1:0][11:0] load_base;
+  logic [NUM_LINKS-1:0][11:0] load_next;
+  logic [NUM_LINKS-1:0][7:0]  in_flight;
+
+  // Returns are added to every candidate first and the late take signals only select, to keep
+  // the link choice off the adders.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      tag_take[l] = write_take[l] || (release_take[l] && release_flag);
+      read_take[l] = release_take[l] && !release_flag;
+
+      rows_base[l] = rows[l] + 5'(tx_credit_return[l]) + 5'(row_refund[l]);
+      if (write_take[l]) begin
+        rows_next[l] = rows_base[l] - 5'(write_beats);
+      end else if (release_take[l]) begin
+        rows_next[l] = rows_base[l] - 5'd1;
+      end else begin
+        rows_next[l] = rows_base[l];
+      end
+
+      credits_next[l] = read_credits[l] + 4'(read_credit_return[l]);
+      entries_next[l] = read_entries[l] + 4'(read_entry_return[l]);
+      if (read_take[l]) begin
+        credits_next[l] = credits_next[l] - 4'(release_beats);
+        entries_next[l] = entries_next[l] - 4'd1;
+      end
+
+      load_base[l] = load[l] - (load_return_valid[l] ? 12'(load_return_beats[l]) : 12'd0);
+      if (write_take[l]) begin
+        load_next[l] = load_base[l] + 12'(write_beats);
+      end else begin
+        load_next[l] = load_base[l];
+      end
+    end
+  end
+
+  // The free-tag flag is registered against the R of this cycle, one cycle old when it is used.
+  // R only moves forward, so the flag can only be late, never wrong.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      in_flight[l] = alloc_ptr[l] - retire_ptr[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_free <= '1;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        tag_free[l] <= tag_take[l] ? (in_flight[l] < 8'hFE) : (in_flight[l] != 8'hFF);
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        alloc_ptr[l] <= '0;
+        rows[l] <= 5'(TX_ROWS);
+        read_credits[l] <= 4'(RDC_BEATS);
+        read_entries[l] <= 4'(READ_TABLE_ENTRIES);
+        load[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (tag_take[l]) begin
+          alloc_ptr[l] <= alloc_ptr[l] + 8'd1;
+        end
+        rows[l] <= rows_next[l];
+        if (abort_retire[l]) begin
+          read_credits[l] <= 4'(RDC_BEATS);
+          read_entries[l] <= 4'(READ_TABLE_ENTRIES);
+          load[l] <= '0;
+        end else begin
+          read_credits[l] <= credits_next[l];
+          read_entries[l] <= entries_next[l];
+          load[l] <= load_next[l];
+        end
+      end
+    end
+  end
+
+  // check the allocation side against underflow and the fixed sizes
+  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst) !(write_take[l] && release_take[l]));
+    assert property (@(posedge clk) disable iff (rst) !(write_take[l]) || (rows[l] >= 5'(write_beats)));
+    assert property (@(posedge clk) disable iff (rst) !release_take[l] || rows[l] >= 5'd1);
+    assert property (@(posedge clk) disable iff (rst) !read_take[l] || (read_credits[l] >= 4'(release_beats) && read_entries[l] != 4'd0));
+    assert property (@(posedge clk) disable iff (rst) rows[l] <= 5'(TX_ROWS));
+    assert property (@(posedge clk) disable iff (rst) read_credits[l] <= 4'(RDC_BEATS));
+    assert property (@(posedge clk) disable iff (rst) read_entries[l] <= 4'(READ_TABLE_ENTRIES));
+    assert property (@(posedge clk) disable iff (rst) !(load_return_valid[l]) || (load[l] >= 12'(load_return_beats[l])));
+  end
+
+endmodule

@@ -1,0 +1,231 @@
+// Fence table
+
+module pob_fence
+  import pob_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  output logic                      sweep,
+
+  // stage 2
+  input  logic                      read_request,
+  input  logic                      read_valid,
+  input  logic                      read_taken,
+  input  logic [8:0]                read_stream,
+  output logic                      hold,
+
+  // stage 3
+  input  logic                      update_valid,
+  input  logic [1:0]                update_link,
+  input  logic [7:0]                update_tag,
+  input  logic [NUM_LINKS-1:0][7:0] issue_ptr,
+  output logic                      fence_valid,
+  output logic [NUM_LINKS-1:0][7:0] fence,
+
+  output logic                      parity_error
+);
+
+  // word without parity: [32] valid, [31:0] one tag per link
+  localparam int WORD_BITS = 33;
+
+  logic [7:0]                 sweep_index;
+
+  logic                       lookup_valid;
+  logic [8:0]                 lookup_stream;
+
+  logic                       update_pending;
+  logic [8:0]                 update_stream;
+  logic [WORD_BITS-1:0]       update_word;
+
+  logic [1:0]                 buffer_valid;
+  logic [1:0][7:0]            buffer_index;
+  logic [1:0][WORD_BITS-1:0]  buffer_word;
+
+  logic [1:0]                 ram_enable;
+  logic [1:0]                 ram_write;
+  logic [1:0][7:0]            ram_addr;
+  logic [1:0][33:0]           ram_wdata;
+  logic [1:0][33:0]           ram_rdata;
+
+  logic [33:0]                read_word;
+  logic                       read_bad;
+  logic                       from_update;
+  logic                       from_buffer;
+  logic [WORD_BITS-1:0]       replacement;
+  logic [WORD_BITS-1:0]       current;
+  logic [WORD_BITS-1:0]       merged;
+
+  // clear sweep after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweep) begin
+      sweep_index <= sweep_index + 8'd1;
+      if (sweep_index == 8'hFF) begin
+        sweep <= 1'b0;
+      end
+    end
+  end
+
+  // Hold stages 1 and 2 when the buffer of the read's bank keeps another stream's word and a new
+  // write-back is due, because the bank then needs both a write and a read in this cycle.
+  assign hold = read_request
+             && update_pending
+             && (update_stream[0] == read_stream[0])
+             && buffer_valid[read_stream[0]]
+             && (buffer_index[read_stream[0]] != update_stream[8:1]);
+
+  // bank access: sweep, read, buffered write-back, direct write-back
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ram_enable[b] = 1'b0;
+      ram_write[b] = 1'b0;
+      ram_addr[b] = read_stream[8:1];
+      ram_wdata[b] = '0;
+      if (sweep) begin
+        ram_enable[b] = 1'b1;
+        ram_write[b] = 1'b1;
+        ram_addr[b] = sweep_index;
+      end else if (read_valid && read_stream[0] == 1'(b)) begin
+        ram_enable[b] = 1'b1;
+      end else if (buffer_valid[b]) begin
+        ram_enable[b] = 1'b1;
+        ram_write[b] = 1'b1;
+        ram_addr[b] = buffer_index[b];
+        ram_wdata[b] = {^buffer_word[b], buffer_word[b]};
+      end else if (update_pending && update_stream[0] == 1'(b)) begin
+        ram_enable[b] = 1'b1;
+        ram_write[b] = 1'b1;
+        ram_addr[b] = update_stream[8:1];
+        ram_wdata[b] = {^update_word, update_word};
+      end
+    end
+  end
+
+  // write-back buffers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_pending && update_stream[0] == 1'(b)) begin
+          if ((read_valid && read_stream[0] == 1'(b)) || buffer_valid[b]) begin
+            buffer_valid[b] <= 1'b1;
+          end
+        end else if (!(read_valid && read_stream[0] == 1'(b))) begin
+          buffer_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (update_pending && update_stream[0] == 1'(b)) begin
+        buffer_index[b] <= update_stream[8:1];
+        buffer_word[b] <= update_word;
+      end
+    end
+  end
+
+  pob_ram_256x34 u_even (
+    .clk(clk),
+    .enable(ram_enable[0]),
+    .write(ram_write[0]),
+    .addr(ram_addr[0]),
+    .wdata(ram_wdata[0]),
+    .rdata(ram_rdata[0])
+  );
+
+  pob_ram_256x34 u_odd (
+    .clk(clk),
+    .enable(ram_enable[1]),
+    .write(ram_write[1]),
+    .addr(ram_addr[1]),
+    .wdata(ram_wdata[1]),
+    .rdata(ram_rdata[1])
+  );
+
+  // stage 3 lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= read_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken) begin
+      lookup_stream <= read_stream;
+    end
+  end
+
+  // A word with bad parity is replaced by the last published tag of every link, so the request
+  // waits for all writes outstanding now.
+  always_comb begin
+    replacement[32] = 1'b1;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      replacement[8*l +: 8] = issue_ptr[l] - 8'd1;
+    end
+  end
+
+  // take the youngest word the bank has not received yet
+  assign read_word = ram_rdata[lookup_stream[0]];
+  assign read_bad = ^read_word;
+  assign from_update = update_pending && (update_stream == lookup_stream);
+  assign from_buffer = buffer_valid[lookup_stream[0]] && (buffer_index[lookup_stream[0]] == lookup_stream[8:1]);
+
+  always_comb begin
+    if (from_update) begin
+      current = update_word;
+    end else if (from_buffer) begin
+      current = buffer_word[lookup_stream[0]];
+    end else if (read_bad) begin
+      current = replacement;
+    end else begin
+      current = read_word[WORD_BITS-1:0];
+    end
+  end
+
+  assign fence_valid = current[32];
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      fence[l] = current[8*l +: 8];
+    end
+  end
+
+  // put a posted write's own tag into its link's field
+  always_comb begin
+    merged = current;
+    merged[32] = 1'b1;
+    merged[8*update_link +: 8] = update_tag;
+  end
+
+  // stage 4 write-back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_pending <= 1'b0;
+      parity_error <= 1'b0;
+    end else begin
+      update_pending <= update_valid;
+      parity_error <= lookup_valid && !from_update && !from_buffer && read_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      update_stream <= lookup_stream;
+      update_word <= merged;
+    end
+  end
+
+  // check the buffer rules
+  assert property (@(posedge clk) disable iff (rst) !update_valid || lookup_valid);
+  assert property (@(posedge clk) disable iff (rst) !(read_valid && update_pending && read_stream[0] == update_stream[0] && buffer_valid[update_stream[0]]) || buffer_index[update_stream[0]] == update_stream[8:1]);
+  assert property (@(posedge clk) disable iff (rst) !sweep || !read_valid && !update_pending);
+  assert property (@(posedge clk) disable iff (rst) !read_taken || read_valid);
+
+endmodule
