@@ -165,11 +165,20 @@ module pob_scan (
   assign retire_ptr = retire;
   assign issue_ptr = issue;
 
-  // the one-hot copies always match R
-  assert property (@(posedge clk) disable iff (rst) !(octet_select != 32'd1 << retire[7:3]));
-  assert property (@(posedge clk) disable iff (rst) !(bit_select != 8'd1 << retire[2:0]));
+  // The one-hot copies always match R. Checking starts at the first reset, since
+  // the retimed reset reaches this unit a few cycles after the pin.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(octet_select != 32'd1 << retire[7:3]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bit_select != 8'd1 << retire[2:0]));
 
   // Publication comes in allocation order, so the tag must equal I.
-  assert property (@(posedge clk) disable iff (rst) !(publish_valid && publish_tag != issue));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(publish_valid && publish_tag != issue));
 
 endmodule
