@@ -170,9 +170,17 @@ module pob_regs
     .q(req_seen)
   );
 
+  // Register reg_rst on its own clock before it crosses, so that the crossing
+  // starts at a flip-flop and not at the port's 3.5 ns budget.
+  logic reg_rst_flag;
+
+  always_ff @(posedge reg_clk) begin
+    reg_rst_flag <= reg_rst;
+  end
+
   pob_sync u_reg_rst_sync (
     .clk(clk),
-    .d(reg_rst),
+    .d(reg_rst_flag),
     .q(reg_rst_seen)
   );
 

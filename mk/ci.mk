@@ -1,0 +1,79 @@
+# Continuous integration
+
+CI_BUILD := $(BUILD)/ci
+CI_SIGNOFF := signoff
+CI_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+CI_LINK_PLACED := $(BUILD)/pob_link/placed.odb
+comma := ,
+
+# Set CI_MUTANTS=1 once the bench passes, so that mutants join the bench runs.
+CI_MUTANTS ?= 0
+CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+CI_STEPS := ci-lock ci-link-bench ci-top-bench ci-link-place ci-link-early ci-top-early \
+  check-floorplan check-floorplan-fails
+
+.PHONY: ci $(CI_STEPS)
+
+# Run every step, even after a failure, and fail at the end if any step failed.
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/summary.txt
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started at $$(date +%T)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf 'ci %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/summary.txt; \
+	done; \
+	echo "ci: summary"; \
+	cat $(CI_BUILD)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
+	echo "CI PASS"
+
+# locked limits
+ci-lock:
+	$(CI_SIGNOFF) lock
+
+# sources and bench
+ci-link-bench:
+	$(CI_SIGNOFF) run signoff/pob_link.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_BUILD)/pob_link_bench
+
+ci-top-bench:
+	$(CI_SIGNOFF) run signoff/pob_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_BUILD)/pob_top_bench
+
+# partition through global placement
+ci-link-place:
+	$(MAKE) --no-print-directory link-place
+
+# constraints and taps before routing
+ci-link-early:
+	@test -f $(CI_LINK_PLACED) || { echo "ci-link-early: no placed partition in $(CI_LINK_PLACED)"; exit 1; }
+	$(CI_SIGNOFF) run signoff/pob_link.toml --early $(CI_LINK_PLACED) -j $(THREADS) --out $(CI_BUILD)/pob_link_early
+
+ci-top-early:
+	$(MAKE) --no-print-directory views top-synth
+	$(CI_SIGNOFF) run signoff/pob_top.toml --early $(BUILD)/pob_top/synth.v -D link_views=$(BUILD)/pob_link/views \
+	  -j $(THREADS) --out $(CI_BUILD)/pob_top_early
+
+# floorplan and scan targets
+check-floorplan:
+	@test -f $(CI_LINK_PLACED) || { echo "check-floorplan: no placed partition in $(CI_LINK_PLACED)"; exit 1; }
+	@mkdir -p $(CI_BUILD)
+	CHECK_DB=$(CI_LINK_PLACED) $(CI_OPENROAD) -log $(CI_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on a partition whose issue pin was moved to the south edge.
+check-floorplan-fails:
+	@test -f $(CI_LINK_PLACED) || { echo "check-floorplan-fails: no placed partition in $(CI_LINK_PLACED)"; exit 1; }
+	@mkdir -p $(CI_BUILD)/floorplan_fault
+	CHECK_SOURCE=$(CI_LINK_PLACED) CHECK_DB=$(CI_BUILD)/floorplan_fault/wrong_side.odb \
+	  $(CI_OPENROAD) -log $(CI_BUILD)/floorplan_fault/case.log tests/cases/floorplan_wrong_side.tcl
+	@if CHECK_DB=$(CI_BUILD)/floorplan_fault/wrong_side.odb $(CI_OPENROAD) \
+	    -log $(CI_BUILD)/floorplan_fault/check.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-fails: the check passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep -q "^FAIL core_pins: .*iss_hdr_valid on south" $(CI_BUILD)/floorplan_fault/check.log || \
+	  { echo "check-floorplan-fails: the check failed, but not on the moved pin"; exit 1; }
+	@grep "^FAIL core_pins" $(CI_BUILD)/floorplan_fault/check.log
+	@echo "check-floorplan-fails: the wrong-side pin was caught as expected"

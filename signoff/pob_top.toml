@@ -1,0 +1,111 @@
+# pob_top sign-off configuration
+
+include = "signoff/pob_top.limits.toml"
+design = "design.json"
+
+# layout folders, which -D layout=... and -D link_views=... point at another build
+[vars]
+layout = "build/pob_top"
+link_views = "build/pob_link/views"
+
+[files]
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
+
+# SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# hardened link partition
+[[macro]]
+name = "pob_link"
+lef = "$link_views/pob_link.lef"
+gds = "$link_views/pob_link.gds"
+lib = { slow = "$link_views/pob_link_ss.lib", typical = "$link_views/pob_link_tt.lib", fast = "$link_views/pob_link_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pob_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pob_top.shift.sdc"]
+
+# The kit's statetable for the clock gate does not simulate, so the bench and netlists use this model.
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t_L.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
+
+# port budgets
+# core_rst comes from the die's reset controller across the die and gets the fabric ports' 590 ps
+[[timing.port]]
+name = ["core_rst"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+# linkN_tx_rst comes from the PHY beside the lane pins and keeps the lane inputs' timing
+[[timing.port]]
+name = ["link*_tx_rst"]
+modes = ["func"]
+input_ns = [0.1, 0.8]
+
+# scan_out carries no data in func, so its delay only keeps the pin timed until the chains reach it
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+# the tester drives and strobes the scan ports at half the 10 ns scan period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# in shift every other port is driven and strobed on the scan clock like the scan ports
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_regs*port_req*", "*u_regs*done*"]
+modes = ["func"]
+reason = "request and acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst"]
+modes = ["func"]
+reason = "retimed core reset forwarded to the reg side of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_regs*reg_rst_flag*"]
+modes = ["func"]
+reason = "reg_rst, registered on reg_clk, forwarded to the core side of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_regs*hold_write*", "*u_regs*hold_addr*", "*u_regs*hold_wdata*", "*u_regs*read_hold*"]
+modes = ["func"]
+reason = "register write flag, address, write data and read data, held stable while the handshake is in flight"
