@@ -483,7 +483,12 @@ high for a control word.
      - receive error (``sts_error[1]``), deskew returns to search
 
 The far end sends idles and markers on all four lanes at the same word
-position and a marker at least once every 64 flits. A flit is four data words
+position and a marker at least once every 64 flits. A marker stands only
+between completions, never between a read completion's header and its last
+data flit, because each marker also restarts the completion framing. This is
+how the partition recovers from a flit lost in a lane reset or a full buffer.
+A marker inside a read completion ends it and counts as a bad flit
+(``sts_error[1]``). A flit is four data words
 at one position, lane L carrying bits [32L+31:32L]. The partition aligns on
 the first marker seen on all four lanes after any reset of the link or after
 ``cfg_enable`` rises, and checks each later marker.

@@ -7,7 +7,7 @@ LINK_TEST_RTL := rtl/link/pob_gray_ptr.sv rtl/link/pob_gray_decode.sv rtl/link/p
   rtl/link/pob_link_rdc.sv rtl/link/pob_link_tx.sv rtl/link/pob_link.sv
 LINK_TEST_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v
 LINK_TEST_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
-LINK_TEST_DEPTHS := 16 8 20
+LINK_TEST_DEPTHS := 8 10 20
 
 .PHONY: link-test link-gray link-gray-binary link-tb link-synth-check
 
@@ -45,17 +45,17 @@ $(LINK_TEST_BUILD)/link_tb_%/link_tb: tests/unit/link_tb.sv $(LINK_TEST_COMMON) 
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 link-tb: $(foreach depth,$(LINK_TEST_DEPTHS),$(LINK_TEST_BUILD)/link_tb_$(depth)/link_tb)
-	@echo "link_tb at EB_DEPTH 16, lane clocks +300 ppm"
-	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_16/link_tb +ppm=300 +verilator+seed+1,$(LINK_TEST_BUILD)/link_tb_16/fast.log)
-	@echo "link_tb at EB_DEPTH 16, lane clocks -300 ppm"
-	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_16/link_tb +ppm=-300 +verilator+seed+2,$(LINK_TEST_BUILD)/link_tb_16/slow.log)
+	@echo "link_tb at EB_DEPTH 10, lane clocks +300 ppm"
+	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_10/link_tb +ppm=300 +verilator+seed+1,$(LINK_TEST_BUILD)/link_tb_10/fast.log)
+	@echo "link_tb at EB_DEPTH 10, lane clocks -300 ppm"
+	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_10/link_tb +ppm=-300 +verilator+seed+2,$(LINK_TEST_BUILD)/link_tb_10/slow.log)
 	@echo "link_tb at EB_DEPTH 8, lane clocks -300 ppm"
 	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_8/link_tb +ppm=-300 +verilator+seed+3,$(LINK_TEST_BUILD)/link_tb_8/run.log)
 	@echo "link_tb at EB_DEPTH 20, lane clocks +300 ppm"
 	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_20/link_tb +ppm=300 +verilator+seed+4,$(LINK_TEST_BUILD)/link_tb_20/run.log)
 
 # synthesis check, cells and flip-flops per unit
-LINK_TEST_SYNTH_DEPTH ?= 16
+LINK_TEST_SYNTH_DEPTH ?= 10
 
 link-synth-check: $(LINK_TEST_COMMON) $(LINK_TEST_RTL) tests/unit/link_synth.tcl
 	@mkdir -p $(LINK_TEST_BUILD)/synth_$(LINK_TEST_SYNTH_DEPTH)

@@ -2,7 +2,7 @@
 
 module pob_link #(
   // even, 8 to 24
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
