@@ -1,0 +1,362 @@
+# Floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Spread pins evenly along a die edge between x0 and x1, on track, cycling through the layers.
+proc spread_pins {names edge x0 x1 layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set y [expr {$edge eq "south" ? [ord::dbu_to_microns [$die yMin]] : [ord::dbu_to_microns [$die yMax]]}]
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($x1 - $x0) / $count}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set x [snap_to_track $layer [expr {$x0 + ($index + 0.5) * $step}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+proc snap_to_track {layer x} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set origin [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+  set pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+  return [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
+}
+
+proc port_names {pattern} {
+  set names [list]
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc instances_of {master_name} {
+  set names [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# read the netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach view $macro_views {
+  read_lef $platform/lef/$view.lef
+}
+foreach view $block_views {
+  read_lef $view.lef
+}
+read_verilog $build/synth.v
+link_design $design
+read_constraints
+check_constraints
+
+# Count the area as it will be after the scan swap, since the outline must hold scan flip-flops.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+    incr flop_count
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "synthesized cells: %d instances, %d flip-flops, %.1f um2 at scan, %.1f um2 of macros" \
+  [llength [$block getInsts]] $flop_count $cell_area $macro_area]
+
+# Count cells and flip-flops per unit, by the first two levels of the instance name.
+file mkdir $build/reports
+set units [dict create]
+foreach inst [$block getInsts] {
+  set path [split [$inst getName] /]
+  set twin [scan_twin [[$inst getMaster] getName]]
+  foreach depth {1 2} {
+    if {[llength $path] <= $depth} {
+      set unit [expr {$depth == 1 ? "(top level)" : ""}]
+    } else {
+      set unit [join [lrange $path 0 [expr {$depth - 1}]] /]
+    }
+    if {$unit eq ""} {
+      continue
+    }
+    dict incr units "$unit cells"
+    if {$twin ne ""} {
+      dict incr units "$unit flops"
+    }
+  }
+}
+set report [open $build/reports/units.rpt w]
+puts $report [format "%-48s %8s %8s" unit cells flops]
+foreach key [lsort -dictionary [dict keys $units "* cells"]] {
+  set unit [string range $key 0 end-6]
+  set flops [expr {[dict exists $units "$unit flops"] ? [dict get $units "$unit flops"] : 0}]
+  puts $report [format "%-48s %8d %8d" $unit [dict get $units $key] $flops]
+}
+puts $report [format "%-48s %8d %8d" total [llength [$block getInsts]] $flop_count]
+close $report
+puts [exec cat $build/reports/units.rpt]
+
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+
+if {$design eq "pob_link"} {
+
+  # draw the outline
+  # The core holds the scan area plus 10% growth at 58%, drawn 84 wide by 106 tall.
+  set core_area [expr {$cell_area * 1.10 / 0.58}]
+  set core_width [snap_up [expr {sqrt($core_area * 84.0 / 106.0)}] [expr {20 * $site_width}]]
+  set core_height [snap_up [expr {$core_area / $core_width}] [expr {4 * $row_height}]]
+  set margin 1.08
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+  puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (%.0f um2)" \
+    $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}]]
+
+  # place lane pins
+  # Each lane sits in its own quarter of the south edge with its clock pin at the centre.
+  set quarter [expr {$die_width / 4.0}]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set data [port_names rx_data_${lane}*]
+    set half [expr {[llength $data] / 2}]
+    set group [concat [lrange $data 0 [expr {$half - 1}]] [port_names rx_ctrl_${lane}] \
+      [port_names rx_clk_${lane}] [port_names rx_rst_${lane}] [lrange $data $half end]]
+    set centre [expr {($lane + 0.5) * $quarter}]
+    spread_pins $group south [expr {$centre - 0.3 * $quarter}] [expr {$centre + 0.3 * $quarter}] M3
+  }
+
+  # place transmit pins
+  # Transmit pins share the middle half of the south edge on M5, above the lane pins on M3.
+  set data [port_names tx_data*]
+  set half [expr {[llength $data] / 2}]
+  set group [concat [lrange $data 0 [expr {$half - 1}]] [port_names tx_valid] [port_names tx_head] \
+    [port_names tx_clk] [port_names tx_rst] [lrange $data $half end]]
+  spread_pins $group south [expr {0.25 * $die_width}] [expr {0.75 * $die_width}] M5
+
+  # place core pins
+  set group [concat [port_names rdc_*] [port_names cpl_*] [port_names sts_*] \
+    [port_names core_rst] [port_names core_clk] [port_names cfg_*] \
+    [port_names scan_*] [port_names test_mode] [port_names iss_hdr*] [port_names iss_data*]]
+  spread_pins $group north [expr {0.04 * $die_width}] [expr {0.96 * $die_width}] {M3 M5}
+
+} else {
+
+  # measure the partition
+  set link_master [$db findMaster pob_link]
+  set link_width [ord::dbu_to_microns [$link_master getWidth]]
+  set link_height [ord::dbu_to_microns [$link_master getHeight]]
+  set channel 12.0
+  set margin 1.08
+  set core_width [snap_up [expr {4 * $link_width + 3 * $channel}] $site_width]
+
+  # draw the outline
+  # The band above the partitions holds the centre SRAM stack, hold queue under fence bank, with a
+  # 16 um strip under the north edge for the port registers.
+  set fence_master [$db findMaster fakeram7_256x34]
+  set hold_master [$db findMaster fakeregfile_128x64]
+  set sram_gap 4.0
+  set port_strip 16.0
+  set band [expr {[ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap + \
+    [ord::dbu_to_microns [$fence_master getHeight]] + $sram_gap + $port_strip}]
+  set core_height [snap_up [expr {max($core_width / 2.0 - 2 * $margin, $link_height + $channel + $band)}] \
+    [expr {4 * $row_height}]]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+  puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+  # place partitions
+  # Partitions sit flush with the core's south edge, 12 um apart, and are never mirrored.
+  for {set link 0} {$link < 4} {incr link} {
+    set x [expr {$margin + $link * ($link_width + $channel)}]
+    place_macro -macro_name u_link$link -location [list $x $margin] -orientation R0 -exact
+  }
+  set band_bottom [expr {$margin + $link_height + $channel}]
+
+  # place trackers
+  # Each tracker sits above its partition, on the side away from the centre, pins facing inward.
+  set trackers [instances_of fakeram7_256x32]
+  if {[llength $trackers] != 4} {
+    stage_fail "expected four write trackers, found [llength $trackers]"
+  }
+  set sram_width [ord::dbu_to_microns [[$db findMaster fakeram7_256x32] getWidth]]
+  for {set link 0} {$link < 4} {incr link} {
+    set tracker [lindex $trackers $link]
+    set left [expr {$margin + $link * ($link_width + $channel)}]
+    if {$link < 2} {
+      place_macro -macro_name $tracker -location [list [expr {$left + 4.0}] $band_bottom] -orientation MY -exact
+    } else {
+      set x [expr {$left + $link_width - 4.0 - $sram_width}]
+      place_macro -macro_name $tracker -location [list $x $band_bottom] -orientation R0 -exact
+    }
+  }
+
+  # place centre column
+  # Fence banks and hold-queue halves stand in two columns over the channel between
+  # partitions 1 and 2, the left column mirrored so that every pin faces the centre logic.
+  set centre [expr {$die_width / 2.0}]
+  set gap 24.0
+  set fence_banks [instances_of fakeram7_256x34]
+  set hold_halves [instances_of fakeregfile_128x64]
+  set fence_even [lsearch -inline -glob $fence_banks *even*]
+  set fence_odd [lsearch -inline -glob $fence_banks *odd*]
+  set hold_low [lsearch -inline -glob $hold_halves *low*]
+  set hold_high [lsearch -inline -glob $hold_halves *high*]
+  if {[llength $fence_banks] != 2 || [llength $hold_halves] != 2 ||
+      "" in [list $fence_even $fence_odd $hold_low $hold_high]} {
+    stage_fail "expected fence banks even and odd and hold-queue halves low and high"
+  }
+  set fence_width [ord::dbu_to_microns [$fence_master getWidth]]
+  set hold_width [ord::dbu_to_microns [$hold_master getWidth]]
+  set hold_bottom $band_bottom
+  set fence_bottom [expr {$band_bottom + [ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap}]
+  place_macro -macro_name $hold_low -orientation MY -exact \
+    -location [list [expr {$centre - $gap / 2 - $hold_width}] $hold_bottom]
+  place_macro -macro_name $hold_high -orientation R0 -exact \
+    -location [list [expr {$centre + $gap / 2}] $hold_bottom]
+  place_macro -macro_name $fence_even -orientation MY -exact \
+    -location [list [expr {$centre - $gap / 2 - $fence_width}] $fence_bottom]
+  place_macro -macro_name $fence_odd -orientation R0 -exact \
+    -location [list [expr {$centre + $gap / 2}] $fence_bottom]
+
+  # place link pins
+  # Each lane and transmit pin of a link lies on the south edge straight under its partition pin.
+  set die_bottom 0.0
+  for {set link 0} {$link < 4} {incr link} {
+    set inst [$block findInst u_link$link]
+    set origin_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    foreach port [port_names link${link}_*] {
+      set net [$block findNet $port]
+      if {$net eq "NULL"} {
+        stage_fail "no net on port $port"
+      }
+      set placed 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            set x [expr {$origin_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+            set layer [[$box getTechLayer] getName]
+            place_pin -pin_name $port -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
+            set placed 1
+            break
+          }
+          break
+        }
+      }
+      if {!$placed} {
+        stage_fail "port $port does not reach u_link$link"
+      }
+    }
+  }
+
+  # place fabric and register pins
+  set group [concat [port_names fab_rsp_*] [port_names reg_*] [port_names core_rst] [port_names core_clk] \
+    [port_names scan_*] [port_names test_mode] [port_names fab_req_*]]
+  spread_pins $group north [expr {$centre - 0.3 * $die_width}] [expr {$centre + 0.3 * $die_width}] {M3 M5}
+
+  # block M7 stripes
+  # The first third of every 9.6 um of M7, counted from the core's edge as the M7 straps are, is
+  # blocked across the outline and kept for the die's fabric buses.
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set pitch 9.6
+  set width [expr {$pitch / 3.0}]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set x [expr {$margin - $pitch}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+    set x0 [expr {max(0, round($x * $dbu))}]
+    set x1 [expr {min(round($die_width * $dbu), round(($x + $width) * $dbu))}]
+    if {$x1 > $x0} {
+      odb::dbObstruction_create $block $m7 $x0 0 $x1 [expr {round($die_height * $dbu)}]
+    }
+  }
+}
+
+# check pins
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [llength [$bterm getBPins]] == 0} {
+    stage_fail "pin [$bterm getName] is not placed"
+  }
+}
+
+# split tie cells
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_${primary_tag}/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_${primary_tag}/H]
+
+# Unplace the tie cells, which repair_tie_fanout drops onto their load pins, inside macros too.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# insert taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_${primary_tag} \
+  -endcap_master TAPCELL_ASAP7_75t_${primary_tag} -halo_width_x 2 -halo_width_y 2
+
+# check macros
+set macros [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    stage_fail "macro [$inst getName] lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    stage_fail "macro [$inst getName] has orientation [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      stage_fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+puts "macros: [llength $macros] placed legally"
+
+write_db $build/floorplan.odb
+puts "floorplan: wrote $build/floorplan.odb"

@@ -1,0 +1,78 @@
+# Power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/scan.odb
+set block [ord::get_db_block]
+
+# connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "pob_link"} {
+
+  # build the partition grid
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+} else {
+
+  # build the top grid
+  # M7 straps stand in the two thirds of each 9.6 um pitch that the fabric blockages leave free.
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 9.6 -offset 4.8 -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Space the V6 cuts 45 nm apart or more, as the deck's V6 spacing rule wants.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # connect the partitions
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pob_link -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # ring the SRAMs
+  define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
+    -cells {fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64}
+  add_pdn_ring -grid srams -layers {M4 M5} -widths 0.216 -spacings 0.12 -core_offsets 0.48
+  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+  add_pdn_connect -grid srams -layers {M4 M5}
+  add_pdn_connect -grid srams -layers {M5 M6}
+}
+
+pdngen
+
+# check supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} result]} {
+    stage_fail "supply $net is not connected: $result"
+  }
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$unconnected > 0} {
+  stage_fail "$unconnected supply pins are unconnected"
+}
+puts "supplies: VDD and VSS connected"
+
+write_db $build/pdn.odb
+puts "power grid: wrote $build/pdn.odb"

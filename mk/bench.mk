@@ -1,0 +1,50 @@
+# Top-level testbench
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_PERIOD_NS := 1.176
+BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers
+
+BENCH_RTL := rtl/common/pob_pkg.sv \
+  $(filter-out rtl/common/pob_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/link/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)) \
+  $(sort $(wildcard rtl/macros/*.sv)) \
+  $(sort $(wildcard tb/cells/*.v))
+
+BENCH_TB := tb/pob_tb_pkg.sv \
+  tb/pob_tb_check_pkg.sv \
+  tb/pob_tb_partner.sv \
+  tb/pob_tb_fabric.sv \
+  tb/pob_tb_software.sv \
+  tb/pob_tb_tests.sv \
+  tb/pob_tb.sv
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_DIR)/obj/Vpob_tb
+
+$(BENCH_DIR)/obj/Vpob_tb: $(BENCH_RTL) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pob_tb \
+	  --build-jobs 2 -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+# Each run passes when its last line of its own output is BENCH PASS; Verilator's report lines
+# start with "- " and are left out of that test.
+bench: $(BENCH_DIR)/obj/Vpob_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    printf 'bench %-14s PASS %6.1f s\n' $$run $$seconds; \
+	  else \
+	    printf 'bench %-14s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 ERROR $(BENCH_DIR)/$$run.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
+	exit $$failed

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,record
+link-s1,pob_link,synthesis,,,,,,5592.4,,36790,link-s2.rst
+link-s2,pob_link,synthesis,,,,,,4944.3,,26310,link-s2.rst
+link-p1,pob_link,detailed placement,-150.2,-745.4,-4935.1,,0,6577.8,53.8,38567,link-p1.rst
+link-p2,pob_link,detailed placement,30.8,0.0,11.2,0.0993,0,6447.8,53.8,36715,link-p1.rst
+link-p3,pob_link,detailed placement,62.9,0.0,10.7,0.0983,0,5985.0,54.1,28593,link-p4.rst
+link-p4,pob_link,detailed placement,62.9,0.0,10.7,0.0983,0,5985.0,54.1,28593,link-p4.rst
+top-p1,pob_top,detailed placement,-2547.8,-2547.8,8.8,0.0995,0,62759.9,60.6,84192,top-p1.rst

@@ -1,0 +1,1391 @@
+// Testbench runs
+
+module pob_tb_tests (
+  input  logic        core_clk,
+  input  logic        reg_clk,
+  output logic        reg_rst,
+  output logic        reg_req,
+  input  logic        reg_ack,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pob_pkg::*;
+  import pob_tb_pkg::*;
+  import pob_tb_check_pkg::*;
+
+  // rates that the runs must reach, per 1000 core cycles
+  localparam int WORKLOAD_FLOOR = 1000;
+  localparam int SHORT_WRITE_FLOOR = 745;
+  localparam int ONE_BANK_FLOOR = 475;
+  localparam int READ_BEAT_FLOOR = 234;
+  localparam int RELEASE_MIX_FLOOR = 990;
+
+  // end-to-end release latency may grow by this much when one completion frees a long run
+  localparam real RELEASE_SLACK_NS = 12.0;
+
+  pob_tb_software u_software (
+    .reg_clk(reg_clk),
+    .reg_rst(reg_rst),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_LINK_ENABLE = 16'h0004;
+  localparam logic [15:0] REG_LINK_ABORT = 16'h0008;
+  localparam logic [15:0] REG_LINK_STATE = 16'h000C;
+  localparam logic [15:0] REG_ERROR_STATUS = 16'h0010;
+  localparam logic [15:0] REG_POISON = 16'h0014;
+  localparam logic [15:0] REG_HOLD_COUNT = 16'h0018;
+
+  // common steps
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay * 1ns);
+  endtask
+
+  task automatic wait_resets_done();
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = core_in_reset || reg_in_reset;
+      for (int n = 0; n < LINKS; n++) begin
+        busy |= tx_in_reset[n];
+        for (int l = 0; l < LANES; l++) busy |= rx_in_reset[n][l];
+      end
+    end while (busy);
+  endtask
+
+  task automatic bring_up(input logic [3:0] mask);
+    wait_resets_done();
+    note($sformatf("resets released, enabling links %b", mask));
+    u_software.enable_links(mask);
+    note("links up");
+  endtask
+
+  function automatic void traffic(int offer, int flags, int reads, int write_min, int write_max, int read_min,
+                                  int read_max, int first_stream, int streams);
+    offer_percent = offer;
+    flag_per_mille = flags;
+    read_per_mille = reads;
+    write_len_min = write_min;
+    write_len_max = write_max;
+    read_len_min = read_min;
+    read_len_max = read_max;
+    stream_base = first_stream;
+    stream_count = streams;
+  endfunction
+
+  function automatic void latency(int link, real write_min, real write_max, real read_min, real read_max);
+    for (int n = 0; n < LINKS; n++) begin
+      if (link < 0 || link == n) begin
+        write_latency_min_ns[n] = write_min;
+        write_latency_max_ns[n] = write_max;
+        read_latency_min_ns[n] = read_min;
+        read_latency_max_ns[n] = read_max;
+      end
+    end
+  endfunction
+
+  function automatic void push(int kind, int stream, int len_m1, int wrong_last = 0);
+    directed_t d;
+    d.kind = kind;
+    d.stream = stream;
+    d.len_m1 = len_m1;
+    d.wrong_last = wrong_last;
+    d.keep = 1;
+    directed_queue.push_back(d);
+  endfunction
+
+  // a directed request whose serial is not needed later
+  function automatic void send(int kind, int stream, int len_m1);
+    push(kind, stream, len_m1);
+    directed_queue[directed_queue.size() - 1].keep = 0;
+  endfunction
+
+  task automatic take_serials(input int count, output int unsigned serials [$]);
+    real start;
+    start = $realtime;
+    serials.delete();
+    while (serials.size() < count) begin
+      if (directed_serials.size() > 0) begin
+        serials.push_back(directed_serials.pop_front());
+      end else begin
+        @(posedge core_clk);
+        if ($realtime - start > 20000.0) begin
+          fail($sformatf("only %0d of %0d directed requests were offered", serials.size(), count));
+          return;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit is_seen(int unsigned serial);
+    return requests.exists(serial) && requests[serial].seen_link >= 0;
+  endfunction
+
+  function automatic bit is_performed(int unsigned serial);
+    return requests.exists(serial) && requests[serial].performed;
+  endfunction
+
+  function automatic bit is_answered(int unsigned serial);
+    return requests.exists(serial) && requests[serial].responded;
+  endfunction
+
+  task automatic wait_seen(input int unsigned serial, input real timeout_ns);
+    real start;
+    start = $realtime;
+    while (!is_seen(serial)) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s not delivered within %0.0f ns", describe_serial(serial), timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_performed(input int unsigned serial, input real timeout_ns);
+    real start;
+    start = $realtime;
+    while (!is_performed(serial)) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s not completed within %0.0f ns", describe_serial(serial), timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(input int unsigned serial, input real timeout_ns);
+    real start;
+    start = $realtime;
+    while (!is_answered(serial)) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s not answered within %0.0f ns", describe_serial(serial), timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string describe_serial(int unsigned serial);
+    if (!requests.exists(serial)) return $sformatf("request #%0d (not accepted)", serial);
+    return describe(serial);
+  endfunction
+
+  function automatic bit partners_idle();
+    for (int n = 0; n < LINKS; n++) begin
+      if (completions_pending[n] != 0 && !hold_completions[n] && !lose_completions[n]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // stop traffic and wait until every request has settled
+  task automatic settle(input real timeout_ns = 30000.0);
+    real start;
+    random_traffic = 0;
+    start = $realtime;
+    while (!fabric_idle) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail("fabric requests still waiting to be accepted");
+        return;
+      end
+    end
+    forever begin
+      wait_ns(100.0);
+      if (unresolved_count() == 0 && partners_idle()) break;
+      if (partners_idle() && $realtime - progress_ns > 800.0) break;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%0d requests still open:%s", unresolved_count(), describe_open(4)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle_and_check(input bit after_abort);
+    int low;
+    int high;
+    int dropped;
+    logic [31:0] status;
+    settle();
+    resolve(low, high, dropped);
+    if (after_abort) u_software.check_poison(low, high);
+    u_software.error_status(status);
+    if (dropped > 0 && !status[16]) fail($sformatf("%0d flags dropped, ERROR_STATUS[16] clear", dropped));
+    note($sformatf("settled: %0d requests, %0d held checked, %0d reads answered, poison %0d..%0d, %0d flags dropped",
+                   accepted_requests, held_checked, reads_answered, low, high, dropped));
+  endtask
+
+  // pointers and loads of idle links
+  task automatic check_idle(input logic [3:0] mask);
+    logic [31:0] data;
+    u_software.expect_read(REG_HOLD_COUNT, 32'h0, 32'hFF, "HOLD_COUNT when idle");
+    for (int n = 0; n < LINKS; n++) begin
+      if (!mask[n]) continue;
+      u_software.read(u_software.link_ptrs(n), data);
+      if (data[7:0] != data[15:8] || data[15:8] != data[23:16]) begin
+        fail($sformatf("LINK_PTRS_%0d = %h on an idle link", n, data));
+      end
+      u_software.expect_read(u_software.link_load(n), 32'h0, 32'hFFF, $sformatf("LINK_LOAD_%0d when idle", n));
+    end
+  endtask
+
+  task automatic measure(input int warmup, input int window, output real per_kcycle, output real beats_per_kcycle);
+    measure_start_cycle = core_cycle + longint'(warmup);
+    measure_end_cycle = measure_start_cycle + longint'(window);
+    measured_transfers = 0;
+    measured_response_beats = 0;
+    while (core_cycle < measure_end_cycle + 1) @(posedge core_clk);
+    per_kcycle = real'(measured_transfers) * 1000.0 / real'(window);
+    beats_per_kcycle = real'(measured_response_beats) * 1000.0 / real'(window);
+  endtask
+
+  task automatic wait_header(input int link, input real timeout_ns);
+    longint unsigned headers_before;
+    real start;
+    headers_before = tagged_headers[link];
+    start = $realtime;
+    while (tagged_headers[link] == headers_before) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("no header on link %0d", link));
+        return;
+      end
+    end
+  endtask
+
+  task automatic take_down_by_lane(input int link, input int lane, input int cycles);
+    link_down_start(link);
+    rx_reset_request[link][lane] = cycles;
+    wait (rx_reset_request[link][lane] == 0);
+    wait (!rx_in_reset[link][lane]);
+    u_software.wait_down(link);
+  endtask
+
+  task automatic take_down_by_transmit(input int link, input int cycles);
+    link_down_start(link);
+    tx_reset_request[link] = cycles;
+    wait (tx_reset_request[link] == 0);
+    wait (!tx_in_reset[link]);
+    u_software.wait_down(link);
+  endtask
+
+  task automatic recover(input int link);
+    u_software.abort_link(link);
+    u_software.enable_links(4'(1) << link);
+  endtask
+
+  task automatic recover_links(input logic [3:0] mask);
+    for (int n = 0; n < LINKS; n++) if (mask[n]) u_software.abort_link(n);
+    u_software.enable_links(mask);
+  endtask
+
+  task automatic core_reset_now(input int cycles);
+    core_reset_request = cycles;
+    wait (core_reset_request == 0);
+    wait (!core_in_reset);
+  endtask
+
+  task automatic release_holds();
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 0;
+  endtask
+
+  // workload: one transfer offered per cycle, posted writes of 4 to 8 beats on 64 streams, one flag
+  // in 20 transfers and one read in 40 (R9, R10, R21)
+  task automatic run_workload();
+    real rate;
+    real beats;
+    bring_up(4'hF);
+    traffic(100, 218, 109, 3, 7, 0, 3, 0, 64);
+    random_traffic = 1;
+    measure(2000, 10000, rate, beats);
+    $display("FIGURE accepted_beats_per_kcycle %0.1f", rate);
+    note($sformatf("%0d transfers in 10000 cycles, %0.1f response beats per 1000 cycles", measured_transfers, beats));
+    if (rate < WORKLOAD_FLOOR) fail($sformatf("workload accepted %0.1f transfers per 1000 cycles", rate));
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // ordering: many streams, many flags and reads, completion latency from 20 to 400 ns, paused
+  // partners, unused header fields filled (ordering rules, R17, R20)
+  task automatic run_ordering();
+    bring_up(4'hF);
+    latency(-1, 20.0, 400.0, 20.0, 400.0);
+    for (int n = 0; n < LINKS; n++) idle_percent[n] = 10;
+    traffic(85, 180, 100, 0, 7, 0, 3, 0, 48);
+    gap_percent = 10;
+    response_ready_percent = 70;
+    junk_fields = 1;
+    random_traffic = 1;
+    for (int round = 0; round < 5; round++) begin
+      int paused;
+      wait_ns(1000.0);
+      paused = random_range(0, LINKS - 1);
+      hold_completions[paused] = 1;
+      wait_ns(400.0);
+      hold_completions[paused] = 0;
+
+      // flags of one stream back to back, and of two streams
+      send(0, 60, 3);
+      send(1, 60, 0);
+      send(1, 60, 0);
+      send(2, 60, 1);
+      send(1, 61 + round, 0);
+      note($sformatf("round %0d, %0d held requests checked", round, held_checked));
+    end
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // short_writes: one-beat writes at full offered load over both fence banks and in one, back to
+  // back in one bank with a flag behind each stream, and ten to a rejoined empty link (R6, R9, R18)
+  task automatic run_short_writes();
+    real rate;
+    real beats;
+    int unsigned serials [$];
+    int on_link0;
+    bring_up(4'hF);
+    traffic(100, 0, 0, 0, 0, 0, 0, 0, 256);
+    random_traffic = 1;
+    measure(1000, 4000, rate, beats);
+    $display("FIGURE short_writes_per_kcycle %0.1f", rate);
+    note($sformatf("%0.1f one-beat writes per 1000 cycles over both banks", rate));
+    if (rate < SHORT_WRITE_FLOOR) fail($sformatf("one-beat writes accepted at %0.1f per 1000 cycles", rate));
+
+    // even streams only, so every write uses the same fence bank
+    stream_stride = 2;
+    traffic(100, 0, 0, 0, 0, 0, 0, 0, 128);
+    measure(500, 3000, rate, beats);
+    note($sformatf("%0.1f one-beat writes per 1000 cycles in one bank", rate));
+    if (rate < ONE_BANK_FLOOR) fail($sformatf("one-bank writes accepted at %0.1f per 1000 cycles", rate));
+    stream_stride = 1;
+
+    // one bank back to back with a flag behind each stream, and streams 0, 2, 0, 2
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 8; s += 2) send(0, 8 * round + s, 0);
+      for (int s = 0; s < 8; s += 2) send(1, 8 * round + s, 0);
+      wait_ns(200.0);
+    end
+    for (int round = 0; round < 4; round++) begin
+      send(0, 0, 0);
+      send(0, 2, 0);
+      send(0, 0, 0);
+      send(0, 2, 0);
+      send(1, 0, 0);
+      send(1, 2, 0);
+      wait_ns(200.0);
+    end
+    settle_and_check(0);
+
+    // load links 1 to 3 while link 0 is out
+    note("link 0 out, others loaded");
+    u_software.disable_link(0);
+    u_software.abort_link(0);
+    for (int n = 1; n < LINKS; n++) hold_completions[n] = 1;
+    for (int i = 0; i < 120; i++) push(0, 300 + i % 60, 0);
+    take_serials(120, serials);
+    foreach (serials[i]) wait_seen(serials[i], 5000.0);
+
+    // the rejoined link takes ten back-to-back one-beat writes
+    u_software.enable_links(4'b0001);
+    for (int i = 0; i < 10; i++) push(0, 100 + i, 0);
+    take_serials(10, serials);
+    foreach (serials[i]) wait_seen(serials[i], 5000.0);
+    on_link0 = 0;
+    foreach (serials[i]) if (requests[serials[i]].seen_link == 0) on_link0++;
+    note($sformatf("%0d of 10 one-beat writes went to the rejoined link", on_link0));
+    if (on_link0 != 10) fail($sformatf("only %0d of 10 writes went to the empty link", on_link0));
+    release_holds();
+    settle_and_check(1);
+    check_idle(4'hF);
+  endtask
+
+  // reset_each: every reset alone in mid-traffic, with an access in the first cycle after it, a
+  // stale completion after core reset, transmit resets during 8-beat writes (R1, R4, R5)
+  task automatic run_reset_each();
+    logic [31:0] data;
+    logic [31:0] status;
+    bring_up(4'hF);
+    traffic(90, 100, 30, 0, 7, 0, 3, 0, 128);
+    random_traffic = 1;
+    wait_ns(1500.0);
+
+    // core reset; a register read issued during it completes only afterwards
+    note("core reset");
+    random_traffic = 0;
+    send(0, 7, 1);
+    fork
+      core_reset_now(200);
+      begin
+        wait (core_in_reset);
+        wait_ns(40.0);
+        u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID read across core reset");
+        if (core_in_reset) fail("register read finished during core reset");
+      end
+    join
+    check_reset_values();
+    wait (last_ready_delay > 0 || failed);
+    note($sformatf("fab_req_ready rose %0d cycles after core reset", last_ready_delay));
+    if (last_ready_delay > 320) fail($sformatf("fab_req_ready low for %0d cycles after core reset", last_ready_delay));
+
+    // stale completions from before the reset are counted and dropped
+    u_software.enable_links(4'hF);
+    injections[0].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 77, len_m1: 0, status: 0});
+    injections[1].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 9, len_m1: 1, status: 0});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[4]) fail("stale write completion after core reset not counted");
+    if (!status[13]) fail("stale read completion after core reset not counted");
+    u_software.clear_errors(32'h2010);
+    random_traffic = 1;
+    wait_ns(1000.0);
+
+    // register reset in the middle of an access
+    note("register reset");
+    u_software.reset_mid_access(0, REG_LINK_STATE, 32'h0, 2, 6, REG_LINK_ENABLE, data);
+    if (data[3:0] != 4'hF) fail($sformatf("LINK_ENABLE reads %h after register reset", data));
+    wait_ns(300.0);
+
+    // every lane reset alone, one link after another, then the four links recovered together
+    for (int l = 0; l < LANES; l++) begin
+      for (int n = 0; n < LINKS; n++) take_down_by_lane(n, (l + n) % LANES, 10);
+      recover_links(4'hF);
+      note($sformatf("lane resets of round %0d done", l));
+      wait_ns(200.0);
+    end
+
+    // every transmit reset alone, during an 8-beat write; the other links keep running
+    traffic(90, 50, 10, 7, 7, 0, 3, 0, 128);
+    for (int n = 0; n < LINKS; n++) begin
+      longint unsigned transfers_before;
+      int rate;
+      wait_ns(300.0);
+      while (open_write_flits[n] < 6) @(posedge core_clk);
+      transfers_before = accepted_transfers;
+      link_down_start(n);
+      tx_reset_request[n] = 10;
+      wait_cycles(600);
+      rate = int'((accepted_transfers - transfers_before) * 1000 / 600);
+      note($sformatf("transmit reset on link %0d during a write, %0d transfers per 1000 cycles meanwhile", n, rate));
+      if (rate < 400) fail($sformatf("other links slowed to %0d transfers per 1000 cycles", rate));
+      u_software.wait_down(n);
+      recover(n);
+    end
+
+    settle_and_check(1);
+    u_software.clear_poison_marks();
+    traffic(90, 100, 30, 0, 7, 0, 3, 0, 128);
+    random_traffic = 1;
+    wait_ns(1000.0);
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // registers that core reset leaves at 0
+  task automatic check_reset_values();
+    u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID");
+    u_software.expect_read(REG_LINK_ENABLE, 32'h0, 32'hFFFF_FFFF, "LINK_ENABLE after reset");
+    u_software.expect_read(REG_LINK_ABORT, 32'h0, 32'hFFFF_FFFF, "LINK_ABORT after reset");
+    u_software.expect_read(REG_LINK_STATE, 32'h0, 32'hFFFF_FFFF, "LINK_STATE after reset");
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF, "ERROR_STATUS after reset");
+    u_software.expect_read(REG_POISON, 32'h0, 32'hFFFF_FFFF, "POISON after reset");
+    u_software.expect_read(REG_HOLD_COUNT, 32'h0, 32'hFFFF_FFFF, "HOLD_COUNT after reset");
+    for (int n = 0; n < LINKS; n++) begin
+      u_software.expect_read(u_software.link_ptrs(n), 32'h0, 32'hFFFF_FFFF, $sformatf("LINK_PTRS_%0d after reset", n));
+      u_software.expect_read(u_software.link_load(n), 32'h0, 32'hFFFF_FFFF, $sformatf("LINK_LOAD_%0d after reset", n));
+      u_software.expect_read(u_software.link_latency(n), 32'h0, 32'hFFFF_FFFF,
+                             $sformatf("LINK_LATENCY_%0d after reset", n));
+      u_software.expect_read(u_software.link_count(n), 32'h0, 32'hFFFF_FFFF, $sformatf("LINK_COUNT_%0d after reset", n));
+    end
+  endtask
+
+  // reset_min: resets at their minimum length, swept over the cycles of a transfer between clocks,
+  // alone and all together (R1)
+  task automatic run_reset_min();
+    logic [31:0] data;
+    int unsigned serials [$];
+    bring_up(4'hF);
+    latency(-1, 20.0, 120.0, 20.0, 60.0);
+    traffic(80, 100, 30, 0, 7, 0, 3, 0, 64);
+
+    // core reset in each cycle behind an 8-beat write
+    for (int offset = 0; offset < 10; offset++) begin
+      random_traffic = 1;
+      wait_ns(150.0);
+      random_traffic = 0;
+      push(0, 400 + offset, 7);
+      take_serials(1, serials);
+      while (!requests.exists(serials[0])) @(posedge core_clk);
+      wait_cycles(offset);
+      core_reset_now(16);
+      u_software.enable_links(4'hF);
+      note($sformatf("core reset %0d cycles after a write, ready after %0d cycles", offset, last_ready_delay));
+    end
+
+    // lane reset in each lane cycle after a completion leaves the partner, four links a round
+    random_traffic = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        int offset;
+        real sent;
+        offset = 4 * round + link;
+        sent = last_completion_ns[link];
+        while (last_completion_ns[link] == sent) @(posedge core_clk);
+        wait_ns(2.0 * offset);
+        take_down_by_lane(link, (offset * 3 + 1) % LANES, 8);
+      end
+      recover_links(4'hF);
+      note($sformatf("lane resets 0 to %0d lane cycles after a completion done", 4 * round + 3));
+    end
+
+    // transmit reset in each transmit cycle after a header, four links a round
+    traffic(80, 100, 30, 7, 7, 0, 3, 0, 64);
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        wait_header(link, 5000.0);
+        wait_ns(2.0 * (4 * round + link));
+        take_down_by_transmit(link, 8);
+      end
+      recover_links(4'hF);
+      note($sformatf("transmit resets 0 to %0d cycles after a header done", 4 * round + 3));
+    end
+    settle_and_check(1);
+    u_software.clear_poison_marks();
+
+    // register reset in each cycle of an access
+    for (int offset = 0; offset < 8; offset++) begin
+      u_software.reset_mid_access(offset % 2 == 1, offset % 2 == 1 ? REG_LINK_ENABLE : REG_ID, 32'hF, offset, 4,
+                                  REG_LINK_ENABLE, data);
+      if (data[3:0] != 4'hF) fail($sformatf("LINK_ENABLE reads %h after register reset", data));
+    end
+    note("register resets done");
+
+    // every reset together, from a random point in traffic
+    traffic(80, 100, 30, 0, 7, 0, 3, 0, 64);
+    random_traffic = 1;
+    wait_ns(random_real(200.0, 800.0));
+    note("all resets together");
+    core_reset_request = 16;
+    reg_reset_request = 4;
+    for (int n = 0; n < LINKS; n++) begin
+      tx_reset_request[n] = 8;
+      for (int l = 0; l < LANES; l++) rx_reset_request[n][l] = 8;
+    end
+    wait_resets_done();
+    u_software.enable_links(4'hF);
+    wait_ns(1500.0);
+    settle_and_check(1);
+    check_idle(4'hF);
+  endtask
+
+  // link_abort: lane reset with completions held, including a read, a released flag and a flag
+  // held by another link; the clear procedure; an ignored abort; a transmit reset during an 8-beat
+  // write; the enable cleared in traffic with read beats left in the partition (R3, R4, R5, R15)
+  task automatic run_link_abort();
+    int unsigned serials [$];
+    int unsigned read_lost;
+    int unsigned flag_held;
+    int unsigned read_clear;
+    int unsigned flag_free;
+    int unsigned flag_cleared;
+    longint unsigned transfers_before;
+    int rate;
+    logic [31:0] status;
+    int state;
+    bit up;
+    bit usable;
+
+    // requests parked on link 0 with its completions held
+    bring_up(4'b0001);
+    latency(-1, 20.0, 150.0, 20.0, 80.0);
+    hold_completions[0] = 1;
+    push(0, 100, 7);
+    push(2, 101, 3);
+    push(0, 102, 3);
+    push(1, 103, 0);
+    take_serials(4, serials);
+    read_lost = serials[1];
+    foreach (serials[i]) wait_seen(serials[i], 3000.0);
+
+    // a second write of stream 100 on link 1, slow to complete, then the flag behind both
+    u_software.enable_links(4'b1110);
+    hold_completions[1] = 1;
+    push(0, 100, 0);
+    push(1, 100, 0);
+    take_serials(2, serials);
+    flag_held = serials[1];
+    wait_seen(serials[0], 3000.0);
+    if (requests[serials[0]].seen_link != 1) fail("second write of stream 100 not on link 1");
+    traffic(60, 100, 30, 0, 7, 0, 3, 0, 64);
+    random_traffic = 1;
+    wait_ns(600.0);
+
+    // lane reset takes link 0 down and its held completions are lost
+    note("lane reset on link 0 with completions held");
+    take_down_by_lane(0, 1, 10);
+    u_software.abort_link(0);
+    wait_answered(read_lost, 3000.0);
+    if (requests[read_lost].response_status != 2) begin
+      fail($sformatf("read lost in the lane reset answered with status %0d", requests[read_lost].response_status));
+    end
+
+    // clear procedure: a read of stream 100 waits behind the held flag; reads and flags of the
+    // streams lost with the write and with the released flag follow
+    note("requests of poisoned streams behind a held flag");
+    random_traffic = 0;
+    push(2, 100, 0);
+    push(2, 102, 0);
+    push(2, 103, 0);
+    push(1, 103, 0);
+    push(1, 200, 0);
+    take_serials(5, serials);
+    read_clear = serials[0];
+    flag_free = serials[4];
+    wait_ns(300.0);
+    if (is_answered(read_clear)) fail("read left the hold queue ahead of an older held flag");
+    hold_completions[1] = 0;
+    for (int i = 0; i < 3; i++) begin
+      wait_answered(serials[i], 3000.0);
+      if (requests[serials[i]].response_status != 3) begin
+        fail($sformatf("%s not answered with status 3", describe(serials[i])));
+      end
+    end
+    wait_performed(flag_free, 3000.0);
+    if (is_seen(flag_held) || is_seen(serials[3])) fail("flag of a poisoned stream delivered");
+    u_software.error_status(status);
+    if (!status[16]) fail("ERROR_STATUS[16] clear after flags of poisoned streams");
+    settle_and_check(1);
+    u_software.clear_errors(32'h1_0000);
+    u_software.clear_poison_marks();
+
+    // the stream flows again after the clear
+    push(1, 100, 0);
+    take_serials(1, serials);
+    flag_cleared = serials[0];
+    wait_performed(flag_cleared, 3000.0);
+    u_software.enable_links(4'b0001);
+    random_traffic = 1;
+    wait_ns(600.0);
+
+    // an abort of a link that is not down is ignored
+    u_software.write(REG_LINK_ABORT, 32'h2);
+    u_software.link_state(1, state, up, usable);
+    if (state != 1 || !usable) fail($sformatf("abort of an active link changed its state to %0d", state));
+    u_software.error_status(status);
+    if (status[1]) fail("abort of an active link was counted");
+
+    // transmit reset in the middle of an 8-beat write on link 1; the other links keep going
+    traffic(90, 50, 10, 7, 7, 0, 3, 0, 64);
+    wait_ns(300.0);
+    while (open_write_flits[1] < 6) @(posedge core_clk);
+    note("transmit reset on link 1 during an 8-beat write");
+    transfers_before = accepted_transfers;
+    link_down_start(1);
+    tx_reset_request[1] = 10;
+    wait_cycles(600);
+    rate = int'((accepted_transfers - transfers_before) * 1000 / 600);
+    note($sformatf("%0d transfers per 1000 cycles after the transmit reset", rate));
+    if (rate < 400) fail($sformatf("other links slowed to %0d transfers per 1000 cycles", rate));
+    u_software.wait_down(1);
+    recover(1);
+
+    // software clears the enable of link 2 while read beats wait in its partition
+    note("enable of link 2 cleared in traffic");
+    traffic(70, 100, 150, 0, 7, 0, 3, 0, 64);
+    wait_ns(400.0);
+    response_ready_percent = 0;
+    wait_ns(200.0);
+    u_software.disable_link(2);
+    u_software.write(REG_LINK_ABORT, 32'h4);
+    response_ready_percent = 100;
+    u_software.wait_state(2, 0, 0, 5000.0);
+    link_abort(2);
+    u_software.clear_errors(32'h4);
+    u_software.enable_links(4'b0100);
+    wait_ns(800.0);
+    settle_and_check(1);
+    u_software.clear_poison_marks();
+    random_traffic = 1;
+    wait_ns(800.0);
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // errors: request errors, completions out of window and duplicated, unrequested and stale read
+  // completions, a full read buffer, bad flits, an unknown control word and a misplaced marker (R3, R4)
+  task automatic run_errors();
+    logic [31:0] status;
+    int unsigned serials [$];
+    int tag;
+    int state;
+    bit up;
+    bit usable;
+    int full_link;
+    int per_link [LINKS];
+    bring_up(4'hF);
+    latency(-1, 20.0, 120.0, 20.0, 60.0);
+    traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
+    reads_outstanding_max = 16;
+    junk_fields = 1;
+    rtag_busy[200] = 1;
+    rtag_busy[201] = 1;
+    random_traffic = 1;
+    wait_ns(800.0);
+
+    // unused header fields, and a flag's len_m1, are not request errors
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'h1_FFFF, "ERROR_STATUS under clean traffic");
+
+    // completer error in a read completion
+    for (int n = 0; n < LINKS; n++) read_error_next[n] = 2;
+    while (completer_errors == 0) @(posedge core_clk);
+    note("completer error answered");
+
+    // long read: dropped with no response
+    push(2, 20, 5);
+    take_serials(1, serials);
+    wait_ns(400.0);
+    if (is_seen(serials[0]) || is_answered(serials[0])) fail("read with len_m1 5 was carried");
+    u_software.error_status(status);
+    if (!status[12]) fail("read with len_m1 5 not counted as a request error");
+    u_software.clear_errors(32'h1000);
+
+    // reserved kind and wrong last
+    send(3, 9, 0);
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[12]) fail("reserved request kind not counted");
+    u_software.clear_errors(32'h1000);
+    push(0, 10, 3, 1);
+    push(0, 11, 3, 2);
+    push(1, 10, 0, 2);
+    push(0, 12, 2);
+    take_serials(4, serials);
+    foreach (serials[i]) wait_performed(serials[i], 3000.0);
+    u_software.error_status(status);
+    if (!status[12]) fail("wrong last not counted");
+    u_software.clear_errors(32'h1000);
+
+    // duplicate write completion
+    duplicate_next[0] = 1;
+    while (duplicate_next[0]) @(posedge core_clk);
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[4]) fail("duplicate completion on link 0 not counted");
+    u_software.clear_errors(32'h10);
+
+    // completion outside the window
+    tag = (last_tag[1] + 128) % 256;
+    injections[1].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: tag, len_m1: 0, status: 0});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[5]) fail("out-of-window completion on link 1 not counted");
+    u_software.clear_errors(32'h20);
+
+    // unrequested read completion, sent while no read is outstanding so that the buffer has room
+    read_per_mille = 0;
+    while (reads_outstanding > 0) @(posedge core_clk);
+    injections[3].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 200, len_m1: 1, status: 0});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[13]) fail("unrequested read completion not counted");
+    u_software.clear_errors(32'h2000);
+
+    // read completion that finds the read buffer full; one-beat reads refill every credit that a
+    // beat returns when it moves on into the blocked response merge
+    settle();
+    response_ready_percent = 0;
+    for (int i = 0; i < 64; i++) push(2, i, 0);
+    take_serials(64, serials);
+    wait_ns(1500.0);
+    per_link = '{default: 0};
+    foreach (serials[i]) if (requests.exists(serials[i]) && requests[serials[i]].read_sent) per_link[requests[serials[i]].seen_link]++;
+    full_link = 3;
+    if (per_link[full_link] < 8) fail($sformatf("only %0d reads completed on link %0d", per_link[full_link], full_link));
+    injections[full_link].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 201, len_m1: 0, status: 0});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[8 + full_link]) begin
+      fail($sformatf("read completion into the full buffer of link %0d not reported (ERROR_STATUS %h)", full_link, status));
+    end
+    if (status[13]) fail("read completion dropped at a full buffer was matched at the top");
+    response_ready_percent = 100;
+    foreach (serials[i]) wait_answered(serials[i], 3000.0);
+    u_software.clear_errors(32'h1_FFFF);
+
+    // bad flits are dropped and leave the link up
+    traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
+    random_traffic = 1;
+    injections[2].push_back('{kind: INJECT_BAD_FLIT, lane: 0, tag: 0, len_m1: 0, status: 0});
+    injections[2].push_back('{kind: INJECT_BAD_FLIT, lane: 0, tag: 0, len_m1: 0, status: 3});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[10]) fail("bad flits on link 2 not counted");
+    u_software.link_state(2, state, up, usable);
+    if (state != 1 || !usable) fail("link 2 left service after a bad flit");
+    u_software.clear_errors(32'h400);
+
+    // unknown control word and misplaced marker lose alignment
+    note("unknown control word on link 3 lane 1");
+    link_down_start(3);
+    injections[3].push_back('{kind: INJECT_BAD_CONTROL, lane: 1, tag: 0, len_m1: 0, status: 0});
+    u_software.wait_down(3);
+    u_software.error_status(status);
+    if (!status[11]) fail("unknown control word on link 3 not counted");
+    recover(3);
+    note("marker missing on link 1 lane 2");
+    link_down_start(1);
+    injections[1].push_back('{kind: INJECT_MISALIGNED_MARKER, lane: 2, tag: 0, len_m1: 0, status: 0});
+    u_software.wait_down(1);
+    u_software.error_status(status);
+    if (!status[9]) fail("misplaced marker on link 1 not counted");
+    recover(1);
+    wait_ns(500.0);
+    settle_and_check(1);
+    u_software.clear_poison_marks();
+    u_software.clear_errors(32'h1_FFFF);
+
+    // stale completions after a core reset
+    note("stale completions after core reset");
+    core_reset_now(20);
+    u_software.enable_links(4'b0001);
+    injections[0].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 77, len_m1: 0, status: 0});
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 5, len_m1: 0, status: 0});
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[4]) fail("stale write completion after core reset not counted");
+    if (!status[13]) fail("stale read completion after core reset not counted");
+    for (int i = 0; i < 4; i++) begin
+      push(0, 3, i);
+      push(1, 3, 0);
+    end
+    take_serials(8, serials);
+    foreach (serials[i]) wait_performed(serials[i], 3000.0);
+    wait_ns(200.0);
+    u_software.expect_read(u_software.link_ptrs(0), 32'h08_0808, 32'hFF_FFFF, "LINK_PTRS_0 after eight tags");
+    u_software.enable_links(4'b1110);
+    random_traffic = 1;
+    wait_ns(1000.0);
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // wrap: two links at 255 tags with a held flag, a drained link after its first lap with a flag
+  // right behind, and a completion that frees a run of 254 (R2, R8, R12)
+  task automatic run_wrap();
+    int unsigned serials [$];
+    int unsigned flag;
+    int unsigned first;
+    real waited;
+    real single;
+    real run;
+    bit on_link [LINKS];
+
+    // fill links 0 and 1
+    bring_up(4'b0011);
+    latency(-1, 20.0, 300.0, 20.0, 60.0);
+    hold_completions[0] = 1;
+    hold_completions[1] = 1;
+    for (int i = 0; i < 510; i++) push(0, i % 64, 0);
+    push(1, 5, 0);
+    take_serials(511, serials);
+    flag = serials[510];
+    while (!(tags_outstanding[0] == 255 && tags_outstanding[1] == 255)) begin
+      @(posedge core_clk);
+      if (failed) return;
+    end
+    note("255 tags in flight on links 0 and 1");
+    on_link = '{default: 0};
+    for (int i = 0; i < 510; i++) begin
+      if (requests[serials[i]].stream == 5 && requests[serials[i]].seen_link >= 0) begin
+        on_link[requests[serials[i]].seen_link] = 1;
+      end
+    end
+    if (!on_link[0] || !on_link[1]) note("flag stream has writes on one link only");
+
+    // completions return while new writes keep both links issuing
+    traffic(100, 0, 0, 0, 0, 0, 0, 100, 100);
+    random_traffic = 1;
+    release_holds();
+    wait_seen(flag, 10000.0);
+    waited = requests[flag].seen_ns - dependency_done_ns(flag);
+    note($sformatf("held flag released %0.1f ns after its last write completed", waited));
+    if (waited > 1500.0) fail($sformatf("held flag waited %0.1f ns after its writes completed", waited));
+    settle_and_check(0);
+
+    // link 0 alone, drained after its first lap
+    u_software.disable_link(1);
+    u_software.abort_link(1);
+    if (tagged_headers[0] < 256) fail("link 0 has not completed a lap");
+    latency(0, 5.0, 30.0, 20.0, 60.0);
+    for (int round = 0; round < 16; round++) begin
+      push(0, 30 + round, round % 8);
+      push(1, 30 + round, 0);
+      take_serials(2, serials);
+      wait_performed(serials[1], 3000.0);
+      settle();
+    end
+    note("write and flag pairs on a drained link done");
+
+    // release after one tag
+    latency(0, 20.0, 20.0, 20.0, 60.0);
+    hold_completions[0] = 1;
+    push(0, 9, 0);
+    push(1, 9, 0);
+    take_serials(2, serials);
+    wait_seen(serials[0], 3000.0);
+    wait_ns(100.0);
+    hold_completions[0] = 0;
+    wait_seen(serials[1], 3000.0);
+    single = requests[serials[1]].seen_ns - requests[serials[0]].performed_ns;
+
+    // release after a run of 254
+    hold_completions[0] = 1;
+    for (int i = 0; i < 253; i++) push(0, 20 + i % 64, 0);
+    push(0, 9, 0);
+    push(1, 9, 0);
+    take_serials(255, serials);
+    while (!(tags_outstanding[0] == 254 && completions_pending[0] == 254)) begin
+      @(posedge core_clk);
+      if (failed) return;
+    end
+    first = serials[0];
+    hold_tag[0] = requests[first].tag;
+    hold_tag_valid[0] = 1;
+    latency(0, 20.0, 100.0, 20.0, 60.0);
+    hold_completions[0] = 0;
+    while (completions_pending[0] > 1) @(posedge core_clk);
+    wait_ns(300.0);
+    if (is_seen(serials[254])) fail("flag left before the oldest tag of its fence completed");
+    latency(0, 20.0, 20.0, 20.0, 60.0);
+    hold_tag_valid[0] = 0;
+    wait_seen(serials[254], 3000.0);
+    run = requests[serials[254]].seen_ns - requests[first].performed_ns;
+    note($sformatf("release %0.1f ns after a single tag, %0.1f ns after a run of 254", single, run));
+    if (run > single + RELEASE_SLACK_NS) fail($sformatf("release after a run of 254 took %0.1f ns", run));
+    settle_and_check(1);
+  endtask
+
+  // release_mix: releases inside writes on one link, a flag held only by the released-flag table,
+  // releases during sustained writes, two flags of one stream, flags of two streams
+  // (R11, R16, R17, R19, R20, R21)
+  task automatic run_release_mix();
+    real rate;
+    real beats;
+    int unsigned serials [$];
+    int unsigned first_flag;
+    int unsigned second_flag;
+    real single;
+    real delay;
+    real start;
+
+    // release headers between the beats of writes on the same link
+    bring_up(4'b0001);
+    latency(-1, 20.0, 150.0, 20.0, 60.0);
+    traffic(100, 150, 20, 0, 7, 0, 3, 0, 64);
+    random_traffic = 1;
+    start = $realtime;
+    while (headers_inside_write[0] < 10 && $realtime - start < 3000.0) @(posedge core_clk);
+    note($sformatf("%0d release headers inside writes on link 0", headers_inside_write[0]));
+    if (headers_inside_write[0] == 0) fail("no release header stood between the beats of a write");
+    settle();
+
+    // flag behind a flag, no backlog
+    latency(0, 30.0, 30.0, 20.0, 60.0);
+    push(1, 71, 0);
+    push(1, 71, 0);
+    take_serials(2, serials);
+    wait_seen(serials[1], 3000.0);
+    single = requests[serials[1]].seen_ns - requests[serials[0]].performed_ns;
+
+    // the released-flag entry is freed by its own completion, not by the retire pointer
+    hold_completions[0] = 1;
+    push(0, 60, 0);
+    for (int i = 0; i < 198; i++) push(0, 100 + i % 64, 0);
+    push(1, 70, 0);
+    push(1, 70, 0);
+    take_serials(201, serials);
+    first_flag = serials[199];
+    second_flag = serials[200];
+    wait_seen(first_flag, 3000.0);
+    while (completions_pending[0] < 200) @(posedge core_clk);
+    hold_tag[0] = requests[serials[0]].tag;
+    hold_tag_valid[0] = 1;
+    hold_completions[0] = 0;
+    wait_seen(second_flag, 3000.0);
+    delay = requests[second_flag].seen_ns - requests[first_flag].performed_ns;
+    note($sformatf("second flag %0.1f ns after the first completed (%0.1f ns without backlog)", delay, single));
+    if (is_performed(serials[0])) fail("oldest tag completed early; the case was not set up");
+    if (delay > single + RELEASE_SLACK_NS) fail($sformatf("flag held by the released-flag table for %0.1f ns", delay));
+    hold_tag_valid[0] = 0;
+    settle();
+
+    // releases during sustained posted writes on all links, one flag in 20 transfers; no release
+    // may cost a fabric transfer
+    u_software.enable_links(4'b1110);
+    latency(-1, 80.0, 120.0, 80.0, 120.0);
+    traffic(100, 296, 0, 7, 7, 0, 3, 0, 256);
+    random_traffic = 1;
+    measure(500, 3000, rate, beats);
+    note($sformatf("%0.1f transfers per 1000 cycles with releases", rate));
+    if (rate < RELEASE_MIX_FLOOR) fail($sformatf("releases cost fabric transfers: %0.1f per 1000 cycles", rate));
+    settle();
+
+    // two flags and a read of one stream behind one write
+    for (int n = 0; n < LINKS; n++) begin
+      flag_latency_extra_ns[n] = 400.0;
+      hold_completions[n] = 1;
+    end
+    latency(-1, 30.0, 30.0, 20.0, 40.0);
+    for (int s = 40; s < 42; s++) begin
+      push(0, s, 1);
+      push(1, s, 0);
+      push(1, s, 0);
+      push(2, s, 0);
+    end
+    take_serials(8, serials);
+    for (int i = 0; i < 8; i += 4) wait_seen(serials[i], 3000.0);
+    wait_ns(200.0);
+    release_holds();
+    for (int i = 0; i < 8; i++) begin
+      if (i % 4 != 0) wait_seen(serials[i], 5000.0);
+    end
+    note("two flags of one stream kept their order");
+
+    // flags of two streams do not wait for each other
+    for (int n = 0; n < LINKS; n++) begin
+      flag_latency_extra_ns[n] = 1000.0;
+      hold_completions[n] = 1;
+    end
+    push(0, 80, 0);
+    push(0, 81, 0);
+    push(1, 80, 0);
+    push(1, 81, 0);
+    take_serials(4, serials);
+    wait_seen(serials[0], 3000.0);
+    wait_seen(serials[1], 3000.0);
+    wait_ns(200.0);
+    release_holds();
+    wait_seen(serials[2], 3000.0);
+    wait_seen(serials[3], 3000.0);
+    first_flag = (requests[serials[2]].seen_ns <= requests[serials[3]].seen_ns) ? serials[2] : serials[3];
+    second_flag = (first_flag == serials[2]) ? serials[3] : serials[2];
+    if (is_performed(first_flag) && requests[first_flag].performed_ns < requests[second_flag].seen_ns) begin
+      fail("flag of another stream waited for a flag completion");
+    end
+    for (int n = 0; n < LINKS; n++) flag_latency_extra_ns[n] = 0.0;
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // reads: reads of 1 to 4 beats on all links, then 4-beat reads for the read bandwidth against the
+  // assumed far end of 100 ns (R13)
+  task automatic run_reads();
+    real rate;
+    real beats;
+    bring_up(4'hF);
+    for (int n = 0; n < LINKS; n++) begin
+      real latest;
+      latest = 0.0;
+      for (int l = 0; l < LANES; l++) if (lane_delay_ns[n][l] > latest) latest = lane_delay_ns[n][l];
+      read_latency_min_ns[n] = 100.0 - latest;
+      read_latency_max_ns[n] = 100.0 - latest;
+    end
+    traffic(100, 20, 500, 0, 7, 0, 3, 0, 64);
+    reads_outstanding_max = 64;
+    random_traffic = 1;
+    wait_ns(2000.0);
+    note($sformatf("%0d reads answered", reads_answered));
+
+    traffic(100, 0, 1000, 0, 0, 3, 3, 0, 64);
+    reads_outstanding_max = 200;
+    measure(500, 4000, rate, beats);
+    $display("FIGURE read_beats_per_kcycle %0.1f", beats);
+    note($sformatf("%0.1f read beats per 1000 cycles with 4-beat reads", beats));
+    if (beats < READ_BEAT_FLOOR) fail($sformatf("read bandwidth %0.1f beats per 1000 cycles", beats));
+    settle_and_check(0);
+    check_idle(4'hF);
+  endtask
+
+  // registers: map and reset values, read-only and unlisted addresses, counters, write one to clear,
+  // enable and abort rules, writes during an abort, register reset in mid handshake, no access
+  // completing during core reset (R4)
+  task automatic run_registers();
+    logic [31:0] data;
+    int unsigned flags [$];
+    int poisoned;
+    logic [31:0] count0;
+    int unsigned serials [$];
+    int load [LINKS];
+    int outstanding;
+    int low;
+    int high;
+    int dropped;
+    int state;
+    bit up;
+    bit usable;
+    wait_resets_done();
+
+    // reset values, unlisted and read-only addresses
+    check_reset_values();
+    u_software.write(16'h001C, 32'hFFFF_FFFF);
+    u_software.write(16'h0005, 32'hF);
+    u_software.expect_read(16'h001C, 32'h0, 32'hFFFF_FFFF, "unlisted 0x001C");
+    u_software.expect_read(16'h0005, 32'h0, 32'hFFFF_FFFF, "unaligned 0x0005");
+    u_software.expect_read(16'h0006, 32'h0, 32'hFFFF_FFFF, "unaligned 0x0006");
+    u_software.expect_read(16'h0060, 32'h0, 32'hFFFF_FFFF, "unlisted 0x0060");
+    u_software.expect_read(16'h8000, 32'h0, 32'hFFFF_FFFF, "unlisted 0x8000");
+    u_software.expect_read(16'hFFFC, 32'h0, 32'hFFFF_FFFF, "unlisted 0xFFFC");
+    u_software.expect_read(REG_LINK_ENABLE, 32'h0, 32'hFFFF_FFFF, "LINK_ENABLE after unaligned write");
+    u_software.write(REG_ID, 32'h0);
+    u_software.write(REG_LINK_STATE, 32'hFFFF_FFFF);
+    u_software.write(REG_HOLD_COUNT, 32'hFF);
+    u_software.write(u_software.link_count(2), 32'h1234);
+    u_software.write(u_software.link_ptrs(1), 32'h12_3456);
+    u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID after write");
+    u_software.expect_read(REG_LINK_STATE, 32'h0, 32'hFFFF_FFFF, "LINK_STATE after write");
+    u_software.expect_read(u_software.link_count(2), 32'h0, 32'hFFFF_FFFF, "LINK_COUNT_2 after write");
+    u_software.expect_read(u_software.link_ptrs(1), 32'h0, 32'hFFFF_FFFF, "LINK_PTRS_1 after write");
+
+    // enables
+    partner_reset_request[0] = 1;
+    partner_reset_request[2] = 1;
+    wait (!partner_reset_request[0] && !partner_reset_request[2]);
+    u_software.write(REG_LINK_ENABLE, 32'hFFFF_FFF5);
+    u_software.expect_read(REG_LINK_ENABLE, 32'h5, 32'hFFFF_FFFF, "LINK_ENABLE after write");
+    u_software.wait_state(0, 1, 1, 5000.0);
+    u_software.wait_state(2, 1, 1, 5000.0);
+    u_software.expect_read(REG_LINK_STATE, 32'h0D0D, 32'hFFFF_FFFF, "LINK_STATE with links 0 and 2");
+    u_software.enable_links(4'hF);
+    u_software.expect_read(REG_LINK_STATE, 32'hDDDD, 32'hFFFF_FFFF, "LINK_STATE with all links");
+    u_software.expect_read(REG_LINK_ENABLE, 32'hF, 32'hFFFF_FFFF, "LINK_ENABLE with all links");
+
+    // abort of an active link is ignored
+    u_software.write(REG_LINK_ABORT, 32'h1);
+    u_software.expect_read(REG_LINK_STATE, 32'hDDDD, 32'hFFFF_FFFF, "LINK_STATE after abort of active link");
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'hF, "ERROR_STATUS after abort of active link");
+
+    // loads, pointers and hold count while completions are held
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    for (int i = 0; i < 12; i++) push(0, i, i % 8);
+    for (int i = 0; i < 4; i++) push(1, i, 0);
+    take_serials(16, serials);
+    for (int i = 0; i < 12; i++) wait_seen(serials[i], 3000.0);
+    do begin
+      @(posedge core_clk);
+      outstanding = 0;
+      for (int n = 0; n < LINKS; n++) outstanding += completions_pending[n];
+    end while (outstanding < 12);
+    wait_ns(200.0);
+    load = '{default: 0};
+    for (int i = 0; i < 12; i++) load[requests[serials[i]].seen_link] += requests[serials[i]].len_m1 + 1;
+    for (int n = 0; n < LINKS; n++) begin
+      u_software.expect_read(u_software.link_load(n), 32'(load[n]), 32'hFFF, $sformatf("LINK_LOAD_%0d held", n));
+      u_software.read(u_software.link_ptrs(n), data);
+      if (data[15:8] != data[23:16] || 8'(data[15:8] - data[7:0]) != 8'(tags_outstanding[n])) begin
+        fail($sformatf("LINK_PTRS_%0d = %h with %0d tags held", n, data, tags_outstanding[n]));
+      end
+    end
+    u_software.expect_read(REG_HOLD_COUNT, 32'h4, 32'hFF, "HOLD_COUNT with four flags held");
+    release_holds();
+    settle();
+
+    // counters after the completions
+    for (int n = 0; n < LINKS; n++) begin
+      u_software.read(u_software.link_ptrs(n), data);
+      if (data[7:0] != 8'(tagged_headers[n]) || data[15:8] != data[7:0] || data[23:16] != data[7:0]) begin
+        fail($sformatf("LINK_PTRS_%0d = %h after %0d tags", n, data, tagged_headers[n]));
+      end
+      u_software.expect_read(u_software.link_count(n), 32'(completions_sent[n]), 32'hFFFF_FFFF,
+                             $sformatf("LINK_COUNT_%0d", n));
+      u_software.read(u_software.link_latency(n), data);
+      if (completions_sent[n] > 0 && (data[15:0] == 0 || data[15:0] > data[31:16] || data[31:16] > 2000)) begin
+        fail($sformatf("LINK_LATENCY_%0d = %h", n, data));
+      end
+    end
+    check_idle(4'hF);
+
+    // write one to clear
+    send(3, 5, 0);
+    wait_ns(300.0);
+    u_software.expect_read(REG_ERROR_STATUS, 32'h1000, 32'h1_FFFF, "ERROR_STATUS after reserved kind");
+    u_software.write(REG_ERROR_STATUS, 32'h0);
+    u_software.expect_read(REG_ERROR_STATUS, 32'h1000, 32'h1_FFFF, "ERROR_STATUS after writing 0");
+    u_software.write(REG_ERROR_STATUS, 32'h1000);
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'h1_FFFF, "ERROR_STATUS after clear");
+    u_software.write(REG_POISON, 32'h3FF);
+    u_software.expect_read(REG_POISON, 32'h0, 32'h3FF, "POISON after write");
+
+    // hardware clears the enable of a link that goes down
+    take_down_by_lane(3, 2, 8);
+    u_software.expect_read(REG_LINK_ENABLE, 32'h7, 32'hF, "LINK_ENABLE after link 3 went down");
+    recover(3);
+
+    // writes during an abort are ignored for the aborting link and for POISON; the abort is kept
+    // running by error responses that cannot leave while fab_rsp_ready is low
+    note("abort held open by error responses");
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    for (int i = 0; i < 40; i++) push(0, i, 0);
+    for (int i = 0; i < 32; i++) push(2, 100 + i, 0);
+    take_serials(72, serials);
+    foreach (serials[i]) wait_seen(serials[i], 5000.0);
+    response_ready_percent = 0;
+    u_software.read(REG_LINK_ENABLE, data);
+    u_software.disable_link(0);
+    u_software.write(REG_LINK_ABORT, 32'h1);
+    u_software.write(REG_POISON, 32'h0);
+    u_software.write(REG_LINK_ENABLE, data | 32'h1);
+    u_software.write(REG_LINK_ABORT, 32'h1);
+    u_software.write(REG_POISON, 32'h0);
+    u_software.link_state(0, state, up, usable);
+    if (state != 3) fail($sformatf("link 0 in state %0d while its error responses wait", state));
+    response_ready_percent = 100;
+    u_software.wait_state(0, 0, 0, 5000.0);
+    link_abort(0);
+    u_software.expect_read(REG_LINK_ENABLE, 32'hE, 32'hF, "LINK_ENABLE after enabling an aborting link");
+    u_software.expect_read(REG_ERROR_STATUS, 32'h1, 32'hF, "ERROR_STATUS after the abort");
+    u_software.clear_errors(32'h1);
+
+    // a flag of a stream that the abort poisoned is dropped
+    poisoned = -1;
+    for (int i = 0; i < 40; i++) if (requests[serials[i]].seen_link == 0) poisoned = requests[serials[i]].stream;
+    if (poisoned < 0) fail("no write went to link 0");
+    push(1, poisoned, 0);
+    take_serials(1, flags);
+    wait_ns(400.0);
+    if (is_seen(flags[0])) fail("flag of a stream poisoned by the abort delivered");
+    u_software.error_status(data);
+    if (!data[16]) fail("ERROR_STATUS[16] clear after a poisoned flag");
+    u_software.clear_errors(32'h1_0000);
+    for (int n = 1; n < LINKS; n++) hold_completions[n] = 0;
+    settle();
+    resolve(low, high, dropped);
+    u_software.check_poison(low, high);
+    note($sformatf("abort poisoned %0d to %0d streams", low, high));
+    u_software.clear_poison_marks();
+    u_software.enable_links(4'b0001);
+
+    // one write asking to abort two down links aborts the lower one
+    u_software.read(REG_LINK_ENABLE, data);
+    link_down_start(2);
+    link_down_start(3);
+    u_software.write(REG_LINK_ENABLE, data & 32'h3);
+    u_software.wait_down(2);
+    u_software.wait_down(3);
+    u_software.write(REG_LINK_ABORT, 32'hC);
+    u_software.wait_state(2, 0, 0, 5000.0);
+    link_abort(2);
+    u_software.link_state(3, state, up, usable);
+    if (state != 2) fail($sformatf("link 3 in state %0d after an abort request for links 2 and 3", state));
+    u_software.abort_link(3);
+    u_software.clear_errors(32'hF);
+    u_software.enable_links(4'b1100);
+
+    // register reset alone, in the middle of accesses; core registers stay intact
+    u_software.read(u_software.link_count(0), count0);
+    u_software.reset_mid_access(0, REG_ID, 32'h0, 1, 4, REG_LINK_ENABLE, data);
+    if (data[3:0] != 4'hF) fail($sformatf("LINK_ENABLE reads %h after register reset", data));
+    u_software.reset_mid_access(1, REG_LINK_ENABLE, 32'hF, 3, 6, REG_ID, data);
+    if (data != 32'h504F_4231) fail($sformatf("ID reads %h after register reset", data));
+    u_software.reset_mid_access(0, REG_LINK_STATE, 32'h0, 6, 4, u_software.link_count(0), data);
+    if (data != count0) fail($sformatf("LINK_COUNT_0 reads %h after register reset, was %h", data, count0));
+    u_software.expect_read(REG_LINK_STATE, 32'hDDDD, 32'hFFFF_FFFF, "LINK_STATE after register resets");
+
+    // back-to-back accesses under traffic
+    latency(-1, 20.0, 120.0, 20.0, 60.0);
+    traffic(60, 100, 50, 0, 7, 0, 3, 0, 64);
+    random_traffic = 1;
+    for (int i = 0; i < 16; i++) u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID under traffic");
+    settle_and_check(1);
+
+    // no access completes during core reset, and every register returns to its reset value
+    note("core reset with an access in flight");
+    fork
+      core_reset_now(200);
+      begin
+        wait (core_in_reset);
+        wait_ns(60.0);
+        u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID read across core reset");
+        if (core_in_reset) fail("register read finished during core reset");
+      end
+    join
+    check_reset_values();
+  endtask
+
+  // link partners: own ppm per link, lane skew up to 6 ns
+  function automatic void configure_links();
+    real offsets [LINKS];
+    offsets[0] = 300.0;
+    offsets[1] = -300.0;
+    offsets[2] = random_real(-250.0, -50.0);
+    offsets[3] = random_real(50.0, 250.0);
+    for (int n = 0; n < LINKS; n++) begin
+      link_ppm[n] = offsets[n];
+      tx_phase_ns[n] = random_real(0.0, 1.9);
+      for (int l = 0; l < LANES; l++) lane_delay_ns[n][l] = random_real(0.0, 6.0);
+    end
+    lane_delay_ns[0][0] = 0.0;
+    lane_delay_ns[0][3] = 6.0;
+  endfunction
+
+  initial begin
+    string name;
+    int unsigned seed;
+    bit minimum;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    seed = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++) seed = (seed ^ 32'(name[i])) * 32'h0100_0193;
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    configure_links();
+
+    // power-up resets, at their minimum length in reset_min
+    minimum = (name == "reset_min");
+    core_reset_request = minimum ? 15 : 24;
+    reg_reset_request = minimum ? 3 : 6;
+    for (int n = 0; n < LINKS; n++) begin
+      tx_reset_request[n] = minimum ? 7 : 10;
+      for (int l = 0; l < LANES; l++) rx_reset_request[n][l] = minimum ? 7 : 10;
+    end
+    watchdog_ns = 200000.0;
+    note($sformatf("seed %0d, core period %0.3f ns", seed, core_period_ns));
+    config_ready = 1;
+
+    case (name)
+      "workload": run_workload();
+      "ordering": run_ordering();
+      "short_writes": run_short_writes();
+      "reset_each": run_reset_each();
+      "reset_min": run_reset_min();
+      "link_abort": run_link_abort();
+      "errors": run_errors();
+      "wrap": run_wrap();
+      "release_mix": run_release_mix();
+      "reads": run_reads();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+
+    if (!failed) begin
+      note($sformatf("%0d requests, %0d transfers, %0d response beats, %0d register accesses",
+                     accepted_requests, accepted_transfers, response_beats, u_software.accesses));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
