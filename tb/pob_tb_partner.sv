@@ -17,7 +17,7 @@ module pob_tb_partner (
   timeprecision 1ps;
 
   import pob_pkg::*;
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
   import pob_tb_check_pkg::*;
 
   localparam int RING = 32;
@@ -301,8 +301,8 @@ module pob_tb_partner (
     int picked;
     put_control(index, LANE_IDLE);
 
-    // send a marker when due
-    if (slots_since_marker >= marker_gap) begin
+    // send a marker when due, never inside a read completion
+    if (slots_since_marker >= marker_gap && read_flits_left == 0) begin
       put_control(index, LANE_MARKER);
       slots_since_marker = 0;
       marker_gap = random_range(8, MARKER_GAP_MAX);
