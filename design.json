@@ -53,7 +53,7 @@
   ],
   "bench": {
     "top": "pob_tb",
-    "files": ["tb/pob_tb_pkg.sv", "tb/pob_tb_check_pkg.sv", "tb/pob_tb_partner.sv", "tb/pob_tb_fabric.sv", "tb/pob_tb_software.sv", "tb/pob_tb_tests.sv", "tb/pob_tb.sv"],
+    "files": ["tb/pob_tb_base_pkg.sv", "tb/pob_tb_check_pkg.sv", "tb/pob_tb_partner.sv", "tb/pob_tb_fabric.sv", "tb/pob_tb_software.sv", "tb/pob_tb_tests.sv", "tb/pob_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -11,7 +11,7 @@ BENCH_RTL := rtl/common/pob_pkg.sv \
   $(sort $(wildcard rtl/macros/*.sv)) \
   $(sort $(wildcard tb/cells/*.v))
 
-BENCH_TB := tb/pob_tb_pkg.sv \
+BENCH_TB := tb/pob_tb_base_pkg.sv \
   tb/pob_tb_check_pkg.sv \
   tb/pob_tb_partner.sv \
   tb/pob_tb_fabric.sv \

@@ -5,7 +5,7 @@ module pob_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
   import pob_tb_check_pkg::*;
 
   // clocks

@@ -6,7 +6,7 @@ package pob_tb_check_pkg;
   timeprecision 1ps;
 
   import pob_pkg::*;
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
 
   // margins around a link-down event for completions already in the lanes
   localparam real SURE_BEFORE_NS = 150.0;
@@ -526,8 +526,8 @@ package pob_tb_check_pkg;
     shown = 0;
     foreach (unresolved[serial]) begin
       if (shown == limit) break;
-      text = {text, $sformatf(" %s (seen on %0d%s)", describe(serial), requests[serial].seen_link,
-                              requests[serial].exposed ? ", exposed" : "")};
+      text = {text, $sformatf(" %s (seen on %0d)", describe(serial), requests[serial].seen_link)};
+      if (requests[serial].exposed) text = {text, " exposed"};
       shown++;
     end
     return text;

@@ -20,7 +20,7 @@ module pob_tb_fabric (
   timeprecision 1ps;
 
   import pob_pkg::*;
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
   import pob_tb_check_pkg::*;
 
   // request on offer

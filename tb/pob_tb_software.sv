@@ -14,7 +14,7 @@ module pob_tb_software (
   timeunit 1ns;
   timeprecision 1ps;
 
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
   import pob_tb_check_pkg::*;
 
   // register map

@@ -16,7 +16,7 @@ module pob_tb_tests (
   timeprecision 1ps;
 
   import pob_pkg::*;
-  import pob_tb_pkg::*;
+  import pob_tb_base_pkg::*;
   import pob_tb_check_pkg::*;
 
   // rates that the runs must reach, per 1000 core cycles

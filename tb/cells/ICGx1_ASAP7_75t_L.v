@@ -6,12 +6,14 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   input SE;
   input CLK;
 
-  reg enable_latch;
+  logic enable_latch;
 
   // hold the enable while the clock is high
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch <= ENA | SE;
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
 
   assign GCLK = CLK & enable_latch;
 

@@ -1,6 +1,6 @@
 // Testbench shared state
 
-package pob_tb_pkg;
+package pob_tb_base_pkg;
 
   timeunit 1ns;
   timeprecision 1ps;
