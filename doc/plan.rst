@@ -320,7 +320,7 @@ Each lane's ``rx_data_L``, ``rx_ctrl_L`` and ``rx_rst_L`` are captured on
 ``rx_clk_L`` by registers at the pins on a shallow tree (about 120 ps). Idle
 words are dropped there, and the other words (data, markers and unknown
 control words, 33 bits each) are written into the lane's elastic buffer of
-``EB_DEPTH`` entries (16, even, 8 to 24). The core side reads it through Gray
+``EB_DEPTH`` entries (10, even, 8 to 24). The core side reads it through Gray
 pointers. A pointer has 2 x ``EB_DEPTH`` states taken from the middle of a
 reflected Gray code, so each step changes one bit, the wrap included.
 
@@ -888,8 +888,9 @@ pointer's return to the write side (about 7.2 ns). At 2 ns per word the
 tolerated skew is ``EB_DEPTH`` x 2 ns - 11.9 ns, which is 20 ns at 16. The
 6 ns of skew in the requirements needs at least 10 entries, so of the allowed
 even values from 8 to 24 only 10 and above meet it with the worst phases.
-``EB_DEPTH`` is set after the first synthesis to the allowed value that comes
-nearest 23,000 cells.
+The first synthesis (run ``link-s2``) gave 22,718 cells at depth 8, 23,974 at
+10 and 26,310 at 16. ``EB_DEPTH`` is therefore 10, the depth nearest 23,000
+cells that meets the skew.
 
 Area and outline
 ----------------

@@ -86,7 +86,7 @@ $(FLOW_TOP_DIR)/synth.v: flow/pob_top/config.mk $(TOP_SDC) rtl/common/*.sv rtl/t
 FLOW_TOP_STAGE = POB_TEST_PINS=free POB_DESIGN=pob_top POB_BUILD=$(FLOW_TOP_DIR) POB_SDC=$(TOP_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME) \
 	POB_MACRO_VIEWS="$(FLOW_SRAMS)" POB_BLOCK_VIEWS=$(FLOW_VIEWS)/pob_link
 
-$(FLOW_TOP_DIR)/floorplan.odb: $(FLOW_TOP_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC)
+$(FLOW_TOP_DIR)/floorplan.odb: $(FLOW_TOP_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) $(FLOW_VIEWS)/pob_link_ff.lib $(FLOW_VIEWS)/pob_link_tt.lib
 	rm -f $@
 	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/floorplan.log flow/scripts/floorplan.tcl
 	test -f $@

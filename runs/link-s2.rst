@@ -34,8 +34,13 @@ flip-flops                 11,644     10,860     10,552
 
 Depth 8 comes nearest the estimate, 282 cells below it. Depth 10 is 974 above,
 because a depth that is not a power of two needs wider read multiplexers and a
-longer pointer code. You should therefore set ``EB_DEPTH`` to 8. The
-requirements accept 8 to 24 entries, and only the stall tolerance changes.
+longer pointer code.
+
+``EB_DEPTH`` is set to 10. The specification's derivation of the lane skew
+that an elastic buffer absorbs (Sizes and margins, Cells per partition) needs at least 10
+entries for 6 ns, and depth 8 falls short of it by that derivation, although
+the link unit test passed at depth 8 with 6.0 ns of skew. Depth 10 is the
+nearest depth to 23,000 cells that meets the derivation.
 
 The first synthesis of the partition (``link-s1``, earlier RTL) gave 36,790
 cells at depth 16 and 33,198 at depth 8. The transmit FIFO then took 20,480

@@ -358,5 +358,9 @@ foreach inst $macros {
 }
 puts "macros: [llength $macros] placed legally"
 
+# store the routing layers of the level
+set top_layer [expr {$design eq "pob_link" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
 write_db $build/floorplan.odb
 puts "floorplan: wrote $build/floorplan.odb"
