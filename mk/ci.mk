@@ -29,6 +29,7 @@ ci:
 	done; \
 	echo "ci: summary"; \
 	cat $(CI_BUILD)/summary.txt; \
+	echo "$$(grep -c ' PASS ' $(CI_BUILD)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_BUILD)/summary.txt) failed"; \
 	if [ $$failed -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
 	echo "CI PASS"
 

@@ -6,3 +6,7 @@ link-p2,pob_link,detailed placement,30.8,0.0,11.2,0.0993,0,6447.8,53.8,36715,lin
 link-p3,pob_link,detailed placement,62.9,0.0,10.7,0.0983,0,5985.0,54.1,28593,link-p4.rst
 link-p4,pob_link,detailed placement,62.9,0.0,10.7,0.0983,0,5985.0,54.1,28593,link-p4.rst
 top-p1,pob_top,detailed placement,-2547.8,-2547.8,8.8,0.0995,0,62759.9,60.6,84192,top-p1.rst
+link-s3,pob_link,synthesis,,,,,,4587.4,,23974,link-p5.rst
+link-p5,pob_link,detailed placement,55.9,0.0,10.9,0.0988,0,5447.2,52.9,26128,link-p5.rst
+top-s2,pob_top,synthesis,,,,,,32692.9,,67480,top-p2.rst
+top-p2,pob_top,detailed placement,50.3,0.0,-138.5,0.0985,0,55362.2,59.6,77775,top-p2.rst
