@@ -10,3 +10,4 @@ link-s3,pob_link,synthesis,,,,,,4587.4,,23974,link-p5.rst
 link-p5,pob_link,detailed placement,55.9,0.0,10.9,0.0988,0,5447.2,52.9,26128,link-p5.rst
 top-s2,pob_top,synthesis,,,,,,32692.9,,67480,top-p2.rst
 top-p2,pob_top,detailed placement,50.3,0.0,-138.5,0.0985,0,55362.2,59.6,77775,top-p2.rst
+bench-w1,pob_top,bench workload,,,,,,,,,bench-w1.rst

@@ -74,9 +74,10 @@ Mutants are not yet in CI, because the bench does not pass in full.
 
 ## Open items
 
-- `workload` falls short of one transfer per cycle by 0.05%. The cause is not
-  found yet; a stall in stage 2 when no link has transmit rows for a whole
-  write, at about 92% link load, is the first suspect.
+- `workload` falls short of one transfer per cycle by 0.05%. Every stall is a
+  7- or 8-beat write header that finds no link with transmit rows for the
+  whole write, at about 92% link load ([runs/bench-w1.rst](runs/bench-w1.rst)).
+  The fix is not made yet.
 - The top's own logic synthesizes to 67,480 cells, 2.8 times the 24,000 of
   the specification's limit and 5.6 times the 12,000 of the requirements'
   estimate. About 11,000 of them are flip-flops and 10,800 are the inverters
