@@ -272,7 +272,7 @@ class Bridge:
         for _ in range(cycles):
             self.step()
 
-    # internal helpers
+    # internal steps
 
     def _at(self, delay, *action):
         self.events[self.cycle + delay].append(action)

@@ -6,7 +6,7 @@ read_db $build/pdn.odb
 read_constraints
 set_parasitics
 
-# test multiplexers
+# drop multiplexer gating checks
 # With the test pins free the timer infers clock gating checks where test_mode meets the clocks in the
 # test multiplexers. test_mode is static in every mode and sign-off holds it, so the flow drops those checks.
 # This OpenSTA has no set_disable_clock_gating_check command, only its underlying call.
@@ -26,19 +26,7 @@ proc report_stage {stage} {
 
 check_constraints
 
-# global placement
-set density [expr {$design eq "pob_link" ? 0.68 : 0.62}]
-utl::teeStringBegin
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
-set overflow ""
-foreach line [split [utl::teeStringEnd] "\n"] {
-  regexp {^\s*\d+ \|\s+([0-9.]+) \|} $line match overflow
-}
-puts "global placement: final overflow $overflow"
-write_db $build/global.odb
-puts "placement: wrote $build/global.odb"
-
-# partition port nets
+# protect partition port nets
 # Leave the lane and transmit nets of the top unbuffered, because each joins a top pin straight
 # under its partition pin and a buffer would have to sit in a channel.
 foreach bterm [$block getBTerms] {
@@ -57,18 +45,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# port buffers
+# place globally
+set density [expr {$design eq "pob_link" ? 0.68 : 0.62}]
+utl::teeStringBegin
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+set overflow ""
+foreach line [split [utl::teeStringEnd] "\n"] {
+  regexp {^\s*\d+ \|\s+([0-9.]+) \|} $line match overflow
+}
+puts "global placement: final overflow $overflow"
+write_db $build/global.odb
+puts "placement: wrote $build/global.odb"
+
+# buffer ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 report_stage "global placement"
 
-# electrical repair
+# repair slew and load
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 report_stage "repair_design"
 
-# setup repair
+# repair setup
 # Both corners are loaded, and the slow one binds every setup path.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 8
 detailed_placement
@@ -76,19 +76,19 @@ estimate_parasitics -placement
 report_stage "setup repair"
 write_db $build/repaired.odb
 
-# hold repair
+# repair hold
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
-# placement check
+# check placement
 if {[catch {check_placement -verbose} result]} {
   stage_fail "placement is illegal: $result"
 }
 report_stage "placed"
 
-# reports
+# write reports
 # Setup is reported at the slow corner and hold at both, with the SDC's derates and uncertainties.
 report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance input_pin fanout} -digits 1 > $reports/setup_paths.rpt
@@ -106,7 +106,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 report_cell_usage -verbose -file $reports/cell_usage.rpt
 puts [exec cat $reports/summary.rpt]
 
-# figures
+# write figures
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0.0

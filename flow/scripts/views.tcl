@@ -14,6 +14,10 @@ set_parasitics
 estimate_parasitics -placement
 
 # write the timing model
+# Propagate the clocks even before the tree is built. The top takes the view's clock tree path
+# off every output arc, so arcs from ideal clocks come out short by the test multiplexer and
+# clock gate delays (112 ps early at FF on tx_data).
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name pob_link_$corner $views/pob_link_$corner.lib
 puts "views: wrote $views/pob_link_$corner.lib"

@@ -742,7 +742,7 @@ module link_tb #(
     return $sformatf("%5.1f ns (%4.1f core, %4.1f lane or tx cycles)", delta, delta / CORE_PERIOD, delta / TX_PERIOD);
   endfunction
 
-  // helpers
+  // stimulus and checks
   task automatic wait_up(string what);
     real start;
     start = $realtime;
