@@ -7,19 +7,19 @@ BUILD=build/rel THREADS=8``). The outline was redrawn from the new synthesis.
 
 .. image:: link-p5.png
 
-===============================  =====================
-figure                           value
-===============================  =====================
-synthesized cells, flip-flops    23,974, 10,860
-die                              92.88 x 115.56 um
-core                             90.72 x 113.40 um (10,288 um2)
-worst setup slack, core_clk (SS) +55.9 ps
-worst hold slack (SS and FF)     +10.9 ps
-final global placement overflow  0.0988
-cell area                        5,447.2 um2
-utilization                      52.9%
-placed instances                 26,128
-===============================  =====================
+==================================  ========================================
+figure                              value
+==================================  ========================================
+synthesized cells, flip-flops       23,974, 10,860
+die                                 92.88 x 115.56 um
+core                                90.72 x 113.40 um (10,288 um2)
+worst setup slack, core_clk (SS)    +55.9 ps
+worst hold slack (SS and FF)        +10.9 ps
+final global placement overflow     0.0988
+cell area                           5,447.2 um2
+utilization                         52.9%
+placed instances                    26,128
+==================================  ========================================
 
 The worst core path is unchanged from ``link-p4``: from the issue port, whose
 600 ps budget leaves the rest of the cycle inside the partition, to the

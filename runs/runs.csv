@@ -11,3 +11,6 @@ link-p5,pob_link,detailed placement,55.9,0.0,10.9,0.0988,0,5447.2,52.9,26128,lin
 top-s2,pob_top,synthesis,,,,,,32692.9,,67480,top-p2.rst
 top-p2,pob_top,detailed placement,50.3,0.0,-138.5,0.0985,0,55362.2,59.6,77775,top-p2.rst
 bench-w1,pob_top,bench workload,,,,,,,,,bench-w1.rst
+top-p3,pob_top,detailed placement,38.8,0.0,-122.2,0.0987,0,58408.2,59.8,77896,top-p3.rst
+link-p6,pob_link,detailed placement,54.8,0.0,10.9,0.0994,0,5447.5,53.0,26128,top-p4.rst
+top-p4,pob_top,detailed placement,62.5,0.0,-4.5,0.0989,0,55362.5,59.6,77782,top-p4.rst

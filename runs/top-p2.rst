@@ -10,20 +10,20 @@ crosses, which removes the only failing path of ``top-p1`` (-2,547.8 ps, the
 
 .. image:: top-p2.png
 
-===============================  =====================
-figure                           value
-===============================  =====================
-synthesized cells, flip-flops    67,480, 10,970
-die                              409.70 x 230.04 um (1.78:1)
-worst setup slack, core_clk (SS) +50.3 ps
-worst setup slack, all clocks    +50.3 ps
-worst hold slack (FF)            -138.5 ps, see below
-hold buffers inserted            755
-final global placement overflow  0.0985
-cell area, partitions included   55,362.2 um2
-utilization                      59.6%
-placed instances                 77,775
-===============================  =====================
+==================================  ========================================
+figure                              value
+==================================  ========================================
+synthesized cells, flip-flops       67,480, 10,970
+die                                 409.70 x 230.04 um (1.78:1)
+worst setup slack, core_clk (SS)    +50.3 ps
+worst setup slack, all clocks       +50.3 ps
+worst hold slack (FF)               -138.5 ps, see below
+hold buffers inserted               755
+final global placement overflow     0.0985
+cell area, partitions included      55,362.2 um2
+utilization                         59.6%
+placed instances                    77,775
+==================================  ========================================
 
 The worst core path runs from the hold-queue head to the next entry's passed
 bits in ``u_order/u_holdq``, with 50.3 ps of slack.

@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_top placed, with the four partitions on the south edge](runs/top-p2.png)
+![pob_top placed, with the four partitions on the south edge](runs/top-p4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -27,15 +27,15 @@ this README belongs to, and each names its run. What is open is listed in
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS with 5% OCV and 35 ps uncertainty, placed, partition | +55.9 ps WNS, 0 TNS | `link-p5` | met at placement |
-| Core clock 850 MHz, placed, top (partitions from their placed views) | +50.3 ps WNS, 0 TNS; hold -138.5 ps on the transmit outputs of the partition views | `top-p2` | setup met at placement; hold open |
+| Core clock 850 MHz, setup at SS with 5% OCV and 35 ps uncertainty, placed, partition | +54.8 ps WNS, 0 TNS | `link-p6` | met at placement |
+| Core clock 850 MHz, placed, top (partitions from their placed views) | +62.5 ps WNS, 0 TNS; hold -4.5 ps at FF on the transmit outputs | `top-p4` | setup met at placement; hold open until the partition has a clock tree |
 | One 256-bit transfer accepted every core cycle | 999.5 per 1000 cycles | bench `workload` | open |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 7 cycles | `make order` (unit test) | met in the unit test; latency script not written yet |
 | Gray pointer buses: 1.0 ns datapath, 250 ps bit spread | 1.0 ns bound in the SDC; worst placed path +355 ps of slack | `link-p4` | spread not measured (needs the routed layout) |
 | Core clock skew 100 ps, insertion 595 ps; lane and transmit 80 ps and 350 ps | not built | | open (clock trees not built) |
-| Partition utilization 58% | 52.9% placed, outline 92.88 x 115.56 um | `link-p5` | drawn at 58% of the synthesized area after 10% growth |
-| Channels between partitions at most 12 um | 12 um, die 409.70 x 230.04 um | `top-p2` | met |
-| SLVT at most 28% of cells | 0% (LVT only) | `link-p5`, `top-p2` | met |
+| Partition utilization 58% | 53.0% placed, outline 92.88 x 115.56 um | `link-p6` | drawn at 58% of the synthesized area after 10% growth |
+| Channels between partitions at most 12 um | 12 um, die 409.70 x 230.04 um | `top-p4` | met |
+| SLVT at most 28% of cells | 0% (LVT only) | `link-p6`, `top-p4` | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | not measured | | open |
 | About 23,000 cells per partition | 23,974 at `EB_DEPTH` 10 | `link-s2` | met within 5% |
 | About 12,000 cells in the top's own logic (limit 24,000) | 67,480 synthesized | `top-s2` | open, far over |
