@@ -21,8 +21,9 @@ The RTL of both levels, the testbench, the protocol models, the reference
 model, the constraints and the flow through placement are in place. Both
 levels are synthesized and placed at full size. The design is **not signed
 off**: no level has been routed, and `signoff` has been run only in part (lock,
-design, bench and the early checks). Figures below come from the commit that
-this README belongs to, and each names its run. What is open is listed in
+design, bench and the early checks). Figures below each name their run: the bench figures come from commit a2452ba, the
+placement figures from runs `link-p6` and `top-p4` (RTL of a242bf2, flow
+scripts of 9a9960d). What is open is listed in
 [signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
