@@ -201,7 +201,11 @@ module pob_fence
   always_comb begin
     merged = current;
     merged[32] = 1'b1;
-    merged[8*update_link +: 8] = update_tag;
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (update_link == 2'(l)) begin
+        merged[8*l +: 8] = update_tag;
+      end
+    end
   end
 
   // stage 4 write-back
