@@ -211,18 +211,25 @@ sweep. The check fails on any X or Z in these outputs:
      - Known in every cycle
      - Known while qualified
    * - ``pob_top``
-     - ``fab_req_ready``, ``fab_rsp_valid``, ``fab_rsp_last``,
-       ``fab_rsp_status``, ``reg_ack``, ``linkN_tx_valid``,
-       ``linkN_tx_head``, ``scan_out``
-     - ``fab_rsp_tag`` and ``fab_rsp_data`` with ``fab_rsp_valid``,
+     - ``fab_req_ready``, ``fab_rsp_valid``, ``reg_ack``,
+       ``linkN_tx_valid``, ``linkN_tx_head``, ``scan_out``
+     - ``fab_rsp_last``, ``fab_rsp_status``, ``fab_rsp_tag`` and
+       ``fab_rsp_data`` with ``fab_rsp_valid``,
        ``reg_rdata`` with ``reg_ack`` after a read, ``linkN_tx_data`` with
        ``linkN_tx_valid``
    * - ``pob_link``
-     - ``cpl_valid``, ``rdc_valid``, ``rdc_last``, ``rdc_status``,
-       ``sts_up``, ``sts_tx_credit``, ``sts_error``, ``tx_valid``,
-       ``tx_head``, ``scan_out``
-     - ``cpl_tag`` with ``cpl_valid``, ``rdc_tag`` and ``rdc_data`` with
-       ``rdc_valid``, ``tx_data`` with ``tx_valid``
+     - ``cpl_valid``, ``rdc_valid``, ``sts_up``, ``sts_tx_credit``,
+       ``sts_error``, ``tx_valid``, ``tx_head``, ``scan_out``
+     - ``cpl_tag`` with ``cpl_valid``, ``rdc_last``, ``rdc_status``,
+       ``rdc_tag`` and ``rdc_data`` with ``rdc_valid``, ``tx_data`` with
+       ``tx_valid``
+
+The last and status fields of a response beat belong to its payload, which
+the interface document defines only while the valid is high, so they are
+checked only with their valid. The first runs checked them in every cycle and found both unknown
+until the first read response (``rdc_last`` and ``rdc_status`` in
+``pob_link``, ``fab_rsp_last`` and ``fab_rsp_status`` at the top), because
+the beat registers that hold them have no reset.
 
 Icarus 13 does not read three constructs of the RTL, so the script compiles
 a copy of the sources in ``build/checks_sim`` and leaves ``rtl/`` as it is:

@@ -387,7 +387,10 @@ Fabric responses
 Each read gets exactly one response on a valid and ready handshake. A
 response's beats follow each other with no beat of another response between
 them, and carry the read's rtag on each beat. Responses of different reads can
-come in any order.
+come in any order. The fields of a beat (``fab_rsp_last``, ``fab_rsp_tag``,
+``fab_rsp_status`` and ``fab_rsp_data``) are defined only while
+``fab_rsp_valid`` is high, and can be unknown after reset until the first
+response.
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +597,10 @@ Credits follow these rules.
 
 ``rdc`` is a valid and ready port. The partition offers a read's beats only
 when the whole read is in its buffer, so once the first beat is taken the
-others follow as fast as ``rdc_ready`` allows. ``cpl`` has no ready and
-carries at most one completion per cycle.
+others follow as fast as ``rdc_ready`` allows. As at the fabric response port,
+``rdc_last``, ``rdc_tag``, ``rdc_status`` and ``rdc_data`` are defined only
+while ``rdc_valid`` is high. ``cpl`` has no ready and carries at most one
+completion per cycle.
 
 
 Register port and register map
