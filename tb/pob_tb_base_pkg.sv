@@ -193,6 +193,7 @@ package pob_tb_base_pkg;
   bit lose_completions [LINKS] = '{default: 0};
   bit hold_tag_valid [LINKS] = '{default: 0};
   int hold_tag [LINKS] = '{default: 0};
+  bit [255:0] held_tags [LINKS] = '{default: '0};
   int idle_percent [LINKS] = '{default: 0};
   int read_error_next [LINKS] = '{default: 0};
   bit duplicate_next [LINKS] = '{default: 0};

@@ -232,7 +232,8 @@ module pob_tb_partner (
     if (hold_completions[link]) return -1;
     foreach (completions[i]) begin
       if (completions[i].due_ns <= $realtime
-          && !(hold_tag_valid[link] && !completions[i].is_read && completions[i].tag == hold_tag[link])) begin
+          && !(hold_tag_valid[link] && !completions[i].is_read && completions[i].tag == hold_tag[link])
+          && !(!completions[i].is_read && held_tags[link][completions[i].tag])) begin
         candidates.push_back(i);
       end
     end

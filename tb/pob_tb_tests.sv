@@ -29,6 +29,10 @@ module pob_tb_tests (
   // end-to-end release latency may grow by this much when one completion frees a long run
   localparam real RELEASE_SLACK_NS = 12.0;
 
+  // LINK_LATENCY counts the issue port, the transmit FIFO and the receive path on top of the time
+  // between the header at the partner and the completion leaving it, about 25 core cycles
+  localparam real LATENCY_PIPELINE_CYCLES = 40.0;
+
   pob_tb_software u_software (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
@@ -495,6 +499,30 @@ module pob_tb_tests (
     check_idle(4'hF);
   endtask
 
+  // one write on each idle link; LINK_LATENCY must cover the partner's part of the round trip and
+  // no more than the bridge's own pipeline and crossings on top
+  task automatic check_latency();
+    int unsigned serials [$];
+    logic [31:0] data;
+    for (int n = 0; n < LINKS; n++) push(0, 20 + n, 7);
+    take_serials(LINKS, serials);
+    foreach (serials[i]) wait_performed(serials[i], 3000.0);
+    wait_ns(100.0);
+    for (int n = 0; n < LINKS; n++) begin
+      real outside;
+      outside = (requests[serials[n]].performed_ns - requests[serials[n]].seen_ns) / core_period_ns;
+      if (requests[serials[n]].seen_link != n) begin
+        fail($sformatf("write %0d of four to idle links went to link %0d", n, requests[serials[n]].seen_link));
+      end
+      u_software.read(u_software.link_latency(n), data);
+      note($sformatf("LINK_LATENCY_%0d = %0d cycles, %0.1f of them at the partner", n, data[15:0], outside));
+      if (real'(data[15:0]) < outside || real'(data[15:0]) > outside + LATENCY_PIPELINE_CYCLES) begin
+        fail($sformatf("LINK_LATENCY_%0d = %h for a write that spent %0.1f cycles at the partner", n, data, outside));
+      end
+      if (data[31:16] < data[15:0]) fail($sformatf("LINK_LATENCY_%0d = %h, maximum below the last", n, data));
+    end
+  endtask
+
   // registers that core reset leaves at 0
   task automatic check_reset_values();
     u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID");
@@ -668,6 +696,11 @@ module pob_tb_tests (
     if (is_seen(flag_held) || is_seen(serials[3])) fail("flag of a poisoned stream delivered");
     u_software.error_status(status);
     if (!status[16]) fail("ERROR_STATUS[16] clear after flags of poisoned streams");
+
+    // a read of every stream while the marks stand; only streams that lost a write answer with status 3
+    note("a read of every stream");
+    for (int s = 0; s < STREAMS; s++) send(2, s, 0);
+    settle();
     settle_and_check(1);
     u_software.clear_errors(32'h1_0000);
     u_software.clear_poison_marks();
@@ -893,13 +926,28 @@ module pob_tb_tests (
     real single;
     real run;
     bit on_link [LINKS];
+    int next;
+    int first_tag;
 
-    // fill links 0 and 1
+    // move R a few tags into the first octet, so that a fence on the youngest tag of a full link
+    // shares R's octet and lies behind it
     bring_up(4'b0011);
     latency(-1, 20.0, 300.0, 20.0, 60.0);
+    for (int pair = 0; pair < 3; pair++) begin
+      push(0, 200, 0);
+      push(0, 201, 0);
+      take_serials(2, serials);
+      foreach (serials[i]) wait_performed(serials[i], 3000.0);
+    end
+    if (tagged_headers[0] != 3 || tagged_headers[1] != 3) begin
+      fail($sformatf("warm-up left %0d and %0d tags on links 0 and 1", tagged_headers[0], tagged_headers[1]));
+    end
+
+    // fill links 0 and 1, the flag's stream taking the youngest tags of both
     hold_completions[0] = 1;
     hold_completions[1] = 1;
-    for (int i = 0; i < 510; i++) push(0, i % 64, 0);
+    for (int i = 0; i < 494; i++) push(0, 6 + i % 58, 0);
+    for (int i = 0; i < 16; i++) push(0, 5, 0);
     push(1, 5, 0);
     take_serials(511, serials);
     flag = serials[510];
@@ -909,17 +957,23 @@ module pob_tb_tests (
     end
     note("255 tags in flight on links 0 and 1");
     on_link = '{default: 0};
-    for (int i = 0; i < 510; i++) begin
-      if (requests[serials[i]].stream == 5 && requests[serials[i]].seen_link >= 0) begin
-        on_link[requests[serials[i]].seen_link] = 1;
-      end
+    for (int i = 494; i < 510; i++) begin
+      if (requests[serials[i]].seen_link >= 0) on_link[requests[serials[i]].seen_link] = 1;
     end
-    if (!on_link[0] || !on_link[1]) note("flag stream has writes on one link only");
+    if (!on_link[0] || !on_link[1]) fail("the flag's stream does not hold the youngest tags of both links");
 
-    // completions return while new writes keep both links issuing
+    // link 0 completes and keeps issuing new writes while link 1 still holds the flag
     traffic(100, 0, 0, 0, 0, 0, 0, 100, 100);
     random_traffic = 1;
-    release_holds();
+    hold_completions[0] = 0;
+    for (int i = 494; i < 510; i++) begin
+      if (requests[serials[i]].seen_link == 0) wait_performed(serials[i], 10000.0);
+    end
+    wait_ns(300.0);
+    if (is_seen(flag)) fail("flag left while its writes on link 1 were outstanding");
+
+    // link 1 completes; the flag follows within one lap
+    hold_completions[1] = 0;
     wait_seen(flag, 10000.0);
     waited = requests[flag].seen_ns - dependency_done_ns(flag);
     note($sformatf("held flag released %0.1f ns after its last write completed", waited));
@@ -976,6 +1030,43 @@ module pob_tb_tests (
     run = requests[serials[254]].seen_ns - requests[first].performed_ns;
     note($sformatf("release %0.1f ns after a single tag, %0.1f ns after a run of 254", single, run));
     if (run > single + RELEASE_SLACK_NS) fail($sformatf("release after a run of 254 took %0.1f ns", run));
+    settle();
+
+    // link 1 alone, its next tag moved to octet 17 or 18
+    u_software.disable_link(0);
+    u_software.abort_link(0);
+    u_software.enable_links(4'b0010);
+    latency(1, 20.0, 20.0, 20.0, 60.0);
+    next = tagged_headers[1] % 256;
+    if (next < 136 || next > 150) begin
+      for (int i = 0; i < (392 - next) % 256; i++) push(0, 300 + i % 50, 0);
+      take_serials((392 - next) % 256, serials);
+      foreach (serials[i]) wait_performed(serials[i], 5000.0);
+    end
+    first_tag = tagged_headers[1] % 256;
+
+    // writes up to tag 170 with tags first_tag and 163 held; when first_tag completes, R crosses
+    // octets 18 and 19 while octet 20 still lacks tag 163, and the flag must keep waiting for it
+    held_tags[1][first_tag] = 1;
+    held_tags[1][163] = 1;
+    for (int tag = first_tag; tag <= 170; tag++) push(0, (tag == 163 || tag == 170) ? 402 : 403 + tag % 20, 0);
+    push(1, 402, 0);
+    take_serials(172 - first_tag, serials);
+    flag = serials[171 - first_tag];
+    wait_seen(serials[170 - first_tag], 5000.0);
+    while (completions_pending[1] != 2) begin
+      @(posedge core_clk);
+      if (failed) return;
+    end
+    wait_ns(200.0);
+    if (requests[serials[163 - first_tag]].tag != 163) fail("setup: the stream's write did not take tag 163");
+    held_tags[1][first_tag] = 0;
+    wait_performed(serials[0], 3000.0);
+    wait_ns(300.0);
+    if (is_seen(flag)) fail("flag left while tag 163 of its stream was outstanding");
+    held_tags[1][163] = 0;
+    wait_seen(flag, 3000.0);
+    note("flag waited for a tag missing in the middle of a long run");
     settle_and_check(1);
   endtask
 
@@ -1096,7 +1187,34 @@ module pob_tb_tests (
   task automatic run_reads();
     real rate;
     real beats;
+    int unsigned serials [$];
+    int unsigned one [$];
+    int unsigned picked [$];
     bring_up(4'hF);
+
+    // with links 0, 2 and 3 loaded by held writes, every read goes to link 1 while it has credit
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = (n != 1);
+    for (int n = 0; n < LINKS; n++) push(0, 300 + n, 7);
+    take_serials(LINKS, serials);
+    foreach (serials[i]) wait_seen(serials[i], 3000.0);
+    if (requests[serials[1]].seen_link != 1) fail("setup: the second of four writes did not go to link 1");
+    wait_performed(serials[1], 3000.0);
+    wait_ns(100.0);
+    for (int i = 0; i < 64; i++) begin
+      while (reads_outstanding >= 7) @(posedge core_clk);
+      push(2, 320 + i % 32, 0);
+      take_serials(1, one);
+      picked.push_back(one[0]);
+      wait_seen(one[0], 3000.0);
+      if (requests[one[0]].seen_link != 1) begin
+        fail($sformatf("%s went to link %0d, not to the least-loaded link 1", describe(one[0]),
+                       requests[one[0]].seen_link));
+      end
+    end
+    foreach (picked[i]) wait_answered(picked[i], 3000.0);
+    note("64 reads went to the least-loaded link");
+    release_holds();
+    settle();
     for (int n = 0; n < LINKS; n++) begin
       real latest;
       latest = 0.0;
@@ -1217,6 +1335,7 @@ module pob_tb_tests (
       end
     end
     check_idle(4'hF);
+    check_latency();
 
     // write one to clear
     send(3, 5, 0);
