@@ -139,13 +139,20 @@ Link choice and dual issue
 
 A posted write goes to the least-loaded usable link that has a free tag
 (A - R < 255) and free transmit rows for the whole request (n rows for an
-n-beat write). The load of a link is its outstanding beats, added when the
-write is allocated in stage 2 and removed when the tracker returns the write's
-length after its completion. Ties go to the lowest-numbered link. A released
-flag is steered in the same way and needs one row. A released read goes to the
-least-loaded usable link with read credits for its length and a free
-outstanding-read entry, and needs one row. When a release and a write compete
-for a link's last rows or tags in one cycle, the release wins.
+n-beat write). The load of a link is its cost, the outstanding beats plus
+twice the transmit rows in use (16 less the free rows), taken from registers
+one cycle old. The outstanding beats are added when the write is allocated in
+stage 2 and removed when the tracker returns the write's length after its
+completion. The rows count because a link whose FIFO backs up must lose new
+writes before it runs out of rows: with the beats alone, at the workload's 92%
+of the link rate, a 7- or 8-beat write now and then found no link with rows
+for all its beats (runs/bench-w1.rst). Ties go to the lowest-numbered link. A
+released flag is steered in the same way and needs one row. A released read
+goes to the least-loaded usable link with read credits for its length and a
+free outstanding-read entry, and needs one row. When a write header waits in
+stage 2 with exactly one eligible link, a release takes another link if it has
+one, so that the header is not held for a second cycle. When a release and a
+write compete for a link's last rows or tags in one cycle, the release wins.
 
 In one cycle the issue bus carries one fabric row for one link and one
 released header for a different link. The released header can go to the link
