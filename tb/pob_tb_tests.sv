@@ -61,14 +61,16 @@ module pob_tb_tests (
     #(delay * 1ns);
   endtask
 
+  // Count a request that its driver has not taken yet as a reset in progress, because the driver
+  // takes it at its own clock edge, up to a register clock period later, and only then raises its flag.
   task automatic wait_resets_done();
     bit busy;
     do begin
       @(posedge core_clk);
-      busy = core_in_reset || reg_in_reset;
+      busy = core_reset_request > 0 || core_in_reset || reg_reset_request > 0 || reg_in_reset;
       for (int n = 0; n < LINKS; n++) begin
-        busy |= tx_in_reset[n];
-        for (int l = 0; l < LANES; l++) busy |= rx_in_reset[n][l];
+        busy |= tx_reset_request[n] > 0 || tx_in_reset[n];
+        for (int l = 0; l < LANES; l++) busy |= rx_reset_request[n][l] > 0 || rx_in_reset[n][l];
       end
     end while (busy);
   endtask
@@ -486,6 +488,8 @@ module pob_tb_tests (
       rate = int'((accepted_transfers - transfers_before) * 1000 / 600);
       note($sformatf("transmit reset on link %0d during a write, %0d transfers per 1000 cycles meanwhile", n, rate));
       if (rate < 400) fail($sformatf("other links slowed to %0d transfers per 1000 cycles", rate));
+      wait (tx_reset_request[n] == 0);
+      wait (!tx_in_reset[n]);
       u_software.wait_down(n);
       recover(n);
     end
@@ -733,6 +737,8 @@ module pob_tb_tests (
     rate = int'((accepted_transfers - transfers_before) * 1000 / 600);
     note($sformatf("%0d transfers per 1000 cycles after the transmit reset", rate));
     if (rate < 400) fail($sformatf("other links slowed to %0d transfers per 1000 cycles", rate));
+    wait (tx_reset_request[1] == 0);
+    wait (!tx_in_reset[1]);
     u_software.wait_down(1);
     recover(1);
 
@@ -929,17 +935,20 @@ module pob_tb_tests (
     int next;
     int first_tag;
 
-    // move R a few tags into the first octet, so that a fence on the youngest tag of a full link
-    // shares R's octet and lies behind it
+    // move R three to seven tags into the first octet, so that a fence on the youngest tag of a full
+    // link shares R's octet and lies behind it
+    // A pair need not split over both links, because the link choice reads costs one cycle old, so
+    // pairs are sent until both links have three tags.
     bring_up(4'b0011);
     latency(-1, 20.0, 300.0, 20.0, 60.0);
-    for (int pair = 0; pair < 3; pair++) begin
+    for (int pair = 0; pair < 6 && (tagged_headers[0] < 3 || tagged_headers[1] < 3); pair++) begin
       push(0, 200, 0);
       push(0, 201, 0);
       take_serials(2, serials);
       foreach (serials[i]) wait_performed(serials[i], 3000.0);
     end
-    if (tagged_headers[0] != 3 || tagged_headers[1] != 3) begin
+    note($sformatf("warm-up left %0d and %0d tags on links 0 and 1", tagged_headers[0], tagged_headers[1]));
+    if (tagged_headers[0] < 3 || tagged_headers[0] > 7 || tagged_headers[1] < 3 || tagged_headers[1] > 7) begin
       fail($sformatf("warm-up left %0d and %0d tags on links 0 and 1", tagged_headers[0], tagged_headers[1]));
     end
 
