@@ -9,6 +9,10 @@ FLOW_TOP_DIR = $(BUILD)/pob_top
 FLOW_VIEWS = $(FLOW_LINK_DIR)/views
 FLOW_SCRIPTS = flow/scripts/setup.tcl
 FLOW_SRAMS = fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64
+FLOW_VT_TAG_LVT = L
+FLOW_VT_TAG_RVT = R
+FLOW_VT_TAG_SLVT = SL
+PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -19,14 +23,33 @@ FLOW_ORFS = POB_TEST_PINS=free $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW
 	NUM_CORES=$(THREADS) POB_ROOT=$(CURDIR) POB_VT="$(FLOW_VT)" 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: link-synth link-floorplan link-place views top-synth top-place
+.PHONY: link-synth link-floorplan link-global link-stitch link-place link-cts link-groute link-route link-final \
+	link-route-hold views link-signoff top-synth top-place
 
 link-synth: $(FLOW_LINK_DIR)/synth.v
 link-floorplan: $(FLOW_LINK_DIR)/pdn.odb
+link-global: $(FLOW_LINK_DIR)/global.odb
+link-stitch: $(FLOW_LINK_DIR)/stitched.odb
 link-place: $(FLOW_LINK_DIR)/placed.odb $(FLOW_LINK_DIR)/placed.png
+link-cts: $(FLOW_LINK_DIR)/hold.odb
+link-groute: $(FLOW_LINK_DIR)/grouted.odb
+link-route: $(FLOW_LINK_DIR)/routed.odb
+link-route-hold: $(FLOW_LINK_DIR)/eco.odb
+link-final: $(FLOW_LINK_DIR)/final.odb $(FLOW_LINK_DIR)/final.gds $(FLOW_LINK_DIR)/final.png
 views: $(FLOW_VIEWS)/pob_link.lef $(FLOW_VIEWS)/pob_link_ss.lib $(FLOW_VIEWS)/pob_link_ff.lib $(FLOW_VIEWS)/pob_link_tt.lib
 top-synth: $(FLOW_TOP_DIR)/synth.v
 top-place: $(FLOW_TOP_DIR)/placed.odb $(FLOW_TOP_DIR)/placed.png
+
+# run one stage
+# A stage reads the database of the stage before it and writes its own, and its run time goes to
+# STAGE_time.txt. The arguments are the level's folder, the database written, the database read,
+# the script, the level's settings and further prerequisites.
+define flow_stage
+$(1)/$(2).odb: $(1)/$(3).odb flow/scripts/$(4).tcl $$(FLOW_SCRIPTS) $(6)
+	rm -f $$@
+	/usr/bin/time -f '%e s' -o $(1)/$(4)_time.txt env $$($(5)) $$(FLOW_OPENROAD) -log $(1)/$(4).log flow/scripts/$(4).tcl
+	test -f $$@
+endef
 
 # synthesize the partition
 $(FLOW_LINK_DIR)/synth.v: flow/pob_link/config.mk $(LINK_SDC) rtl/common/*.sv rtl/link/*.sv
@@ -44,28 +67,52 @@ $(FLOW_LINK_DIR)/floorplan.odb: $(FLOW_LINK_DIR)/synth.v flow/scripts/floorplan.
 	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/floorplan.log flow/scripts/floorplan.tcl
 	test -f $@
 
-$(FLOW_LINK_DIR)/scan.odb: $(FLOW_LINK_DIR)/floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_SCRIPTS)
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),scan,floorplan,scan_swap,FLOW_LINK_STAGE))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),pdn,scan,pdn,FLOW_LINK_STAGE))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),global,pdn,global_place,FLOW_LINK_STAGE,$(LINK_SDC)))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),stitched,global,scan_stitch,FLOW_LINK_STAGE,flow/scripts/netlist.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),placed,stitched,place,FLOW_LINK_STAGE,$(LINK_SDC)))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),cts,placed,cts,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),hold,cts,shift_hold,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),grouted,hold,global_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),routed,grouted,detail_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),eco,routed,route_hold,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl $(FLOW_LINK_DIR)/routed.spef))
+
+$(FLOW_LINK_DIR)/routed.spef: $(FLOW_LINK_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
 	rm -f $@
-	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/scan_swap.log flow/scripts/scan_swap.tcl
+	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract.log flow/scripts/extract.tcl
 	test -f $@
 
-$(FLOW_LINK_DIR)/pdn.odb: $(FLOW_LINK_DIR)/scan.odb flow/scripts/pdn.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/pdn.log flow/scripts/pdn.tcl
-	test -f $@
-
-$(FLOW_LINK_DIR)/placed.odb: $(FLOW_LINK_DIR)/pdn.odb flow/scripts/place.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
-	rm -f $@
-	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/place.log flow/scripts/place.tcl
-	test -f $@
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),final,routed,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_LINK_DIR)/placed.png: $(FLOW_LINK_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/placed.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
 
+# stream the partition
+# KLayout finds the LEFs of its technology file relative to the DEF, so the file is written beside it.
+$(FLOW_LINK_DIR)/final.gds: $(FLOW_LINK_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(FLOW_LINK_DIR)/klayout.lyt --reference-dir $(FLOW_LINK_DIR) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_1x_220121a.lef)
+	rm -f $@
+	klayout -zz -rd design_name=pob_link -rd in_def=$(FLOW_LINK_DIR)/final.def -rd seal_file= -rd layer_map= \
+	  -rd in_files="$(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_220121a.gds)" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_LINK_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(FLOW_LINK_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_LINK_DIR)/gds.log; exit 1; }
+	test -f $@
+
+$(FLOW_LINK_DIR)/final.png: $(FLOW_LINK_DIR)/final.odb flow/scripts/layout_image.py
+	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/final.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
+
+# sign off the partition
+link-signoff: $(FLOW_LINK_DIR)/final.odb $(FLOW_LINK_DIR)/final.gds
+	signoff run signoff/pob_link.toml --out $(BUILD)/so_link -j $(THREADS)
+
 # write partition views
 # One openroad session per corner, so that each view keeps its own clock-to-output. The views
-# are timed in the functional mode, with the test pins held.
-$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/placed.odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
+# are timed in the functional mode, with the test pins held, from the routed partition and its SPEF.
+$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/final.odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
 	mkdir -p $(FLOW_VIEWS)
 	rm -f $@
 	$(FLOW_LINK_STAGE) POB_TEST_PINS=held POB_CORNERS=$* POB_VIEWS=$(FLOW_VIEWS) $(FLOW_OPENROAD) -log $(FLOW_VIEWS)/$*.log flow/scripts/views.tcl
@@ -91,20 +138,11 @@ $(FLOW_TOP_DIR)/floorplan.odb: $(FLOW_TOP_DIR)/synth.v flow/scripts/floorplan.tc
 	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/floorplan.log flow/scripts/floorplan.tcl
 	test -f $@
 
-$(FLOW_TOP_DIR)/scan.odb: $(FLOW_TOP_DIR)/floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/scan_swap.log flow/scripts/scan_swap.tcl
-	test -f $@
-
-$(FLOW_TOP_DIR)/pdn.odb: $(FLOW_TOP_DIR)/scan.odb flow/scripts/pdn.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/pdn.log flow/scripts/pdn.tcl
-	test -f $@
-
-$(FLOW_TOP_DIR)/placed.odb: $(FLOW_TOP_DIR)/pdn.odb flow/scripts/place.tcl $(FLOW_SCRIPTS) $(TOP_SDC)
-	rm -f $@
-	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/place.log flow/scripts/place.tcl
-	test -f $@
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),scan,floorplan,scan_swap,FLOW_TOP_STAGE))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),pdn,scan,pdn,FLOW_TOP_STAGE))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),global,pdn,global_place,FLOW_TOP_STAGE,$(TOP_SDC)))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),stitched,global,scan_stitch,FLOW_TOP_STAGE,flow/scripts/netlist.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),placed,stitched,place,FLOW_TOP_STAGE,$(TOP_SDC)))
 
 $(FLOW_TOP_DIR)/placed.png: $(FLOW_TOP_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_TOP_DIR)/placed.def POB_PNG=$@ \

@@ -14,3 +14,16 @@ bench-w1,pob_top,bench workload,,,,,,,,,bench-w1.rst
 top-p3,pob_top,detailed placement,38.8,0.0,-122.2,0.0987,0,58408.2,59.8,77896,top-p3.rst
 link-p6,pob_link,detailed placement,54.8,0.0,10.9,0.0994,0,5447.5,53.0,26128,top-p4.rst
 top-p4,pob_top,detailed placement,62.5,0.0,-4.5,0.0989,0,55362.5,59.6,77782,top-p4.rst
+link-p7,pob_link,detailed placement,53.0,0.0,0.3,0.0994,0,5419.7,52.7,25465,link-p7.rst
+link-c1,pob_link,clock tree (stopped at CTS-0114),,,,,,,,,link-c5.rst
+link-c2,pob_link,clock tree (stopped at RSZ-0060),7.4,0.0,-66.6,,,,,,link-c5.rst
+link-c3,pob_link,clock tree (stopped at RSZ-0060),7.4,0.0,-53.1,,,,,,link-c5.rst
+link-c4,pob_link,clock tree and shift hold,9.8,0.0,0.0,,,5802.2,56.4,28130,link-c5.rst
+link-c5,pob_link,clock tree and shift hold,9.8,0.0,0.0,,,5800.3,56.4,28102,link-c5.rst
+link-g1,pob_link,global route (stopped in hold repair),-7.1,-28.0,-2.0,0,,,,,link-r1.rst
+link-g2,pob_link,global route,9.2,0.0,-1.4,0,,5837.9,56.7,28616,link-r1.rst
+link-f1,pob_link,final (routed and extracted),11.4,0.0,-7.0,0,0,5837.9,56.7,28616,link-r1.rst
+link-e1,pob_link,routed hold repair (stopped at DRT-1231),11.4,0.0,-1.4,,,,,,link-r1.rst
+so-link-1,pob_link,sign-off (FAIL),5.7,,-54.7,,0,5794.9,56.7,27143,so-link-1.rst
+bench-m1,pob_top,bench coverage and mutants,,,,,,,,,bench-m1.rst
+link-f2,pob_link,final (routed and extracted; rerun with fixes),8.8,0.0,-6.1,0,0,5890.6,57.3,29327,link-f2.rst

@@ -410,20 +410,22 @@ proc drives_tie {net} {
   return 0
 }
 
-# The scan inputs and scan outputs that a net reaches through buffers, inverters and lockup latches.
+# The scan inputs and scan outputs that a net reaches through buffers, inverters and lockup latches,
+# each with the number of latches passed.
 proc chain_next {net} {
   set found [list]
-  set waiting [list $net]
+  set waiting [list [list $net 0]]
   set seen [dict create]
   while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
+    set waiting [lassign $waiting entry]
+    lassign $entry net latches
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $latches]
       }
     }
     foreach iterm [$net getITerms] {
@@ -434,13 +436,14 @@ proc chain_next {net} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[is_scan_flop $master] && $pin eq "SI"} {
-        lappend found [list flop $inst]
+        lappend found [list flop $inst $latches]
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
-        lappend found [list block "[$inst getName]/$pin"]
+        lappend found [list block "[$inst getName]/$pin" $latches]
       } elseif {[regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
+        set passed [expr {$latches + [string match DLL* [$master getName]]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend waiting [$output getNet]
+            lappend waiting [list [$output getNet] $passed]
           }
         }
       }
@@ -539,7 +542,15 @@ if {![llength $stitched]} {
         set fault "[llength $next] successors after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
         break
       }
-      lassign [lindex $next 0] kind what
+      lassign [lindex $next 0] kind what latches
+      # A chain passes between clock trees through exactly one lockup latch, and stays on a tree without one.
+      if {$kind eq "flop" && $last ne ""} {
+        set change [expr {[clock_roots $last] ne [clock_roots $what]}]
+        if {$latches != $change} {
+          set fault "[$last getName] to [$what getName]: $latches lockup latches where the clock tree [expr {$change ? {changes} : {stays}}]"
+          break
+        }
+      }
       if {$kind eq "port"} {
         if {$what ne "scan_out\[$chain\]"} {
           set fault "ends at $what"

@@ -44,6 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
 
+# lockup latches of the chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain passes from one clock tree to the next through a low-transparent latch on the tree it leaves, which gives the next tree half a scan period of hold margin"
+
 # port budgets
 # iss_* and cfg_enable come from the issue port register in the slice above the partition, whose
 # clock-to-output and route across the channel take up to 600 ps
@@ -102,6 +108,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Registers that capture the lane inputs and tx_rst hang on a short branch beside their test
+# multiplexer, ahead of the balanced tree, because those inputs are timed from the clock pin and hold
+# for only 100 ps after the edge.
+[[timing.offset]]
+name = ["g_lane*.u_lane/data_pin*", "g_lane*.u_lane/ctrl_pin*", "g_lane*.u_lane/reset_pin*", "u_tx/reset_pin*"]
+reason = "capture registers of inputs timed from their clock pin, clocked about 60 ps ahead of the rest of their tree"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -126,3 +139,9 @@ scheme = "qualified"
 from = ["*stored*", "*_valid_row*"]
 modes = ["func"]
 reason = "elastic-buffer entries and transmit-FIFO rows with their valid bits, read only behind the synchronized write pointer"
+
+# coverage
+[[coverage.exclude]]
+module = "pob_fifo_reset"
+text = ["default: state_next = HOLD"]
+reason = "the state register only ever takes the five listed codes, so no input reaches the default arm"

@@ -56,7 +56,8 @@ with open(def_file) as stream:
         if not match:
             continue
         name, master, x, y, orient = match.groups()
-        if master not in sizes:
+        # Fill and taps would cover the picture, so only logic is drawn.
+        if master not in sizes or master.startswith(("FILLER", "TAPCELL")):
             continue
         unit = name.split("/")[0] if "/" in name else "top"
         unit = re.sub(r"\\", "", unit)

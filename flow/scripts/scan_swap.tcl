@@ -38,10 +38,11 @@ foreach entry [lsort -dictionary -index 0 $flops] {
   [$scan_inst findITerm SE] connect $scan_enable
 
   # Tie SI low, one tie cell for every 16 flip-flops in name order, until the chains are stitched.
+  # The net gets a name of its own, since Yosys refuses a netlist in which a wire and a cell share one.
   if {$swapped % 16 == 0} {
-    set tie_name scan_tie_[expr {$swapped / 16}]
-    set tie_net [odb::dbNet_create $block $tie_name]
-    set tie [odb::dbInst_create $block $tie_master $tie_name]
+    set tie_index [expr {$swapped / 16}]
+    set tie_net [odb::dbNet_create $block scan_tie_low_$tie_index]
+    set tie [odb::dbInst_create $block $tie_master scan_tie_$tie_index]
     [$tie findITerm L] connect $tie_net
   }
   [$scan_inst findITerm SI] connect $tie_net

@@ -97,6 +97,23 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# drop multiplexer gating checks
+# With the test pins free the timer infers clock gating checks where test_mode meets the clocks in the
+# test multiplexers. test_mode is static in every mode and sign-off holds it, so the flow drops those checks.
+# This OpenSTA has no set_disable_clock_gating_check command, only its underlying call.
+proc free_test_muxes {} {
+  foreach cell [get_cells -quiet -hierarchical *clkmux/*] {
+    sta::disable_clock_gating_check_inst $cell
+  }
+}
+
+proc report_stage {stage} {
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+  puts "$stage: setup WNS $wns ps, TNS $tns ps, worst hold $hold ps"
+}
+
 # exclude cells
 proc apply_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* DFFASRHQN* ICG*}

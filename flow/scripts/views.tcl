@@ -4,19 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set corner [lindex $corners 0]
 set views $::env(POB_VIEWS)
-read_db $build/placed.odb
+read_db $build/final.odb
+set ::clock_tree_built 1
 
 # Skip the SDC's driving cells, because write_timing_model would fold the driver into every arc.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints
-set_parasitics
-estimate_parasitics -placement
+read_spef $build/final_$corner.spef
 
 # write the timing model
-# Propagate the clocks even before the tree is built. The top takes the view's clock tree path
-# off every output arc, so arcs from ideal clocks come out short by the test multiplexer and
-# clock gate delays (112 ps early at FF on tx_data).
+# Every clock is propagated through the built tree, and the pins carry no source latency.
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name pob_link_$corner $views/pob_link_$corner.lib

@@ -1,0 +1,58 @@
+# Global route
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $build/hold.odb
+set ::clock_tree_built 1
+set ::env(POB_TEST_PINS) held
+read_constraints
+set_propagated_clock [all_clocks]
+free_test_muxes
+apply_dont_use
+set_parasitics
+set block [ord::get_db_block]
+set reports $build/reports
+
+# route globally
+# The layers stored at the floorplan hold: signals M2 up, clocks M4 up, to M6 in the partition and M7
+# at the top. The platform's adjustment of 0.25 keeps a quarter of every layer for detailed routing.
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+utl::teeStringBegin
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+set messages [utl::teeStringEnd]
+set overflow 0
+foreach line [split $messages "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
+    set overflow $total
+  }
+}
+puts "global route: overflow $overflow"
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair at global route
+# Wires are now known, so setup and hold are repaired once more on their estimate, and only the nets
+# that repair or legalization touched are routed again. Hold takes no margin here: the 3 ps of the tree
+# stage stays, and a margin leaves thousands of endpoints to a slow repair on routed estimates.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "repair at global route"
+
+# check antennas
+# The ASAP7 technology LEF states no antenna rule, so this check finds nothing to repair; it is run
+# so that a changed LEF would show here.
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+report_trees $reports/global_route_trees.rpt
+report_timing_files $reports global_route
+write_figures $reports global_route [list overflow $overflow]
+
+write_db $build/grouted.odb
+puts "global route: wrote $build/grouted.odb"
