@@ -3,10 +3,12 @@
 include = "signoff/pob_top.limits.toml"
 design = "design.json"
 
-# layout folders, which -D layout=... and -D link_views=... point at another build
+# layout folders and the partition's sign-off report, which -D layout=..., -D link_views=... and
+# -D link_report=... point at another build
 [vars]
 layout = "build/pob_top"
 link_views = "build/pob_link/views"
+link_report = "build/signoff/pob_link/report.json"
 
 [files]
 synth = "$layout/synth.v"
@@ -32,6 +34,7 @@ name = "pob_link"
 lef = "$link_views/pob_link.lef"
 gds = "$link_views/pob_link.gds"
 lib = { slow = "$link_views/pob_link_ss.lib", typical = "$link_views/pob_link_tt.lib", fast = "$link_views/pob_link_ff.lib" }
+report = "$link_report"
 
 [[mode]]
 name = "func"
