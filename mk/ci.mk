@@ -7,9 +7,9 @@ CI_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 CI_LINK_PLACED := $(BUILD)/pob_link/placed.odb
 comma := ,
 
-# Set CI_MUTANTS=1 once the bench passes, so that mutants join the bench runs.
-CI_MUTANTS ?= 0
-CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# Mutants and coverage run with the bench. CI_MUTANTS=0 leaves mutants out for a quicker local run.
+CI_MUTANTS ?= 1
+CI_FUNCTION = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS := ci-lock ci-link-bench ci-top-bench ci-link-place ci-link-early ci-top-early \
   check-floorplan check-floorplan-fails
