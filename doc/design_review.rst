@@ -4,8 +4,8 @@ Ruteng-POB design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. R1 to R14 are the findings of the review of the architecture
-plan, R15 to R20 came from a second review, and R21 was found while planning
-the issue path. Each fix is part of *Ruteng-POB specification* and
+plan, R15 to R20 came from a second review, R21 was found while planning
+the issue path, and R22 came with the first bench results. Each fix is part of *Ruteng-POB specification* and
 *Ruteng-POB interface*. The two protocol models have been run and report no
 error (*Protocol models*). The other covering checks have no recorded result
 yet. Names such as ``poison_clear_held_flag`` are the directed tests made from
@@ -201,3 +201,15 @@ the model counterexamples, which are listed there.
        fabric row and a released header in one cycle. The worst vertical cut
        grows to about 850 signals.
      - ``workload``, ``release_mix``
+   * - R22
+     - At the workload's mix the links carry 92% of their flit rate. The
+       choice by outstanding beats counts beats that have left the FIFO, so
+       it steers 8-beat writes to links whose FIFO is backing up, until no
+       link has 8 free rows. A release also takes the only link with rows
+       for a waiting write header although other links could take it. The
+       bridge accepts 999.5 transfers per 1,000 cycles.
+     - moderate
+     - The choice compares the outstanding beats plus two for each row in
+       use. A release leaves a waiting header its only eligible link when it
+       has another.
+     - ``workload``, ``short_writes``, run ``bench-w2``

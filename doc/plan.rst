@@ -122,7 +122,7 @@ of the fabric lane hold for one cycle at a time when one of these is true:
 * a fence bank conflict occurs (see Fence table),
 * a write header finds no eligible link,
 * the release lane takes the only link that is eligible for a waiting write
-  header,
+  header, because the release has no other eligible link,
 * a flag or read finds no room in the hold queue (128 entries) for itself and
   for a flag or read already in stage 3, which cannot hold.
 
@@ -141,11 +141,24 @@ A posted write goes to the least-loaded usable link that has a free tag
 (A - R < 255) and free transmit rows for the whole request (n rows for an
 n-beat write). The load of a link is its outstanding beats, added when the
 write is allocated in stage 2 and removed when the tracker returns the write's
-length after its completion. Ties go to the lowest-numbered link. A released
-flag is steered in the same way and needs one row. A released read goes to the
-least-loaded usable link with read credits for its length and a free
-outstanding-read entry, and needs one row. When a release and a write compete
-for a link's last rows or tags in one cycle, the release wins.
+length after its completion. The choice compares a cost per link, the load
+plus two for every transmit row in use, taken from the counters of the
+previous cycle. Ties go to the lowest-numbered link. A released flag is
+steered in the same way and needs one row. A released read goes to the usable
+link of least cost with read credits for its length and a free
+outstanding-read entry, and needs one row.
+
+The rows in the cost keep every FIFO able to take a long write. The load alone
+counts beats that have already left the FIFO and wait at the far end, so at
+the workload's 92% link load it steered 8-beat writes to links whose FIFO was
+backing up, until no link had 8 free rows (run ``bench-w2``). A link that has
+just rejoined still takes the following writes, because its cost starts at
+zero.
+
+When a release and a write compete for a link's last rows or tags in one
+cycle, the release wins. A release never takes the only link that is
+eligible for a write header waiting in stage 2 while another link is eligible
+for the release.
 
 In one cycle the issue bus carries one fabric row for one link and one
 released header for a different link. The released header can go to the link

@@ -15,7 +15,7 @@ module pob_alloc
   input  logic                       release_flag,
   input  logic [2:0]                 release_beats,
 
-  // shared rows seen at stage 4
+  // shared rows seen on the issue bus
   input  logic [NUM_LINKS-1:0]       row_refund,
 
   // returns
@@ -32,7 +32,8 @@ module pob_alloc
   output logic [NUM_LINKS-1:0][4:0]  rows,
   output logic [NUM_LINKS-1:0][3:0]  read_credits,
   output logic [NUM_LINKS-1:0][3:0]  read_entries,
-  output logic [NUM_LINKS-1:0][11:0] load
+  output logic [NUM_LINKS-1:0][11:0] load,
+  output logic [NUM_LINKS-1:0][12:0] cost
 );
 
   logic [NUM_LINKS-1:0]       tag_take;
@@ -120,6 +121,19 @@ module pob_alloc
           read_entries[l] <= entries_next[l];
           load[l] <= load_next[l];
         end
+      end
+    end
+  end
+
+  // The link choice weighs each row in use twice against an outstanding beat, so that a link whose FIFO
+  // backs up loses new writes before it runs out of rows. The cost lags the counters by a cycle, which
+  // keeps its adder off the choice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cost <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        cost[l] <= {1'b0, load[l]} + {7'd0, 5'(TX_ROWS) - rows[l], 1'b0};
       end
     end
   end

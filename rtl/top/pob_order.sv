@@ -82,6 +82,8 @@ module pob_order
   logic [NUM_LINKS-1:0][3:0]   read_entries;
   logic [NUM_LINKS-1:0]        write_take;
   logic [3:0]                  write_beats;
+  logic [NUM_LINKS-1:0]        header_eligible;
+  logic [NUM_LINKS-1:0][12:0]  cost;
   logic [NUM_LINKS-1:0]        release_take;
   logic                        release_flag;
   logic [2:0]                  release_beats;
@@ -162,10 +164,11 @@ module pob_order
     .alloc_ptr(alloc_ptr),
     .tag_free(tag_free),
     .rows(rows),
-    .load(load_beats),
+    .cost(cost),
     .release_take(release_take),
     .write_take(write_take),
     .write_beats(write_beats),
+    .header_eligible(header_eligible),
     .sweep(sweep),
     .fence_request(fence_request),
     .fence_read(fence_read),
@@ -254,7 +257,8 @@ module pob_order
     .rows(rows),
     .read_credits(read_credits),
     .read_entries(read_entries),
-    .load(load_beats),
+    .cost(cost),
+    .header_eligible(header_eligible),
     .release_take(release_take),
     .release_flag(release_flag),
     .release_beats(release_beats),
@@ -324,7 +328,8 @@ module pob_order
     .rows(rows),
     .read_credits(read_credits),
     .read_entries(read_entries),
-    .load(load_beats)
+    .load(load_beats),
+    .cost(cost)
   );
 
   // merge the two lanes' tracker writes and tag publication

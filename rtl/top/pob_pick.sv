@@ -1,10 +1,10 @@
-// Least-loaded link choice
+// Least-cost link choice
 
 module pob_pick
   import pob_pkg::*;
 (
   input  logic [NUM_LINKS-1:0]       eligible,
-  input  logic [NUM_LINKS-1:0][11:0] load,
+  input  logic [NUM_LINKS-1:0][12:0] cost,
   output logic [NUM_LINKS-1:0]       best,
   output logic [NUM_LINKS-1:0]       second
 );
@@ -17,9 +17,9 @@ module pob_pick
     for (int i = 0; i < NUM_LINKS; i++) begin
       for (int j = 0; j < NUM_LINKS; j++) begin
         if (i < j) begin
-          beats[i][j] = load[i] <= load[j];
+          beats[i][j] = cost[i] <= cost[j];
         end else begin
-          beats[i][j] = load[i] < load[j];
+          beats[i][j] = cost[i] < cost[j];
         end
       end
     end

@@ -30,7 +30,8 @@ module pob_release
   input  logic [NUM_LINKS-1:0][4:0]  rows,
   input  logic [NUM_LINKS-1:0][3:0]  read_credits,
   input  logic [NUM_LINKS-1:0][3:0]  read_entries,
-  input  logic [NUM_LINKS-1:0][11:0] load,
+  input  logic [NUM_LINKS-1:0][12:0] cost,
+  input  logic [NUM_LINKS-1:0]       header_eligible,
   output logic [NUM_LINKS-1:0]       release_take,
   output logic                       release_flag,
   output logic [2:0]                 release_beats,
@@ -71,6 +72,9 @@ module pob_release
   logic [2:0]           second_beats;
   logic                 second_clk;
   logic [NUM_LINKS-1:0] second_eligible;
+  logic [NUM_LINKS-1:0] spare;
+  logic                 header_stuck;
+  logic [NUM_LINKS-1:0] release_eligible;
   logic [NUM_LINKS-1:0] best;
   logic                 second_moves;
   logic [7:0]           second_tag;
@@ -157,9 +161,14 @@ module pob_release
     end
   end
 
+  // Leave a waiting write header its only link whenever the release has another one.
+  assign spare = second_eligible & ~header_eligible;
+  assign header_stuck = (header_eligible != '0) && ((header_eligible & (header_eligible - 1'b1)) == '0);
+  assign release_eligible = (header_stuck && spare != '0) ? spare : second_eligible;
+
   pob_pick u_pick (
-    .eligible(second_eligible),
-    .load(load),
+    .eligible(release_eligible),
+    .cost(cost),
     .best(best),
     .second()
   );

@@ -20,10 +20,11 @@ module pob_split
   input  logic [NUM_LINKS-1:0][7:0]  alloc_ptr,
   input  logic [NUM_LINKS-1:0]       tag_free,
   input  logic [NUM_LINKS-1:0][4:0]  rows,
-  input  logic [NUM_LINKS-1:0][11:0] load,
+  input  logic [NUM_LINKS-1:0][12:0] cost,
   input  logic [NUM_LINKS-1:0]       release_take,
   output logic [NUM_LINKS-1:0]       write_take,
   output logic [3:0]                 write_beats,
+  output logic [NUM_LINKS-1:0]       header_eligible,
 
   // fence table
   input  logic                       sweep,
@@ -258,12 +259,13 @@ module pob_split
 
   pob_pick u_pick (
     .eligible(eligible),
-    .load(load),
+    .cost(cost),
     .best(best),
     .second(runner_up)
   );
 
   assign choice = ((best & release_take) != '0) ? runner_up : best;
+  assign header_eligible = (second_valid && second_write) ? eligible : '0;
 
   // stage 2 holds for the fence bank, a missing link or a full hold queue
   assign fence_request = second_valid && !second_data;
