@@ -5,7 +5,8 @@ Ruteng-POB design review
 The plan was reviewed against the requirements by working concrete cases
 through it. R1 to R14 are the findings of the review of the architecture
 plan, R15 to R20 came from a second review, R21 was found while planning
-the issue path, and R22 came with the first bench results. Each fix is part of *Ruteng-POB specification* and
+the issue path, and R22 and R23 came with the first bench and synthesis
+results. Each fix is part of *Ruteng-POB specification* and
 *Ruteng-POB interface*. The two protocol models have been run and report no
 error (*Protocol models*). The other covering checks have no recorded result
 yet. Names such as ``poison_clear_held_flag`` are the directed tests made from
@@ -213,3 +214,16 @@ the model counterexamples, which are listed there.
        use. A release leaves a waiting header its only eligible link when it
        has another.
      - ``workload``, ``short_writes``, run ``bench-w2``
+   * - R23
+     - The top's own logic synthesizes to 67,480 cells against a ceiling of
+       36,000. Each slice copies the 256-bit beat and the header into an
+       issue port register a cycle after the bus register, and each
+       outstanding-read table copies the read beat before the merge.
+     - moderate
+     - The issue bus runs from the stage 3 registers straight to the
+       ``iss`` ports, and the release path shortens from 7 to 5 cycles. Read
+       beats go from ``rdc`` straight into the merge, whose port register
+       takes one beat every two cycles. Both fence tests share one search for
+       the first incomplete tag.
+     - ``make order`` (release latency), ``reads``, ``top-shell``, runs
+       ``top-s3`` and ``top-p5``

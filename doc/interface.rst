@@ -387,7 +387,8 @@ Fabric responses
 Each read gets exactly one response on a valid and ready handshake. A
 response's beats follow each other with no beat of another response between
 them, and carry the read's rtag on each beat. Responses of different reads can
-come in any order.
+come in any order. After each beat taken, ``fab_rsp_valid`` is low for at
+least one cycle, so the port carries at most one beat every two cycles.
 
 .. list-table::
    :header-rows: 1

@@ -70,9 +70,8 @@ The top takes one fabric transfer per core cycle, in order. Posted writes go
 straight to a link through the fabric lane of the splitter. Flag writes and
 reads pass through the same lane into the hold queue and leave later through
 the release lane, which runs beside the fabric lane in stages 2 to 4. Both
-lanes drive the broadcast issue bus, and each link slice copies its share of
-the bus into its issue port register, which drives the partition's ``iss``
-port.
+lanes drive the broadcast issue bus from their stage 3 registers, and each
+link slice selects its share of the bus onto its partition's ``iss`` port.
 
 Port register and skid
 ----------------------
@@ -107,14 +106,18 @@ Splitter stages
    * - 3
      - Fence data returns through forwarding. A write puts its tag into its
        link's field and schedules the write-back. A flag or read takes the
-       fence word as it stands and is written into the hold queue. The link
-       header is formed.
-     - Link header and tracker word are formed. No fence access.
+       fence word as it stands and is written into the hold queue. The row
+       (link header and beat) is on the issue bus and at the ``iss`` port.
+     - Header on the issue bus and at the ``iss`` port. Tracker word formed.
+       No fence access.
    * - 4
-     - Fence write-back, tracker write, row on the issue bus, tag published
-       (bitmap bit cleared, I advances).
-     - Tracker write (flag) or outstanding-read entry (read), header on the
-       issue bus, tag published.
+     - Fence write-back, tracker write, tag published (bitmap bit cleared, I
+       advances).
+     - Tracker write (flag) or outstanding-read entry (read), tag published.
+
+A row therefore reaches its partition a cycle before its tag is published.
+Its completion takes at least the far end's round trip, so it cannot meet a
+tag that is not yet published.
 
 Stages 3 and 4 and the release lane do not hold. Stages 1 and 2
 of the fabric lane hold for one cycle at a time when one of these is true:
@@ -165,7 +168,7 @@ released header for a different link. The released header can go to the link
 of the fabric row only when that row is a data-only beat of an open write. The
 header then stands between two beats of the write and the write stays open
 across it. The release has already been charged one row in stage 2, like any
-header-only request. No new row is written, so the row is refunded in stage 4
+header-only request. No new row is written, so the row is refunded in stage 3
 when ``bus_rel_link & bus_data_link`` is set for the link. A release does not
 share a row with a write's first beat. The bus selects ``bus_hdr_link``,
 ``bus_data_link`` and ``bus_rel_link`` are one-hot or zero, and
@@ -252,12 +255,17 @@ by R[7:3] and a funnel shift by R[2:0], finds the run of set bits from R,
 clamps it to I - R and adds it to R. It is estimated at 0.85 ns (about 22
 gates at 24 to 37 ps).
 
-The passed decision for the head's and the next entry's fence on this link is
-taken from R and I, or directly from the bitmap by registered octet-full flags
-for the 32 octets, masked by thermometers of R[7:3] and F[7:3], plus the two
-end octets. It is estimated at 0.4 ns. ``head_passed`` and ``next_passed`` are
-registered and are valid in the cycle after the bitmap register holds the
-completion's bit. No SRAM output feeds the retire loop or this decision.
+Each cycle the engine also finds the first incomplete tag Z at or after R.
+It looks in the octet at R from R up, then in the first octet above R that is
+not full, then in the first such octet below R after the wrap, and last in the
+octet at R below R. The octet at R is selected
+once, by the one-hot copy of R[7:3], for the retire step and for Z. A fence F
+of the head or the next entry has passed when F lies outside [R, I), or when
+it comes before Z counting up from R. Both tests share Z, so each adds only
+three 8-bit compares. ``head_passed`` and ``next_passed`` are registered and
+are valid in the cycle after the bitmap register holds the completion's bit.
+No SRAM output feeds the retire loop or this decision. On the synthesized
+engine alone the decision takes 744 ps at SS without wires (*estimate*).
 
 Write trackers
 --------------
@@ -281,17 +289,20 @@ it for the stream of each incomplete tag.
    * - [13:12]
      - kind
    * - [29:14]
-     - issue time (16-bit free-running core cycle count at stage 4)
+     - issue time (16-bit free-running core cycle count in stage 3, when the
+       header is on the issue bus)
    * - [30]
      - 0
    * - [31]
      - even parity over [30:0]
 
 The tracker is a single-port SRAM and stage 4 writes take it first. Accepted
-completions wait for the port in a queue of 16 tags per link (planned). The
-queue cannot overflow because stage 4 writes to one link come in bursts of at
-most 16 (its transmit rows), while completions arrive at most once per 1.7
-core cycles (one flit per lane cycle). A word with bad parity sets the tracker
+completions wait for the port in a queue of 16 tags per link, with the cycle
+each one arrived. While a lookup waits, the slice holds back the link's
+transmit credits, so the link can take at most its 16 rows in tracker writes
+before the queue drains. A completion arrives at most once a cycle and every
+cycle without a write serves one lookup, so the queue never holds more than 16
+tags. A word with bad parity sets the tracker
 parity error (ERROR_STATUS bit 15) and returns no beats and no latency. If the
 abort walk meets a bad word, it marks all 512 streams, because the stream
 whose write was lost is unknown.
@@ -303,14 +314,22 @@ Each link has an outstanding-read table of 8 entries (requester tag and
 length), filled in stage 4 of the release lane. A read completion beat on
 ``rdc`` is matched by requester tag and length on its first beat. An unmatched
 completion sets ERROR_STATUS bit 13 and its beats are accepted and dropped,
-returning no credits. A matched beat goes into the response merge and returns
-one read credit as it leaves the partition, and the last beat frees the entry.
+returning no credits. A matched beat is offered to the response merge straight
+from the partition's ``rdc`` port and leaves the partition only in a cycle in
+which the merge takes it. Each such beat returns one read credit, and the last
+beat frees the entry. A slice asks the merge for a grant whenever a beat waits
+in its partition, also one that will be dropped, because ``rdc_ready`` follows
+the grant and never the beat.
 
 The merge is a two-level tree with round-robin arbitration: links 0 and 1 and
 links 2 and 3 at the first level, then the two pairs and the error responses
 made by the top at the second. A grant lasts for the whole response, so the
 beats of one response stay together. The fabric response port is registered at
-the north edge.
+the north edge. That register takes a beat only while it is empty, so the
+ready that the tree sees is a register and ``fab_rsp_ready``, which arrives
+late from across the die, goes no further. The port therefore carries at most
+one beat every two cycles, against the 0.28 beats per cycle that the links
+return at most (see Read bandwidth).
 
 Register port
 -------------
@@ -652,8 +671,11 @@ transmit clock), 21 in all. The partition's ``core_clk`` arrives already
 multiplexed. Clock gates are ``pob_icg`` cells with the test enable on
 ``scan_en``. They are planned on each transmit-FIFO row slot (48 per
 partition), each read-buffer beat (8), each elastic-buffer entry (4 x
-``EB_DEPTH``), and in the top on each issue port register, the fabric port
-register and skid, and the head and next registers.
+``EB_DEPTH``), and in the top on every register that loads only on an
+enable: the fabric port register and skid, the splitter and release stages,
+each tracker queue entry, released-flag and outstanding-read entry, the fence
+write-back buffers, the hold queue's copy of a pushed entry, the register
+block's holding registers and the response port register.
 
 The core tree is built across the hierarchy. The specification's limits are
 100 ps of skew over the top and all partitions and 595 ps of insertion delay.
@@ -737,6 +759,9 @@ longer wires and the bitmap update, gets 60% and the partition 40%.
 
 The core budgets count from the mean clock arrival, with minimum delays of 0.
 At the top the interface is timed through each partition's Liberty. The top
+drives ``iss_*`` from the stage 3 registers in the centre column and takes
+``rdc_*`` straight into the response merge, so those two budgets carry the
+longest wires of the band (placed arrivals in run ``top-p5``). The top
 gets the same 60% on the cycle-0 path from ``cpl`` to the bitmap, which must
 do the window test, the bitmap set and the octet-full update in about 620 ps
 after uncertainty and setup.
@@ -776,8 +801,8 @@ them and 7 um at each end, facing their PHYs. The band of about 94 um above
 the partitions holds the top's logic.
 
 * Above each partition lies its link slice: tracker SRAM, bitmap and retire
-  logic, load counter, credits, issue port register, outstanding-read table
-  and the core reset stages for that partition.
+  logic, load counter, credits, the selection of its share of the issue bus,
+  outstanding-read table and the core reset stages for that partition.
 * The centre column, above the channel between partitions 1 and 2, holds the
   fence banks, the hold queue, the splitter and the release logic.
 * The fabric and register port registers lie along the north edge over the
@@ -928,22 +953,23 @@ platform bars the xp cells.
    * - outline
      - 90 x 111 um
 
-The top's logic is planned at about 9,000 flip-flops and 11,000 other
-cells, about 20,000 cells and 4,650 um2 with growth. The largest parts are
-the four issue port registers (1,544 flip-flops), the scan engines (1,264),
-the response merge (807), the fabric port register and skid (774), the poison
-marks (522) and the release lane with the issue bus (764). The eight SRAMs
+The top's logic was planned at about 9,000 flip-flops and 11,000 other
+cells. Run ``top-s3`` synthesizes it to 45,689 cells, 40,378 of them logic
+cells (buffers and ties aside), with 7,278 flip-flops and 6,440 um2 of
+standard cells counted at scan flip-flop size. The largest parts are the four
+scan engines (about 3,400 cells each), the four write trackers, the
+splitter's four copies of the request and the poison marks. The eight SRAMs
 take 2,716 um2. The top's outline follows from the partitions: 4 x 90 um +
 3 x 12 um + 2 x 7 um = 410 um wide, and 205 um tall at 2:1.
 
 Transmit FIFO depth
 -------------------
 
-A row's credit is held for the row's transmission plus about 13 core cycles
-of loop (planned): 3 cycles from stage 2 to the ``iss`` port, the write
-pointer's crossing (3 ``tx_clk`` cycles), the read pointer's crossing (3 core
-cycles) and 2 cycles to the top's counter. To keep a link busy the top needs
-this many rows.
+A row's credit is held for the row's transmission plus about 11 core cycles
+of loop: 1 cycle from stage 2 to the ``iss`` port, the write pointer's
+crossing (3 ``tx_clk`` cycles), the read pointer's crossing (3 core cycles)
+and 2 cycles to the top's counter. To keep a link busy the top needs this many
+rows.
 
 .. list-table::
    :header-rows: 1
@@ -955,18 +981,18 @@ this many rows.
      - Rows needed
    * - one-beat writes (3 flits a row)
      - 0.196
-     - 18.2
-     - 3.6
+     - 16.2
+     - 3.2
    * - eight-beat writes (2.1 flits a row)
      - 0.277
-     - 16.7
-     - 4.6
+     - 14.7
+     - 4.1
    * - header-only requests (1 flit a row)
      - 0.588
-     - 14.8
-     - 8.7
+     - 12.8
+     - 7.5
 
-Sixteen rows cover the worst case with 7 rows to spare. Ten one-beat writes
+Sixteen rows cover the worst case with 8 rows to spare. Ten one-beat writes
 sent back to back to one link need 10 rows and fit.
 
 Sustained rate
@@ -1040,8 +1066,8 @@ reads the round trip is as follows (pipeline steps planned).
      - Cycles
      - ns
    * - stage 2 to the ``iss`` port
-     - 3 core
-     - 3.5
+     - 1 core
+     - 1.2
    * - write pointer crossing, ``tx`` output register and header flit
      - 5 tx
      - 10.0
@@ -1052,9 +1078,10 @@ reads the round trip is as follows (pipeline steps planned).
      - 10 lane
      - 20.0
    * - pointer crossing (3), deskew and decode (2), read buffer (2), merge
-       (2), credit return (1)
-     - 10 core
-     - 11.8
+       grant (1), one beat every two cycles at the response port (3 more for
+       the last of four beats), credit return (1)
+     - 12 core
+     - 14.1
    * - round trip
      -
      - 145.3
@@ -1137,22 +1164,18 @@ partition port (cycle 0) to the released request valid at a partition's
      - release lane stage 2
      - link choice, tag allocation, table entry gets link and tag
    * - 5
-     - release lane stage 3
-     - header and tracker word
-   * - 6
-     - stage 4, issue bus
-     - broadcast, tag published
-   * - 7
-     - slice issue port register
-     - request valid at the ``iss`` port
+     - release lane stage 3, issue bus
+     - request valid at the ``iss`` port, tracker word formed
 
-The path fits in 7 cycles. The bitmap decision makes it independent of how far
-R has to move. When only a released-flag entry holds the head, the completion
-of the entry's flag is accepted in cycle 1, reaches the centre in cycle 2 and
-clears the entry in time for the release decision in cycle 3, so that case also
-takes 7 cycles. The bound assumes that a link is eligible for the head when the
-completion arrives.
-
+The path takes 5 cycles, two fewer than the requirement allows, because the
+issue bus is driven from the stage 3 registers straight to the ``iss`` ports.
+The bitmap decision makes it independent of how far R has to move. When only a
+released-flag entry holds the head, the completion of the entry's flag is
+accepted in cycle 1, reaches the centre in cycle 2 and clears the entry in
+time for the release decision in cycle 3, so that case takes no longer. The
+ordering unit test (``make order``) measures 5 cycles for one tag and for a
+run of 254, and 4 for a head held only by a released-flag entry. The bound
+assumes that a link is eligible for the head when the completion arrives.
 
 Test plan
 =========

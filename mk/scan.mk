@@ -4,6 +4,7 @@ SCAN_BUILD := $(BUILD)/scan
 UNIT_SEED ?= 1
 SCAN_RTL := rtl/top/pob_scan_retire.sv rtl/top/pob_scan_fence.sv rtl/top/pob_scan.sv
 HOLDQ_RTL := rtl/common/pob_pkg.sv rtl/macros/fakeregfile_128x64.sv rtl/common/pob_ram_128x64.sv \
+	rtl/common/pob_icg.sv tb/cells/ICGx1_ASAP7_75t_L.v \
 	rtl/top/pob_holdq.sv rtl/top/pob_relflag.sv rtl/top/pob_poison.sv
 UNIT_VERILATOR = verilator --binary --timing --assert --quiet-build -j $(THREADS) -Wno-fatal
 

@@ -10,8 +10,6 @@ TOP_COMMON := \
   rtl/common/pob_ram_256x32.sv
 
 TOP_UNITS := \
-  rtl/top/pob_skid.sv \
-  rtl/top/pob_stage.sv \
   rtl/top/pob_rsp_arb.sv \
   rtl/top/pob_rsp_merge.sv \
   rtl/top/pob_read_table.sv \

@@ -5,6 +5,7 @@ module pob_fence
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   output logic                      sweep,
 
   // stage 2
@@ -40,6 +41,9 @@ module pob_fence
   logic [1:0]                 buffer_valid;
   logic [1:0][7:0]            buffer_index;
   logic [1:0][WORD_BITS-1:0]  buffer_word;
+  logic [1:0]                 buffer_clk;
+  logic                       lookup_clk;
+  logic                       update_clk;
 
   logic [1:0]                 ram_enable;
   logic [1:0]                 ram_write;
@@ -120,13 +124,24 @@ module pob_fence
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (update_pending && update_stream[0] == 1'(b)) begin
-        buffer_index[b] <= update_stream[8:1];
-        buffer_word[b] <= update_word;
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    pob_icg u_buffer_gate (
+      .clk(clk),
+      .enable(update_pending && update_stream[0] == 1'(b)),
+      .scan_en(scan_en),
+      .gated_clk(buffer_clk[b])
+    );
+
+    logic [7:0]           index_stored;
+    logic [WORD_BITS-1:0] word_stored;
+
+    always_ff @(posedge buffer_clk[b]) begin
+      index_stored <= update_stream[8:1];
+      word_stored <= update_word;
     end
+
+    assign buffer_index[b] = index_stored;
+    assign buffer_word[b] = word_stored;
   end
 
   pob_ram_256x34 u_even (
@@ -156,10 +171,15 @@ module pob_fence
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      lookup_stream <= read_stream;
-    end
+  pob_icg u_lookup_gate (
+    .clk(clk),
+    .enable(read_taken),
+    .scan_en(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_stream <= read_stream;
   end
 
   // A word with bad parity is replaced by the last published tag of every link, so the request
@@ -215,11 +235,16 @@ module pob_fence
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      update_stream <= lookup_stream;
-      update_word <= merged;
-    end
+  pob_icg u_update_gate (
+    .clk(clk),
+    .enable(update_valid),
+    .scan_en(scan_en),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_stream <= lookup_stream;
+    update_word <= merged;
   end
 
   // check the buffer rules

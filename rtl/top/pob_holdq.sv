@@ -5,6 +5,7 @@ module pob_holdq
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // entry written at stage 3
   input  logic                      push_valid,
@@ -40,6 +41,7 @@ module pob_holdq
   logic [63:0]            ram_low;
   logic [63:0]            ram_high;
   hold_entry_t            push_copy;
+  logic                   copy_clk;
   logic                   third_from_push;
   hold_entry_t            third_entry;
 
@@ -108,10 +110,15 @@ module pob_holdq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      push_copy <= push_entry;
-    end
+  pob_icg u_copy_gate (
+    .clk(clk),
+    .enable(push_valid),
+    .scan_en(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    push_copy <= push_entry;
   end
 
   assign third_entry = third_from_push ? push_copy : hold_entry_t'({ram_high, ram_low});

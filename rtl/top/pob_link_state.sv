@@ -22,6 +22,7 @@ module pob_link_state
   input  logic [7:0] alloc_ptr,
   output logic [7:0] walk_tag,
   input  logic       walk_done,
+  input  logic       walk_stall,
   output logic       poison_set_valid,
   output logic [8:0] poison_set_stream,
   output logic       abort_retire,
@@ -114,7 +115,7 @@ module pob_link_state
 
   // walk the outstanding tags, then retire them and answer the reads
   assign hold = (state == LINK_ABORTING);
-  assign walk_read_valid = (state == LINK_ABORTING) && (step == STEP_WALK) && !walk_finished && !walk_done;
+  assign walk_read_valid = (state == LINK_ABORTING) && (step == STEP_WALK) && !walk_finished && !walk_stall && !walk_done;
   assign answer = (state == LINK_ABORTING) && (step == STEP_ANSWER);
 
   always_ff @(posedge clk) begin
@@ -150,7 +151,7 @@ module pob_link_state
           STEP_WALK: begin
             if (walk_finished) begin
               step <= STEP_DRAIN;
-            end else if (walk_done || walk_read_ready) begin
+            end else if (!walk_stall && (walk_done || walk_read_ready)) begin
               walk_tag <= walk_tag + 8'd1;
             end
           end

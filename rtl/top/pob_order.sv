@@ -33,6 +33,7 @@ module pob_order
   // abort walk
   input  logic [NUM_LINKS-1:0][7:0]  walk_tag,
   output logic [NUM_LINKS-1:0]       walk_done,
+  output logic [NUM_LINKS-1:0]       walk_stall,
 
   // poison marks
   input  logic                       poison_set_valid,
@@ -40,7 +41,7 @@ module pob_order
   input  logic                       poison_clear,
   output logic [9:0]                 poison_count,
 
-  // broadcast issue bus, stage 4
+  // broadcast issue bus, stage 3
   output logic [NUM_LINKS-1:0]       bus_hdr_link,
   output logic [127:0]               bus_hdr,
   output logic [NUM_LINKS-1:0]       bus_rel_link,
@@ -83,7 +84,6 @@ module pob_order
   logic [NUM_LINKS-1:0]        write_take;
   logic [3:0]                  write_beats;
   logic [NUM_LINKS-1:0]        header_eligible;
-  logic [NUM_LINKS-1:0][12:0]  cost;
   logic [NUM_LINKS-1:0]        release_take;
   logic                        release_flag;
   logic [2:0]                  release_beats;
@@ -126,6 +126,7 @@ module pob_order
   logic [1:0]                  insert_link;
   logic [7:0]                  insert_tag;
   logic                        poison_hit;
+  logic [NUM_LINKS-1:0][12:0]  cost;
 
   // stage 4 of both lanes
   logic [NUM_LINKS-1:0]        write_publish;
@@ -197,6 +198,7 @@ module pob_order
   pob_fence u_fence (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sweep(sweep),
     .read_request(fence_request),
     .read_valid(fence_read),
@@ -216,6 +218,7 @@ module pob_order
   pob_holdq u_holdq (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push_valid(push_valid),
     .push_entry(push_entry),
     .almost_full(hold_almost_full),
@@ -279,6 +282,7 @@ module pob_order
   pob_relflag u_relflag (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .insert_valid(insert_valid),
     .insert_stream(insert_stream),
     .insert_link(insert_link),
@@ -303,7 +307,7 @@ module pob_order
   );
 
   // A release that shares a data-only row of the same link writes no new row, so the row it took
-  // at stage 2 comes back here.
+  // at stage 2 comes back when the two meet on the issue bus in stage 3.
   assign row_refund = bus_rel_link & bus_data_link;
 
   // link counters
@@ -364,6 +368,7 @@ module pob_order
       .abort_retire(abort_retire[l]),
       .walk_tag(walk_tag[l]),
       .walk_done(walk_done[l]),
+      .walk_stall(walk_stall[l]),
       .retire_ptr(retire_ptr[l]),
       .issue_ptr(issue_ptr[l])
     );

@@ -21,6 +21,7 @@ module pob_read_table
   input  logic [255:0] rdc_data,
 
   // responses toward the merge
+  output logic         rsp_request,
   output logic         rsp_valid,
   input  logic         rsp_ready,
   output logic         rsp_last,
@@ -42,7 +43,6 @@ module pob_read_table
 );
 
   localparam int ENTRIES = READ_TABLE_ENTRIES;
-  localparam int BEAT_BITS = 1 + 2 + 8 + 1 + 256;
   localparam logic [1:0] FILL_STATUS = STATUS_COMPLETER_ERROR;
 
   typedef enum logic [1:0] {
@@ -53,8 +53,9 @@ module pob_read_table
   } rd_state_t;
 
   logic [ENTRIES-1:0]      entry_valid;
-  logic [7:0]              entry_rtag [ENTRIES];
-  logic [2:0]              entry_len_m1 [ENTRIES];
+  logic [ENTRIES-1:0][7:0] entry_rtag;
+  logic [ENTRIES-1:0][2:0] entry_len_m1;
+  logic [ENTRIES-1:0]      entry_clk;
 
   rd_state_t               rd_state;
   rd_state_t               state_next;
@@ -80,15 +81,13 @@ module pob_read_table
   logic [7:0]              push_tag;
   logic [1:0]              push_status;
   logic                    push_from_rdc;
+  logic                    answer_now;
   logic                    free_valid;
   logic [2:0]              free_index;
   logic                    credit;
   logic                    entry_return;
   logic                    unmatched_next;
 
-  logic                    stage_ready;
-  logic [BEAT_BITS-1:0]    push_beat;
-  logic [BEAT_BITS-1:0]    rsp_beat;
 
   assign accept = rdc_valid && rdc_ready;
   assign current_rtag = entry_rtag[current];
@@ -122,7 +121,11 @@ module pob_read_table
     end
   end
 
-  // completion beats, filler beats and abort answers
+  // An answer goes out while the abort holds the partition's beats back.
+  assign answer_now = answer && rd_state == RD_FIRST && entry_valid != '0;
+
+  // Offer each beat to the merge and move on when the merge takes it. A completion beat is taken from the
+  // partition in the same cycle, so the offer may depend on the beat but the ready never does.
   always_comb begin
     state_next = rd_state;
     current_next = current;
@@ -141,28 +144,39 @@ module pob_read_table
 
     case (rd_state)
       RD_FIRST: begin
-        if (accept && match_any) begin
+        if (answer_now) begin
+          push_valid = 1'b1;
+          push_tag = entry_rtag[answer_index];
+          push_status = STATUS_ABORTED;
+          push_last = 1'b1;
+          if (rsp_ready) begin
+            free_valid = 1'b1;
+            free_index = answer_index;
+          end
+        end else if (rdc_valid && match_any && !hold) begin
           push_valid = 1'b1;
           push_from_rdc = 1'b1;
           push_last = (entry_len_m1[match_index] == 3'd0);
-          credit = 1'b1;
-          if (entry_len_m1[match_index] == 3'd0) begin
-            free_valid = 1'b1;
-            free_index = match_index;
-            entry_return = 1'b1;
-            if (rdc_last) begin
-              state_next = RD_FIRST;
+          if (accept) begin
+            credit = 1'b1;
+            if (entry_len_m1[match_index] == 3'd0) begin
+              free_valid = 1'b1;
+              free_index = match_index;
+              entry_return = 1'b1;
+              if (rdc_last) begin
+                state_next = RD_FIRST;
+              end else begin
+                state_next = RD_DISCARD;
+              end
             end else begin
-              state_next = RD_DISCARD;
-            end
-          end else begin
-            current_next = match_index;
-            delivered_next = 3'd1;
-            discard_rest_next = 1'b0;
-            if (rdc_last) begin
-              state_next = RD_FILL;
-            end else begin
-              state_next = RD_BODY;
+              current_next = match_index;
+              delivered_next = 3'd1;
+              discard_rest_next = 1'b0;
+              if (rdc_last) begin
+                state_next = RD_FILL;
+              end else begin
+                state_next = RD_BODY;
+              end
             end
           end
         end else if (accept) begin
@@ -176,23 +190,25 @@ module pob_read_table
       end
 
       RD_BODY: begin
-        if (accept && (rdc_tag == current_rtag)) begin
+        if (rdc_valid && (rdc_tag == current_rtag)) begin
           push_valid = 1'b1;
           push_from_rdc = 1'b1;
           push_last = (delivered == current_len_m1);
-          credit = 1'b1;
-          delivered_next = delivered + 3'd1;
-          if (delivered == current_len_m1) begin
-            free_valid = 1'b1;
-            entry_return = 1'b1;
-            if (rdc_last) begin
-              state_next = RD_FIRST;
-            end else begin
-              state_next = RD_DISCARD;
+          if (accept) begin
+            credit = 1'b1;
+            delivered_next = delivered + 3'd1;
+            if (delivered == current_len_m1) begin
+              free_valid = 1'b1;
+              entry_return = 1'b1;
+              if (rdc_last) begin
+                state_next = RD_FIRST;
+              end else begin
+                state_next = RD_DISCARD;
+              end
+            end else if (rdc_last) begin
+              discard_rest_next = 1'b0;
+              state_next = RD_FILL;
             end
-          end else if (rdc_last) begin
-            discard_rest_next = 1'b0;
-            state_next = RD_FILL;
           end
         end else if (accept) begin
           // a beat of another tag ends this response early
@@ -208,54 +224,53 @@ module pob_read_table
         end
       end
 
+      // fill the beats the partition did not deliver
       default: begin
         if (accept && rdc_last) begin
           discard_rest_next = 1'b0;
         end
-      end
-    endcase
-
-    // fill the beats the partition did not deliver
-    if (rd_state == RD_FILL && stage_ready) begin
-      push_valid = 1'b1;
-      push_tag = current_rtag;
-      push_status = FILL_STATUS;
-      push_last = (delivered == current_len_m1);
-      delivered_next = delivered + 3'd1;
-      credit = 1'b1;
-      if (delivered == current_len_m1) begin
-        free_valid = 1'b1;
-        entry_return = 1'b1;
-        if (discard_rest_next) begin
-          state_next = RD_DISCARD;
-        end else begin
-          state_next = RD_FIRST;
+        push_valid = 1'b1;
+        push_tag = current_rtag;
+        push_status = FILL_STATUS;
+        push_last = (delivered == current_len_m1);
+        if (rsp_ready) begin
+          delivered_next = delivered + 3'd1;
+          credit = 1'b1;
+          if (delivered == current_len_m1) begin
+            free_valid = 1'b1;
+            entry_return = 1'b1;
+            if (discard_rest_next) begin
+              state_next = RD_DISCARD;
+            end else begin
+              state_next = RD_FIRST;
+            end
+          end
         end
       end
-    end
-
-    // answer every outstanding read once the link is aborted
-    if (answer && rd_state == RD_FIRST && stage_ready && entry_valid != '0) begin
-      push_valid = 1'b1;
-      push_tag = entry_rtag[answer_index];
-      push_status = STATUS_ABORTED;
-      push_last = 1'b1;
-      free_valid = 1'b1;
-      free_index = answer_index;
-    end
+    endcase
   end
 
   assign answer_done = answer && rd_state == RD_FIRST && entry_valid == '0;
   assign quiet = (rd_state == RD_FIRST);
 
-  // Take a beat only where it has room. The ready never depends on the beat
-  // itself, which would make a loop through the partition.
+  // Take a beat only while the merge grants this link. The ready never depends on the beat itself, which
+  // would make a loop through the partition.
   always_comb begin
     case (rd_state)
-      RD_FIRST: rdc_ready = stage_ready && !hold;
-      RD_BODY: rdc_ready = stage_ready;
+      RD_FIRST: rdc_ready = rsp_ready && !hold;
+      RD_BODY: rdc_ready = rsp_ready;
       RD_DISCARD: rdc_ready = 1'b1;
       default: rdc_ready = discard_rest;
+    endcase
+  end
+
+  // Ask for the merge whenever a beat waits, even one that will be dropped, since only a grant lets it go.
+  always_comb begin
+    case (rd_state)
+      RD_FIRST: rsp_request = answer_now || (rdc_valid && !hold);
+      RD_BODY: rsp_request = rdc_valid;
+      RD_DISCARD: rsp_request = 1'b0;
+      default: rsp_request = 1'b1;
     endcase
   end
 
@@ -289,42 +304,38 @@ module pob_read_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_valid && free_slot == 3'(i)) begin
-        entry_rtag[i] <= alloc_rtag;
-        entry_len_m1[i] <= alloc_len_m1;
-      end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    pob_icg u_entry_gate (
+      .clk(clk),
+      .enable(alloc_valid && free_slot == 3'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [7:0] rtag_stored;
+    logic [2:0] len_stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      rtag_stored <= alloc_rtag;
+      len_stored <= alloc_len_m1;
     end
+
+    assign entry_rtag[i] = rtag_stored;
+    assign entry_len_m1[i] = len_stored;
   end
 
   // Filler and answer beats carry the partition data with a zero flag set.
   // The merge clears that data, once for all links.
-  assign push_beat = {push_last, push_status, push_tag, !push_from_rdc, rdc_data};
-
-  pob_stage #(
-    .WIDTH(BEAT_BITS)
-  ) u_out (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_valid(push_valid),
-    .in_ready(stage_ready),
-    .in_data(push_beat),
-    .out_valid(rsp_valid),
-    .out_ready(rsp_ready),
-    .out_data(rsp_beat)
-  );
-
-  assign rsp_last = rsp_beat[BEAT_BITS-1];
-  assign rsp_status = rsp_beat[BEAT_BITS-2 -: 2];
-  assign rsp_tag = rsp_beat[BEAT_BITS-4 -: 8];
-  assign rsp_zero = rsp_beat[256];
-  assign rsp_data = rsp_beat[255:0];
+  assign rsp_valid = push_valid;
+  assign rsp_last = push_last;
+  assign rsp_status = push_status;
+  assign rsp_tag = push_tag;
+  assign rsp_zero = !push_from_rdc;
+  assign rsp_data = rdc_data;
 
   // checks
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && entry_valid == '1));
-  assert property (@(posedge clk) disable iff (rst) !(push_from_rdc && !stage_ready));
+  assert property (@(posedge clk) disable iff (rst) !(push_valid && push_from_rdc && rsp_ready && !accept));
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && answer));
 
 endmodule

@@ -16,6 +16,7 @@ module pob_regs
   // core domain
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   // link status
   input  logic [NUM_LINKS-1:0][1:0]    link_state,
@@ -77,6 +78,9 @@ module pob_regs
   logic [15:0] access_addr;
   logic [16:0] access_wdata;
   logic [31:0] read_hold;
+  logic        hold_clk;
+  logic        access_clk;
+  logic        read_clk;
 
   logic        sel_id;
   logic        sel_enable;
@@ -155,12 +159,17 @@ module pob_regs
   end
 
   // hold the request fields while the core domain samples them
-  always_ff @(posedge reg_clk) begin
-    if (port_start && !reg_rst) begin
-      hold_write <= reg_write;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata[16:0];
-    end
+  pob_icg u_hold_gate (
+    .clk(reg_clk),
+    .enable(port_start && !reg_rst),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_write <= reg_write;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata[16:0];
   end
 
   // core side of the handshake
@@ -209,12 +218,17 @@ module pob_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start) begin
-      access_write <= hold_write;
-      access_addr <= hold_addr;
-      access_wdata <= hold_wdata;
-    end
+  pob_icg u_access_gate (
+    .clk(clk),
+    .enable(access_start),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= hold_write;
+    access_addr <= hold_addr;
+    access_wdata <= hold_wdata;
   end
 
   // decode the address
@@ -317,10 +331,15 @@ module pob_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && step == 2'd2) begin
-      read_hold <= read_value;
-    end
+  pob_icg u_read_gate (
+    .clk(clk),
+    .enable(busy && step == 2'd2),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_hold <= read_value;
   end
 
 endmodule

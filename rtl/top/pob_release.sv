@@ -36,9 +36,11 @@ module pob_release
   output logic                       release_flag,
   output logic [2:0]                 release_beats,
 
-  // stage 4
+  // issue bus, stage 3
   output logic [NUM_LINKS-1:0]       bus_rel_link,
   output logic [127:0]               bus_rel_hdr,
+
+  // publication, tracker word and outstanding-read entry, stage 4
   output logic [NUM_LINKS-1:0]       publish_link,
   output logic [7:0]                 publish_tag,
   output logic [31:0]                track_word,
@@ -67,8 +69,8 @@ module pob_release
   logic                 second_valid;
   logic                 second_read;
   logic [8:0]           second_stream;
-  logic [47:0]          second_addr;
-  logic [31:0]          second_value;
+  logic [47:0]          second_addr_n;
+  logic [31:0]          second_value_n;
   logic [2:0]           second_beats;
   logic                 second_clk;
   logic [NUM_LINKS-1:0] second_eligible;
@@ -90,7 +92,7 @@ module pob_release
   logic                 third_clk;
   link_hdr_t            third_hdr;
   logic [30:0]          third_track;
-  logic                 bus_clk;
+  logic                 stage4_clk;
 
   // A read keeps its rtag and length in the value field of its entry.
   assign head_read = head_entry.is_read;
@@ -141,11 +143,12 @@ module pob_release
     .gated_clk(second_clk)
   );
 
+  // Stage 2 keeps address and value inverted, so that the QN-only flip-flops pass them on without inverters.
   always_ff @(posedge second_clk) begin
     second_read <= head_read;
     second_stream <= head_entry.stream;
-    second_addr <= head_entry.addr;
-    second_value <= head_entry.value;
+    second_addr_n <= ~head_entry.addr;
+    second_value_n <= ~head_entry.value;
     second_beats <= head_beats;
   end
 
@@ -215,8 +218,8 @@ module pob_release
     third_link <= best;
     third_tag <= second_tag;
     third_stream <= second_stream;
-    third_addr <= second_addr;
-    third_value <= second_value;
+    third_addr <= ~second_addr_n;
+    third_value <= ~second_value_n;
     third_beats <= second_beats;
   end
 
@@ -236,30 +239,31 @@ module pob_release
     end
   end
 
-  assign third_track = {1'b0, now + 16'd1, KIND_FLAG, 3'd0, third_stream};
+  assign third_track = {1'b0, now, KIND_FLAG, 3'd0, third_stream};
 
-  // stage 4 issue bus, tracker entry or outstanding-read entry
+  // issue bus, straight from the stage 3 registers
+  assign bus_rel_link = third_valid ? third_link : '0;
+  assign bus_rel_hdr = third_hdr;
+
+  // stage 4 tracker entry or outstanding-read entry
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_rel_link <= '0;
       publish_link <= '0;
       read_alloc_valid <= '0;
     end else begin
-      bus_rel_link <= third_valid ? third_link : '0;
       publish_link <= (third_valid && !third_read) ? third_link : '0;
       read_alloc_valid <= (third_valid && third_read) ? third_link : '0;
     end
   end
 
-  pob_icg u_bus_gate (
+  pob_icg u_stage4_gate (
     .clk(clk),
     .enable(third_valid),
     .scan_en(scan_en),
-    .gated_clk(bus_clk)
+    .gated_clk(stage4_clk)
   );
 
-  always_ff @(posedge bus_clk) begin
-    bus_rel_hdr <= third_hdr;
+  always_ff @(posedge stage4_clk) begin
     publish_tag <= third_tag;
     track_word <= {^third_track, third_track};
     read_alloc_rtag <= third_value[7:0];

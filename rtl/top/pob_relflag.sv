@@ -5,6 +5,7 @@ module pob_relflag
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // entry made when a flag is released, with its link and tag
   input  logic                      insert_valid,
@@ -36,6 +37,7 @@ module pob_relflag
   logic [ENTRIES-1:0]       taken;
   logic [ENTRIES-1:0]       hit;
   logic [3:0]               used_next;
+  logic [ENTRIES-1:0]       entry_clk;
 
   // free on the entry's own completion or on the abort of its link
   always_comb begin
@@ -63,14 +65,27 @@ module pob_relflag
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (insert_valid && taken[e]) begin
-        entry_stream[e] <= insert_stream;
-        entry_link[e] <= insert_link;
-        entry_tag[e] <= insert_tag;
-      end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    pob_icg u_entry_gate (
+      .clk(clk),
+      .enable(insert_valid && taken[e]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+
+    logic [8:0] stream_stored;
+    logic [1:0] link_stored;
+    logic [7:0] tag_stored;
+
+    always_ff @(posedge entry_clk[e]) begin
+      stream_stored <= insert_stream;
+      link_stored <= insert_link;
+      tag_stored <= insert_tag;
     end
+
+    assign entry_stream[e] = stream_stored;
+    assign entry_link[e] = link_stored;
+    assign entry_tag[e] = tag_stored;
   end
 
   // count the entries from the next state, so that used is a register

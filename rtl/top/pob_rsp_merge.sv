@@ -8,6 +8,7 @@ module pob_rsp_merge
   input  logic                          scan_en,
 
   // one response stream per link slice
+  input  logic [NUM_LINKS-1:0]          link_request,
   input  logic [NUM_LINKS-1:0]          link_valid,
   output logic [NUM_LINKS-1:0]          link_ready,
   input  logic [NUM_LINKS-1:0]          link_last,
@@ -50,7 +51,9 @@ module pob_rsp_merge
   logic                 root_valid;
   logic [BEAT_BITS-1:0] root_beat;
   logic                 out_in_ready;
-  logic [BEAT_BITS-1:0] out_beat;
+  logic                 out_load;
+  logic                 out_clk;
+  logic [BEAT_BITS-1:0] out_beat_n;
 
   // pack beats and clear the data of bridge-generated ones
   for (genvar n = 0; n < NUM_LINKS; n++) begin : gen_beat
@@ -70,7 +73,7 @@ module pob_rsp_merge
   ) u_low_arb (
     .clk(clk),
     .rst(rst),
-    .in_request(link_valid[1:0]),
+    .in_request(link_request[1:0]),
     .in_valid(link_valid[1:0]),
     .in_last(link_last[1:0]),
     .grant(low_grant),
@@ -86,7 +89,7 @@ module pob_rsp_merge
   ) u_high_arb (
     .clk(clk),
     .rst(rst),
-    .in_request(link_valid[3:2]),
+    .in_request(link_request[3:2]),
     .in_valid(link_valid[3:2]),
     .in_last(link_last[3:2]),
     .grant(high_grant),
@@ -102,7 +105,7 @@ module pob_rsp_merge
   ) u_root_arb (
     .clk(clk),
     .rst(rst),
-    .in_request({err_valid, |link_valid[3:2], |link_valid[1:0]}),
+    .in_request({err_valid, |link_request[3:2], |link_request[1:0]}),
     .in_valid({err_valid, high_valid, low_valid}),
     .in_last({1'b1, high_beat[BEAT_BITS-1], low_beat[BEAT_BITS-1]}),
     .grant(root_grant),
@@ -121,24 +124,36 @@ module pob_rsp_merge
   assign link_ready[2] = high_grant[0] && high_ready;
   assign link_ready[3] = high_grant[1] && high_ready;
 
-  // output stage at the pins
-  pob_skid #(
-    .WIDTH(BEAT_BITS)
-  ) u_out (
+  // Output register at the pins, stored inverted so that its inverted outputs drive the pins directly. It
+  // takes a beat only while empty, so that the ready on the tree is a register and the fabric's late ready
+  // ends here. The port then carries at most one beat every two cycles, more than the links return.
+  assign out_in_ready = !fab_rsp_valid;
+  assign out_load = root_valid && out_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_rsp_valid <= 1'b0;
+    end else if (out_load) begin
+      fab_rsp_valid <= 1'b1;
+    end else if (fab_rsp_ready) begin
+      fab_rsp_valid <= 1'b0;
+    end
+  end
+
+  pob_icg u_out_gate (
     .clk(clk),
-    .rst(rst),
+    .enable(out_load),
     .scan_en(scan_en),
-    .in_valid(root_valid),
-    .in_ready(out_in_ready),
-    .in_data(root_beat),
-    .out_valid(fab_rsp_valid),
-    .out_ready(fab_rsp_ready),
-    .out_data(out_beat)
+    .gated_clk(out_clk)
   );
 
-  assign fab_rsp_last = out_beat[BEAT_BITS-1];
-  assign fab_rsp_status = out_beat[BEAT_BITS-2 -: 2];
-  assign fab_rsp_tag = out_beat[BEAT_BITS-4 -: 8];
-  assign fab_rsp_data = out_beat[255:0];
+  always_ff @(posedge out_clk) begin
+    out_beat_n <= ~root_beat;
+  end
+
+  assign fab_rsp_last = !out_beat_n[BEAT_BITS-1];
+  assign fab_rsp_status = ~out_beat_n[BEAT_BITS-2 -: 2];
+  assign fab_rsp_tag = ~out_beat_n[BEAT_BITS-4 -: 8];
+  assign fab_rsp_data = ~out_beat_n[255:0];
 
 endmodule

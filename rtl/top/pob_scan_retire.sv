@@ -1,7 +1,7 @@
 // Retire step
 
 module pob_scan_retire (
-  input  logic [255:0] bitmap,
+  input  logic [14:0]  window_pair,
   input  logic [7:0]   retire,
   input  logic [31:0]  octet_select,
   input  logic [7:0]   bit_select,
@@ -18,8 +18,6 @@ module pob_scan_retire (
     logic       carry;
   } position_t;
 
-  logic [14:0][31:0] pair_column;
-  logic [14:0]       window_pair;
   logic [7:0]        window;
   position_t [8:0]   candidate;
   logic [7:0]        at_issue;
@@ -34,14 +32,7 @@ module pob_scan_retire (
   logic [31:0]       issue_octet;
   logic [7:0]        issue_bit;
 
-  // The octet and bit offsets of R are kept one hot, so that no pointer bit drives the whole window mux.
-  for (genvar b = 0; b < 15; b++) begin : g_pair
-    for (genvar k = 0; k < 32; k++) begin : g_octet
-      assign pair_column[b][k] = bitmap[(8 * k + b) % 256];
-    end
-    assign window_pair[b] = |(pair_column[b] & octet_select);
-  end
-
+  // funnel the eight bits from R out of the two octets, by the one-hot bit offset
   for (genvar j = 0; j < 8; j++) begin : g_window
     assign window[j] = |(window_pair[j +: 8] & bit_select);
   end

@@ -8,7 +8,7 @@ module pob_slice
   input  logic         scan_en,
   input  logic [15:0]  now,
 
-  // broadcast issue bus, stage 4
+  // broadcast issue bus, stage 3
   input  logic         bus_hdr_select,
   input  logic [127:0] bus_hdr,
   input  logic         bus_rel_select,
@@ -54,10 +54,12 @@ module pob_slice
   output logic         abort_retire,
   output logic [7:0]   walk_tag,
   input  logic         walk_done,
+  input  logic         walk_stall,
   output logic         poison_set_valid,
   output logic [8:0]   poison_set_stream,
 
   // responses toward the merge
+  output logic         rsp_request,
   output logic         rsp_valid,
   input  logic         rsp_ready,
   output logic         rsp_last,
@@ -79,10 +81,6 @@ module pob_slice
   output logic         tracker_parity_error
 );
 
-  logic        hdr_load;
-  logic        hdr_clk;
-  logic        data_clk;
-
   logic        walk_read_valid;
   logic        walk_read_ready;
   logic        walk_result_valid;
@@ -97,40 +95,12 @@ module pob_slice
   logic [15:0] latency_max;
   logic [31:0] completion_count;
 
-  // copy every bus row to the issue port
-  assign hdr_load = bus_hdr_select || bus_rel_select;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      iss_hdr_valid <= 1'b0;
-      iss_data_valid <= 1'b0;
-    end else begin
-      iss_hdr_valid <= hdr_load;
-      iss_data_valid <= bus_data_select;
-    end
-  end
-
-  pob_icg u_hdr_gate (
-    .clk(clk),
-    .enable(hdr_load),
-    .scan_en(scan_en),
-    .gated_clk(hdr_clk)
-  );
-
-  pob_icg u_data_gate (
-    .clk(clk),
-    .enable(bus_data_select),
-    .scan_en(scan_en),
-    .gated_clk(data_clk)
-  );
-
-  always_ff @(posedge hdr_clk) begin
-    iss_hdr <= bus_rel_select ? bus_rel_hdr : bus_hdr;
-  end
-
-  always_ff @(posedge data_clk) begin
-    iss_data <= bus_data;
-  end
+  // The issue port is driven straight from the broadcast bus registers, so a row reaches the partition in
+  // the cycle it is on the bus.
+  assign iss_hdr_valid = bus_hdr_select || bus_rel_select;
+  assign iss_hdr = bus_rel_select ? bus_rel_hdr : bus_hdr;
+  assign iss_data_valid = bus_data_select;
+  assign iss_data = bus_data;
 
   // link state and abort
   pob_link_state u_state (
@@ -148,6 +118,7 @@ module pob_slice
     .alloc_ptr(alloc_ptr),
     .walk_tag(walk_tag),
     .walk_done(walk_done),
+    .walk_stall(walk_stall),
     .poison_set_valid(poison_set_valid),
     .poison_set_stream(poison_set_stream),
     .abort_retire(abort_retire),
@@ -168,6 +139,7 @@ module pob_slice
   pob_tracker u_tracker (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .now(now),
     .cancel(abort_retire),
     .track_valid(track_valid),
@@ -205,6 +177,7 @@ module pob_slice
     .rdc_tag(rdc_tag),
     .rdc_status(rdc_status),
     .rdc_data(rdc_data),
+    .rsp_request(rsp_request),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
     .rsp_last(rsp_last),
@@ -221,24 +194,27 @@ module pob_slice
     .answer_done(answer_done)
   );
 
-  // counters and status word
+  // counters
   always_ff @(posedge clk) begin
     if (rst) begin
       completion_count <= '0;
       receive_error <= 1'b0;
-      status_word <= '0;
     end else begin
       if (cpl_accepted) begin
         completion_count <= completion_count + 32'd1;
       end
       receive_error <= (sts_error != 3'd0);
-      case (status_select)
-        2'd0: status_word <= {8'd0, alloc_ptr, issue_ptr, retire_ptr};
-        2'd1: status_word <= {20'd0, load_beats};
-        2'd2: status_word <= {latency_max, latency_last};
-        default: status_word <= completion_count;
-      endcase
     end
+  end
+
+  // The register block selects the word a cycle ahead and takes it a cycle later, so it needs no register here.
+  always_comb begin
+    case (status_select)
+      2'd0: status_word = {8'd0, alloc_ptr, issue_ptr, retire_ptr};
+      2'd1: status_word = {20'd0, load_beats};
+      2'd2: status_word = {latency_max, latency_last};
+      default: status_word = completion_count;
+    endcase
   end
 
 endmodule

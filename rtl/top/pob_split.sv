@@ -44,11 +44,13 @@ module pob_split
   output logic                       push_valid,
   output hold_entry_t                push_entry,
 
-  // stage 4
+  // issue bus, stage 3
   output logic [NUM_LINKS-1:0]       bus_hdr_link,
   output logic [127:0]               bus_hdr,
   output logic [NUM_LINKS-1:0]       bus_data_link,
   output logic [255:0]               bus_data,
+
+  // publication and tracker word, stage 4
   output logic [NUM_LINKS-1:0]       publish_link,
   output logic [7:0]                 publish_tag,
   output logic [31:0]                track_word,
@@ -56,15 +58,20 @@ module pob_split
   output logic                       request_error
 );
 
+  // Stages 1 and 3 store the request inverted (names ending in _n). The kit's scan flip-flops have only an
+  // inverted output, so a pipeline bit that changes polarity from stage to stage needs no inverter.
+
   // port register and skid entry
   logic         first_valid;
+  logic         first_last_n;
+  logic [127:0] first_hdr_n;
+  logic [255:0] first_data_n;
   logic         first_last;
   logic [127:0] first_hdr;
-  logic [255:0] first_data;
   logic         skid_valid;
-  logic         skid_last;
-  logic [127:0] skid_hdr;
-  logic [255:0] skid_data;
+  logic         skid_last_n;
+  logic [127:0] skid_hdr_n;
+  logic [255:0] skid_data_n;
   logic         accept;
   logic         second_load;
   logic         first_load;
@@ -113,16 +120,17 @@ module pob_split
   logic [7:0]   third_tag;
   logic [8:0]   third_stream;
   logic [2:0]   third_len_m1;
+  logic [7:0]   third_rtag_n;
+  logic [47:0]  third_addr_n;
+  logic [31:0]  third_value_n;
+  logic [255:0] third_beat_n;
   logic [7:0]   third_rtag;
   logic [47:0]  third_addr;
   logic [31:0]  third_value;
-  logic [255:0] third_beat;
   logic         third_clk;
   link_hdr_t    third_hdr;
   logic [30:0]  third_track;
-  logic         bus_load;
   logic         hdr_clk;
-  logic         data_clk;
 
   // accept while the skid entry is empty and the fence table is not being cleared
   assign accept = fab_req_valid && fab_req_ready;
@@ -160,16 +168,19 @@ module pob_split
   );
 
   always_ff @(posedge first_clk) begin
-    first_last <= skid_valid ? skid_last : fab_req_last;
-    first_hdr <= skid_valid ? skid_hdr : fab_req_hdr;
-    first_data <= skid_valid ? skid_data : fab_req_data;
+    first_last_n <= skid_valid ? skid_last_n : ~fab_req_last;
+    first_hdr_n <= skid_valid ? skid_hdr_n : ~fab_req_hdr;
+    first_data_n <= skid_valid ? skid_data_n : ~fab_req_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_last <= fab_req_last;
-    skid_hdr <= fab_req_hdr;
-    skid_data <= fab_req_data;
+    skid_last_n <= ~fab_req_last;
+    skid_hdr_n <= ~fab_req_hdr;
+    skid_data_n <= ~fab_req_data;
   end
+
+  assign first_last = ~first_last_n;
+  assign first_hdr = ~first_hdr_n;
 
   // frame by the header length, whatever last says
   assign first_fields = fab_hdr_t'(first_hdr);
@@ -247,7 +258,7 @@ module pob_split
     second_rtag <= first_fields.rtag;
     second_addr <= first_fields.addr;
     second_value <= first_fields.value;
-    second_beat <= first_data;
+    second_beat <= ~first_data_n;
   end
 
   // find the write's link, avoiding the link the release takes
@@ -328,11 +339,15 @@ module pob_split
     third_tag <= second_tag;
     third_stream <= second_stream;
     third_len_m1 <= second_len_m1;
-    third_rtag <= second_rtag;
-    third_addr <= second_addr;
-    third_value <= second_value;
-    third_beat <= second_beat;
+    third_rtag_n <= ~second_rtag;
+    third_addr_n <= ~second_addr;
+    third_value_n <= ~second_value;
+    third_beat_n <= ~second_beat;
   end
+
+  assign third_rtag = ~third_rtag_n;
+  assign third_addr = ~third_addr_n;
+  assign third_value = ~third_value_n;
 
   // fence update of a posted write
   assign fence_update = third_write;
@@ -374,18 +389,20 @@ module pob_split
     third_hdr.addr = third_addr;
   end
 
-  assign third_track = {1'b0, now + 16'd1, KIND_WRITE, third_len_m1, third_stream};
+  assign third_track = {1'b0, now, KIND_WRITE, third_len_m1, third_stream};
 
-  // stage 4 issue bus
-  assign bus_load = third_write || third_data;
+  // issue bus, straight from the stage 3 registers
+  assign bus_hdr_link = third_write ? third_link : '0;
+  assign bus_data_link = (third_write || third_data) ? third_link : '0;
+  assign bus_hdr = third_hdr;
+  assign bus_data = ~third_beat_n;
 
+  // stage 4 publication and tracker word
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_hdr_link <= '0;
-      bus_data_link <= '0;
+      publish_link <= '0;
     end else begin
-      bus_hdr_link <= third_write ? third_link : '0;
-      bus_data_link <= bus_load ? third_link : '0;
+      publish_link <= bus_hdr_link;
     end
   end
 
@@ -396,24 +413,10 @@ module pob_split
     .gated_clk(hdr_clk)
   );
 
-  pob_icg u_data_gate (
-    .clk(clk),
-    .enable(bus_load),
-    .scan_en(scan_en),
-    .gated_clk(data_clk)
-  );
-
   always_ff @(posedge hdr_clk) begin
-    bus_hdr <= third_hdr;
     publish_tag <= third_tag;
     track_word <= {^third_track, third_track};
   end
-
-  always_ff @(posedge data_clk) begin
-    bus_data <= third_beat;
-  end
-
-  assign publish_link = bus_hdr_link;
 
   // check the lane rules
   assert property (@(posedge clk) disable iff (rst) (write_take & release_take) == '0);

@@ -169,6 +169,7 @@ module pob_top
   logic [NUM_LINKS-1:0]         abort_retire;
   logic [NUM_LINKS-1:0][7:0]    walk_tag;
   logic [NUM_LINKS-1:0]         walk_done;
+  logic [NUM_LINKS-1:0]         walk_stall;
   logic                         poison_set_valid;
   logic [8:0]                   poison_set_stream;
   logic                         poison_clear;
@@ -200,6 +201,7 @@ module pob_top
   // slice outputs
   logic [NUM_LINKS-1:0]         slice_poison_valid;
   logic [NUM_LINKS-1:0][8:0]    slice_poison_stream;
+  logic [NUM_LINKS-1:0]         rsp_request;
   logic [NUM_LINKS-1:0]         rsp_valid;
   logic [NUM_LINKS-1:0]         rsp_ready;
   logic [NUM_LINKS-1:0]         rsp_last;
@@ -277,6 +279,7 @@ module pob_top
     .abort_retire(abort_retire),
     .walk_tag(walk_tag),
     .walk_done(walk_done),
+    .walk_stall(walk_stall),
     .poison_set_valid(poison_set_valid),
     .poison_set_stream(poison_set_stream),
     .poison_clear(poison_clear),
@@ -327,6 +330,7 @@ module pob_top
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .link_state(link_state),
     .link_up(sts_up),
     .link_usable(link_usable),
@@ -353,6 +357,7 @@ module pob_top
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
+    .link_request(rsp_request),
     .link_valid(rsp_valid),
     .link_ready(rsp_ready),
     .link_last(rsp_last),
@@ -610,8 +615,10 @@ module pob_top
     .abort_retire(abort_retire[0]),
     .walk_tag(walk_tag[0]),
     .walk_done(walk_done[0]),
+    .walk_stall(walk_stall[0]),
     .poison_set_valid(slice_poison_valid[0]),
     .poison_set_stream(slice_poison_stream[0]),
+    .rsp_request(rsp_request[0]),
     .rsp_valid(rsp_valid[0]),
     .rsp_ready(rsp_ready[0]),
     .rsp_last(rsp_last[0]),
@@ -678,8 +685,10 @@ module pob_top
     .abort_retire(abort_retire[1]),
     .walk_tag(walk_tag[1]),
     .walk_done(walk_done[1]),
+    .walk_stall(walk_stall[1]),
     .poison_set_valid(slice_poison_valid[1]),
     .poison_set_stream(slice_poison_stream[1]),
+    .rsp_request(rsp_request[1]),
     .rsp_valid(rsp_valid[1]),
     .rsp_ready(rsp_ready[1]),
     .rsp_last(rsp_last[1]),
@@ -746,8 +755,10 @@ module pob_top
     .abort_retire(abort_retire[2]),
     .walk_tag(walk_tag[2]),
     .walk_done(walk_done[2]),
+    .walk_stall(walk_stall[2]),
     .poison_set_valid(slice_poison_valid[2]),
     .poison_set_stream(slice_poison_stream[2]),
+    .rsp_request(rsp_request[2]),
     .rsp_valid(rsp_valid[2]),
     .rsp_ready(rsp_ready[2]),
     .rsp_last(rsp_last[2]),
@@ -814,8 +825,10 @@ module pob_top
     .abort_retire(abort_retire[3]),
     .walk_tag(walk_tag[3]),
     .walk_done(walk_done[3]),
+    .walk_stall(walk_stall[3]),
     .poison_set_valid(slice_poison_valid[3]),
     .poison_set_stream(slice_poison_stream[3]),
+    .rsp_request(rsp_request[3]),
     .rsp_valid(rsp_valid[3]),
     .rsp_ready(rsp_ready[3]),
     .rsp_last(rsp_last[3]),

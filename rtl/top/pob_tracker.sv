@@ -5,6 +5,7 @@ module pob_tracker
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [15:0] now,
   input  logic        cancel,
 
@@ -50,16 +51,18 @@ module pob_tracker
   logic        write_valid;
   logic [7:0]  write_tag;
   logic [31:0] write_data;
+  logic        write_clk;
 
   // lookup queue
-  logic [7:0]  queue_tag [QUEUE_DEPTH];
-  logic [4:0]  queue_time [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][7:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0][4:0] queue_time;
   logic [QUEUE_DEPTH-1:0] queue_live;
   logic [QUEUE_DEPTH-1:0] queue_live_next;
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [4:0]  queue_count;
   logic [4:0]  queue_count_next;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
 
   // port use this cycle
   logic        head_live;
@@ -87,9 +90,7 @@ module pob_tracker
   logic [4:0]  result_age;
   logic [15:0] result_arrival;
   logic [3:0]  result_beats;
-  logic        arrival_valid;
-  logic [15:0] arrival_time;
-  logic [15:0] arrival_issue;
+  logic        lookup_good;
   logic        latency_update;
 
   // credit hold
@@ -105,11 +106,16 @@ module pob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_valid) begin
-      write_tag <= track_tag;
-      write_data <= track_data;
-    end
+  pob_icg u_write_gate (
+    .clk(clk),
+    .enable(track_valid),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_tag <= track_tag;
+    write_data <= track_data;
   end
 
   // choose the port user: write, queued lookup, new lookup, walk
@@ -195,11 +201,25 @@ module pob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue_tag[queue_tail] <= cpl_accepted_tag;
-      queue_time[queue_tail] <= now[4:0];
+  // one clock gate per queue entry, opened by its enqueue
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    pob_icg u_entry_gate (
+      .clk(clk),
+      .enable(enqueue && queue_tail == 4'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [7:0] tag_stored;
+    logic [4:0] time_stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      tag_stored <= cpl_accepted_tag;
+      time_stored <= now[4:0];
     end
+
+    assign queue_tag[i] = tag_stored;
+    assign queue_time[i] = time_stored;
   end
 
   // read pipeline: macro cycle, output register, result
@@ -243,6 +263,8 @@ module pob_tracker
   assign result_arrival = now + ~{11'd0, result_age};
   assign result_beats = (data_result[13:12] == KIND_WRITE) ? {1'b0, data_result[11:9]} + 4'd1 : 4'd0;
 
+  assign lookup_good = (kind_result == READ_LOOKUP) && !result_bad && !cancel;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       load_return_valid <= 1'b0;
@@ -251,21 +273,19 @@ module pob_tracker
       walk_result_stream <= '0;
       walk_result_error <= 1'b0;
       parity_error <= 1'b0;
-      arrival_valid <= 1'b0;
       latency_update <= 1'b0;
       latency_last <= '0;
       latency_max <= '0;
     end else begin
-      load_return_valid <= (kind_result == READ_LOOKUP) && !result_bad && !cancel;
+      load_return_valid <= lookup_good;
       load_return_beats <= result_beats;
       walk_result_valid <= (kind_result == READ_WALK);
       walk_result_stream <= data_result[8:0];
       walk_result_error <= result_bad;
       parity_error <= (kind_result != READ_NONE) && result_bad;
-      arrival_valid <= (kind_result == READ_LOOKUP) && !result_bad && !cancel;
-      latency_update <= arrival_valid;
-      if (arrival_valid) begin
-        latency_last <= arrival_time - arrival_issue;
+      latency_update <= lookup_good;
+      if (lookup_good) begin
+        latency_last <= result_arrival - data_result[29:14];
       end
       if (latency_update && latency_last > latency_max) begin
         latency_max <= latency_last;
@@ -273,26 +293,21 @@ module pob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    arrival_time <= result_arrival;
-    arrival_issue <= data_result[29:14];
-  end
-
   // Return a transmit credit only while no lookup waits. A tracker write needs
   // a row of its own, and with 16 rows the queue never holds more than 16 tags.
+  // A pulse passes straight on when nothing waits, to keep the row loop short.
+  assign tx_credit_return = (sts_tx_credit || credit_pending != 5'd0) && (cancel || queue_count == 5'd0);
   assign credit_pending_next = credit_pending + {4'd0, sts_tx_credit} - {4'd0, tx_credit_return};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_pending <= '0;
-      tx_credit_return <= 1'b0;
     end else begin
       credit_pending <= credit_pending_next;
-      tx_credit_return <= (credit_pending_next != 5'd0) && (cancel || queue_count_next == 5'd0);
     end
   end
 
-  assign idle = !write_valid && (queue_count == 5'd0) && !cpl_accepted && kind_ram == READ_NONE && kind_result == READ_NONE && !load_return_valid && !arrival_valid;
+  assign idle = !write_valid && (queue_count == 5'd0) && !cpl_accepted && kind_ram == READ_NONE && kind_result == READ_NONE && !load_return_valid && !latency_update;
 
   // checks
   assert property (@(posedge clk) disable iff (rst) !(enqueue && !dequeue && queue_count == 5'(QUEUE_DEPTH)));

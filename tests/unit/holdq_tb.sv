@@ -48,6 +48,7 @@ module holdq_tb
   pob_holdq u_holdq (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .push_valid(push_valid),
     .push_entry(push_entry),
     .almost_full(almost_full),
@@ -69,6 +70,7 @@ module holdq_tb
   pob_relflag u_relflag (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .insert_valid(insert_valid),
     .insert_stream(insert_stream),
     .insert_link(insert_link),

@@ -92,6 +92,7 @@ module order_tb;
     .abort_retire(abort_retire),
     .walk_tag(walk_tag),
     .walk_done(walk_done),
+    .walk_stall(),
     .poison_set_valid(poison_set_valid),
     .poison_set_stream(poison_set_stream),
     .poison_clear(poison_clear),
@@ -274,7 +275,7 @@ module order_tb;
     tag_owner[link][tag] = id;
     req_link[id] = link;
     req_tag[id] = tag;
-    req_issue_cycle[id] = cycle;
+    req_issue_cycle[id] = cycle - 2;
     req_state[id] = STATE_ISSUED;
     if (auto_complete[link] != 0) begin
       cpl_due[link][tag] = cycle + $urandom_range(complete_max, complete_min);
@@ -288,7 +289,7 @@ module order_tb;
       if (track_data[link][11:9] != ((req_kind[id] == 0) ? 3'(req_len_m1[id]) : 3'd0)) begin
         fail($sformatf("tracker length wrong for request %0d", id));
       end
-      if (track_data[link][29:14] != u_dut.now || track_data[link][30] || (^track_data[link]) != 1'b0) begin
+      if (track_data[link][29:14] != u_dut.now - 16'd1 || track_data[link][30] || (^track_data[link]) != 1'b0) begin
         fail($sformatf("tracker time or parity wrong for request %0d", id));
       end
     end
@@ -304,6 +305,24 @@ module order_tb;
     due.push_back(at);
     return at;
   endfunction
+
+  // The issue bus is on the stage 3 registers, a cycle ahead of the stage 4 tracker writes and tag
+  // publication. Take the bus a cycle late so that each row is checked beside its own tracker write.
+  logic [LINKS-1:0]       seen_hdr_link;
+  logic [127:0]           seen_hdr;
+  logic [LINKS-1:0]       seen_rel_link;
+  logic [127:0]           seen_rel_hdr;
+  logic [LINKS-1:0]       seen_data_link;
+  logic [255:0]           seen_data;
+
+  always @(posedge clk) begin
+    seen_hdr_link <= rst ? '0 : bus_hdr_link;
+    seen_hdr <= bus_hdr;
+    seen_rel_link <= rst ? '0 : bus_rel_link;
+    seen_rel_hdr <= bus_rel_hdr;
+    seen_data_link <= rst ? '0 : bus_data_link;
+    seen_data <= bus_data;
+  end
 
   // stand-in for the slices, partitions and link partners
   always @(posedge clk) begin
@@ -347,7 +366,7 @@ module order_tb;
       if (fence_parity_error) begin
         parity_seen++;
       end
-      if ((bus_rel_link & bus_hdr_link) != '0) begin
+      if ((seen_rel_link & seen_hdr_link) != '0) begin
         fail("release and write header on one link");
       end
       if (u_dut.u_split.second_write && !u_dut.u_split.second_moves && (u_dut.u_split.best & u_dut.release_take) != '0) begin
@@ -359,27 +378,27 @@ module order_tb;
 
       // issue bus, one row per link
       for (int link = 0; link < LINKS; link++) begin
-        row = int'(bus_hdr_link[link] || bus_rel_link[link] || bus_data_link[link]);
+        row = int'(seen_hdr_link[link] || seen_rel_link[link] || seen_data_link[link]);
         if (row != 0) begin
           unused = push_due(credit_due[link], cycle + credit_delay + $urandom_range(3, 0));
         end
-        if (bus_rel_link[link] && bus_data_link[link]) begin
+        if (seen_rel_link[link] && seen_data_link[link]) begin
           shared_rows++;
         end
 
-        if (bus_hdr_link[link]) begin
-          hdr = link_hdr_t'(bus_hdr);
+        if (seen_hdr_link[link]) begin
+          hdr = link_hdr_t'(seen_hdr);
           id = int'(hdr.addr);
           if (hdr.kind != KIND_WRITE || req_kind[id] != 0 || hdr.stream != 9'(req_stream[id]) || hdr.len_m1 != 3'(req_len_m1[id])) begin
-            fail($sformatf("write header %h does not match request %0d", bus_hdr, id));
+            fail($sformatf("write header %h does not match request %0d", seen_hdr, id));
           end
-          if (!bus_data_link[link]) begin
+          if (!seen_data_link[link]) begin
             fail("write header without its first beat");
           end
           if (open_left[link] != 0) begin
             fail($sformatf("write header on link %0d inside write %0d", link, open_id[link]));
           end
-          if (bus_data != beat_data(id, 0)) begin
+          if (seen_data != beat_data(id, 0)) begin
             fail($sformatf("first beat of write %0d corrupted", id));
           end
           take_tag(link, int'(hdr.link_tag), id);
@@ -388,11 +407,11 @@ module order_tb;
           open_id[link] = id;
           open_beat[link] = 1;
           open_left[link] = req_len_m1[id];
-        end else if (bus_data_link[link]) begin
+        end else if (seen_data_link[link]) begin
           if (open_left[link] == 0) begin
             fail($sformatf("data beat on link %0d with no open write", link));
           end else begin
-            if (bus_data != beat_data(open_id[link], open_beat[link])) begin
+            if (seen_data != beat_data(open_id[link], open_beat[link])) begin
               fail($sformatf("beat %0d of write %0d corrupted", open_beat[link], open_id[link]));
             end
             open_beat[link]++;
@@ -400,24 +419,24 @@ module order_tb;
           end
         end
 
-        if (bus_rel_link[link]) begin
-          hdr = link_hdr_t'(bus_rel_hdr);
+        if (seen_rel_link[link]) begin
+          hdr = link_hdr_t'(seen_rel_hdr);
           id = int'(hdr.addr);
           check_held_order(id);
           check_order(id);
           last_release_cycle = cycle;
           last_release_id = id;
           if (hdr.stream != 9'(req_stream[id])) begin
-            fail($sformatf("released header %h does not match request %0d", bus_rel_hdr, id));
+            fail($sformatf("released header %h does not match request %0d", seen_rel_hdr, id));
           end
           if (req_kind[id] == 1) begin
             if (hdr.kind != KIND_FLAG || hdr.value != 32'(req_value[id]) || hdr.rtag != 8'd0 || hdr.len_m1 != 3'd0) begin
-              fail($sformatf("released flag header %h wrong", bus_rel_hdr));
+              fail($sformatf("released flag header %h wrong", seen_rel_hdr));
             end
             take_tag(link, int'(hdr.link_tag), id);
           end else begin
             if (hdr.kind != KIND_READ || hdr.rtag != 8'(req_rtag[id]) || hdr.len_m1 != 3'(req_len_m1[id])) begin
-              fail($sformatf("released read header %h wrong", bus_rel_hdr));
+              fail($sformatf("released read header %h wrong", seen_rel_hdr));
             end
             if (read_alloc_valid != (4'b0001 << link) || read_alloc_rtag != 8'(req_rtag[id]) || read_alloc_len_m1 != 3'(req_len_m1[id])) begin
               fail($sformatf("read %0d has no matching outstanding-read entry", id));
@@ -426,7 +445,7 @@ module order_tb;
               fail("tracker written for a read");
             end
             req_link[id] = link;
-            req_issue_cycle[id] = cycle;
+            req_issue_cycle[id] = cycle - 2;
             req_state[id] = STATE_COMPLETED;
             start = cycle + complete_min + $urandom_range(complete_max - complete_min, 0);
             for (int beat = 0; beat <= req_len_m1[id]; beat++) begin
@@ -437,7 +456,7 @@ module order_tb;
         end else if (read_alloc_valid[link]) begin
           fail("outstanding-read entry without a released read");
         end
-        if (track_valid[link] && !bus_hdr_link[link] && !(bus_rel_link[link] && bus_rel_hdr[1:0] == KIND_FLAG)) begin
+        if (track_valid[link] && !seen_hdr_link[link] && !(seen_rel_link[link] && seen_rel_hdr[1:0] == KIND_FLAG)) begin
           fail("tracker write without a published tag");
         end
       end

@@ -20,6 +20,7 @@ module scan_tb;
   logic       abort_retire;
   logic [7:0] walk_tag;
   logic       walk_done;
+  logic       walk_stall;
   logic [7:0] retire_ptr;
   logic [7:0] issue_ptr;
 
@@ -42,6 +43,7 @@ module scan_tb;
     .abort_retire(abort_retire),
     .walk_tag(walk_tag),
     .walk_done(walk_done),
+    .walk_stall(walk_stall),
     .retire_ptr(retire_ptr),
     .issue_ptr(issue_ptr)
   );
@@ -119,7 +121,8 @@ module scan_tb;
     int tag;
 
     #1;
-    if (offset_of(int'(walk_tag)) < in_flight()) begin
+    check(walk_stall == cpl_valid, "walk_stall differs from cpl_valid");
+    if (!cpl_valid && offset_of(int'(walk_tag)) < in_flight()) begin
       check(walk_done == model_bitmap[walk_tag], "walk_done differs from the completion bit");
     end
 
