@@ -63,17 +63,20 @@ write on its single link, so it was kept out of this fix.
 Results
 -------
 
-``make bench`` on the commit of this fix:
+``make bench``, run on the commit of this fix and again on the RTL of run
+``top-s3``:
 
-================================  ===============  ===============
-figure                            9e1ac1d          this fix
-================================  ===============  ===============
-``workload``, its own seed        999.5, fails     1000.0
-``workload``, the 11 bench seeds  0 at 1000        11 at 1000
-``short_writes`` figure           765.8            770.8
-``reads`` figure                  255.0            258.5
-runs passing                      10 of 11         10 of 11
-================================  ===============  ===============
+================================  ===============  ===============  ===============
+figure                            9e1ac1d          this fix         ``top-s3``
+================================  ===============  ===============  ===============
+``workload``, its own seed        999.5, fails     1000.0           1000.0
+``workload``, the 11 bench seeds  0 at 1000        11 at 1000       11 at 1000
+``workload``, seeds 1 to 40                                         39 at 1000,
+                                                                    one 999.9
+``short_writes`` figure           765.8            770.8            768.5
+``reads`` figure                  255.0            258.5            262.2
+runs passing                      10 of 11         10 of 11         10 of 11
+================================  ===============  ===============  ===============
 
 ::
 
@@ -81,7 +84,7 @@ runs passing                      10 of 11         10 of 11
     bench reset_min      FAIL    3.3 s     21371.8 ns ERROR link 1: data flit outside a write
     FIGURE accepted_beats_per_kcycle 1000.0
 
-``reset_min`` fails on this commit in its last step, all resets
+``reset_min`` fails on both later commits in its last step, all resets
 together, 1.4 ns after they are requested. A private copy of the bench's
 partner printed each flit: the partner took flits 0 to 4 of a 7-beat write and
 then found its open write cleared before flit 5, with no reset yet applied to
@@ -96,8 +99,13 @@ still sending. The RTL of 9e1ac1d fails the same way at ``+seed=3``, ``7`` and
 clock phase. The fix belongs in ``wait_resets_done``, which should wait for each
 reset to start before it waits for the resets to end.
 
-At other seeds ``reset_min`` also shows an abort that never ends (link 0
-stays in state 3 at ``+seed=2`` on 9e1ac1d).
+At other seeds ``reset_min`` also shows an abort that never ends (``link 1
+stays in state 3`` at ``+seed=1`` here, link 0 at ``+seed=2`` on 9e1ac1d). A
+debug print showed the outstanding-read table of that link in the middle of
+a response, waiting for beats that the partition had emptied when its link
+left ACTIVE, so the abort waits for the table forever. Filling the missing
+beats was tried and broke the bench's rule that a response keeps one status,
+so it was taken out again.
 
 Not checked
 -----------

@@ -15,3 +15,5 @@ top-p3,pob_top,detailed placement,38.8,0.0,-122.2,0.0987,0,58408.2,59.8,77896,to
 link-p6,pob_link,detailed placement,54.8,0.0,10.9,0.0994,0,5447.5,53.0,26128,top-p4.rst
 top-p4,pob_top,detailed placement,62.5,0.0,-4.5,0.0989,0,55362.5,59.6,77782,top-p4.rst
 bench-w2,pob_top,bench workload,,,,,,,,,bench-w2.rst
+top-s3,pob_top,synthesis,,,,,,30181.7,,45689,top-s3.rst
+top-p5,pob_top,detailed placement,45.0,0.0,-4.5,0.1000,0,52543.9,56.6,55459,top-p5.rst

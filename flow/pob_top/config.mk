@@ -18,9 +18,16 @@ POB_SRAMS = fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach sram,$(POB_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(POB_VIEWS)/pob_link.lef
 export ADDITIONAL_LIBS = $(foreach sram,$(POB_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(POB_VIEWS)/pob_link_ss.lib
 
-# Keep every module so that cells carry their unit's name for the per-unit counts.
-export SYNTH_HIERARCHICAL = 1
+# Synthesize flat, because mapping across module boundaries absorbs the inverters of the QN-only
+# flip-flops and saves about 6% of the cells (runs/top-s3.rst). For cells per unit, run the synthesis
+# again with SYNTH_HIERARCHICAL=1 on the make command line and a BUILD of its own; every module is
+# then kept.
+export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Keep the test clock multiplexers as modules, since placement finds them by name to drop their gating
+# checks. The front end names each module after its instance.
+export SYNTH_KEEP_MODULES = pob_clkmux$$pob_top.u_core_clkmux pob_clkmux$$pob_top.u_reg_clkmux
 
 # map cells
 export CORNER = WC
