@@ -3,10 +3,12 @@
 include = "signoff/pob_top.limits.toml"
 design = "design.json"
 
-# layout folders, which -D layout=... and -D link_views=... point at another build
+# layout folders and the partition's sign-off report, which -D layout=..., -D link_views=... and
+# -D link_report=... point at another build
 [vars]
 layout = "build/pob_top"
 link_views = "build/pob_link/views"
+link_report = "build/signoff/pob_link/report.json"
 
 [files]
 synth = "$layout/synth.v"
@@ -32,6 +34,7 @@ name = "pob_link"
 lef = "$link_views/pob_link.lef"
 gds = "$link_views/pob_link.gds"
 lib = { slow = "$link_views/pob_link_ss.lib", typical = "$link_views/pob_link_tt.lib", fast = "$link_views/pob_link_ff.lib" }
+report = "$link_report"
 
 [[mode]]
 name = "func"
@@ -109,3 +112,20 @@ scheme = "qualified"
 from = ["*u_regs*hold_write*", "*u_regs*hold_addr*", "*u_regs*hold_wdata*", "*u_regs*read_hold*"]
 modes = ["func"]
 reason = "register write flag, address, write data and read data, held stable while the handshake is in flight"
+
+# coverage
+[[coverage.exclude]]
+module = "pob_fifo_reset"
+text = ["default: state_next = HOLD"]
+reason = "the state register only ever takes the five listed codes, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "pob_fence"
+text = ["end else if (read_bad) begin"]
+reason = "needs a fence word with bad parity, which the SRAM model never returns and no port can write"
+
+[[coverage.exclude]]
+module = "pob_link_state"
+text = ["if (walk_error_seen) begin", "STEP_SWEEP: begin", "if (sweep_stream == 9'h1FF) begin", "if (walk_result_valid && walk_result_error) begin"]
+reason = "the sweep over all 512 streams follows only a tracker word with bad parity, which the SRAM model never returns and no port can write"
+
