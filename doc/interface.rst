@@ -387,10 +387,11 @@ Fabric responses
 Each read gets exactly one response on a valid and ready handshake. A
 response's beats follow each other with no beat of another response between
 them, and carry the read's rtag on each beat. Responses of different reads can
-come in any order. The fields of a beat (``fab_rsp_last``, ``fab_rsp_tag``,
-``fab_rsp_status`` and ``fab_rsp_data``) are defined only while
-``fab_rsp_valid`` is high, and can be unknown after reset until the first
-response.
+come in any order. After each beat taken, ``fab_rsp_valid`` is low for at
+least one cycle, so the port carries at most one beat every two cycles. The
+fields of a beat (``fab_rsp_last``, ``fab_rsp_tag``, ``fab_rsp_status`` and
+``fab_rsp_data``) are defined only while ``fab_rsp_valid`` is high, and can be
+unknown after reset until the first response.
 
 .. list-table::
    :header-rows: 1

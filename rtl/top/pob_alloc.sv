@@ -15,7 +15,7 @@ module pob_alloc
   input  logic                       release_flag,
   input  logic [2:0]                 release_beats,
 
-  // shared rows seen at stage 4
+  // shared rows seen on the issue bus
   input  logic [NUM_LINKS-1:0]       row_refund,
 
   // returns
@@ -125,9 +125,9 @@ module pob_alloc
     end
   end
 
-  // The link choice counts each transmit row in use twice beside the outstanding beats, so that a link
-  // whose FIFO backs up loses new writes before it runs out of rows. The cost lags the counters by a
-  // cycle, which keeps its adder out of the choice.
+  // The link choice weighs each row in use twice against an outstanding beat, so that a link whose FIFO
+  // backs up loses new writes before it runs out of rows. The cost lags the counters by a cycle, which
+  // keeps its adder off the choice.
   always_ff @(posedge clk) begin
     if (rst) begin
       cost <= '0;
