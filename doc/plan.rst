@@ -725,8 +725,11 @@ register port has 3.5 ns outside on ``reg_clk``. Lane inputs have 800 ps and
 transmit outputs 900 ps outside, both timed from the clock pin.
 
 The outputs of a partition are registered. Each interface between the top and
-a partition splits the core period so that the top, whose side carries the
-longer wires and the bitmap update, gets 60% and the partition 40%.
+a partition splits the core period by what each side must do in it. The
+outside figure is the input or output delay that the partition's own
+constraints and sign-off configuration give the port, counted from the mean
+clock arrival, and the inside figure is what the partition keeps of the
+1,176 ps after the 35 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -736,18 +739,26 @@ longer wires and the bitmap update, gets 60% and the partition 40%.
      - Direction
      - Outside (top), max
      - Inside (partition)
-   * - ``iss_*``, ``cfg_enable``, ``rdc_ready``
+   * - ``iss_*``, ``cfg_enable``
      - in
-     - 706 ps (60%)
-     - 470 ps to the first register
+     - 600 ps
+     - 541 ps to the first register
+   * - ``rdc_ready``
+     - in
+     - 700 ps, the merge's grant in the same cycle
+     - 441 ps to the read buffer's pointer
    * - ``core_rst``
      - in
-     - 706 ps (60%)
-     - 470 ps to the first retiming stage
-   * - ``cpl_*``, ``rdc_*``, ``sts_*``
+     - 600 ps
+     - 541 ps to the first retiming stage
+   * - ``cpl_*``
      - out
-     - 706 ps (60%)
-     - 470 ps from the clock
+     - 850 ps, the window test and bitmap set at the top
+     - 291 ps from the clock, registered at the pin
+   * - ``rdc_*``, ``sts_*``
+     - out
+     - 600 ps
+     - 541 ps from the clock
    * - ``tx_rst``
      - in
      - 800 ps after ``tx_clk`` at the pin, 100 ps hold
@@ -761,10 +772,10 @@ The core budgets count from the mean clock arrival, with minimum delays of 0.
 At the top the interface is timed through each partition's Liberty. The top
 drives ``iss_*`` from the stage 3 registers in the centre column and takes
 ``rdc_*`` straight into the response merge, so those two budgets carry the
-longest wires of the band (placed arrivals in run ``top-p5``). The top
-gets the same 60% on the cycle-0 path from ``cpl`` to the bitmap, which must
-do the window test, the bitmap set and the octet-full update in about 620 ps
-after uncertainty and setup.
+longest wires of the band (placed arrivals in run ``top-p5``). On the
+cycle-0 path from ``cpl`` to the bitmap the top has the 850 ps outside the
+partition, less the 35 ps of uncertainty and the setup time, for the window
+test and the bitmap set.
 
 The partition's lane and transmit pins sit directly on the top's south edge,
 so clock and data see the same few micrometres of wire from the top's pins, and

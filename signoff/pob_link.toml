@@ -51,8 +51,8 @@ names = ["scan_lockup_*"]
 reason = "a scan chain passes from one clock tree to the next through a low-transparent latch on the tree it leaves, which gives the next tree half a scan period of hold margin"
 
 # port budgets
-# iss_* and cfg_enable come from the issue port register in the slice above the partition, whose
-# clock-to-output and route across the channel take up to 600 ps
+# iss_* and cfg_enable come from the stage 3 registers in the top's centre column, whose
+# clock-to-output and route across the band take up to 600 ps
 [[timing.port]]
 name = ["iss_*", "cfg_enable"]
 modes = ["func"]
