@@ -53,9 +53,12 @@ ci-link-early:
 	@test -f $(CI_LINK_PLACED) || { echo "ci-link-early: no placed partition in $(CI_LINK_PLACED)"; exit 1; }
 	$(CI_SIGNOFF) run signoff/pob_link.toml --early $(CI_LINK_PLACED) -j $(THREADS) --out $(CI_BUILD)/pob_link_early
 
+# CI stops before routing, so the top is synthesized on views of the placed partition.
+CI_VIEWS := FLOW_VIEWS_SOURCE=placed FLOW_VIEWS=$(BUILD)/pob_link/views_placed FLOW_TOP_DIR=$(BUILD)/pob_top_early
+
 ci-top-early:
-	$(MAKE) --no-print-directory views top-synth
-	$(CI_SIGNOFF) run signoff/pob_top.toml --early $(BUILD)/pob_top/synth.v -D link_views=$(BUILD)/pob_link/views \
+	$(MAKE) --no-print-directory $(CI_VIEWS) views top-synth
+	$(CI_SIGNOFF) run signoff/pob_top.toml --early $(BUILD)/pob_top_early/synth.v -D link_views=$(BUILD)/pob_link/views_placed \
 	  -j $(THREADS) --out $(CI_BUILD)/pob_top_early
 
 # floorplan and scan targets

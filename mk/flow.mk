@@ -112,10 +112,13 @@ link-signoff: $(FLOW_LINK_DIR)/final.odb $(FLOW_LINK_DIR)/final.gds
 # write partition views
 # One openroad session per corner, so that each view keeps its own clock-to-output. The views
 # are timed in the functional mode, with the test pins held, from the routed partition and its SPEF.
-$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/final.odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
+# FLOW_VIEWS_SOURCE=placed writes them from the placed partition, for checks that stop before routing.
+FLOW_VIEWS_SOURCE ?= final
+
+$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/$(FLOW_VIEWS_SOURCE).odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
 	mkdir -p $(FLOW_VIEWS)
 	rm -f $@
-	$(FLOW_LINK_STAGE) POB_TEST_PINS=held POB_CORNERS=$* POB_VIEWS=$(FLOW_VIEWS) $(FLOW_OPENROAD) -log $(FLOW_VIEWS)/$*.log flow/scripts/views.tcl
+	$(FLOW_LINK_STAGE) POB_TEST_PINS=held POB_CORNERS=$* POB_VIEWS=$(FLOW_VIEWS) POB_VIEWS_SOURCE=$(FLOW_VIEWS_SOURCE) $(FLOW_OPENROAD) -log $(FLOW_VIEWS)/$*.log flow/scripts/views.tcl
 	test -f $@
 
 $(FLOW_VIEWS)/pob_link.lef: $(FLOW_VIEWS)/pob_link_ss.lib
