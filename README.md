@@ -74,8 +74,8 @@ partners with out-of-order completion, lane skew up to 6 ns, alignment markers,
 idle words and lane clocks at +/-300 ppm, and checks order at the consumer.
 On commit 11988a3 all eleven runs pass, 27 s of runs together. At `pob_top`,
 `signoff run ... --only lock,design,bench,coverage,mutants` passes with
-97.7% of lines and 97.0% of branches covered and 30 of 30 mutants caught
-(18 of 20 in control logic), on commit ea571e4. At `pob_link` the
+97.2% of lines and 95.8% of branches covered and 30 of 30 mutants caught
+(18 of 20 in control logic), on the RTL and bench of commit 11988a3. At `pob_link` the
 partition's own draw catches 24 of 30 mutants against the bar of 26.
 
 ## Open items
