@@ -31,3 +31,4 @@ so-link-1,pob_link,sign-off (FAIL),5.7,,-54.7,,0,5794.9,56.7,27143,so-link-1.rst
 bench-m1,pob_top,bench coverage and mutants,,,,,,,,,bench-m1.rst
 link-f2,pob_link,final (routed and extracted; rerun with fixes),8.8,0.0,-6.1,0,0,5890.6,57.3,29327,link-f2.rst
 top-r1,pob_top,global route (stopped in repair),-615.1,-358828.9,-291.3,0,,,59.5,,top-r1.rst
+bench-m2,pob_link,bench mutants of the partition,,,,,,,,,bench-m2.rst

@@ -144,6 +144,7 @@ package pob_tb_base_pkg;
   bit random_traffic = 0;
   int offer_percent = 100;
   int gap_percent = 0;
+  int hold_at_beat = -1;
   int flag_per_mille = 0;
   int read_per_mille = 0;
   int write_len_min = 0;
@@ -224,6 +225,7 @@ package pob_tb_base_pkg;
   int last_tag [LINKS] = '{default: -1};
   int completions_pending [LINKS] = '{default: 0};
   int open_write_flits [LINKS] = '{default: -1};
+  int read_flits_sending [LINKS] = '{default: 0};
   real last_completion_ns [LINKS] = '{default: 0.0};
 
 endpackage

@@ -147,7 +147,7 @@ module pob_tb_fabric (
         start_random();
       end
     end
-    if (active && !offered && chance(gap_percent)) begin
+    if (active && !offered && (chance(gap_percent) || beat == hold_at_beat)) begin
       valid_q <= 0;
     end else if (active) begin
       offered = 1;

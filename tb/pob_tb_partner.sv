@@ -48,6 +48,7 @@ module pob_tb_partner (
   int tx_reset_left = 0;
   int tx_reset_cycles = 0;
   logic tx_reset_q = 1;
+  bit header_due = 1;
 
   // lane slot stream
   logic [3:0][31:0] ring_word [RING];
@@ -79,6 +80,7 @@ module pob_tb_partner (
   function automatic void update_pending();
     completions_pending[link] = completions.size() + read_flits_left + (open_write ? 1 : 0);
     open_write_flits[link] = open_write ? write_flits : -1;
+    read_flits_sending[link] = read_flits_left;
   endfunction
 
   // completions
@@ -217,7 +219,10 @@ module pob_tb_partner (
     // take a flit
     // A flit met by the transmit reset is lost with the rest of the FIFO.
     if (tx_valid && tx_reset_cycles >= 3) fail($sformatf("link %0d: flit sent during transmit reset", link));
+    if (tx_rst) header_due = 1;
     if (tx_valid && !tx_rst) begin
+      if (header_due && !tx_head) fail($sformatf("link %0d: data flit first after a transmit reset", link));
+      header_due = 0;
       if (tx_head) receive_header(link_hdr_t'(tx_data));
       else receive_data(tx_data);
     end

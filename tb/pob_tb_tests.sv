@@ -775,6 +775,7 @@ module pob_tb_tests (
     bit usable;
     int full_link;
     int per_link [LINKS];
+    bit injecting;
     bring_up(4'hF);
     latency(-1, 20.0, 120.0, 20.0, 60.0);
     traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
@@ -915,6 +916,83 @@ module pob_tb_tests (
     foreach (serials[i]) wait_performed(serials[i], 3000.0);
     wait_ns(200.0);
     u_software.expect_read(u_software.link_ptrs(0), 32'h08_0808, 32'hFF_FFFF, "LINK_PTRS_0 after eight tags");
+    u_software.clear_errors(32'h1_FFFF);
+
+    // unknown control word on lane 3, then a completion outside the window that must be discarded
+    note("unknown control word on link 0 lane 3, then a write completion");
+    link_down_start(0);
+    injections[0].push_back('{kind: INJECT_BAD_CONTROL, lane: 3, tag: 0, len_m1: 0, status: 0});
+    injections[0].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+    u_software.wait_down(0);
+    wait_ns(200.0);
+    u_software.error_status(status);
+    if (!status[8]) fail("unknown control word on link 0 lane 3 not counted");
+    if (status[4]) fail("write completion after an unknown control word on link 0 lane 3 was taken");
+    recover(0);
+    u_software.clear_errors(32'h1_FFFF);
+
+    // unknown control word on lane 3, then two unrequested read completions that must be discarded
+    note("unknown control word on link 0 lane 3, then read completions");
+    link_down_start(0);
+    injections[0].push_back('{kind: INJECT_BAD_CONTROL, lane: 3, tag: 0, len_m1: 0, status: 0});
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 1, len_m1: 0, status: 0});
+    u_software.wait_down(0);
+    wait_ns(200.0);
+    u_software.error_status(status);
+    if (!status[8]) fail("unknown control word on link 0 lane 3 not counted");
+    if (status[13]) fail("read completion after an unknown control word on link 0 lane 3 was taken");
+    recover(0);
+    u_software.clear_errors(32'h1_FFFF);
+
+    // lane reset in the middle of an unrequested read completion
+    note("read completion on link 0 cut by a lane reset");
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 201, len_m1: 3, status: 0});
+    wait (read_flits_sending[0] > 0);
+    wait (read_flits_sending[0] <= 4);
+    take_down_by_lane(0, 2, 10);
+    u_software.abort_link(0);
+    u_software.clear_errors(32'h1_FFFF);
+
+    // Keep write completions coming while the link realigns, because the first flits after the
+    // aligning marker must decode as completions and not as the rest of the cut read.
+    partner_reset_request[0] = 1;
+    wait (!partner_reset_request[0]);
+    injecting = 1;
+    fork
+      while (injecting) begin
+        if (injections[0].size() < 4) begin
+          injections[0].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+        end
+        @(posedge core_clk);
+      end
+      begin
+        u_software.write(REG_LINK_ENABLE, 32'h1);
+        u_software.wait_state(0, 1, 1, 5000.0);
+        wait_ns(300.0);
+        injecting = 0;
+      end
+    join
+    wait_ns(200.0);
+    u_software.error_status(status);
+    if (!status[4]) fail("write completions outside the window on link 0 not counted");
+    if (status[13]) fail("read completion cut by a lane reset on link 0 reached the top");
+    u_software.clear_errors(32'h1_FFFF);
+
+    // transmit reset while a write waits for its fourth beat; the rest of it must not be sent
+    note("transmit reset on link 0 while a write waits for a beat");
+    hold_at_beat = 3;
+    push(0, 4, 7);
+    take_serials(1, serials);
+    wait_seen(serials[0], 3000.0);
+    take_down_by_transmit(0, 10);
+    wait_ns(200.0);
+    hold_at_beat = -1;
+    wait_ns(300.0);
+    recover(0);
+    settle_and_check(1);
+    u_software.clear_poison_marks();
+    u_software.clear_errors(32'h1_FFFF);
     u_software.enable_links(4'b1110);
     random_traffic = 1;
     wait_ns(1000.0);

@@ -54,8 +54,9 @@ module pob_link_deskew #(
   assign take_flit = aligned & run & all_valid;
 
   // A marker on some lanes only, or a lane that stays empty while another
-  // waits past the limit, means the lanes have slipped.
-  assign lost = aligned & run & ((all_valid & (|is_marker) & ~all_marker) | (~all_valid & (|timeout)));
+  // waits past the limit, means the lanes have slipped. An unknown control
+  // word sends the search back too, since its lane can no longer be trusted.
+  assign lost = aligned & run & ((all_valid & ((|is_marker) & ~all_marker | (|is_bad))) | (~all_valid & (|timeout)));
 
   // Early lanes hold their marker until the late lanes show theirs. A held
   // marker is let go after the limit, so a lane that caught a later marker
