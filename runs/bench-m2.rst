@@ -38,6 +38,9 @@ Deskew stayed aligned after an unknown control word and went on decoding,
 while the interface document (Link receive format) and the plan say that the
 word loses alignment and sends deskew back to search. ``pob_link_deskew`` now
 counts an unknown control word as lost alignment, and the ``errors`` run
-keeps both forms of the check. All eleven runs pass on the fixed RTL. The
+keeps both forms of the check. All eleven runs pass on the fixed RTL, and the
+``errors`` run of the same bench on a copy with the old deskew fails again::
+
+    13913.3 ns ERROR read completion after an unknown control word on link 0 lane 3 was taken The
 routed partition of run ``link-f1`` predates this fix, and the mutant figure
 above was taken before it.

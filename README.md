@@ -19,7 +19,9 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 The RTL of both levels, the testbench, the protocol models, the reference
 model, the constraints and the flow are in place. The partition `pob_link`
-is routed to GDS with its views, and has had one whole `signoff` run. The top
+is routed to GDS with its views, and has had one whole `signoff` run; that
+layout predates the fix of commit 07b7c2e, which makes an unknown control
+word on a lane lose alignment as the interface document says. The top
 has been taken through its clock tree and global route, on the RTL before its
 area work. The design is **not signed off**: the partition's whole run
 failed, the top has no routed database and no whole run, and the top's cell
@@ -72,11 +74,12 @@ repository root; `THREADS` sets the thread count of a flow run (default 4).
 The testbench `tb/` is written from the specification. It models four link
 partners with out-of-order completion, lane skew up to 6 ns, alignment markers,
 idle words and lane clocks at +/-300 ppm, and checks order at the consumer.
-On commit 11988a3 all eleven runs pass, 27 s of runs together. At `pob_top`,
+On commit 07b7c2e all eleven runs pass, about 30 s of runs together. At `pob_top`,
 `signoff run ... --only lock,design,bench,coverage,mutants` passes with
 97.2% of lines and 95.8% of branches covered and 30 of 30 mutants caught
 (18 of 20 in control logic), on the RTL and bench of commit 11988a3. At `pob_link` the
-partition's own draw catches 24 of 30 mutants against the bar of 26.
+partition's own draw catches 25 of 30 mutants against the bar of 26
+([runs/bench-m2.rst](runs/bench-m2.rst)).
 
 ## Open items
 
@@ -98,7 +101,7 @@ partition's own draw catches 24 of 30 mutants against the bar of 26.
   ([runs/bench-w2.rst](runs/bench-w2.rst)).
 - The response port now carries one beat every two cycles, as the
   specification states since the area work.
-- The partition's mutant draw misses the bar (24 of 30), and parity error
+- The partition's mutant draw misses the bar (25 of 30), and parity error
   bits 14 and 15 are not exercised by the bench.
 - The locked limits time `tx_rst` against the mean clock arrival, while the
   specification gives it a budget against the transmit clock pin (see
