@@ -65,8 +65,8 @@ Capture branches (``link-c4``, ``link-c5``)
 
 With one buffer the capture branch ran 92 to 110 ps ahead of the rest of its
 lane tree, so the tree's skew (92 to 108 ps at SS) broke the 80 ps target.
-``link-c5`` adds a BUFx4 at the head of a branch until it leads its tree by at
-most 70 ps at SS::
+``link-c5`` adds a BUFx4 at the head of a branch until it runs at most 70 ps
+ahead of its tree at SS::
 
     capture branch of rx_clk_0: 92.5 ps ahead of its tree with 0 head buffers
     capture branch of rx_clk_0: 67.4 ps ahead of its tree with 1 head buffers
@@ -103,6 +103,6 @@ took 121 s and the shift stage 45 s.
 Not checked
 -----------
 
-The figures rest on placement estimates. The capture registers lead their
-trees by design, so they are listed under ``[[timing.offset]]`` of the
+The figures rest on placement estimates. The capture registers run ahead
+of their trees by design, so they are listed under ``[[timing.offset]]`` of the
 sign-off configuration.

@@ -21,8 +21,8 @@ capture branch ends in a BUFx16f        ``cts.tcl`` (a BUFx8 gave 65.4 ps of clo
 ======================================  ==================================================================
 
 The chains, the global placement and the trees came out as in ``link-f1``. The
-capture branches now need two head buffers to lead their trees by at most
-70 ps, against one before::
+capture branches now need two head buffers to stay at most 70 ps ahead of
+their trees, against one before::
 
     capture branch of rx_clk_0: 104.5 ps ahead of its tree with 0 head buffers
     capture branch of rx_clk_0: 51.3 ps ahead of its tree with 2 head buffers

@@ -183,7 +183,7 @@ estimate_parasitics -placement
 report_stage "clock tree"
 
 # The latest register of a clock at the slow corner less the earliest of its capture branch.
-proc branch_lead {clock captures} {
+proc branch_advance {clock captures} {
   source /opt/signoff/sdc.tcl
   set pins [dict get [::clock_arrival::latencies] $clock]
   set names [dict create]
@@ -204,15 +204,15 @@ proc branch_lead {clock captures} {
 }
 
 # slow the capture branches
-# A branch may lead the rest of its tree by at most 70 ps at the slow corner, which keeps the tree's
+# A branch may run at most 70 ps ahead of the rest of its tree at the slow corner, which keeps the tree's
 # skew within 80 ps. A buffer goes at the head of a branch, beside the multiplexer, until it does.
 set head_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
 dict for {clock branch} $branches {
   lassign $branch head root_net captures
   for {set step 0} {$step < 4} {incr step} {
-    set lead [branch_lead $clock $captures]
-    puts [format "capture branch of %s: %.1f ps ahead of its tree with %d head buffers" $clock $lead $step]
-    if {$lead <= 70.0} {
+    set advance [branch_advance $clock $captures]
+    puts [format "capture branch of %s: %.1f ps ahead of its tree with %d head buffers" $clock $advance $step]
+    if {$advance <= 70.0} {
       break
     }
     set buffer [odb::dbInst_create $block $head_master "[$head getName]_head_$step"]
