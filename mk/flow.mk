@@ -88,19 +88,26 @@ $(eval $(call flow_stage,$(FLOW_LINK_DIR),final,routed,final,FLOW_LINK_STAGE,$(L
 $(FLOW_LINK_DIR)/placed.png: $(FLOW_LINK_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/placed.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
 
-# stream the partition
+# stream a level
 # KLayout finds the LEFs of its technology file relative to the DEF, so the file is written beside it.
-$(FLOW_LINK_DIR)/final.gds: $(FLOW_LINK_DIR)/final.odb
+# The arguments are the level's folder, its name, the LEFs beyond the kit's technology and cells, and
+# the GDS files beyond the kit's cells. A cell without a layout (the SRAMs' abstracts) stays empty.
+FLOW_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_1x_220121a.lef)
+FLOW_KIT_GDS = $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_220121a.gds)
+
+define flow_stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(FLOW_LINK_DIR)/klayout.lyt --reference-dir $(FLOW_LINK_DIR) \
-	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_1x_220121a.lef)
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(FLOW_KIT_LEFS) $(3)
 	rm -f $@
-	klayout -zz -rd design_name=pob_link -rd in_def=$(FLOW_LINK_DIR)/final.def -rd seal_file= -rd layer_map= \
-	  -rd in_files="$(foreach vt,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(FLOW_VT_TAG_$(vt))_220121a.gds)" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_LINK_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(FLOW_LINK_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_LINK_DIR)/gds.log; exit 1; }
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd seal_file= -rd layer_map= \
+	  -rd in_files="$(FLOW_KIT_GDS) $(4)" -rd out_file=$@ -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
 	test -f $@
+endef
+
+$(FLOW_LINK_DIR)/final.gds: $(FLOW_LINK_DIR)/final.odb
+	$(call flow_stream,$(FLOW_LINK_DIR),pob_link)
 
 $(FLOW_LINK_DIR)/final.png: $(FLOW_LINK_DIR)/final.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/final.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
