@@ -34,13 +34,13 @@ below names its run or commit, and what is open stands in
 | Core clock 850 MHz, setup at SS with 5% OCV and 35 ps uncertainty, partition | +5.7 ps WNS routed; hold -0.3 ps at SS and -1.5 ps at FF on `iss_data` | `so-link-1` (sign-off of `link-f1`) | setup met; hold open |
 | The same at the top | +45.0 ps placed (ideal clocks); +4.0 ps after the tree and -615 ps at global route on the older RTL | `top-p5`, `top-r1` | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload`, commit 11988a3 | met |
-| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency`, commit 11988a3 | met |
-| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 99.4 ps and 274.2 ps over SS, TT and FF | `make sta-gray` on `link-f1` | met |
-| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 75.5 ps and 204 ps at SS | `so-link-1`, `make sta-clock-link` | met |
+| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `checks-1` (`make check-release-latency`, commit 11988a3) | met |
+| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 99.4 ps and 274.2 ps over SS, TT and FF | `checks-1` (`make sta-gray` on `link-f1`) | met |
+| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 75.5 ps and 204 ps at SS | `so-link-1`, `checks-1` | met |
 | Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers alone 155 ps skew, 420 to 575 ps at SS; partition tree 244 ps mean inside | `top-r1`, `link-f1` | open (flat check needs the routed top) |
 | Partition utilization 58% | 56.7%, die 92.88 x 115.56 um (10,733 um2) | `link-f1` | met |
 | Channels between partitions at most 12 um | 12 um, top die 409.70 x 230.04 um | `top-p5` | met |
-| SLVT at most 28% of cells | 0% (LVT only) | `make sta-slvt` | met |
+| SLVT at most 28% of cells | 0% (LVT only) | `checks-1` | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | not measured: the power check had no workload activity in `so-link-1` | | open |
 | About 23,000 cells per partition | 23,974 synthesized at `EB_DEPTH` 10 | `link-s2` | met within 5% |
 | Top's own logic, limit 24,000 (36,000 at synthesis) | 40,378 logic cells synthesized (was 62,300) | `top-s3` | open |
