@@ -83,7 +83,7 @@ $(FLOW_LINK_DIR)/routed.spef: $(FLOW_LINK_DIR)/routed.odb flow/scripts/extract.t
 	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract.log flow/scripts/extract.tcl
 	test -f $@
 
-$(eval $(call flow_stage,$(FLOW_LINK_DIR),final,routed,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),final,eco,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_LINK_DIR)/placed.png: $(FLOW_LINK_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/placed.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
@@ -140,8 +140,10 @@ $(FLOW_TOP_DIR)/synth.v: flow/pob_top/config.mk $(TOP_SDC) rtl/common/*.sv rtl/t
 	cp $(FLOW_TOP_DIR)/orfs/reports/asap7/pob_top/base/synth_stat.txt $(FLOW_TOP_DIR)/synth_stat.txt
 
 # run top stages
+# The top's gate branches are balanced to the partition's own tree, as its final report gives it.
+FLOW_BLOCK_TREES ?= $(FLOW_LINK_DIR)/reports/final_trees.rpt
 FLOW_TOP_STAGE = POB_TEST_PINS=free POB_DESIGN=pob_top POB_BUILD=$(FLOW_TOP_DIR) POB_SDC=$(TOP_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME) \
-	POB_MACRO_VIEWS="$(FLOW_SRAMS)" POB_BLOCK_VIEWS=$(FLOW_VIEWS)/pob_link
+	POB_MACRO_VIEWS="$(FLOW_SRAMS)" POB_BLOCK_VIEWS=$(FLOW_VIEWS)/pob_link POB_BLOCK_TREES=$(FLOW_BLOCK_TREES)
 
 $(FLOW_TOP_DIR)/floorplan.odb: $(FLOW_TOP_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) $(FLOW_VIEWS)/pob_link_ff.lib $(FLOW_VIEWS)/pob_link_tt.lib
 	rm -f $@

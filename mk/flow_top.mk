@@ -1,20 +1,27 @@
 # Top level from clock tree to GDS
 
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-route-hold top-final
 
 top-cts: $(FLOW_TOP_DIR)/hold.odb
 top-groute: $(FLOW_TOP_DIR)/grouted.odb
 top-route: $(FLOW_TOP_DIR)/routed.odb
+top-route-hold: $(FLOW_TOP_DIR)/eco.odb
 top-final: $(FLOW_TOP_DIR)/final.odb $(FLOW_TOP_DIR)/final.gds $(FLOW_TOP_DIR)/final.png
 
 # run top stages
 # The partition's views come from its final database, so the top's tree and repairs see the
 # partition's own clock insertion and routed pin timing.
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),cts,placed,cts,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),cts,placed,cts,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl flow/scripts/balance_gates.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),hold,cts,shift_hold,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,routed,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl $(FLOW_TOP_DIR)/routed.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
+
+$(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
+	rm -f $@
+	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract.log flow/scripts/extract.tcl
+	test -f $@
 
 # stream the top
 # The partition's cell comes from its own stream.

@@ -3,11 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
+# The stage keeps the test pins free, as the flow's other stages do, so that the scan inputs and the
+# chains are repaired against scan_clk in the same pass as the functional paths.
 read_db $build/routed.odb
 set ::clock_tree_built 1
-set ::env(POB_TEST_PINS) held
 read_constraints
 set_propagated_clock [all_clocks]
+free_test_muxes
 apply_dont_use
 set_parasitics
 set block [ord::get_db_block]
@@ -17,7 +19,7 @@ set reports $build/reports
 read_spef $build/routed.spef
 report_stage "routed, extracted"
 
-# Snapshot each net's pins and each cell's place, to find the wires that the repair makes stale.
+# note each cell's master and each net's pins and their cells' masters
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -26,26 +28,50 @@ proc net_pins {} {
     }
     set names [list]
     foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set before [net_pins]
 
-# repair hold
+# repair setup and hold
+# The routed wires read a few ps slower than the estimates of global route, so setup is repaired again
+# with a margin of 5 ps. The hold margin of 6 ps covers the difference that flat timing across the
+# hierarchy shows against the partition timed alone.
 global_route -start_incremental
-repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+
+# legalize the new cells only
+# Cells that neither came nor changed are locked, so that their wires stay valid.
+set locked [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "route hold: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] held in place"
 
 # drop stale wires
 set after [net_pins]
 set stale 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -56,7 +82,36 @@ puts "route hold: $stale nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
 
 # route again
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+# The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net's
+# wire is then dropped as well and the routing is run again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr attempts
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempts > 3 || ![llength $pins]} {
+    stage_fail "detailed route stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route hold: routing [$net getName] again for $pin"
+  }
+}
+
+# count violations
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set violations [llength [regexp -all -inline -line {^violation type:} [exec cat $reports/route_drc.rpt]]]
