@@ -17,6 +17,14 @@ set ::clock_tree_built [expr {$source eq "final"}]
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints
+
+# free the test pins
+# One view serves both modes at the top, so the scan ports and the test multiplexers are timed as well:
+# the test pins lose their case analysis and scan_clk becomes a clock of its own pin, which the
+# functional clocks never meet. The functional arcs come out as with the pins held.
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk_* tx_clk}]
 if {$source eq "final"} {
   read_spef $build/final_$corner.spef
 } else {
