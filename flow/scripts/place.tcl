@@ -20,7 +20,8 @@ buffer_ports -inputs -outputs
 
 # buffer the remaining inputs
 # buffer_ports leaves clock ports alone, and with the test pins free scan_clk is one, and it also left
-# the scan inputs that the stitch wired to SI. Every input but a functional clock pin gets a buffer.
+# the scan inputs that the stitch wired to SI. Every input but a functional clock pin gets a buffer, except
+# the top's pins that feed only a partition pin, which global placement kept unbuffered.
 set clock_pins [list]
 foreach clock [all_clocks] {
   if {[get_name $clock] ne "scan_clk"} {
@@ -31,7 +32,7 @@ foreach clock [all_clocks] {
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_pins} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_pins || [$net isDoNotTouch]} {
     continue
   }
   set bare 0
