@@ -231,6 +231,12 @@ dict for {clock branch} $branches {
 detailed_placement
 estimate_parasitics -placement
 report_stage "capture branches"
+
+# balance the clock gates' branches
+# Only the top needs this: its gated branches came out up to 110 ps ahead of its free registers.
+if {$design eq "pob_top"} {
+  source [file join [file dirname [info script]] balance_gates.tcl]
+}
 report_trees $reports/cts_trees_before_repair.rpt
 
 # repair setup

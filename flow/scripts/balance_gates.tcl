@@ -1,0 +1,159 @@
+# Clock gate branch balance
+
+# The tree builder gives a clock gate's branch fewer levels than the free registers, and it times the
+# partitions from their views' insertion, so both arrive early against the free registers. Buffers go
+# ahead of each early gate and partition clock pin until its registers' mean arrival at the slow corner
+# is within 20 ps of the free registers' mean. A partition's registers count at the arrival at its clock
+# pin plus its own tree's mean insertion, from the partition's tree report.
+
+source /opt/signoff/sdc.tcl
+
+# find the gate above a register
+# The clock net is followed up through buffers and inverters to the first clock gate, or to the root.
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match *clkmux* [$driver getName]]} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# read the partition's insertion
+set block_insertion ""
+foreach line [split [exec cat $::env(POB_BLOCK_TREES)] "\n"] {
+  if {[regexp {^core_clk\s+ss\s+\d+\s+\S+\s+(\S+)} $line match value]} {
+    set block_insertion $value
+  }
+}
+if {$block_insertion eq ""} {
+  stage_fail "no core_clk ss line in $::env(POB_BLOCK_TREES)"
+}
+
+# measure the branches
+# Returns the free registers' arrivals under the key "free", each gate's registers under the gate's name
+# and each partition's registers under the partition's name, in ps at the slow corner.
+proc branch_arrivals {} {
+  global block block_insertion
+  set arrivals [dict create free {}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set gate [gate_above $inst]
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend arrivals $key [expr {1e12 * [dict get $corners ss]}]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm core_clk] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/core_clk"]
+    set at_pin [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
+    dict set arrivals [$inst getName] [list [expr {1e12 * $at_pin + $block_insertion}]]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# find the target
+set arrivals [branch_arrivals]
+set target [mean [dict get $arrivals free]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [dict exists $arrivals [$inst getName]]} {
+    puts [format "balance: %s registers at %.1f ps" [$inst getName] [dict get $arrivals [$inst getName]]]
+  }
+}
+puts [format "balance: free registers at %.1f ps" $target]
+
+# delay the early branches
+# A round puts as many buffers ahead of each branch as its lag needs at the delay that one buffer gave
+# in the round before, rounded down, so that no branch passes the target.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+set buffer_delay 20.0
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set moved [dict create]
+  dict for {name values} $arrivals {
+    if {$name eq "free"} {
+      continue
+    }
+    set lag [expr {$target - [mean $values]}]
+    set count [expr {int($lag / $buffer_delay)}]
+    if {$lag <= 20.0 || $count < 1} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "core_clk" : "CLK"}]]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [$input getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_delay_${round}_$step
+      set buffer [odb::dbInst_create $block $delay_master $label]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${label}_clk]
+      $net setSigType CLOCK
+      set upstream [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      incr added
+    }
+    dict set moved $name [list [mean $values] $count]
+  }
+  if {![dict size $moved]} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals]
+  set gained 0.0
+  set buffers 0
+  dict for {name change} $moved {
+    lassign $change before count
+    set gained [expr {$gained + [mean [dict get $arrivals $name]] - $before}]
+    incr buffers $count
+  }
+  set buffer_delay [expr {max(5.0, $gained / $buffers)}]
+  puts [format "balance: round %d delayed %d branches by %d buffers, %.1f ps a buffer" $round [dict size $moved] $buffers $buffer_delay]
+}
+
+# report the branches
+set all [list]
+set early 0
+dict for {gate_name values} $arrivals {
+  lappend all {*}$values
+  if {$gate_name ne "free" && [mean $values] < $target - 20.0} {
+    incr early
+  }
+}
+puts [format "balance: %d buffers added, registers from %.1f to %.1f ps, %d branches still early" $added \
+  [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $early]
+detailed_placement
+estimate_parasitics -placement
