@@ -303,8 +303,9 @@ are registered.
      - in
      - 1
      -
-     - Link enabled (state ACTIVE). Low holds deskew in search, discards
-       received flits and empties the read-completion buffer.
+     - Link enabled (state ACTIVE). Low holds deskew in search and discards
+       received flits. Beats already in the read-completion buffer stay
+       there and are still offered on ``rdc``.
 
 
 Fabric requests
@@ -410,7 +411,8 @@ unknown after reset until the first response.
    * - 2
      - aborted
      - One beat, last 1, data 0. The read was outstanding when its link
-       was aborted.
+       was aborted. A response that its link cut off ends with beats of
+       this status instead (see Where requests meet).
    * - 3
      - poisoned stream
      - One beat, last 1, data 0. The read's stream was poisoned when it
@@ -596,12 +598,14 @@ Credits follow these rules.
   returns when a beat of a matched read leaves the partition, and the entry
   when its last beat leaves. An abort restores both.
 
-``rdc`` is a valid and ready port. The partition offers a read's beats only
-when the whole read is in its buffer, so once the first beat is taken the
-others follow as fast as ``rdc_ready`` allows. As at the fabric response port,
-``rdc_last``, ``rdc_tag``, ``rdc_status`` and ``rdc_data`` are defined only
-while ``rdc_valid`` is high. ``cpl`` has no ready and carries at most one
-completion per cycle.
+``rdc`` is a valid and ready port. The partition offers each beat as soon as
+it is in its buffer, so the beats of one read can come with gaps between
+them, and a read that is cut off when its link leaves ACTIVE stays without its
+last beat. The partition registers ``cfg_enable``, so a beat can still appear
+on ``rdc`` up to two cycles after ``cfg_enable`` falls, and none later. As at
+the fabric response port, ``rdc_last``, ``rdc_tag``, ``rdc_status`` and
+``rdc_data`` are defined only while ``rdc_valid`` is high. ``cpl`` has no ready
+and carries at most one completion per cycle.
 
 
 Register port and register map
@@ -880,12 +884,21 @@ Where requests meet
    * - Read completion with no matching outstanding read
      - Sets ERROR_STATUS bit 13. Its beats are dropped and return no
        credits.
+   * - Link leaves ACTIVE in the middle of a read's response
+     - The response ends without waiting for the abort, so the responses of
+       other links go on. The beats that the partition had received go out
+       with their data and status. Each missing beat goes out with status 2
+       and data 0, so the response keeps its len_m1 + 1 beats, with
+       ``fab_rsp_last`` on the final one. The abort does not answer the read
+       again.
    * - Read completion for a read being answered by an abort
      - Exactly one response is given. A read whose first beat has reached
-       the top finishes with its data, any other gets status 2, and a later
-       completion for it is unmatched.
+       the top finishes with its data, or as in the row above if its link
+       cut it off. Any other read gets status 2, and a later completion for
+       it is unmatched.
    * - Abort with reads outstanding
      - Each read that has not begun its response gets one beat of status 2.
+       A response already under way ends first.
    * - Writes steered to a link that goes DOWN
      - Nothing new is steered to it. The rest of a write already on its way
        is sent or dropped, and its tag stays outstanding. The abort poisons
