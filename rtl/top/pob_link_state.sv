@@ -37,6 +37,7 @@ module pob_link_state
 
   // read table
   output logic       hold,
+  output logic       rdc_stopped,
   input  logic       table_quiet,
   output logic       answer,
   input  logic       answer_done,
@@ -66,6 +67,7 @@ module pob_link_state
   logic [8:0]  sweep_stream;
   logic        walk_finished;
   logic        abort_finished;
+  logic [1:0]  disabled_delay;
 
   assign walk_finished = (walk_tag == walk_end);
   assign abort_finished = (step == STEP_ANSWER) && answer_done;
@@ -112,6 +114,19 @@ module pob_link_state
       cfg_enable <= active_next;
     end
   end
+
+  // The partition registers cfg_enable and can still write a read beat in the cycle after it falls,
+  // which shows on rdc two cycles later. Report rdc as stopped only from then, so that an empty rdc
+  // means that no beat of this link can follow.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disabled_delay <= '0;
+    end else begin
+      disabled_delay <= {disabled_delay[0], !cfg_enable};
+    end
+  end
+
+  assign rdc_stopped = disabled_delay[1] && !cfg_enable;
 
   // walk the outstanding tags, then retire them and answer the reads
   assign hold = (state == LINK_ABORTING);

@@ -37,6 +37,7 @@ module pob_read_table
 
   // abort hold and answers
   input  logic         hold,
+  input  logic         stopped,
   output logic         quiet,
   input  logic         answer,
   output logic         answer_done
@@ -215,11 +216,16 @@ module pob_read_table
           unmatched_next = 1'b1;
           discard_rest_next = !rdc_last;
           state_next = RD_FILL;
+        end else if (stopped && !rdc_valid) begin
+          // the link left ACTIVE and the rest of this read will never come
+          discard_rest_next = 1'b0;
+          state_next = RD_FILL;
         end
       end
 
+      // A completion cut by the link going down has no last beat, so stop at an empty rdc as well.
       RD_DISCARD: begin
-        if (accept && rdc_last) begin
+        if ((accept && rdc_last) || (stopped && !rdc_valid)) begin
           state_next = RD_FIRST;
         end
       end
@@ -231,7 +237,7 @@ module pob_read_table
         end
         push_valid = 1'b1;
         push_tag = current_rtag;
-        push_status = FILL_STATUS;
+        push_status = stopped ? STATUS_ABORTED : FILL_STATUS;
         push_last = (delivered == current_len_m1);
         if (rsp_ready) begin
           delivered_next = delivered + 3'd1;
@@ -337,5 +343,6 @@ module pob_read_table
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && entry_valid == '1));
   assert property (@(posedge clk) disable iff (rst) !(push_valid && push_from_rdc && rsp_ready && !accept));
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && answer));
+  assert property (@(posedge clk) disable iff (rst) stopped && !rdc_valid |=> !rdc_valid);
 
 endmodule

@@ -88,6 +88,7 @@ module pob_slice
   logic        walk_result_error;
   logic        tracker_idle;
   logic        hold;
+  logic        rdc_stopped;
   logic        table_quiet;
   logic        answer;
   logic        answer_done;
@@ -129,6 +130,7 @@ module pob_slice
     .walk_result_error(walk_result_error),
     .tracker_idle(tracker_idle),
     .hold(hold),
+    .rdc_stopped(rdc_stopped),
     .table_quiet(table_quiet),
     .answer(answer),
     .answer_done(answer_done),
@@ -189,6 +191,7 @@ module pob_slice
     .read_entry_return(read_entry_return),
     .unmatched(unmatched),
     .hold(hold),
+    .stopped(rdc_stopped),
     .quiet(table_quiet),
     .answer(answer),
     .answer_done(answer_done)
