@@ -38,6 +38,7 @@ package pob_tb_check_pkg;
     logic [7:0][255:0] read_data;
     bit responded;
     int response_status;
+    int response_data_beats;
   } request_t;
 
   typedef struct {
@@ -62,6 +63,7 @@ package pob_tb_check_pkg;
   int unsigned response_serial = 0;
   int response_index = 0;
   int response_status = 0;
+  int response_data_beats = 0;
 
   real down_start_ns [LINKS] = '{default: -1.0};
   abort_t aborts [$];
@@ -70,6 +72,7 @@ package pob_tb_check_pkg;
   int held_checked = 0;
   int reads_answered = 0;
   int completer_errors = 0;
+  int reads_cut = 0;
 
   function automatic string describe(int unsigned serial);
     request_t r;
@@ -291,15 +294,27 @@ package pob_tb_check_pkg;
       response_serial = serial;
       response_index = 0;
       response_status = status;
+      response_data_beats = (status <= 1) ? requests[serial].len_m1 + 1 : 0;
     end
     r = requests[response_serial];
     if (tag != r.rtag) begin
       fail($sformatf("response beat with tag %0d inside the response of %s", tag, describe(response_serial)));
       return;
     end
+    // A response whose link goes down after its first beat keeps its length, and the beats that
+    // never arrived go out with status 2.
     if (status != response_status) begin
-      fail($sformatf("status changes inside the response of %s", describe(response_serial)));
-      return;
+      if (status != 2 || response_status == 2 || r.seen_link < 0 || down_start_ns[r.seen_link] < 0.0) begin
+        fail($sformatf("status changes from %0d to %0d inside the response of %s", response_status, status,
+                       describe(response_serial)));
+        return;
+      end
+      note($sformatf("response of %s cut after %0d of %0d beats on link %0d", describe(response_serial),
+                     response_index, r.len_m1 + 1, r.seen_link));
+      response_status = 2;
+      response_data_beats = response_index;
+      requests[response_serial].exposed = 1;
+      reads_cut++;
     end
     case (status)
       0: begin
@@ -327,7 +342,7 @@ package pob_tb_check_pkg;
       end
     endcase
     response_index++;
-    expected_beats = (status <= 1) ? r.len_m1 + 1 : 1;
+    expected_beats = (status <= 1 || response_data_beats > 0) ? r.len_m1 + 1 : 1;
     if (last != (response_index == expected_beats)) begin
       fail($sformatf("last on beat %0d of %0d in the response of %s (status %0d)", response_index,
                      expected_beats, describe(response_serial), status));
@@ -336,6 +351,7 @@ package pob_tb_check_pkg;
     if (last) begin
       requests[response_serial].responded = 1;
       requests[response_serial].response_status = status;
+      requests[response_serial].response_data_beats = response_data_beats;
       rtag_busy[tag] = 0;
       reads_outstanding--;
       unresolved.delete(response_serial);

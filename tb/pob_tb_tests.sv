@@ -624,11 +624,15 @@ module pob_tb_tests (
     check_idle(4'hF);
   endtask
 
-  // link_abort: lane reset with completions held, including a read, a released flag and a flag
-  // held by another link; the clear procedure; an ignored abort; a transmit reset during an 8-beat
-  // write; the enable cleared in traffic with read beats left in the partition (R3, R4, R5, R15)
+  // link_abort: a read response cut by a lane reset; lane reset with completions held, including a
+  // read, a released flag and a flag held by another link; the clear procedure; an ignored abort; a
+  // transmit reset during an 8-beat write; the enable cleared in traffic with read beats left in the
+  // partition (R3, R4, R5, R15)
   task automatic run_link_abort();
     int unsigned serials [$];
+    int unsigned read_cut;
+    int unsigned read_other;
+    real start;
     int unsigned read_lost;
     int unsigned flag_held;
     int unsigned read_clear;
@@ -641,9 +645,54 @@ module pob_tb_tests (
     bit up;
     bit usable;
 
-    // requests parked on link 0 with its completions held
+    // slow the partner's flits, so that a lane reset lands inside a 4-beat read completion
     bring_up(4'b0001);
     latency(-1, 20.0, 150.0, 20.0, 80.0);
+    idle_percent[0] = 95;
+    push(2, 104, 3);
+    take_serials(1, serials);
+    read_cut = serials[0];
+    start = $realtime;
+    while (!(response_serial == read_cut && response_index > 0)) begin
+      @(posedge core_clk);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("no first beat of %s within 5000 ns", describe_serial(read_cut)));
+        return;
+      end
+    end
+    note($sformatf("lane reset on link 0 after beat 1 of %s", describe(read_cut)));
+    take_down_by_lane(0, 2, 10);
+    idle_percent[0] = 0;
+
+    // The response ends with status 2 beats without waiting for the abort, and the response port
+    // keeps serving another link.
+    wait_answered(read_cut, 1000.0);
+    if (requests[read_cut].response_status != 2 || requests[read_cut].response_data_beats < 1
+        || requests[read_cut].response_data_beats > 3) begin
+      fail($sformatf("%s cut by the link going down ended with status %0d after %0d data beats", describe(read_cut),
+                     requests[read_cut].response_status, requests[read_cut].response_data_beats));
+    end
+    u_software.enable_links(4'b0010);
+    push(2, 105, 1);
+    take_serials(1, serials);
+    read_other = serials[0];
+    wait_answered(read_other, 3000.0);
+    if (requests[read_other].seen_link != 1 || requests[read_other].response_status != 0) begin
+      fail($sformatf("%s on link %0d answered with status %0d while link 0 was down", describe(read_other),
+                     requests[read_other].seen_link, requests[read_other].response_status));
+    end
+
+    // the abort then finishes and answers nothing more
+    u_software.abort_link(0);
+    u_software.error_status(status);
+    if (status[13]) fail("ERROR_STATUS[13] set by the abort after a cut response");
+    note($sformatf("cut response ended after %0d data beats, abort of link 0 done",
+                   requests[read_cut].response_data_beats));
+    u_software.disable_link(1);
+    u_software.abort_link(1);
+
+    // requests parked on link 0 with its completions held
+    u_software.enable_links(4'b0001);
     hold_completions[0] = 1;
     push(0, 100, 7);
     push(2, 101, 3);
