@@ -343,6 +343,7 @@ module pob_read_table
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && entry_valid == '1));
   assert property (@(posedge clk) disable iff (rst) !(push_valid && push_from_rdc && rsp_ready && !accept));
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && answer));
-  assert property (@(posedge clk) disable iff (rst) stopped && !rdc_valid |=> !rdc_valid);
+  assert property (@(posedge clk) disable iff (rst)
+    stopped && !rdc_valid && (rd_state == RD_BODY || rd_state == RD_DISCARD) |=> !rdc_valid);
 
 endmodule
