@@ -218,7 +218,6 @@ module pob_read_table
           state_next = RD_FILL;
         end else if (stopped && !rdc_valid) begin
           // the link left ACTIVE and the rest of this read will never come
-          discard_rest_next = 1'b0;
           state_next = RD_FILL;
         end
       end
