@@ -85,7 +85,7 @@ Before is the RTL and bench of commit 7053009, and after is commit 36030e6.
 ==========================================  ==========================  ==========================
 figure                                      before                      after
 ==========================================  ==========================  ==========================
-``make bench``                              not run                     11 of 11 pass
+``make bench``                              11 of 11 pass               11 of 11 pass
 ``link_abort`` with the new check           fails (no answer)           passes
 ``link_abort``, ``+seed=1`` to ``20``       not run                     20 of 20 pass
 ``reset_min``, ``+seed=1`` to ``48``        42 pass, 4 abort hangs,     46 pass, 2 fail
@@ -93,12 +93,27 @@ figure                                      before                      after
 responses cut in those 48 runs                                          4 (seeds 1, 24, 27, 45)
 ``make top-shell``                          passes (old step)           passes (new step)
 ``make order`` release latency              5 cycles                    5 cycles
-``make check-release-latency``                                          5 cycles, passes
+``make check-release-latency``              5 cycles, passes            5 cycles, passes
+``signoff`` bench and coverage              not run                     pass, lines 98.3%,
+                                                                        branches 97.3%
 ==========================================  ==========================  ==========================
 
-The before column of ``reset_min`` ran the old bench, which fails any change
-of status inside a response. The four hangs are exactly the seeds at which the
-new bench reports a cut response.
+The before column ran the old bench, except for the row of the new check,
+which ran the new bench on a copy of the old ``rtl/top``. The old bench fails
+any change of status inside a response. The four hangs of ``reset_min`` are
+exactly the seeds at which the new bench reports a cut response.
+
+``signoff run signoff/pob_top.toml --only lock,design,bench,coverage -j 2``
+on commit 36030e6::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        36 of 36 items passed, 192 s
+    PASS  coverage     9 of 9 items passed, 197 s
+    SIGNOFF PARTIAL pob_top (not signed off): 4 passed; not run: mutants, gatesim, size, ...
+
+The filled beats are now covered. The fill with status 1, for a completion
+that the partition ends short, is still never reached.
 
 Not checked
 -----------
