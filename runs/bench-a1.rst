@@ -54,6 +54,8 @@ link. A quick ASAP7 mapping of the module alone (Yosys and ABC, LVT at SS, not
 the flow's synthesis) gives 687 cells for the read table against 662 before,
 and 266 for the link state against 261. A first form of the change mapped to
 817 cells for the table, and dropping a redundant clear brought it back.
+``make top-read``, Yosys's generic synthesis of the whole top, gives 52,492
+cells against 52,324 before, 42 more per link.
 
 Check
 -----
@@ -94,6 +96,7 @@ responses cut in those 48 runs                                          4 (seeds
 ``make top-shell``                          passes (old step)           passes (new step)
 ``make order`` release latency              5 cycles                    5 cycles
 ``make check-release-latency``              5 cycles, passes            5 cycles, passes
+``make top-read`` generic cells             52,324                      52,492
 ``signoff`` bench and coverage              not run                     pass, lines 98.3%,
                                                                         branches 97.3%
 ==========================================  ==========================  ==========================
