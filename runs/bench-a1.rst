@@ -122,9 +122,18 @@ Not checked
 -----------
 
 Seeds 11 and 21 of ``reset_min`` fail in the same way before and after. A link
-that is enabled after a core reset (seed 11) or an abort (seed 21) comes up,
-goes DOWN again about 39 ns later with its read table idle, and the bench
-waits for ACTIVE in vain. The cause was not found. The mutant check was not
+that is enabled after a core reset (seed 11) or an abort (seed 21) goes DOWN
+again about 39 ns later with its read table idle, and the bench waits for
+ACTIVE in vain. A second private copy of the bench printed the partition's
+status at seed 11::
+
+    1470.7 ns DEBUG link 2: aligned 0 enable 1 lanes 1111 tx 1 up 0 error 000 state 1
+    1487.2 ns DEBUG link 2: aligned 1 enable 1 lanes 1111 tx 1 up 0 error 000 state 1
+    1506.1 ns DEBUG link 2: aligned 0 enable 1 lanes 1111 tx 1 up 1 error 001 state 1
+
+The link aligns and then loses alignment at the next marker, which is not on
+all four lanes at once. Seed 21 shows the same on link 0. Whether the deskew
+or the partner model is at fault was not found. The mutant check was not
 run, and the top was not synthesized with the flow, so the change in the top's
 cell count is the estimate above. A response that the partition ends early
 with its last beat, which the table fills with status 1, is not covered by
