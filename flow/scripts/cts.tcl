@@ -29,9 +29,9 @@ puts [exec cat $reports/cts.rpt]
 
 # clock capture registers from the root
 # Inputs that are timed from their clock pin (the lane inputs and tx_rst) must be captured early, since
-# they hold for only 100 ps after the edge. Their registers leave the balanced tree and hang on one
-# buffer beside the test multiplexer, so that their insertion is the multiplexer and that buffer.
-# The branch buffer is a BUFx16f: a BUFx8 gave 65 ps of slew at TT on the farthest capture register,
+# they hold for only 100 ps after the edge. Their registers leave the balanced tree and hang on a short
+# branch of BUFx16f beside the test multiplexer, so that their insertion is the multiplexer and two
+# buffers. A BUFx8 at the end of the branch gave 65 ps of slew at TT on the farthest capture register,
 # against the 60 ps that sign-off allows on ASAP7 clock pins.
 set capture_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
 set branches [dict create]
@@ -71,9 +71,33 @@ foreach mux_output [$block getInsts] {
   $capture_net setSigType CLOCK
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $capture_net
-  foreach inst $captures {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $capture_net
+
+  # split the branch by location
+  # One BUFx16f for all 34 capture registers of a lane gave 64 ps of slew at TT on the farthest, so
+  # the branch fans out to groups of at most 12 neighbours, each with a buffer of its own.
+  set ordered [lsort -integer -index 0 [lmap inst $captures {list [lindex [$inst getLocation] 0] $inst}]]
+  set group 0
+  for {set first 0} {$first < [llength $ordered]} {incr first 12} {
+    set members [lmap entry [lrange $ordered $first [expr {$first + 11}]] {lindex $entry 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr sum_x $inst_x
+      incr sum_y $inst_y
+    }
+    set group_buffer [odb::dbInst_create $block $capture_buffer ${name}_group_$group]
+    $group_buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $group_buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_group_${group}_clk]
+    $group_net setSigType CLOCK
+    [$group_buffer findITerm A] connect $capture_net
+    [$group_buffer findITerm Y] connect $group_net
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $group_net
+    }
+    incr group
   }
   dict set branches $func_pin [list $buffer $root_net $captures]
   puts "capture branch $name: [llength $captures] registers of $func_pin inputs"

@@ -14,10 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 if {$design eq "pob_link"} {
 
   # build the partition grid
+  # The M5 straps stand 2.7 um apart, half the top's pitch, because the rails between them carry the
+  # drop: at 5.4 um the port drivers along the north edge read 0.9% against the partition's 0.5%.
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
