@@ -34,3 +34,6 @@ top-r1,pob_top,global route (stopped in repair),-615.1,-358828.9,-291.3,0,,,59.5
 bench-m2,pob_link,bench mutants of the partition,,,,,,,,,bench-m2.rst
 checks-1,pob_link,project checks (Gray buses clock trees SLVT reset latency),,,,,,,,,checks-1.rst
 bench-a1,pob_top,bench read response cut by a link going down,,,,,,,,,bench-a1.rst
+link-f3,pob_link,final (routed and extracted; repair on the routed layout),-3.7,-5.1,5.2,0,0,5908.0,57.4,29591,so-link-2.rst
+so-link-2,pob_link,sign-off (FAIL),-5.7,,5.6,,0,5865.1,57.4,,so-link-2.rst
+link-e2,pob_link,routed repair with setup (on link-f3),14.9,0.0,5.2,,0,,,,so-link-2.rst
