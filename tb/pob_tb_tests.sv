@@ -979,6 +979,47 @@ module pob_tb_tests (
     if (status[13]) fail("read completion cut by a lane reset on link 0 reached the top");
     u_software.clear_errors(32'h1_FFFF);
 
+    // Stall the partner after the header of a read completion, so that the lane reset cuts it
+    // before its first beat. No beat of it may reach the top, and the realigned link must decode
+    // the following write completions as completions.
+    note("read completion on link 0 cut after its header by a lane reset");
+    idle_percent[0] = 100;
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: 201, len_m1: 3, status: 0});
+    wait (injections[0].size() == 0);
+    wait_ns(100.0);
+    take_down_by_lane(0, 1, 10);
+    u_software.abort_link(0);
+    idle_percent[0] = 0;
+    wait (read_flits_sending[0] > 0);
+    wait (read_flits_sending[0] == 0);
+    wait_ns(100.0);
+    u_software.clear_errors(32'h1_FFFF);
+
+    // realign under write completions outside the window
+    partner_reset_request[0] = 1;
+    wait (!partner_reset_request[0]);
+    injecting = 1;
+    fork
+      while (injecting) begin
+        if (injections[0].size() < 4) begin
+          injections[0].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+        end
+        @(posedge core_clk);
+      end
+      begin
+        u_software.write(REG_LINK_ENABLE, 32'h1);
+        u_software.wait_state(0, 1, 1, 5000.0);
+        wait_ns(300.0);
+        injecting = 0;
+      end
+    join
+    wait_ns(200.0);
+    u_software.error_status(status);
+    if (!status[4]) fail("write completions outside the window on link 0 not counted after the cut header");
+    if (status[13]) fail("read completion cut after its header on link 0 reached the top");
+    if (status[8]) fail("link 0 reported a receive error after realigning from a cut read header");
+    u_software.clear_errors(32'h1_FFFF);
+
     // transmit reset while a write waits for its fourth beat; the rest of it must not be sent
     note("transmit reset on link 0 while a write waits for a beat");
     hold_at_beat = 3;
