@@ -74,12 +74,12 @@ repository root; `THREADS` sets the thread count of a flow run (default 4).
 The testbench `tb/` is written from the specification. It models four link
 partners with out-of-order completion, lane skew up to 6 ns, alignment markers,
 idle words and lane clocks at +/-300 ppm, and checks order at the consumer.
-On commit 07b7c2e all eleven runs pass, about 30 s of runs together. At `pob_top`,
+On commit 67c5b49 all eleven runs pass, about 34 s of runs together. At `pob_top`,
 `signoff run ... --only lock,design,bench,coverage,mutants` passes with
 97.2% of lines and 95.8% of branches covered and 30 of 30 mutants caught
 (18 of 20 in control logic), on the RTL and bench of commit 11988a3. At `pob_link` the
-partition's own draw catches 25 of 30 mutants against the bar of 26
-([runs/bench-m2.rst](runs/bench-m2.rst)).
+partition's own draw catches 26 of 30 mutants against the bar of 26
+([runs/bench-m3.rst](runs/bench-m3.rst)).
 
 ## Open items
 
@@ -101,8 +101,11 @@ partition's own draw catches 25 of 30 mutants against the bar of 26
   ([runs/bench-w2.rst](runs/bench-w2.rst)).
 - The response port now carries one beat every two cycles, as the
   specification states since the area work.
-- The partition's mutant draw misses the bar (25 of 30), and parity error
-  bits 14 and 15 are not exercised by the bench.
+- Parity error bits 14 and 15 are not exercised by the bench.
+- The specification gives no smallest marker spacing, and deskew aligns the
+  lanes one marker apart when markers come fewer than 11 word positions apart
+  and search starts out of step with a lane
+  ([runs/bench-m3.rst](runs/bench-m3.rst)).
 - The locked limits time `tx_rst` against the mean clock arrival, while the
   specification gives it a budget against the transmit clock pin (see
   signoff/pending).
