@@ -169,7 +169,10 @@ The draw on commit 67c5b49 caught 26 of 30 in 500 s at two threads, and 20 of
             note: survivor 23 (all): rtl/common/pob_sync.sv:21: bit 0 of a constant inverted ...
             note: survivor 26 (all): rtl/link/pob_fifo_reset.sv:53: u_tx.u_read_reset.leave stuck at 1 ...
 
-Its only failure was the pending row, which has been removed.
+Its only failure was the pending row, which has been removed. The same draw
+on the commit that removes it passes::
+
+    PASS  mutants      2 of 2 items passed, 534 s
 
 ====================  ===============  ===============
 figure                commit 7053009   commit 67c5b49
