@@ -37,3 +37,4 @@ bench-a1,pob_top,bench read response cut by a link going down,,,,,,,,,bench-a1.r
 link-f3,pob_link,final (routed and extracted; repair on the routed layout),-3.7,-5.1,5.2,0,0,5908.0,57.4,29591,so-link-2.rst
 so-link-2,pob_link,sign-off (FAIL),-5.7,,5.6,,0,5865.1,57.4,,so-link-2.rst
 link-e2,pob_link,routed repair with setup (on link-f3),14.9,0.0,5.2,,0,,,,so-link-2.rst
+bench-m3,pob_link,bench mutants of the partition,,,,,,,,,bench-m3.rst
