@@ -33,7 +33,7 @@ module pob_alloc
   output logic [NUM_LINKS-1:0][3:0]  read_credits,
   output logic [NUM_LINKS-1:0][3:0]  read_entries,
   output logic [NUM_LINKS-1:0][11:0] load,
-  output logic [NUM_LINKS-1:0][12:0] cost
+  output logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper
 );
 
   logic [NUM_LINKS-1:0]       tag_take;
@@ -45,6 +45,8 @@ module pob_alloc
   logic [NUM_LINKS-1:0][11:0] load_base;
   logic [NUM_LINKS-1:0][11:0] load_next;
   logic [NUM_LINKS-1:0][7:0]  in_flight;
+  logic [NUM_LINKS-1:0][12:0] cost;
+  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper_next;
 
   // Returns are added to every candidate first and the late take signals only select, to keep
   // the link choice off the adders.
@@ -126,15 +128,25 @@ module pob_alloc
   end
 
   // The link choice weighs each row in use twice against an outstanding beat, so that a link whose FIFO
-  // backs up loses new writes before it runs out of rows. The cost lags the counters by a cycle, which
-  // keeps its adder off the choice.
+  // backs up loses new writes before it runs out of rows. Only the order of each pair of costs is
+  // registered, a cycle behind the counters, which keeps the adders and compares off the choice.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      cost[l] = {1'b0, load[l]} + {7'd0, 5'(TX_ROWS) - rows[l], 1'b0};
+    end
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int j = i + 1; j < NUM_LINKS; j++) begin
+        cheaper_next[i * (2 * NUM_LINKS - i - 1) / 2 + j - i - 1] = cost[i] <= cost[j];
+      end
+    end
+  end
+
+  // equal costs after reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      cost <= '0;
+      cheaper <= '1;
     end else begin
-      for (int l = 0; l < NUM_LINKS; l++) begin
-        cost[l] <= {1'b0, load[l]} + {7'd0, 5'(TX_ROWS) - rows[l], 1'b0};
-      end
+      cheaper <= cheaper_next;
     end
   end
 

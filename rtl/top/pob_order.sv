@@ -126,7 +126,7 @@ module pob_order
   logic [1:0]                  insert_link;
   logic [7:0]                  insert_tag;
   logic                        poison_hit;
-  logic [NUM_LINKS-1:0][12:0]  cost;
+  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper;
 
   // stage 4 of both lanes
   logic [NUM_LINKS-1:0]        write_publish;
@@ -165,7 +165,7 @@ module pob_order
     .alloc_ptr(alloc_ptr),
     .tag_free(tag_free),
     .rows(rows),
-    .cost(cost),
+    .cheaper(cheaper),
     .release_take(release_take),
     .write_take(write_take),
     .write_beats(write_beats),
@@ -260,7 +260,7 @@ module pob_order
     .rows(rows),
     .read_credits(read_credits),
     .read_entries(read_entries),
-    .cost(cost),
+    .cheaper(cheaper),
     .header_eligible(header_eligible),
     .release_take(release_take),
     .release_flag(release_flag),
@@ -333,7 +333,7 @@ module pob_order
     .read_credits(read_credits),
     .read_entries(read_entries),
     .load(load_beats),
-    .cost(cost)
+    .cheaper(cheaper)
   );
 
   // merge the two lanes' tracker writes and tag publication

@@ -4,7 +4,7 @@ module pob_pick
   import pob_pkg::*;
 (
   input  logic [NUM_LINKS-1:0]       eligible,
-  input  logic [NUM_LINKS-1:0][12:0] cost,
+  input  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper,
   output logic [NUM_LINKS-1:0]       best,
   output logic [NUM_LINKS-1:0]       second
 );
@@ -12,14 +12,16 @@ module pob_pick
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] beats;
   logic [NUM_LINKS-1:0][NUM_LINKS-1:0] loses;
 
-  // compare every pair, ties to the lower link
+  // expand the registered pair order, ties to the lower link
   always_comb begin
     for (int i = 0; i < NUM_LINKS; i++) begin
       for (int j = 0; j < NUM_LINKS; j++) begin
         if (i < j) begin
-          beats[i][j] = cost[i] <= cost[j];
+          beats[i][j] = cheaper[i * (2 * NUM_LINKS - i - 1) / 2 + j - i - 1];
+        end else if (i > j) begin
+          beats[i][j] = !cheaper[j * (2 * NUM_LINKS - j - 1) / 2 + i - j - 1];
         end else begin
-          beats[i][j] = cost[i] < cost[j];
+          beats[i][j] = 1'b0;
         end
       end
     end

@@ -30,7 +30,7 @@ module pob_release
   input  logic [NUM_LINKS-1:0][4:0]  rows,
   input  logic [NUM_LINKS-1:0][3:0]  read_credits,
   input  logic [NUM_LINKS-1:0][3:0]  read_entries,
-  input  logic [NUM_LINKS-1:0][12:0] cost,
+  input  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper,
   input  logic [NUM_LINKS-1:0]       header_eligible,
   output logic [NUM_LINKS-1:0]       release_take,
   output logic                       release_flag,
@@ -171,7 +171,7 @@ module pob_release
 
   pob_pick u_pick (
     .eligible(release_eligible),
-    .cost(cost),
+    .cheaper(cheaper),
     .best(best),
     .second()
   );

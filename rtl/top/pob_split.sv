@@ -20,7 +20,7 @@ module pob_split
   input  logic [NUM_LINKS-1:0][7:0]  alloc_ptr,
   input  logic [NUM_LINKS-1:0]       tag_free,
   input  logic [NUM_LINKS-1:0][4:0]  rows,
-  input  logic [NUM_LINKS-1:0][12:0] cost,
+  input  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper,
   input  logic [NUM_LINKS-1:0]       release_take,
   output logic [NUM_LINKS-1:0]       write_take,
   output logic [3:0]                 write_beats,
@@ -270,7 +270,7 @@ module pob_split
 
   pob_pick u_pick (
     .eligible(eligible),
-    .cost(cost),
+    .cheaper(cheaper),
     .best(best),
     .second(runner_up)
   );
