@@ -141,7 +141,7 @@ Link choice and dual issue
 --------------------------
 
 A posted write goes to the least-loaded usable link that has a free tag
-(A - R < 255) and free transmit rows for the whole request (n rows for an
+(A - R < 255 and its tracker not busy, see Write trackers) and free transmit rows for the whole request (n rows for an
 n-beat write). The load of a link is its outstanding beats, added when the
 write is allocated in stage 2 and removed when the tracker returns the write's
 length after its completion. The choice compares a cost per link, the load
@@ -297,15 +297,20 @@ it for the stream of each incomplete tag.
      - even parity over [30:0]
 
 The tracker is a single-port SRAM and stage 4 writes take it first. Accepted
-completions wait for the port in a queue of 16 tags per link, with the cycle
-each one arrived. While a lookup waits, the slice holds back the link's
-transmit credits, so the link can take at most its 16 rows in tracker writes
-before the queue drains. A completion arrives at most once a cycle and every
-cycle without a write serves one lookup, so the queue never holds more than 16
-tags. A word with bad parity sets the tracker
-parity error (ERROR_STATUS bit 15) and returns no beats and no latency. If the
-abort walk meets a bad word, it marks all 512 streams, because the stream
-whose write was lost is unknown.
+completions wait for the port in a queue of 8 tags per link, with the cycle
+each one arrived. While four or more lookups wait, the tracker is busy and the
+link gets no new tag in either lane. The busy flag and the free-tag flag are
+both registers, and a tag taken in stage 2 writes the tracker three cycles
+later, so at most four writes follow once the queue holds four lookups. A
+completion arrives at most once a cycle and every cycle without a write serves
+one lookup, so the queue never holds more than 8 tags. ``make tracker-bound``
+proves this bound on the tracker with a model of the allocator, and shows that
+a refusal one cycle later lets the queue overflow. While a lookup waits, the
+slice also holds back the link's transmit credits.
+
+A word with bad parity sets the tracker parity error (ERROR_STATUS bit 15) and
+returns no beats and no latency. If the abort walk meets a bad word, it marks
+all 512 streams, because the stream whose write was lost is unknown.
 
 Reads and responses
 -------------------

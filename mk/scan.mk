@@ -1,4 +1,4 @@
-# Scan engine and hold-queue unit tests
+# Scan engine, hold-queue and tracker unit tests
 
 SCAN_BUILD := $(BUILD)/scan
 UNIT_SEED ?= 1
@@ -8,9 +8,9 @@ HOLDQ_RTL := rtl/common/pob_pkg.sv rtl/macros/fakeregfile_128x64.sv rtl/common/p
 	rtl/top/pob_holdq.sv rtl/top/pob_relflag.sv rtl/top/pob_poison.sv
 UNIT_VERILATOR = verilator --binary --timing --assert --quiet-build -j $(THREADS) -Wno-fatal
 
-.PHONY: scan-unit scan-tb holdq-tb scan-depth
+.PHONY: scan-unit scan-tb holdq-tb scan-depth tracker-bound
 
-scan-unit: scan-tb holdq-tb scan-depth
+scan-unit: scan-tb holdq-tb scan-depth tracker-bound
 
 # simulations
 $(SCAN_BUILD)/scan_tb/Vscan_tb: $(SCAN_RTL) tests/unit/scan_tb.sv
@@ -46,3 +46,10 @@ scan-depth: $(SCAN_RTL)
 	  $(SCAN_BUILD)/depth_fence.log $(SCAN_BUILD)/depth_fence_noabc.log $(SCAN_BUILD)/depth_scan.log \
 	  | tee $(SCAN_BUILD)/depth.txt
 	test $$(wc -l < $(SCAN_BUILD)/depth.txt) -eq 5
+
+# Prove the bound of the tracker's lookup queue. The second task lets the refusal arrive a cycle
+# late and must find the overflow.
+tracker-bound: rtl/common/pob_pkg.sv rtl/top/pob_tracker.sv tests/unit/tracker_bound.sv tests/unit/tracker_bound.sby
+	@mkdir -p $(SCAN_BUILD)
+	cd tests/unit && sby -f -d $(abspath $(SCAN_BUILD))/tracker_bound tracker_bound.sby bound
+	cd tests/unit && sby -f -d $(abspath $(SCAN_BUILD))/tracker_bound_late tracker_bound.sby late

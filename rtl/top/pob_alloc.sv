@@ -24,6 +24,7 @@ module pob_alloc
   input  logic [NUM_LINKS-1:0]       read_entry_return,
   input  logic [NUM_LINKS-1:0]       load_return_valid,
   input  logic [NUM_LINKS-1:0][3:0]  load_return_beats,
+  input  logic [NUM_LINKS-1:0]       tracker_busy,
   input  logic [NUM_LINKS-1:0]       abort_retire,
   input  logic [NUM_LINKS-1:0][7:0]  retire_ptr,
 
@@ -81,7 +82,8 @@ module pob_alloc
   end
 
   // The free-tag flag is registered against the R of this cycle, one cycle old when it is used.
-  // R only moves forward, so the flag can only be late, never wrong.
+  // R only moves forward, so the flag can only be late, never wrong. A link whose tracker is busy
+  // takes no tag, which bounds the tracker's lookup queue.
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       in_flight[l] = alloc_ptr[l] - retire_ptr[l];
@@ -93,7 +95,7 @@ module pob_alloc
       tag_free <= '1;
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
-        tag_free[l] <= tag_take[l] ? (in_flight[l] < 8'hFE) : (in_flight[l] != 8'hFF);
+        tag_free[l] <= !tracker_busy[l] && (tag_take[l] ? (in_flight[l] < 8'hFE) : (in_flight[l] != 8'hFF));
       end
     end
   end

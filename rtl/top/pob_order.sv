@@ -28,6 +28,7 @@ module pob_order
   input  logic [NUM_LINKS-1:0]       read_entry_return,
   input  logic [NUM_LINKS-1:0]       load_return_valid,
   input  logic [NUM_LINKS-1:0][3:0]  load_return_beats,
+  input  logic [NUM_LINKS-1:0]       tracker_busy,
   input  logic [NUM_LINKS-1:0]       abort_retire,
 
   // abort walk
@@ -325,6 +326,7 @@ module pob_order
     .read_entry_return(read_entry_return),
     .load_return_valid(load_return_valid),
     .load_return_beats(load_return_beats),
+    .tracker_busy(tracker_busy),
     .abort_retire(abort_retire),
     .retire_ptr(retire_ptr),
     .alloc_ptr(alloc_ptr),

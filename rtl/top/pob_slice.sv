@@ -51,6 +51,7 @@ module pob_slice
   output logic         read_entry_return,
   output logic         load_return_valid,
   output logic [3:0]   load_return_beats,
+  output logic         tracker_busy,
   output logic         abort_retire,
   output logic [7:0]   walk_tag,
   input  logic         walk_done,
@@ -160,7 +161,8 @@ module pob_slice
     .latency_last(latency_last),
     .latency_max(latency_max),
     .parity_error(tracker_parity_error),
-    .idle(tracker_idle)
+    .idle(tracker_idle),
+    .busy(tracker_busy)
   );
 
   // outstanding reads and their responses

@@ -166,6 +166,7 @@ module pob_top
   logic [NUM_LINKS-1:0]         read_entry_return;
   logic [NUM_LINKS-1:0]         load_return_valid;
   logic [NUM_LINKS-1:0][3:0]    load_return_beats;
+  logic [NUM_LINKS-1:0]         tracker_busy;
   logic [NUM_LINKS-1:0]         abort_retire;
   logic [NUM_LINKS-1:0][7:0]    walk_tag;
   logic [NUM_LINKS-1:0]         walk_done;
@@ -276,6 +277,7 @@ module pob_top
     .read_entry_return(read_entry_return),
     .load_return_valid(load_return_valid),
     .load_return_beats(load_return_beats),
+    .tracker_busy(tracker_busy),
     .abort_retire(abort_retire),
     .walk_tag(walk_tag),
     .walk_done(walk_done),
@@ -612,6 +614,7 @@ module pob_top
     .read_entry_return(read_entry_return[0]),
     .load_return_valid(load_return_valid[0]),
     .load_return_beats(load_return_beats[0]),
+    .tracker_busy(tracker_busy[0]),
     .abort_retire(abort_retire[0]),
     .walk_tag(walk_tag[0]),
     .walk_done(walk_done[0]),
@@ -682,6 +685,7 @@ module pob_top
     .read_entry_return(read_entry_return[1]),
     .load_return_valid(load_return_valid[1]),
     .load_return_beats(load_return_beats[1]),
+    .tracker_busy(tracker_busy[1]),
     .abort_retire(abort_retire[1]),
     .walk_tag(walk_tag[1]),
     .walk_done(walk_done[1]),
@@ -752,6 +756,7 @@ module pob_top
     .read_entry_return(read_entry_return[2]),
     .load_return_valid(load_return_valid[2]),
     .load_return_beats(load_return_beats[2]),
+    .tracker_busy(tracker_busy[2]),
     .abort_retire(abort_retire[2]),
     .walk_tag(walk_tag[2]),
     .walk_done(walk_done[2]),
@@ -822,6 +827,7 @@ module pob_top
     .read_entry_return(read_entry_return[3]),
     .load_return_valid(load_return_valid[3]),
     .load_return_beats(load_return_beats[3]),
+    .tracker_busy(tracker_busy[3]),
     .abort_retire(abort_retire[3]),
     .walk_tag(walk_tag[3]),
     .walk_done(walk_done[3]),

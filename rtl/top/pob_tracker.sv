@@ -36,10 +36,12 @@ module pob_tracker
   output logic [15:0] latency_last,
   output logic [15:0] latency_max,
   output logic        parity_error,
-  output logic        idle
+  output logic        idle,
+  output logic        busy
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BUSY = 4;
 
   typedef enum logic [1:0] {
     READ_NONE,
@@ -58,10 +60,10 @@ module pob_tracker
   logic [QUEUE_DEPTH-1:0][4:0] queue_time;
   logic [QUEUE_DEPTH-1:0] queue_live;
   logic [QUEUE_DEPTH-1:0] queue_live_next;
-  logic [3:0]  queue_head;
-  logic [3:0]  queue_tail;
-  logic [4:0]  queue_count;
-  logic [4:0]  queue_count_next;
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic [3:0]  queue_count_next;
   logic [QUEUE_DEPTH-1:0] entry_clk;
 
   // port use this cycle
@@ -119,15 +121,15 @@ module pob_tracker
   end
 
   // choose the port user: write, queued lookup, new lookup, walk
-  assign head_live = (queue_count != 5'd0) && queue_live[queue_head];
-  assign head_dead = (queue_count != 5'd0) && !queue_live[queue_head];
+  assign head_live = (queue_count != 4'd0) && queue_live[queue_head];
+  assign head_dead = (queue_count != 4'd0) && !queue_live[queue_head];
   assign serve_queue = !write_valid && head_live;
-  assign serve_bypass = !write_valid && (queue_count == 5'd0) && cpl_accepted;
-  assign serve_walk = !write_valid && (queue_count == 5'd0) && !cpl_accepted && walk_read_valid;
-  assign walk_read_ready = !write_valid && (queue_count == 5'd0) && !cpl_accepted;
+  assign serve_bypass = !write_valid && (queue_count == 4'd0) && cpl_accepted;
+  assign serve_walk = !write_valid && (queue_count == 4'd0) && !cpl_accepted && walk_read_valid;
+  assign walk_read_ready = !write_valid && (queue_count == 4'd0) && !cpl_accepted;
   assign enqueue = cpl_accepted && !serve_bypass;
   assign dequeue = serve_queue || head_dead;
-  assign queue_count_next = queue_count + {4'd0, enqueue} - {4'd0, dequeue};
+  assign queue_count_next = queue_count + {3'd0, enqueue} - {3'd0, dequeue};
 
   // A write to a tag whose lookup is still queued reuses the tag before the
   // lookup ran. The macro returns the old word on a write, and that word
@@ -192,10 +194,10 @@ module pob_tracker
     end else begin
       queue_live <= queue_live_next;
       if (enqueue) begin
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (dequeue) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 3'd1;
       end
       queue_count <= queue_count_next;
     end
@@ -205,7 +207,7 @@ module pob_tracker
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     pob_icg u_entry_gate (
       .clk(clk),
-      .enable(enqueue && queue_tail == 4'(i)),
+      .enable(enqueue && queue_tail == 3'(i)),
       .scan_en(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -293,10 +295,20 @@ module pob_tracker
     end
   end
 
-  // Return a transmit credit only while no lookup waits. A tracker write needs
-  // a row of its own, and with 16 rows the queue never holds more than 16 tags.
-  // A pulse passes straight on when nothing waits, to keep the row loop short.
-  assign tx_credit_return = (sts_tx_credit || credit_pending != 5'd0) && (cancel || queue_count == 5'd0);
+  // Refuse new tags on the link while four lookups wait. Tags taken before the refusal
+  // reaches stage 2 still write the tracker, at most four more, so the queue
+  // never holds more than eight (make tracker-bound).
+  always_ff @(posedge clk) begin
+    if (rst || cancel) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= queue_count_next >= 4'(QUEUE_BUSY);
+    end
+  end
+
+  // Return a transmit credit only while no lookup waits. A pulse passes
+  // straight on when nothing waits, to keep the row loop short.
+  assign tx_credit_return = (sts_tx_credit || credit_pending != 5'd0) && (cancel || queue_count == 4'd0);
   assign credit_pending_next = credit_pending + {4'd0, sts_tx_credit} - {4'd0, tx_credit_return};
 
   always_ff @(posedge clk) begin
@@ -307,10 +319,10 @@ module pob_tracker
     end
   end
 
-  assign idle = !write_valid && (queue_count == 5'd0) && !cpl_accepted && kind_ram == READ_NONE && kind_result == READ_NONE && !load_return_valid && !latency_update;
+  assign idle = !write_valid && (queue_count == 4'd0) && !cpl_accepted && kind_ram == READ_NONE && kind_result == READ_NONE && !load_return_valid && !latency_update;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) !(enqueue && !dequeue && queue_count == 5'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst) !(enqueue && !dequeue && queue_count == 4'(QUEUE_DEPTH)));
   assert property (@(posedge clk) disable iff (rst) !(credit_pending_next > 5'(TX_ROWS)));
 
 endmodule

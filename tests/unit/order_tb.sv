@@ -89,6 +89,7 @@ module order_tb;
     .read_entry_return(read_entry_return),
     .load_return_valid(load_return_valid),
     .load_return_beats(load_return_beats),
+    .tracker_busy('0),
     .abort_retire(abort_retire),
     .walk_tag(walk_tag),
     .walk_done(walk_done),

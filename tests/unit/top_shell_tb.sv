@@ -1,8 +1,9 @@
 // Top shell smoke test
 
 // Stand-in for the ordering core. It steers each request to the link named by
-// address bits 1:0, issues every request as one row, and keeps the completion
-// bitmaps, pointers, load and poison marks the slices work against.
+// address bits 1:0, issues every request as one row, gives no tag to a link
+// whose tracker is busy, and keeps the completion bitmaps, pointers, load and
+// poison marks the slices work against.
 module pob_order
   import pob_pkg::*;
 (
@@ -28,6 +29,7 @@ module pob_order
   input  logic [NUM_LINKS-1:0]       read_entry_return,
   input  logic [NUM_LINKS-1:0]       load_return_valid,
   input  logic [NUM_LINKS-1:0][3:0]  load_return_beats,
+  input  logic [NUM_LINKS-1:0]       tracker_busy,
   input  logic [NUM_LINKS-1:0]       abort_retire,
 
   input  logic [NUM_LINKS-1:0][7:0]  walk_tag,
@@ -98,7 +100,8 @@ module pob_order
   assign req_link = hdr.addr[1:0];
   assign fab_req_ready = !rst
                       && ((hdr.kind == KIND_RESERVED) ? !err_pending
-                                                      : (tx_credits[req_link] > 0 && (hdr.kind == KIND_READ || (issue[req_link] - retire[req_link]) < 8'd255)));
+                                                      : (tx_credits[req_link] > 0 && (hdr.kind == KIND_READ
+                                                          || ((issue[req_link] - retire[req_link]) < 8'd255 && !tracker_busy[req_link]))));
   assign req_fire = fab_req_valid && fab_req_ready;
 
   for (genvar n = 0; n < NUM_LINKS; n++) begin : gen_status

@@ -58,7 +58,7 @@ by `make model` if missing).
 |---|---|
 | `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutant checks of both levels, the partition flow through placement, the early checks of both levels and the floorplan check |
 | `make bench` | Builds the testbench and runs its eleven runs |
-| `make link-test`, `make top-shell`, `make order`, `make scan-unit` | Unit tests of the partition, the top shell, the ordering core and the scan engine |
+| `make link-test`, `make top-shell`, `make order`, `make scan-unit` | Unit tests of the partition, the top shell, the ordering core and the scan engine, and the proof of the tracker queue bound |
 | `make model` | Runs the two Murphi models (outside CI, about three minutes) |
 | `make ref` | Runs the reference model's tests and its rate figures |
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
