@@ -20,6 +20,7 @@ module pob_scan_retire (
 
   logic [7:0]        window;
   position_t [8:0]   candidate;
+  logic [7:0]        issue_distance;
   logic [7:0]        at_issue;
   logic [7:0]        ready;
   logic [7:0]        run_pairs;
@@ -37,15 +38,18 @@ module pob_scan_retire (
     assign window[j] = |(window_pair[j +: 8] & bit_select);
   end
 
-  // every position R + k can reach, and where it meets I
+  // every position R + k can reach
   for (genvar k = 0; k < 9; k++) begin : g_candidate
     assign candidate[k].retire = retire + 8'(k);
     assign candidate[k].bit_select = 8'({bit_select, bit_select} >> (8 - k % 8));
     assign candidate[k].carry = 4'(retire[2:0]) + 4'(k) > 4'd7;
   end
 
+  // R + j meets I when the distance from R to I is j
+  assign issue_distance = issue - retire;
+
   for (genvar j = 0; j < 8; j++) begin : g_at_issue
-    assign at_issue[j] = candidate[j].retire == issue;
+    assign at_issue[j] = issue_distance == 8'(j);
   end
 
   // A tag at or past I never retires, even when a bit from an earlier lap is still set.
