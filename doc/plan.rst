@@ -970,8 +970,8 @@ platform bars the xp cells.
      - 90 x 111 um
 
 The top's logic was planned at about 9,000 flip-flops and 11,000 other
-cells. Run ``top-s3`` synthesizes it to 45,689 cells, 40,378 of them logic
-cells (buffers and ties aside), with 7,278 flip-flops and 6,440 um2 of
+cells. Run ``top-s4`` synthesizes it to 42,891 cells, 37,834 of them logic
+cells (buffers and ties aside), with 6,773 flip-flops and 5,980 um2 of
 standard cells counted at scan flip-flop size. The largest parts are the four
 scan engines (about 3,400 cells each), the four write trackers, the
 splitter's four copies of the request and the poison marks. The eight SRAMs

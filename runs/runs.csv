@@ -33,3 +33,4 @@ link-f2,pob_link,final (routed and extracted; rerun with fixes),8.8,0.0,-6.1,0,0
 top-r1,pob_top,global route (stopped in repair),-615.1,-358828.9,-291.3,0,,,59.5,,top-r1.rst
 bench-m2,pob_link,bench mutants of the partition,,,,,,,,,bench-m2.rst
 checks-1,pob_link,project checks (Gray buses clock trees SLVT reset latency),,,,,,,,,checks-1.rst
+top-s4,pob_top,synthesis,,,,,,31351.0,,42891,top-s4.rst

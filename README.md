@@ -43,7 +43,7 @@ below names its run or commit, and what is open stands in
 | SLVT at most 28% of cells | 0% (LVT only) | `checks-1` | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | not measured: the power check had no workload activity in `so-link-1` | | open |
 | About 23,000 cells per partition | 23,974 synthesized at `EB_DEPTH` 10 | `link-s2` | met within 5% |
-| Top's own logic, limit 24,000 (36,000 at synthesis) | 40,378 logic cells synthesized (was 62,300) | `top-s3` | open |
+| Top's own logic, limit 24,000 (36,000 at synthesis) | 37,834 logic cells synthesized (was 62,300) | `top-s4` | open |
 | DRC and LVS of the partition | 0 router and deck violations, LVS passes | `so-link-1` | met |
 
 ## Using the repository
@@ -83,9 +83,9 @@ partition's own draw catches 25 of 30 mutants against the bar of 26
 
 ## Open items
 
-- The top's own logic is 40,378 logic cells against the size check's 36,000
-  ([runs/top-s3.rst](runs/top-s3.rst)). The scan engines (13,736) and the
-  trackers are the largest units.
+- The top's own logic is 37,834 logic cells against the size check's 36,000
+  ([runs/top-s4.rst](runs/top-s4.rst)). The scan engines (about 13,800) and
+  the poison marks' two 512-way reads are the largest remaining parts.
 - The top is not routed. At global route on the older RTL its setup read
   -615 ps, from long centre-column nets on weak drivers and a clock tree that
   routes 150 ps slower on some registers than on others
