@@ -1142,6 +1142,56 @@ module top_shell_tb;
     $display("[top_shell] tracker queue peak %0d, tag reuse captures %0d, credit-held cycles %0d", queue_peak, captures, throttled);
     check(queue_peak > 1, "tracker queue never used");
 
+    step("tracker queue: a tag reused while its lookup waits, on link 0");
+    begin
+      int counted;
+      int captures_before;
+      reg_read_word(16'h002C, value);
+      counted = int'(value);
+      captures_before = captures;
+      for (int t = 0; t < 254; t++) begin
+        fab_send(KIND_WRITE, 0, t % 512, 0, 0, 1'b0);
+      end
+      core_wait(4);
+      for (int t = 0; t < 254; t++) begin
+        stress_outstanding.push_back((int'(u_dut.u_order.retire[0]) + t) % 256);
+      end
+      stress_writing = 1'b1;
+      fork
+        begin
+          for (int t = 0; t < 300; t++) begin
+            fab_send(KIND_WRITE, 0, t % 512, 0, 0, 1'b0);
+            stress_outstanding.push_back((int'(u_dut.u_order.issue[0]) + 255) % 256);
+          end
+          stress_writing = 1'b0;
+        end
+        begin
+          // complete the oldest tag in every cycle, so that each freed tag is taken again at once
+          while (stress_writing || stress_outstanding.size() > 0) begin
+            if (stress_outstanding.size() > 0) begin
+              lane_ctrl[0][1] = 1'b1;
+              lane_data[0][1] = 32'(stress_outstanding[0]);
+              stress_outstanding.delete(0);
+            end else begin
+              lane_ctrl[0][1] = 1'b0;
+            end
+            core_wait(1);
+          end
+          lane_ctrl[0][1] = 1'b0;
+        end
+      join
+      core_wait(30);
+      reg_read_word(16'h002C, value);
+      check(int'(value) == counted + 554, $sformatf("link 0 counted %0d completions, expected %0d", value, counted + 554));
+      check(u_dut.u_order.load_underflow == 0, "load count went below zero");
+      check(u_dut.u_order.tx_credit_count[0] == u_dut.u_order.bus_row_count[0], "link 0 transmit credits not all returned");
+      reg_read_word(16'h0028, value);
+      check(value[15:0] == u_dut.u_order.expected_latency[0], "latency after the reuse test wrong");
+      check(value[31:16] == u_dut.u_order.expected_latency_max[0], "maximum latency after the reuse test wrong");
+      $display("[top_shell] tracker queue peak %0d, tag reuse captures %0d", queue_peak, captures - captures_before);
+      check(captures > captures_before, "no tag was reused while its lookup waited");
+    end
+
     step("issue rows reach every partition");
     check(u_dut.u_link0.row_count == u_dut.u_order.bus_row_count[0], "issue rows lost on link 0");
     check(u_dut.u_link1.row_count == u_dut.u_order.bus_row_count[1], "issue rows lost on link 1");
