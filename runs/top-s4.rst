@@ -157,8 +157,8 @@ check                                result
 ``signoff ... --only size``          37,834 logic cells, open
 ===================================  ===============================================
 
-``make top-shell`` passed on 9807f18. The last commit changes no file that it
-reads. The sign-off run of the lock, design, bench, coverage and mutant checks
+``make top-shell`` passes with the step for tag reuse that 5d8d04f adds (see
+Open). The sign-off run of the lock, design, bench, coverage and mutant checks
 gave (``signoff run signoff/pob_top.toml --only
 lock,design,bench,coverage,mutants -j 2``, on 3174cfe with this record's
 edits to documents and ``signoff/pending`` not yet committed)::
@@ -175,7 +175,8 @@ edits to documents and ``signoff/pending`` not yet committed)::
 Coverage is 97.2% of lines (1321 of 1359) and 95.8% of branches (530 of
 553), and the mutants score 30 of 30 and 18 of 20 in control logic. The
 bench does not reach the three branches of the tracker that capture a reused
-tag (``pob_tracker.sv`` lines 142, 179 and 251 in the coverage list).
+tag (``pob_tracker.sv`` lines 142, 179 and 251 in the coverage list), as on
+the RTL before this work.
 
 Open
 ----
@@ -185,7 +186,10 @@ through a design review.
 
 The top-shell queue test now peaks at 6 lookups and sees no tag reuse while
 a lookup waits (11 and 8 before), because its stand-in refuses tags as the
-ordering core does. The capture of a reused tag is still in the tracker, but
-neither this test nor the bench reaches it now.
+ordering core does. A new top-shell step keeps link 0 at its tag limit and
+completes the oldest tag in every cycle, so that each freed tag is taken again
+at once. It sees 2 tags reused while their lookups wait and checks the
+completion count, load and latency after them. The bench still does not reach
+this case.
 
 The retire loop's placed timing is not known (see above).
