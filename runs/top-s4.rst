@@ -4,7 +4,8 @@ Top's own logic cut from 40,679 to 37,834 logic cells
 On the RTL of 7053009, flat synthesis of the top (``make top-synth``) gives
 40,679 logic cells, counted as the size check counts them (all synthesized
 cells but buffers and ties, inverters included). This is 301 more than the
-40,378 of run ``top-s3``, because the RTL merged after that run. The ceiling
+40,378 of run ``top-s3``, whose RTL came before the merge of the link choice
+that weighs transmit rows (1f05678). The ceiling
 is 36,000. Run ``top-s4`` is the second attempt. It synthesizes the top to
 37,834 logic cells, so the ceiling is still missed, by 1,834 cells::
 
