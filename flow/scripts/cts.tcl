@@ -21,9 +21,16 @@ estimate_parasitics -placement
 # model sits on M5 (see set_parasitics). Non-default rules stay off, because repair_timing after the
 # tree stops on them (ODB-0445).
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag]
+# At the top the gates, SRAMs and partitions form one macro tree, which the builder clustered 231 um wide
+# with long unbuffered wires. Those wires came out 70 to 250 ps slower at global route than estimated, so
+# the top's macro clusters are kept to 60 um and its wires buffered every 60 um.
+set tree_args [list]
+if {$design eq "pob_top"} {
+  set tree_args [list -macro_clustering_size 8 -macro_clustering_max_diameter 60 -distance_between_buffers 60]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -balance_levels -apply_ndr none -repair_clock_nets
+  -balance_levels -apply_ndr none -repair_clock_nets {*}$tree_args
 report_cts -out_file $reports/cts.rpt
 puts [exec cat $reports/cts.rpt]
 
@@ -259,6 +266,8 @@ report_stage "capture branches"
 # balance the clock gates' branches
 # Only the top needs this: its gated branches came out up to 110 ps ahead of its free registers.
 if {$design eq "pob_top"} {
+  set ::balance_margin 35.0
+  set ::balance_parasitics placement
   source [file join [file dirname [info script]] balance_gates.tcl]
 }
 report_trees $reports/cts_trees_before_repair.rpt

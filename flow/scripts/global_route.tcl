@@ -37,6 +37,15 @@ report_stage "global route"
 # that repair or legalization touched are routed again. Hold takes no margin here: the 3 ps of the tree
 # stage stays, and a margin leaves thousands of endpoints to a slow repair on routed estimates.
 global_route -start_incremental
+
+# balance the clock gates' branches again
+# The routed estimate moves the top's branches, so the early ones get their last delay here.
+if {$design eq "pob_top"} {
+  set ::balance_margin 15.0
+  set ::balance_parasitics global_routing
+  source [file join [file dirname [info script]] balance_gates.tcl]
+  report_trees $reports/global_route_balanced_trees.rpt
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
