@@ -39,3 +39,4 @@ so-link-2,pob_link,sign-off (FAIL),-5.7,,5.6,,0,5865.1,57.4,,so-link-2.rst
 link-e2,pob_link,routed repair with setup (on link-f3),14.9,0.0,5.2,,0,,,,so-link-2.rst
 bench-m3,pob_link,bench mutants of the partition,,,,,,,,,bench-m3.rst
 top-s4,pob_top,synthesis,,,,,,31351.0,,42891,top-s4.rst
+top-r2,pob_top,global route (stopped in repair),-596.0,-269256.5,-170.4,0,,52560.7,56.6,55014,top-r2.rst
