@@ -34,3 +34,4 @@ top-r1,pob_top,global route (stopped in repair),-615.1,-358828.9,-291.3,0,,,59.5
 bench-m2,pob_link,bench mutants of the partition,,,,,,,,,bench-m2.rst
 checks-1,pob_link,project checks (Gray buses clock trees SLVT reset latency),,,,,,,,,checks-1.rst
 bench-a1,pob_top,bench read response cut by a link going down,,,,,,,,,bench-a1.rst
+bench-g1,pob_link,bench from a random start (transmit FIFO reset handshake and check arming),,,,,,,,,bench-g1.rst

@@ -138,16 +138,29 @@ module pob_alloc
     end
   end
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the allocation side against underflow and the fixed sizes
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) !(write_take[l] && release_take[l]));
-    assert property (@(posedge clk) disable iff (rst) !(write_take[l]) || (rows[l] >= 5'(write_beats)));
-    assert property (@(posedge clk) disable iff (rst) !release_take[l] || rows[l] >= 5'd1);
-    assert property (@(posedge clk) disable iff (rst) !read_take[l] || (read_credits[l] >= 4'(release_beats) && read_entries[l] != 4'd0));
-    assert property (@(posedge clk) disable iff (rst) rows[l] <= 5'(TX_ROWS));
-    assert property (@(posedge clk) disable iff (rst) read_credits[l] <= 4'(RDC_BEATS));
-    assert property (@(posedge clk) disable iff (rst) read_entries[l] <= 4'(READ_TABLE_ENTRIES));
-    assert property (@(posedge clk) disable iff (rst) !(load_return_valid[l]) || (load[l] >= 12'(load_return_beats[l])));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_take[l] && release_take[l]));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_take[l]) || (rows[l] >= 5'(write_beats)));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !release_take[l] || rows[l] >= 5'd1);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !read_take[l] || (read_credits[l] >= 4'(release_beats) && read_entries[l] != 4'd0));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) rows[l] <= 5'(TX_ROWS));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) read_credits[l] <= 4'(RDC_BEATS));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) read_entries[l] <= 4'(READ_TABLE_ENTRIES));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(load_return_valid[l]) || (load[l] >= 12'(load_return_beats[l])));
   end
 
 endmodule

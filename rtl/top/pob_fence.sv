@@ -251,10 +251,23 @@ module pob_fence
     update_word <= merged;
   end
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the buffer rules
-  assert property (@(posedge clk) disable iff (rst) !update_valid || lookup_valid);
-  assert property (@(posedge clk) disable iff (rst) !(read_valid && update_pending && read_stream[0] == update_stream[0] && buffer_valid[update_stream[0]]) || buffer_index[update_stream[0]] == update_stream[8:1]);
-  assert property (@(posedge clk) disable iff (rst) !sweep || !read_valid && !update_pending);
-  assert property (@(posedge clk) disable iff (rst) !read_taken || read_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !update_valid || lookup_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(read_valid && update_pending && read_stream[0] == update_stream[0] && buffer_valid[update_stream[0]]) || buffer_index[update_stream[0]] == update_stream[8:1]);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !sweep || !read_valid && !update_pending);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !read_taken || read_valid);
 
 endmodule

@@ -265,8 +265,21 @@ module pob_holdq
     end
   end
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue discipline
-  assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
-  assert property (@(posedge clk) disable iff (rst) !(push_valid && !pop && count[7]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && !pop && count[7]));
 
 endmodule

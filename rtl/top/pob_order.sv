@@ -383,12 +383,25 @@ module pob_order
     alloc_delay_2 <= alloc_delay_1;
   end
 
-  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) issue_ptr[l] == alloc_delay_2[l]);
-    assert property (@(posedge clk) disable iff (rst) !(write_publish[l] && release_publish[l]));
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(push_valid && hold_count == 8'd0 && head_valid));
-  assert property (@(posedge clk) disable iff (rst) (bus_rel_link & bus_hdr_link) == '0);
+  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) issue_ptr[l] == alloc_delay_2[l]);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_publish[l] && release_publish[l]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && hold_count == 8'd0 && head_valid));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (bus_rel_link & bus_hdr_link) == '0);
 
 endmodule

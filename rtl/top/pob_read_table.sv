@@ -338,11 +338,24 @@ module pob_read_table
   assign rsp_zero = !push_from_rdc;
   assign rsp_data = rdc_data;
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (rst) !(alloc_valid && entry_valid == '1));
-  assert property (@(posedge clk) disable iff (rst) !(push_valid && push_from_rdc && rsp_ready && !accept));
-  assert property (@(posedge clk) disable iff (rst) !(alloc_valid && answer));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(alloc_valid && entry_valid == '1));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && push_from_rdc && rsp_ready && !accept));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(alloc_valid && answer));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     stopped && !rdc_valid && (rd_state == RD_BODY || rd_state == RD_DISCARD) |=> !rdc_valid);
 
 endmodule

@@ -113,7 +113,20 @@ module pob_relflag
 
   assign query_hit = |hit;
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the release logic never inserts into a full table
-  assert property (@(posedge clk) disable iff (rst) !(insert_valid && entry_valid == '1));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(insert_valid && entry_valid == '1));
 
 endmodule

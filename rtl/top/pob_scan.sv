@@ -290,16 +290,20 @@ module pob_scan (
   assign retire_ptr = retire;
   assign issue_ptr = issue;
 
-  // The one-hot copies always match R. Checking starts at the first reset, since
-  // the retimed reset reaches this unit a few cycles after the pin.
-  logic reset_seen;
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
       reset_seen <= 1'b1;
     end
   end
 
+  // the one-hot copies always match R
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(octet_select != 32'd1 << retire[7:3]));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bit_select != 8'd1 << retire[2:0]));
 

@@ -418,10 +418,23 @@ module pob_split
     track_word <= {^third_track, third_track};
   end
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the lane rules
-  assert property (@(posedge clk) disable iff (rst) (write_take & release_take) == '0);
-  assert property (@(posedge clk) disable iff (rst) (write_take & (write_take - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !second_data || open_link != '0);
-  assert property (@(posedge clk) disable iff (rst) !skid_valid || first_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (write_take & release_take) == '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (write_take & (write_take - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !second_data || open_link != '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !skid_valid || first_valid);
 
 endmodule

@@ -316,7 +316,20 @@ module pob_top
                            | ({9{slice_poison_valid[2]}} & slice_poison_stream[2])
                            | ({9{slice_poison_valid[3]}} & slice_poison_stream[3]);
 
-  assert property (@(posedge clk) disable iff (rst) (slice_poison_valid & (slice_poison_valid - 1'b1)) == '0);
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (slice_poison_valid & (slice_poison_valid - 1'b1)) == '0);
 
   // register block
   pob_regs u_regs (

@@ -309,8 +309,21 @@ module pob_tracker
 
   assign idle = !write_valid && (queue_count == 5'd0) && !cpl_accepted && kind_ram == READ_NONE && kind_result == READ_NONE && !load_return_valid && !latency_update;
 
+  // Arm the checks once rst has been high at two edges in a row. Its first two
+  // values come from the random start of the retiming stages, and the flags get
+  // initial values so that they do not start random as well.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (rst) !(enqueue && !dequeue && queue_count == 5'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) !(credit_pending_next > 5'(TX_ROWS)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(enqueue && !dequeue && queue_count == 5'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(credit_pending_next > 5'(TX_ROWS)));
 
 endmodule
