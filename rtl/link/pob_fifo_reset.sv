@@ -44,13 +44,15 @@ module pob_fifo_reset (
   assign leave = ~in_reset & ~far_flag_seen & ~far_ack_seen;
 
   // step the handshake
+  // A reset seen in CLEAR starts the handshake again, so that a half which starts up in SETTLE_FIRST,
+  // SETTLE_SECOND or CLEAR still passes HOLD and clears its pointer.
   always_comb begin
     case (state)
       RUN: state_next = in_reset ? HOLD : RUN;
       HOLD: state_next = far_ack_seen ? SETTLE_FIRST : HOLD;
       SETTLE_FIRST: state_next = SETTLE_SECOND;
       SETTLE_SECOND: state_next = CLEAR;
-      CLEAR: state_next = leave ? RUN : CLEAR;
+      CLEAR: state_next = in_reset ? HOLD : (leave ? RUN : CLEAR);
       default: state_next = HOLD;
     endcase
   end
