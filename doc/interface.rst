@@ -489,7 +489,11 @@ high for a control word.
      - receive error (``sts_error[1]``), deskew returns to search
 
 The far end sends idles and markers on all four lanes at the same word
-position and a marker at least once every 64 flits. A marker stands only
+position and a marker at least once every 64 flits. Consecutive markers stand
+at least 16 word positions (32 ns) apart, and the four lanes arrive at most
+6 ns apart at the pins. Deskew holds a marker on an early lane for up to 12
+core cycles (14.1 ns), so with that spacing a marker is never paired with the
+next one on another lane. A marker stands only
 between completions, never between a read completion's header and its last
 data flit, because each marker also restarts the completion framing. This is
 how the partition recovers from a flit lost in a lane reset or a full buffer.

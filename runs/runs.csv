@@ -41,3 +41,4 @@ bench-m3,pob_link,bench mutants of the partition,,,,,,,,,bench-m3.rst
 top-s4,pob_top,synthesis,,,,,,31351.0,,42891,top-s4.rst
 top-r2,pob_top,global route (stopped in repair),-596.0,-269256.5,-170.4,0,,52560.7,56.6,55014,top-r2.rst
 bench-g1,pob_link,bench from a random start (transmit FIFO reset handshake and check arming),,,,,,,,,bench-g1.rst
+bench-r1,pob_top,bench marker spacing and random-start resets,,,,,,,,,bench-r1.rst

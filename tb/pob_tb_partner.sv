@@ -23,6 +23,7 @@ module pob_tb_partner (
   localparam int RING = 32;
 
   // markers come at most this many word positions apart, well inside 64 flits
+  localparam int MARKER_GAP_MIN = 15;
   localparam int MARKER_GAP_MAX = 40;
 
   typedef struct {
@@ -311,7 +312,7 @@ module pob_tb_partner (
     if (slots_since_marker >= marker_gap && read_flits_left == 0) begin
       put_control(index, LANE_MARKER);
       slots_since_marker = 0;
-      marker_gap = random_range(8, MARKER_GAP_MAX);
+      marker_gap = random_range(MARKER_GAP_MIN, MARKER_GAP_MAX);
       return;
     end
     slots_since_marker++;
