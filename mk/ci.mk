@@ -11,27 +11,54 @@ comma := ,
 CI_MUTANTS ?= 1
 CI_FUNCTION = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-CI_STEPS := ci-lock ci-link-bench ci-top-bench ci-link-place ci-link-early ci-top-early \
-  check-floorplan check-floorplan-fails
+CI_BENCH_STEPS := ci-link-bench ci-top-bench
+CI_LAYOUT_STEPS := ci-link-place ci-link-early ci-top-early check-floorplan check-floorplan-fails
+CI_STEPS := ci-lock $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-layout $(CI_STEPS)
 
-# Run every step, even after a failure, and fail at the end if any step failed.
+# run one step
+# Its output goes to a log of its own, since steps run side by side, and its last lines are shown after it.
+define ci_step
+	@echo "ci: $(1) started at $$(date +%T)"; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(1) > $(CI_BUILD)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "ci: $(1) ended, last lines of $(CI_BUILD)/$(1).log:"; \
+	tail -n 25 $(CI_BUILD)/$(1).log; \
+	printf 'ci %-24s %s %5d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/summary.txt
+endef
+
+# The two benches and the layout steps run side by side, each with THREADS threads, and the layout
+# steps one after the other. Every step runs, even after a failure, and CI fails at the end if any
+# step failed or left no result.
 ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/summary.txt
-	@failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step started at $$(date +%T)"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf 'ci %-24s %s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_BUILD)/summary.txt; \
-	done; \
-	echo "ci: summary"; \
+	$(call ci_step,ci-lock)
+	@$(MAKE) --no-print-directory -j 3 ci-bench-link ci-bench-top ci-layout
+	@echo "ci: summary"; \
 	cat $(CI_BUILD)/summary.txt; \
-	echo "$$(grep -c ' PASS ' $(CI_BUILD)/summary.txt) passed, $$(grep -c ' FAIL ' $(CI_BUILD)/summary.txt) failed"; \
-	if [ $$failed -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
+	passed=0; \
+	for step in $(CI_STEPS); do \
+	  if grep -q "^ci $$step  *PASS " $(CI_BUILD)/summary.txt; then passed=$$((passed + 1)); fi; \
+	done; \
+	echo "$$passed of $(words $(CI_STEPS)) steps passed"; \
+	if [ $$passed -ne $(words $(CI_STEPS)) ]; then echo "CI FAIL"; exit 1; fi; \
 	echo "CI PASS"
+
+.PHONY: ci-bench-link ci-bench-top
+ci-bench-link:
+	$(call ci_step,ci-link-bench)
+
+ci-bench-top:
+	$(call ci_step,ci-top-bench)
+
+ci-layout:
+	$(call ci_step,ci-link-place)
+	$(call ci_step,ci-link-early)
+	$(call ci_step,ci-top-early)
+	$(call ci_step,check-floorplan)
+	$(call ci_step,check-floorplan-fails)
 
 # locked limits
 ci-lock:
