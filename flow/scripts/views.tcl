@@ -25,6 +25,9 @@ read_constraints
 unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk_* tx_clk}]
+# Drop the multiplexers' gating checks on test_mode, which is static in every mode. Kept, they become
+# setup arcs of test_mode against the falling edge of scan_clk, which the top's flow cannot meet.
+free_test_muxes
 if {$source eq "final"} {
   read_spef $build/final_$corner.spef
 } else {
