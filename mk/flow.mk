@@ -117,16 +117,22 @@ link-signoff: $(FLOW_LINK_DIR)/final.odb $(FLOW_LINK_DIR)/final.gds
 	signoff run signoff/pob_link.toml --out $(BUILD)/so_link -j $(THREADS)
 
 # write partition views
-# One openroad session per corner, so that each view keeps its own clock-to-output. The views
-# are timed in the functional mode, with the test pins held, from the routed partition and its SPEF.
+# One openroad session per corner and mode, so that each view keeps its own clock-to-output. The views
+# are timed from the routed partition and its SPEF, once with the test pins held as in the functional
+# mode and once in shift, and the shift model's scan port arcs are merged into the functional one.
 # FLOW_VIEWS_SOURCE=placed writes them from the placed partition, for checks that stop before routing.
 FLOW_VIEWS_SOURCE ?= final
 
-$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/$(FLOW_VIEWS_SOURCE).odb flow/scripts/views.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
+$(FLOW_VIEWS)/pob_link_%.lib: $(FLOW_LINK_DIR)/$(FLOW_VIEWS_SOURCE).odb flow/scripts/views.tcl flow/scripts/merge_views.py \
+  $(FLOW_SCRIPTS) $(LINK_SDC)
 	mkdir -p $(FLOW_VIEWS)
 	rm -f $@
-	$(FLOW_LINK_STAGE) POB_TEST_PINS=held POB_CORNERS=$* POB_VIEWS=$(FLOW_VIEWS) POB_VIEWS_SOURCE=$(FLOW_VIEWS_SOURCE) $(FLOW_OPENROAD) -log $(FLOW_VIEWS)/$*.log flow/scripts/views.tcl
-	test -f $@
+	for mode in func shift; do \
+	  $(FLOW_LINK_STAGE) POB_TEST_PINS=held POB_CORNERS=$* POB_VIEW_MODE=$$mode POB_VIEWS=$(FLOW_VIEWS) \
+	    POB_VIEWS_SOURCE=$(FLOW_VIEWS_SOURCE) $(FLOW_OPENROAD) -log $(FLOW_VIEWS)/$*_$$mode.log flow/scripts/views.tcl \
+	    > /dev/null || exit 1; \
+	done
+	$(PYTHON_EXE) flow/scripts/merge_views.py $(FLOW_VIEWS)/pob_link_$*_func.lib $(FLOW_VIEWS)/pob_link_$*_shift.lib $@
 
 $(FLOW_VIEWS)/pob_link.lef: $(FLOW_VIEWS)/pob_link_ss.lib
 	test -f $@

@@ -357,8 +357,10 @@ proc is_scan_flop {master} {
 }
 
 # The port that drives a net, through buffers alone, or an empty name.
+# The search goes 64 buffers deep, because repair_design strings the static scan_en net through
+# some 30 buffers to the far lanes.
 proc source_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]

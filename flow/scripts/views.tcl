@@ -18,16 +18,21 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints
 
-# free the test pins
-# One view serves both modes at the top, so the scan ports and the test multiplexers are timed as well:
-# the test pins lose their case analysis and scan_clk becomes a clock of its own pin, which the
-# functional clocks never meet. The functional arcs come out as with the pins held.
-unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk rx_clk_* tx_clk}]
-# Drop the multiplexers' gating checks on test_mode, which is static in every mode. Kept, they become
-# setup arcs of test_mode against the falling edge of scan_clk, which the top's flow cannot meet.
-free_test_muxes
+# set the mode
+# The top times both modes from one view a corner, which flow/scripts/merge_views.py assembles from two
+# timing models. The functional one is written with the test pins held as the SDC holds them. The shift
+# one holds test_mode at 1 and gives scan_clk a clock of its own pin, so that the scan ports get their
+# arcs against the pin that clocks each chain end in shift. Only those arcs are taken from it. scan_en
+# stays free, because OpenSTA passes no edge through a clock gate whose test enable is held at 1, which
+# would leave the chains through gated rows without arcs.
+set mode $::env(POB_VIEW_MODE)
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+} elseif {$mode ne "func"} {
+  stage_fail "unknown view mode $mode"
+}
 if {$source eq "final"} {
   read_spef $build/final_$corner.spef
 } else {
@@ -39,11 +44,11 @@ if {$source eq "final"} {
 # Every clock is propagated through the built tree, and the pins carry no source latency.
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name pob_link_$corner $views/pob_link_$corner.lib
-puts "views: wrote $views/pob_link_$corner.lib"
+write_timing_model -scene $corner -library_name pob_link_$corner $views/pob_link_${corner}_$mode.lib
+puts "views: wrote $views/pob_link_${corner}_$mode.lib"
 
 # write the abstract
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/pob_link.lef
   puts "views: wrote $views/pob_link.lef"
 }
