@@ -35,24 +35,33 @@ report_stage "global route"
 # repair at global route
 # Wires are now known, so setup and hold are repaired once more on their estimate, and only the nets
 # that repair or legalization touched are routed again. Hold takes no margin here: the 3 ps of the tree
-# stage stays, and a margin leaves thousands of endpoints to a slow repair on routed estimates.
+# stage stays, and a margin leaves thousands of endpoints to a slow repair on routed estimates. The top
+# skips this repair (POB_GRT_REPAIR=0): in top-r2 it ran 25 minutes without a pass, and the repair on the
+# routed layout takes its place.
 global_route -start_incremental
-
-# balance the clock gates' branches again
-# The routed estimate moves the top's branches, so the early ones get their last delay here.
-if {$design eq "pob_top"} {
-  set ::balance_margin 15.0
-  set ::balance_parasitics global_routing
-  source [file join [file dirname [info script]] balance_gates.tcl]
-  report_trees $reports/global_route_balanced_trees.rpt
+if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "repair at global route"
+
+# balance the clock gates' branches again
+# The routed estimate moves the top's branches, so the early ones get their last delay here, in an
+# incremental round of their own: after repair_design in the same round, the estimate stopped on EST-0104.
+if {$design eq "pob_top"} {
+  global_route -start_incremental
+  set ::balance_margin 15.0
+  set ::balance_parasitics global_routing
+  source [file join [file dirname [info script]] balance_gates.tcl]
+  global_route -end_incremental -congestion_report_file $reports/congestion_balance.rpt
+  estimate_parasitics -global_routing
+  report_trees $reports/global_route_balanced_trees.rpt
+  report_stage "balance at global route"
+}
 
 # check antennas
 # The ASAP7 technology LEF states no antenna rule, so this check finds nothing to repair; it is run
