@@ -42,3 +42,5 @@ top-s4,pob_top,synthesis,,,,,,31351.0,,42891,top-s4.rst
 top-r2,pob_top,global route (stopped in repair),-596.0,-269256.5,-170.4,0,,52560.7,56.6,55014,top-r2.rst
 bench-g1,pob_link,bench from a random start (transmit FIFO reset handshake and check arming),,,,,,,,,bench-g1.rst
 bench-r1,pob_top,bench marker spacing and random-start resets,,,,,,,,,bench-r1.rst
+link-f4,pob_link,final (routed and extracted; FIFO reset fix),4.2,0.0,5.7,0,0,6033.6,58.6,29643,so-link-3.rst
+so-link-3,pob_link,sign-off (FAIL on setup by 0.19 ps),-0.2,,5.3,,0,5990.6,58.6,,so-link-3.rst
