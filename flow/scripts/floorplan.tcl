@@ -175,9 +175,18 @@ if {$design eq "pob_link"} {
   set link_master [$db findMaster pob_link]
   set link_width [ord::dbu_to_microns [$link_master getWidth]]
   set link_height [ord::dbu_to_microns [$link_master getHeight]]
-  set channel 12.0
-  set margin 1.08
-  set core_width [snap_up [expr {4 * $link_width + 3 * $channel}] $site_width]
+  # Partitions stand on a 1.728 um grid in x, the least common multiple of the site and of the M3, M5
+  # and M7 pitches, so that their pins meet the top's vertical tracks as they meet their own. Off that
+  # grid the router found no access point for cfg_enable on three of four partitions (DRT-0073). The
+  # core's west margin is one grid step, so that the first partition still stands flush with the core's
+  # edge. The south margin stays on the row grid.
+  set link_grid 1.728
+  set margin $link_grid
+  set margin_y 1.08
+  set link_left $margin
+  set link_pitch [expr {floor(($link_width + 12.0) / $link_grid) * $link_grid}]
+  set channel [expr {$link_pitch - $link_width}]
+  set core_width [snap_up [expr {$link_left - $margin + 4 * $link_width + 3 * $channel}] $site_width]
 
   # draw the outline
   # The band above the partitions holds the centre SRAM stack, hold queue under fence bank, with a
@@ -188,23 +197,24 @@ if {$design eq "pob_link"} {
   set port_strip 16.0
   set band [expr {[ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap + \
     [ord::dbu_to_microns [$fence_master getHeight]] + $sram_gap + $port_strip}]
-  set core_height [snap_up [expr {max($core_width / 2.0 - 2 * $margin, $link_height + $channel + $band)}] \
+  set core_height [snap_up [expr {max($core_width / 2.0 - 2 * $margin_y, $link_height + $channel + $band)}] \
     [expr {4 * $row_height}]]
   set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -core_area [list $margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]]
   source $platform/openRoad/make_tracks.tcl
   puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
   # place partitions
-  # Partitions sit flush with the core's south edge, 12 um apart, and are never mirrored.
+  # Partitions sit flush with the core's south edge, at most 12 um apart, and are never mirrored.
   for {set link 0} {$link < 4} {incr link} {
-    set x [expr {$margin + $link * ($link_width + $channel)}]
-    place_macro -macro_name u_link$link -location [list $x $margin] -orientation R0 -exact
+    set x [expr {$link_left + $link * $link_pitch}]
+    place_macro -macro_name u_link$link -location [list $x $margin_y] -orientation R0 -exact
   }
-  set band_bottom [expr {$margin + $link_height + $channel}]
+  puts [format "partitions: %.3f um apart from x = %.3f um, channels %.3f um" $link_pitch $link_left $channel]
+  set band_bottom [expr {$margin_y + $link_height + $channel}]
 
   # place trackers
   # Each tracker sits above its partition, on the side away from the centre, pins facing inward.
@@ -215,7 +225,7 @@ if {$design eq "pob_link"} {
   set sram_width [ord::dbu_to_microns [[$db findMaster fakeram7_256x32] getWidth]]
   for {set link 0} {$link < 4} {incr link} {
     set tracker [lindex $trackers $link]
-    set left [expr {$margin + $link * ($link_width + $channel)}]
+    set left [expr {$link_left + $link * $link_pitch}]
     if {$link < 2} {
       place_macro -macro_name $tracker -location [list [expr {$left + 4.0}] $band_bottom] -orientation MY -exact
     } else {
