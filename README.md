@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_top placed, with the four partitions on the south edge](runs/top-p5.png)
+![pob_link routed, with its lanes on the south edge and the core ports on the north edge](runs/link-f4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -17,34 +17,36 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL of both levels, the testbench, the protocol models, the reference
-model, the constraints and the flow are in place. The partition `pob_link`
-is routed to GDS with its views, and has had one whole `signoff` run; that
-layout predates the fix of commit 07b7c2e, which makes an unknown control
-word on a lane lose alignment as the interface document says. The top
-has been taken through its clock tree and global route, on the RTL before its
-area work. The design is **not signed off**: the partition's whole run
-failed, the top has no routed database and no whole run, and the top's cell
-count is over the size check's ceiling. The RTL is not frozen. Every figure
-below names its run or commit, and what is open stands in
-[signoff/pending](signoff/pending) and at the end of this page.
+The RTL is frozen at commit 8a073fe: from there on an RTL change needs a reason
+from a report, a review or a failing test. The partition `pob_link` is routed
+to GDS on that RTL with its views, and its whole `signoff` run passes every
+check on its own figures but setup, which misses by 0.19 ps on one endpoint
+(`so-link-3`). The top `pob_top` has been taken through global route on the
+frozen RTL; its detailed route stopped at pin access on three partition pins,
+which the floorplan now avoids, and it has no routed database, GDS or whole
+sign-off run yet. The design is **not signed off**. Every figure below names
+its run, and what is open stands in [signoff/pending](signoff/pending) and at
+the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS with 5% OCV and 35 ps uncertainty, partition | +5.7 ps WNS routed; hold -0.3 ps at SS and -1.5 ps at FF on `iss_data` | `so-link-1` (sign-off of `link-f1`) | setup met; hold open |
-| The same at the top | +45.0 ps placed (ideal clocks); +4.0 ps after the tree and -615 ps at global route on the older RTL | `top-p5`, `top-r1` | open |
-| One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload`, commit 11988a3 | met |
-| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `checks-1` (`make check-release-latency`, commit 11988a3) | met |
-| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 99.4 ps and 274.2 ps over SS, TT and FF | `checks-1` (`make sta-gray` on `link-f1`) | met |
-| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 75.5 ps and 204 ps at SS | `so-link-1`, `checks-1` | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers alone 155 ps skew, 420 to 575 ps at SS; partition tree 244 ps mean inside | `top-r1`, `link-f1` | open (flat check needs the routed top) |
-| Partition utilization 58% | 56.7%, die 92.88 x 115.56 um (10,733 um2) | `link-f1` | met |
-| Channels between partitions at most 12 um | 12 um, top die 409.70 x 230.04 um | `top-p5` | met |
+| Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup -0.19 ps (1 endpoint), hold +5.3 ps, both modes | `so-link-3` | setup open by 0.19 ps |
+| The same at the top | -383.6 ps of setup at global route, +53.7 ps on core_clk placed | `top-r3` | open |
+| One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
+| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
+| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 99.4 ps and 274.2 ps over SS, TT and FF | `checks-1` (`link-f1`) | met on the earlier layout |
+| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 75.5 ps and 204 ps at SS | `checks-1` (`link-f1`) | met on the earlier layout |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 510 to 569 ps after the tree, 589 to 854 ps at global route | `top-r3` | open |
+| Clock-pin slew 60 ps (ASAP7) | passes in both modes | `so-link-3` | met in the partition |
+| Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f4` | met |
+| Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um | `top-r4` floorplan | met |
 | SLVT at most 28% of cells | 0% (LVT only) | `checks-1` | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | not measured: the power check had no workload activity in `so-link-1` | | open |
-| About 23,000 cells per partition | 23,974 synthesized at `EB_DEPTH` 10 | `link-s2` | met within 5% |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition passes 0.5%; top not run | `so-link-3` | partition met, top open |
+| About 23,000 cells per partition | 23,949 synthesized | `so-link-3` | met within 5% |
 | Top's own logic, limit 24,000 (36,000 at synthesis) | 37,834 logic cells synthesized (was 62,300) | `top-s4` | open |
-| DRC and LVS of the partition | 0 router and deck violations, LVS passes | `so-link-1` | met |
+| DRC and LVS | partition 0 router and deck violations, LVS passes | `so-link-3` | partition met |
+| Coverage 90% of lines and branches | top 97.2% / 95.8%; partition passes | CI, `so-link-3` | met |
+| Mutants 85% | top 30 of 30; partition 26 of 30 | `top-s4`, `so-link-3` | met |
 
 ## Using the repository
 
@@ -72,40 +74,40 @@ repository root; `THREADS` sets the thread count of a flow run (default 4).
 ## Verification
 
 The testbench `tb/` is written from the specification. It models four link
-partners with out-of-order completion, lane skew up to 6 ns, alignment markers,
-idle words and lane clocks at +/-300 ppm, and checks order at the consumer.
-On commit 67c5b49 all eleven runs pass, about 34 s of runs together. At `pob_top`,
-`signoff run ... --only lock,design,bench,coverage,mutants` passes with
-97.2% of lines and 95.8% of branches covered and 30 of 30 mutants caught
-(18 of 20 in control logic), on the RTL and bench of commit 11988a3. At `pob_link` the
-partition's own draw catches 26 of 30 mutants against the bar of 26
-([runs/bench-m3.rst](runs/bench-m3.rst)).
+partners with out-of-order completion, lane skew up to 6 ns, alignment markers
+16 to 41 word positions apart, idle words and lane clocks at +/-300 ppm, and
+checks order at the consumer. On the frozen RTL all eleven runs pass (about
+35 s together), `reset_min` passes at 48 extra seeds, and every run passes from
+a random register start at seeds 1 to 3 ([runs/bench-r1.rst](runs/bench-r1.rst)).
+At `pob_top`, `signoff run ... --only lock,design,bench,coverage,mutants`
+passes with 97.2% of lines and 95.8% of branches covered and 30 of 30 mutants
+caught ([runs/top-s4.rst](runs/top-s4.rst)). At `pob_link` the whole run
+passes the bench, coverage, gate-level runs from random starts and 26 of 30
+mutants ([runs/so-link-3.rst](runs/so-link-3.rst)). CI runs the two benches
+and the layout steps side by side, in about 21 minutes at four threads.
 
 ## Open items
 
+- The top is not routed. On the frozen RTL its global route reads -383.6 ps
+  of setup and its clock tree spreads from 589 to 854 ps at SS on the routed
+  estimate, against 100 ps of skew and 595 ps of insertion over the whole
+  hierarchy ([runs/top-r3.rst](runs/top-r3.rst)). Its detailed route stopped
+  at pin access on three partitions, whose placement is now aligned to the
+  vertical track pitches. Flat timing, the flat clock check, the IR-drop sum
+  and the top's scan shift simulation wait for the routed top.
 - The top's own logic is 37,834 logic cells against the size check's 36,000
-  ([runs/top-s4.rst](runs/top-s4.rst)). The scan engines (about 13,800) and
-  the poison marks' two 512-way reads are the largest remaining parts.
-- The top is not routed. At global route on the older RTL its setup read
-  -615 ps, from long centre-column nets on weak drivers and a clock tree that
-  routes 150 ps slower on some registers than on others
-  ([runs/top-r1.rst](runs/top-r1.rst)). Its own registers already skew by
-  155 ps, against 100 ps over the whole hierarchy.
-- The partition's whole sign-off run failed on hold (iss_data and the scan
-  inputs), clock-pin slew, port buffers, the `tx_rst` budget and gate-level
-  simulation, and could not judge power and IR drop while the workload run
-  failed ([runs/so-link-1.rst](runs/so-link-1.rst)). A rerun of the flow
-  with fixes for most of these has not been signed off.
-- A link that goes down in the middle of a read response leaves an abort
-  that never ends, seen at other seeds of `reset_min`
-  ([runs/bench-w2.rst](runs/bench-w2.rst)).
-- The response port now carries one beat every two cycles, as the
-  specification states since the area work.
+  ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
+  scan engines (about 13,300) and the poison marks' two 512-way reads are the
+  largest remaining parts.
+- The partition misses setup by 0.19 ps on one endpoint
+  ([runs/so-link-3.rst](runs/so-link-3.rst)); the routed repair now keeps a
+  larger margin.
+- `make signoff` has not been run end to end; each level's flow and sign-off
+  have been run stage by stage.
 - Parity error bits 14 and 15 are not exercised by the bench.
-- The specification gives no smallest marker spacing, and deskew aligns the
-  lanes one marker apart when markers come fewer than 11 word positions apart
-  and search starts out of step with a lane
-  ([runs/bench-m3.rst](runs/bench-m3.rst)).
+- The partition's mutants 0, 2, 23 and 26 survive, judged not visible at the
+  ports under the specification ([runs/bench-m3.rst](runs/bench-m3.rst),
+  [runs/bench-r1.rst](runs/bench-r1.rst)).
 - The locked limits time `tx_rst` against the mean clock arrival, while the
   specification gives it a budget against the transmit clock pin (see
   signoff/pending).
