@@ -351,11 +351,18 @@ module pob_read_table
     end
   end
 
+  // Note a stopped, empty rdc in a response for the check that no beat follows. The check compares
+  // against this flag instead of using |=>, which Icarus does not read.
+  logic stopped_empty = 1'b0;
+
+  always_ff @(posedge clk) begin
+    stopped_empty <= stopped && !rdc_valid && (rd_state == RD_BODY || rd_state == RD_DISCARD);
+  end
+
   // checks
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(alloc_valid && entry_valid == '1));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && push_from_rdc && rsp_ready && !accept));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(alloc_valid && answer));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    stopped && !rdc_valid && (rd_state == RD_BODY || rd_state == RD_DISCARD) |=> !rdc_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(stopped_empty && rdc_valid));
 
 endmodule
