@@ -17,8 +17,10 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen at commit 8a073fe: from there on an RTL change needs a reason
-from a report, a review or a failing test. The partition `pob_link` is routed
+The RTL is frozen at commit 4dee83c: from there on an RTL change needs a reason
+from a report, a review or a failing test. The layouts below were built from
+commit 8a073fe, which differs from it only in a check that synthesis ignores.
+The partition `pob_link` is routed
 to GDS on that RTL with its views, and its whole `signoff` run passes every
 check on its own figures but setup, which misses by 0.19 ps on one endpoint
 (`so-link-3`). The top `pob_top` has been taken through global route on the
