@@ -43,11 +43,13 @@ set before [net_pins]
 
 # repair setup and hold
 # The routed wires read a few ps slower than the estimates of global route, so setup is repaired again,
-# with a margin of 10 ps: sign-off's extraction read 4.4 ps less slack than this stage's (so-link-3). The hold margin of 6 ps covers the difference that flat timing across the
+# with a margin of 10 ps: sign-off's extraction read 4.4 ps less slack than this stage's (so-link-3).
+# The hold repair keeps the same setup margin, since its buffers on the iss inputs also slow the paths
+# into the transmit rows' gate enables (link-e3). The hold margin of 6 ps covers the difference that flat timing across the
 # hierarchy shows against the partition timed alone.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+repair_timing -hold -hold_margin 6 -setup_margin 10 -max_buffer_percent 2
 
 # legalize the new cells only
 # Cells that neither came nor changed are locked, so that their wires stay valid.
