@@ -45,3 +45,4 @@ bench-r1,pob_top,bench marker spacing and random-start resets,,,,,,,,,bench-r1.r
 link-f4,pob_link,final (routed and extracted; FIFO reset fix),4.2,0.0,5.7,0,0,6033.6,58.6,29643,so-link-3.rst
 so-link-3,pob_link,sign-off (FAIL on setup by 0.19 ps),-0.2,,5.3,,0,5990.6,58.6,,so-link-3.rst
 top-r3,pob_top,global route (detailed route stopped at DRT-0073),-383.6,-98622.1,-192.3,0,,52548.6,56.6,56978,top-r3.rst
+checks-2,pob_link,project checks on link-f4,,,,,,,,,checks-2.rst
