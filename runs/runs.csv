@@ -46,3 +46,8 @@ link-f4,pob_link,final (routed and extracted; FIFO reset fix),4.2,0.0,5.7,0,0,60
 so-link-3,pob_link,sign-off (FAIL on setup by 0.19 ps),-0.2,,5.3,,0,5990.6,58.6,,so-link-3.rst
 top-r3,pob_top,global route (detailed route stopped at DRT-0073),-383.6,-98622.1,-192.3,0,,52548.6,56.6,56978,top-r3.rst
 checks-2,pob_link,project checks on link-f4,,,,,,,,,checks-2.rst
+link-e3,pob_link,routed repair with 10 ps setup margin (on link-f4),-2.9,-2.9,5.7,,0,,,,so-link-4.rst
+link-e4,pob_link,routed repair with 10 ps margins (on link-f4),-2.9,-2.9,5.7,,0,,,,so-link-4.rst
+so-link-4,pob_link,sign-off of link-e4 (stopped after slack),-7.2,,,,,,,,so-link-4.rst
+link-e5,pob_link,routed repair with 25 ps setup margin (on link-f4),-2.9,-2.9,5.7,,0,,,,so-link-4.rst
+top-r4,pob_top,global route (detailed route stopped at DRT-0255),-295.2,-72736.6,-141.5,0,,52147.1,56.9,52049,top-r4.rst

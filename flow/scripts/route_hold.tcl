@@ -42,14 +42,15 @@ foreach inst [$block getInsts] {
 set before [net_pins]
 
 # repair setup and hold
-# The routed wires read a few ps slower than the estimates of global route, so setup is repaired again,
-# with a margin of 10 ps: sign-off's extraction read 4.4 ps less slack than this stage's (so-link-3).
-# The hold repair keeps the same setup margin, since its buffers on the iss inputs also slow the paths
-# into the transmit rows' gate enables (link-e3). The hold margin of 6 ps covers the difference that flat timing across the
-# hierarchy shows against the partition timed alone.
+# The routed wires read a few ps slower than the estimates of global route, so setup is repaired again
+# with a margin of 5 ps. Wider setup margins (10 and 25 ps, and 10 ps kept by the hold repair) left the
+# partition 2.9 ps short in the final extraction instead of 4.2 ps over, because routing the touched
+# nets again moved the paths from the iss inputs into the transmit rows' gate enables (runs/so-link-4.rst).
+# The hold margin of 6 ps covers the difference that flat timing across the hierarchy shows against the
+# partition timed alone.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 6 -setup_margin 10 -max_buffer_percent 2
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 
 # legalize the new cells only
 # Cells that neither came nor changed are locked, so that their wires stay valid.
