@@ -236,9 +236,12 @@ if {$design eq "pob_link"} {
 
   # place centre column
   # Fence banks and hold-queue halves stand in two columns over the channel between
-  # partitions 1 and 2, the left column mirrored so that every pin faces the centre logic.
+  # partitions 1 and 2, the left column mirrored so that every pin faces the centre logic. The
+  # columns stand 40 um apart: at 24 um the router found no path out of the even fence bank's pin
+  # edge (DRT-0255, run top-r4). Each bank stands on the partitions' 1.728 um grid in x and on a
+  # 2.16 um grid in y, which meets the rows and the M4 pitch.
   set centre [expr {$die_width / 2.0}]
-  set gap 24.0
+  set gap 40.0
   set fence_banks [instances_of fakeram7_256x34]
   set hold_halves [instances_of fakeregfile_128x64]
   set fence_even [lsearch -inline -glob $fence_banks *even*]
@@ -251,16 +254,16 @@ if {$design eq "pob_link"} {
   }
   set fence_width [ord::dbu_to_microns [$fence_master getWidth]]
   set hold_width [ord::dbu_to_microns [$hold_master getWidth]]
-  set hold_bottom $band_bottom
-  set fence_bottom [expr {$band_bottom + [ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap}]
-  place_macro -macro_name $hold_low -orientation MY -exact \
-    -location [list [expr {$centre - $gap / 2 - $hold_width}] $hold_bottom]
-  place_macro -macro_name $hold_high -orientation R0 -exact \
-    -location [list [expr {$centre + $gap / 2}] $hold_bottom]
-  place_macro -macro_name $fence_even -orientation MY -exact \
-    -location [list [expr {$centre - $gap / 2 - $fence_width}] $fence_bottom]
-  place_macro -macro_name $fence_odd -orientation R0 -exact \
-    -location [list [expr {$centre + $gap / 2}] $fence_bottom]
+  set row_grid 2.16
+  set hold_bottom [snap_up $band_bottom $row_grid]
+  set fence_bottom [snap_up [expr {$hold_bottom + [ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap}] $row_grid]
+  set right_x [snap_up [expr {$centre + $gap / 2}] $link_grid]
+  set hold_left_x [expr {floor(($centre - $gap / 2 - $hold_width) / $link_grid) * $link_grid}]
+  set fence_left_x [expr {floor(($centre - $gap / 2 - $fence_width) / $link_grid) * $link_grid}]
+  place_macro -macro_name $hold_low -orientation MY -exact -location [list $hold_left_x $hold_bottom]
+  place_macro -macro_name $hold_high -orientation R0 -exact -location [list $right_x $hold_bottom]
+  place_macro -macro_name $fence_even -orientation MY -exact -location [list $fence_left_x $fence_bottom]
+  place_macro -macro_name $fence_odd -orientation R0 -exact -location [list $right_x $fence_bottom]
 
   # place link pins
   # Each lane and transmit pin of a link lies on the south edge straight under its partition pin.
