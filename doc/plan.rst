@@ -812,15 +812,19 @@ Top
 ---
 
 The top is about 2:1, planned at 410 x 205 um. The four partitions sit side by
-side on the south edge, ``u_link0`` in the west, with 12 um channels between
-them and 7 um at each end, facing their PHYs. The band of about 94 um above
+side on the south edge, ``u_link0`` in the west, with 10.8 um channels between
+them, facing their PHYs. Each stands on a 1.728 um grid in x, the least common
+multiple of the site and the M3, M5 and M7 pitches, so that its pins meet the
+top's routing tracks as they meet its own. The band of about 94 um above
 the partitions holds the top's logic.
 
 * Above each partition lies its link slice: tracker SRAM, bitmap and retire
   logic, load counter, credits, the selection of its share of the issue bus,
   outstanding-read table and the core reset stages for that partition.
 * The centre column, above the channel between partitions 1 and 2, holds the
-  fence banks, the hold queue, the splitter and the release logic.
+  fence banks, the hold queue, the splitter and the release logic. The SRAMs
+  stand in two columns 40 um apart with their pins facing the logic between
+  them.
 * The fabric and register port registers lie along the north edge over the
   centre, with the second merge level. The fabric, register, core clock,
   core reset and scan pins (about 790) are on the north edge on M5.
