@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_link routed, with its lanes on the south edge and the core ports on the north edge](runs/link-f4.png)
+![pob_link routed, run link-f4](runs/link-f4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -24,25 +24,26 @@ The partition `pob_link` is routed
 to GDS on that RTL with its views, and its whole `signoff` run passes every
 check on its own figures but setup, which misses by 0.19 ps on one endpoint
 (`so-link-3`). The top `pob_top` has been taken through global route on the
-frozen RTL; its detailed route stopped at pin access on three partition pins,
-which the floorplan now avoids, and it has no routed database, GDS or whole
-sign-off run yet. The design is **not signed off**. Every figure below names
+frozen RTL; its detailed route first stopped at pin access on three partition
+pins and then, with the partitions on the track grid, in the pin escape of a
+centre-column SRAM, which the floorplan now gives more room. The top has no
+routed database, GDS or whole sign-off run yet. The design is **not signed off**. Every figure below names
 its run, and what is open stands in [signoff/pending](signoff/pending) and at
 the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup -0.19 ps (1 endpoint), hold +5.3 ps, both modes | `so-link-3` | setup open by 0.19 ps |
-| The same at the top | -383.6 ps of setup at global route, +53.7 ps on core_clk placed | `top-r3` | open |
+| The same at the top | +18.6 ps placed; -295.2 ps at global route | `top-r4` | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
-| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 99.4 ps and 274.2 ps over SS, TT and FF | `checks-1` (`link-f1`) | met on the earlier layout |
-| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 75.5 ps and 204 ps at SS | `checks-1` (`link-f1`) | met on the earlier layout |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 510 to 569 ps after the tree, 589 to 854 ps at global route | `top-r3` | open |
+| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `checks-2` (`link-f4`) | met |
+| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.6 ps | `checks-2` (`link-f4`) | met |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 441 to 538 ps after the tree, 521 to 733 ps at global route | `top-r4` | open |
 | Clock-pin slew 60 ps (ASAP7) | passes in both modes | `so-link-3` | met in the partition |
 | Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f4` | met |
-| Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um | `top-r4` floorplan | met |
-| SLVT at most 28% of cells | 0% (LVT only) | `checks-1` | met |
+| Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um (placed) | `top-r4` | met |
+| SLVT at most 28% of cells | 0% (LVT only) at both levels | `checks-2` | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition passes 0.5%; top not run | `so-link-3` | partition met, top open |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-3` | met within 5% |
 | Top's own logic, limit 24,000 (36,000 at synthesis) | 37,834 logic cells synthesized (was 62,300) | `top-s4` | open |
@@ -90,13 +91,15 @@ and the layout steps side by side, in about 21 minutes at four threads.
 
 ## Open items
 
-- The top is not routed. On the frozen RTL its global route reads -383.6 ps
-  of setup and its clock tree spreads from 589 to 854 ps at SS on the routed
+- The top is not routed. On the frozen RTL its global route reads -295.2 ps
+  of setup and its clock tree spreads from 521 to 733 ps at SS on the routed
   estimate, against 100 ps of skew and 595 ps of insertion over the whole
-  hierarchy ([runs/top-r3.rst](runs/top-r3.rst)). Its detailed route stopped
-  at pin access on three partitions, whose placement is now aligned to the
-  vertical track pitches. Flat timing, the flat clock check, the IR-drop sum
-  and the top's scan shift simulation wait for the routed top.
+  hierarchy ([runs/top-r4.rst](runs/top-r4.rst)). Its detailed route stopped
+  first at pin access on three partitions, then in the pin escape of the even
+  fence bank; the partitions and SRAMs now stand on the track grid and the
+  centre SRAM columns 40 um apart, not yet routed. Flat timing, the flat clock
+  check, the IR-drop sum and the top's scan shift simulation wait for the
+  routed top.
 - The top's own logic is 37,834 logic cells against the size check's 36,000
   ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
   scan engines (about 13,300) and the poison marks' two 512-way reads are the
