@@ -48,8 +48,12 @@ set before [net_pins]
 # nets again moved the paths from the iss inputs into the transmit rows' gate enables (runs/so-link-4.rst).
 # The hold margin of 6 ps covers the difference that flat timing across the hierarchy shows against the
 # partition timed alone.
+# The top, which still misses setup by hundreds of ps, gets only the hold repair here: its setup
+# repair at global route ran 25 minutes without a pass (top-r2).
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+if {$design eq "pob_link"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+}
 repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 
 # legalize the new cells only
