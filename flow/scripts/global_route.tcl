@@ -34,14 +34,17 @@ report_stage "global route"
 
 # repair at global route
 # Wires are now known, so setup and hold are repaired once more on their estimate, and only the nets
-# that repair or legalization touched are routed again. Hold takes no margin here: the 3 ps of the tree
-# stage stays, and a margin leaves thousands of endpoints to a slow repair on routed estimates. The top
+# that repair or legalization touched are routed again. Setup keeps 10 ps, because sign-off's extraction
+# read 4 to 7 ps less than the flow's on the routed partition (so-link-3, so-link-4), and routing the
+# nets that the routed repair touches moves the iss input paths by as much. Hold takes no margin: the
+# 3 ps of the tree stage stays, and a margin leaves thousands of endpoints to a slow repair on routed
+# estimates. The top
 # skips this repair (POB_GRT_REPAIR=0): in top-r2 it ran 25 minutes without a pass, and the repair on the
 # routed layout takes its place.
 global_route -start_incremental
 if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
   repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 }
 detailed_placement
