@@ -51,3 +51,6 @@ link-e4,pob_link,routed repair with 10 ps margins (on link-f4),-2.9,-2.9,5.7,,0,
 so-link-4,pob_link,sign-off of link-e4 (stopped after slack),-7.2,,,,,,,,so-link-4.rst
 link-e5,pob_link,routed repair with 25 ps setup margin (on link-f4),-2.9,-2.9,5.7,,0,,,,so-link-4.rst
 top-r4,pob_top,global route (detailed route stopped at DRT-0255),-295.2,-72736.6,-141.5,0,,52147.1,56.9,52049,top-r4.rst
+link-f5,pob_link,final (setup margin at global route),15.4,0.0,5.7,0,0,5990.1,58.6,,so-link-5.rst
+so-link-5,pob_link,sign-off (FAIL on a stale pending row only),11.9,,5.6,,0,5990.1,58.6,,so-link-5.rst
+so-link-6,pob_link,sign-off (PASS),11.9,,5.6,,0,5990.1,58.6,,so-link-5.rst

@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_link routed, run link-f4](runs/link-f4.png)
+![pob_link routed, run link-f5](runs/link-f5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -21,9 +21,8 @@ The RTL is frozen at commit 4dee83c: from there on an RTL change needs a reason
 from a report, a review or a failing test. The layouts below were built from
 commit 8a073fe, which differs from it only in a check that synthesis ignores.
 The partition `pob_link` is routed
-to GDS on that RTL with its views, and its whole `signoff` run passes every
-check on its own figures but setup, which misses by 0.19 ps on one endpoint
-(`so-link-3`). The top `pob_top` has been taken through global route on the
+to GDS on that RTL with its views, and its whole `signoff` run gives
+**SIGNOFF PASS** (`so-link-6`, on the layout of `link-f5`). The top `pob_top` has been taken through global route on the
 frozen RTL; its detailed route first stopped at pin access on three partition
 pins and then, with the partitions on the track grid, in the pin escape of a
 centre-column SRAM, which the floorplan now gives more room. The top has no
@@ -33,23 +32,23 @@ the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup -0.19 ps (1 endpoint), hold +5.3 ps, both modes | `so-link-3` | setup open by 0.19 ps |
+| Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
 | The same at the top | +18.6 ps placed; -295.2 ps at global route | `top-r4` | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
-| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `checks-2` (`link-f4`) | met |
-| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.6 ps | `checks-2` (`link-f4`) | met |
+| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
+| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
 | Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 441 to 538 ps after the tree, 521 to 733 ps at global route | `top-r4` | open |
-| Clock-pin slew 60 ps (ASAP7) | passes in both modes | `so-link-3` | met in the partition |
-| Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f4` | met |
+| Clock-pin slew 60 ps (ASAP7) | passes in both modes | `so-link-6` | met in the partition |
+| Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5` | met |
 | Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um (placed) | `top-r4` | met |
 | SLVT at most 28% of cells | 0% (LVT only) at both levels | `checks-2` | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition passes 0.5%; top not run | `so-link-3` | partition met, top open |
-| About 23,000 cells per partition | 23,949 synthesized | `so-link-3` | met within 5% |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition passes 0.5%; top not run | `so-link-6` | partition met, top open |
+| About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
 | Top's own logic, limit 24,000 (36,000 at synthesis) | 37,834 logic cells synthesized (was 62,300) | `top-s4` | open |
-| DRC and LVS | partition 0 router and deck violations, LVS passes | `so-link-3` | partition met |
-| Coverage 90% of lines and branches | top 97.2% / 95.8%; partition passes | CI, `so-link-3` | met |
-| Mutants 85% | top 30 of 30; partition 26 of 30 | `top-s4`, `so-link-3` | met |
+| DRC and LVS | partition 0 router and deck violations, LVS passes | `so-link-6` | partition met |
+| Coverage 90% of lines and branches | top 97.2% / 95.8%; partition passes | CI, `so-link-6` | met |
+| Mutants 85% | top 30 of 30; partition 26 of 30 | `top-s4`, `so-link-6` | met |
 
 ## Using the repository
 
@@ -86,7 +85,7 @@ At `pob_top`, `signoff run ... --only lock,design,bench,coverage,mutants`
 passes with 97.2% of lines and 95.8% of branches covered and 30 of 30 mutants
 caught ([runs/top-s4.rst](runs/top-s4.rst)). At `pob_link` the whole run
 passes the bench, coverage, gate-level runs from random starts and 26 of 30
-mutants ([runs/so-link-3.rst](runs/so-link-3.rst)). CI runs the two benches
+mutants ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches
 and the layout steps side by side, in about 21 minutes at four threads.
 
 ## Open items
@@ -104,9 +103,6 @@ and the layout steps side by side, in about 21 minutes at four threads.
   ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
   scan engines (about 13,300) and the poison marks' two 512-way reads are the
   largest remaining parts.
-- The partition misses setup by 0.19 ps on one endpoint
-  ([runs/so-link-3.rst](runs/so-link-3.rst)); the routed repair now keeps a
-  larger margin.
 - `make signoff` has not been run end to end; each level's flow and sign-off
   have been run stage by stage.
 - Parity error bits 14 and 15 are not exercised by the bench.
