@@ -22,23 +22,22 @@ from a report, a review or a failing test. The layouts below were built from
 commit 8a073fe, which differs from it only in a check that synthesis ignores.
 The partition `pob_link` is routed
 to GDS on that RTL with its views, and its whole `signoff` run gives
-**SIGNOFF PASS** (`so-link-6`, on the layout of `link-f5`). The top `pob_top` has been taken through global route on the
-frozen RTL; its detailed route first stopped at pin access on three partition
-pins and then, with the partitions on the track grid, in the pin escape of a
-centre-column SRAM, which the floorplan now gives more room. The top has no
-routed database, GDS or whole sign-off run yet. The design is **not signed off**. Every figure below names
+**SIGNOFF PASS** (`so-link-6`, on the layout of `link-f5`). The top `pob_top` routes with no violation on the frozen RTL
+(`top-r5`), once its partitions and SRAMs stand on the track grid, but its
+timing and clock spread are far from the specification, and it has no final
+database, GDS or whole sign-off run yet. The design is **not signed off**. Every figure below names
 its run, and what is open stands in [signoff/pending](signoff/pending) and at
 the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
-| The same at the top | +18.6 ps placed; -295.2 ps at global route | `top-r4` | open |
+| The same at the top | +5.0 ps placed; -415.5 ps setup and -402.8 ps hold routed | `top-r5` | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
 | Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 441 to 538 ps after the tree, 521 to 733 ps at global route | `top-r4` | open |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | top registers 475 to 606 ps after the tree, 575 to 747 ps at global route | `top-r5` | open |
 | Clock-pin slew 60 ps (ASAP7) | passes in both modes | `so-link-6` | met in the partition |
 | Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5` | met |
 | Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um (placed) | `top-r4` | met |
@@ -90,15 +89,12 @@ and the layout steps side by side, in about 21 minutes at four threads.
 
 ## Open items
 
-- The top is not routed. On the frozen RTL its global route reads -295.2 ps
-  of setup and its clock tree spreads from 521 to 733 ps at SS on the routed
-  estimate, against 100 ps of skew and 595 ps of insertion over the whole
-  hierarchy ([runs/top-r4.rst](runs/top-r4.rst)). Its detailed route stopped
-  first at pin access on three partitions, then in the pin escape of the even
-  fence bank; the partitions and SRAMs now stand on the track grid and the
-  centre SRAM columns 40 um apart, not yet routed. Flat timing, the flat clock
-  check, the IR-drop sum and the top's scan shift simulation wait for the
-  routed top.
+- The top routes with no violation ([runs/top-r5.rst](runs/top-r5.rst)), but
+  reads -415.5 ps of setup and -402.8 ps of hold after routing, and its clock
+  spreads from 575 to 747 ps at SS on the routed estimate, against 100 ps of
+  skew and 595 ps of insertion over the whole hierarchy. It has no final
+  database, GDS or whole sign-off run yet, so flat timing, the flat clock
+  check, the IR-drop sum and the top's scan shift simulation have not run.
 - The top's own logic is 37,834 logic cells against the size check's 36,000
   ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
   scan engines (about 13,300) and the poison marks' two 512-way reads are the
