@@ -29,9 +29,16 @@ further than in ``top-r4``::
     core_clk   ss       6706     574.6     629.8     746.6     172.0     global route, balanced
 
 The routed repair (hold only at the top) found 1,635 hold misses and inserted
-27 buffers before its limits, then routed 9,014 nets again. That stage, the
-final stage, the GDS and a whole sign-off run of the top had not ended when
-this record was written.
+27 buffers before its limits, then routed 9,014 nets again. Its detailed route
+went from 10,357 violations to 1,212 and then stopped the session in its third
+pass::
+
+    [ERROR DRT-1231] Pin u_order.u_fence.update_word\[23\]$_DFF_P_/SE does not have access point
+
+The stage's retry, which drops such a net's wire and routes again, was not
+reached: the error ended the OpenROAD session itself rather than returning to
+the script. So the top has no final database, GDS or sign-off run from this
+run; ``routed.odb`` (0 violations, before the repair) is its latest layout.
 
 Next
 ----

@@ -92,8 +92,9 @@ and the layout steps side by side, in about 21 minutes at four threads.
 - The top routes with no violation ([runs/top-r5.rst](runs/top-r5.rst)), but
   reads -415.5 ps of setup and -402.8 ps of hold after routing, and its clock
   spreads from 575 to 747 ps at SS on the routed estimate, against 100 ps of
-  skew and 595 ps of insertion over the whole hierarchy. It has no final
-  database, GDS or whole sign-off run yet, so flat timing, the flat clock
+  skew and 595 ps of insertion over the whole hierarchy. Its routed repair
+  stopped at DRT-1231 in the router, so it has no final database, GDS or whole
+  sign-off run yet, so flat timing, the flat clock
   check, the IR-drop sum and the top's scan shift simulation have not run.
 - The top's own logic is 37,834 logic cells against the size check's 36,000
   ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
