@@ -124,7 +124,7 @@ word positions apart.
 A check was tried in ``errors``. It fixed the marker spacing of one link's
 partner, held that link's earliest lane in reset for 200 lane cycles, enabled
 the link during the reset, and then sent four writes over it. The spacing was
-picked from the lead of the earliest lane alone, and came out at 8 words on
+picked from how far the earliest lane ran ahead alone, and came out at 8 words on
 link 1 (lanes at 3.90, 3.10, 5.50 and 3.48 ns). Both the mutant and the RTL
 failed::
 

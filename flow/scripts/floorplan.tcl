@@ -51,6 +51,10 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
 # read the netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_list {
@@ -183,10 +187,9 @@ if {$design eq "pob_link"} {
   set link_grid 1.728
   set margin $link_grid
   set margin_y 1.08
-  set link_left $margin
-  set link_pitch [expr {floor(($link_width + 12.0) / $link_grid) * $link_grid}]
+  set link_pitch [snap_down [expr {$link_width + 12.0}] $link_grid]
   set channel [expr {$link_pitch - $link_width}]
-  set core_width [snap_up [expr {$link_left - $margin + 4 * $link_width + 3 * $channel}] $site_width]
+  set core_width [snap_up [expr {4 * $link_width + 3 * $channel}] $site_width]
 
   # draw the outline
   # The band above the partitions holds the centre SRAM stack, hold queue under fence bank, with a
@@ -210,10 +213,10 @@ if {$design eq "pob_link"} {
   # place partitions
   # Partitions sit flush with the core's south edge, at most 12 um apart, and are never mirrored.
   for {set link 0} {$link < 4} {incr link} {
-    set x [expr {$link_left + $link * $link_pitch}]
+    set x [expr {$margin + $link * $link_pitch}]
     place_macro -macro_name u_link$link -location [list $x $margin_y] -orientation R0 -exact
   }
-  puts [format "partitions: %.3f um apart from x = %.3f um, channels %.3f um" $link_pitch $link_left $channel]
+  puts [format "partitions: %.3f um apart from x = %.3f um, channels %.3f um" $link_pitch $margin $channel]
   set band_bottom [expr {$margin_y + $link_height + $channel}]
 
   # place trackers
@@ -225,7 +228,7 @@ if {$design eq "pob_link"} {
   set sram_width [ord::dbu_to_microns [[$db findMaster fakeram7_256x32] getWidth]]
   for {set link 0} {$link < 4} {incr link} {
     set tracker [lindex $trackers $link]
-    set left [expr {$link_left + $link * $link_pitch}]
+    set left [expr {$margin + $link * $link_pitch}]
     if {$link < 2} {
       place_macro -macro_name $tracker -location [list [expr {$left + 4.0}] $band_bottom] -orientation MY -exact
     } else {
@@ -258,8 +261,8 @@ if {$design eq "pob_link"} {
   set hold_bottom [snap_up $band_bottom $row_grid]
   set fence_bottom [snap_up [expr {$hold_bottom + [ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap}] $row_grid]
   set right_x [snap_up [expr {$centre + $gap / 2}] $link_grid]
-  set hold_left_x [expr {floor(($centre - $gap / 2 - $hold_width) / $link_grid) * $link_grid}]
-  set fence_left_x [expr {floor(($centre - $gap / 2 - $fence_width) / $link_grid) * $link_grid}]
+  set hold_left_x [snap_down [expr {$centre - $gap / 2 - $hold_width}] $link_grid]
+  set fence_left_x [snap_down [expr {$centre - $gap / 2 - $fence_width}] $link_grid]
   place_macro -macro_name $hold_low -orientation MY -exact -location [list $hold_left_x $hold_bottom]
   place_macro -macro_name $hold_high -orientation R0 -exact -location [list $right_x $hold_bottom]
   place_macro -macro_name $fence_even -orientation MY -exact -location [list $fence_left_x $fence_bottom]

@@ -38,9 +38,8 @@ report_stage "global route"
 # read 4 to 7 ps less than the flow's on the routed partition (so-link-3, so-link-4), and routing the
 # nets that the routed repair touches moves the iss input paths by as much. Hold takes no margin: the
 # 3 ps of the tree stage stays, and a margin leaves thousands of endpoints to a slow repair on routed
-# estimates. The top
-# skips this repair (POB_GRT_REPAIR=0): in top-r2 it ran 25 minutes without a pass, and the repair on the
-# routed layout takes its place.
+# estimates. The top skips this repair (POB_GRT_REPAIR=0): in top-r2 it ran 25 minutes without a pass,
+# and the repair on the routed layout takes its place.
 global_route -start_incremental
 if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
