@@ -9,6 +9,8 @@ deskew fix (commit 07b7c2e), from synthesis to GDS and views in
 layout=build/pob_link -j 6 --out build/so_link2`` on it, every check, both
 modes and every corner (26 min).
 
+.. image:: link-f3.png
+
 The verdict::
 
     SIGNOFF FAIL pob_link (not signed off): 18 passed; failed: power, ir, slack, electrical, sdc; open: mutants, gatesim, clocks, record
