@@ -5,6 +5,13 @@ source [file join [file dirname [info script]] reports.tcl]
 
 # The stage keeps the test pins free, as the flow's other stages do, so that the scan inputs and the
 # chains are repaired against scan_clk in the same pass as the functional paths.
+# The top holds them as in the functional mode. With them free, scan_clk also clocks the register port's
+# tree against the core tree, which is 260 ps later, and the repair spent 4,977 buffers on those capture
+# paths (top-r5), which neither mode of sign-off times. The top's chains got their hold buffers against
+# the built tree in the shift-mode stage.
+if {$::env(POB_DESIGN) eq "pob_top"} {
+  set ::env(POB_TEST_PINS) held
+}
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_constraints
@@ -57,21 +64,24 @@ if {$design eq "pob_link"} {
 repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 
 # legalize the new cells only
-# Cells that neither came nor changed are locked, so that their wires stay valid.
+# Cells that neither came nor changed are locked, so that their wires stay valid. The tree's buffers
+# stand FIRM rather than PLACED, and left free in top-r5 the legalizer moved 4,977 of them by about a
+# micron, so that 9,014 nets had to be routed again; each keeps its own status after the legalization.
 set locked [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM} && [dict exists $masters $name] &&
       [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $inst $status
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
 }
-puts "route hold: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] held in place"
+puts "route hold: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [expr {[llength $locked] / 2}] held in place"
 
 # drop stale wires
 set after [net_pins]
@@ -86,6 +96,52 @@ dict for {name pins} $after {
   }
 }
 puts "route hold: $stale nets to route again"
+
+# drop the wires of the new cells' neighbours
+# A cell set beside a routed one can take the last access point of that cell's pins, and the router
+# then stops on a net that nobody touched (DRT-1231), which in top-r5 ended the session itself before
+# any retry. So every net on a cell within a micron of a new or resized cell in its row is routed again.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [ord::microns_to_dbu 1.0]
+set added [dict create]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  dict incr added [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+      }
+    }
+  }
+}
+puts "route hold: new or resized cells by master: $added"
+puts "route hold: $neighbours neighbouring nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
 
 # route again
