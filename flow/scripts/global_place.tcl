@@ -31,13 +31,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # place globally
-# The top's logic clumped around the centre column at a density of 0.62: its global route needed 17 extra
-# iterations to clear overflow and came out 1.7 times the placed wire length, with clock and data nets
-# detoured. The top therefore spreads its cells at 0.52 and lets congestion inflate them.
+# The top's own cells fill about 15% of the band above the partitions. At a density of 0.62 they clumped
+# around the centre column and global route needed 17 extra iterations; at 0.52 it still needed 13, and
+# broadcast nets to the four partitions came out 2.4 times their half-perimeter, with setup 400 ps worse
+# than placed (top-r5). The top therefore spreads its cells at 0.30 and lets congestion inflate them.
 if {$design eq "pob_link"} {
   set placement_args [list -density 0.68]
 } else {
-  set placement_args [list -density 0.52 -routability_driven]
+  set placement_args [list -density 0.30 -routability_driven]
 }
 utl::teeStringBegin
 global_placement -timing_driven {*}$placement_args -pad_left 1 -pad_right 1
