@@ -19,8 +19,15 @@ set reports $build/reports
 # at the top. The platform's adjustment of 0.25 keeps a quarter of every layer for detailed routing.
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The top's long nets went to M2 to M4 and lost up to 110 ps in the wire (top-r6). Resistance-aware
+# layer assignment, with the worst tenth of the nets routed first, took its setup at global route
+# from -243.1 to -59.7 ps. The partition keeps the stock assignment that its sign-off run was built with.
+set route_args [list]
+if {$design eq "pob_top"} {
+  set route_args [list -resistance_aware -critical_nets_percentage 10]
+}
 utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args
 set messages [utl::teeStringEnd]
 set overflow 0
 foreach line [split $messages "\n"] {
