@@ -55,6 +55,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
 
+# lockup latches of the chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain passes from one clock tree to the next through a low-transparent latch on the tree it leaves, which gives the next tree half a scan period of hold margin"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["fab_req_hdr[102]", "fab_req_hdr[103]", "fab_req_hdr[104]", "fab_req_hdr[105]", "fab_req_hdr[106]", "fab_req_hdr[107]", "fab_req_hdr[108]", "fab_req_hdr[109]", "fab_req_hdr[110]", "fab_req_hdr[111]", "fab_req_hdr[112]", "fab_req_hdr[113]", "fab_req_hdr[114]", "fab_req_hdr[115]", "fab_req_hdr[116]", "fab_req_hdr[117]", "fab_req_hdr[118]", "fab_req_hdr[119]", "fab_req_hdr[120]", "fab_req_hdr[121]", "fab_req_hdr[122]", "fab_req_hdr[123]", "fab_req_hdr[124]", "fab_req_hdr[125]", "fab_req_hdr[126]", "fab_req_hdr[127]"]
+reason = "header bits [127:102] are reserved, 0 and ignored by the bridge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 16 (ERROR_STATUS), so write data bits [31:17] are ignored"
+
 # port budgets
 # core_rst comes from the die's reset controller across the die and gets the fabric ports' 590 ps
 [[timing.port]]
