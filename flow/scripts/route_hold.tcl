@@ -5,13 +5,6 @@ source [file join [file dirname [info script]] reports.tcl]
 
 # The stage keeps the test pins free, as the flow's other stages do, so that the scan inputs and the
 # chains are repaired against scan_clk in the same pass as the functional paths.
-# The top holds them as in the functional mode. With them free, scan_clk also clocks the register port's
-# tree against the core tree, which is 260 ps later, and the repair spent 4,977 buffers on those capture
-# paths (top-r5), which neither mode of sign-off times. The top's chains got their hold buffers against
-# the built tree in the shift-mode stage.
-if {$::env(POB_DESIGN) eq "pob_top"} {
-  set ::env(POB_TEST_PINS) held
-}
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_constraints
@@ -57,9 +50,13 @@ set before [net_pins]
 # partition timed alone.
 # The top, which still misses setup by hundreds of ps, gets only the hold repair here: its setup
 # repair at global route ran 25 minutes without a pass (top-r2).
+# The top, whose repair at global route is left out, gets its slew and load repair here: without it
+# 1,471 pins broke the slew limit and 62 the load limit in sign-off (so-top-1).
 global_route -start_incremental
 if {$design eq "pob_link"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+} else {
+  repair_design -slew_margin 5 -cap_margin 5
 }
 repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 
