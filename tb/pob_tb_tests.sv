@@ -29,6 +29,14 @@ module pob_tb_tests (
   // end-to-end release latency may grow by this much when one completion frees a long run
   localparam real RELEASE_SLACK_NS = 12.0;
 
+  // A run of held requests freed together leaves at one per two core cycles, because an entry's
+  // passed bits come back two cycles after it reaches the next register. The slack covers the
+  // transmit crossings of two links, whose latencies can differ by three transmit cycles.
+  localparam int BURST_READS = 16;
+  localparam int BURST_CYCLES = 2;
+  localparam real TX_PERIOD_NS = 2.0;
+  localparam real BURST_SLACK_NS = 6.0;
+
   // LINK_LATENCY counts the issue port, the transmit FIFO and the receive path on top of the time
   // between the header at the partner and the completion leaving it, about 25 core cycles
   localparam real LATENCY_PIPELINE_CYCLES = 40.0;
@@ -1259,6 +1267,11 @@ module pob_tb_tests (
     real single;
     real delay;
     real start;
+    real first_seen;
+    real last_seen;
+    real expected;
+    real link_free [LINKS];
+    string links;
 
     // release headers between the beats of writes on the same link
     bring_up(4'b0001);
@@ -1355,6 +1368,54 @@ module pob_tb_tests (
       fail("flag of another stream waited for a flag completion");
     end
     for (int n = 0; n < LINKS; n++) flag_latency_extra_ns[n] = 0.0;
+    settle();
+
+    // A run of reads freed by one write completion. An older 8-beat write on link 0 is held, so that
+    // link 0 keeps an incomplete tag and the reads' fence on link 0 lies outside [R, I).
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    push(0, 300, 7);
+    push(0, 90, 0);
+    for (int i = 0; i < BURST_READS; i++) push(2, 90, 0);
+    take_serials(BURST_READS + 2, serials);
+    wait_seen(serials[0], 3000.0);
+    wait_seen(serials[1], 3000.0);
+    if (requests[serials[0]].seen_link != 0 || requests[serials[1]].seen_link == 0) begin
+      fail("setup: the 8-beat write did not go to link 0 alone");
+    end
+    hold_tag[0] = requests[serials[0]].tag;
+    hold_tag_valid[0] = 1;
+    while (!requests.exists(serials[BURST_READS + 1])) @(posedge core_clk);
+    wait_ns(200.0);
+    if (is_seen(serials[2])) fail("setup: a read left before its write completed");
+    release_holds();
+    for (int i = 2; i < BURST_READS + 2; i++) wait_seen(serials[i], 3000.0);
+
+    // Model the transmit pins: the reads leave the hold queue in their order, one per two core
+    // cycles, and each link sends one header per transmit cycle.
+    first_seen = requests[serials[2]].seen_ns;
+    last_seen = first_seen;
+    expected = first_seen;
+    link_free = '{default: 0.0};
+    links = "";
+    for (int i = 2; i < BURST_READS + 2; i++) begin
+      int link;
+      real due;
+      link = requests[serials[i]].seen_link;
+      due = first_seen + (i - 2) * BURST_CYCLES * core_period_ns;
+      if (due < link_free[link]) due = link_free[link];
+      link_free[link] = due + TX_PERIOD_NS;
+      if (due > expected) expected = due;
+      if (requests[serials[i]].seen_ns > last_seen) last_seen = requests[serials[i]].seen_ns;
+      links = {links, $sformatf("%0d", link)};
+    end
+    note($sformatf("%0d reads freed by one completion, on links %s", BURST_READS, links));
+    note($sformatf("first read %0.1f ns after the completion, last %0.1f ns after the first, model %0.1f ns",
+                   first_seen - requests[serials[1]].performed_ns, last_seen - first_seen, expected - first_seen));
+    if (last_seen > expected + BURST_SLACK_NS) begin
+      fail($sformatf("%0d freed reads took %0.1f ns to reach the links, %0.1f ns at one per %0d core cycles",
+                     BURST_READS, last_seen - first_seen, expected - first_seen, BURST_CYCLES));
+    end
+    hold_tag_valid[0] = 0;
     settle_and_check(0);
     check_idle(4'hF);
   endtask
