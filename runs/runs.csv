@@ -55,3 +55,4 @@ link-f5,pob_link,final (setup margin at global route),15.4,0.0,5.7,0,0,5990.1,58
 so-link-5,pob_link,sign-off (FAIL on a stale pending row only),11.9,,5.6,,0,5990.1,58.6,,so-link-5.rst
 so-link-6,pob_link,sign-off (PASS),11.9,,5.6,,0,5990.1,58.6,,so-link-5.rst
 top-r5,pob_top,detailed route (0 violations; routed repair stopped at DRT-1231),-415.5,-101090.6,-402.8,0,0,52134.3,56.9,51912,top-r5.rst
+bench-m4,pob_top,bench mutants of the top,,,,,,,,,bench-m4.rst
