@@ -108,9 +108,18 @@ so the mutant is equivalent. The tool's proof did not finish in its time,
 which leaves it a survivor. No test can catch it.
 
 The wider reading, with the whole ``if (accept)`` of RD_BODY taken (a beat
-the merge refuses would return its credit, advance the count and free the
-entry), changes the response itself. It is not the mutant that the tool
-drew, and a bench build of it did not finish in time to be run.
+that the merge refuses returns its credit, advances the count and frees the
+entry), was built as well. The existing bench catches it in its first
+multi-beat response, because the port register refuses the beat that
+follows each one taken::
+
+    MUTANT on in pob_tb.dut.u_slice0.u_reads
+    2740.6 ns ERROR response beat with tag 82 inside the response of read #86 of stream 53    (reads)
+    1137.4 ns ERROR last on beat 2 of 3 in the response of read #22 of stream 12 (status 0)    (ordering)
+
+``errors`` and ``link_abort`` fail the same way. The survivor is therefore
+the narrower change in the logic of ``discard_rest_next`` alone, as the tool
+line says.
 
 
 Register read capture (mutant 99)
