@@ -200,6 +200,7 @@ the RTL in 37.8 s together, with ``release_mix`` at 3.5 s. No run was added.
 The "after" survivors are a judgement: the tool's own draw (``signoff run
 signoff/pob_top.toml --only mutants``) was not run on this commit. Not
 checked here: other seeds, the new step on the netlists, and a bench run on
-copies with mutants 99 and 103, whose verdicts rest on the reasoning above.
+copies with mutants 96 (as drawn), 99 and 103, whose verdicts rest on the
+reasoning above.
 Each bench build took about 13.5 minutes on the loaded machine, which limited
 the number of builds.
