@@ -56,3 +56,5 @@ so-link-5,pob_link,sign-off (FAIL on a stale pending row only),11.9,,5.6,,0,5990
 so-link-6,pob_link,sign-off (PASS),11.9,,5.6,,0,5990.1,58.6,,so-link-5.rst
 top-r5,pob_top,detailed route (0 violations; routed repair stopped at DRT-1231),-415.5,-101090.6,-402.8,0,0,52134.3,56.9,51912,top-r5.rst
 bench-m4,pob_top,bench mutants of the top,,,,,,,,,bench-m4.rst
+top-r6,pob_top,final (density 0.30; routed repair 0 violations),-247.8,-72005.8,-31.9,0,0,53080.6,57.9,62769,top-r6.rst
+so-top-1,pob_top,sign-off of top-r5's layout (FAIL: structure slack clocks electrical record),-437.9,,-347.1,,0,53025.4,57.9,53742,so-top-1.rst
