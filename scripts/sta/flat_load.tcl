@@ -62,11 +62,45 @@ proc load_flat {corner} {
   }
   header "parasitics: $top_spef, and $link_spef for each of $instances"
 
-  set annotation [capture { report_parasitic_annotation }]
+  # count unannotated drivers
+  # A driver whose net has no load (an unread input port, a clock tree's dummy load, an unused output)
+  # has no net in either SPEF, so only drivers with a load count against the layouts.
+  set annotation [capture { report_parasitic_annotation -report_unannotated }]
   if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] &&
       [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    judge_max "unannotated drivers" $unannotated 0 "" "report_parasitic_annotation"
-    judge_max "partially unannotated drivers" $partial 0 "" "report_parasitic_annotation"
+    set listed 0
+    set loaded [list]
+    foreach line [split $annotation "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
+        continue
+      }
+      incr listed
+      if {![llength $net]} {
+        continue
+      }
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      if {$loads > 0} {
+        lappend loaded $name
+      }
+    }
+    if {$listed < $unannotated + $partial} {
+      fail_row "unannotated drivers" "report_parasitic_annotation counted [expr {$unannotated + $partial}] drivers but listed $listed"
+    } else {
+      set first [expr {[llength $loaded] ? "first: [lindex $loaded 0]" : "report_parasitic_annotation"}]
+      judge_max "unannotated drivers with a load" [llength $loaded] 0 "" $first
+      info_row "unannotated drivers without a load" [expr {$unannotated - [llength $loaded]}] "no net to annotate"
+      judge_max "partially unannotated drivers" $partial 0 "" "report_parasitic_annotation"
+    }
   } else {
     fail_row "unannotated drivers" "report_parasitic_annotation gave no count"
   }
