@@ -80,12 +80,17 @@ partners with out-of-order completion, lane skew up to 6 ns, alignment markers
 checks order at the consumer. On the frozen RTL all eleven runs pass (about
 35 s together), `reset_min` passes at 48 extra seeds, and every run passes from
 a random register start at seeds 1 to 3 ([runs/bench-r1.rst](runs/bench-r1.rst)).
-At `pob_top`, `signoff run ... --only lock,design,bench,coverage,mutants`
-passes with 97.2% of lines and 95.8% of branches covered and 30 of 30 mutants
-caught ([runs/top-s4.rst](runs/top-s4.rst)). At `pob_link` the whole run
-passes the bench, coverage, gate-level runs from random starts and 26 of 30
-mutants ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches
-and the layout steps side by side, in about 21 minutes at four threads.
+At `pob_top` the whole run (`so-top-2`) passes the bench, gate-level runs
+from random starts, 98.4% of lines and 97.2% of branches covered, and 29 of 30
+mutants with 17 of 20 in control logic ([runs/so-top-2.rst](runs/so-top-2.rst)).
+Of the four survivors, 25 is now caught by `release_mix` and the others are
+judged equivalent or not visible at the ports
+([runs/bench-m4.rst](runs/bench-m4.rst)); the bench's eleven runs take about
+38 s together. At `pob_link` the whole run passes the bench, coverage,
+gate-level runs from random starts and 26 of 30 mutants
+([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
+layout steps side by side, in about 25 minutes at four threads (dry run on
+7840f0d).
 
 ## Open items
 
