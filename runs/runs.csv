@@ -59,5 +59,6 @@ bench-m4,pob_top,bench mutants of the top,,,,,,,,,bench-m4.rst
 top-r6,pob_top,final (density 0.30; routed repair 0 violations),-247.8,-72005.8,-31.9,0,0,53080.6,57.9,62769,top-r6.rst
 so-top-1,pob_top,sign-off of top-r5's layout (FAIL: structure slack clocks electrical record),-437.9,,-347.1,,0,53025.4,57.9,53742,so-top-1.rst
 top-r7,pob_top,global route (resistance-aware; detailed route killed for memory),-75.6,-3093.2,-12.4,0,,,,,top-r7.rst
+top-r7,pob_top,detailed route again (0 violations; routed repair stopped at RSZ-0060),-79.8,-4384.0,-349.0,0,0,,,,top-r7.rst
 so-top-2,pob_top,sign-off of top-r6's layout (FAIL: slack clocks electrical record),-247.8,,-393.9,,0,53080.6,57.9,54085,so-top-2.rst
 checks-3,both,flat timing and clock (FAIL); IR sum scan shift layers SLVT (PASS),-247.8,,-394.1,,,,,,checks-3.rst

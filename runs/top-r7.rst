@@ -49,11 +49,28 @@ flat clock check before the next run keeps it.
 What stopped
 ------------
 
-Detailed routing of this run was ended by the kernel's out-of-memory killer
-at 80% of its second pass (5,435 violations, 10.6 GB), while two sign-off runs
-and a scan simulation shared the machine::
+The first detailed route of this run was ended by the kernel's out-of-memory
+killer at 80% of its second pass (5,435 violations, 10.6 GB), while two
+sign-off runs and a scan simulation shared the machine::
 
     Out of memory: Killed process 6458 (openroad.bin) total-vm:11433936kB, anon-rss:10988600kB
 
-So ``top-r7`` has no routed figures. Its global-route database
-(``build/t7/pob_top/grouted.odb``) is where the next top run starts.
+Started again from ``grouted.odb`` with nothing else running, at eight
+threads, it routed to 0 violations, and the flow's extraction read::
+
+    routed, extracted: setup WNS -79.8 ps, TNS -4384.0 ps, worst hold -349.0 ps
+
+against -250.7 ps and -70.1 ns in ``top-r6``. The hold figure is the shift-mode
+D paths from the register port's tree to the core tree, with the test pins
+free. The routed repair (commit 99f5ed9) then inserted 118 buffers for slew
+and load and 1,163 hold buffers, and stopped the session at the buffer limit
+of its hold repair with 312 ps still missing::
+
+    final |       0 |    1163 |            0 |    +0.2% | -312.202 | -9425.602 | u_regs.access_addr[14]$_DFF_P_/D
+    [ERROR RSZ-0060] Max buffer count reached.
+
+So ``top-r7`` has a routed database (``build/t7/pob_top/routed.odb``) but no
+final database, GDS or sign-off run. Those shift-mode paths need about 14
+buffers each to gain 312 ps, so the next step is to balance the register
+port's tree against the core tree under scan_clk rather than to fill the gap
+with hold buffers.

@@ -32,7 +32,7 @@ in [signoff/pending](signoff/pending) and at the end of this page.
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
-| The same at the top | -247.8 ps setup and -31.9 ps hold (func, SS), -394 ps hold in shift on 41 D paths; -59.7 ps at global route with resistance-aware layers (`top-r7`, not yet routed) | `so-top-2`, flat timing | open |
+| The same at the top | -247.8 ps setup and -31.9 ps hold (func, SS), -394 ps hold in shift on 41 D paths; -79.8 ps routed with resistance-aware layers (`top-r7`, flow extraction, no final database yet) | `so-top-2`, flat timing | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
@@ -100,11 +100,10 @@ layout steps side by side, in about 25 minutes at four threads (dry run on
   shift-mode hold misses of up to 394 ps on the D paths from the register
   port's tree to the core tree, and a core clock with 193.3 ps of skew and 717.3 ps of insertion over the whole
   hierarchy. Its long nets were routed on M2 to M4, many with long detours.
-  Resistance-aware layer assignment took setup at global route to -59.7 ps
-  ([runs/top-r7.rst](runs/top-r7.rst)), but that run's detailed route was
-  ended by the out-of-memory killer, so it has no routed figures yet. The
-  routed repair now frees the test pins and repairs slews at the top, which no
-  layout has been through yet.
+  Resistance-aware layer assignment took setup to -59.7 ps at global route
+  and -79.8 ps routed ([runs/top-r7.rst](runs/top-r7.rst)), but that run's
+  routed repair stopped at its buffer limit (RSZ-0060) on the shift-mode hold
+  paths, so it has no final database yet.
 - The top's own logic is 37,908 logic cells against the size check's 36,000
   ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
   scan engines (about 13,300) and the poison marks' two 512-way reads are the
