@@ -48,10 +48,9 @@ set before [net_pins]
 # nets again moved the paths from the iss inputs into the transmit rows' gate enables (runs/so-link-4.rst).
 # The hold margin of 6 ps covers the difference that flat timing across the hierarchy shows against the
 # partition timed alone.
-# The top, which still misses setup by hundreds of ps, gets only the hold repair here: its setup
-# repair at global route ran 25 minutes without a pass (top-r2).
-# The top, whose repair at global route is left out, gets its slew and load repair here: without it
-# 1,471 pins broke the slew limit and 62 the load limit in sign-off (so-top-1).
+# The top gets no setup repair here, since its setup repair at global route ran 25 minutes without a
+# pass (top-r2). It gets its only slew and load repair after the tree here instead: without it 1,471
+# pins broke the slew limit and 62 the load limit in sign-off (so-top-1).
 global_route -start_incremental
 if {$design eq "pob_link"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4

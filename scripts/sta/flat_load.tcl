@@ -70,9 +70,16 @@ proc load_flat {corner} {
       [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     set listed 0
     set loaded [list]
+    set section ""
     foreach line [split $annotation "\n"] {
       set name [string trim $line]
-      if {$name eq "" || [string match "Found *" $name]} {
+      if {[string match "Found * partially unannotated drivers*" $name]} {
+        set section partial
+        continue
+      } elseif {[string match "Found * unannotated drivers*" $name]} {
+        set section unannotated
+        continue
+      } elseif {$name eq ""} {
         continue
       }
       set pin [get_pins -quiet $name]
@@ -89,7 +96,7 @@ proc load_flat {corner} {
       }
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-      if {$loads > 0} {
+      if {$loads > 0 && $section eq "unannotated"} {
         lappend loaded $name
       }
     }
