@@ -18,8 +18,11 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The RTL is frozen at commit 4dee83c: from there on an RTL change needs a reason
-from a report, a review or a failing test. The layouts below were built from
+from a report, a review or a failing test. The layouts below were synthesized from
 commit 8a073fe, which differs from it only in a check that synthesis ignores.
+The top's layouts were built with the flow of commit 4ae0b09 plus its density
+change (f9b4f43, `top-r6`) and with that of commit 99f5ed9 (`top-r7`); the
+project's checks on them ran at commit 7840f0d.
 The partition `pob_link` is routed
 to GDS on that RTL with its views, and its whole `signoff` run gives
 **SIGNOFF PASS** (`so-link-6`, on the layout of `link-f5`). The top `pob_top`
