@@ -4,7 +4,9 @@ Top global route with resistance-aware layers
 Run ``top-r7`` took the tree database of ``top-r6`` (``build/t6``, copied to
 ``build/t7``) through global route again, with resistance-aware layer
 assignment and the worst tenth of the nets routed first, at seven threads.
-It was judged at global route.
+It was judged at global route. Its placement is that of ``top-r6`` (picture in
+runs/top-r6.png); it has no final layout picture, since it has no final
+database.
 
 Cause
 -----
