@@ -73,7 +73,7 @@ $(eval $(call flow_stage,$(FLOW_LINK_DIR),global,pdn,global_place,FLOW_LINK_STAG
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),stitched,global,scan_stitch,FLOW_LINK_STAGE,flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),placed,stitched,place,FLOW_LINK_STAGE,$(LINK_SDC)))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),cts,placed,cts,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl))
-$(eval $(call flow_stage,$(FLOW_LINK_DIR),hold,cts,shift_hold,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),hold,cts,shift_hold,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),grouted,hold,global_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),routed,grouted,detail_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),eco,routed,route_hold,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl $(FLOW_LINK_DIR)/routed.spef))

@@ -86,13 +86,58 @@ foreach inst [$block getInsts] {
 }
 puts [format "balance: free registers at %.1f ps" $target]
 
+set margin [expr {[info exists ::balance_margin] ? $::balance_margin : 20.0}]
+set parasitics [expr {[info exists ::balance_parasitics] ? $::balance_parasitics : "placement"}]
+
+# hoist the late branches
+# A gate whose registers come more than 30 ps after the free registers takes its clock from one level
+# further up the tree, which saves it a buffer and its wire. A buffer left without a load is removed.
+set hoisted 0
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  dict for {name values} $arrivals {
+    if {$name eq "free" || [mean $values] <= $target + 30.0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set input [$inst findITerm CLK]
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  incr hoisted $moved
+  detailed_placement
+  estimate_parasitics -$parasitics
+  set arrivals [branch_arrivals]
+  set target [mean [dict get $arrivals free]]
+}
+puts "balance: $hoisted late branches hoisted"
+
 # delay the early branches
 # A round puts as many buffers ahead of each branch as its lag beyond the margin needs, at the delay
 # that one buffer gave in the round before, rounded up. After the tree the margin is 35 ps and rounds
 # repeat on placement estimates, because branches moved by up to 250 ps once routed; at global route
 # one round on the routed estimate brings them to within 15 ps of the target.
-set margin [expr {[info exists ::balance_margin] ? $::balance_margin : 20.0}]
-set parasitics [expr {[info exists ::balance_parasitics] ? $::balance_parasitics : "placement"}]
 set rounds [expr {$parasitics eq "placement" ? 4 : 1}]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
 set buffer_delay 25.0

@@ -28,11 +28,33 @@ set tree_args [list]
 if {$design eq "pob_top"} {
   set tree_args [list -macro_clustering_size 8 -macro_clustering_max_diameter 60 -distance_between_buffers 60]
 }
+# take the partitions and SRAMs off the core tree
+# The builder put them on a macro tree and balanced the top's registers to the partitions' own insertion
+# with chains of up to 18 delay buffers, which left the top's registers at 550 to 674 ps and clocked two
+# SRAMs 180 ps apart (so-top-2). They join the built tree in macro_clocks.tcl instead.
+set held_pins [list]
+if {$design eq "pob_top"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk core_clk}} {
+        lappend held_pins $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -balance_levels -apply_ndr none -repair_clock_nets {*}$tree_args
 report_cts -out_file $reports/cts.rpt
 puts [exec cat $reports/cts.rpt]
+if {[llength $held_pins]} {
+  source [file join [file dirname [info script]] macro_clocks.tcl]
+}
 
 # clock capture registers from the root
 # Inputs that are timed from their clock pin (the lane inputs and tx_rst) must be captured early, since

@@ -57,7 +57,11 @@ if {$design eq "pob_link"} {
 } else {
   repair_design -slew_margin 5 -cap_margin 5
 }
-repair_timing -hold -hold_margin 6 -max_buffer_percent 2
+# The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
+# missing. The buffers placed so far are kept, and what is left shows in the final timing.
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 2} message]} {
+  puts "route hold: hold repair stopped: $message"
+}
 
 # legalize the new cells only
 # Cells that neither came nor changed are locked, so that their wires stay valid. The tree's buffers

@@ -17,6 +17,75 @@ set reports $build/reports
 estimate_parasitics -placement
 report_stage "shift mode before repair"
 
+# align the register port's tree in shift
+# reg_clk and core_clk are asynchronous, so their trees are built apart, and the port's tree reached its
+# registers 400 ps before the core's gated branches. In shift both run on scan_clk, and the D paths from
+# hold_addr to access_addr missed hold by 394 ps in sign-off (so-top-2), which times the D pins with
+# scan_en held. The flow's timer drops those checks under case analysis, so they are not repaired here.
+# Buffers on the register multiplexer's scan input bring the port's tree to the core tree's mean arrival
+# under scan_clk, which moves neither tree in the functional mode.
+source [file join [file dirname [info script]] netlist.tcl]
+source /opt/signoff/sdc.tcl
+proc tree_means {} {
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] scan_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    dict lappend times [clock_root [[$inst findITerm CLK] getNet]] [expr {1e12 * [dict get $corners ss]}]
+  }
+  set means [dict create]
+  dict for {root values} $times {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  return $means
+}
+set scan_leg ""
+foreach inst [$block getInsts] {
+  if {[string match u_reg_clkmux/* [$inst getName]] && [$inst findITerm A1] eq "NULL" && [$inst findITerm B] ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [clock_root [$iterm getNet]] eq "scan_clk"} {
+        set scan_leg $iterm
+      }
+    }
+  }
+}
+if {$scan_leg ne ""} {
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+  set buffer_delay 25.0
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set means [tree_means]
+    set lag [expr {[dict get $means core_clk] - [dict get $means reg_clk]}]
+    puts [format "shift align: core tree %.1f ps, port tree %.1f ps under scan_clk" [dict get $means core_clk] [dict get $means reg_clk]]
+    set count [expr {int(floor($lag / $buffer_delay))}]
+    if {$count < 1} {
+      break
+    }
+    lassign [[$scan_leg getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name scan_clk_port_delay_${round}_$step
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      set upstream [$scan_leg getNet]
+      $scan_leg disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $scan_leg connect $net
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set before [dict get $means reg_clk]
+    set buffer_delay [expr {max(5.0, ([dict get [tree_means] reg_clk] - $before) / $count)}]
+  }
+  puts "shift align: $added buffers on the port tree's scan input"
+}
+
 # repair hold at both corners
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 detailed_placement

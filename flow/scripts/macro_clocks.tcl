@@ -1,0 +1,217 @@
+# Partition and SRAM clocks
+
+source /opt/signoff/sdc.tcl
+
+set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_tag]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_buffer {master name x y input_net} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Buffers every 80 um at most along a straight run, the last one at its end. Returns the last net.
+proc run_to {net x0 y0 x1 y1 label} {
+  global tree_master dbu
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / (80.0 * $dbu))))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+    set net [place_buffer $tree_master ${label}_$step $x $y $net]
+  }
+  return $net
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# group the held clock pins by instance
+# cts.tcl disconnected them from the core clock's root net before the tree was built.
+set held_by_inst [dict create]
+foreach {iterm net} $held_pins {
+  dict lappend held_by_inst [[$iterm getInst] getName] $iterm
+  set root_net $net
+}
+
+# find the leaf nets
+# A leaf net drives the clock pins of flip-flops directly. It is found below the root net through
+# the tree's buffers, without entering a clock gate's branch.
+set leaves [list]
+set waiting [list $root_net]
+while {[llength $waiting]} {
+  set waiting [lassign $waiting net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      incr registers
+    } elseif {[regexp {^BUF} $master] && ![string match *clkmux* [$inst getName]]} {
+      lappend waiting [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$registers > 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+}
+puts "macro clocks: [llength $leaves] leaf buffers below [$root_net getName]"
+
+# hang each SRAM beside its nearest leaf buffer
+# The new buffer takes the leaf buffer's input, so that the SRAM is clocked with that leaf's registers.
+dict for {name iterms} $held_by_inst {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "pob_link"} {
+    continue
+  }
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign [$best getLocation] x y
+  set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_clock
+  set net [place_buffer $tree_master $label $x $y [[$best findITerm A] getNet]]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "macro clocks: %s beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# build the partitions' trunk
+# It runs south from the multiplexer to just above the partitions' pins, then east and west along
+# them, with a tap buffer for each pin.
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] mux_x mux_y
+  }
+}
+set links [list]
+dict for {name iterms} $held_by_inst {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "pob_link"} {
+    set box [[lindex $iterms 0] getBBox]
+    lappend links [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] [lindex $iterms 0] $name]
+  }
+}
+set links [lsort -integer -index 0 $links]
+set trunk_y [expr {[lindex $links 0 1] + int(8 * $dbu)}]
+set trunk [place_buffer $tree_master link_clock_root $mux_x $mux_y $root_net]
+set trunk [run_to $trunk $mux_x $mux_y $mux_x $trunk_y link_clock_trunk]
+foreach side {west east} {
+  set net $trunk
+  set x $mux_x
+  set ordered [expr {$side eq "west" ? [lreverse $links] : $links}]
+  foreach link $ordered {
+    lassign $link pin_x pin_y iterm name
+    if {($side eq "west") != ($pin_x < $mux_x)} {
+      continue
+    }
+    set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_clock
+    set net [run_to $net $x $trunk_y $pin_x $trunk_y ${label}_run]
+    set x $pin_x
+    $iterm connect [place_buffer $tree_master ${label}_tap $pin_x $trunk_y $net]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# read the partition's insertion
+set block_insertion ""
+foreach line [split [exec cat $::env(POB_BLOCK_TREES)] "\n"] {
+  if {[regexp {^core_clk\s+ss\s+\d+\s+\S+\s+(\S+)} $line match value]} {
+    set block_insertion $value
+  }
+}
+if {$block_insertion eq ""} {
+  stage_fail "no core_clk ss line in $::env(POB_BLOCK_TREES)"
+}
+
+# The top's register arrivals and each partition's registers' mean arrival at the slow corner, in ps.
+proc core_arrivals {} {
+  global block block_insertion
+  set top [list]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      lappend top [expr {1e12 * [dict get $corners ss]}]
+    }
+  }
+  set links [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL"} {
+      set pin [sta::find_pin "[$inst getName]/core_clk"]
+      set at_pin [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
+      dict set links [$inst getName] [expr {1e12 * $at_pin + $block_insertion}]
+    }
+  }
+  return [list $top $links]
+}
+
+# delay the top's tree at its root
+# The partitions' registers sit about 250 ps behind their pins, so the top's own trees, which the builder
+# reached sooner, are delayed as a whole until their registers' mean meets the latest partition's. The
+# earlier partitions and clock gates are brought up afterwards by the branch balance.
+set tree_net $root_net
+set buffer_delay 25.0
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [core_arrivals] top links
+  set latest [tcl::mathfunc::max {*}[dict values $links]]
+  set lag [expr {$latest - [mean $top]}]
+  puts [format "macro clocks: top registers %.1f to %.1f ps, mean %.1f, latest partition %.1f ps" \
+    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top] $latest]
+  set count [expr {int(floor($lag / $buffer_delay))}]
+  if {$count < 1} {
+    break
+  }
+  set loads [list]
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "link_clock_root"} {
+      lappend loads $iterm
+    }
+  }
+  set net $tree_net
+  for {set step 0} {$step < $count} {incr step} {
+    set net [place_buffer $delay_master core_clock_delay_${round}_$step $mux_x $mux_y $net]
+    incr added
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set tree_net $net
+  detailed_placement
+  estimate_parasitics -placement
+  set before [mean $top]
+  lassign [core_arrivals] top links
+  set buffer_delay [expr {max(5.0, ([mean $top] - $before) / $count)}]
+}
+puts "macro clocks: $added delay buffers at the root of the top's tree"
