@@ -62,3 +62,4 @@ top-r7,pob_top,global route (resistance-aware; detailed route killed for memory)
 top-r7,pob_top,detailed route again (0 violations; routed repair stopped at RSZ-0060),-79.8,-4384.0,-349.0,0,0,,,,top-r7.rst
 so-top-2,pob_top,sign-off of top-r6's layout (FAIL: slack clocks electrical record),-247.8,,-393.9,,0,53080.6,57.9,54085,so-top-2.rst
 checks-3,both,flat timing and clock (FAIL); IR sum scan shift layers SLVT (PASS),-247.8,,-394.1,,,,,,checks-3.rst
+top-s5,pob_top,synthesis (settings only; best of three variants V3),,,,,,,,37455,top-s5.rst
