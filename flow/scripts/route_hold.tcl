@@ -58,8 +58,11 @@ if {$design eq "pob_link"} {
   repair_design -slew_margin 5 -cap_margin 5
 }
 # The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
-# missing. The buffers placed so far are kept, and what is left shows in the final timing.
-if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent 2} message]} {
+# missing. The buffers placed so far are kept, and what is left shows in the final timing. The top
+# may add 5% of its cells: top-r8 met 1,367 endpoints short of the margin, most of them scan inputs
+# whose neighbours the branch balance at global route had moved apart, and 2% stopped at -21 ps.
+set hold_buffers [expr {$design eq "pob_top" ? 5 : 2}]
+if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers} message]} {
   puts "route hold: hold repair stopped: $message"
 }
 
@@ -101,52 +104,57 @@ puts "route hold: $stale nets to route again"
 # A cell set beside a routed one can take the last access point of that cell's pins, and the router
 # then stops on a net that nobody touched (DRT-1231), which in top-r5 ended the session itself before
 # any retry. So every net on a cell within a micron of a new or resized cell in its row is routed again.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
+proc drop_neighbour_wires {cells} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
   }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [ord::microns_to_dbu 1.0]
-set added [dict create]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  dict incr added [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+  set reach [ord::microns_to_dbu 1.0]
+  set dropped 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
       continue
     }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
         continue
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
       }
     }
   }
+  return $dropped
 }
+set added [dict create]
+set new_cells [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict incr added [[$inst getMaster] getName]
+    lappend new_cells $inst
+  }
+}
+set neighbours [drop_neighbour_wires $new_cells]
 puts "route hold: new or resized cells by master: $added"
 puts "route hold: $neighbours neighbouring nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
 
 # route again
-# The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That net's
-# wire is then dropped as well and the routing is run again.
+# The router can still stop on a pin that has no access point left among the new cells (DRT-1231 in
+# top-r7), and no wire that is dropped gives it back. That cell and the new cells around it are then
+# placed again with two sites of padding, every other cell held, and the routing is run again.
 set attempts 0
 while {1} {
   utl::teeStringBegin
@@ -160,18 +168,60 @@ while {1} {
   if {$attempts > 3 || ![llength $pins]} {
     stage_fail "detailed route stopped: $message"
   }
+
+  # find the blocked cells
+  set blocked [list]
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
     }
-    puts "route hold: routing [$net getName] again for $pin"
+    if {$inst eq "NULL"} {
+      stage_fail "detailed route stopped on $pin, which names no instance"
+    }
+    lappend blocked $inst
+    puts "route hold: no access point left on $pin"
   }
+
+  # pad them and the new cells around them
+  # In top-r7 the blocked flip-flop had no new cell beside it in its row, so the cell itself moves too,
+  # with the new cells within a micron and a row of it.
+  set reach [ord::microns_to_dbu 1.0]
+  set padded $blocked
+  foreach inst $blocked {
+    set box [$inst getBBox]
+    set height [$box dy]
+    foreach other $new_cells {
+      set other_box [$other getBBox]
+      if {[$other_box yMax] >= [$box yMin] - $height && [$other_box yMin] <= [$box yMax] + $height &&
+          [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach &&
+          $other ni $padded} {
+        lappend padded $other
+      }
+    }
+  }
+
+  # place them again
+  global_route -start_incremental
+  set statuses [list]
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM} && $inst ni $padded} {
+      $inst setPlacementStatus LOCKED
+      lappend statuses $inst $status
+    }
+  }
+  set padded_cells [get_cells [lmap inst $padded {$inst getName}]]
+  set_placement_padding -instances $padded_cells -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $padded_cells -left 0 -right 0
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  set dropped [drop_neighbour_wires [concat $padded $blocked]]
+  puts "route hold: [llength $padded] cells placed again, $dropped nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
 }
 
 # count violations
