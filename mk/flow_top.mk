@@ -1,11 +1,12 @@
 # Top level from clock tree to GDS
 
-.PHONY: top-cts top-groute top-route top-route-hold top-final
+.PHONY: top-cts top-groute top-route top-route-hold top-setup-eco top-final
 
 top-cts: $(FLOW_TOP_DIR)/hold.odb
 top-groute: $(FLOW_TOP_DIR)/grouted.odb
 top-route: $(FLOW_TOP_DIR)/routed.odb
 top-route-hold: $(FLOW_TOP_DIR)/eco.odb
+top-setup-eco: $(FLOW_TOP_DIR)/setup_eco.odb
 top-final: $(FLOW_TOP_DIR)/final.odb $(FLOW_TOP_DIR)/final.gds $(FLOW_TOP_DIR)/final.png
 
 # run top stages
@@ -16,11 +17,17 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),hold,cts,shift_hold,FLOW_TOP_STAGE,cons
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/balance_gates.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl $(FLOW_TOP_DIR)/routed.spef))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl $(FLOW_TOP_DIR)/eco.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,setup_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
 	rm -f $@
 	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract.log flow/scripts/extract.tcl
+	test -f $@
+
+$(FLOW_TOP_DIR)/eco.spef: $(FLOW_TOP_DIR)/eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
+	rm -f $@
+	$(FLOW_TOP_STAGE) POB_EXTRACT=eco $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract_eco.log flow/scripts/extract.tcl
 	test -f $@
 
 # stream the top

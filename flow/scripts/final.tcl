@@ -5,7 +5,7 @@ set ::env(POB_CORNERS) {ss tt ff}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $build/eco.odb
+read_db $build/[expr {[info exists ::env(POB_FINAL_INPUT)] ? $::env(POB_FINAL_INPUT) : "eco"}].odb
 set ::clock_tree_built 1
 set ::env(POB_TEST_PINS) held
 read_constraints

@@ -5,7 +5,10 @@ source [file join [file dirname [info script]] reports.tcl]
 
 # The stage keeps the test pins free, as the flow's other stages do, so that the scan inputs and the
 # chains are repaired against scan_clk in the same pass as the functional paths.
-read_db $build/routed.odb
+# The setup ECO runs this stage again on its own result (setup_eco.tcl).
+set eco_input [expr {[info exists ::eco_input] ? $::eco_input : "routed"}]
+set eco_output [expr {[info exists ::eco_output] ? $::eco_output : "eco"}]
+read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -16,7 +19,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # read extracted parasitics
-read_spef $build/routed.spef
+read_spef $build/$eco_input.spef
 report_stage "routed, extracted"
 
 # note each cell's master and each net's pins and their cells' masters
@@ -48,13 +51,14 @@ set before [net_pins]
 # nets again moved the paths from the iss inputs into the transmit rows' gate enables (runs/so-link-4.rst).
 # The hold margin of 6 ps covers the difference that flat timing across the hierarchy shows against the
 # partition timed alone.
-# The top gets no setup repair here, since its setup repair at global route ran 25 minutes without a
-# pass (top-r2). It gets its only slew and load repair after the tree here instead: without it 1,471
-# pins broke the slew limit and 62 the load limit in sign-off (so-top-1).
+# The top repairs setup only in its setup ECO, the second run of this stage. It gets its only slew and
+# load repair after the tree here instead: without it 1,471 pins broke the slew limit and 62 the load
+# limit in sign-off (so-top-1).
 global_route -start_incremental
-if {$design eq "pob_link"} {
+if {$design eq "pob_link" || $eco_input ne "routed"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
-} else {
+}
+if {$design eq "pob_top"} {
   repair_design -slew_margin 5 -cap_margin 5
 }
 # The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
@@ -234,5 +238,5 @@ set figures [open $reports/route_figures.txt w]
 puts $figures "drc $violations"
 close $figures
 
-write_db $build/eco.odb
-puts "route hold: wrote $build/eco.odb"
+write_db $build/$eco_output.odb
+puts "route hold: wrote $build/$eco_output.odb"
