@@ -58,7 +58,9 @@ global_route -start_incremental
 if {$design eq "pob_link" || $eco_input ne "routed"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
 }
-if {$design eq "pob_top"} {
+# The setup ECO leaves slew alone: on the routed repair's result, repair_design stopped on RSZ-0074
+# at a net whose stored guides reach one of its two pins (top-r8).
+if {$design eq "pob_top" && $eco_input eq "routed"} {
   repair_design -slew_margin 5 -cap_margin 5
 }
 # The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
