@@ -105,41 +105,58 @@ dict for {name iterms} $held_by_inst {
   puts [format "macro clocks: %s beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# build the partitions' trunk
-# It runs south from the multiplexer to just above the partitions' pins, then east and west along
-# them, with a tap buffer for each pin.
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lassign [[$iterm getInst] getLocation] mux_x mux_y
+# Buffers from a root net south to just above the given partition pins, which are off their nets,
+# then east and west along them, with a tap buffer for each pin.
+proc build_trunk {root_net iterms label suffix} {
+  global dbu tree_master
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+  }
+  set pins [list]
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $iterm [[$iterm getInst] getName]]
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set trunk_y [expr {[lindex $pins 0 1] + int(8 * $dbu)}]
+  set trunk [place_buffer $tree_master ${label}_root $root_x $root_y $root_net]
+  set trunk [run_to $trunk $root_x $root_y $root_x $trunk_y ${label}_trunk]
+  foreach side {west east} {
+    set net $trunk
+    set x $root_x
+    foreach pin [expr {$side eq "west" ? [lreverse $pins] : $pins}] {
+      lassign $pin pin_x pin_y iterm name
+      if {($side eq "west") != ($pin_x < $root_x)} {
+        continue
+      }
+      set prefix [string map {/ _ . _ [ _ ] _ \\ {}} $name]_$suffix
+      set net [run_to $net $x $trunk_y $pin_x $trunk_y ${prefix}_run]
+      set x $pin_x
+      $iterm connect [place_buffer $tree_master ${prefix}_tap $pin_x $trunk_y $net]
+    }
   }
 }
-set links [list]
+
+# build the partitions' trunks
+# The core clock runs from the test multiplexer. scan_clk had one BUFx4 at its port for both
+# multiplexers and all four partitions, 95 fF with a slew of 314 ps, which in top-r8 put 227 ps into
+# each partition's own scan_clk input buffer. It gets a trunk of its own along the same way.
+set link_pins [list]
+set scan_pins [list]
 dict for {name iterms} $held_by_inst {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq "pob_link"} {
-    set box [[lindex $iterms 0] getBBox]
-    lappend links [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] [lindex $iterms 0] $name]
+    lappend link_pins [lindex $iterms 0]
+    set scan_iterm [$inst findITerm scan_clk]
+    set scan_net [$scan_iterm getNet]
+    $scan_iterm disconnect
+    lappend scan_pins $scan_iterm
   }
 }
-set links [lsort -integer -index 0 $links]
-set trunk_y [expr {[lindex $links 0 1] + int(8 * $dbu)}]
-set trunk [place_buffer $tree_master link_clock_root $mux_x $mux_y $root_net]
-set trunk [run_to $trunk $mux_x $mux_y $mux_x $trunk_y link_clock_trunk]
-foreach side {west east} {
-  set net $trunk
-  set x $mux_x
-  set ordered [expr {$side eq "west" ? [lreverse $links] : $links}]
-  foreach link $ordered {
-    lassign $link pin_x pin_y iterm name
-    if {($side eq "west") != ($pin_x < $mux_x)} {
-      continue
-    }
-    set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_clock
-    set net [run_to $net $x $trunk_y $pin_x $trunk_y ${label}_run]
-    set x $pin_x
-    $iterm connect [place_buffer $tree_master ${label}_tap $pin_x $trunk_y $net]
-  }
-}
+build_trunk $root_net $link_pins link_clock clock
+build_trunk $scan_net $scan_pins link_scan_clock scan_clock
 detailed_placement
 estimate_parasitics -placement
 
@@ -179,6 +196,11 @@ proc core_arrivals {} {
 # The partitions' registers sit about 250 ps behind their pins, so the top's own trees, which the builder
 # reached sooner, are delayed as a whole until their registers' mean meets the latest partition's. The
 # earlier partitions and clock gates are brought up afterwards by the branch balance.
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] mux_x mux_y
+  }
+}
 set tree_net $root_net
 set buffer_delay 25.0
 set added 0
