@@ -107,6 +107,17 @@ if {$test_pins_free} {
   set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
   set_output_delay {*}$scan_outside -max 5000 [get_ports scan_out*]
   set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+  # The shift mode times the tester's other top-level ports on scan_clk too. They get the same budgets
+  # here, so that the flow repairs their shift-mode hold with the rest: the register port's inputs missed
+  # it by 26 ps in sign-off once the port's tree came later in shift (so-top-3).
+  set tester_inputs [get_ports {core_rst fab_req_valid fab_req_last fab_req_hdr* fab_req_data* fab_rsp_ready
+    reg_rst reg_req reg_write reg_addr* reg_wdata*}]
+  set tester_outputs [get_ports {fab_req_ready fab_rsp_valid fab_rsp_last fab_rsp_tag* fab_rsp_status* fab_rsp_data*
+    reg_ack reg_rdata*}]
+  set_input_delay {*}$scan_outside -max 5000 -add_delay $tester_inputs
+  set_input_delay {*}$scan_outside -min 0 -add_delay $tester_inputs
+  set_output_delay {*}$scan_outside -max 5000 -add_delay $tester_outputs
+  set_output_delay {*}$scan_outside -min 0 -add_delay $tester_outputs
 } else {
   # find the chain ends
   set stitched 0
