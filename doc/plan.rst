@@ -706,6 +706,32 @@ The core tree is built across the hierarchy. The specification's limits are
 This leaves 35 ps of the skew limit and 145 ps of the insertion limit for
 on-chip variation and the slow corner.
 
+The top's tree is built in four steps, because the tree builder would
+otherwise balance the top's registers to the partitions' own insertion with
+long chains of delay buffers:
+
+#. The partitions' ``core_clk`` pins and the SRAMs' clock pins are taken off
+   the core clock, and the builder makes the tree of the top's registers and
+   clock gates alone.
+#. Each SRAM is clocked by a buffer beside its nearest leaf buffer, driven
+   from that leaf buffer's input, so that it shares the leaf's timing.
+#. The partitions get a trunk of their own from the test multiplexer, with a
+   buffer at least every 80 um and a tap at each pin. The top's tree is then
+   delayed at its root until its registers' mean arrival meets the latest
+   partition's registers (pin arrival plus the partition's mean insertion).
+#. Early gate branches and partitions are delayed to the free registers'
+   mean, and gate branches more than 30 ps late take their clock one level
+   further up. The balance is done again on the global routing estimate.
+
+In ``shift`` the register port's tree, which is built apart from the core
+tree, is delayed by buffers on its multiplexer's ``scan_clk`` input to the
+core tree's mean arrival, so that the scan flip-flops' D paths between the
+two trees hold. This does not move either tree in ``func``.
+
+On the layout of ``top-r8`` the flat check over the top and all four
+partitions reads 89.9 ps of skew and 576.1 ps of insertion at SS, 68.6 and
+425.2 ps at TT, and 56.5 and 338.8 ps at FF (runs/top-r8.rst).
+
 The lane and transmit trees are limited to 80 ps of skew and 350 ps of
 insertion from the partition pin. The lane capture registers sit on a shallow
 branch of about 120 ps and the elastic-buffer storage on the rest of the tree

@@ -63,3 +63,11 @@ top-r7,pob_top,detailed route again (0 violations; routed repair stopped at RSZ-
 so-top-2,pob_top,sign-off of top-r6's layout (FAIL: slack clocks electrical record),-247.8,,-393.9,,0,53080.6,57.9,54085,so-top-2.rst
 checks-3,both,flat timing and clock (FAIL); IR sum scan shift layers SLVT (PASS),-247.8,,-394.1,,,,,,checks-3.rst
 top-s5,pob_top,synthesis (settings only; best of three variants V3),,,,,,,,37455,top-s5.rst
+top-r8,pob_top,clock tree (partitions and SRAMs off the builder; after repair),-48.4,-48.4,-1.9,,,,,,top-r8.rst
+top-r8,pob_top,global route (balanced),-37.2,-246.6,-18.5,0,,,,,top-r8.rst
+top-r8,pob_top,detailed route (flow extraction),-39.2,-140.2,-53.8,0,0,,,,top-r8.rst
+top-r8,pob_top,final without setup ECO (build/t8a),-25.0,-94.6,-0.8,0,0,52835.7,57.7,59497,top-r8.rst
+top-r8,pob_top,final with setup ECO (build/t8; 23 cells resized and 53 hold buffers),-4.0,-4.0,5.6,0,0,52840.2,57.7,59550,top-r8.rst
+so-top-3,pob_top,sign-off of top-r8 without ECO (FAIL: clocks record on stale pending rows; open: size slack electrical),-25.0,,-26.0,,0,6933.5,57.7,50813,so-top-4.rst
+so-top-4,pob_top,sign-off of top-r8 with ECO (FAIL: clocks record on stale pending rows; open: size slack electrical),-4.0,,-26.5,,0,6938.1,57.7,50866,so-top-4.rst
+checks-4,both,flat clock SLVT layers IR sum scan shift (PASS); flat timing (FAIL),-4.0,,-86.2,,,,,,checks-4.rst

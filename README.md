@@ -20,37 +20,39 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen at commit 4dee83c: from there on an RTL change needs a reason
 from a report, a review or a failing test. The layouts below were synthesized from
 commit 8a073fe, which differs from it only in a check that synthesis ignores.
-The top's layouts were built with the flow of commit 4ae0b09 plus its density
-change (f9b4f43, `top-r6`) and with that of commit 99f5ed9 (`top-r7`); the
-project's checks on them ran at commit 7840f0d.
-The partition `pob_link` is routed
-to GDS on that RTL with its views, and its whole `signoff` run gives
-**SIGNOFF PASS** (`so-link-6`, on the layout of `link-f5`). The top `pob_top`
-is routed to GDS on those views, and its whole run (`so-top-2`, on the layout
-of `top-r6`) passes DRC, LVS, IR drop, power, the bench, gate-level runs and
-equivalence, but fails on setup, hold, slew and clock figures. The design is
-**not signed off**. Every figure below names its run, and what is open stands
-in [signoff/pending](signoff/pending) and at the end of this page.
+The partition `pob_link` is routed to GDS on that RTL with its views, and its
+whole `signoff` run gives **SIGNOFF PASS** (`so-link-6`, on the layout of
+`link-f5`). The top `pob_top` of record is `top-r8`: the placement of `top-r6`
+with the clock tree built around the partitions and SRAMs, routed and taken
+through a setup ECO with the flow of commits 25ca888 to 88fd8c6. Its whole run
+(`so-top-4`) passes DRC, LVS, IR drop, power, clocks (port skew and clock-pin
+slew), the bench, gate-level runs, mutants and equivalence, and the flat core
+clock check meets 100 ps of skew and 595 ps of insertion at every corner. It
+misses setup by 4.0 ps on one endpoint, shift-mode hold by 26.5 ps on 34 inputs
+of the register port, the slew limit on 156 pins and the port-buffer rule on
+the 1,068 lane and transmit ports. The design is **not signed off**. Every
+figure below names its run, and what is open stands in
+[signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
-| The same at the top | -247.8 ps setup and -31.9 ps hold (func, SS), -394 ps hold in shift on 41 D paths; -79.8 ps routed with resistance-aware layers (`top-r7`, flow extraction, no final database yet) | `so-top-2`, flat timing | open |
+| The same at the top | -4.0 ps setup (func, SS, one endpoint on the retire loop), func hold met, -26.5 ps hold in shift on 34 register-port inputs; flat: shift hold -86.2 ps inside the partitions | `so-top-4`, `checks-4` | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
 | Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 193.3 ps skew, latest register 717.3 ps at SS over 42,482 registers (func); the top's own 550 to 674 ps | `top-r6` (make sta-clock-flat) | open |
-| Clock-pin slew 60 ps (ASAP7) | partition passes in both modes; top 120.3 ps at TT on 14 of 6,782 pins | `so-link-6`, `so-top-2` | open at the top |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 89.9 ps skew and 576.1 ps insertion at SS, 68.5 and 425.2 ps at TT, 56.5 and 338.8 ps at FF, over 42,482 registers (func) | `top-r8` (make sta-clock-flat, runs/checks-4.rst) | met |
+| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes; port registers within 5% of the period | `so-link-6`, `so-top-4` | met |
 | Partition utilization 58% | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5` | met |
 | Channels between partitions at most 12 um | 10.8 um; top die 407.38 x 228.96 um (93,273 um2) | `top-r6` | met |
-| SLVT at most 28% of cells | 0% (LVT only) at both levels | `checks-3` | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | VDD 1.17% and VSS 1.36% over both levels (top 0.88% and 1.04% of 1.5%, partition 0.29% and 0.32% of 0.5%) | `so-link-6`, `so-top-2` (make sta-ir) | met |
+| SLVT at most 28% of cells | 0% (LVT only) at both levels | `checks-4` | met |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | VDD 1.18% and VSS 1.38% over both levels (top 0.89% and 1.07% of 1.5%, partition 0.29% and 0.32% of 0.5%) | `so-link-6`, `so-top-4` (make sta-ir) | met |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
-| Top's own logic, limit 24,000 (36,000 at synthesis) | 37,908 logic cells in the sign-off count (was 62,300) | `so-top-2` | open |
-| DRC and LVS | 0 router and deck violations and LVS passes at both levels | `so-link-6`, `so-top-2` | met |
+| Top's own logic, limit 24,000 (36,000 at synthesis) | 37,908 logic cells in the sign-off count (was 62,300); three attempts, best 37,455 | `so-top-4`, runs/top-s5.rst | open |
+| DRC and LVS | 0 router and deck violations and LVS passes at both levels | `so-link-6`, `so-top-4` | met |
 | Coverage 90% of lines and branches | top 98.4% / 97.2%; partition passes | CI, `so-top-2`, `so-link-6` | met |
-| Mutants 85% | top 29 of 30 and 17 of 20 in control logic in the whole run, one survivor since caught by the bench and three judged not visible at the ports; partition 26 of 30 | `so-top-2`, runs/bench-m4.rst, `so-link-6` | met |
+| Mutants 85% | top 29 of 30 and 17 of 20 in control logic, one survivor since caught by the bench and three judged not visible at the ports; partition 26 of 30 | `so-top-4`, runs/bench-m4.rst, `so-link-6` | met |
 
 ## Using the repository
 
@@ -83,34 +85,39 @@ partners with out-of-order completion, lane skew up to 6 ns, alignment markers
 checks order at the consumer. On the frozen RTL all eleven runs pass (about
 35 s together), `reset_min` passes at 48 extra seeds, and every run passes from
 a random register start at seeds 1 to 3 ([runs/bench-r1.rst](runs/bench-r1.rst)).
-At `pob_top` the whole run (`so-top-2`) passes the bench, gate-level runs
-from random starts, 98.4% of lines and 97.2% of branches covered, and 29 of 30
-mutants with 17 of 20 in control logic ([runs/so-top-2.rst](runs/so-top-2.rst)).
-Of the four survivors, 25 is now caught by `release_mix` and the others are
-judged equivalent or not visible at the ports
-([runs/bench-m4.rst](runs/bench-m4.rst)); the bench's eleven runs take about
-38 s together. At `pob_link` the whole run passes the bench, coverage,
+At `pob_top` the whole run (`so-top-4`) passes the bench, gate-level runs
+from random starts, 98.4% of lines and 97.2% of branches covered, and 30 of
+30 mutants with 17 of 20 in control logic ([runs/so-top-4.rst](runs/so-top-4.rst)).
+The three control survivors, 96, 99 and 103, are judged equivalent or not
+visible at the ports ([runs/bench-m4.rst](runs/bench-m4.rst)); the bench's
+eleven runs take about 38 s together. At `pob_link` the whole run passes the bench, coverage,
 gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
-layout steps side by side, in about 25 minutes at four threads (dry run on
-7840f0d).
+layout steps side by side, in about 20 minutes at four threads (dry run on
+1476b37 from a fresh clone with an empty home folder: 8 of 8 steps pass).
 
 ## Open items
 
-- The top's timing is not closed ([runs/top-r6.rst](runs/top-r6.rst),
-  [runs/so-top-1.rst](runs/so-top-1.rst)). On the layout of `top-r6` the
-  whole run reads -247.8 ps of setup at SS, 1,183 pins over the slew limit,
-  shift-mode hold misses of up to 394 ps on the D paths from the register
-  port's tree to the core tree, and a core clock with 193.3 ps of skew and 717.3 ps of insertion over the whole
-  hierarchy. Its long nets were routed on M2 to M4, many with long detours.
-  Resistance-aware layer assignment took setup to -59.7 ps at global route
-  and -79.8 ps routed ([runs/top-r7.rst](runs/top-r7.rst)), but that run's
-  routed repair stopped at its buffer limit (RSZ-0060) on the shift-mode hold
-  paths, so it has no final database yet.
+- The top's timing is not closed ([runs/top-r8.rst](runs/top-r8.rst),
+  [runs/checks-4.rst](runs/checks-4.rst)). On the layout of `top-r8` with
+  its setup ECO, the whole run (`so-top-4`) reads -4.0 ps of setup on the
+  scan engine's retire loop and -26.5 ps of shift-mode hold on 34 inputs of
+  the register port, whose tree is now delayed to the core tree in shift. The
+  flow did not time those inputs on `scan_clk`; its SDC does so from the next
+  run on. Flat timing also finds up to 86.2 ps of shift-mode hold inside the
+  partitions, between the trees behind each partition's `scan_clk` and
+  `core_clk` pins, which reached the pins about 170 ps apart. The flow gives
+  `scan_clk` a trunk and aligns the pins from commit 371e49b. That change
+  was run through the tree and shift stages only, not routed.
+- 156 pins of the top break the slew limit at SS (worst 0.759 ns against
+  0.32 ns), and the 1,068 lane and transmit ports reach the partitions' pins
+  with no port buffer, since the partitions sit on the die's south edge with
+  their pins at the ports.
 - The top's own logic is 37,908 logic cells against the size check's 36,000
-  ([runs/top-s4.rst](runs/top-s4.rst)), after two of the three attempts. The
-  scan engines (about 13,300) and the poison marks' two 512-way reads are the
-  largest remaining parts.
+  after three attempts: two RTL changes ([runs/top-s4.rst](runs/top-s4.rst))
+  and synthesis settings alone, at best 37,455
+  ([runs/top-s5.rst](runs/top-s5.rst)). The scan engines (about 13,300) and
+  the poison marks' two 512-way reads are the largest remaining parts.
 - `make signoff` has not been run end to end, since a rebuild of both levels
   and both sign-off runs take about six hours of this machine; each level's
   flow and sign-off have been run stage by stage.
