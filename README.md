@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_link routed, run link-f5](runs/link-f5.png)
+![pob_top routed, run top-r8, with the four pob_link partitions along the south edge](runs/top-r8.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -70,7 +70,7 @@ by `make model` if missing).
 | `make model` | Runs the two Murphi models (outside CI, about three minutes) |
 | `make ref` | Runs the reference model's tests and its rate figures |
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | Takes the top from synthesis to GDS on the partition's views |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair and a setup ECO before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | Rebuilds both levels to GDS in `build/release` and runs `signoff` and the project's checks on them (hours; not yet run end to end) |
 
