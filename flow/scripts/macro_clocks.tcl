@@ -196,6 +196,10 @@ proc core_arrivals {} {
 # The partitions' registers sit about 250 ps behind their pins, so the top's own trees, which the builder
 # reached sooner, are delayed as a whole until their registers' mean meets the latest partition's. The
 # earlier partitions and clock gates are brought up afterwards by the branch balance.
+# The first round puts in one buffer only and does not count its delay: it also takes the top's trees
+# off the multiplexer's net, which sped the partitions' trunk by 23 ps in top-r8. Counted without that,
+# top-r9 took one buffer more than top-r8, and its latest registers reached 597.8 ps at global route
+# against 570.9 ps.
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     lassign [[$iterm getInst] getLocation] mux_x mux_y
@@ -213,6 +217,9 @@ for {set round 0} {$round < 4} {incr round} {
   set count [expr {int(floor($lag / $buffer_delay))}]
   if {$count < 1} {
     break
+  }
+  if {$round == 0} {
+    set count 1
   }
   set loads [list]
   foreach iterm [$tree_net getITerms] {
@@ -234,6 +241,8 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set before [mean $top]
   lassign [core_arrivals] top links
-  set buffer_delay [expr {max(5.0, ([mean $top] - $before) / $count)}]
+  if {$round > 0} {
+    set buffer_delay [expr {max(5.0, ([mean $top] - $before) / $count)}]
+  }
 }
 puts "macro clocks: $added delay buffers at the root of the top's tree"
