@@ -107,8 +107,10 @@ layout steps side by side, in about 20 minutes at four threads (dry run on
   run on. Flat timing also finds up to 86.2 ps of shift-mode hold inside the
   partitions, between the trees behind each partition's `scan_clk` and
   `core_clk` pins, which reached the pins about 170 ps apart. The flow gives
-  `scan_clk` a trunk and aligns the pins from commit 371e49b. That change
-  was run through the tree and shift stages only, not routed.
+  `scan_clk` a trunk and aligns the pins from commit 371e49b. That change,
+  the SDC change of commit 1476b37 and the root-delay count of commit 6617018
+  were run through the tree and shift stages only, on `top-r8`'s placement;
+  no routed layout has them yet.
 - 156 pins of the top break the slew limit at SS (worst 0.759 ns against
   0.32 ns), and the 1,068 lane and transmit ports reach the partitions' pins
   with no port buffer, since the partitions sit on the die's south edge with
