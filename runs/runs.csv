@@ -71,3 +71,4 @@ top-r8,pob_top,final with setup ECO (build/t8; 23 cells resized and 53 hold buff
 so-top-3,pob_top,sign-off of top-r8 without ECO (FAIL: clocks record on stale pending rows; open: size slack electrical),-25.0,,-26.0,,0,6933.5,57.7,50813,so-top-4.rst
 so-top-4,pob_top,sign-off of top-r8 with ECO (FAIL: clocks record on stale pending rows; open: size slack electrical),-4.0,,-26.5,,0,6938.1,57.7,50866,so-top-4.rst
 checks-4,both,flat clock SLVT layers IR sum scan shift (PASS); flat timing (FAIL),-4.0,,-86.2,,,,,,checks-4.rst
+top-r9,pob_top,routed repair result filled (build/t9a; flat clock insertion 612.0 ps; flat shift hold -54.8 ps),-19.6,-88.8,-8.5,0,,,,,top-r9.rst

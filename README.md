@@ -109,8 +109,11 @@ layout steps side by side, in about 20 minutes at four threads (dry run on
   `core_clk` pins, which reached the pins about 170 ps apart. The flow gives
   `scan_clk` a trunk and aligns the pins from commit 371e49b. That change,
   the SDC change of commit 1476b37 and the root-delay count of commit 6617018
-  were run through the tree and shift stages only, on `top-r8`'s placement;
-  no routed layout has them yet.
+  were run through the tree and shift stages only, on `top-r8`'s placement.
+  A routed run with the first two (`top-r9`, before its setup ECO) brought
+  the partitions' flat shift-mode hold from -86.1 to -54.8 ps, but not to
+  zero, since the pins are aligned on placement estimates only
+  ([runs/top-r9.rst](runs/top-r9.rst)).
 - 156 pins of the top break the slew limit at SS (worst 0.759 ns against
   0.32 ns), and the 1,068 lane and transmit ports reach the partitions' pins
   with no port buffer, since the partitions sit on the die's south edge with
