@@ -14,7 +14,7 @@ top-final: $(FLOW_TOP_DIR)/final.odb $(FLOW_TOP_DIR)/final.gds $(FLOW_TOP_DIR)/f
 # partition's own clock insertion and routed pin timing.
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),cts,placed,cts,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl flow/scripts/balance_gates.tcl flow/scripts/macro_clocks.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),hold,cts,shift_hold,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl flow/scripts/netlist.tcl))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/balance_gates.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/balance_gates.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl $(FLOW_TOP_DIR)/routed.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl $(FLOW_TOP_DIR)/eco.spef))

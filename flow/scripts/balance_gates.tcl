@@ -7,6 +7,7 @@
 # pin plus its own tree's mean insertion, from the partition's tree report.
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] netlist.tcl]
 
 # find the gate above a register
 # The clock net is followed up through buffers and inverters to the first clock gate, or to the root.
@@ -162,20 +163,8 @@ for {set round 0} {$round < $rounds} {incr round} {
       set x [$box xMin]
       set y [$box yMin]
     }
-    for {set step 0} {$step < $count} {incr step} {
-      set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_delay_${stage}_${round}_$step
-      set buffer [odb::dbInst_create $block $delay_master $label]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${label}_clk]
-      $net setSigType CLOCK
-      set upstream [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      incr added
-    }
+    buffer_ahead $input $delay_master [string map {/ _ . _ [ _ ] _ \\ {}} $name]_delay_${stage}_$round $x $y $count
+    incr added $count
     dict set moved $name [list [mean $values] $count]
   }
   if {![dict size $moved]} {

@@ -128,3 +128,20 @@ proc end_safely {insts} {
   }
   stage_fail "every flip-flop of a segment is a first synchronizer stage"
 }
+
+# Put a chain of COUNT clock buffers ahead of a pin, all at x y, named NAME_0, NAME_1 and so on.
+proc buffer_ahead {iterm master name x y count} {
+  set block [ord::get_db_block]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_${step}_clk]
+    $net setSigType CLOCK
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+  }
+}

@@ -64,20 +64,8 @@ if {$scan_leg ne ""} {
       break
     }
     lassign [[$scan_leg getInst] getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set name scan_clk_port_delay_${round}_$step
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_clk]
-      $net setSigType CLOCK
-      set upstream [$scan_leg getNet]
-      $scan_leg disconnect
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $net
-      $scan_leg connect $net
-      incr added
-    }
+    buffer_ahead $scan_leg $delay_master scan_clk_port_delay_$round $x $y $count
+    incr added $count
     detailed_placement
     estimate_parasitics -placement
     set before [dict get $means reg_clk]
@@ -127,22 +115,10 @@ if {[llength $partitions]} {
       if {$tap eq "NULL"} {
         stage_fail "[$inst getName] has no scan clock tap"
       }
-      set iterm [$tap findITerm A]
       lassign [$tap getLocation] x y
-      for {set step 0} {$step < $count} {incr step} {
-        set name [string map {/ _ . _} [$inst getName]]_scan_clk_delay_${round}_$step
-        set buffer [odb::dbInst_create $block $delay_master $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_clk]
-        $net setSigType CLOCK
-        set upstream [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        incr added
-      }
+      buffer_ahead [$tap findITerm A] $delay_master [string map {/ _ . _} [$inst getName]]_scan_clk_delay_$round \
+        $x $y $count
+      incr added $count
       incr moved
     }
     if {!$moved} {
