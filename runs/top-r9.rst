@@ -11,6 +11,8 @@ and CI. Its routed repair's result was filled as it was (``build/t9a``) and
 timed flat with the partition of record, as ``top-r8`` was in
 runs/checks-4.rst. No sign-off run was made on it.
 
+.. image:: top-r9.png
+
 It was started before commit 6617018, so its root delay counted five buffers
 instead of four, and its top registers came out 25 ps later than ``top-r8``'s.
 
@@ -45,5 +47,7 @@ The next step is to align them once more on the routed estimate, as the
 branch balance does for the ``core_clk`` pins, or to sign the partition off
 in shift with a stated skew between its two clock pins.
 
-The setup ECO stage and fill of ``build/t9`` were still running when this
-record was written.
+The setup ECO stage of ``build/t9`` was stopped before it finished, so this
+run has no final database with its ECO and no sign-off run. Its flat figures
+come from the flow's own extraction of the top (``build/chk_t9``,
+``build/chk_t9f``).
