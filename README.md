@@ -94,7 +94,7 @@ eleven runs take about 38 s together. At `pob_link` the whole run passes the ben
 gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
 layout steps side by side, in about 20 minutes at four threads (dry run on
-6617018 from a fresh clone with an empty home folder: 8 of 8 steps pass).
+2a6722e from a fresh clone with an empty home folder: 8 of 8 steps pass).
 
 ## Open items
 
