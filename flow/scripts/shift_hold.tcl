@@ -75,69 +75,11 @@ if {$scan_leg ne ""} {
 }
 
 # align the partitions' scan clock pins
-# A partition's lane and transmit trees take scan_clk at its scan_clk pin, and its core tree at its
-# core_clk pin, behind the top's core multiplexer and the partitions' trunk. The partition is signed off
-# with both pins clocked at once, but in top-r8 the core_clk pin came about 170 ps later under scan_clk,
-# and flat timing read 86 ps of hold on the transmit side's reset synchronizers. Buffers ahead of each
-# pin's tap on the scan clock trunk bring it to its core_clk pin's arrival.
-# The arrivals at a pin are read after ::clock_arrival::latencies has measured the design as it is.
-proc pin_arrival {inst pin_name} {
-  set pin [sta::find_pin "[$inst getName]/$pin_name"]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals scan_clk ss]} {
-    stage_fail "no scan_clk arrival at [$inst getName]/$pin_name: $arrivals"
-  }
-  return [expr {1e12 * [dict get $arrivals scan_clk ss]}]
-}
-set partitions [list]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst findITerm scan_clk] ne "NULL" && [$inst findITerm core_clk] ne "NULL"} {
-    lappend partitions $inst
-  }
-}
-if {[llength $partitions]} {
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
-  set buffer_delay 25.0
-  set added 0
-  for {set round 0} {$round < 3} {incr round} {
-    set moved 0
-    set before [dict create]
-    ::clock_arrival::latencies
-    foreach inst $partitions {
-      set lag [expr {[pin_arrival $inst core_clk] - [pin_arrival $inst scan_clk]}]
-      puts [format "shift align: %s scan_clk pin %.1f ps before its core_clk pin" [$inst getName] $lag]
-      set count [expr {int(floor($lag / $buffer_delay))}]
-      if {$count < 1} {
-        continue
-      }
-      dict set before [$inst getName] [list [pin_arrival $inst scan_clk] $count]
-      set tap [$block findInst [string map {/ _ . _} [$inst getName]]_scan_clock_tap]
-      if {$tap eq "NULL"} {
-        stage_fail "[$inst getName] has no scan clock tap"
-      }
-      lassign [$tap getLocation] x y
-      buffer_ahead [$tap findITerm A] $delay_master [string map {/ _ . _} [$inst getName]]_scan_clk_delay_$round \
-        $x $y $count
-      incr added $count
-      incr moved
-    }
-    if {!$moved} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    ::clock_arrival::latencies
-    set gained 0.0
-    set buffers 0
-    dict for {name change} $before {
-      lassign $change arrival count
-      set gained [expr {$gained + [pin_arrival [$block findInst $name] scan_clk] - $arrival}]
-      incr buffers $count
-    }
-    set buffer_delay [expr {max(5.0, $gained / $buffers)}]
-  }
-  puts "shift align: $added buffers ahead of the partitions' scan_clk pins"
-}
+# The partitions' scan_clk pins are brought to their core_clk pins' arrival under scan_clk (scan_pins.tcl).
+# The branch balance at global route moves the core_clk pins again, so the routed repair aligns them
+# once more on the extracted layout.
+source [file join [file dirname [info script]] scan_pins.tcl]
+align_scan_pins shift 3 {detailed_placement; estimate_parasitics -placement}
 
 # repair hold at both corners
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
