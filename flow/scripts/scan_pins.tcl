@@ -30,12 +30,12 @@ proc scan_pin_partitions {} {
   return $partitions
 }
 
-# Align each partition's scan_clk pin to its core_clk pin. Each round adds the number of buffers that
-# the lag gives, rounded to the nearest, at the delay that the last round measured per buffer, and runs
-# $settle (legalize and estimate again) before the next round measures. With $settle empty only one round
-# runs, at $buffer_delay, and the caller legalizes. Buffers are named <instance>_scan_clk_delay_<tag>_<round>.
-# Returns the number of buffers added.
-proc align_scan_pins {tag rounds settle {buffer_delay 25.0}} {
+# Align each partition's scan_clk pin to its core_clk pin, or to $offset ps after it. Each round adds
+# the number of buffers that the lag gives, rounded to the nearest, at the delay that the last round
+# measured per buffer, and runs $settle (legalize and estimate again) before the next round measures.
+# With $settle empty only one round runs, at $buffer_delay, and the caller legalizes. Buffers are named
+# <instance>_scan_clk_delay_<tag>_<round>. Returns the number of buffers added.
+proc align_scan_pins {tag rounds settle {buffer_delay 25.0} {offset 0.0}} {
   set block [ord::get_db_block]
   set partitions [scan_pin_partitions]
   if {![llength $partitions]} {
@@ -52,9 +52,9 @@ proc align_scan_pins {tag rounds settle {buffer_delay 25.0}} {
     ::clock_arrival::latencies
     foreach inst $partitions {
       set lag [expr {[pin_arrival $inst core_clk] - [pin_arrival $inst scan_clk]}]
-      set count [expr {int(round($lag / $buffer_delay))}]
-      puts [format "scan pins %s: %s scan_clk pin %.1f ps before its core_clk pin, %d buffers at %.1f ps" \
-        $tag [$inst getName] $lag [expr {max(0, $count)}] $buffer_delay]
+      set count [expr {int(round(($lag + $offset) / $buffer_delay))}]
+      puts [format "scan pins %s: %s scan_clk pin %.1f ps before its core_clk pin, %d buffers at %.1f ps for %.1f ps after it" \
+        $tag [$inst getName] $lag [expr {max(0, $count)}] $buffer_delay $offset]
       if {$count < 1} {
         continue
       }
