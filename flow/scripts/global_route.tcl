@@ -52,12 +52,13 @@ if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
   repair_timing -hold -hold_margin 0 -max_buffer_percent 5
-} elseif {$design eq "pob_top"} {
+} elseif {$design eq "pob_top" && (![info exists ::env(POB_GRT_SLEW)] || $::env(POB_GRT_SLEW))} {
   # The top still repairs slew and load here. In so-top-3 and so-top-4 about 150 pins broke the slew
   # limit at SS on nets whose wires run north round the SRAM stacks: net8821 has its pins within 107 by
   # 3 um beside the hold queue's SRAM, its routed wire reaches 90 um north, and its 70.7 fF of wire
   # gave 0.76 ns of slew. The routed repair estimates wires from placement (about 19 fF there) and
   # cannot see that; the global route's estimate follows the same guides as the router.
+  # POB_GRT_SLEW=0 leaves this repair out, to compare runs with and without it.
   repair_design -slew_margin 10 -cap_margin 10
 }
 detailed_placement
