@@ -216,7 +216,7 @@ while {1} {
   set padded $blocked
   foreach inst $blocked {
     set box [$inst getBBox]
-    set height [$box dy]
+    set height [$box getDY]
     foreach other $new_cells {
       set other_box [$other getBBox]
       if {[$other_box yMax] >= [$box yMin] - $height && [$other_box yMin] <= [$box yMax] + $height &&
@@ -237,7 +237,11 @@ while {1} {
       lappend statuses $inst $status
     }
   }
-  set padded_cells [get_cells [lmap inst $padded {$inst getName}]]
+  # Each name goes to get_cells alone: a list of names whose escaped brackets are braced matched nothing.
+  set padded_cells [list]
+  foreach inst $padded {
+    lappend padded_cells {*}[get_cells [$inst getName]]
+  }
   set_placement_padding -instances $padded_cells -left 2 -right 2
   detailed_placement
   set_placement_padding -instances $padded_cells -left 0 -right 0
