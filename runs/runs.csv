@@ -72,3 +72,8 @@ so-top-3,pob_top,sign-off of top-r8 without ECO (FAIL: clocks record on stale pe
 so-top-4,pob_top,sign-off of top-r8 with ECO (FAIL: clocks record on stale pending rows; open: size slack electrical),-4.0,,-26.5,,0,6938.1,57.7,50866,so-top-4.rst
 checks-4,both,flat clock SLVT layers IR sum scan shift (PASS); flat timing (FAIL),-4.0,,-86.2,,,,,,checks-4.rst
 top-r9,pob_top,routed repair result filled (build/t9a; flat clock insertion 612.0 ps; flat shift hold -54.8 ps),-19.6,-88.8,-8.5,0,,,,,top-r9.rst
+top-r10,pob_top,global route with slew repair (build/t10),-101.3,-419.3,-26.7,0,,52771.7,57.6,57785,top-r10.rst
+top-r10b,pob_top,global route without slew repair (build/t10b),-37.8,-291.5,-15.1,0,,,,,top-r10.rst
+top-r10,pob_top,routed repair result filled (build/t10a; flat shift hold SS +0.1 FF -22.5 ps; 42 slew pins at SS),-94.4,-531.5,1.0,0,314,52934.1,57.8,59996,top-r10.rst
+top-r10b,pob_top,routed repair result filled (build/t10ba; 142 slew pins at SS),-78.6,-971.8,-6.1,0,471,52814.4,57.7,59177,top-r10.rst
+top-r10,pob_top,final with setup ECO (build/t10; router left 518 violations after its retry),-3.5,-5.5,3.5,0,518,52937.7,57.8,60039,top-r10.rst

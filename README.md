@@ -30,7 +30,11 @@ slew), the bench, gate-level runs, mutants and equivalence, and the flat core
 clock check meets 100 ps of skew and 595 ps of insertion at every corner. It
 misses setup by 4.0 ps on one endpoint, shift-mode hold by 26.5 ps on 34 inputs
 of the register port, the slew limit on 156 pins and the port-buffer rule on
-the 1,068 lane and transmit ports. The design is **not signed off**. Every
+the 1,068 lane and transmit ports. The design is **not signed off**. A later
+run on the same placement, `top-r10` (flow of commits af8aa3a to 6dc4fcf,
+[runs/top-r10.rst](runs/top-r10.rst)), meets flat shift-mode hold at SS and
+cuts the slew misses to 51 pins in the flow's own timing, but its router left
+518 violations after a retry and it has not been through sign-off. Every
 figure below names its run, and what is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
@@ -38,6 +42,7 @@ figure below names its run, and what is open stands in
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
 | The same at the top | -4.0 ps setup (func, SS, one endpoint on the retire loop), func hold met, -26.5 ps hold in shift on 34 register-port inputs; flat: shift hold -86.2 ps inside the partitions | `so-top-4`, `checks-4` | open |
+| The same, flat, on the next layout | shift hold +0.1 ps at SS and -22.5 ps at FF before the setup ECO; flow's setup -3.5 ps after it | `top-r10` (runs/top-r10.rst) | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
@@ -113,11 +118,24 @@ layout steps side by side, in about 20 minutes at four threads (dry run on
   A routed run with the first two (`top-r9`, before its setup ECO) brought
   the partitions' flat shift-mode hold from -86.1 to -54.8 ps, but not to
   zero, since the pins are aligned on placement estimates only
-  ([runs/top-r9.rst](runs/top-r9.rst)).
+  ([runs/top-r9.rst](runs/top-r9.rst)). From commit af8aa3a the routed repair
+  aligns them again on the extraction, 25 ps apart; on `top-r10` before its
+  setup ECO flat shift hold is then met at SS (+0.1 ps) and misses by 22.5 ps
+  at FF, the other way round. No single offset meets both corners for all
+  four partitions, so each needs its own setting, in steps finer than one
+  BUFx4 ([runs/top-r10.rst](runs/top-r10.rst)).
+- The routed repair's retry after a pin loses its last access point
+  (DRT-1231) was first reached in `top-r10` and failed on two script faults,
+  fixed in commit 6dc4fcf. The router's second run in the same session then
+  stopped improving: `top-r10` kept 314 violations after its routed repair
+  and 518 after its setup ECO, so its layout would fail DRC.
 - 156 pins of the top break the slew limit at SS (worst 0.759 ns against
   0.32 ns), and the 1,068 lane and transmit ports reach the partitions' pins
   with no port buffer, since the partitions sit on the die's south edge with
-  their pins at the ports.
+  their pins at the ports. The worst misses were on wires that detour round
+  the SRAM stacks; a slew repair at global route (commit 2729324) leaves 51
+  pins on `top-r10` in the flow's own timing (142 without it, `top-r10b`),
+  the worst on the scan enable's distribution (0.422 ns).
 - The top's own logic is 37,908 logic cells against the size check's 36,000
   after three attempts: two RTL changes ([runs/top-s4.rst](runs/top-s4.rst))
   and synthesis settings alone, at best 37,455
