@@ -172,3 +172,30 @@ stopped.
 ``top-r10b`` was stopped after its routed repair, to leave the cores to
 ``top-r10``, and its result was filled as it was (``build/t10ba``) for the
 slew count above.
+
+Checks on the final database (``build/chk_t10``)
+------------------------------------------------
+
+``make sta-flat sta-clock-flat sta-layers sta-slvt`` and
+``make check-scan-shift-top`` on ``top-r10``'s final netlist and extraction
+with the partition of record:
+
+=================================  ===========================================
+check                              ``top-r10`` final
+=================================  ===========================================
+flat clock, SS (skew/insertion)    86.2 / 580.2 ps (met)
+flat clock, TT                     68.1 / 430.3 ps (met)
+flat clock, FF                     58.3 / 344.7 ps (met)
+flat func SS setup                 -12.5 ps, TNS -35.9 ps (the flow reads -3.5)
+flat func SS / FF hold             +17.7 / +4.6 ps (met)
+flat shift SS hold                 +2.4 ps (met)
+flat shift FF hold                 -22.2 ps, TNS -2.86 ns
+flat clock in shift, SS / TT / FF  skew 86.2 / 68.1 / 58.3 ps (met)
+scan shift over 20 chains          SCAN-SHIFT PASS pob_top (1,341 s)
+routing layers, M7 kept free       PASS, 33.6% of the M7 tracks free
+SLVT share                         0% at both levels (PASS)
+=================================  ===========================================
+
+``make -k`` ended with status 2 from the flat timing check alone (func SS
+setup and shift FF hold). No sign-off run, IR drop sum or Gray-bus run was
+made on this layout.
