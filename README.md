@@ -98,8 +98,9 @@ visible at the ports ([runs/bench-m4.rst](runs/bench-m4.rst)); the bench's
 eleven runs take about 38 s together. At `pob_link` the whole run passes the bench, coverage,
 gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
-layout steps side by side, in about 20 minutes at four threads (dry run on
-2a6722e from a fresh clone with an empty home folder: 8 of 8 steps pass).
+layout steps side by side, in about 20 minutes at four threads on an idle
+machine (dry run on 6dc4fcf from a fresh clone with an empty home folder,
+beside two layout runs: 8 of 8 steps pass in about 37 minutes).
 
 ## Open items
 
