@@ -43,9 +43,6 @@ proc align_scan_pins {tag rounds settle {buffer_delay 25.0} {offset 0.0}} {
   }
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_tag]
   set added 0
-  if {$settle eq ""} {
-    set rounds 1
-  }
   for {set round 0} {$round < $rounds} {incr round} {
     set moved 0
     set before [dict create]
@@ -59,13 +56,13 @@ proc align_scan_pins {tag rounds settle {buffer_delay 25.0} {offset 0.0}} {
         continue
       }
       dict set before [$inst getName] [list [pin_arrival $inst scan_clk] $count]
-      set tap [$block findInst [string map {/ _ . _} [$inst getName]]_scan_clock_tap]
+      set prefix [string map {/ _ . _} [$inst getName]]
+      set tap [$block findInst ${prefix}_scan_clock_tap]
       if {$tap eq "NULL"} {
         stage_fail "[$inst getName] has no scan clock tap"
       }
       lassign [$tap getLocation] x y
-      buffer_ahead [$tap findITerm A] $delay_master \
-        [string map {/ _ . _} [$inst getName]]_scan_clk_delay_${tag}_$round $x $y $count
+      buffer_ahead [$tap findITerm A] $delay_master ${prefix}_scan_clk_delay_${tag}_$round $x $y $count
       incr added $count
       incr moved
     }
