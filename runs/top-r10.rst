@@ -171,7 +171,14 @@ stopped.
 
 ``top-r10b`` was stopped after its routed repair, to leave the cores to
 ``top-r10``, and its result was filled as it was (``build/t10ba``) for the
-slew count above.
+slew count above (flow's timing of its extraction: setup -78.6 ps, TNS
+-971.8 ps, hold -6.1 ps; 142 slew pins at SS, worst 0.662 ns at
+``place8430/A``; against -94.4 ps, -531.5 ps, +1.0 ps and 42 pins for
+``top-r10a``). The repair at global route is kept: it costs 16 ps of worst
+setup before the setup ECO but removes two thirds of the slew misses and
+halves the setup TNS.
+
+.. image:: top-r10b.png
 
 Checks on the final database (``build/chk_t10``)
 ------------------------------------------------
