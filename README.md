@@ -42,7 +42,7 @@ figure below names its run, and what is open stands in
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-6` | met |
 | The same at the top | -4.0 ps setup (func, SS, one endpoint on the retire loop), func hold met, -26.5 ps hold in shift on 34 register-port inputs; flat: shift hold -86.2 ps inside the partitions | `so-top-4`, `checks-4` | open |
-| The same, flat, on the next layout | shift hold +0.1 ps at SS and -22.5 ps at FF before the setup ECO; flow's setup -3.5 ps after it | `top-r10` (runs/top-r10.rst) | open |
+| The same, flat, on the next layout | shift hold +2.4 ps at SS and -22.2 ps at FF, func setup -12.5 ps (the flow reads -3.5 ps), on the final database; not signed off, 518 router violations | `top-r10` (runs/top-r10.rst) | open |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
@@ -134,9 +134,11 @@ beside two layout runs: 8 of 8 steps pass in about 37 minutes).
   0.32 ns), and the 1,068 lane and transmit ports reach the partitions' pins
   with no port buffer, since the partitions sit on the die's south edge with
   their pins at the ports. The worst misses were on wires that detour round
-  the SRAM stacks; a slew repair at global route (commit 2729324) leaves 51
-  pins on `top-r10` in the flow's own timing (142 without it, `top-r10b`),
-  the worst on the scan enable's distribution (0.422 ns).
+  the SRAM stacks; a slew repair at global route (commit 2729324) leaves 42
+  pins on `top-r10` before its setup ECO and 51 after it in the flow's own
+  timing (142 before the setup ECO without it, `top-r10b`), the worst on the
+  scan enable's distribution (0.422 ns), which the global route stage holds
+  constant and so does not repair.
 - The top's own logic is 37,908 logic cells against the size check's 36,000
   after three attempts: two RTL changes ([runs/top-s4.rst](runs/top-s4.rst))
   and synthesis settings alone, at best 37,455
