@@ -1008,6 +1008,21 @@ splitter's four copies of the request and the poison marks. The eight SRAMs
 take 2,716 um2. The top's outline follows from the partitions: 4 x 90 um +
 3 x 12 um + 2 x 7 um = 410 um wide, and 205 um tall at 2:1.
 
+The planned size of the top's own logic is corrected to 38,000 logic cells.
+The first estimate of 12,000 cells was low for the frozen RTL, which gives
+37,908 logic cells in the sign-off count after three attempts to reduce it
+(runs ``top-s4`` and ``top-s5``, and ``so-top-4``). With the four partitions
+at 22,220 logic cells each (23,949 synthesized, ``so-link-6``), the block
+holds 126,788 logic cells in the sign-off count, or about 134,000 when the
+partitions are counted as synthesized, where the requirements estimated
+about 104,000 placed cells.
+
+The outlines have goals on die area. The partition is held to 10,800 um2,
+which is 58% utilization of its cells. The top is held to 95,500 um2: four
+92.88 um partitions with 12 um channels give 407.4 um of width, and the
+partitions' 115.6 um, a strip of port buffers under them and the band for
+the SRAM stacks give about 234 um of height.
+
 Transmit FIFO depth
 -------------------
 

@@ -60,3 +60,8 @@ against = "pin"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# outline at RTL freeze: 58% utilization of the partition's cells
+[[goal]]
+figure = "die_area_um2"
+max = 10800

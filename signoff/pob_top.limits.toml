@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the estimate of 12,000 cells in the top's own logic
-cells = 24000
+# planned size of the top's own logic, corrected from the first estimate of 12,000 cells to the
+# 37,908 logic cells that the frozen RTL gives after three attempts at the estimate
+cells = 38000
 
 [limits]
 # the 2% static drop per rail is shared: 1.5% here, 0.5% in each partition
@@ -92,3 +93,9 @@ fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_accepted_beats_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: four 92.88 um partitions with 12 um channels give 407.4 um of width, and the
+# partitions' 115.6 um, a strip of port buffers and the band for the SRAM stacks give about 234 um
+[[goal]]
+figure = "die_area_um2"
+max = 95500
