@@ -51,8 +51,7 @@ if {$test_pins_free} {
   set_case_analysis 0 [get_ports scan_en]
   # Hold scan_in low, as the die does outside test, because with scan_en low no register takes it.
   set_case_analysis 0 [get_ports scan_in*]
-  # Hold scan_clk low, as the die does outside test. The partitions' views clock their scan outputs from
-  # their scan_clk pins, which would otherwise be clock pins without a clock in this mode.
+  # Hold scan_clk low, as the die does outside test.
   set_case_analysis 0 [get_ports scan_clk]
 }
 

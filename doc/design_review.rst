@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. R1 to R14 are the findings of the review of the architecture
 plan, R15 to R20 came from a second review, R21 was found while planning
 the issue path, and R22 and R23 came with the first bench and synthesis
-results. Each fix is part of *Ruteng-POB specification* and
+results. R24 came from a review of the change to the partitions' clock pins,
+made after flat timing of the routed top. Each fix is part of *Ruteng-POB specification* and
 *Ruteng-POB interface*. The two protocol models have been run and report no
 error (*Protocol models*). The other covering checks have no recorded result
 yet. Names such as ``poison_clear_held_flag`` are the directed tests made from
@@ -227,3 +228,25 @@ the model counterexamples, which are listed there.
        the first incomplete tag.
      - ``make order`` (release latency), ``reads``, ``top-shell``, runs
        ``top-s3`` and ``top-p5``
+   * - R24
+     - In shift each partition took its ``core_clk`` pin from the core tree
+       and its ``scan_clk`` pin from a separate scan trunk. The two trunks
+       do not track over corners, and flat timing derates each whole trunk
+       5% apart, so flat shift hold between the two pins missed by 22.2 ps
+       at FF with the pins set for SS (run ``top-r10``). The change first
+       proposed fed the two pins through two matched clock gates on one
+       net. The review found that the gates see loads of 9.8 fF and 0.64 fF
+       at the two pins (63 ps against 16 ps of gate delay at SS), that the
+       timer passes no rising edge through a gate whose enable is held at
+       1, that the added cell would break the 595 ps insertion limit, and
+       that the floorplan check fails a gate whose test enable is not
+       ``scan_en``.
+     - serious
+     - No gate. The top drives each partition's ``scan_clk`` pin from the
+       core clock net, and the partition's tap buffer on the core trunk
+       drives both pins on one net. The pins then differ by about a micron
+       of wire at every corner. In func the ``scan_clk`` pin carries the
+       core clock into the partition's test multiplexers, which select the
+       lane and transmit clocks there. The scan trunk and its alignment are
+       removed, and the branch balance delays a partition ahead of its tap.
+     - flat timing (``make sta-flat``) on the next routed top

@@ -673,7 +673,9 @@ In ``shift``, ``test_mode`` and ``scan_en`` are 1 and a test clock multiplexer
 (``pob_clkmux``) at each clock root selects ``scan_clk``. There is one at the
 core root in the top, and five in each partition (four lane clocks and the
 transmit clock), 21 in all. The partition's ``core_clk`` arrives already
-multiplexed. Clock gates are ``pob_icg`` cells with the test enable on
+multiplexed, and its ``scan_clk`` pin is driven from the same net. In
+``func`` that pin carries the core clock into the partition's test
+multiplexers, which select the lane and transmit clocks. Clock gates are ``pob_icg`` cells with the test enable on
 ``scan_en``. They are planned on each transmit-FIFO row slot (48 per
 partition), each read-buffer beat (8), each elastic-buffer entry (4 x
 ``EB_DEPTH``), and in the top on every register that loads only on an
@@ -716,11 +718,14 @@ long chains of delay buffers:
 #. Each SRAM is clocked by a buffer beside its nearest leaf buffer, driven
    from that leaf buffer's input, so that it shares the leaf's timing.
 #. The partitions get a trunk of their own from the test multiplexer, with a
-   buffer at least every 80 um and a tap at each pin. The top's tree is then
+   buffer at least every 80 um and a tap above each partition. The tap
+   drives both the ``core_clk`` and the ``scan_clk`` pin of its partition on
+   one net, so that in ``shift`` the two pins see the one clock about a
+   micron of wire apart at every corner. The top's tree is then
    delayed at its root until its registers' mean arrival meets the latest
    partition's registers (pin arrival plus the partition's mean insertion).
 #. Early gate branches and partitions are delayed to the free registers'
-   mean, and gate branches more than 30 ps late take their clock one level
+   mean (a partition ahead of its tap), and gate branches more than 30 ps late take their clock one level
    further up. The balance is done again on the global routing estimate.
 
 In ``shift`` the register port's tree, which is built apart from the core

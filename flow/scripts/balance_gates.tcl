@@ -2,7 +2,7 @@
 
 # The tree builder gives a clock gate's branch fewer levels than the free registers, and it times the
 # partitions from their views' insertion, so both arrive early against the free registers. Buffers go
-# ahead of each early gate and partition clock pin until its registers' mean arrival at the slow corner
+# ahead of each early gate and each partition's tap until its registers' mean arrival at the slow corner
 # is within a margin of the free registers' mean. A partition's registers count at the arrival at its clock
 # pin plus its own tree's mean insertion, from the partition's tree report.
 
@@ -71,6 +71,16 @@ proc branch_arrivals {} {
     dict set arrivals [$inst getName] [list [expr {1e12 * $at_pin + $block_insertion}]]
   }
   return $arrivals
+}
+
+# the input of the tap that drives both of a partition's clock pins
+proc partition_feed {inst} {
+  foreach iterm [[[$inst findITerm core_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  stage_fail "no tap drives the clock pins of [$inst getName]"
 }
 
 proc mean {values} {
@@ -156,13 +166,12 @@ for {set round 0} {$round < $rounds} {incr round} {
       continue
     }
     set inst [$block findInst $name]
-    set input [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "core_clk" : "CLK"}]]
-    lassign [$inst getLocation] x y
+    set input [$inst findITerm CLK]
     if {[[$inst getMaster] isBlock]} {
-      set box [$input getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
+      set input [partition_feed $inst]
+      set inst [$input getInst]
     }
+    lassign [$inst getLocation] x y
     buffer_ahead $input $delay_master [string map {/ _ . _ [ _ ] _ \\ {}} $name]_delay_${stage}_$round $x $y $count
     incr added $count
     dict set moved $name [list [mean $values] $count]

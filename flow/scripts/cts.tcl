@@ -40,7 +40,7 @@ if {$design eq "pob_top"} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk core_clk}} {
+      if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk core_clk scan_clk}} {
         lappend held_pins $iterm $net
         $iterm disconnect
       }

@@ -139,24 +139,21 @@ proc build_trunk {root_net iterms label suffix} {
   }
 }
 
-# build the partitions' trunks
-# The core clock runs from the test multiplexer. scan_clk had one BUFx4 at its port for both
-# multiplexers and all four partitions, 95 fF with a slew of 314 ps, which in top-r8 put 227 ps into
-# each partition's own scan_clk input buffer. It gets a trunk of its own along the same way.
+# build the partitions' trunk
+# The trunk runs from the test multiplexer to a tap above each partition's core_clk pin. The partition's
+# scan_clk pin joins the same tap net, so that in shift both pins see the one clock about a micron of wire
+# apart, and anything that delays the partition goes ahead of the tap.
 set link_pins [list]
-set scan_pins [list]
 dict for {name iterms} $held_by_inst {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq "pob_link"} {
-    lappend link_pins [lindex $iterms 0]
-    set scan_iterm [$inst findITerm scan_clk]
-    set scan_net [$scan_iterm getNet]
-    $scan_iterm disconnect
-    lappend scan_pins $scan_iterm
+    lappend link_pins [$inst findITerm core_clk]
   }
 }
 build_trunk $root_net $link_pins link_clock clock
-build_trunk $scan_net $scan_pins link_scan_clock scan_clock
+foreach iterm $link_pins {
+  [[$iterm getInst] findITerm scan_clk] connect [$iterm getNet]
+}
 detailed_placement
 estimate_parasitics -placement
 

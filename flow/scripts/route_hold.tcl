@@ -56,24 +56,6 @@ set before [net_pins]
 # limit in sign-off (so-top-1).
 global_route -start_incremental
 
-# align the partitions' scan clock pins on the extracted layout
-# The shift stage aligned them on placement estimates, and the branch balance at global route then put
-# delay buffers ahead of some core_clk pins only: in top-r9 u_link0's scan_clk pin came 84.5 ps before
-# its core_clk pin under scan_clk, and flat timing read -54.8 ps of shift hold inside it. Here both pins
-# are timed on the extraction, with the test pins free so that scan_clk reaches the core_clk pins through
-# the core multiplexer. One round runs at 24 ps a buffer (a BUFx4 of the trunk at SS read 23.3 ps early
-# in top-r9); the setup ECO, the second pass of this stage, corrects the rest on its own extraction.
-# The pins are timed without derating, but flat timing derates the two branches apart (5% each way on
-# about 300 ps), so the scan_clk pin is set 25 ps after the core_clk pin. On top-r9's final layout, with
-# each scan tap's delay assigned in flat timing, the transmit side's reset synchronizers met hold from
-# the scan_clk pin about 7 to 10 ps after the core_clk pin, and u_link2's write code synchronizer up to
-# about 42 ps after it; 25 ps is the middle of that window.
-if {$design eq "pob_top"} {
-  source [file join [file dirname [info script]] netlist.tcl]
-  source [file join [file dirname [info script]] scan_pins.tcl]
-  align_scan_pins $eco_output 1 "" 24.0 25.0
-}
-
 if {$design eq "pob_link" || $eco_input ne "routed"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
 }

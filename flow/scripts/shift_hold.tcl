@@ -74,13 +74,6 @@ if {$scan_leg ne ""} {
   puts "shift align: $added buffers on the port tree's scan input"
 }
 
-# align the partitions' scan clock pins
-# The partitions' scan_clk pins are brought to their core_clk pins' arrival under scan_clk (scan_pins.tcl).
-# The branch balance at global route moves the core_clk pins again, so the routed repair aligns them
-# once more on the extracted layout.
-source [file join [file dirname [info script]] scan_pins.tcl]
-align_scan_pins shift 3 {detailed_placement; estimate_parasitics -placement}
-
 # repair hold at both corners
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 detailed_placement

@@ -392,6 +392,9 @@ module pob_top
   );
 
   // link 0 partition
+  // Each partition takes its scan_clk pin from the core tree as well, so that in shift both of its clock
+  // pins hang on one net and see the one clock together at every corner. In func the partition's test
+  // multiplexers leave that pin unused.
   pob_link u_link0 (
     .core_clk(clk),
     .core_rst(rst),
@@ -416,7 +419,7 @@ module pob_top
     .tx_valid(link0_tx_valid),
     .tx_head(link0_tx_head),
     .tx_data(link0_tx_data),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -464,7 +467,7 @@ module pob_top
     .tx_valid(link1_tx_valid),
     .tx_head(link1_tx_head),
     .tx_data(link1_tx_data),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -512,7 +515,7 @@ module pob_top
     .tx_valid(link2_tx_valid),
     .tx_head(link2_tx_head),
     .tx_data(link2_tx_data),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -560,7 +563,7 @@ module pob_top
     .tx_valid(link3_tx_valid),
     .tx_head(link3_tx_head),
     .tx_data(link3_tx_data),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
