@@ -174,6 +174,85 @@ foreach inst [$block getInsts] {
 set neighbours [drop_neighbour_wires $new_cells]
 puts "route hold: new or resized cells by master: $added"
 puts "route hold: $neighbours neighbouring nets to route again"
+
+# drop wires that run onto M2 pins
+# A stored M2 wire can end on a cell's M2 pin (SE of every SDFH flop) away from the access points
+# that the router finds in this session. When a later iteration rips such a net up in a worker that
+# holds the wire's end but none of the pin's access points, the router stops on DRT-1231, on a net
+# that the repair never touched (top-r10, both stages). These nets are routed again from their
+# access points instead.
+proc drop_pin_track_wires {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # collect the M2 shapes of the net's cell pins
+    set pin_boxes [list]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set orient [$inst getOrient]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M2"} {
+            continue
+          }
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] left bottom right top
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+          }
+          lappend pin_boxes [list [expr {$x0 + $left}] [expr {$y0 + $bottom}] [expr {$x0 + $right}] [expr {$y0 + $top}]]
+        }
+      }
+    }
+    if {![llength $pin_boxes]} {
+      continue
+    }
+
+    # look for an M2 wire lying on one of them
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found 0
+    while {!$found && [$path_iterator getNextPath $path]} {
+      while {!$found && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        foreach rect $pin_boxes {
+          lassign $rect left bottom right top
+          if {[$shape xMax] >= $left && [$shape xMin] <= $right && [$shape yMax] >= $bottom && [$shape yMin] <= $top} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  return $dropped
+}
+set pin_track_nets [drop_pin_track_wires]
+puts "route hold: $pin_track_nets nets with wires on M2 pins to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
 
 # route again
