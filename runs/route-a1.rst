@@ -86,6 +86,9 @@ What was not checked
 - ``pin_access`` cannot show the fix, since it finds an access point for
   every pin before it as well.
 - A count of the wires that touch an M2 pin away from every access point that
-  ``pin_access`` finds was started on ``routed.odb`` and ``eco.odb`` and had
-  not ended when this record was written.
+  ``pin_access`` finds was started on ``routed.odb`` and ``eco.odb``. Both
+  sessions stopped after the pin access step on an error in the counting
+  script (a call of ``dbTransform.apply`` that matched no overload), so there
+  is no such figure, and the 3,517 nets include wires that do end on an
+  access point.
 - Wires that reach an M1 pin away from its access points were not looked for.
