@@ -816,6 +816,20 @@ top, ``core_rst`` comes from the die's reset controller and gets the fabric's
 for the wire to each partition. ``test_mode`` and ``scan_en`` are constant in
 each mode and are set by case analysis.
 
+Each level's timing view is written by OpenSTA from the routed database, its
+SPEF and one mode's SDC at one corner, so it repeats the layout's port timing
+up to the lookup of its tables. Its output arcs are tables over load alone, at
+seven points from 1.44 to 92.16 fF, and the SDC's 5 fF falls between 2.88 and
+5.76 fF, so an interpolated clock-to-output time can differ from the timed one
+by about a picosecond. Setup and hold arcs are read at the same input slew
+as they were written and need no margin of their own. A view must therefore
+agree with its layout within 2 ps on every port quantity that it carries: the
+input setup and hold constraints without OCV, and the late clock-to-output
+time with and without it. It carries no OCV on its check arcs and no early
+clock-to-output time of its own, and a parent that times it must add what
+these leave out. *Hand-off views*, section Read-back, gives the figures for
+each corner and mode.
+
 
 Floorplan
 =========
