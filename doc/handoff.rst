@@ -122,12 +122,13 @@ fails the check, as does a port that the layout times and the view does not.
 Results on top-r8 and link-f5
 -----------------------------
 
-``make handoff`` was run on the layouts of ``top-r8`` and ``link-f5``. The
-first run built every file and failed only in the layout check, which then
-counted the SRAM abstracts as undefined cells and compared cells by shape
-count. It took 1,754 s of wall time at two threads, of which about 16 minutes
-went to writing the 24 timing views and about 14 minutes to the read-back.
-The check was corrected as described above.
+``make handoff`` was run twice on the layouts of ``top-r8`` and ``link-f5``,
+at two threads. The first run built every file in 1,754 s of wall time,
+about 16 minutes for the files and 13 for the read-back, and failed only in
+the layout check. That check then counted the SRAM abstracts as undefined
+cells and compared the kit cells by shape count, which the repeated shapes
+below upset. After the check was corrected as described above, the second
+run found every file up to date and passed the whole read-back in 884 s.
 
 The layout check passes at both levels:
 
@@ -167,7 +168,7 @@ difference, view minus layout, over the ports of each session.
      - Hold
      - Output late
      - Output late, OCV
-     - Output early (not judged)
+     - Output early, no OCV (not judged)
      - Setup, OCV (not judged)
      - Hold, OCV (not judged)
    * - ``pob_link`` SS func
@@ -298,7 +299,8 @@ Bad input
 adds 50 ps to the rise table of the clock-to-output arc of ``cpl_valid``,
 and runs the view session of the port timing on the copy against the
 layout session of the normal run. The check must fail on the late output
-arrival at ``cpl_valid``.
+arrival at ``cpl_valid``. On ``link-f5`` it failed there by 49.7 ps without
+OCV and 52.2 ps with it, and on nothing else.
 
 Gray-bus skew report
 ====================
@@ -312,7 +314,10 @@ and ``make handoff`` fails when a bus fails.
 
 On the layout of ``link-f5`` all ten buses pass, with at most 96.7 ps of
 spread and 301.2 ps of datapath delay at SS (``g_lane[1].u_lane/u_read_ptr``,
-``core_clk`` to ``rx_clk_1``), against 250 ps and 1.0 ns.
+``core_clk`` to ``rx_clk_1``), against 250 ps and 1.0 ns. Assembled from the
+sessions of ``make sta-gray-fails``, the report marks the bus with the far bit
+(``u_tx/u_write_ptr``, 940.7 ps of spread at SS) as failing and exits
+non-zero.
 
 What was not checked
 ====================
