@@ -74,7 +74,9 @@ By default they are the folders that ``make signoff`` builds:
 ``make handoff-views`` builds the files alone, and ``make handoff-check``
 reads them back. ``make handoff`` runs both, prints its wall time and writes
 it to ``build/handoff/time.txt``. The layout folders are only read, so you
-can point the variables at any earlier run.
+can point the variables at any earlier run. The folders used are recorded in
+``build/handoff/layouts.txt``, and every file is built again when they
+change.
 
 Read-back
 =========

@@ -36,7 +36,7 @@ handoff:
 	echo "handoff: $$(( $$(date +%s) - start )) s wall time, exit $$status" | tee $(HANDOFF_DIR)/time.txt; \
 	exit $$status
 
-handoff-views: handoff-inputs $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 # check the layouts
@@ -49,20 +49,29 @@ handoff-inputs:
 	exit $$missing
 	@echo "handoff: pob_link from $(HANDOFF_LINK_LAYOUT), pob_top from $(HANDOFF_TOP_LAYOUT)"
 
+# record the layouts
+# A layout older than the views would look up to date, so every file also depends on this record, which
+# changes whenever the layout folders do.
+HANDOFF_RECORD = $(HANDOFF_DIR)/layouts.txt
+$(HANDOFF_RECORD): handoff-inputs
+	@mkdir -p $(@D)
+	@echo "pob_link $(abspath $(HANDOFF_LINK_LAYOUT)) pob_top $(abspath $(HANDOFF_TOP_LAYOUT))" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # copy the layout files
-$(HANDOFF_TOP)/pob_top.gds: $(HANDOFF_TOP_LAYOUT)/final.gds
+$(HANDOFF_TOP)/pob_top.gds: $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_LINK)/pob_link.v: $(HANDOFF_LINK_LAYOUT)/final.v
+$(HANDOFF_LINK)/pob_link.v: $(HANDOFF_LINK_LAYOUT)/final.v $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/pob_top.v: $(HANDOFF_TOP_LAYOUT)/final.v
+$(HANDOFF_TOP)/pob_top.v: $(HANDOFF_TOP_LAYOUT)/final.v $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_LINK)/pob_link_%.spef: $(HANDOFF_LINK_LAYOUT)/final_%.spef
+$(HANDOFF_LINK)/pob_link_%.spef: $(HANDOFF_LINK_LAYOUT)/final_%.spef $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/pob_top_%.spef: $(HANDOFF_TOP_LAYOUT)/final_%.spef
+$(HANDOFF_TOP)/pob_top_%.spef: $(HANDOFF_TOP_LAYOUT)/final_%.spef $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_LINK)/pob_link.%.sdc: constraints/pob_link.%.sdc
@@ -77,7 +86,7 @@ $(HANDOFF_TOP)/pob_top.%.sdc: constraints/pob_top.%.sdc
 # layout, which may be read-only, when a flow script is newer than it. The nested make sees the flow's
 # rules for these files alone.
 ifndef HANDOFF_NESTED
-$(HANDOFF_LINK)/pob_link_%.lib: $(HANDOFF_LINK_LAYOUT)/final.odb flow/scripts/views.tcl flow/scripts/merge_views.py \
+$(HANDOFF_LINK)/pob_link_%.lib: $(HANDOFF_LINK_LAYOUT)/final.odb $(HANDOFF_RECORD) flow/scripts/views.tcl flow/scripts/merge_views.py \
   $(FLOW_SCRIPTS) $(LINK_SDC)
 	$(MAKE) --no-print-directory HANDOFF_NESTED=1 -o $(HANDOFF_LINK_LAYOUT)/final.odb FLOW_LINK_DIR=$(HANDOFF_LINK_LAYOUT) \
 	  FLOW_VIEWS=$(HANDOFF_LINK) $(HANDOFF_LINK)/pob_link_$(firstword $(subst _, ,$*)).lib
@@ -86,14 +95,14 @@ $(HANDOFF_LINK)/pob_link_%.lib: $(HANDOFF_LINK_LAYOUT)/final.odb flow/scripts/vi
 $(HANDOFF_LINK)/pob_link.lef: $(HANDOFF_LINK)/pob_link_ss.lib
 	test -f $@
 
-$(HANDOFF_LINK)/pob_link.gds: $(HANDOFF_LINK_LAYOUT)/final.gds
+$(HANDOFF_LINK)/pob_link.gds: $(HANDOFF_LINK_LAYOUT)/final.gds $(HANDOFF_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
 endif
 
 # write top views
 # One session for each corner and mode, on the partition's merged view of that corner.
-$(HANDOFF_TOP)/pob_top_%.lib: $(HANDOFF_TOP_LAYOUT)/final.odb flow/scripts/top_views.tcl $(FLOW_SCRIPTS) \
+$(HANDOFF_TOP)/pob_top_%.lib: $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_RECORD) flow/scripts/top_views.tcl $(FLOW_SCRIPTS) \
   constraints/pob_top.func.sdc constraints/pob_top.shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LINK)/pob_link_$(corner).lib)
 	@mkdir -p $(@D)
 	rm -f $@
@@ -108,7 +117,7 @@ $(HANDOFF_TOP)/pob_top.lef: $(HANDOFF_TOP)/pob_top_ss_func.lib
 
 # write the Gray-bus skew report
 # The report is written even when a bus fails, and the target then fails.
-$(HANDOFF_LINK)/gray_skew.rpt: $(HANDOFF_LINK_LAYOUT)/final.odb scripts/sta/gray_skew.tcl scripts/sta/common.tcl $(LINK_SDC)
+$(HANDOFF_LINK)/gray_skew.rpt: $(HANDOFF_LINK_LAYOUT)/final.odb $(HANDOFF_RECORD) scripts/sta/gray_skew.tcl scripts/sta/common.tcl $(LINK_SDC)
 	@mkdir -p $(@D)
 	rm -f $@
 	@$(MAKE) --no-print-directory sta-gray STA_LINK_DB=$(HANDOFF_LINK_LAYOUT)/final.odb STA_BUILD=$(HANDOFF_CHECKS)/gray; \
@@ -116,7 +125,7 @@ $(HANDOFF_LINK)/gray_skew.rpt: $(HANDOFF_LINK_LAYOUT)/final.odb scripts/sta/gray
 	STA_GRAY_REPORT=$@ STA_GRAY_SESSIONS=$(HANDOFF_CHECKS)/gray/gray_skew tclsh scripts/sta/gray_skew.tcl || status=1; \
 	exit $$status
 
-# read back the GDS and LEF
+# read back every view
 # Both checks run, and the target fails at the end if either failed.
 handoff-check:
 	@failed=0; \
@@ -125,12 +134,16 @@ handoff-check:
 	done; \
 	exit $$failed
 
-$(HANDOFF_CHECKS)/%.outline: scripts/handoff/outline.tcl
+# read back the GDS and LEF
+# The outline and pins come from each level's database, and the kit's cell layouts of every threshold
+# in the flow are the reference for the cells in each GDS.
+$(HANDOFF_CHECKS)/pob_link.outline: $(HANDOFF_LINK_LAYOUT)/final.odb $(HANDOFF_RECORD) scripts/handoff/outline.tcl
 	@mkdir -p $(@D)
-	HANDOFF_DB=$(if $(filter pob_top,$*),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_LINK_LAYOUT))/final.odb HANDOFF_OUTLINE=$@ \
-	  $(FLOW_OPENROAD) scripts/handoff/outline.tcl > $(@D)/$*_outline.log
+	HANDOFF_DB=$< HANDOFF_OUTLINE=$@ $(FLOW_OPENROAD) scripts/handoff/outline.tcl > $(@D)/pob_link_outline.log
+$(HANDOFF_CHECKS)/pob_top.outline: $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_RECORD) scripts/handoff/outline.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DB=$< HANDOFF_OUTLINE=$@ $(FLOW_OPENROAD) scripts/handoff/outline.tcl > $(@D)/pob_top_outline.log
 
-# The kit's cell layouts of every threshold in the flow are the reference for the cells in each GDS.
 handoff-check-layout: STA_BUILD := $(HANDOFF_CHECKS)
 handoff-check-layout: $(HANDOFF_CHECKS)/pob_link.outline $(HANDOFF_CHECKS)/pob_top.outline
 	$(call sta_sessions,layout_check,Read-back of the hand-off GDS and LEF,\
