@@ -64,7 +64,7 @@
       "+test=reset_each",
       "+test=reset_min",
       "+test=link_abort",
-      "+test=errors",
+      "+test=errors +fakeram7_256x34_bad_addr=200 +fakeram7_256x32_bad_low=402",
       "+test=wrap",
       "+test=release_mix",
       "+test=reads",

@@ -3,6 +3,11 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS := 1.176
 BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers
+BENCH_ARGS ?=
+
+# The SRAM models return bad parity at fence index 200 (streams 400 and 401) and on tracker words of
+# stream 402 in this run only, as design.json gives its plusargs.
+BENCH_ERRORS_ARGS := +fakeram7_256x34_bad_addr=200 +fakeram7_256x32_bad_low=402
 
 BENCH_RTL := rtl/common/pob_pkg.sv \
   $(filter-out rtl/common/pob_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -35,7 +40,8 @@ bench: $(BENCH_DIR)/obj/Vpob_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	  case $$run in errors) faults="$(BENCH_ERRORS_ARGS)";; *) faults="";; esac; \
+	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run $$faults $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \

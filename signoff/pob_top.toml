@@ -135,14 +135,3 @@ reason = "register write flag, address, write data and read data, held stable wh
 module = "pob_fifo_reset"
 text = ["default: state_next = HOLD"]
 reason = "the state register only ever takes the five listed codes, so no input reaches the default arm"
-
-[[coverage.exclude]]
-module = "pob_fence"
-text = ["end else if (read_bad) begin"]
-reason = "needs a fence word with bad parity, which the SRAM model never returns and no port can write"
-
-[[coverage.exclude]]
-module = "pob_link_state"
-text = ["if (walk_error_seen) begin", "STEP_SWEEP: begin", "if (sweep_stream == 9'h1FF) begin", "if (walk_result_valid && walk_result_error) begin"]
-reason = "the sweep over all 512 streams follows only a tracker word with bad parity, which the SRAM model never returns and no port can write"
-

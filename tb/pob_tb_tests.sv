@@ -833,6 +833,15 @@ module pob_tb_tests (
     int full_link;
     int per_link [LINKS];
     bit injecting;
+    int unsigned write_serial;
+    int unsigned flag_serial;
+    int first_link;
+    int second_link;
+    logic [31:0] count_before;
+    logic [31:0] latency_before;
+    real base_lead;
+    real drift_start;
+    real lead;
     bring_up(4'hF);
     latency(-1, 20.0, 120.0, 20.0, 60.0);
     traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
@@ -922,6 +931,75 @@ module pob_tb_tests (
     response_ready_percent = 100;
     foreach (serials[i]) wait_answered(serials[i], 3000.0);
     u_software.clear_errors(32'h1_FFFF);
+
+    // A fence word with bad parity makes the request wait for every write outstanding on any link.
+    // The run's plusargs make the fence model return bad parity at index 200 (streams 400 and 401).
+    note("fence parity error on stream 400");
+    settle();
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    push(0, 20, 0);
+    take_serials(1, serials);
+    write_serial = serials[0];
+    wait_seen(write_serial, 3000.0);
+    push(1, 400, 0);
+    take_serials(1, serials);
+    flag_serial = serials[0];
+    while (!requests.exists(flag_serial)) @(posedge core_clk);
+    wait_ns(300.0);
+    if (is_seen(flag_serial)) fail("flag of stream 400 with a bad fence word left before a write of stream 20");
+    u_software.error_status(status);
+    if (!status[14]) fail($sformatf("fence parity error not reported (ERROR_STATUS %h)", status));
+    release_holds();
+    wait_seen(flag_serial, 3000.0);
+    if (requests[flag_serial].seen_ns < requests[write_serial].performed_ns) begin
+      fail("flag of stream 400 reached its link before the write of stream 20 completed");
+    end
+    u_software.clear_errors(32'h4000);
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'h4000, "ERROR_STATUS[14] after clearing");
+
+    // A tracker word with bad parity is counted but returns no beats and no latency. The run's
+    // plusargs make every tracker word of stream 402 read back with bad parity.
+    note("tracker parity errors on stream 402");
+    settle();
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    push(0, 402, 3);
+    push(0, 402, 0);
+    take_serials(2, serials);
+    wait_seen(serials[0], 3000.0);
+    wait_seen(serials[1], 3000.0);
+    first_link = requests[serials[0]].seen_link;
+    second_link = requests[serials[1]].seen_link;
+    if (first_link == second_link) fail($sformatf("setup: both writes of stream 402 went to link %0d", first_link));
+    u_software.read(u_software.link_count(first_link), count_before);
+    u_software.read(u_software.link_latency(first_link), latency_before);
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = (n == second_link);
+    wait_performed(serials[0], 3000.0);
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[15]) fail($sformatf("tracker parity error not reported (ERROR_STATUS %h)", status));
+    u_software.expect_read(u_software.link_load(first_link), 32'd4, 32'hFFF,
+                           $sformatf("LINK_LOAD_%0d after a completion with a bad tracker word", first_link));
+    u_software.expect_read(u_software.link_count(first_link), count_before + 1, 32'hFFFF_FFFF,
+                           $sformatf("LINK_COUNT_%0d after a completion with a bad tracker word", first_link));
+    u_software.expect_read(u_software.link_latency(first_link), latency_before, 32'hFFFF,
+                           $sformatf("LINK_LATENCY_%0d after a completion with a bad tracker word", first_link));
+    u_software.clear_errors(32'h8000);
+
+    // The abort walk meets the bad word of the held write and marks every stream. The second abort
+    // clears the load that the first write left.
+    note($sformatf("abort of link %0d with a bad tracker word outstanding", second_link));
+    u_software.disable_link(second_link);
+    u_software.abort_link(second_link);
+    u_software.expect_read(REG_POISON, 32'd512, 32'h3FF, "POISON after an abort walk met a bad tracker word");
+    u_software.error_status(status);
+    if (!status[15]) fail($sformatf("tracker parity error in the abort walk not reported (ERROR_STATUS %h)", status));
+    u_software.disable_link(first_link);
+    u_software.abort_link(first_link);
+    u_software.expect_read(u_software.link_load(first_link), 32'd0, 32'hFFF,
+                           $sformatf("LINK_LOAD_%0d after its abort", first_link));
+    u_software.clear_poison_marks();
+    u_software.clear_errors(32'h1_FFFF);
+    u_software.enable_links((4'(1) << first_link) | (4'(1) << second_link));
 
     // bad flits are dropped and leave the link up
     traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
