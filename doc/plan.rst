@@ -367,9 +367,38 @@ to that lane's next marker and holds each lane at its marker until all four
 show one. It then pops the four lanes together, one flit per core cycle, and
 removes markers from the flit stream. A later marker that is not on all four
 lanes in the same pop means alignment lost (``sts_error[0]``), and an unknown
-control word pulses ``sts_error[1]``. Both send deskew back to search. A
-word that finds its elastic buffer full is dropped, and the loss shows as
-alignment lost at the next marker.
+control word pulses ``sts_error[1]``. Both send deskew back to search.
+
+Elastic-buffer overflow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side reads every lane at the core clock, faster than a lane delivers
+words, so a buffer fills only while its lane runs ahead of the latest lane of
+its link. The requirements give each lane clock 500 MHz +/-300 ppm. The
+design takes this as the partner's transmit clock, which the four lanes of a
+link share, so a lane's lead is its skew, at most 6 ns, within the 8.1 ns
+that ten entries hold (see Sizes and margins). A partner whose lanes do not
+share one word rate is outside the specification. One lane 2,000 ppm faster
+than the others, for example, gains 2 ns on them every microsecond and fills
+its buffer within a few microseconds.
+
+A word that finds its elastic buffer full is dropped, and it is never
+written over a stored word. The stored words are read in their order, so the
+lane falls one word out of step with the others. The next marker is then not
+on all four lanes in the same pop, which is alignment lost, and an ACTIVE
+link goes DOWN. Flits formed between the drop and that marker, at most 64
+word positions later with a conforming marker spacing, are decoded as they
+come and can carry a wrong word from that lane. Software must abort the link
+and can enable it again only once the partner is back within the
+specification.
+
+Ten entries hold 20 ns of words. The pointers' shortest round trip, from a
+word's write on the lane side to the lane side seeing its pop, takes two core
+cycles and three lane cycles (about 6.5 ns), and the longest about 11.9 ns.
+The buffer therefore overflows once the lead is between 8.1 and 13.5 ns. The
+bench's ``errors`` run checks that the link is DOWN, with ERROR_STATUS bit
+8 + N set, before the fast lane leads the others by 15 ns, which adds 1.5 ns
+for the next marker and the read of LINK_STATE.
 
 Completion decode turns each flit into a write completion on ``cpl``
 (registered, at most one per cycle) or a read completion header with its data
@@ -1299,8 +1328,16 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
    * - ``errors``
      - Request errors (kind 3, long read, wrong last), completions out of
        window and duplicated, an unrequested read completion, unknown control
-       words, bad flits, a misplaced marker, a full read buffer, and parity
-       errors injected through the SRAM models.
+       words, bad flits, a misplaced marker and a full read buffer. Parity
+       errors injected at the SRAM models' read data (run plusargs
+       ``+fakeram7_256x34_bad_addr=200`` for streams 400 and 401 and
+       ``+fakeram7_256x32_bad_low=402`` for tracker words of stream 402): a
+       flag with a bad fence word waits for a write of another stream, a
+       completion with a bad tracker word is counted but returns no beats and
+       no latency, and an abort walk that meets one marks all 512 streams.
+       Last, one lane of link 1 runs 2,000 ppm ahead of the others until its
+       elastic buffer overflows, and the link must go down before that lane
+       leads by 15 ns.
      - R3
    * - ``wrap``
      - Two links with 255 tags in flight and a held flag, released within one

@@ -183,6 +183,7 @@ package pob_tb_base_pkg;
 
   // link partner knobs
   real link_ppm [LINKS] = '{default: 0.0};
+  real lane_ppm [LINKS][LANES] = '{default: '{default: 0.0}};
   real lane_delay_ns [LINKS][LANES] = '{default: '{default: 0.0}};
   real tx_phase_ns [LINKS] = '{default: 0.0};
   real write_latency_min_ns [LINKS] = '{default: 80.0};

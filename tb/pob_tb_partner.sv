@@ -372,7 +372,9 @@ module pob_tb_partner (
   endfunction
 
   // receive lanes
-  // Each lane has its own clock at the link's rate, with its own phase and word delay.
+  // Each lane has its own clock at the link's rate, with its own phase and word delay. A lane with
+  // its own ppm offset runs ahead of or behind the others in the slot stream, as a partner whose
+  // lanes do not share one word rate would.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic lane_clock = 0;
     logic lane_reset = 1;
@@ -391,8 +393,10 @@ module pob_tb_partner (
       real period;
       real start;
       real rise;
+      real own_ppm;
       longint periods;
       wait (config_ready);
+      own_ppm = 0.0;
       period = 2.0 / (1.0 + link_ppm[link] * 1.0e-6);
       word_delay = int'($floor(lane_delay_ns[link][l] / period));
       start = $realtime + 0.1 + lane_delay_ns[link][l] - word_delay * period;
@@ -404,6 +408,14 @@ module pob_tb_partner (
         #((core_edge_after(rise + 0.3) - $realtime) * 1ns);
         lane_clock = 0;
         periods++;
+
+        // restart the period count when the lane's own offset changes
+        if (lane_ppm[link][l] != own_ppm) begin
+          own_ppm = lane_ppm[link][l];
+          period = 2.0 / (1.0 + (link_ppm[link] + own_ppm) * 1.0e-6);
+          start = rise;
+          periods = 1;
+        end
       end
     end
 

@@ -37,6 +37,13 @@ module pob_tb_tests (
   localparam real TX_PERIOD_NS = 2.0;
   localparam real BURST_SLACK_NS = 6.0;
 
+  // A lane this far off its link's word rate gains 2 ns on the other lanes in every microsecond. Ten
+  // elastic-buffer entries hold 20 ns of words, and the pointers' shortest round trip (two core and
+  // three lane cycles) takes about 6.5 ns, so the buffer overflows before the lead reaches 13.5 ns.
+  // The limit adds 1.5 ns for the next marker and the read of LINK_STATE.
+  localparam real OVERRUN_PPM = 2000.0;
+  localparam real OVERRUN_LEAD_LIMIT_NS = 15.0;
+
   // LINK_LATENCY counts the issue port, the transmit FIFO and the receive path on top of the time
   // between the header at the partner and the completion leaving it, about 25 core cycles
   localparam real LATENCY_PIPELINE_CYCLES = 40.0;
@@ -1173,6 +1180,44 @@ module pob_tb_tests (
     random_traffic = 1;
     wait_ns(1000.0);
     settle_and_check(0);
+
+    // A lane that runs ahead of the other lanes of its link fills its elastic buffer. Completions
+    // outside the window keep every word position busy, because idle words are not stored.
+    note($sformatf("lane 1 of link 1 at %0.0f ppm against the other lanes", OVERRUN_PPM));
+    base_lead = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_delay_ns[1][l] - lane_delay_ns[1][1] > base_lead) base_lead = lane_delay_ns[1][l] - lane_delay_ns[1][1];
+    end
+    link_down_start(1);
+    drift_start = $realtime;
+    lane_ppm[1][1] = OVERRUN_PPM;
+    injecting = 1;
+    fork
+      while (injecting) begin
+        if (injections[1].size() < 4) begin
+          injections[1].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+        end
+        @(posedge core_clk);
+      end
+      begin
+        do begin
+          u_software.link_state(1, state, up, usable);
+          if ($realtime - drift_start > 20000.0) fail("link 1 stayed up with lane 1 running ahead");
+        end while (state != 2);
+        injecting = 0;
+      end
+    join
+    lead = base_lead + ($realtime - drift_start) * OVERRUN_PPM * 1.0e-6;
+    lane_ppm[1][1] = 0.0;
+    link_down_end(1);
+    note($sformatf("link 1 down with lane 1 %0.1f ns ahead, %0.1f ns of it from the lane delays", lead, base_lead));
+    if (lead > OVERRUN_LEAD_LIMIT_NS) begin
+      fail($sformatf("link 1 stayed up until lane 1 was %0.1f ns ahead, limit %0.1f ns", lead, OVERRUN_LEAD_LIMIT_NS));
+    end
+    u_software.error_status(status);
+    if (!status[9]) fail($sformatf("alignment lost on link 1 not reported (ERROR_STATUS %h)", status));
+    u_software.abort_link(1);
+    u_software.clear_errors(32'h1_FFFF);
     check_idle(4'hF);
   endtask
 
