@@ -129,9 +129,10 @@ of the fabric lane hold for one cycle at a time when one of these is true:
 * a flag or read finds no room in the hold queue (128 entries) for itself and
   for a flag or read already in stage 3, which cannot hold.
 
-Releases can follow each other every cycle, so a write header whose only
-eligible link is taken waits one cycle for each release in a row, not one
-cycle in all.
+Two releases can follow each other in consecutive cycles, and a run of held
+requests freed together leaves at two in every three cycles (see Release
+rate). A write header whose only eligible link is taken therefore waits one
+cycle for each release in a row, not one cycle in all.
 
 The later beats of a multi-beat write follow its header to the same link as
 the fabric delivers them and need neither fence nor tag. If the fabric pauses
@@ -1224,6 +1225,46 @@ cycle) for the bridge. A faster rate waits in the hold queue, and posted
 writes continue until the queue fills. The workload stays at one flag in 20
 transfers.
 
+Release rate
+------------
+
+The head leaves in the cycle in which its last passed bit arrives. A
+decision comes back two cycles after its fence leaves the head or next
+register, and an entry enters the next register from the register files only
+in the cycle after the entry ahead of it moves up. When one completion frees a
+run of held requests, the head and the next entry have both waited and leave
+in cycles 0 and 1. The third entry enters the next register in cycle 1, its
+decision arrives in cycle 3, and it leaves then. The fourth enters in cycle 2,
+its decision arrives in cycle 4, and it leaves in cycle 4 behind the third.
+From there the pattern repeats, so the run leaves in pairs, two releases in
+every three core cycles (0.67 per cycle). A run of 16 freed requests takes 22
+cycles (25.9 ns) from its first release to its last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Release
+   * - 0, 1
+     - head and next entry, both waited
+   * - 3, 4
+     - third and fourth entry
+   * - 3k, 3k + 1
+     - entries 2k + 1 and 2k + 2
+
+The held requests never need more. Every held request is a flag write or a
+read. The released-flag table holds flags to one per 13.6 cycles (0.073 per
+cycle, see Flag rate), and read credits hold reads to 0.28 per cycle at most,
+for one-beat reads (see Read bandwidth). Together that is 0.36 per cycle,
+about half of the rate that the release lane keeps up in a run. A release
+does not cost a fabric transfer, so the accepted rate of one transfer per
+cycle does not depend on it. The workload sends one flag in 20 transfers and
+one read in 40, 0.075 held requests per cycle. A rate of one release per
+cycle would need the third entry's decision in the cycle it is read, which
+the scan engines' registered decisions and the transport register do not
+give, and the release latency bound would be unchanged by it.
+
 Release latency
 ---------------
 
@@ -1349,6 +1390,8 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        release to the only link during an 8-beat write (framing checked at the
        partner), two flags of one stream back to back, a flag held only by a
        released-flag entry, and flags that must not cost fabric transfers.
+       Last, 16 reads freed by one completion must reach their links at two
+       releases in three core cycles, with 6 ns for the transmit crossings.
      - R11, R16, R17, R19, R21
    * - ``reads``
      - Reads of 1 to 4 beats on all links. Measures read bandwidth for

@@ -29,11 +29,12 @@ module pob_tb_tests (
   // end-to-end release latency may grow by this much when one completion frees a long run
   localparam real RELEASE_SLACK_NS = 12.0;
 
-  // A run of held requests freed together leaves at one per two core cycles, because an entry's
-  // passed bits come back two cycles after it reaches the next register. The slack covers the
-  // transmit crossings of two links, whose latencies can differ by three transmit cycles.
+  // A run of held requests freed together leaves in pairs, two releases in three core cycles,
+  // because an entry's passed bits come back two cycles after it reaches the next register. The
+  // slack covers the transmit crossings of two links, whose latencies can differ by three transmit
+  // cycles.
   localparam int BURST_READS = 16;
-  localparam int BURST_CYCLES = 2;
+  localparam int BURST_PAIR_CYCLES = 3;
   localparam real TX_PERIOD_NS = 2.0;
   localparam real BURST_SLACK_NS = 6.0;
 
@@ -1524,7 +1525,7 @@ module pob_tb_tests (
       int link;
       real due;
       link = requests[serials[i]].seen_link;
-      due = first_seen + (i - 2) * BURST_CYCLES * core_period_ns;
+      due = first_seen + (((i - 2) / 2) * BURST_PAIR_CYCLES + (i - 2) % 2) * core_period_ns;
       if (due < link_free[link]) due = link_free[link];
       link_free[link] = due + TX_PERIOD_NS;
       if (due > expected) expected = due;
@@ -1535,8 +1536,8 @@ module pob_tb_tests (
     note($sformatf("first read %0.1f ns after the completion, last %0.1f ns after the first, model %0.1f ns",
                    first_seen - requests[serials[1]].performed_ns, last_seen - first_seen, expected - first_seen));
     if (last_seen > expected + BURST_SLACK_NS) begin
-      fail($sformatf("%0d freed reads took %0.1f ns to reach the links, %0.1f ns at one per %0d core cycles",
-                     BURST_READS, last_seen - first_seen, expected - first_seen, BURST_CYCLES));
+      fail($sformatf("%0d freed reads took %0.1f ns to reach the links, %0.1f ns at two per %0d core cycles",
+                     BURST_READS, last_seen - first_seen, expected - first_seen, BURST_PAIR_CYCLES));
     end
     hold_tag_valid[0] = 0;
     settle_and_check(0);

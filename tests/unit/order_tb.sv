@@ -890,6 +890,50 @@ module order_tb;
     drain(4000);
   endtask
 
+  // A run of held reads freed by one completion leaves in pairs, two releases in every three cycles,
+  // because each later entry's decisions come back two cycles after it enters the next register.
+  task automatic test_release_run;
+    int write_id;
+    int read_id [16];
+    int cpl_at;
+    int first_at;
+    int at;
+    int due;
+    start_test("release run, 16 reads freed by one completion");
+    for (int link = 0; link < LINKS; link++) begin
+      auto_complete[link] = 0;
+    end
+    write_id = add_request(0, 5, 0, 0);
+    for (int n = 0; n < 16; n++) begin
+      read_id[n] = add_request(2, 5, 0, 100 + n);
+    end
+    wait_issued(write_id, 100);
+    wait_cycles(60);
+    for (int n = 0; n < 16; n++) begin
+      if (req_state[read_id[n]] != STATE_ACCEPTED) begin
+        fail($sformatf("read %0d left before its write completed", n));
+      end
+    end
+
+    // free all 16 at once and compare each release with the pairs
+    complete_now(req_link[write_id], req_tag[write_id], cpl_at);
+    wait_release(read_id[0], 40, first_at);
+    at = first_at;
+    for (int n = 1; n < 16; n++) begin
+      wait_release(read_id[n], 60, at);
+      due = first_at + 3 * (n / 2) + n % 2;
+      if (at != due) begin
+        fail($sformatf("read %0d of the run released %0d cycles after the first, expected %0d", n, at - first_at, due - first_at));
+      end
+    end
+    $display("order:   run of 16 reads, first at the iss port %0d cycles after the completion, last %0d cycles after the first",
+             first_at - cpl_at, at - first_at);
+    for (int link = 0; link < LINKS; link++) begin
+      auto_complete[link] = 1;
+    end
+    drain(4000);
+  endtask
+
   task automatic test_one_link;
     start_test("releases to the only link during 8-beat writes");
     set_usable(4'b0001);
@@ -1292,6 +1336,7 @@ module order_tb;
     load_return_valid = '0;
     load_return_beats = '0;
     test_latency();
+    test_release_run();
     test_one_bank();
     test_sustained();
     test_one_link();
