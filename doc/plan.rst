@@ -1225,6 +1225,17 @@ cycle) for the bridge. A faster rate waits in the hold queue, and posted
 writes continue until the queue fills. The workload stays at one flag in 20
 transfers.
 
+That rate assumes an empty transmit FIFO. At the workload's 92% link load a
+released flag also waits behind the rows already in its link's FIFO, so it
+holds its entry longer, and the workload's 0.05 flags per cycle come close to
+what the table sustains. The hold queue's depth then follows the random
+arrival of flags. Over seeds 1 to 160 of the ``workload`` run its peak is 22
+to 111 entries, and it never fills (run ``bench-v1``). A queue that does fill
+holds stages 1 and 2 when a flag or read reaches stage 2, so the accepted rate
+falls below one transfer per cycle until a release makes room, and nothing is
+lost or reordered. ``make bench-hold-seeds`` runs the two seeds with the
+highest peaks and fails if either fills the queue.
+
 Release rate
 ------------
 

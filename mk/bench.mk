@@ -54,3 +54,25 @@ bench: $(BENCH_DIR)/obj/Vpob_tb
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
 	exit $$failed
+
+# Workload seeds with the highest hold-queue peaks of seeds 1 to 160. Each must pass and keep the hold
+# queue below BENCH_HOLD_LIMIT entries.
+BENCH_HOLD_SEEDS := 131 140
+BENCH_HOLD_LIMIT ?= 128
+
+.PHONY: bench-hold-seeds
+bench-hold-seeds: $(BENCH_DIR)/obj/Vpob_tb
+	@failed=0; \
+	for seed in $(BENCH_HOLD_SEEDS); do \
+	  log=$(BENCH_DIR)/workload_seed$$seed.log; \
+	  timeout 300 $< +test=workload +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  peak=$$(grep -o 'hold queue peak [0-9]*' $$log | grep -o '[0-9]*$$'); \
+	  if [ "$$last" = "BENCH PASS" ] && [ -n "$$peak" ] && [ "$$peak" -lt $(BENCH_HOLD_LIMIT) ]; then \
+	    printf 'bench workload +seed=%-4s PASS  hold queue peak %s\n' $$seed $$peak; \
+	  else \
+	    printf 'bench workload +seed=%-4s FAIL  hold queue peak %s, limit %s, last line: %s\n' $$seed "$$peak" $(BENCH_HOLD_LIMIT) "$$last"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -331,12 +331,29 @@ module pob_tb_tests (
   task automatic run_workload();
     real rate;
     real beats;
+    logic [31:0] count;
+    int peak;
+    bit measuring;
     bring_up(4'hF);
     traffic(100, 218, 109, 3, 7, 0, 3, 0, 64);
     random_traffic = 1;
-    measure(2000, 10000, rate, beats);
+
+    // sample HOLD_COUNT while the rate is measured
+    peak = 0;
+    measuring = 1;
+    fork
+      begin
+        measure(2000, 10000, rate, beats);
+        measuring = 0;
+      end
+      while (measuring) begin
+        u_software.read(REG_HOLD_COUNT, count);
+        if (int'(count[7:0]) > peak) peak = int'(count[7:0]);
+      end
+    join
     $display("FIGURE accepted_beats_per_kcycle %0.1f", rate);
-    note($sformatf("%0d transfers in 10000 cycles, %0.1f response beats per 1000 cycles", measured_transfers, beats));
+    note($sformatf("%0d transfers in 10000 cycles, %0.1f response beats per 1000 cycles, hold queue peak %0d",
+                   measured_transfers, beats, peak));
     if (rate < WORKLOAD_FLOOR) fail($sformatf("workload accepted %0.1f transfers per 1000 cycles", rate));
     settle_and_check(0);
     check_idle(4'hF);
@@ -1514,8 +1531,8 @@ module pob_tb_tests (
     release_holds();
     for (int i = 2; i < BURST_READS + 2; i++) wait_seen(serials[i], 3000.0);
 
-    // Model the transmit pins: the reads leave the hold queue in their order, one per two core
-    // cycles, and each link sends one header per transmit cycle.
+    // Model the transmit pins: the reads leave the hold queue in their order, two in every three
+    // core cycles, and each link sends one header per transmit cycle.
     first_seen = requests[serials[2]].seen_ns;
     last_seen = first_seen;
     expected = first_seen;
