@@ -1249,7 +1249,8 @@ decision arrives in cycle 3, and it leaves then. The fourth enters in cycle 2,
 its decision arrives in cycle 4, and it leaves in cycle 4 behind the third.
 From there the pattern repeats, so the run leaves in pairs, two releases in
 every three core cycles (0.67 per cycle). A run of 16 freed requests takes 22
-cycles (25.9 ns) from its first release to its last.
+cycles (25.9 ns) from its first release to its last, and the ordering unit
+test (``make order``) measures exactly this pattern.
 
 .. list-table::
    :header-rows: 1
@@ -1268,9 +1269,10 @@ The held requests never need more. Every held request is a flag write or a
 read. The released-flag table holds flags to one per 13.6 cycles (0.073 per
 cycle, see Flag rate), and read credits hold reads to 0.28 per cycle at most,
 for one-beat reads (see Read bandwidth). Together that is 0.36 per cycle,
-about half of the rate that the release lane keeps up in a run. A release
-does not cost a fabric transfer, so the accepted rate of one transfer per
-cycle does not depend on it. The workload sends one flag in 20 transfers and
+about half of the rate that the release lane keeps up in a run. The release
+lane runs beside the fabric lane, so the accepted rate of one transfer per
+cycle does not depend on it, except when a release takes the only link that a
+waiting write header can use. The workload sends one flag in 20 transfers and
 one read in 40, 0.075 held requests per cycle. A rate of one release per
 cycle would need the third entry's decision in the cycle it is read, which
 the scan engines' registered decisions and the transport register do not
