@@ -137,6 +137,7 @@ check                                             before            after
 ``errors`` run                                    PASS              PASS, 4.4 s
 ERROR_STATUS bits 14 and 15 in the bench          not reached       tested in errors
 coverage exclusions for parity                    2                 0
+sign-off coverage, lines and branches             98.4%, 97.2%      98.4%, 97.6%
 mutant 103                                        survives          caught (errors)
 mutant 25                                         caught            caught
 release run model, 16 reads                       35.3 ns           26.7 ns
@@ -144,6 +145,18 @@ release run model, 16 reads                       35.3 ns           26.7 ns
 ``make order``                                    PASS              PASS, new case
 workload hold queue peak, seeds 1 to 160          not measured      22 to 111
 ================================================  ================  ================
+
+The sign-off coverage check ran on the bench and models of commit cf1756d,
+without the two exclusions (``signoff run signoff/pob_top.toml --only
+coverage``, 180 s)::
+
+    PASS  coverage     4 of 4 items passed, 180 s
+    lines     98.412 % (at least 90), 1425 of 1448 covered
+    branches  97.623 % (at least 90), 575 of 589 covered
+
+None of the formerly excluded lines of ``pob_fence`` and ``pob_link_state``
+is in its list of uncovered points. Run ``so-top-2`` had 98.4% of lines and
+97.2% of branches with the exclusions.
 
 The "before" bench time is from runs/bench-m4.rst on a more loaded machine.
 The new check of the ordering unit test failed as expected on a copy that
@@ -156,11 +169,9 @@ Not checked
 
 The tool's own mutant draw (``signoff run --only mutants``) and the gate-level
 runs were not run on this bench. Mutants 103 and 25 were run one at a time on
-the mutated netlist of ``so-top-4``, whose RTL is the frozen RTL. The sign-off
-coverage check without the two exclusions was started on this tree
-(``signoff run signoff/pob_top.toml --only coverage``) but had not finished
-when this record was written. The ``errors`` run was checked at its own seed
-and at ``+seed=7`` for the parity steps only. The overflow step's margin was
+the mutated netlist of ``so-top-4``, whose RTL is the frozen RTL. The
+``errors`` run was not tried from a random register start. It was checked at
+its own seed, and at ``+seed=7`` for the parity steps only. The overflow step's margin was
 seen at one seed (11.7 ns against 15 ns), and at other seeds a mutant that
 overwrites a marker early could pass it. The two workload seeds at which run
 ``bench-w2`` saw the hold queue fill were not found.
