@@ -129,9 +129,10 @@ of the fabric lane hold for one cycle at a time when one of these is true:
 * a flag or read finds no room in the hold queue (128 entries) for itself and
   for a flag or read already in stage 3, which cannot hold.
 
-Releases can follow each other every cycle, so a write header whose only
-eligible link is taken waits one cycle for each release in a row, not one
-cycle in all.
+Two releases can follow each other in consecutive cycles, and a run of held
+requests freed together leaves at two in every three cycles (see Release
+rate). A write header whose only eligible link is taken therefore waits one
+cycle for each release in a row, not one cycle in all.
 
 The later beats of a multi-beat write follow its header to the same link as
 the fabric delivers them and need neither fence nor tag. If the fabric pauses
@@ -367,9 +368,38 @@ to that lane's next marker and holds each lane at its marker until all four
 show one. It then pops the four lanes together, one flit per core cycle, and
 removes markers from the flit stream. A later marker that is not on all four
 lanes in the same pop means alignment lost (``sts_error[0]``), and an unknown
-control word pulses ``sts_error[1]``. Both send deskew back to search. A
-word that finds its elastic buffer full is dropped, and the loss shows as
-alignment lost at the next marker.
+control word pulses ``sts_error[1]``. Both send deskew back to search.
+
+Elastic-buffer overflow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side reads every lane at the core clock, faster than a lane delivers
+words, so a buffer fills only while its lane runs ahead of the latest lane of
+its link. The requirements give each lane clock 500 MHz +/-300 ppm. The
+design takes this as the partner's transmit clock, which the four lanes of a
+link share, so a lane's lead is its skew, at most 6 ns, within the 8.1 ns
+that ten entries hold (see Sizes and margins). A partner whose lanes do not
+share one word rate is outside the specification. One lane 2,000 ppm faster
+than the others, for example, gains 2 ns on them every microsecond and fills
+its buffer within a few microseconds.
+
+A word that finds its elastic buffer full is dropped, and it is never
+written over a stored word. The stored words are read in their order, so the
+lane falls one word out of step with the others. The next marker is then not
+on all four lanes in the same pop, which is alignment lost, and an ACTIVE
+link goes DOWN. Flits formed between the drop and that marker, at most 64
+word positions later with a conforming marker spacing, are decoded as they
+come and can carry a wrong word from that lane. Software must abort the link
+and can enable it again only once the partner is back within the
+specification.
+
+Ten entries hold 20 ns of words. The pointers' shortest round trip, from a
+word's write on the lane side to the lane side seeing its pop, takes two core
+cycles and three lane cycles (about 6.5 ns), and the longest about 11.9 ns.
+The buffer therefore overflows once the lead is between 8.1 and 13.5 ns. The
+bench's ``errors`` run checks that the link is DOWN, with ERROR_STATUS bit
+8 + N set, before the fast lane leads the others by 15 ns, which adds 1.5 ns
+for the next marker and the read of LINK_STATE.
 
 Completion decode turns each flit into a write completion on ``cpl``
 (registered, at most one per cycle) or a read completion header with its data
@@ -1214,6 +1244,59 @@ cycle) for the bridge. A faster rate waits in the hold queue, and posted
 writes continue until the queue fills. The workload stays at one flag in 20
 transfers.
 
+That rate assumes an empty transmit FIFO. At the workload's 92% link load a
+released flag also waits behind the rows already in its link's FIFO, so it
+holds its entry longer, and the workload's 0.05 flags per cycle come close to
+what the table sustains. The hold queue's depth then follows the random
+arrival of flags. Over seeds 1 to 160 of the ``workload`` run its peak is 22
+to 111 entries, and it never fills (run ``bench-v1``). A queue that does fill
+holds stages 1 and 2 when a flag or read reaches stage 2, so the accepted rate
+falls below one transfer per cycle until a release makes room, and nothing is
+lost or reordered. ``make bench-hold-seeds`` runs the two seeds with the
+highest peaks and fails if either fills the queue.
+
+Release rate
+------------
+
+The head leaves in the cycle in which its last passed bit arrives. A
+decision comes back two cycles after its fence leaves the head or next
+register, and an entry enters the next register from the register files only
+in the cycle after the entry ahead of it moves up. When one completion frees a
+run of held requests, the head and the next entry have both waited and leave
+in cycles 0 and 1. The third entry enters the next register in cycle 1, its
+decision arrives in cycle 3, and it leaves then. The fourth enters in cycle 2,
+its decision arrives in cycle 4, and it leaves in cycle 4 behind the third.
+From there the pattern repeats, so the run leaves in pairs, two releases in
+every three core cycles (0.67 per cycle). A run of 16 freed requests takes 22
+cycles (25.9 ns) from its first release to its last, and the ordering unit
+test (``make order``) measures exactly this pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Release
+   * - 0, 1
+     - head and next entry, both waited
+   * - 3, 4
+     - third and fourth entry
+   * - 3k, 3k + 1
+     - entries 2k + 1 and 2k + 2
+
+The held requests never need more. Every held request is a flag write or a
+read. The released-flag table holds flags to one per 13.6 cycles (0.073 per
+cycle, see Flag rate), and read credits hold reads to 0.28 per cycle at most,
+for one-beat reads (see Read bandwidth). Together that is 0.36 per cycle,
+about half of the rate that the release lane keeps up in a run. The release
+lane runs beside the fabric lane, so the accepted rate of one transfer per
+cycle does not depend on it, except when a release takes the only link that a
+waiting write header can use. The workload sends one flag in 20 transfers and
+one read in 40, 0.075 held requests per cycle. A rate of one release per
+cycle would need the third entry's decision in the cycle it is read, which
+the scan engines' registered decisions and the transport register do not
+give, and the release latency bound would be unchanged by it.
+
 Release latency
 ---------------
 
@@ -1318,8 +1401,16 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
    * - ``errors``
      - Request errors (kind 3, long read, wrong last), completions out of
        window and duplicated, an unrequested read completion, unknown control
-       words, bad flits, a misplaced marker, a full read buffer, and parity
-       errors injected through the SRAM models.
+       words, bad flits, a misplaced marker and a full read buffer. Parity
+       errors injected at the SRAM models' read data (run plusargs
+       ``+fakeram7_256x34_bad_addr=200`` for streams 400 and 401 and
+       ``+fakeram7_256x32_bad_low=402`` for tracker words of stream 402): a
+       flag with a bad fence word waits for a write of another stream, a
+       completion with a bad tracker word is counted but returns no beats and
+       no latency, and an abort walk that meets one marks all 512 streams.
+       Last, one lane of link 1 runs 2,000 ppm ahead of the others until its
+       elastic buffer overflows, and the link must go down before that lane
+       leads by 15 ns.
      - R3
    * - ``wrap``
      - Two links with 255 tags in flight and a held flag, released within one
@@ -1331,6 +1422,8 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        release to the only link during an 8-beat write (framing checked at the
        partner), two flags of one stream back to back, a flag held only by a
        released-flag entry, and flags that must not cost fabric transfers.
+       Last, 16 reads freed by one completion must reach their links at two
+       releases in three core cycles, with 6 ns for the transmit crossings.
      - R11, R16, R17, R19, R21
    * - ``reads``
      - Reads of 1 to 4 beats on all links. Measures read bandwidth for

@@ -3,6 +3,11 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS := 1.176
 BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers
+BENCH_ARGS ?=
+
+# The SRAM models return bad parity at fence index 200 (streams 400 and 401) and on tracker words of
+# stream 402 in this run only, as design.json gives its plusargs.
+BENCH_ERRORS_ARGS := +fakeram7_256x34_bad_addr=200 +fakeram7_256x32_bad_low=402
 
 BENCH_RTL := rtl/common/pob_pkg.sv \
   $(filter-out rtl/common/pob_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -35,7 +40,8 @@ bench: $(BENCH_DIR)/obj/Vpob_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	  case $$run in errors) faults="$(BENCH_ERRORS_ARGS)";; *) faults="";; esac; \
+	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run $$faults $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
@@ -47,4 +53,26 @@ bench: $(BENCH_DIR)/obj/Vpob_tb
 	  fi; \
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
+	exit $$failed
+
+# Workload seeds with the highest hold-queue peaks of seeds 1 to 160. Each must pass and keep the hold
+# queue below BENCH_HOLD_LIMIT entries.
+BENCH_HOLD_SEEDS := 131 140
+BENCH_HOLD_LIMIT ?= 128
+
+.PHONY: bench-hold-seeds
+bench-hold-seeds: $(BENCH_DIR)/obj/Vpob_tb
+	@failed=0; \
+	for seed in $(BENCH_HOLD_SEEDS); do \
+	  log=$(BENCH_DIR)/workload_seed$$seed.log; \
+	  timeout 300 $< +test=workload +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  peak=$$(grep -o 'hold queue peak [0-9]*' $$log | grep -o '[0-9]*$$'); \
+	  if [ "$$last" = "BENCH PASS" ] && [ -n "$$peak" ] && [ "$$peak" -lt $(BENCH_HOLD_LIMIT) ]; then \
+	    printf 'bench workload +seed=%-4s PASS  hold queue peak %s\n' $$seed $$peak; \
+	  else \
+	    printf 'bench workload +seed=%-4s FAIL  hold queue peak %s, limit %s, last line: %s\n' $$seed "$$peak" $(BENCH_HOLD_LIMIT) "$$last"; \
+	    failed=1; \
+	  fi; \
+	done; \
 	exit $$failed

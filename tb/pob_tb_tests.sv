@@ -29,13 +29,21 @@ module pob_tb_tests (
   // end-to-end release latency may grow by this much when one completion frees a long run
   localparam real RELEASE_SLACK_NS = 12.0;
 
-  // A run of held requests freed together leaves at one per two core cycles, because an entry's
-  // passed bits come back two cycles after it reaches the next register. The slack covers the
-  // transmit crossings of two links, whose latencies can differ by three transmit cycles.
+  // A run of held requests freed together leaves in pairs, two releases in three core cycles,
+  // because an entry's passed bits come back two cycles after it reaches the next register. The
+  // slack covers the transmit crossings of two links, whose latencies can differ by three transmit
+  // cycles.
   localparam int BURST_READS = 16;
-  localparam int BURST_CYCLES = 2;
+  localparam int BURST_PAIR_CYCLES = 3;
   localparam real TX_PERIOD_NS = 2.0;
   localparam real BURST_SLACK_NS = 6.0;
+
+  // A lane this far off its link's word rate gains 2 ns on the other lanes in every microsecond. Ten
+  // elastic-buffer entries hold 20 ns of words, and the pointers' shortest round trip (two core and
+  // three lane cycles) takes about 6.5 ns, so the buffer overflows before the lead reaches 13.5 ns.
+  // The limit adds 1.5 ns for the next marker and the read of LINK_STATE.
+  localparam real OVERRUN_PPM = 2000.0;
+  localparam real OVERRUN_LEAD_LIMIT_NS = 15.0;
 
   // LINK_LATENCY counts the issue port, the transmit FIFO and the receive path on top of the time
   // between the header at the partner and the completion leaving it, about 25 core cycles
@@ -323,12 +331,29 @@ module pob_tb_tests (
   task automatic run_workload();
     real rate;
     real beats;
+    logic [31:0] count;
+    int peak;
+    bit measuring;
     bring_up(4'hF);
     traffic(100, 218, 109, 3, 7, 0, 3, 0, 64);
     random_traffic = 1;
-    measure(2000, 10000, rate, beats);
+
+    // sample HOLD_COUNT while the rate is measured
+    peak = 0;
+    measuring = 1;
+    fork
+      begin
+        measure(2000, 10000, rate, beats);
+        measuring = 0;
+      end
+      while (measuring) begin
+        u_software.read(REG_HOLD_COUNT, count);
+        if (int'(count[7:0]) > peak) peak = int'(count[7:0]);
+      end
+    join
     $display("FIGURE accepted_beats_per_kcycle %0.1f", rate);
-    note($sformatf("%0d transfers in 10000 cycles, %0.1f response beats per 1000 cycles", measured_transfers, beats));
+    note($sformatf("%0d transfers in 10000 cycles, %0.1f response beats per 1000 cycles, hold queue peak %0d",
+                   measured_transfers, beats, peak));
     if (rate < WORKLOAD_FLOOR) fail($sformatf("workload accepted %0.1f transfers per 1000 cycles", rate));
     settle_and_check(0);
     check_idle(4'hF);
@@ -833,6 +858,15 @@ module pob_tb_tests (
     int full_link;
     int per_link [LINKS];
     bit injecting;
+    int unsigned write_serial;
+    int unsigned flag_serial;
+    int first_link;
+    int second_link;
+    logic [31:0] count_before;
+    logic [31:0] latency_before;
+    real base_lead;
+    real drift_start;
+    real lead;
     bring_up(4'hF);
     latency(-1, 20.0, 120.0, 20.0, 60.0);
     traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
@@ -922,6 +956,75 @@ module pob_tb_tests (
     response_ready_percent = 100;
     foreach (serials[i]) wait_answered(serials[i], 3000.0);
     u_software.clear_errors(32'h1_FFFF);
+
+    // A fence word with bad parity makes the request wait for every write outstanding on any link.
+    // The run's plusargs make the fence model return bad parity at index 200 (streams 400 and 401).
+    note("fence parity error on stream 400");
+    settle();
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    push(0, 20, 0);
+    take_serials(1, serials);
+    write_serial = serials[0];
+    wait_seen(write_serial, 3000.0);
+    push(1, 400, 0);
+    take_serials(1, serials);
+    flag_serial = serials[0];
+    while (!requests.exists(flag_serial)) @(posedge core_clk);
+    wait_ns(300.0);
+    if (is_seen(flag_serial)) fail("flag of stream 400 with a bad fence word left before a write of stream 20");
+    u_software.error_status(status);
+    if (!status[14]) fail($sformatf("fence parity error not reported (ERROR_STATUS %h)", status));
+    release_holds();
+    wait_seen(flag_serial, 3000.0);
+    if (requests[flag_serial].seen_ns < requests[write_serial].performed_ns) begin
+      fail("flag of stream 400 reached its link before the write of stream 20 completed");
+    end
+    u_software.clear_errors(32'h4000);
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'h4000, "ERROR_STATUS[14] after clearing");
+
+    // A tracker word with bad parity is counted but returns no beats and no latency. The run's
+    // plusargs make every tracker word of stream 402 read back with bad parity.
+    note("tracker parity errors on stream 402");
+    settle();
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = 1;
+    push(0, 402, 3);
+    push(0, 402, 0);
+    take_serials(2, serials);
+    wait_seen(serials[0], 3000.0);
+    wait_seen(serials[1], 3000.0);
+    first_link = requests[serials[0]].seen_link;
+    second_link = requests[serials[1]].seen_link;
+    if (first_link == second_link) fail($sformatf("setup: both writes of stream 402 went to link %0d", first_link));
+    u_software.read(u_software.link_count(first_link), count_before);
+    u_software.read(u_software.link_latency(first_link), latency_before);
+    for (int n = 0; n < LINKS; n++) hold_completions[n] = (n == second_link);
+    wait_performed(serials[0], 3000.0);
+    wait_ns(300.0);
+    u_software.error_status(status);
+    if (!status[15]) fail($sformatf("tracker parity error not reported (ERROR_STATUS %h)", status));
+    u_software.expect_read(u_software.link_load(first_link), 32'd4, 32'hFFF,
+                           $sformatf("LINK_LOAD_%0d after a completion with a bad tracker word", first_link));
+    u_software.expect_read(u_software.link_count(first_link), count_before + 1, 32'hFFFF_FFFF,
+                           $sformatf("LINK_COUNT_%0d after a completion with a bad tracker word", first_link));
+    u_software.expect_read(u_software.link_latency(first_link), latency_before, 32'hFFFF,
+                           $sformatf("LINK_LATENCY_%0d after a completion with a bad tracker word", first_link));
+    u_software.clear_errors(32'h8000);
+
+    // The abort walk meets the bad word of the held write and marks every stream. The second abort
+    // clears the load that the first write left.
+    note($sformatf("abort of link %0d with a bad tracker word outstanding", second_link));
+    u_software.disable_link(second_link);
+    u_software.abort_link(second_link);
+    u_software.expect_read(REG_POISON, 32'd512, 32'h3FF, "POISON after an abort walk met a bad tracker word");
+    u_software.error_status(status);
+    if (!status[15]) fail($sformatf("tracker parity error in the abort walk not reported (ERROR_STATUS %h)", status));
+    u_software.disable_link(first_link);
+    u_software.abort_link(first_link);
+    u_software.expect_read(u_software.link_load(first_link), 32'd0, 32'hFFF,
+                           $sformatf("LINK_LOAD_%0d after its abort", first_link));
+    u_software.clear_poison_marks();
+    u_software.clear_errors(32'h1_FFFF);
+    u_software.enable_links((4'(1) << first_link) | (4'(1) << second_link));
 
     // bad flits are dropped and leave the link up
     traffic(40, 100, 80, 0, 3, 0, 3, 0, 32);
@@ -1095,6 +1198,44 @@ module pob_tb_tests (
     random_traffic = 1;
     wait_ns(1000.0);
     settle_and_check(0);
+
+    // A lane that runs ahead of the other lanes of its link fills its elastic buffer. Completions
+    // outside the window keep every word position busy, because idle words are not stored.
+    note($sformatf("lane 1 of link 1 at %0.0f ppm against the other lanes", OVERRUN_PPM));
+    base_lead = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_delay_ns[1][l] - lane_delay_ns[1][1] > base_lead) base_lead = lane_delay_ns[1][l] - lane_delay_ns[1][1];
+    end
+    link_down_start(1);
+    drift_start = $realtime;
+    lane_ppm[1][1] = OVERRUN_PPM;
+    injecting = 1;
+    fork
+      while (injecting) begin
+        if (injections[1].size() < 4) begin
+          injections[1].push_back('{kind: INJECT_WRITE_COMPLETION, lane: 0, tag: 0, len_m1: 0, status: 0});
+        end
+        @(posedge core_clk);
+      end
+      begin
+        do begin
+          u_software.link_state(1, state, up, usable);
+          if ($realtime - drift_start > 20000.0) fail("link 1 stayed up with lane 1 running ahead");
+        end while (state != 2);
+        injecting = 0;
+      end
+    join
+    lead = base_lead + ($realtime - drift_start) * OVERRUN_PPM * 1.0e-6;
+    lane_ppm[1][1] = 0.0;
+    link_down_end(1);
+    note($sformatf("link 1 down with lane 1 %0.1f ns ahead, %0.1f ns of it from the lane delays", lead, base_lead));
+    if (lead > OVERRUN_LEAD_LIMIT_NS) begin
+      fail($sformatf("link 1 stayed up until lane 1 was %0.1f ns ahead, limit %0.1f ns", lead, OVERRUN_LEAD_LIMIT_NS));
+    end
+    u_software.error_status(status);
+    if (!status[9]) fail($sformatf("alignment lost on link 1 not reported (ERROR_STATUS %h)", status));
+    u_software.abort_link(1);
+    u_software.clear_errors(32'h1_FFFF);
     check_idle(4'hF);
   endtask
 
@@ -1390,8 +1531,8 @@ module pob_tb_tests (
     release_holds();
     for (int i = 2; i < BURST_READS + 2; i++) wait_seen(serials[i], 3000.0);
 
-    // Model the transmit pins: the reads leave the hold queue in their order, one per two core
-    // cycles, and each link sends one header per transmit cycle.
+    // Model the transmit pins: the reads leave the hold queue in their order, two in every three
+    // core cycles, and each link sends one header per transmit cycle.
     first_seen = requests[serials[2]].seen_ns;
     last_seen = first_seen;
     expected = first_seen;
@@ -1401,7 +1542,7 @@ module pob_tb_tests (
       int link;
       real due;
       link = requests[serials[i]].seen_link;
-      due = first_seen + (i - 2) * BURST_CYCLES * core_period_ns;
+      due = first_seen + (((i - 2) / 2) * BURST_PAIR_CYCLES + (i - 2) % 2) * core_period_ns;
       if (due < link_free[link]) due = link_free[link];
       link_free[link] = due + TX_PERIOD_NS;
       if (due > expected) expected = due;
@@ -1412,8 +1553,8 @@ module pob_tb_tests (
     note($sformatf("first read %0.1f ns after the completion, last %0.1f ns after the first, model %0.1f ns",
                    first_seen - requests[serials[1]].performed_ns, last_seen - first_seen, expected - first_seen));
     if (last_seen > expected + BURST_SLACK_NS) begin
-      fail($sformatf("%0d freed reads took %0.1f ns to reach the links, %0.1f ns at one per %0d core cycles",
-                     BURST_READS, last_seen - first_seen, expected - first_seen, BURST_CYCLES));
+      fail($sformatf("%0d freed reads took %0.1f ns to reach the links, %0.1f ns at two per %0d core cycles",
+                     BURST_READS, last_seen - first_seen, expected - first_seen, BURST_PAIR_CYCLES));
     end
     hold_tag_valid[0] = 0;
     settle_and_check(0);
