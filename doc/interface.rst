@@ -308,6 +308,207 @@ are registered.
        there and are still offered on ``rdc``.
 
 
+Partition port budgets
+======================
+
+Each port of ``pob_link`` is timed in the partition's own constraints and
+sign-off run against a budget for the logic and wire outside it. A core-clock
+budget counts from the mean arrival of ``core_clk`` at the partition's
+registers, and a lane or transmit budget from the clock edge at the
+partition's clock pin, because the PHY launches and captures those ports
+against that pin. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output carries 5 fF. Minimum delays are the hold side of each budget.
+
+The table is the partition's side of the contract with the top, and the top
+must deliver each input and take each output within it. The top-side column
+gives where the cell at the other end of each group was placed in run
+``top-r8``, the layout that the core-clock figures were set against. It
+follows buffers to the first other cell and gives Manhattan distances from
+the partition pin over all four partitions. The clock ports (``core_clk``,
+``rx_clk_L``, ``tx_clk`` and ``scan_clk``) have no budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 6 9 6 6 9 12 18 15
+
+   * - Ports
+     - Dir
+     - Mode
+     - Clock
+     - Min (ps)
+     - Max (ps)
+     - Counted from
+     - Drive or load
+     - Top side in top-r8
+     - Reason
+   * - ``iss_*``, ``cfg_enable``
+     - in
+     - func
+     - ``core_clk``
+     - 0
+     - 600
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``
+     - ``iss_data`` from the splitter's stage 3 registers in the centre
+       column, 125 um median and 245 um at most. ``iss_hdr`` and both
+       valids through each slice's selection of its share of the issue bus,
+       up to 229 um, with the 18 reserved header bits tied low.
+       ``cfg_enable`` from the slice's link state register, 75 um at most.
+     - The issue bus is driven from the stage 3 registers straight to every
+       partition in one cycle, so the top's clock-to-output and the route
+       across the band take most of the period. 541 ps remain inside.
+   * - ``rdc_ready``
+     - in
+     - func
+     - ``core_clk``
+     - 0
+     - 700
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``
+     - The grant logic of the merge's first level, 69 um median and 98 um
+       at most.
+     - The grant is decided in the same cycle from the partition's own
+       ``rdc_valid``, so it arrives late. 441 ps remain to the read
+       buffer's pointer.
+   * - ``core_rst``
+     - in
+     - func
+     - ``core_clk``
+     - 0
+     - 600
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``
+     - One register of the top's reset pipeline near the north edge drives
+       all four partitions, 206 to 286 um away through up to eight
+       buffers.
+     - The retimed reset only has to reach the partition's first retiming
+       stage.
+   * - ``cpl_*``
+     - out
+     - func
+     - ``core_clk``
+     - 0
+     - 850
+     - mean clock arrival
+     - 5 fF
+     - The window test and bitmap set of the link's scan engine, 79 um
+       median and 133 um at most.
+     - The top sets the bitmap bit in the cycle that the completion
+       arrives, so the output is registered at the pin and the top keeps
+       850 ps.
+   * - ``rdc_*``, ``sts_*``
+     - out
+     - func
+     - ``core_clk``
+     - 0
+     - 600
+     - mean clock arrival
+     - 5 fF
+     - ``rdc_data`` into the merge's first level (61 um median, 154 um at
+       most), ``rdc_tag`` into the outstanding-read match (111 um),
+       ``sts_up`` into the link state (231 um), ``sts_error`` and
+       ``rdc_status`` within 28 um.
+     - Registered at the pin. The merge and the link state use them on
+       arrival.
+   * - ``rx_data_*``, ``rx_ctrl_*``, ``rx_rst_*``
+     - in
+     - func
+     - ``rx_clk_L``
+     - 100
+     - 800
+     - clock pin
+     - ``BUFx4_ASAP7_75t_L``
+     - The top's ``linkN`` lane ports on the south edge straight below the
+       pins, with no cell between.
+     - The lane timing of the requirements, valid 800 ps after the lane
+       clock edge with 100 ps hold.
+   * - ``tx_rst``
+     - in
+     - func
+     - ``tx_clk``
+     - 100
+     - 800
+     - clock pin
+     - ``BUFx4_ASAP7_75t_L``
+     - The top's ``linkN_tx_rst`` port straight below the pin.
+     - It comes from the PHY beside the lane pins and keeps the lane
+       inputs' timing.
+   * - ``tx_valid``, ``tx_head``, ``tx_data``
+     - out
+     - func
+     - ``tx_clk``
+     - 0
+     - 900
+     - clock pin
+     - 5 fF
+     - The top's ``linkN`` transmit ports straight below the pins.
+     - The transmit output delay of the requirements.
+   * - ``scan_out*``
+     - out
+     - func
+     - every clock
+     - 0
+     - 600
+     - clock pin
+     - 5 fF
+     - The top's ``scan_out`` ports of the link's chains, through buffers.
+     - It carries no data in func. The delay keeps the pin timed until the
+       chains are stitched, after which its paths are cut.
+   * - ``scan_in*``, ``test_mode``, ``scan_en``
+     - in
+     - func
+     - held at 0
+     - \-
+     - \-
+     - \-
+     - ``BUFx4_ASAP7_75t_L``
+     - The top's test ports. ``scan_en`` comes through a buffer tree from
+       the north edge, up to 274 um.
+     - Constant outside test, by case analysis.
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - shift
+     - ``scan_clk``
+     - 0
+     - 5000
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+     - The top's ``scan_in`` and ``scan_out`` ports of the link's chains.
+     - The tester drives and strobes the scan ports at half the 10 ns scan
+       period.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - shift
+     - held at 1
+     - \-
+     - \-
+     - \-
+     - ``BUFx4_ASAP7_75t_L``
+     - As in func.
+     - Every test multiplexer selects ``scan_clk`` and every scan
+       flip-flop shifts.
+   * - ``*``
+     - in, out
+     - shift
+     - ``scan_clk``
+     - 0
+     - 5000
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+     - As in func.
+     - In shift every other port is driven and strobed on the scan clock
+       like the scan ports.
+
+``make check-port-budgets`` reads this table and compares every port of
+``pob_link`` in each mode with the mode's constraints and with the
+partition's sign-off configuration. It fails when a port is in no row, a
+row or a budget entry matches no port, or a clock, figure, reference, drive
+or load differs. ``make check-port-budgets-fails`` runs it on a copy of this
+document with the maximum of ``rdc_ready`` changed to 650 ps, which must
+fail on that port alone. The top-side column is read from the layout and is
+not checked.
+
+
 Fabric requests
 ===============
 

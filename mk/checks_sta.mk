@@ -169,3 +169,23 @@ sta-layers-fails:
 sta-ir-fails:
 	$(call sta_expect_failure,sta-ir STA_TOP_DIR=tests/cases/ir_over/pob_top STA_LINK_DIR=tests/cases/ir_over/pob_link STA_BUILD=$(STA_CASES),$(STA_CASES)/ir_over.log,VDD sum .* FAIL,a VDD drop of 2.1% over both levels)
 	@grep -E 'VSS sum .* FAIL' $(STA_CASES)/ir_over.log || { echo "$@: the missing VSS figure was not caught"; exit 1; }
+
+# partition port budgets of the interface document against the constraints and sign-off configuration
+.PHONY: check-port-budgets check-port-budgets-fails
+check-port-budgets:
+	python3 scripts/check_port_budgets.py --doc doc/interface.rst --config signoff/pob_link.toml \
+	  --sdc func=constraints/pob_link.func.sdc --sdc shift=constraints/pob_link.shift.sdc --rtl rtl/link/pob_link.sv
+
+# a copy of the table with the rdc_ready budget lowered to 650 ps
+check-port-budgets-fails:
+	@mkdir -p $(STA_CASES)
+	awk '/^   \* - ``rdc_ready``$$/ { row = 1 } row && /^     - 700$$/ { sub(/700/, "650"); row = 0; changed = 1 } { print } \
+	  END { exit !changed }' doc/interface.rst > $(STA_CASES)/port_budgets.rst
+	@if python3 scripts/check_port_budgets.py --doc $(STA_CASES)/port_budgets.rst > $(STA_CASES)/port_budgets.log 2>&1; then \
+	  echo "$@: the check passed a table with a changed budget"; exit 1; fi
+	@grep -q 'rdc_ready .* the table.s 650' $(STA_CASES)/port_budgets.log || \
+	  { echo "$@: the check failed, but not on rdc_ready"; tail -5 $(STA_CASES)/port_budgets.log; exit 1; }
+	@if grep 'FAIL func: ' $(STA_CASES)/port_budgets.log | grep -v 'rdc_ready'; then \
+	  echo "$@: the check failed on other ports too"; exit 1; fi
+	@grep 'FAIL' $(STA_CASES)/port_budgets.log
+	@echo "$@: the changed rdc_ready budget was caught as expected"
