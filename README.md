@@ -13,7 +13,7 @@ asynchronous clocks and two modes, `func` and `shift`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
-plan is [doc/design_review.rst](doc/design_review.rst).
+plan is [doc/design_review.rst](doc/design_review.rst). Placing `pob_top` in the die is covered by [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
