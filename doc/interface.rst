@@ -379,7 +379,7 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
      - One register of the top's reset pipeline near the north edge drives
-       all four partitions, 206 to 286 um away through up to eight
+       all four partitions, 127 to 286 um away through up to eight
        buffers.
      - The retimed reset only has to reach the partition's first retiming
        stage.
