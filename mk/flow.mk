@@ -1,13 +1,14 @@
 # Physical flow
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VT ?= LVT
+FLOW_VT ?= LVT SLVT
 LINK_SDC ?= constraints/pob_link.func.sdc
 TOP_SDC ?= constraints/pob_top.func.sdc
 FLOW_LINK_DIR = $(BUILD)/pob_link
 FLOW_TOP_DIR = $(BUILD)/pob_top
 FLOW_VIEWS = $(FLOW_LINK_DIR)/views
 FLOW_SCRIPTS = flow/scripts/setup.tcl
+FLOW_PLACE_SCRIPTS = flow/scripts/threshold_swap.tcl
 FLOW_SRAMS = fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64
 FLOW_VT_TAG_LVT = L
 FLOW_VT_TAG_RVT = R
@@ -19,8 +20,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Leave test_mode and scan_en free in the flow so that placement also repairs the shift paths.
 # Only the flow's own commands get the setting, since sign-off must read the SDC with the pins held.
+# Synthesis maps to the first threshold only, and the stages swap cells to the others.
 FLOW_ORFS = POB_TEST_PINS=free $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(THREADS) POB_ROOT=$(CURDIR) POB_VT="$(FLOW_VT)" 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+	NUM_CORES=$(THREADS) POB_ROOT=$(CURDIR) POB_VT="$(firstword $(FLOW_VT))" 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: link-synth link-floorplan link-global link-stitch link-place link-cts link-groute link-route link-final \
@@ -71,12 +73,12 @@ $(eval $(call flow_stage,$(FLOW_LINK_DIR),scan,floorplan,scan_swap,FLOW_LINK_STA
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),pdn,scan,pdn,FLOW_LINK_STAGE))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),global,pdn,global_place,FLOW_LINK_STAGE,$(LINK_SDC)))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),stitched,global,scan_stitch,FLOW_LINK_STAGE,flow/scripts/netlist.tcl))
-$(eval $(call flow_stage,$(FLOW_LINK_DIR),placed,stitched,place,FLOW_LINK_STAGE,$(LINK_SDC)))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),placed,stitched,place,FLOW_LINK_STAGE,$(LINK_SDC) $(FLOW_PLACE_SCRIPTS)))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),cts,placed,cts,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),hold,cts,shift_hold,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),grouted,hold,global_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),routed,grouted,detail_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
-$(eval $(call flow_stage,$(FLOW_LINK_DIR),eco,routed,route_hold,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl $(FLOW_LINK_DIR)/routed.spef))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),eco,routed,route_hold,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_LINK_DIR)/routed.spef))
 
 $(FLOW_LINK_DIR)/routed.spef: $(FLOW_LINK_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
 	rm -f $@
@@ -160,7 +162,7 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),scan,floorplan,scan_swap,FLOW_TOP_STAGE
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),pdn,scan,pdn,FLOW_TOP_STAGE))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),global,pdn,global_place,FLOW_TOP_STAGE,$(TOP_SDC)))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),stitched,global,scan_stitch,FLOW_TOP_STAGE,flow/scripts/netlist.tcl))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),placed,stitched,place,FLOW_TOP_STAGE,$(TOP_SDC)))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),placed,stitched,place,FLOW_TOP_STAGE,$(TOP_SDC) $(FLOW_PLACE_SCRIPTS)))
 
 $(FLOW_TOP_DIR)/placed.png: $(FLOW_TOP_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_TOP_DIR)/placed.def POB_PNG=$@ \

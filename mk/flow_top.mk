@@ -16,8 +16,8 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),cts,placed,cts,FLOW_TOP_STAGE,$(TOP_SDC
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),hold,cts,shift_hold,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/balance_gates.tcl flow/scripts/netlist.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl $(FLOW_TOP_DIR)/routed.spef))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl $(FLOW_TOP_DIR)/eco.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/routed.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/eco.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),final,setup_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/stitched.odb
+source [file join [file dirname [info script]] threshold_swap.tcl]
+read_threshold_lefs
 read_constraints
 set_parasitics
 
@@ -61,6 +63,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 8
 detailed_placement
 estimate_parasitics -placement
 report_stage "setup repair"
+
+# swap threshold on the worst setup paths
+# The scan engine's retire loop is cell delay (about 1,090 of 1,130 ps in top-r8), and it lost about
+# 45 ps between the tree and global route in top-r8 and top-r10, where the top repairs no setup, so
+# paths are swapped to SLVT here until they keep 40 ps.
+set swap_margin 40.0
+swap_threshold $swap_margin 28.0 1
+report_stage "threshold swap"
 write_db $build/repaired.odb
 
 # legalize

@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] reports.tcl]
 set eco_input [expr {[info exists ::eco_input] ? $::eco_input : "routed"}]
 set eco_output [expr {[info exists ::eco_output] ? $::eco_output : "eco"}]
 read_db $build/$eco_input.odb
+source [file join [file dirname [info script]] threshold_swap.tcl]
+read_threshold_lefs
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -76,6 +78,12 @@ if {$design eq "pob_top"} {
 
 if {$design eq "pob_link" || $eco_input ne "routed"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+
+  # swap threshold on what the repair left
+  # Flat timing across the hierarchy read the top's retire loop 9 ps worse than this stage (-12.5 against
+  # -3.5 ps in top-r10), so the swap keeps 15 ps where the repair keeps 5.
+  swap_threshold 15.0 28.0 0
+  report_stage "threshold swap"
 }
 # The setup ECO leaves slew alone: on the routed repair's result, repair_design stopped on RSZ-0074
 # at a net whose stored guides reach one of its two pins (top-r8).

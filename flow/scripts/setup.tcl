@@ -115,8 +115,14 @@ proc report_stage {stage} {
 }
 
 # exclude cells
+# Every threshold but the first is kept from the resizer, so that faster cells go in only where the
+# threshold swap puts them (threshold_swap.tcl).
 proc apply_dont_use {} {
+  global vt_list vt_tags
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* DFFASRHQN* ICG*}
+  foreach vt [lrange $vt_list 1 end] {
+    set_dont_use *_ASAP7_75t_[dict get $vt_tags $vt]
+  }
 }
 
 # name scan twins
