@@ -51,6 +51,15 @@ foreach bterm [$block getBTerms] {
 }
 report_stage "global placement"
 
+# build the scan enable tree
+# The later stages hold scan_en constant, so its distribution is built here, ahead of the only
+# repair that sees it switch.
+if {$design eq "pob_top"} {
+  source [file join [file dirname [info script]] scan_enable_tree.tcl]
+  estimate_parasitics -placement
+  report_stage "scan enable tree"
+}
+
 # repair slew and load
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
