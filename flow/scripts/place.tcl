@@ -76,10 +76,13 @@ report_stage "setup repair"
 # swap threshold on the worst setup paths
 # The scan engine's retire loop is cell delay (about 1,090 of 1,130 ps in top-r8), and it lost about
 # 45 ps between the tree and global route in top-r8 and top-r10, where the top repairs no setup, so
-# paths are swapped to SLVT here until they keep 40 ps.
-set swap_margin 40.0
-swap_threshold $swap_margin 28.0 1
-report_stage "threshold swap"
+# paths are swapped to SLVT here until they keep 40 ps. The partition repairs setup at global route
+# and keeps its own cells.
+if {$design eq "pob_top"} {
+  set swap_margin 40.0
+  swap_threshold $swap_margin 28.0 1
+  report_stage "threshold swap"
+}
 write_db $build/repaired.odb
 
 # legalize

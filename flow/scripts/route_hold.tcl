@@ -78,10 +78,12 @@ if {$design eq "pob_top"} {
 
 if {$design eq "pob_link" || $eco_input ne "routed"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+}
 
-  # swap threshold on what the repair left
-  # Flat timing across the hierarchy read the top's retire loop 9 ps worse than this stage (-12.5 against
-  # -3.5 ps in top-r10), so the swap keeps 15 ps where the repair keeps 5.
+# swap threshold on what the setup ECO's repair left
+# Flat timing across the hierarchy read the top's retire loop 9 ps worse than this stage (-12.5 against
+# -3.5 ps in top-r10), so the swap keeps 15 ps where the repair keeps 5.
+if {$eco_input ne "routed"} {
   swap_threshold 15.0 28.0 0
   report_stage "threshold swap"
 }
