@@ -108,8 +108,10 @@ proc swap_threshold {margin share_limit estimated} {
 
     # swap it
     # The swap drops the estimated parasitics of the cell's nets, which then time as bare pins, so on
-    # placement estimates those nets are estimated again. Extracted parasitics are kept.
+    # placement estimates those nets are estimated again. Extracted parasitics stay as read.
     lassign $slowest inst twin
+    puts [format "threshold swap: %s to %s, %.1f ps on its stage, endpoint %s at %.1f ps" [get_full_name $inst] \
+      $twin $slowest_delay $endpoint [get_property $path_end slack]]
     replace_cell $inst [lindex [get_lib_cells */$twin] 0]
     if {$estimated} {
       foreach net [get_nets -quiet -of_objects [get_pins -of_objects $inst]] {
