@@ -79,3 +79,4 @@ top-r10b,pob_top,routed repair result filled (build/t10ba; 142 slew pins at SS),
 top-r10,pob_top,final with setup ECO (build/t10; router left 518 violations after its retry),-3.5,-5.5,3.5,0,518,52937.7,57.8,60039,top-r10.rst
 top-p7a,pob_top,detailed placement from top-r8's stitched database (build/place/base; flow of ed2eaad),1.4,0.0,-15.9,0.0991,,52232.1,57.0,52852,top-p7.rst
 top-p7,pob_top,detailed placement from top-r8's stitched database with SLVT swap and scan_en tree (build/place/p7d),40.8,0.0,-15.9,0.0991,,52179.8,57.0,52923,top-p7.rst
+top-p7,pob_top,global route before its repair (build/place/p7d; the stage then stopped on GRT-0183),-56.2,-411.4,-5.8,0,,,,,top-p7.rst

@@ -150,12 +150,36 @@ the swap changed masters in odb alone, and ``estimate_parasitics`` then read
 lost their estimates. The swap now goes through ``replace_cell`` and
 estimates those nets again on placement estimates.
 
+Tree and global route
+---------------------
+
+``make build/place/p7d/pob_top/grouted.odb`` then ran the tree, shift and
+global route stages on ``top-p7``'s placement at four threads. The tree
+stage ended at -38.2 ps on one endpoint, a clock gate's enable
+(``u_order.u_alloc.rows[11]`` to ``u_order.u_split.u_skid_gate.u_icg``),
+which ideal clocks at placement did not show (``top-r8``: -48.4 ps after
+the tree). No retire loop endpoint was among the tree stage's 20 worst
+paths. Shift hold was repaired to +3.2 ps. Global route reached no overflow,
+and before its repair read::
+
+    global route: setup WNS -56.2 ps, TNS -411.4 ps, worst hold -5.8 ps
+
+against -66.6 ps in ``top-r8`` and -69.6 ps in ``top-r10`` at the same
+point. The stage then stopped in its slew repair, after 1,540 s, on a net
+that the repair had made::
+
+    [ERROR GRT-0183] Net net16302: heap underflow during 3D maze routing.
+    Error: global_route.tcl, 63 GRT-0183
+
+No earlier top run hit GRT-0183, and its cause was not traced. No
+``grouted.odb`` was written, so the retire loop's slack after global route
+and the scan_en tree's slew on routed estimates are not known.
+
 Not checked
 -----------
 
-Nothing after placement was run on ``top-p7``: no tree, global route or
-routing, so neither the retire loop's slack after global route nor the
-routed slew of the new scan_en tree is known. The setup ECO ran only up to
+Nothing after global route was run on ``top-p7``, and the routed slew of the
+new scan_en tree is not known. The setup ECO ran only up to
 its swap, without routing, fill or flat timing. No stream was made with the
 SLVT GDS, and no sign-off run (DRC, LVS, timing) has seen SLVT cells. Shift
 timing was not checked on the tree.
