@@ -158,8 +158,8 @@ global route stages on ``top-p7``'s placement at four threads. The tree
 stage ended at -38.2 ps on one endpoint, a clock gate's enable
 (``u_order.u_alloc.rows[11]`` to ``u_order.u_split.u_skid_gate.u_icg``),
 which ideal clocks at placement did not show (``top-r8``: -48.4 ps after
-the tree). No retire loop endpoint was among the tree stage's 20 worst
-paths. Shift hold was repaired to +3.2 ps. Global route reached no overflow,
+the tree). No retire loop endpoint was among the paths of the tree stage's
+setup report. Shift hold was repaired to +3.2 ps. Global route reached no overflow,
 and before its repair read::
 
     global route: setup WNS -56.2 ps, TNS -411.4 ps, worst hold -5.8 ps
