@@ -193,14 +193,22 @@ if {$design eq "pob_link"} {
 
   # draw the outline
   # The band above the partitions holds the centre SRAM stack, hold queue under fence bank, with a
-  # 16 um strip under the north edge for the port registers.
+  # 15 um strip under the north edge for the port registers. The SRAMs stand 16.2 um above the
+  # partitions, because the issue bus runs from the centre to all four partitions' north pins under
+  # them. With 10.8 um there, its wires and the partition buses ran out of horizontal tracks and
+  # about 340 nets went north round the stacks at global route (top-r8).
   set fence_master [$db findMaster fakeram7_256x34]
   set hold_master [$db findMaster fakeregfile_128x64]
   set sram_gap 4.0
-  set port_strip 16.0
+  set port_strip 15.0
+  set band_gap 16.2
   set band [expr {[ord::dbu_to_microns [$hold_master getHeight]] + $sram_gap + \
     [ord::dbu_to_microns [$fence_master getHeight]] + $sram_gap + $port_strip}]
-  set core_height [snap_up [expr {max($core_width / 2.0 - 2 * $margin_y, $link_height + $channel + $band)}] \
+  # Four rows under the partitions hold one buffer for every lane and transmit port. The top row is cut
+  # at the taps, so the top's rails keep a row's height clear of the partitions' own boundary.
+  set strip_rows 4
+  set strip [expr {$strip_rows * $row_height}]
+  set core_height [snap_up [expr {max($core_width / 2.0 - 2 * $margin_y, $strip + $link_height + $band_gap + $band)}] \
     [expr {4 * $row_height}]]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin_y}]
@@ -211,13 +219,15 @@ if {$design eq "pob_link"} {
   puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
   # place partitions
-  # Partitions sit flush with the core's south edge, at most 12 um apart, and are never mirrored.
+  # Partitions stand on the port-buffer strip, at most 12 um apart, and are never mirrored.
+  set link_y [expr {$margin_y + $strip}]
   for {set link 0} {$link < 4} {incr link} {
     set x [expr {$margin + $link * $link_pitch}]
-    place_macro -macro_name u_link$link -location [list $x $margin_y] -orientation R0 -exact
+    place_macro -macro_name u_link$link -location [list $x $link_y] -orientation R0 -exact
   }
-  puts [format "partitions: %.3f um apart from x = %.3f um, channels %.3f um" $link_pitch $margin $channel]
-  set band_bottom [expr {$margin_y + $link_height + $channel}]
+  puts [format "partitions: %.3f um apart from x = %.3f um, channels %.3f um, on a %.3f um strip" \
+    $link_pitch $margin $channel $strip]
+  set band_bottom [expr {$link_y + $link_height + $band_gap}]
 
   # place trackers
   # Each tracker sits above its partition, on the side away from the centre, pins facing inward.
@@ -341,8 +351,142 @@ foreach inst [$block getInsts] {
 }
 
 # insert taps
+# The top cuts rows one row deep above and below its macros, so that the port-buffer strip keeps
+# three rows under the partitions, and blocks the rest of the 2 um keep-out for placement instead.
+set halo_y [expr {$design eq "pob_top" ? $row_height : 2}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_${primary_tag} \
-  -endcap_master TAPCELL_ASAP7_75t_${primary_tag} -halo_width_x 2 -halo_width_y 2
+  -endcap_master TAPCELL_ASAP7_75t_${primary_tag} -halo_width_x 2 -halo_width_y $halo_y
+
+if {$design eq "pob_top"} {
+
+  # keep cells off the macro edges
+  set keepout 2.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $keepout}]
+    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $keepout}]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $keepout}]]
+    if {[[$inst getMaster] getName] ne "pob_link"} {
+      create_blockage -region [list $x0 [expr {$y0 - $keepout}] $x1 $y0]
+    }
+  }
+
+  # list the free sites of the strip
+  # Each strip row is a list of free flags per site, with the taps and end caps already marked.
+  set strip_rows_free [list]
+  foreach row [$block getRows] {
+    set row_y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+    if {$row_y < $margin_y - 1e-6 || $row_y > $link_y - $row_height + 1e-6} {
+      continue
+    }
+    set box [$row getBBox]
+    set row_x0 [ord::dbu_to_microns [$box xMin]]
+    set free [lrepeat [$row getSiteCount] 1]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {![$inst isPlaced] || [$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin] ||
+          [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} {
+        continue
+      }
+      set first [expr {max(0, int(round(([ord::dbu_to_microns [$cell xMin]] - $row_x0) / $site_width)))}]
+      set last [expr {min([$row getSiteCount], int(round(([ord::dbu_to_microns [$cell xMax]] - $row_x0) / $site_width)))}]
+      for {set site $first} {$site < $last} {incr site} {
+        lset free $site 0
+      }
+    }
+    lappend strip_rows_free [list $row $row_x0 $free]
+  }
+  puts "port-buffer strip: [llength $strip_rows_free] rows from y = $margin_y um"
+  if {[llength $strip_rows_free] == 0} {
+    stage_fail "the port-buffer strip has no rows"
+  }
+
+  # buffer lane and transmit ports
+  # Clock ports get the smallest of the clock tree's buffers, the same cell as the data ports, so that
+  # the lane data and its clock keep the delay they had at the pin. Each buffer goes to the free
+  # sites nearest its port, in whichever strip row is closest, and stays fixed from here on.
+  set buffer_master [$db findMaster BUFx4_ASAP7_75t_${primary_tag}]
+  set buffer_sites [expr {int(round([ord::dbu_to_microns [$buffer_master getWidth]] / $site_width))}]
+  set worst_offset 0.0
+  set buffer_count 0
+  foreach port [lsort -dictionary [concat [port_names link*_rx_*] [port_names link*_tx_*]]] {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set partition_pin ""
+    foreach iterm [$port_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition_pin $iterm
+      }
+    }
+    if {$partition_pin eq "" || [llength [$port_net getITerms]] != 1} {
+      stage_fail "port $port does not meet a partition pin alone"
+    }
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $buffer_master port_${name}_buffer]
+    set inner_net [odb::dbNet_create $block port_${name}_inner]
+    $partition_pin disconnect
+    $partition_pin connect $inner_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    $port_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+
+    set port_x [ord::dbu_to_microns [lindex [$bterm getFirstPinLocation] 1]]
+    set best ""
+    for {set index 0} {$index < [llength $strip_rows_free]} {incr index} {
+      lassign [lindex $strip_rows_free $index] row row_x0 free
+      set target [expr {int(round(($port_x - $row_x0) / $site_width - $buffer_sites / 2.0))}]
+      for {set step 0} {$step < 400} {incr step} {
+        set site [expr {$target + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+        if {$site < 0 || $site + $buffer_sites > [llength $free]} {
+          continue
+        }
+        if {[lsearch -exact [lrange $free $site [expr {$site + $buffer_sites - 1}]] 0] < 0} {
+          break
+        }
+      }
+      if {$step < 400 && ($best eq "" || abs($site - $target) < [lindex $best 2])} {
+        set best [list $index $site [expr {abs($site - $target)}]]
+      }
+    }
+    if {$best eq ""} {
+      stage_fail "no room in the strip for the buffer of $port"
+    }
+    lassign $best index site
+    lassign [lindex $strip_rows_free $index] row row_x0 free
+    lset strip_rows_free $index 2 {}
+    for {set i $site} {$i < $site + $buffer_sites} {incr i} {
+      lset free $i 0
+    }
+    lset strip_rows_free $index [list $row $row_x0 $free]
+    set x [expr {$row_x0 + $site * $site_width}]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation [ord::microns_to_dbu $x] [lindex [$row getOrigin] 1]
+    $buffer setPlacementStatus FIRM
+    set offset [expr {abs($x + $buffer_sites * $site_width / 2.0 - $port_x)}]
+    set worst_offset [expr {max($worst_offset, $offset)}]
+    incr buffer_count
+  }
+  puts [format "port buffers: %d placed in the strip, at most %.3f um from their ports" $buffer_count $worst_offset]
+
+  # block the strip
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pob_link"} {
+      set box [$inst getBBox]
+      create_blockage -region [list [ord::dbu_to_microns [$box xMin]] $margin_y [ord::dbu_to_microns [$box xMax]] $link_y]
+    }
+  }
+}
 
 # check macros
 set macros [list]
