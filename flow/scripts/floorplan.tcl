@@ -366,8 +366,8 @@ if {$design eq "pob_top"} {
       continue
     }
     set box [$inst getBBox]
-    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $keepout}]
-    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $keepout}]
+    set x0 [expr {max(0.0, [ord::dbu_to_microns [$box xMin]] - $keepout)}]
+    set x1 [expr {min($die_width, [ord::dbu_to_microns [$box xMax]] + $keepout)}]
     set y0 [ord::dbu_to_microns [$box yMin]]
     set y1 [ord::dbu_to_microns [$box yMax]]
     create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $keepout}]]
