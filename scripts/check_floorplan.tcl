@@ -102,15 +102,19 @@ if {$design eq "pob_top"} {
   set partitions [lsort -real -index 0 $partitions]
   set order [lmap entry $partitions {lindex $entry 3}]
   report_item partitions [expr {$order eq {u_link0 u_link1 u_link2 u_link3}}] "placed west to east as [join $order {, }]"
+  # The partitions stand in one row on the port-buffer strip, which is at least one row and at most
+  # 5.4 um tall, so that the die keeps its area goal.
   set core_y0 [microns [$core yMin]]
-  set south [list]
+  set link_y0 [lindex $partitions 0 2]
+  set strip [expr {$link_y0 - $core_y0}]
+  set apart [list]
   foreach entry $partitions {
-    if {abs([lindex $entry 2] - $core_y0) > $tolerance} {
-      lappend south [lindex $entry 3]
+    if {abs([lindex $entry 2] - $link_y0) > $tolerance} {
+      lappend apart [lindex $entry 3]
     }
   }
-  report_item partitions_south [expr {[llength $partitions] == 4 && [llength $south] == 0}] \
-    [expr {[llength $south] ? "not on the core's south edge: [join $south {, }]" : "all four on the core's south edge"}]
+  report_item partitions_south [expr {[llength $partitions] == 4 && [llength $apart] == 0 && $strip >= 0.27 && $strip <= 5.4}] \
+    [expr {[llength $apart] ? "not in one row: [join $apart {, }]" : [format "all four at y %.3f um, on a %.3f um strip above the core's south edge (0.27 to 5.4)" $link_y0 $strip]}]
   set widths [list]
   set wide 0
   for {set index 1} {$index < [llength $partitions]} {incr index} {
@@ -295,6 +299,76 @@ foreach bterm [$block getBTerms] {
   }
 }
 report_item pins_covered [expr {$placed_pins == $pin_count}] "$placed_pins of $pin_count signal pins have a side rule"
+
+if {$design eq "pob_top"} {
+
+  # port buffers
+  # Every lane and transmit port, clocks included, meets exactly one buffer, which meets the partition
+  # pin alone and lies in the strip within 2 um of its port in x.
+  set strip_y1 $link_y0
+  set near 2.0
+  set port_count 0
+  set bad [list]
+  set strip_buffers [dict create]
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match link*_rx_* $name] && ![string match link*_tx_* $name]} {
+      continue
+    }
+    incr port_count
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $iterms] != 1} {
+      lappend bad "$name meets [llength $iterms] cells"
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      lappend bad "$name meets [$buffer getName] ([[$buffer getMaster] getName])"
+      continue
+    }
+    set far_pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+    set far_net [[$buffer findITerm $far_pin] getNet]
+    set far_cells [expr {$far_net eq "NULL" ? {} : [lmap iterm [$far_net getITerms] {$iterm getInst}]}]
+    set partition_pins [lsearch -all -inline -not -exact $far_cells $buffer]
+    if {[llength $partition_pins] != 1 || ![[[lindex $partition_pins 0] getMaster] isBlock] ||
+        [llength [$far_net getBTerms]]} {
+      lappend bad "[$buffer getName] of $name does not meet a partition pin alone"
+      continue
+    }
+    set box [$buffer getBBox]
+    set place [pin_box $bterm]
+    set offset [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - [lindex $place 0])}]
+    set worst [expr {max($worst, $offset)}]
+    if {![$buffer isPlaced] || [microns [$box yMin]] < $core_y0 - $tolerance || [microns [$box yMax]] > $strip_y1 + $tolerance} {
+      lappend bad "[$buffer getName] of $name lies outside the strip"
+    } elseif {$offset > $near} {
+      lappend bad [format "%s of %s lies %.2f um from its port" [$buffer getName] $name $offset]
+    }
+    dict set strip_buffers [$buffer getName] 1
+  }
+  report_item port_buffers [expr {$port_count > 0 && [llength $bad] == 0}] \
+    [expr {[llength $bad] ? "[llength $bad] of $port_count lane and transmit ports: [list_some $bad]" : [format "%d lane and transmit ports each meet one buffer in the strip, at most %.2f um from the port (%.1f)" $port_count $worst $near]}]
+
+  # strip contents
+  set intruders [list]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [microns [$box yMax]] > $strip_y1 + $tolerance || [dict exists $strip_buffers [$inst getName]] ||
+        [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    foreach entry $partitions {
+      if {[microns [$box xMax]] > [lindex $entry 0] && [microns [$box xMin]] < [lindex $entry 1]} {
+        lappend intruders [$inst getName]
+        break
+      }
+    }
+  }
+  report_item strip_cells [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders] other cells under the partitions: [list_some $intruders]" : "only port buffers and taps under the partitions"}]
+}
 
 # macro orientation
 set turned [list]
