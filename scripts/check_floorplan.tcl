@@ -643,7 +643,7 @@ if {![llength $stitched]} {
           break
         }
         set out [[[$block findInst u_link$link] findITerm "scan_out\[$inner\]"] getNet]
-        set ports [lmap bterm [$out getBTerms] {$bterm getName}]
+        set ports [lmap found [chain_next $out] {lindex $found 1}]
         if {$ports ne [list "scan_out\[$chain\]"]} {
           set fault "u_link$link/scan_out\[$inner\] reaches [join $ports { }]"
         }

@@ -439,7 +439,6 @@ if {$design eq "pob_top"} {
       [$buffer findITerm Y] connect $port_net
     }
     $port_net setDoNotTouch 1
-    $buffer setDoNotTouch 1
 
     set port_x [ord::dbu_to_microns [lindex [$bterm getFirstPinLocation] 1]]
     set best ""
