@@ -14,14 +14,27 @@ file mkdir $reports
 
 check_constraints
 
+# hold the port buffers
+# The floorplan placed the top's lane and transmit port buffers in the strip under the partitions and
+# marked their port nets do-not-touch. Repair must neither resize them, which would break the fixed
+# rows, nor remove them.
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match port_*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers held: $port_buffers"
+
 # buffer ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # buffer the remaining inputs
 # buffer_ports leaves clock ports alone, and with the test pins free scan_clk is one, and it also left
-# the scan inputs that the stitch wired to SI. Every input but a functional clock pin gets a buffer, except
-# the top's pins that feed only a partition pin, which global placement kept unbuffered.
+# the scan inputs that the stitch wired to SI. Every input but a functional clock pin gets a buffer,
+# except the lane and transmit ports, whose do-not-touch nets already end at their strip buffers.
 set clock_pins [list]
 foreach clock [all_clocks] {
   if {[get_name $clock] ne "scan_clk"} {
