@@ -15,7 +15,7 @@ CI_BENCH_STEPS := ci-link-bench ci-top-bench
 CI_LAYOUT_STEPS := ci-link-place ci-link-early ci-top-early check-floorplan check-floorplan-fails
 CI_STEPS := ci-lock $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 
-.PHONY: ci ci-layout $(CI_STEPS)
+.PHONY: ci ci-layout $(CI_STEPS) check-floorplan-top check-floorplan-top-fails
 
 # run one step
 # Its output goes to a log of its own, since steps run side by side, and its last lines are shown after it.
@@ -93,6 +93,29 @@ check-floorplan:
 	@test -f $(CI_LINK_PLACED) || { echo "check-floorplan: no placed partition in $(CI_LINK_PLACED)"; exit 1; }
 	@mkdir -p $(CI_BUILD)
 	CHECK_DB=$(CI_LINK_PLACED) $(CI_OPENROAD) -log $(CI_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The top is placed outside CI, so its floorplan check runs on request on the flow's placed database.
+CI_TOP_PLACED ?= $(BUILD)/pob_top/placed.odb
+
+check-floorplan-top:
+	@test -f $(CI_TOP_PLACED) || { echo "check-floorplan-top: no placed top in $(CI_TOP_PLACED)"; exit 1; }
+	@mkdir -p $(CI_BUILD)
+	CHECK_DB=$(CI_TOP_PLACED) $(CI_OPENROAD) -log $(CI_BUILD)/check_floorplan_top.log scripts/check_floorplan.tcl
+
+# The check must fail on a top whose lane port meets its partition pin without a buffer.
+check-floorplan-top-fails:
+	@test -f $(CI_TOP_PLACED) || { echo "check-floorplan-top-fails: no placed top in $(CI_TOP_PLACED)"; exit 1; }
+	@mkdir -p $(CI_BUILD)/floorplan_fault
+	CHECK_SOURCE=$(CI_TOP_PLACED) CHECK_DB=$(CI_BUILD)/floorplan_fault/unbuffered_port.odb \
+	  $(CI_OPENROAD) -log $(CI_BUILD)/floorplan_fault/top_case.log tests/cases/floorplan_unbuffered_port.tcl
+	@if CHECK_DB=$(CI_BUILD)/floorplan_fault/unbuffered_port.odb $(CI_OPENROAD) \
+	    -log $(CI_BUILD)/floorplan_fault/top_check.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-top-fails: the check passed an unbuffered lane port"; exit 1; \
+	fi
+	@grep -q '^FAIL port_buffers: 1 of 1088 .*link2_rx_data_1\[7\] meets u_link2' $(CI_BUILD)/floorplan_fault/top_check.log || \
+	  { echo "check-floorplan-top-fails: the check failed, but not on the unbuffered port"; exit 1; }
+	@grep "^FAIL" $(CI_BUILD)/floorplan_fault/top_check.log
+	@echo "check-floorplan-top-fails: the unbuffered port was caught as expected"
 
 # The check must fail on a partition whose issue pin was moved to the south edge.
 check-floorplan-fails:
