@@ -55,6 +55,50 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Block the free sites of every row that meets a region, around the cells already placed there, since
+# a hard blockage over a fixed tap or port buffer fails the legality check after placement.
+proc block_free_sites {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set x0 [ord::microns_to_dbu $x0]
+  set y0 [ord::microns_to_dbu $y0]
+  set x1 [ord::microns_to_dbu $x1]
+  set y1 [ord::microns_to_dbu $y1]
+  set fixed [list]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$box xMax] > $x0 && [$box xMin] < $x1 &&
+        [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend fixed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set fixed [lsort -integer -index 0 $fixed]
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set x [expr {max($x0, [$box xMin])}]
+    set end [expr {min($x1, [$box xMax])}]
+    foreach cell $fixed {
+      lassign $cell cell_x0 cell_x1 cell_y0 cell_y1
+      if {$cell_y1 <= [$box yMin] || $cell_y0 >= [$box yMax] || $cell_x1 <= $x || $cell_x0 >= $end} {
+        continue
+      }
+      if {$cell_x0 > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] $cell_x0 [$box yMax]
+        incr count
+      }
+      set x $cell_x1
+    }
+    if {$x < $end} {
+      odb::dbBlockage_create $block $x [$box yMin] $end [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
 # read the netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_list {
@@ -359,8 +403,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_${primary_tag} \
 
 if {$design eq "pob_top"} {
 
-  # keep cells off the macro edges
+  # list the keep-outs
+  # Cells stay 2 um off the macro edges, except on the partitions' south side, where the strip is.
   set keepout 2.0
+  set regions [list]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -370,9 +416,11 @@ if {$design eq "pob_top"} {
     set x1 [expr {min($die_width, [ord::dbu_to_microns [$box xMax]] + $keepout)}]
     set y0 [ord::dbu_to_microns [$box yMin]]
     set y1 [ord::dbu_to_microns [$box yMax]]
-    create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $keepout}]]
-    if {[[$inst getMaster] getName] ne "pob_link"} {
-      create_blockage -region [list $x0 [expr {$y0 - $keepout}] $x1 $y0]
+    lappend regions [list $x0 $y1 $x1 [expr {$y1 + $keepout}]]
+    if {[[$inst getMaster] getName] eq "pob_link"} {
+      lappend regions [list [ord::dbu_to_microns [$box xMin]] $margin_y [ord::dbu_to_microns [$box xMax]] $link_y]
+    } else {
+      lappend regions [list $x0 [expr {$y0 - $keepout}] $x1 $y0]
     }
   }
 
@@ -478,13 +526,12 @@ if {$design eq "pob_top"} {
   }
   puts [format "port buffers: %d placed in the strip, at most %.3f um from their ports" $buffer_count $worst_offset]
 
-  # block the strip
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "pob_link"} {
-      set box [$inst getBBox]
-      create_blockage -region [list [ord::dbu_to_microns [$box xMin]] $margin_y [ord::dbu_to_microns [$box xMax]] $link_y]
-    }
+  # block the keep-outs and the strip
+  set blockages 0
+  foreach region $regions {
+    incr blockages [block_free_sites {*}$region]
   }
+  puts "keep-outs: $blockages placement blockages over the free sites of the strip and of the macro edges"
 }
 
 # check macros
