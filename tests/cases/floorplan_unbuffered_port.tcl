@@ -12,6 +12,7 @@ foreach iterm [$inner_net getITerms] {
   }
 }
 $port_net setDoNotTouch 0
+$buffer setDoNotTouch 0
 odb::dbInst_destroy $buffer
 $partition_pin disconnect
 $partition_pin connect $port_net
