@@ -79,3 +79,4 @@ top-r10b,pob_top,routed repair result filled (build/t10ba; 142 slew pins at SS),
 top-r10,pob_top,final with setup ECO (build/t10; router left 518 violations after its retry),-3.5,-5.5,3.5,0,518,52937.7,57.8,60039,top-r10.rst
 top-p6,pob_top,placement (build/fp; 1088 port buffers on a 1.08 um strip; die 407.376 x 234.36 um),2.5,0.0,-15.8,,,52355.0,55.8,54173,top-p6.rst
 top-p6,pob_top,clock tree (after hold repair),-4.1,-4.1,-2.1,,,52815.5,56.3,58934,top-p6.rst
+top-p6,pob_top,global route (balanced; 164 nets detour over 40 um against 239 on top-r10),-41.4,-1371.1,-66.5,0,,,,,top-p6.rst

@@ -5,7 +5,7 @@ Run ``top-p6`` took the netlist of ``top-r8`` (``build/t8/pob_top/synth.v``,
 frozen RTL) from the floorplan through the tree, shift hold and global route
 stages in ``build/fp`` at five threads, on the views of the partition of
 record (``link-f5``). Detailed routing was not run. The floorplan is that of
-commits a0d7e0f to 1f2c9e6.
+commits a0d7e0f to eaef2ca.
 
 .. image:: top-p6.png
 
@@ -91,6 +91,40 @@ tree stage setup WNS, hold             -48.4, -1.9 ps          -4.1, -2.1 ps
                                        (``top-r10``)
 =====================================  ======================  ======================
 
+Global route of ``build/fp`` against that of ``top-r10`` (the same netlist
+and flow on ``top-r8``'s placement). A detour is a net whose guide box
+exceeds its pins' box by more than 40 um in half-perimeter:
+
+=====================================  ======================  ======================
+figure                                 ``top-r10``             ``top-p6``
+=====================================  ======================  ======================
+nets with a detour over 40 um          239                     164
+of them reaching over the stacks       221 (above 170 um)      150 (above 175 um)
+sum of the detours                     14,718 um               9,295 um
+total overflow, extra iterations       0, 11                   0, 14
+wirelength                             1,018,548 um            989,832 um
+M6 and M7 demand                       282,375 and 50,253      251,066 and 28,767
+setup WNS after the first route        -69.6 ps                -28.2 ps
+WNS and hold after repair and balance  -101.3, -26.7 ps        -41.4, -66.5 ps
+=====================================  ======================  ======================
+
+Horizontal guides now crossing the cuts of the band (y 117.72 to 133.92 um,
+1,006 raw tracks):
+
+=======  =====  =====  =====  =====
+x (um)   M2     M4     M6     total
+=======  =====  =====  =====  =====
+100      209    186    137    532
+180      234    221    156    611
+220      204    203    140    547
+300      189    186    145    520
+=======  =====  =====  =====  =====
+
+The band now carries about 150 more nets at every cut, but M6 is again at
+about 140 to 156 guides, near what the adjusted layer holds there, and 150 nets
+of the issue bus still go over the stacks. The wider band removed a third of
+the detours, not all of them.
+
 Lane inputs and transmit outputs at placement, timed against the
 partition's view with the lane and transmit clocks propagated
 (``estimate_parasitics -placement``, the same session on both databases):
@@ -139,7 +173,10 @@ database the check fails ``partitions_south`` (no strip) and
 Not checked
 -----------
 
-Detailed routing, extraction, the setup ECO and a whole sign-off run were not
+Hold after the repair and branch balance at global route is -66.5 ps at FF
+(-57.3 ps at SS), on hold-queue scan enables
+(``u_order.u_holdq.next_entry[60]$_DFFE_PP_/SE``) among others, against
+-26.7 ps on ``top-r10``. Its cause was not traced. Detailed routing, extraction, the setup ECO and a whole sign-off run were not
 run, so the port-buffer rule itself has not been judged by ``signoff``. The
 strip's M6 strap has no via to M5 at 74 places (``PDN-0110``), and the strip's
 rails are fed through the channels, which was not checked for drop. The
