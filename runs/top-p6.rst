@@ -82,13 +82,10 @@ figure                                 before                  ``top-p6``
 =====================================  ======================  ======================
 die                                    407.376 x 228.96 um     407.376 x 234.36 um
 die area                               93,273 um2              95,473 um2
-port buffers at lane and transmit      0                       1,088, at most 0.30 um
-ports                                                          from the port
-placed setup WNS, hold (SS and FF)     +1.4, -15.9 ps          +2.5, -15.8 ps
-                                       (``top-r6``)
+lane and transmit port buffers         0                       1,088 (within 0.30 um)
+placed setup WNS, hold (``top-r6``)    +1.4, -15.9 ps          +2.5, -15.8 ps
 placed instances, utilization          52,852, 57.0%           54,173, 55.8%
-tree stage setup WNS, hold             -48.4, -1.9 ps          -4.1, -2.1 ps
-                                       (``top-r10``)
+tree setup WNS, hold (``top-r10``)     -48.4, -1.9 ps          -4.1, -2.1 ps
 =====================================  ======================  ======================
 
 Global route of ``build/fp`` against that of ``top-r10`` (the same netlist
@@ -137,10 +134,8 @@ lane input hold slack, FF              +102.8 ps               +102.1 ps
 transmit output setup slack, SS        +700.1 ps               +652.1 ps
 transmit output hold slack, FF         +113.4 ps               +137.7 ps
 lane data, port to partition pin, SS   1.5 to 3.6 ps           32.1 to 34.2 ps
-transmit data, partition pin to port,  0.4 ps                  35.5 ps
-SS
-lane and transmit clock, port to       3.9 to 8.8 ps           26.8 to 38.3 ps
-partition pin, SS
+transmit data, pin to port, SS         0.4 ps                  35.5 ps
+clocks, port to partition pin, SS      3.9 to 8.8 ps           26.8 to 38.3 ps
 =====================================  ======================  ======================
 
 The data figures are those of the worst path of each clock. The clock figure
