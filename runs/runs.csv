@@ -81,3 +81,6 @@ bench-v1,pob_top,bench parity overflow release rate,,,,,,,,,bench-v1.rst
 top-p7a,pob_top,detailed placement from top-r8's stitched database (build/place/base; flow of ed2eaad),1.4,0.0,-15.9,0.0991,,52232.1,57.0,52852,top-p7.rst
 top-p7,pob_top,detailed placement from top-r8's stitched database with SLVT swap and scan_en tree (build/place/p7d),40.8,0.0,-15.9,0.0991,,52179.8,57.0,52923,top-p7.rst
 top-p7,pob_top,global route before its repair (build/place/p7d; the stage then stopped on GRT-0183),-56.2,-411.4,-5.8,0,,,,,top-p7.rst
+top-p6,pob_top,placement (build/fp; 1088 port buffers on a 1.08 um strip; die 407.376 x 234.36 um),2.5,0.0,-15.8,,,52355.0,55.8,54173,top-p6.rst
+top-p6,pob_top,clock tree (after hold repair),-4.1,-4.1,-2.1,,,52815.5,56.3,58934,top-p6.rst
+top-p6,pob_top,global route (balanced; 164 nets detour over 40 um against 239 on top-r10),-41.4,-1371.1,-66.5,0,,,,,top-p6.rst
