@@ -59,7 +59,11 @@ if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   # gave 0.76 ns of slew. The routed repair estimates wires from placement (about 19 fF there) and
   # cannot see that; the global route's estimate follows the same guides as the router.
   # POB_GRT_SLEW=0 leaves this repair out, to compare runs with and without it.
-  repair_design -slew_margin 10 -cap_margin 10
+  # The repair once stopped on GRT-0183 (heap underflow in the maze route of a net it had just made,
+  # top-p7). Its changes up to then are kept and routed below, and the routed repair takes the rest.
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "global route: WARNING the slew repair stopped early: $message"
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
