@@ -700,9 +700,9 @@ port. The four lanes of one link carry the same word rate (the partner's
 transmit clock), each with its phase.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1 and a test clock multiplexer
-(``pob_clkmux``) at each clock root selects ``scan_clk``. There is one at the
-core root in the top, and five in each partition (four lane clocks and the
-transmit clock), 21 in all. The partition's ``core_clk`` arrives already
+(``pob_clkmux``) at each clock root selects ``scan_clk``. There are two in the
+top, at the core root and at the register port's root, and five in each
+partition (four lane clocks and the transmit clock), 22 in all. The partition's ``core_clk`` arrives already
 multiplexed, and its ``scan_clk`` pin is driven from the same net. In
 ``func`` that pin carries the core clock into the partition's test
 multiplexers, which select the lane and transmit clocks. Clock gates are ``pob_icg`` cells with the test enable on
@@ -843,13 +843,15 @@ cycle-0 path from ``cpl`` to the bitmap the top has the 850 ps outside the
 partition, less the 35 ps of uncertainty and the setup time, for the window
 test and the bitmap set.
 
-The partition's lane and transmit pins sit directly on the top's south edge,
-so clock and data see the same few micrometres of wire from the top's pins, and
-``linkN_tx_rst`` keeps the same 800 ps and 100 ps as the lane inputs. At the
-top, ``core_rst`` comes from the die's reset controller and gets the fabric's
-590 ps. The top's scan ports get 4.0 ns outside on ``scan_clk``, leaving 1 ns
-for the wire to each partition. ``test_mode`` and ``scan_en`` are constant in
-each mode and are set by case analysis.
+The partition's lane and transmit pins stand 2.16 um above the top's south
+edge (the core margin and a 1.08 um strip of port buffers), with one buffer
+beside each port, clocks included. Clock and data therefore see the same buffer and a few micrometres
+of wire from the top's pins, and ``linkN_tx_rst`` keeps the same 800 ps and
+100 ps as the lane inputs, from the transmit clock pin. At the top,
+``core_rst`` comes from the die's reset controller and gets the fabric's
+590 ps. The top's scan ports get 5.0 ns outside on ``scan_clk``, half the
+scan period. ``test_mode`` and ``scan_en`` are constant in each mode and are
+set by case analysis.
 
 Each level's timing view is written by OpenSTA from the routed database, its
 SPEF and one mode's SDC at one corner, so it repeats the layout's port timing
@@ -887,8 +889,12 @@ Top
 ---
 
 The top is about 2:1, planned at 410 x 205 um. The four partitions sit side by
-side on the south edge, ``u_link0`` in the west, with 10.8 um channels between
-them, facing their PHYs. Each stands on a 1.728 um grid in x, the least common
+side just above the south edge, ``u_link0`` in the west, with 10.8 um channels
+between them, facing their PHYs. Under them a strip of four rows (1.08 um)
+holds one buffer for each lane and transmit port, beside its port. The row
+that touches the partitions is left empty, so that the top's rails stay clear
+of the partition edge. The SRAM stacks start 16.2 um above the partitions, to
+leave the issue bus a band of its own. Each stands on a 1.728 um grid in x, the least common
 multiple of the site and the M3, M5 and M7 pitches, so that its pins meet the
 top's routing tracks as they meet its own. The band of about 94 um above
 the partitions holds the top's logic.

@@ -158,8 +158,9 @@ These rules follow from the models and belong in the specification.
   buffer always holds the newest word of its stream, and stage 3 needs to forward only from stage
   4 and the buffer.
 * A write header can wait for more than one cycle. It waits one cycle for each release that takes
-  its only eligible link, and releases can follow each other every cycle. The bound is the number
-  of releases in a row, not one cycle.
+  its only eligible link, and two releases can follow each other in consecutive cycles (a longer
+  run leaves two releases every three cycles). The bound is the number of releases in a row, not
+  one cycle.
 
 Variants with one rule removed were checked by hand (not part of ``make model``) to show that the
 checks detect each fault: the retire clamped to A instead of I, no write-back hold, no forwarding
