@@ -9,7 +9,7 @@
     {"port": "rx_clk_2", "period_ns": 1.9994, "target_ns": 1.9994},
     {"port": "rx_clk_3", "period_ns": 1.9994, "target_ns": 1.9994},
     {"port": "tx_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 1.176, "target_ns": 10}
   ],
   "reset": {"port": "core_rst", "active": "high", "sync": true},
   "more_resets": [
@@ -33,7 +33,7 @@
       "+test=reset_each",
       "+test=reset_min",
       "+test=link_abort",
-      "+test=errors",
+      "+test=errors +fakeram7_256x34_bad_addr=200 +fakeram7_256x32_bad_low=402",
       "+test=wrap",
       "+test=release_mix",
       "+test=reads",

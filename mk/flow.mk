@@ -18,10 +18,13 @@ PYTHON_EXE ?= python3
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The platform's synthesis rule names its netlist and SDC as two targets of one recipe, so under a
+# parallel make it ran twice at once and one run read the other's half-written memory dump (CI on
+# 00f4200). Its make runs one job at a time.
 # Leave test_mode and scan_en free in the flow so that placement also repairs the shift paths.
 # Only the flow's own commands get the setting, since sign-off must read the SDC with the pins held.
 # Synthesis maps to the first threshold only, and the stages swap cells to the others.
-FLOW_ORFS = POB_TEST_PINS=free $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
+FLOW_ORFS = POB_TEST_PINS=free $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(THREADS) POB_ROOT=$(CURDIR) POB_VT="$(firstword $(FLOW_VT))" 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
