@@ -92,3 +92,30 @@ What was not checked
   is no such figure, and the 3,517 nets include wires that do end on an
   access point.
 - Wires that reach an M1 pin away from its access points were not looked for.
+
+Run on top-r10's routed database (top-r10r)
+-------------------------------------------
+
+The routed repair and the setup ECO were then run with the fix from
+``top-r10``'s ``routed.odb`` and its extraction, in ``build/t10r`` at four
+threads, on the flow of commit 3900ce6 (which also carries the threshold
+swap in the setup ECO and no longer aligns a scan trunk). Both stages
+routed clean in one pass, with no DRT-1231 and no retry:
+
+=====================  ==========================  =========================
+figure                 routed repair               setup ECO
+=====================  ==========================  =========================
+cells added            2,207                       41 (19 swapped to SLVT)
+nets routed again      4,219 changed, 2,847        245 changed, 210
+                       neighbours, 3,006 on M2     neighbours, 3,235 on M2
+                       pins                        pins
+router violations      11,869, 933, 410, 4, 0      7,303, 660, 266, 1, 0
+stage time             3,123 s                     2,979 s
+=====================  ==========================  =========================
+
+``top-r10``'s own stages, without the fix, stopped on DRT-1231 in both and
+ended with 314 and 518 violations after their retries. One pass each on
+one database is not proof that the cause is removed, since the fault
+depends on which worker holds which wire, and the stage times above were
+taken at four threads beside other runs. The next full top run repeats the
+test on its own layout.
