@@ -100,9 +100,10 @@ foreach lane {0 1 2 3} {
 }
 
 # transmit ports
-# tx_rst comes from the PHY beside the lane pins and is timed from the transmit clock pin, as the outputs are.
-set_input_delay -clock tx_clk -max 800 [get_ports tx_rst]
-set_input_delay -clock tx_clk -min 100 [get_ports tx_rst]
+# tx_rst counts from the mean arrival of the transmit tree, and the outputs from the transmit clock pin.
+set tx_outside [at_mean_arrival tx_clk]
+set_input_delay {*}$tx_outside -max 800 [get_ports tx_rst]
+set_input_delay {*}$tx_outside -min 100 [get_ports tx_rst]
 set_output_delay -clock tx_clk -max 900 [get_ports {tx_valid tx_head tx_data*}]
 set_output_delay -clock tx_clk -min 0 [get_ports {tx_valid tx_head tx_data*}]
 

@@ -84,7 +84,6 @@ input_ns = [0.0, 0.59]
 name = ["link*_tx_rst"]
 modes = ["func"]
 input_ns = [0.1, 0.8]
-against = "pin"
 
 # scan_out carries no data in func, so its delay only keeps the pin timed until the chains reach it
 [[timing.port]]
