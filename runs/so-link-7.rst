@@ -44,3 +44,19 @@ Not checked
 The other groups of the partition's sign-off were not run again, since
 only the SDC and the port entry changed. The top's ``linkN_tx_rst`` entry
 is judged in the top's next whole run.
+
+Reverted
+--------
+
+The whole run that followed (``so-link-8``, first start) failed its lock
+check on the partition's configuration::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/pob_link.toml
+
+Only the locked limits may set how a port budget counts, and they give
+``tx_rst`` no entry, so the change was taken back (commit 8d4bc26). The
+partition's SDC times ``tx_rst`` from the mean arrival again, and the pin
+figures above stand as the project's own check of the requirements' budget
+(pending row ``tx_rst_budget``). The top's SDC times ``linkN_tx_rst`` from
+the pin, which its sign-off accepted without an entry (``so-top-4``).
