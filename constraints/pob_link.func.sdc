@@ -8,7 +8,9 @@ set test_pins_free [expr {[info exists ::env(POB_TEST_PINS)] && $::env(POB_TEST_
   ![info exists ::env(SIGNOFF_MODE)]}]
 
 # core clock
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The top drives scan_clk from the core clock net as well, so the core clock enters at both pins. Behind
+# scan_clk it reaches only the test multiplexers, which hold the lane and transmit clocks in this mode.
+create_clock -name core_clk -period 1176 [get_ports {core_clk scan_clk}]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
