@@ -84,3 +84,7 @@ top-p7,pob_top,global route before its repair (build/place/p7d; the stage then s
 top-p6,pob_top,placement (build/fp; 1088 port buffers on a 1.08 um strip; die 407.376 x 234.36 um),2.5,0.0,-15.8,,,52355.0,55.8,54173,top-p6.rst
 top-p6,pob_top,clock tree (after hold repair),-4.1,-4.1,-2.1,,,52815.5,56.3,58934,top-p6.rst
 top-p6,pob_top,global route (balanced; 164 nets detour over 40 um against 239 on top-r10),-41.4,-1371.1,-66.5,0,,,,,top-p6.rst
+top-c1,pob_top,shift hold stage on top-r8's placement with each partition's scan_clk pin on the core clock net (build/c1; pins 0.2 ps apart at SS and FF),4454.1,0.0,3.3,,,,,,top-c1.rst
+top-r10r,pob_top,routed repair from top-r10's routed database with the M2-pin rule (build/t10r; 0 violations in one pass),-90.4,-506.7,-36.5,,0,,,,route-a1.rst
+top-r10r,pob_top,setup ECO with threshold swap (build/t10r; 0 violations in one pass),15.2,0.0,0.5,,0,,,,route-a1.rst
+so-link-7,pob_link,sign-off timing group with tx_rst from the transmit clock pin (taken back after the lock check failed on it),11.9,,5.6,,,,,,so-link-7.rst

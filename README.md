@@ -77,7 +77,10 @@ by `make model` if missing).
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair and a setup ECO before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | Rebuilds both levels to GDS in `build/release` and runs `signoff` and the project's checks on them (hours; not yet run end to end) |
+| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (hours; not yet run end to end) |
+| `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
+| `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
+| `make bench-hold-seeds` | Runs the two workload seeds with the highest hold-queue peak and fails if the queue fills |
 
 `build/` holds every result and is never committed. Run `make` from the
 repository root; `THREADS` sets the thread count of a flow run (default 4).
@@ -93,14 +96,22 @@ a random register start at seeds 1 to 3 ([runs/bench-r1.rst](runs/bench-r1.rst))
 At `pob_top` the whole run (`so-top-4`) passes the bench, gate-level runs
 from random starts, 98.4% of lines and 97.2% of branches covered, and 30 of
 30 mutants with 17 of 20 in control logic ([runs/so-top-4.rst](runs/so-top-4.rst)).
-The three control survivors, 96, 99 and 103, are judged equivalent or not
-visible at the ports ([runs/bench-m4.rst](runs/bench-m4.rst)); the bench's
-eleven runs take about 38 s together. At `pob_link` the whole run passes the bench, coverage,
-gate-level runs from random starts and 26 of 30 mutants
+Mutant 103 (a lane writing into a full elastic buffer) is now caught by the
+`errors` run, which drives one lane of a link 2,000 ppm off its others, and
+the survivors 96 and 99 are judged equivalent or not visible at the ports
+([runs/bench-m4.rst](runs/bench-m4.rst), [runs/bench-v1.rst](runs/bench-v1.rst)).
+The same run injects parity faults at the fence and tracker SRAMs' read data
+through plusargs of their simulation models and checks ERROR_STATUS bits 14
+and 15 and what follows them. The release rate is stated as two releases in
+three core cycles in a long run and checked at that rate, and the workload's
+hold-queue peak is bounded, with its two highest seeds kept as a test
+(`make bench-hold-seeds`, [runs/bench-v1.rst](runs/bench-v1.rst)); the bench's
+eleven runs take about 28 s together. At `pob_link` the whole run passes the
+bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
-layout steps side by side, in about 20 minutes at four threads on an idle
-machine (dry run on 6dc4fcf from a fresh clone with an empty home folder,
-beside two layout runs: 8 of 8 steps pass in about 37 minutes).
+layout steps side by side (dry run on 1c61c8e from a fresh clone with an
+empty home folder, beside a top layout run: 8 of 8 steps pass in 22 minutes
+at four threads).
 
 ## Open items
 
