@@ -5,12 +5,12 @@ pob_link,bench_short_writes_per_kcycle,750.2
 pob_link,cell_area_um2,5990.11
 pob_link,core_area_um2,10287.6
 pob_link,die_area_um2,10733.2
-pob_link,excepted_endpoints,814
+pob_link,excepted_endpoints,1017
 pob_link,exceptions,12
 pob_link,hold_slack_ns,0.005618
 pob_link,max_delays_ns,1
 pob_link,period_ns,1.176
-pob_link,power_mw,5.48681
+pob_link,power_mw,5.50512
 pob_link,setup_slack_ns,0.011946
 pob_link,synth_cells,23949
 pob_link,timed_endpoints,44432
