@@ -15,8 +15,13 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # insert fill
-# Fillers only: decap cells placed after routing can break spacing to the wires.
-set fillers [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+# Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold gets its
+# own fillers, because a gap beside an SLVT cell takes an SLVT filler (DPL-0050 in top-r11).
+set fillers [list]
+foreach vt $vt_list {
+  set tag [dict get $vt_tags $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fillers
 global_connect
 if {[catch {check_placement -verbose} result]} {
