@@ -414,10 +414,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high "[$net getName] wire on [[$shape getTechLayer] getName]"
-        break
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found 0
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+          lappend high "[$net getName] wire on [[$shape getTechLayer] getName]"
+          set found 1
+        }
       }
     }
   }
