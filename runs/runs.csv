@@ -88,3 +88,7 @@ top-c1,pob_top,shift hold stage on top-r8's placement with each partition's scan
 top-r10r,pob_top,routed repair from top-r10's routed database with the M2-pin rule (build/t10r; 0 violations in one pass),-90.4,-506.7,-36.5,,0,,,,route-a1.rst
 top-r10r,pob_top,setup ECO with threshold swap (build/t10r; 0 violations in one pass),15.2,0.0,0.5,,0,,,,route-a1.rst
 so-link-7,pob_link,sign-off timing group with tx_rst from the transmit clock pin (taken back after the lock check failed on it),11.9,,5.6,,,,,,so-link-7.rst
+top-r11,pob_top,placement (build/t12; port-buffer strip; scan_en tree; 23 SLVT cells),41.8,0.0,-16.1,,,52345.4,55.8,54352,top-r11.rst
+top-r11,pob_top,global route after repair and balance,-38.1,-270.2,-18.7,0,,,,,top-r11.rst
+top-r11,pob_top,final after routed repair and setup ECO (0 router violations in one pass each; die 407.376 x 234.36 um),10.4,0.0,5.7,0,0,52951.2,56.5,60347,top-r11.rst
+so-link-8,pob_link,whole sign-off on link-f5 (SIGNOFF PASS),11.9,,5.6,,0,5990.1,58.2,28162,so-link-8.rst

@@ -1,0 +1,111 @@
+Top with every closure fix of this round
+========================================
+
+Run ``top-r11`` took the RTL of commit 320d242 (each partition's
+``scan_clk`` pin on the core clock net) from synthesis to fill in
+``build/t12`` at eight threads, with the flow of commit 9efa8e6, on the
+views of the partition of record (``link-f5``). It is the first top with
+all of these together:
+
+* the port-buffer strip under the partitions and the SRAMs 16.2 um above
+  them (runs/top-p6.rst);
+* the partitions' two clock pins on one tap net, with the scan trunk and its
+  alignment gone (runs/top-c1.rst);
+* the threshold swap at placement and in the setup ECO, and the scan enable
+  built as a tree (runs/top-p7.rst);
+* the routed repair's rule that routes again every net whose M2 wire runs
+  onto an M2 pin (runs/route-a1.rst);
+* the slew repair at global route kept going past a maze-router stop.
+
+.. image:: top-r11.png
+
+Stages
+------
+
+The stages ran once each, with no retry and no ECO by hand. Times are at
+eight threads beside a partition sign-off and a CI run:
+
+==================  =======  =================================================
+stage               time     result
+==================  =======  =================================================
+synthesis           156 s    43,294 cells
+floorplan, grid     about    die 407.376 x 234.36 um, partitions on a 1.08 um
+                    4 min    strip, 1,088 port buffers at most 0.303 um from
+                             their ports
+global placement    2,089 s
+placement           197 s    scan enable: 336 buffers, 5 deep, in place of a
+                             chain of 263; 23 cells to SLVT; setup +41.8 ps
+clock tree          507 s    setup -34.5 ps, hold +2.3 ps after repair
+shift hold          114 s    pins of each partition 0.2 ps apart, shift hold
+                             +3.3 ps
+global route        1,751 s  no overflow; 274 slew violations repaired
+                             (99 resized, 332 buffers); setup -38.1 ps
+detailed route      2,374 s  0 violations
+routed repair       1,804 s  1,950 hold buffers (worst before: -40.8 ps on the
+                             register port's access_addr in shift); 0
+                             violations in one pass
+setup ECO           1,643 s  -28.8 ps to +15.0 ps with 10 more SLVT cells; 0
+                             violations in one pass
+fill, extraction    280 s    after a first stop on DPL-0050 (no SLVT filler),
+                             fixed in commit e74354d and run again
+==================  =======  =================================================
+
+
+Figures
+-------
+
+The flow's own timing of its final extraction, against ``top-r10`` (the
+previous routed top, same netlist but for the partition clock pins):
+
+====================================  ====================  ====================
+figure                                top-r10               top-r11
+====================================  ====================  ====================
+setup WNS at SS                       -3.5 ps               +10.4 ps
+hold WNS (FF)                         +3.5 ps               +5.7 ps
+router violations after setup ECO     518                   0
+slew pins over the limit at SS        51 (worst 422 ps)     12 (worst 335.6 ps)
+SLVT cells                            0                     33 (0.05%)
+die                                   407.376 x 228.96 um   407.376 x 234.36 um
+die area                              93,273 um2            95,473 um2
+utilization                           57.8%                 56.5%
+cells                                 60,039                60,347
+====================================  ====================  ====================
+
+The twelve slew misses at SS are on the outputs of placement buffers
+(``place8359`` and its neighbours, 320 to 335.6 ps against 320 ps) and four
+logic cells.
+
+Flat timing of the top with all four partitions (``make sta-flat`` in
+``build/chk_t12``, the top's final netlist and extraction from the flow,
+the partition's from ``so-link-8``):
+
+===============  =================  ==================  =================
+check            top-r8 (checks-4)  top-r10 (chk_t10)   top-r11
+===============  =================  ==================  =================
+func SS setup    -4.0 ps            -12.5 ps            +2.6 ps
+func FF hold     met                +4.6 ps             +4.9 ps
+shift SS hold    -86.2 ps           +2.4 ps             +16.1 ps
+shift FF hold    -21.1 ps           -22.2 ps            +4.9 ps
+===============  =================  ==================  =================
+
+The check passes in both modes at both corners, with no unconstrained
+endpoint and every driver with a load annotated. The shift misses of the
+earlier layouts sat between each partition's two clock pins; with both pins
+on one tap net they are gone at both corners without any tuning.
+
+
+
+Not checked
+-----------
+
+- The whole sign-off run of this layout (``so-top-5``) was started after
+  the fill and had not finished when this record was written, so sign-off's
+  own judgement of slack, slew, port buffers, DRC, LVS, IR drop and power on
+  ``top-r11`` is not part of it.
+- The flat clock, routing-layer, SLVT and scan-shift checks were started
+  after the flat timing; their results are not part of this record.
+- The stage times were taken beside other runs and are not a clean measure
+  of the flow's speed.
+- The global placement ran 35 minutes at eight threads, against 17 to 30
+  minutes in earlier runs; the cause was not traced.
+
