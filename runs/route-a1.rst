@@ -119,3 +119,9 @@ one database is not proof that the cause is removed, since the fault
 depends on which worker holds which wire, and the stage times above were
 taken at four threads beside other runs. The next full top run repeats the
 test on its own layout.
+
+On ``top-r11``, built from synthesis with the fix, the routed repair and the
+setup ECO again routed clean in one pass each (0 violations after four and
+five router iterations, runs/top-r11.rst).
+
+.. image:: top-r11.png

@@ -53,8 +53,13 @@ The tree stage's branch balance put 12 buffers ahead of ten branches, the
 partitions' among them, and the shift stage added 14 buffers to the register
 port's scan input; its hold repair ended at +3.3 ps in shift.
 
-Not checked
------------
+Flat timing on the next routed top
+----------------------------------
 
-Flat timing needs a routed top and is not part of this run. The flat shift
-hold figures come with the next full run of the top.
+The change was then built into ``top-r11`` from synthesis (runs/top-r11.rst).
+On its shift stage the pins are again 0.19 ps apart at SS and 0.17 ps at FF,
+and flat shift-mode hold over the top and all four partitions on its final
+layout is +16.1 ps at SS and +4.9 ps at FF, against +2.4 ps and -22.2 ps on
+``top-r10`` with its tuned offset.
+
+.. image:: top-r11.png
