@@ -121,7 +121,8 @@ taken at four threads beside other runs. The next full top run repeats the
 test on its own layout.
 
 On ``top-r11``, built from synthesis with the fix, the routed repair and the
-setup ECO again routed clean in one pass each (0 violations after four and
-five router iterations, runs/top-r11.rst).
+setup ECO again routed clean in one pass each (10,329, 577, 210, 1 and 0
+violations over the routed repair's five router iterations, and 6,495 to 0
+over the setup ECO's six, runs/top-r11.rst).
 
 .. image:: top-r11.png
