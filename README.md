@@ -60,7 +60,7 @@ the end of this page.
 | SLVT at most 28% of cells | 33 of 60,347 top cells (0.05%), none in the partition | `top-r11` (flow count) | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | VDD 1.18% and VSS 1.38% over both levels (top 0.89% and 1.07% of 1.5%, partition 0.29% and 0.32% of 0.5%) | `so-link-6`, `so-top-4` (make sta-ir) | met |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
-| Top's own logic, planned size corrected to 38,000 | 37,908 logic cells in the sign-off count (was 62,300); the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-4`, runs/top-s5.rst | met against the corrected plan |
+| Top's own logic, planned size corrected to 38,000 | 37,908 logic cells in the sign-off count (was 62,300); the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-4`, runs/top-s5.rst; the size check of `so-top-5` passed before the rest of that run ended | met against the corrected plan |
 | DRC and LVS | 0 router and deck violations and LVS passes at both levels; `top-r11` routes with 0 router violations | `so-link-8`, `so-top-4` | met |
 | Coverage 90% of lines and branches | top 98.4% / 97.2%; partition passes | CI, `so-top-2`, `so-link-6` | met |
 | Mutants 85% | top 29 of 30 and 17 of 20 in control logic, one survivor since caught by the bench and three judged not visible at the ports; partition 26 of 30 | `so-top-4`, runs/bench-m4.rst, `so-link-6` | met |
