@@ -95,6 +95,30 @@ on one tap net they are gone at both corners without any tuning.
 
 
 
+Flat clock check fails
+----------------------
+
+The project's flat clock check (``make sta-clock-flat``) fails on this
+layout, where it passed on ``top-r10`` (86.2 ps of skew at SS)::
+
+    func_ss   core_clk tree skew  455.4 ps  <= 100 ps  FAIL  50174 registers
+    func_ss   core_clk tree insertion  567.9 ps  <= 595 ps  PASS
+    func_tt   core_clk tree skew  343.9 ps  FAIL;  func_ff  280.2 ps  FAIL
+    shift_ss  core_clk tree skew  141.5 ps  FAIL
+
+It counts 7,692 registers more than on ``top-r10`` (42,482). The check takes
+the registers of a tree from the structural fanout of its port
+(``get_fanout -trace_arcs all``, which ignores case analysis) and then each
+register's latest clock arrival from any clock. Since commit 320d242 that
+fanout runs from ``core_clk`` through the partitions' ``scan_clk`` pins and
+their test multiplexers to the lane and transmit registers, which in func
+carry the latency of their own lane and transmit clocks, so the figure mixes
+trees. The core clock's own registers were not measured apart in this round.
+A fix that keeps only the port's own clocks was written but not finished,
+since in shift the same registers are on ``scan_clk`` as the core tree is and
+need another rule; the check stays failing and is a listed miss (pending row
+``flat_timing``).
+
 Not checked
 -----------
 
@@ -102,8 +126,8 @@ Not checked
   the fill and had not finished when this record was written, so sign-off's
   own judgement of slack, slew, port buffers, DRC, LVS, IR drop and power on
   ``top-r11`` is not part of it.
-- The flat clock, routing-layer, SLVT and scan-shift checks were started
-  after the flat timing; their results are not part of this record.
+- The routing-layer, SLVT and scan-shift checks were started after the flat
+  clock check; their results are not part of this record.
 - The stage times were taken beside other runs and are not a clean measure
   of the flow's speed.
 - The global placement ran 35 minutes at eight threads, against 17 to 30

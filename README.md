@@ -131,6 +131,12 @@ at four threads).
   ps at FF on `top-r10`). From commit 320d242 both pins hang on one net, 0.2
   ps apart at SS and FF at the shift stage ([runs/top-c1.rst](runs/top-c1.rst)).
   On `top-r11` flat shift-mode hold is +16.1 ps at SS and +4.9 ps at FF.
+  The project's flat clock check fails on `top-r11` (455.4 ps of skew at SS
+  against 100 ps, over 50,174 registers), because it collects a tree's
+  registers by structural fanout, which now runs from `core_clk` through the
+  partitions' `scan_clk` pins to the lane and transmit registers and mixes
+  their clocks' latency into the figure; the core clock's own registers were
+  not measured apart ([runs/top-r11.rst](runs/top-r11.rst)).
 - Slew at the top: the scan enable is a buffered tree from commit e66c507,
   and the band under the SRAM stacks is 16.2 um high, which cut the nets that
   detour more than 40 um from 239 to 164 at global route
