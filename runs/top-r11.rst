@@ -119,6 +119,25 @@ since in shift the same registers are on ``scan_clk`` as the core tree is and
 need another rule; the check stays failing and is a listed miss (pending row
 ``flat_timing``).
 
+Sign-off run so-top-5, first results
+------------------------------------
+
+The whole run on this layout (``so-top-5``, eight jobs) was still going at
+the time of writing. Its finished groups so far::
+
+    PASS  bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, size, placement, grid, power, corners
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row pob_top:slack: remove the row
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 271 n-wells reach no tap (fill every row): 307.368,118.53 um, 307.368,119.61 um, 79.029,1.2825 um, 70.875,1.35 um, 44.415,1.35 um and 266 more
+
+Setup, hold, recovery, removal and pulse width pass in both modes at every
+corner, the register port's shift-mode inputs among them, so the row
+``pob_top:slack`` is removed. The well fault sits in the port-buffer strip
+and at the row cut under the SRAMs: the floorplan blocks the free sites
+there against placement, and the fill stage does not fill blocked sites, so
+those rows' n-wells break between taps.
+
 Not checked
 -----------
 

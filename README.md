@@ -35,8 +35,11 @@ threshold swap, the scan-enable tree and the router fix. It was built from
 synthesis to fill in one pass with no retry, routes with no violation, and
 its flow's timing of the final extraction meets setup (+10.4 ps at SS) and
 hold (+5.7 ps at FF), with 12 pins over the slew limit at SS. Its whole
-`signoff` run (`so-top-5`) was started at the end of this round and is not
-part of these figures. The top's last completed sign-off run is `so-top-4` on
+`signoff` run (`so-top-5`) was started at the end of this round; before it
+ended it had passed every slack item in both modes at every corner, and it
+had failed LVS on 271 n-wells in the port-buffer strip and the row cuts
+that reach no tap, since the fill stage leaves the blocked sites there
+empty ([runs/top-r11.rst](runs/top-r11.rst)). The top's last completed sign-off run is `so-top-4` on
 `top-r8` ([runs/so-top-4.rst](runs/so-top-4.rst)), which misses setup by
 4.0 ps, shift-mode hold by 26.5 ps on 34 register-port inputs, the slew limit
 on 156 pins and the port-buffer rule on 1,068 ports. Every figure below names
