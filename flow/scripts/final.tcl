@@ -17,6 +17,11 @@ set reports $build/reports
 # insert fill
 # Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold gets its
 # own fillers, because a gap beside an SLVT cell takes an SLVT filler (DPL-0050 in top-r11).
+# The top's placement blockages over the port-buffer strip and the row cuts are removed first, because
+# fill leaves blocked sites empty and those rows' n-wells then reached no tap (LVS wells, so-top-5).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set fillers [list]
 foreach vt $vt_list {
   set tag [dict get $vt_tags $vt]
