@@ -118,9 +118,10 @@ hold-queue peak is bounded, with its two highest seeds kept as a test
 eleven runs take about 28 s together. At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
-layout steps side by side (dry run on 1c61c8e from a fresh clone with an
-empty home folder, beside a top layout run: 8 of 8 steps pass in 22 minutes
-at four threads).
+layout steps side by side (dry run on 27fa205 from a fresh clone with an
+empty home folder, beside a top sign-off run: 8 of 8 steps pass in 24 minutes
+at four threads; the later commits change the fill stage, records and
+documents, which CI does not run).
 
 ## Open items
 
