@@ -138,6 +138,34 @@ and at the row cut under the SRAMs: the floorplan blocks the free sites
 there against placement, and the fill stage does not fill blocked sites, so
 those rows' n-wells break between taps.
 
+Later groups of the same run::
+
+    PASS  clocks, sdc, constrained, exceptions, macros
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst place8359/Y 0.3356 ns (at most 0.32), place8386/Y 0.3353 ns (at most 0.32)
+            fail slew/shift/SS: 12 pins over (the same pins)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 7.4436 % (at most 1.5), 52.1 mV at port_link3_rx_data_3_28_buffer (399.627, 1.35)
+
+The port-buffer rule now passes: every digital port of the top has its
+buffer. The twelve slew pins are the same ones that the flow reported. The
+VDD drop sits at the east end of the port-buffer strip: the grid stage
+warned of 74 missing M5 to M6 vias over the strip (PDN-0110), and the
+strip's rails are fed only from the channels between the partitions.
+
+Refill with the blockages removed (top-r11b)
+--------------------------------------------
+
+``final.tcl`` now removes the placement blockages before fill (commit
+0e2f5f9). ``top-r11``'s setup ECO database was filled again with it in
+``build/t13`` (1,309,616 fillers against 1,266,084), with the same timing
+(+10.4 ps setup, +5.7 ps hold), and sign-off's LVS alone on that layout
+passes::
+
+    PASS  lvs          7 of 7 items passed, 1041 s
+
+The whole sign-off has not been run on the refilled layout.
+
 Not checked
 -----------
 

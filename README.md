@@ -37,9 +37,13 @@ its flow's timing of the final extraction meets setup (+10.4 ps at SS) and
 hold (+5.7 ps at FF), with 12 pins over the slew limit at SS. Its whole
 `signoff` run (`so-top-5`) was started at the end of this round; before it
 ended it had passed every slack item in both modes at every corner, and it
-had failed LVS on 271 n-wells in the port-buffer strip and the row cuts
-that reach no tap, since the fill stage leaves the blocked sites there
-empty ([runs/top-r11.rst](runs/top-r11.rst)). The top's last completed sign-off run is `so-top-4` on
+had passed the port-buffer rule, clocks and the SDC checks. It failed LVS on
+271 n-wells in the port-buffer strip and the row cuts that reach no tap,
+since the fill stage left the blocked sites there empty (fixed in commit
+0e2f5f9, and LVS passes on the refilled layout), slew on 12 pins (worst
+0.3356 ns against 0.32 ns) and static IR drop on VDD (7.44% against 1.5% at
+the east end of the strip, whose rails are fed only between the partitions)
+([runs/top-r11.rst](runs/top-r11.rst)). The top's last completed sign-off run is `so-top-4` on
 `top-r8` ([runs/so-top-4.rst](runs/so-top-4.rst)), which misses setup by
 4.0 ps, shift-mode hold by 26.5 ps on 34 register-port inputs, the slew limit
 on 156 pins and the port-buffer rule on 1,068 ports. Every figure below names
