@@ -153,6 +153,15 @@ VDD drop sits at the east end of the port-buffer strip: the grid stage
 warned of 74 missing M5 to M6 vias over the strip (PDN-0110), and the
 strip's rails are fed only from the channels between the partitions.
 
+The run ended at 20:07 after 80 minutes::
+
+    PASS  routing, drc (3 of 3, 4543 s), levels, goals (die area 95,473 against at most 95,500 um2)
+    SIGNOFF FAIL pob_top (not signed off): 25 passed; failed: ir, lvs, slack; open: electrical
+
+Its figures: setup slack +10.4 ps, hold slack +4.9 ps, 84.4 mW, 43,288
+synthesized cells. The slack failure is the pending row alone, which is
+now removed.
+
 Refill with the blockages removed (top-r11b)
 --------------------------------------------
 

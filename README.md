@@ -35,9 +35,9 @@ threshold swap, the scan-enable tree and the router fix. It was built from
 synthesis to fill in one pass with no retry, routes with no violation, and
 its flow's timing of the final extraction meets setup (+10.4 ps at SS) and
 hold (+5.7 ps at FF), with 12 pins over the slew limit at SS. Its whole
-`signoff` run (`so-top-5`) was started at the end of this round; before it
-ended it had passed every slack item in both modes at every corner, and it
-had passed the port-buffer rule, clocks and the SDC checks. It failed LVS on
+`signoff` run (`so-top-5`) gives SIGNOFF FAIL with 25 checks passed: every
+slack item passes in both modes at every corner, and so do DRC, routing, the
+port-buffer rule, clocks, the SDC checks and the die-area goal. It fails LVS on
 271 n-wells in the port-buffer strip and the row cuts that reach no tap,
 since the fill stage left the blocked sites there empty (fixed in commit
 0e2f5f9, and LVS passes on the refilled layout), slew on 12 pins (worst
