@@ -182,8 +182,11 @@ Not checked
   the fill and had not finished when this record was written, so sign-off's
   own judgement of slack, slew, port buffers, DRC, LVS, IR drop and power on
   ``top-r11`` is not part of it.
-- The routing-layer, SLVT and scan-shift checks were started after the flat
-  clock check; their results are not part of this record.
+- The checks that followed passed: routing layers and the M7 reserve (6,365
+  tracks, 43 blockages), the SLVT share (33 of 51,377 top cells, 0.1%, and
+  none in the partition) and scan shift through all 20 chains of the final
+  netlists (``SCAN-SHIFT PASS pob_top``, 1,342 s of simulation). The flat
+  clock check failed in five of its six sessions, for the cause given above.
 - The stage times were taken beside other runs and are not a clean measure
   of the flow's speed.
 - The global placement ran 35 minutes at eight threads, against 17 to 30

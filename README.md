@@ -64,7 +64,7 @@ the end of this page.
 | Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5`, `so-link-8` | met |
 | Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `top-r11` | met in the flow |
 | A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.303 um from its port; the floorplan check passes 58 items on the final database | `top-r11` (make check-floorplan-top) | met in the flow, sign-off pending |
-| SLVT at most 28% of cells | 33 of 60,347 top cells (0.05%), none in the partition | `top-r11` (flow count) | met |
+| SLVT at most 28% of cells | 33 of 51,377 top cells (0.1%), none in the partition | `top-r11` (make sta-slvt) | met |
 | Static IR drop 2% per rail (0.5% partition, 1.5% top) | VDD 1.18% and VSS 1.38% over both levels (top 0.89% and 1.07% of 1.5%, partition 0.29% and 0.32% of 0.5%) | `so-link-6`, `so-top-4` (make sta-ir) | met |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
 | Top's own logic, planned size corrected to 38,000 | 37,908 logic cells in the sign-off count (was 62,300); the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-4`, runs/top-s5.rst; the size check of `so-top-5` passed before the rest of that run ended | met against the corrected plan |
