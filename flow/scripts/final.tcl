@@ -14,14 +14,16 @@ free_test_muxes
 set block [ord::get_db_block]
 set reports $build/reports
 
-# insert fill
-# Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold gets its
-# own fillers, because a gap beside an SLVT cell takes an SLVT filler (DPL-0050 in top-r11).
-# The top's placement blockages over the port-buffer strip and the row cuts are removed first, because
-# fill leaves blocked sites empty and those rows' n-wells then reached no tap (LVS wells, so-top-5).
+# remove placement blockages
+# The top's blockages over the port-buffer strip and the row cuts only keep placement out. Fill leaves
+# blocked sites empty, and those rows' n-wells then reached no tap (LVS wells, so-top-5).
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# insert fill
+# Fillers only: decap cells placed after routing can break spacing to the wires. Each threshold gets its
+# own fillers, because a gap beside an SLVT cell takes an SLVT filler (DPL-0050 in top-r11).
 set fillers [list]
 foreach vt $vt_list {
   set tag [dict get $vt_tags $vt]
