@@ -29,7 +29,8 @@ and its whole `signoff` run on the current constraints gives **SIGNOFF PASS**
 (`so-link-8`, [runs/so-link-8.rst](runs/so-link-8.rst)).
 
 The top `pob_top` is **not signed off**. Its newest layout, `top-r11`
-([runs/top-r11.rst](runs/top-r11.rst)), is the first with the port-buffer
+([runs/top-r11.rst](runs/top-r11.rst), RTL of commit 320d242 and flow of
+commit 9efa8e6, filled with commit e74354d), is the first with the port-buffer
 strip under the partitions, the partitions' clock pins on one net, the
 threshold swap, the scan-enable tree and the router fix. It was built from
 synthesis to fill in one pass with no retry, routes with no violation, and
@@ -59,16 +60,16 @@ the end of this page.
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
 | Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 89.9 ps skew and 576.1 ps insertion at SS, 68.5 and 425.2 ps at TT, 56.5 and 338.8 ps at FF, over 42,482 registers (func) | `top-r8` (make sta-clock-flat, runs/checks-4.rst) | met |
-| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes; port registers within 5% of the period | `so-link-6`, `so-top-4` | met |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 89.9 ps skew and 576.1 ps insertion at SS, 68.5 and 425.2 ps at TT, 56.5 and 338.8 ps at FF, over 42,482 registers (func); on `top-r11` the check reads 455.4 ps at SS over 50,174 registers, since it now also collects the lane and transmit registers behind the partitions' `scan_clk` pins (insertion 567.9 ps) | `top-r8` (make sta-clock-flat, runs/checks-4.rst), `top-r11` | met on `top-r8`; the check is open on `top-r11` |
+| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes; port registers within 5% of the period | `so-link-8`, `so-top-5` | met |
 | Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5`, `so-link-8` | met |
 | Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `top-r11` | met in the flow |
 | A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.303 um from its port; the floorplan check passes 58 items on the final database | `top-r11` (make check-floorplan-top) | met in the flow, sign-off pending |
 | SLVT at most 28% of cells | 33 of 51,377 top cells (0.1%), none in the partition | `top-r11` (make sta-slvt) | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | VDD 1.18% and VSS 1.38% over both levels (top 0.89% and 1.07% of 1.5%, partition 0.29% and 0.32% of 0.5%) | `so-link-6`, `so-top-4` (make sta-ir) | met |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition 0.29% and 0.32% of 0.5%; top 0.89% and 1.07% on `top-r8`, but 7.44% on VDD on `top-r11` at the east end of the port-buffer strip | `so-link-8`, `so-top-4`, `so-top-5` | open on `top-r11` |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
 | Top's own logic, planned size corrected to 38,000 | 37,908 logic cells in the sign-off count (was 62,300); the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-4`, runs/top-s5.rst; the size check of `so-top-5` passed before the rest of that run ended | met against the corrected plan |
-| DRC and LVS | 0 router and deck violations and LVS passes at both levels; `top-r11` routes with 0 router violations | `so-link-8`, `so-top-4` | met |
+| DRC and LVS | 0 router and deck violations at both levels, `top-r11` included; LVS passes on the partition and on `top-r8`, fails on `top-r11` (271 untapped n-wells) and passes on its refill (`top-r11b`, LVS alone) | `so-link-8`, `so-top-4`, `so-top-5` | open until a whole run on the refill |
 | Coverage 90% of lines and branches | top 98.4% / 97.2%; partition passes | CI, `so-top-2`, `so-link-6` | met |
 | Mutants 85% | top 29 of 30 and 17 of 20 in control logic, one survivor since caught by the bench and three judged not visible at the ports; partition 26 of 30 | `so-top-4`, runs/bench-m4.rst, `so-link-6` | met |
 
