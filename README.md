@@ -134,7 +134,7 @@ documents, which CI does not run).
   whole sign-off run `so-top-4` ([runs/top-r8.rst](runs/top-r8.rst),
   [runs/so-top-4.rst](runs/so-top-4.rst)): -4.0 ps of setup on the retire
   loop, -26.5 ps of shift-mode hold on 34 register-port inputs, 156 slew pins
-  and 1,068 lane and transmit ports without a port buffer. The newest layout, `top-r11`, meets setup and hold in the flow's timing and in flat timing, routes clean, and has a buffer at every lane and transmit port, but its sign-off run (`so-top-5`) had not finished at the end of this round ([runs/top-r11.rst](runs/top-r11.rst)).
+  and 1,068 lane and transmit ports without a port buffer. The newest layout, `top-r11`, meets setup and hold in the flow's timing and in flat timing, routes clean, and has a buffer at every lane and transmit port, and its sign-off run (`so-top-5`) passes 25 checks but fails static IR drop (7.44% on VDD at the strip's east end, whose rails are fed only between the partitions), LVS (271 untapped n-wells, fixed by the refill of commit 0e2f5f9 and not yet run whole) and slew on 12 pins ([runs/top-r11.rst](runs/top-r11.rst), pending rows `pob_top:ir`, `pob_top:lvs`, `pob_top:electrical`).
 - Flat shift-mode hold between each partition's two clock pins was the
   structural miss of `top-r8` to `top-r10` (at best +2.4 ps at SS and -22.2
   ps at FF on `top-r10`). From commit 320d242 both pins hang on one net, 0.2
