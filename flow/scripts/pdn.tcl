@@ -33,7 +33,13 @@ if {$design eq "pob_link"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # The first pair of M6 straps lies wholly inside the 1.08 um port-buffer strip under the partitions
+  # (VSS 1.206 to 1.494 um, VDD 1.590 to 1.878 um), so that the strip's rails meet the M5 straps over it
+  # every 5.4 um and the M7 straps every 9.6 um. At an offset of 0.513 um the VDD strap came within 39 nm
+  # of the partitions' edge and was cut under them to a 32 nm sliver, 74 M5 to M6 vias were left out
+  # (PDN-0110), and the strip's VDD rails were fed only from the channels: 7.44% static drop against
+  # 1.5% at its east end (so-top-5).
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.27
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 9.6 -offset 4.8 -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
