@@ -74,6 +74,108 @@ if {$eco_input ne "routed"} {
 if {$design eq "pob_top" && $eco_input eq "routed"} {
   repair_design -slew_margin 5 -cap_margin 5
 }
+
+# size up drivers of slow routed nets
+# repair_design judges the nets it changes on its own wire estimate, which this session lacks
+# (EST-0027), so it passed over drivers whose slew comes from long routed wires: on top-r11 twelve
+# driver pins kept their masters from global route to the end and read up to 335.6 ps against the
+# 320 ps limit. The drivers of cell pins over 90% of the limit are sized up here on the extracted
+# wires instead, trying the stronger cells of the same function from the smallest up, first of the
+# driver's own threshold and then of the faster ones.
+# A driver that no cell brings to the target gets the smallest one within the limit. The design-wide
+# limit that finds the pins is lifted again afterwards, since the partitions' and the SRAMs' pins
+# carry no limit of their own.
+proc size_slow_drivers {target limit} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set report [sta::redirect_string_end]
+  set_max_transition 100000 [current_design]
+
+  # group the slow cell pins by driver
+  set drivers [dict create]
+  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins $name]
+    if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_property $driver clocks]]} {
+      continue
+    }
+    dict lappend drivers [get_full_name $driver] $pin
+  }
+
+  # try stronger cells of the same family
+  set sized 0
+  set left 0
+  dict for {name pins} $drivers {
+    set driver [get_pins $name]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(\w+?)x\d+f?_ASAP7_75t_(\w+)$} $master match family tag]} {
+      incr left
+      continue
+    }
+    set master_area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set candidates [list]
+    foreach vt $::vt_list {
+      set vt_tag [dict get $::vt_tags $vt]
+      set cells [dict create]
+      foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt_tag] {
+        set cell_name [get_name $cell]
+        set usable 1
+        foreach pattern $::dont_use_patterns {
+          if {[string match $pattern $cell_name]} {
+            set usable 0
+          }
+        }
+        set area [get_property $cell area]
+        if {$usable && ($area > $master_area || ($vt_tag ne $tag && $area == $master_area))} {
+          dict set cells $cell_name $area
+        }
+      }
+      lappend candidates {*}[dict keys [lsort -real -stride 2 -index 1 $cells]]
+    }
+    set pins [concat [list $driver] $pins]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set best $master
+    set first_legal ""
+    foreach cell_name $candidates {
+      if {[catch {replace_cell [get_full_name $inst] $cell_name}]} {
+        continue
+      }
+      set trial [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      if {$trial < $slew} {
+        set slew $trial
+        set best $cell_name
+      }
+      if {$trial <= $target} {
+        break
+      }
+      if {$first_legal eq "" && $trial <= $limit} {
+        set first_legal [list $cell_name $trial]
+      }
+    }
+
+    # take the smallest cell within the limit where none reaches the target
+    if {$slew > $target && $first_legal ne ""} {
+      lassign $first_legal best slew
+    }
+    replace_cell [get_full_name $inst] $best
+    if {$best ne $master} {
+      incr sized
+      puts [format "route hold: %s %s to %s, slew %.1f ps" [get_full_name $inst] $master $best $slew]
+    }
+    if {$slew > $target} {
+      incr left
+    }
+  }
+  puts "route hold: $sized of [dict size $drivers] drivers sized up for slew, $left still over $target ps"
+}
+if {$design eq "pob_top"} {
+  size_slow_drivers 288 320
+}
 # The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
 # missing. The buffers placed so far are kept, and what is left shows in the final timing. The top
 # may add 5% of its cells: top-r8 met 1,367 endpoints short of the margin, most of them scan inputs
@@ -81,6 +183,9 @@ if {$design eq "pob_top" && $eco_input eq "routed"} {
 set hold_buffers [expr {$design eq "pob_top" ? 5 : 2}]
 if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers} message]} {
   puts "route hold: hold repair stopped: $message"
+}
+if {$design eq "pob_top"} {
+  size_slow_drivers 288 320
 }
 
 # legalize the new cells only

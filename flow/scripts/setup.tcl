@@ -117,9 +117,10 @@ proc report_stage {stage} {
 # exclude cells
 # Every threshold but the first is kept from the resizer, so that faster cells go in only where the
 # threshold swap puts them (threshold_swap.tcl).
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* DFFASRHQN* ICG*}
 proc apply_dont_use {} {
-  global vt_list vt_tags
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* DFFASRHQN* ICG*}
+  global vt_list vt_tags dont_use_patterns
+  set_dont_use $dont_use_patterns
   foreach vt [lrange $vt_list 1 end] {
     set_dont_use *_ASAP7_75t_[dict get $vt_tags $vt]
   }
