@@ -17,7 +17,20 @@ set limits {
 
 # Measure one tree: the spread of late arrival over its registers and the latest arrival.
 proc measure_tree {label port limit} {
-  set pins [tree_clock_pins [get_ports $port]]
+  # Stop the flat core tree at the partitions' scan_clk pins. The top drives them from the core clock
+  # net, but behind them lie only the lane and transmit trees, which the partition check judges.
+  if {$::scope eq "flat"} {
+    set stops [partition_port_loads scan_clk]
+    if {![llength $stops]} {
+      fail_row "$label stops" "no partition scan_clk pin drives a cell"
+      return
+    }
+    lassign [split_tree_clock_pins [get_ports $port] $stops] pins left
+    info_row "$label behind scan_clk" [llength $left] "registers reached from $port only through the partitions' scan_clk pins ([llength $stops] pins), left out"
+  } else {
+    set pins [tree_clock_pins [get_ports $port]]
+  }
+
   set arrivals {}
   set unclocked 0
   foreach pin $pins {

@@ -219,6 +219,82 @@ proc tree_clock_pins {port} {
   return $pins
 }
 
+proc name_set {objects} {
+  set names [dict create]
+  foreach object $objects {
+    dict set names [get_full_name $object] 1
+  }
+  return $names
+}
+
+# leaf pins driven by a port of each partition instance, inside the partition
+proc partition_port_loads {port} {
+  set loads {}
+  foreach instance [get_cells -quiet -filter "ref_name == pob_link" *] {
+    set net [get_nets -quiet [get_full_name $instance]/$port]
+    if {![llength $net]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+  }
+  return $loads
+}
+
+# Split a tree's register clock pins at the stop pins into those that the port reaches some other way
+# and those that it reaches only through a stop pin. A cell behind a stop pin with another input on the
+# tree (a test multiplexer whose functional leg is on the port) still passes the tree on, so its fanout
+# is kept.
+proc split_tree_clock_pins {port stops} {
+  set pins [tree_clock_pins $port]
+  if {![llength $stops]} {
+    return [list $pins {}]
+  }
+  set reached [name_set [get_fanout -from $port -flat -trace_arcs all]]
+  set behind [name_set [get_fanout -from $stops -flat -trace_arcs all]]
+
+  # find the cells where the tree enters the stops' fanout around them
+  set entries {}
+  foreach cell [get_fanout -from $stops -flat -only_cells -trace_arcs all] {
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[dict exists $behind [get_full_name $pin]]} {
+        lappend outputs $pin
+      }
+    }
+    if {![llength $outputs]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[dict exists $reached $name] && ![dict exists $behind $name]} {
+        lappend entries {*}$outputs
+        break
+      }
+    }
+  }
+  set around [dict create]
+  if {[llength $entries]} {
+    set around [name_set [get_fanout -from $entries -endpoints_only -flat -trace_arcs all]]
+  }
+  progress "[get_full_name $port]: [llength $stops] stop pins, [llength $entries] cell outputs behind them also reached around them"
+
+  set kept {}
+  set left {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $behind $name] && ![dict exists $around $name]} {
+      lappend left $pin
+    } else {
+      lappend kept $pin
+    }
+  }
+  return [list $kept $left]
+}
+
 # Latency of the rising clock edge at a pin, from clock paths alone, in ps. A pin behind a clock gate
 # also carries data arrivals from the gate's enable, which pin properties would mix in.
 proc clock_latency {pin side} {
