@@ -25,7 +25,7 @@ STA_LINK_LAYOUT ?= $(BUILD)/pob_link
 STA_FLAT_INPUTS = STA_TOP_DIR=$(STA_TOP_DIR)$(sta_comma)STA_LINK_DIR=$(STA_LINK_DIR)$(sta_comma)STA_TOP_LAYOUT=$(STA_TOP_LAYOUT)$(sta_comma)STA_LINK_LAYOUT=$(STA_LINK_LAYOUT)
 
 STA_CHECKS := sta-gray sta-clock-link sta-clock-flat sta-flat sta-slvt sta-layers sta-ir
-STA_FAULTS := sta-gray-fails sta-clock-fails sta-flat-fails sta-slvt-fails sta-layers-fails sta-ir-fails
+STA_FAULTS := sta-gray-fails sta-clock-fails sta-clock-flat-fails sta-flat-fails sta-slvt-fails sta-layers-fails sta-ir-fails
 
 .PHONY: sta-checks sta-fails $(STA_CHECKS) $(STA_FAULTS) sta-placed-netlists sta-flat-placed
 
@@ -140,6 +140,14 @@ sta-clock-fails:
 	CASE_SOURCE=$(STA_LINK_CTS) CASE_DB=$(STA_CASES)/clock_root_register.odb $(STA_OPENROAD) tests/cases/clock_root_register.tcl
 	$(call sta_expect_failure,sta-clock-link STA_LINK_DB=$(STA_CASES)/clock_root_register.odb STA_BUILD=$(STA_CASES),$(STA_CASES)/clock_root_register.log,rx_clk_0 tree skew .* FAIL,a lane register clocked from the root of its tree)
 	$(call sta_expect_failure,sta-clock-link STA_LINK_DB=$(STA_LINK_CTS) STA_EXTRA_SDC=tests/cases/clock_slew_limit.sdc STA_BUILD=$(STA_CASES)/slew,$(STA_CASES)/clock_slew_limit.log,clock slew .* FAIL,a clock-path slew limit that the tree misses)
+
+# lane 0 of link 0 clocked from the core_clk port, on the top's final netlist
+sta-clock-flat-fails:
+	@mkdir -p $(STA_CASES)
+	CASE_TOP_DIR=$(STA_TOP_DIR) CASE_TOP_LAYOUT=$(STA_TOP_LAYOUT) CASE_DIR=$(STA_CASES)/flat_lane_on_core/pob_top \
+	  tclsh tests/cases/flat_lane_on_core.tcl
+	$(call sta_expect_failure,sta-clock-flat STA_TOP_DIR=$(STA_CASES)/flat_lane_on_core/pob_top STA_TOP_LAYOUT=none \
+	  STA_BUILD=$(STA_CASES)/flat_lane_on_core,$(STA_CASES)/flat_lane_on_core.log,func_ss +core_clk tree skew .* FAIL,a lane of link 0 clocked from the core_clk port)
 
 # the top's SPEF given as the partition's
 sta-flat-fails:
