@@ -32,8 +32,8 @@ to ``build/checks_sta``.
        TT and FF
      - 80 ps skew, 350 ps insertion from the partition pin
    * - ``sta-clock-flat``
-     - Skew of the core clock over every register of the top and all four
-       partitions, read flat, in both modes, and its insertion delay in
+     - Skew of the core clock over every core-clock register of the top and
+       all four partitions, read flat, in both modes, and its insertion delay in
        ``func``, at SS, TT and FF
      - 100 ps skew, 595 ps insertion from the top's ``core_clk`` pin
    * - ``sta-flat``
@@ -102,6 +102,14 @@ from the gate's enable. Insertion delay is the latest latency. In ``shift``
 the clock enters at ``scan_clk``, so the insertion delay is listed there but
 not judged against the functional clock's limit.
 
+The flat check traces the core tree no further than the cells that each
+partition's ``scan_clk`` pin drives. The top feeds that pin from the core
+clock net for ``shift``, but behind it lie only the lane and transmit trees,
+which ``sta-clock-link`` judges. Their registers are left out in both modes
+and counted in the report's row ``core_clk tree behind scan_clk``. A register
+that the core clock also reaches by another way, for example through the
+functional input of a lane's test multiplexer, stays in the core tree.
+
 When an SDC sets ``set_max_transition -clock_path``, the clock checks read
 the slew at every pin of every clock tree (buffers, gates, multiplexers and
 register clock pins) and fail where one is over the lowest such limit.
@@ -135,6 +143,12 @@ Bad inputs
        straight from the root of its tree; ``tests/cases/clock_slew_limit.sdc``
        sets a 10 ps clock-path slew limit
      - ``rx_clk_0`` tree skew, clock slew
+   * - ``sta-clock-flat-fails``
+     - ``tests/cases/flat_lane_on_core.tcl`` connects ``u_link0``'s
+       ``rx_clk_0`` pin to the ``core_clk`` port in a copy of the top's final
+       netlist, so that lane 0 is reached from ``core_clk`` around the
+       ``scan_clk`` pin and must stay in the core tree
+     - ``core_clk`` tree skew in ``func`` at SS
    * - ``sta-flat-fails``
      - the top's SPEF given as the partition's
      - SPEF names that match nothing
