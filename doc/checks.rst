@@ -148,7 +148,8 @@ Bad inputs
        ``rx_clk_0`` pin to the ``core_clk`` port in a copy of the top's final
        netlist, so that lane 0 is reached from ``core_clk`` around the
        ``scan_clk`` pin and must stay in the core tree
-     - ``core_clk`` tree skew in ``func`` at SS
+     - ``core_clk`` tree skew in ``func`` at SS (the moved pin is not in the
+       top's SPEF, so one driver is also partially annotated)
    * - ``sta-flat-fails``
      - the top's SPEF given as the partition's
      - SPEF names that match nothing
