@@ -94,3 +94,4 @@ top-r11,pob_top,final after routed repair and setup ECO (0 router violations in 
 so-link-8,pob_link,whole sign-off on link-f5 (SIGNOFF PASS),11.9,,5.6,,0,5990.1,58.2,28162,so-link-8.rst
 so-top-5,pob_top,whole sign-off of top-r11 (SIGNOFF FAIL: ir 7.44% VDD at the strip; lvs 271 untapped n-wells; 12 slew pins; slack fails only on a stale pending row),10.4,,4.9,,0,7047.1,,,top-r11.rst
 top-r11b,pob_top,refill of top-r11 with the placement blockages removed (build/t13; sign-off LVS passes 7 of 7),10.4,0.0,5.7,,,,,,top-r11.rst
+checks-5,both,flat core clock check on top-r11 with the core tree stopped at the partitions' scan_clk pins (PASS in six sessions; 42482 registers; 7692 left out),,,,,,,,,checks-5.rst
