@@ -60,7 +60,7 @@ the end of this page.
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
 | Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 89.9 ps skew and 576.1 ps insertion at SS, 68.5 and 425.2 ps at TT, 56.5 and 338.8 ps at FF, over 42,482 registers (func); on `top-r11` the check reads 455.4 ps at SS over 50,174 registers, since it now also collects the lane and transmit registers behind the partitions' `scan_clk` pins (insertion 567.9 ps) | `top-r8` (make sta-clock-flat, runs/checks-4.rst), `top-r11` | met on `top-r8`; the check is open on `top-r11` |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 90.2 ps skew and 567.9 ps insertion at SS, 73.2 and 426.5 ps at TT, 64.0 and 345.8 ps at FF, over 42,482 registers, and the same skew in shift; the 7,692 lane and transmit registers behind the partitions' `scan_clk` pins are left to the partition's own check | `top-r11` (make sta-clock-flat, runs/checks-5.rst) | met |
 | Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes; port registers within 5% of the period | `so-link-8`, `so-top-5` | met |
 | Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5`, `so-link-8` | met |
 | Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `top-r11` | met in the flow |
@@ -140,12 +140,11 @@ documents, which CI does not run).
   ps at FF on `top-r10`). From commit 320d242 both pins hang on one net, 0.2
   ps apart at SS and FF at the shift stage ([runs/top-c1.rst](runs/top-c1.rst)).
   On `top-r11` flat shift-mode hold is +16.1 ps at SS and +4.9 ps at FF.
-  The project's flat clock check fails on `top-r11` (455.4 ps of skew at SS
-  against 100 ps, over 50,174 registers), because it collects a tree's
-  registers by structural fanout, which now runs from `core_clk` through the
-  partitions' `scan_clk` pins to the lane and transmit registers and mixes
-  their clocks' latency into the figure; the core clock's own registers were
-  not measured apart ([runs/top-r11.rst](runs/top-r11.rst)).
+  The project's flat clock check first read 455.4 ps of skew on `top-r11`,
+  since its structural fanout ran from `core_clk` through the partitions'
+  `scan_clk` pins into the lane and transmit trees. The core tree now stops at
+  those pins, and the check passes in both modes at SS, TT and FF over the
+  42,482 core-clock registers ([runs/checks-5.rst](runs/checks-5.rst)).
 - Slew at the top: the scan enable is a buffered tree from commit e66c507,
   and the band under the SRAM stacks is 16.2 um high, which cut the nets that
   detour more than 40 um from 239 to 164 at global route
@@ -157,12 +156,17 @@ documents, which CI does not run).
   stopped on DRT-1231 ([runs/route-a1.rst](runs/route-a1.rst)); the cause is
   inferred from where the router stopped, since the router's source is not
   on this machine. `top-r11` then routed clean in its own routed repair and setup ECO, each in one pass.
-- `tx_rst`: the requirements budget it against the transmit clock pin, the
-  locked limits give the partition's `tx_rst` no entry, and a level's own
-  configuration cannot set `against = "pin"` without failing the lock check,
-  so the partition keeps the mean arrival; timed from the pin it meets setup
-  by 1064.4 ps and hold by 94.2 ps ([runs/so-link-7.rst](runs/so-link-7.rst),
-  pending row `tx_rst_budget`).
+- `tx_rst`: the requirements budget it against the transmit clock pin, and
+  the locked limits give the partition's `tx_rst` no entry, so the
+  partition's own configuration must set `against = "pin"`. `signoff` 1.6d
+  disagrees with itself on that entry: `signoff lock` and `signoff validate`
+  accept it, and the lock check inside `signoff run` rejects it, so the
+  partition keeps the mean arrival (pending row `tx_rst_budget`, a tool row).
+  The project's flat timing stands in: the top's SDC times each
+  `linkN_tx_rst` from its transmit clock pin through the partition's own
+  netlist, and it passes with the rest of flat timing. Timed from the pin in
+  the partition's sign-off, `tx_rst` meets setup by 1064.4 ps and hold by
+  94.2 ps ([runs/so-link-7.rst](runs/so-link-7.rst)).
 - `make signoff` now runs its steps side by side but has not been run end to
   end; on the stage times of this session's runs it needs about six hours
   (partition flow about an hour, top flow about three and a half, top
