@@ -26,16 +26,20 @@ set route_args [list]
 if {$design eq "pob_top"} {
   set route_args [list -resistance_aware -critical_nets_percentage 10]
 }
-utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args
-set messages [utl::teeStringEnd]
-set overflow 0
-foreach line [split $messages "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
-    set overflow $total
+proc route_globally {report route_args} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -congestion_report_file $report -verbose {*}$route_args
+  set messages [utl::teeStringEnd]
+  set overflow 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
+      set overflow $total
+    }
   }
+  puts "global route: overflow $overflow"
+  return $overflow
 }
-puts "global route: overflow $overflow"
+set overflow [route_globally $reports/congestion.rpt $route_args]
 estimate_parasitics -global_routing
 report_stage "global route"
 
@@ -63,10 +67,18 @@ if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   # top-p7). Its changes up to then are kept and routed below, and the routed repair takes the rest.
   if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
     puts "global route: WARNING the slew repair stopped early: $message"
+    set slew_repair_stopped 1
   }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# route every net again after a stopped repair
+# After GRT-0183 the incremental rounds still ran, but the antenna check then found no global routes
+# (ANT-0008, first try of top-r12), so the whole layout is routed again here.
+if {[info exists slew_repair_stopped]} {
+  set overflow [route_globally $reports/congestion_reroute.rpt $route_args]
+}
 estimate_parasitics -global_routing
 report_stage "repair at global route"
 
