@@ -26,20 +26,16 @@ set route_args [list]
 if {$design eq "pob_top"} {
   set route_args [list -resistance_aware -critical_nets_percentage 10]
 }
-proc route_globally {report route_args} {
-  utl::teeStringBegin
-  global_route -congestion_iterations 30 -congestion_report_file $report -verbose {*}$route_args
-  set messages [utl::teeStringEnd]
-  set overflow 0
-  foreach line [split $messages "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
-      set overflow $total
-    }
+utl::teeStringBegin
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose {*}$route_args
+set messages [utl::teeStringEnd]
+set overflow 0
+foreach line [split $messages "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
+    set overflow $total
   }
-  puts "global route: overflow $overflow"
-  return $overflow
 }
-set overflow [route_globally $reports/congestion.rpt $route_args]
+puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
 report_stage "global route"
 
@@ -56,29 +52,17 @@ if {![info exists ::env(POB_GRT_REPAIR)] || $::env(POB_GRT_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
   repair_timing -hold -hold_margin 0 -max_buffer_percent 5
-} elseif {$design eq "pob_top" && (![info exists ::env(POB_GRT_SLEW)] || $::env(POB_GRT_SLEW))} {
-  # The top still repairs slew and load here. In so-top-3 and so-top-4 about 150 pins broke the slew
-  # limit at SS on nets whose wires run north round the SRAM stacks: net8821 has its pins within 107 by
-  # 3 um beside the hold queue's SRAM, its routed wire reaches 90 um north, and its 70.7 fF of wire
-  # gave 0.76 ns of slew. The routed repair estimates wires from placement (about 19 fF there) and
-  # cannot see that; the global route's estimate follows the same guides as the router.
-  # POB_GRT_SLEW=0 leaves this repair out, to compare runs with and without it.
-  # The repair once stopped on GRT-0183 (heap underflow in the maze route of a net it had just made,
-  # top-p7). Its changes up to then are kept and routed below, and the routed repair takes the rest.
-  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    puts "global route: WARNING the slew repair stopped early: $message"
-    set slew_repair_stopped 1
-  }
+} elseif {$design eq "pob_top" && [info exists ::env(POB_GRT_SLEW)] && $::env(POB_GRT_SLEW)} {
+  # POB_GRT_SLEW=1 repairs the top's slew and load here, on the global route's estimate, which follows
+  # the same guides as the router (274 pins on top-r11). It is off by default, because the repair's
+  # maze route of a net it had just made stopped on GRT-0183 (heap underflow) in top-p7 and again in
+  # the first try of top-r12, and the router kept no routes after it: the antenna check stopped on
+  # ANT-0008, and a whole new global route in the same session stopped on GRT-0171. The routed repair
+  # sizes the drivers of slow nets on the extraction instead (route_hold.tcl).
+  repair_design -slew_margin 10 -cap_margin 10
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-
-# route every net again after a stopped repair
-# After GRT-0183 the incremental rounds still ran, but the antenna check then found no global routes
-# (ANT-0008, first try of top-r12), so the whole layout is routed again here.
-if {[info exists slew_repair_stopped]} {
-  set overflow [route_globally $reports/congestion_reroute.rpt $route_args]
-}
 estimate_parasitics -global_routing
 report_stage "repair at global route"
 
