@@ -95,3 +95,7 @@ so-link-8,pob_link,whole sign-off on link-f5 (SIGNOFF PASS),11.9,,5.6,,0,5990.1,
 so-top-5,pob_top,whole sign-off of top-r11 (SIGNOFF FAIL: ir 7.44% VDD at the strip; lvs 271 untapped n-wells; 12 slew pins; slack fails only on a stale pending row),10.4,,4.9,,0,7047.1,,,top-r11.rst
 top-r11b,pob_top,refill of top-r11 with the placement blockages removed (build/t13; sign-off LVS passes 7 of 7),10.4,0.0,5.7,,,,,,top-r11.rst
 checks-5,both,flat core clock check on top-r11 with the core tree stopped at the partitions' scan_clk pins (PASS in six sessions; 42482 registers; 7692 left out),,,,,,,,,checks-5.rst
+top-r11c,pob_top,routed repair setup ECO and fill of top-r11 with the driver sizing on the extraction (build/rh_test; 0 slew pins at SS),9.3,0.0,5.6,,0,,,,top-r12.rst
+top-r12,pob_top,placement (build/t14; M6 straps inside the port-buffer strip),41.7,0.0,-16.6,,,52340.0,55.8,,top-r12.rst
+top-r12,pob_top,global route without the slew repair after two tries stopped on GRT-0183 (ANT-0008 then GRT-0171),-33.9,-244.5,-17.2,0,,,,,top-r12.rst
+top-r12,pob_top,final after routed repair and setup ECO with the driver sizing (0 router violations in one pass each; 13 slew pins at SS worst 399.7 ps),12.2,0.0,5.6,0,0,52882.2,56.4,60085,top-r12.rst

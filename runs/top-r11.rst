@@ -116,8 +116,8 @@ carry the latency of their own lane and transmit clocks, so the figure mixes
 trees. The core clock's own registers were not measured apart in this round.
 A fix that keeps only the port's own clocks was written but not finished,
 since in shift the same registers are on ``scan_clk`` as the core tree is and
-need another rule; the check stays failing and is a listed miss (pending row
-``flat_timing``).
+need another rule. The check was corrected afterwards, and passes on this
+layout (runs/checks-5.rst).
 
 Sign-off run so-top-5, first results
 ------------------------------------
@@ -178,10 +178,8 @@ The whole sign-off has not been run on the refilled layout.
 Not checked
 -----------
 
-- The whole sign-off run of this layout (``so-top-5``) was started after
-  the fill and had not finished when this record was written, so sign-off's
-  own judgement of slack, slew, port buffers, DRC, LVS, IR drop and power on
-  ``top-r11`` is not part of it.
+- The whole sign-off run on the refilled layout (``top-r11b``) was not
+  made; only its LVS was run.
 - The checks that followed passed: routing layers and the M7 reserve (6,365
   tracks, 43 blockages), the SLVT share (33 of 51,377 top cells, 0.1%, and
   none in the partition) and scan shift through all 20 chains of the final
