@@ -39,12 +39,12 @@ The shift miss is a single endpoint at SS::
     min_delay/hold group scan_clk
     u_order.u_split.skid_data_n[224]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  594.20  589.95   -4.25 (VIOLATED)
 
-On ``top-r11`` flat shift hold at SS was +16.1 ps. The routed repair of
-``top-r12`` sized 33 scan flip-flops to SDFHx4 in SLVT for slew, among them
-the ``third_beat_n`` bank of ``u_order.u_split``, and a faster
-clock-to-output eats into the hold of the next flip-flop's scan input. The path's start was not reported, so which
-flip-flop drives this scan input is inferred, not read. The flow's own
-timing of the final extraction reads hold +16.4 ps at SS and +5.6 ps at FF.
+On ``top-r11`` flat shift hold at SS was +16.1 ps. The sign-off run of this
+layout (``so-top-6``, runs/top-r12.rst) names the path's start, the port
+``scan_in[3]``, so the miss is on the chain's input at the top and not
+between flip-flops, and it reads -2.0 ps there. The flow's own timing of the
+final extraction reads hold +16.4 ps at SS and +5.6 ps at FF, since it times
+the top's inputs with the functional constraints.
 
 Not run: the IR sum (it reads the sign-off run's report) and the
 Gray-bus spread, which is a partition check and the partition is unchanged.

@@ -150,4 +150,44 @@ estimates, with the extraction read again afterwards, found only 21 of these
 violations and left 61 drivers over 288 ps after the sizing pass, against
 27. It was stopped after the hold repair and is not part of the flow.
 
-@@SIGNOFF@@
+Sign-off run so-top-6
+---------------------
+
+The whole run on this layout (``so-top-6``, eleven jobs, from 00:50)::
+
+    PASS  lock, design, size, structure, bench, coverage, equiv, gatesim, mutants, rtl, crossings
+    FAIL  lvs          7 of 8 items passed, 1859 s
+            fail pending/*: nothing fails under the pending row pob_top:lvs: remove the row
+    PASS  placement, grid, power, parasitics, corners
+    OPEN  electrical   7 of 13 items passed, 3096 s
+            fail slew/func/SS: 13 pins over; worst _76838_/B 0.3996 ns (at most 0.32), _76825_/B 0.3996 ns (at most 0.32)
+            fail slew/func/FF: 17 pins over; worst _76838_/B 0.4001 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 3097 s
+            fail hold/shift/SS: -0.001995 ns (at least 0), scan_in[3] to u_order.u_split.skid_data_n[224]$_DFF_P_/SI
+            fail hold/shift/FF: -0.001063 ns (at least 0), fab_req_data[128] to u_order.u_split.skid_data_n[128]$_DFF_P_/D; 15 of 15559 endpoints miss
+    PASS  drc          3 of 3 items passed, 3957 s
+
+LVS passes on every item of its own, so the row ``pob_top:lvs`` is removed.
+The static drop on VDD is 0.77% (5.41 mV) against 1.5%, from 7.44% on
+``top-r11``, read from the check's own log ahead of its verdict.
+At 02:13 the run was still going: the VSS drop, routing, clocks, SDC,
+constrained, exceptions, macros, levels, goals and record checks had not
+reported, and the run had written no verdict line. With the slew and slack
+failures above it cannot end in SIGNOFF PASS.
+
+The shift-mode hold misses are at top-level inputs, ``scan_in[3]`` and the
+fabric request data, against the tester's input timing of the shift
+constraints. The flow repairs shift hold with those constraints only at its
+shift-hold stage before routing (+3.9 ps there); the routed repair and the
+setup ECO time the inputs with the functional constraints, so what routing
+moved at these inputs is not repaired. On ``top-r11`` every slack item passed
+(``so-top-5``).
+
+Not checked
+-----------
+
+- The hand-off views were not built from this layout.
+- The slew repair at global route was not made to work on this placement;
+  GRT-0183 was not traced, since the router's source is not on this
+  machine.
+- The stage times were taken beside other runs.
