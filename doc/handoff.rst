@@ -44,7 +44,7 @@ Views
        rules, so the three files carry the same RC.
    * - ``NAME.MODE.sdc``
      - The committed constraints of the mode. They source the
-       ``at_mean_arrival`` helper of the installed ``signoff`` command, so
+       ``at_mean_arrival`` procedure of the installed ``signoff`` command, so
        you need it on the path to read them.
    * - ``gray_skew.rpt``
      - Every Gray pointer bus of the partition in both directions, with

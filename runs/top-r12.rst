@@ -170,9 +170,16 @@ The whole run on this layout (``so-top-6``, eleven jobs, from 00:50)::
 LVS passes on every item of its own, so the row ``pob_top:lvs`` is removed.
 The static drop on VDD is 0.77% (5.41 mV) against 1.5%, from 7.44% on
 ``top-r11``, read from the check's own log ahead of its verdict.
-At 02:13 the run was still going: the VSS drop, routing, clocks, SDC,
-constrained, exceptions, macros, levels, goals and record checks had not
-reported, and the run had written no verdict line. With the slew and slack
+Later groups of the same run::
+
+    PASS  exceptions   3 of 3 items passed, 5702 s
+    PASS  clocks       13 of 13 items passed, 5703 s
+    PASS  constrained  19 of 19 items passed, 5705 s
+    PASS  sdc          44 of 44 items passed, 5709 s
+
+At 02:27 the run was still going: the VSS drop, routing, macros, levels,
+goals and record checks had not reported, and the run had written no
+verdict line. With the slew and slack
 failures above it cannot end in SIGNOFF PASS.
 
 The shift-mode hold misses are at top-level inputs, ``scan_in[3]`` and the

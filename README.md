@@ -35,8 +35,9 @@ port-buffer strip's rails from the grid and sizes slow drivers on the routed
 extraction. It routes with no violation, and its flow's timing meets setup
 (+12.2 ps at SS) and hold (+5.6 ps at FF). Its whole `signoff` run
 (`so-top-6`) passes LVS, which failed on `top-r11`, and reads 0.77% of VDD drop against 1.5% (7.44% on `top-r11`) in its IR check's
-log. The run had not ended when this page was written, and its VSS drop,
-routing, clocks, SDC and project checks had not reported. It fails
+log. Clocks, SDC, constrained and exceptions pass too. The run had not ended
+when this page was written, and its VSS drop, routing, macros, levels,
+goals and record checks had not reported. It fails
 slew on 13 far-end pins of long nets at SS (worst 0.3996 ns against 0.32 ns),
 since the slew repair at global route, which buffered such nets on
 `top-r11`, stopped on a router error (GRT-0183) on this placement and is off
