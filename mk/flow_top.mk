@@ -1,12 +1,13 @@
 # Top level from clock tree to GDS
 
-.PHONY: top-cts top-groute top-route top-route-hold top-setup-eco top-final
+.PHONY: top-cts top-groute top-route top-route-hold top-setup-eco top-close-eco top-final
 
 top-cts: $(FLOW_TOP_DIR)/hold.odb
 top-groute: $(FLOW_TOP_DIR)/grouted.odb
 top-route: $(FLOW_TOP_DIR)/routed.odb
 top-route-hold: $(FLOW_TOP_DIR)/eco.odb
 top-setup-eco: $(FLOW_TOP_DIR)/setup_eco.odb
+top-close-eco: $(FLOW_TOP_DIR)/close_eco.odb
 top-final: $(FLOW_TOP_DIR)/final.odb $(FLOW_TOP_DIR)/final.gds $(FLOW_TOP_DIR)/final.png
 
 # run top stages
@@ -18,7 +19,8 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),grouted,hold,global_route,FLOW_TOP_STAG
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/routed.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/eco.spef))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,setup_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),close_eco,setup_eco,close_eco,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/setup_eco.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,close_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
 	rm -f $@
@@ -28,6 +30,11 @@ $(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl
 $(FLOW_TOP_DIR)/eco.spef: $(FLOW_TOP_DIR)/eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
 	rm -f $@
 	$(FLOW_TOP_STAGE) POB_EXTRACT=eco $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract_eco.log flow/scripts/extract.tcl
+	test -f $@
+
+$(FLOW_TOP_DIR)/setup_eco.spef: $(FLOW_TOP_DIR)/setup_eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
+	rm -f $@
+	$(FLOW_TOP_STAGE) POB_EXTRACT=setup_eco $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract_setup_eco.log flow/scripts/extract.tcl
 	test -f $@
 
 # stream the top

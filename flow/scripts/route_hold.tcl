@@ -8,11 +8,18 @@ source [file join [file dirname [info script]] reports.tcl]
 # The setup ECO runs this stage again on its own result (setup_eco.tcl).
 set eco_input [expr {[info exists ::eco_input] ? $::eco_input : "routed"}]
 set eco_output [expr {[info exists ::eco_output] ? $::eco_output : "eco"}]
+set closing [expr {$eco_output eq "close_eco"}]
 read_db $build/$eco_input.odb
 source [file join [file dirname [info script]] threshold_swap.tcl]
 read_threshold_lefs
 set ::clock_tree_built 1
 read_constraints
+# The closing ECO (close_eco.tcl) reads the shift-mode SDC and frees scan_en in it, so that the D pins of
+# the scan flip-flops and the registers behind clock gates are timed under scan_clk as well; with scan_en
+# held, the timer drops both (shift_hold.tcl).
+if {$closing} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 free_test_muxes
 apply_dont_use
@@ -58,21 +65,24 @@ set before [net_pins]
 # limit in sign-off (so-top-1).
 global_route -start_incremental
 
-if {$design eq "pob_link" || $eco_input ne "routed"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
-}
+# The closing ECO repairs neither setup nor the threshold: its mode's clock runs at 10 ns.
+if {!$closing} {
+  if {$design eq "pob_link" || $eco_input ne "routed"} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+  }
 
-# swap threshold on what the setup ECO's repair left
-# Flat timing across the hierarchy read the top's retire loop 9 ps worse than this stage (-12.5 against
-# -3.5 ps in top-r10), so the swap keeps 15 ps where the repair keeps 5.
-if {$eco_input ne "routed"} {
-  swap_threshold 15.0 28.0 0
-  report_stage "threshold swap"
-}
-# The setup ECO leaves slew alone: on the routed repair's result, repair_design stopped on RSZ-0074
-# at a net whose stored guides reach one of its two pins (top-r8).
-if {$design eq "pob_top" && $eco_input eq "routed"} {
-  repair_design -slew_margin 5 -cap_margin 5
+  # swap threshold on what the setup ECO's repair left
+  # Flat timing across the hierarchy read the top's retire loop 9 ps worse than this stage (-12.5 against
+  # -3.5 ps in top-r10), so the swap keeps 15 ps where the repair keeps 5.
+  if {$eco_input ne "routed"} {
+    swap_threshold 15.0 28.0 0
+    report_stage "threshold swap"
+  }
+  # The setup ECO leaves slew alone: on the routed repair's result, repair_design stopped on RSZ-0074
+  # at a net whose stored guides reach one of its two pins (top-r8).
+  if {$design eq "pob_top" && $eco_input eq "routed"} {
+    repair_design -slew_margin 5 -cap_margin 5
+  }
 }
 
 # size up drivers of slow routed nets
@@ -176,16 +186,137 @@ proc size_slow_drivers {target limit} {
 if {$design eq "pob_top"} {
   size_slow_drivers 288 320
 }
+# buffer long nets
+# Some nets that placement buffered came out of routing two or three times as long as placed, much
+# of it on M2 and M3: in top-r12 four nets of 224 to 315 um routed wire, each driven by a BUFx24 in
+# SLVT, reached their far loads at up to 399.6 ps against the 320 ps limit. No driver mends the wire's
+# own slew, so the closing ECO splits such nets. The loads of a slow net that lie more than REACH um
+# from its driver are grouped, each group within REACH of its first member, and each group gets a
+# chain of buffers on the straight line from the driver to its centre, one every REACH um at most.
+# The legalizer then sets each new buffer on the nearest free site. The changed nets have no
+# extracted wires in this session, so the final extraction judges the result.
+proc buffer_long_nets {target reach} {
+  set block [ord::get_db_block]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set report [sta::redirect_string_end]
+  set_max_transition 100000 [current_design]
+
+  # group the slow cell pins by net
+  set nets [dict create]
+  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_property $driver clocks]]} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $sta_net] $sta_net
+  }
+
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::primary_tag]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set index 0
+  set added 0
+  dict for {net_name sta_net} $nets {
+    set net [sta::sta_to_db_net $sta_net]
+    set driver "NULL"
+    set loads [list]
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        lassign $point x0 y0
+      } else {
+        lappend loads [concat $point [list $iterm]]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+
+    # group the far loads, farthest first
+    set far [list]
+    foreach load $loads {
+      lassign $load x y iterm
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $reach_dbu} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set groups [list]
+    foreach load [lsort -integer -decreasing -index 0 $far] {
+      lassign $load distance x y iterm
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex [lindex $groups $g] 0] gx gy
+        if {abs($x - $gx) + abs($y - $gy) <= $reach_dbu} {
+          lset groups $g [concat [lindex $groups $g] [list [list $x $y $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y $iterm]]
+      }
+    }
+    if {![llength $groups]} {
+      puts "route hold: $net_name has no load beyond $reach um of its driver, left to sizing"
+      continue
+    }
+
+    # chain buffers towards each group
+    foreach group $groups {
+      set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
+      set count [expr {max(1, int(ceil($distance / double($reach_dbu))) - 1)}]
+      set upstream $net
+      for {set step 1} {$step <= $count} {incr step} {
+        set name slew_buffer_${index}_$step
+        set buffer [odb::dbInst_create $block $master $name]
+        set x [expr {$x0 + ($cx - $x0) * $step / ($count + 1) - [$master getWidth] / 2}]
+        set y [expr {$y0 + ($cy - $y0) * $step / ($count + 1) - [$master getHeight] / 2}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block slew_net_${index}_$step]
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $next
+        set upstream $next
+        incr added
+      }
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      puts [format "route hold: %s, %d loads %.1f um from the driver, %d buffers" $net_name [llength $group] \
+        [expr {$distance / double([ord::microns_to_dbu 1.0])}] $count]
+      incr index
+    }
+  }
+  puts "route hold: $added buffers on [dict size $nets] slow nets"
+}
+
 # The repair stops the session at its buffer limit (RSZ-0060), which in top-r7 came with 312 ps still
 # missing. The buffers placed so far are kept, and what is left shows in the final timing. The top
 # may add 5% of its cells: top-r8 met 1,367 endpoints short of the margin, most of them scan inputs
 # whose neighbours the branch balance at global route had moved apart, and 2% stopped at -21 ps.
-set hold_buffers [expr {$design eq "pob_top" ? 5 : 2}]
+# The closing ECO, which meets only the shift mode's few misses left by the routing, may add 2%.
+set hold_buffers [expr {$design eq "pob_top" && !$closing ? 5 : 2}]
 if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers} message]} {
   puts "route hold: hold repair stopped: $message"
 }
 if {$design eq "pob_top"} {
   size_slow_drivers 288 320
+}
+if {$closing} {
+  buffer_long_nets 288 50.0
 }
 
 # legalize the new cells only

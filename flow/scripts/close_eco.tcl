@@ -1,0 +1,12 @@
+# Closing ECO on the routed layout
+
+# The routed repair runs a third time, on the setup ECO's result and extraction, in the shift mode:
+# routing moved shift-mode hold at top-level inputs below zero after the last repair that saw that
+# mode (top-r12: -2.0 ps at SS from scan_in[3], -1.1 ps at FF from fab_req_data[128], 16 endpoints
+# in sign-off), and four nets that placement buffered still broke the slew limit at their far loads
+# (up to 399.6 ps against 320 ps). This stage repairs hold under scan_clk at both corners and splits
+# the slow nets with buffers (buffer_long_nets in route_hold.tcl), and routes the changes.
+set ::env(POB_SDC) [string map {.func.sdc .shift.sdc} $::env(POB_SDC)]
+set ::eco_input setup_eco
+set ::eco_output close_eco
+source [file join [file dirname [info script]] route_hold.tcl]
