@@ -204,10 +204,13 @@ proc buffer_long_nets {target reach} {
   set_max_transition 100000 [current_design]
 
   # group the slow cell pins by net
+  # Only standard-cell pins count, as in size_slow_drivers: the partitions' and the SRAMs' pins carry
+  # no limit of their own, and with the design-wide target 869 groups of loads, most of them partition
+  # pins, were found on top-r12 in a stopped run, where 15 drivers of cell pins were over it.
   set nets [dict create]
   foreach {match name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
+    if {![llength $pin] || ![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
