@@ -4,18 +4,59 @@ Ruteng-POB integration
 
 ``pob_top`` is placed in the die as one hard macro, once in each quadrant.
 It contains its own logic, eight SRAMs and four ``pob_link`` partitions
-(``u_link0`` to ``u_link3``) standing side by side along its south edge, each
-facing its link PHY. The fabric and register ports are on the north edge,
-and the lane and transmit ports of the four links are on the south edge. You
-get its layout, abstract, timing views, netlist, parasitics and constraints
-as described in *Hand-off views*.
+(``u_link0`` to ``u_link3``) standing side by side on a strip of port
+buffers along its south edge, each facing its link PHY. The fabric and
+register ports are on the north edge, and the lane and transmit ports of the
+four links are on the south edge. You get its layout, abstract, timing
+views, netlist, parasitics and constraints as described in *Hand-off views*.
 
-The figures below come from the best routed layouts, unless a row names
-another run: the top of run ``top-r8`` (layout with its setup ECO, whole
-sign-off run ``so-top-4``, flat checks in ``checks-4``) and the partition of
-run ``link-f5`` (sign-off run ``so-link-6``). The top is not signed off (see
-What is not signed off), and every top-level figure can move in the next
-layout (see Changes after top-r8).
+The top's figures come from layout ``top-r13`` unless a row names another
+run. It is the routed layout of ``top-r12`` with a closing ECO, then fill
+and extraction. The ECO repairs hold in ``shift`` on the routed extraction
+and splits slow long nets with buffers (197 hold buffers and 19 buffers on
+ten nets in its log), and it routes with no violation. The partition's
+figures come from layout ``link-f5``, whose sign-off run ``so-link-8`` gives
+SIGNOFF PASS. The top is not signed off. Its sign-off run on ``top-r13``
+(``so-top-7``) had not ended when this page was written, and What is not
+signed off lists the items that were open before it.
+
+The flow's own timing of the final extraction, in ``func`` alone, gives the
+following. It is not a sign-off result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``top-r13``
+     - ``link-f5``
+   * - Setup WNS at SS
+     - +12.4 ps
+     - +15.4 ps
+   * - Hold WNS at FF
+     - +4.6 ps
+     - +5.7 ps
+   * - Hold WNS at SS
+     - +21.8 ps
+     - +6.6 ps
+   * - Cells
+     - 60,301
+     - 29,635
+   * - Cell area
+     - 52,901.8 um2
+     - 6,033.1 um2
+   * - Utilization
+     - 56.4%
+     - 58.6%
+   * - Router violations
+     - 0
+     - 0
+   * - Slew, capacitance and fanout violators in the final report
+     - none
+     - none
+
+In ``so-link-8`` the partition's worst slack over both modes at SS, TT and
+FF is +11.9 ps for setup and +5.6 ps for hold.
 
 
 Outline and pins
@@ -23,18 +64,24 @@ Outline and pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Item
-     - Value (``top-r8``)
+     - Value (``top-r13``)
    * - Die
-     - 407.376 x 228.96 um (93,273 um2), origin at the south-west corner
+     - 407.376 x 234.36 um (95,472.6 um2), origin at the south-west corner
    * - Core
      - inset 1.728 um at the west and east edges and 1.08 um at the south
        and north edges
+   * - Port-buffer strip
+     - y = 1.08 to 2.16 um over the width of the core, four rows with one
+       ``BUFx4_ASAP7_75t_L`` beside each of the 1,088 lane and transmit
+       ports. The row under the partitions is left empty.
    * - Partitions
      - 92.88 x 115.56 um each, R0, south-west corners at
-       x = 1.728 + 103.68 N um and y = 1.08 um, 10.8 um channels
+       x = 1.728 + 103.68 N um and y = 2.16 um, 10.8 um channels
+   * - SRAMs
+     - from y = 133.92 um, 16.2 um above the partitions (see SRAMs)
    * - Routing layers
      - M1 to M7 used by the top, M1 to M6 inside the partitions, M8 and
        above free
@@ -88,118 +135,157 @@ x = 81.6 to 325.7 um, in the order of the table.
      - M7
      - 42 straps of each, see Power grid
 
-Each south pin is joined to its partition pin by a short vertical wire and no
-cell, so the PHY drives the partition's pins directly. The
-pins on M3 and M5 alternate along the north edge and meet the tracks of those
-layers.
+Every south pin is joined to its partition pin through its own buffer in
+the strip and a few micrometres of wire, clocks included, so the PHY drives
+one buffer input on each input pin and each output pin is driven by one
+buffer. The pins on M3 and M5 alternate along the north edge and meet the
+tracks of those layers. The project's floorplan check (strip, one buffer per
+port, pin sides, macro orientation) passed its 58 items on ``top-r12``
+(``checks-6``), and sign-off's port-buffer rule passed in ``so-top-6``. On
+``top-r13`` the floorplan check has not been run, and the sign-off rule
+waits for ``so-top-7``.
 
 
 Clocks
 ======
 
 All clocks are asynchronous to each other. ``core_clk`` enters on the north
-edge, passes the core test multiplexer and is built as one tree over the
-top's registers and all four partitions, so its figures are read flat. Each
-partition's ``core_clk`` pin is driven from a tap on a trunk of its own.
-``reg_clk`` enters on the north edge and clocks only the register port's
-``reg_clk`` side. Each lane and transmit clock enters on the south edge and
-goes straight to its partition's pin, where the partition's test multiplexer
-and its own tree take it. ``scan_clk`` is used only in ``shift``.
+edge and passes the core test multiplexer. From there one tree clocks the
+top's registers and SRAMs, and a trunk of its own runs to the partitions
+with a tap above each. The tap drives both the ``core_clk`` and the
+``scan_clk`` pin of its partition on one net, so that in ``shift`` the two
+pins see the one clock. ``reg_clk`` enters on the north edge and clocks
+only the register port's ``reg_clk`` side. Each lane and transmit clock
+enters on the south edge, passes its port buffer and reaches its
+partition's pin, where the partition's test multiplexer and its own tree
+take it. ``scan_clk`` is used only in ``shift``.
 
-Insertion delay is the latest clock arrival at a register after the clock
-edge at the pin, and skew is the spread of the late arrivals over the
-registers of that clock. Both are read on the late clock paths, with the
-constraints' 5% derate and without uncertainty, from the final netlists and
-SPEF at each corner.
+Insertion delay is the arrival of the clock at a register's clock pin after
+the edge at the level's clock pin, without source latency, taken midway
+between the early and the late arrival as sign-off takes it. Skew is the
+spread of these arrivals over the registers of the clock. The figures below
+come from the flow's final tree report of each level on its final
+extraction, which at the top covers the top's own registers and at the
+partition covers its registers from the partition's pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 30 14 14 14 14 14
 
-   * - Clock (registers)
+   * - Clock (registers), from
      - Figure
      - SS
      - TT
      - FF
-     - Source
-   * - ``core_clk`` (42,482), from the top's pin
-     - insertion
-     - 576.1 ps
-     - 425.2 ps
-     - 338.8 ps
-     - ``checks-4``
+     - Layout
+   * - ``core_clk`` (6,706), from the top's pin
+     - mean
+     - 487.2 ps
+     - 356.1 ps
+     - 280.2 ps
+     - ``top-r13``
+   * -
+     - latest
+     - 552.6 ps
+     - 390.4 ps
+     - 301.4 ps
+     - ``top-r13``
    * -
      - skew
-     - 89.9 ps
-     - 68.5 ps
-     - 56.5 ps
-     - ``checks-4``
+     - 93.8 ps
+     - 55.9 ps
+     - 38.8 ps
+     - ``top-r13``
    * - ``reg_clk`` (76), from the top's pin
-     - insertion
-     - 166.7 ps
-     - 123.0 ps
-     - 98.2 ps
-     - flat, ``top-r8``
+     - mean
+     - 157.1 ps
+     - 113.7 ps
+     - 88.9 ps
+     - ``top-r13``
+   * -
+     - latest
+     - 158.2 ps
+     - 115.1 ps
+     - 90.5 ps
+     - ``top-r13``
    * -
      - skew
-     - 2.7 ps
-     - 3.5 ps
-     - 3.9 ps
-     - flat, ``top-r8``
-   * - ``linkN_rx_clk_L`` (434 or 435 each), from the top's pin
-     - insertion
-     - 196.8 to 206.0 ps
-     - 142.6 to 148.6 ps
-     - 112.3 to 116.5 ps
-     - flat, ``top-r8``
+     - 2.5 ps
+     - 3.2 ps
+     - 3.6 ps
+     - ``top-r13``
+   * - ``core_clk`` (8,942), from the partition's pin
+     - mean
+     - 246.7 ps
+     - 178.4 ps
+     - 139.2 ps
+     - ``link-f5``
+   * -
+     - latest
+     - 267.7 ps
+     - 197.7 ps
+     - 156.6 ps
+     - ``link-f5``
    * -
      - skew
-     - 64.6 to 67.1 ps
-     - 46.3 to 48.5 ps
-     - 36.2 to 38.1 ps
-     - flat, ``top-r8``
-   * - ``linkN_tx_clk`` (185 each), from the top's pin
-     - insertion
-     - 134.6 ps
-     - 99.6 ps
-     - 80.0 ps
-     - flat, ``top-r8``
+     - 44.1 ps
+     - 34.0 ps
+     - 27.7 ps
+     - ``link-f5``
+   * - ``rx_clk_L`` (434 or 435 each), from the partition's pin
+     - latest
+     - 180.8 to 190.1 ps
+     - 128.6 to 135.1 ps
+     - 99.6 to 104.3 ps
+     - ``link-f5``
    * -
      - skew
-     - 47.9 ps
-     - 35.9 ps
-     - 29.4 ps
-     - flat, ``top-r8``
-   * - ``scan_clk`` in ``shift``, over the core clock's registers
-     - insertion
-     - 675.2 ps
-     - 484.2 ps
-     - 380.9 ps
-     - ``checks-4``
+     - 59.5 to 61.6 ps
+     - 41.8 to 43.4 ps
+     - 32.3 to 34.7 ps
+     - ``link-f5``
+   * - ``tx_clk`` (185), from the partition's pin
+     - latest
+     - 122.3 ps
+     - 88.9 ps
+     - 69.8 ps
+     - ``link-f5``
    * -
      - skew
-     - 89.9 ps
-     - 68.5 ps
-     - 56.5 ps
-     - ``checks-4``
+     - 42.8 ps
+     - 31.2 ps
+     - 24.1 ps
+     - ``link-f5``
+   * - ``core_clk`` over the top and all partitions (42,482), from the
+       top's pin
+     - latest
+     - 565.2 ps
+     - 414.3 ps
+     - 334.0 ps
+     - ``top-r12`` (``checks-6``)
+   * -
+     - skew
+     - 90.3 ps
+     - 63.1 ps
+     - 53.8 ps
+     - ``top-r12`` (``checks-6``)
 
-The specification's limits are 100 ps of skew and 595 ps of insertion for
-``core_clk`` over the top and all partitions, and 80 ps and 350 ps for each
-lane and transmit tree. The ``shift`` insertion is listed but has no limit.
-Inside each partition the core tree takes 287.8, 215.2 and 173.7 ps from the
-partition's pin at SS, TT and FF, with 49.2, 38.9 and 32.9 ps of skew over its
-8,942 registers (``link-f5``). The lane and transmit figures at the top's
-pins are within 0.3 ps of those at the partition pins, since the pins are
-joined by a short wire alone.
+The specification limits ``core_clk`` to 100 ps of skew and 595 ps of
+insertion over the top and all partitions, and each lane and transmit tree
+to 80 ps and 350 ps from the partition's pin. The core limit applies to the
+flat figure of the last two rows, which the project's flat clock check
+gives. That check has not been run on ``top-r13``. On ``top-r12`` it passed
+in both modes, with the same skew in ``shift`` as in ``func``, and the
+closing ECO of ``top-r13`` left every figure of the top's own tree report
+within 0.1 ps of ``top-r12``'s. The lane and transmit registers behind the
+partitions' ``scan_clk`` pins (7,692 in all) are not part of the flat
+figure, and the partition's rows cover them.
 
-The rows marked flat, ``top-r8`` cover the trees that the project's flat
-clock check leaves out. They were timed for these notes on the same
-netlists and SPEF as ``checks-4`` (the top's final netlist of ``top-r8``
-with its setup ECO, and the partition's of ``so-link-6`` for each instance),
-in one OpenSTA session a corner at two threads, with the functional
-constraints and the same measurement as the flat clock check. Each figure
-is the same for the four links to within 0.1 ps, so the table gives the
-range over lanes.
+At the top's pins the port buffer and its wire come before each lane and
+transmit tree. In the final timing reports of ``top-r13`` the partition's
+lane and transmit clock pins follow the top's pins by 29.2 to 31.2 ps at SS
+(late arrival) and by 15.3 to 19.1 ps at FF (early arrival), the same on all
+four links. The lane data and ``linkN_tx_rst`` pass the same kind of buffer.
 
 
 Port timing
@@ -208,10 +294,11 @@ Port timing
 Each port of ``pob_top`` is timed against the budget below for the logic
 and wire outside it, with a ``BUFx4_ASAP7_75t_L`` driving every input and
 5 fF on every output. A core or register budget counts from the mean clock
-arrival at the top's port registers, which in ``so-top-4`` is 497.3, 366.3 and
-290.9 ps after the ``core_clk`` pin and 153.4, 112.8 and 89.8 ps after the
-``reg_clk`` pin at SS, TT and FF. A lane or transmit budget counts from the
-clock edge at the top's pin.
+arrival over the top's own registers of that clock, which the constraints
+take from the layout they are read with (the ``at_mean_arrival`` procedure).
+On ``top-r13`` these means are the ``core_clk`` and ``reg_clk`` rows marked
+mean under Clocks. A lane or transmit budget counts from the clock edge at
+the top's pin.
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +334,51 @@ clock edge at the top's pin.
      - 900 ps
      - 0
      - clock pin
-   * - ``scan_in``, ``scan_out`` and every other port in ``shift``
+   * - ``scan_out`` in ``func``
+     - every clock
+     - 590 ps
+     - 0
+     - clock pin, paths cut
+   * - ``scan_in``, ``scan_out`` and every other port in ``shift`` but
+       the clocks, ``test_mode`` and ``scan_en``
      - ``scan_clk``
      - 5.0 ns
      - 0
      - mean clock arrival
+   * - ``test_mode``, ``scan_en``
+     - none
+     - \-
+     - \-
+     - held at 0 in ``func`` and at 1 in ``shift``
 
 An input delay is the latest and earliest time after the clock at which the
 input is valid at the pin, and an output delay is what the logic outside
-needs after the pin. In ``func``, ``scan_out`` carries no data, and its paths
-are cut once the chains are stitched. The partition's own budgets, which the
-top meets inside its outline, are in *Ruteng-POB interface*, section
-Partition port budgets.
+needs after the pin. In ``func``, ``scan_in`` and ``scan_clk`` are held at
+0, and ``scan_out`` carries no data, so its paths are cut once the chains
+are stitched. In ``shift`` the lane and transmit clocks are held at 0 and
+every lane, transmit, fabric and register port is timed on ``scan_clk``
+like the scan ports.
+
+The SDC times each ``linkN_tx_rst`` from its transmit clock pin, as the
+table gives. The top's sign-off configuration gives these ports the same
+800 ps and 100 ps but keeps its default reference, the mean arrival,
+because the installed ``signoff`` rejects a pin reference in a run's lock
+check. For the same reason the partition's own SDC counts its ``tx_rst``
+from the mean arrival of its transmit tree, 118.3 ps after the pin at SS on
+``link-f5``. The project's flat timing, which times ``linkN_tx_rst`` from
+the pin through the partition's netlist, covers the port (pending row
+``tx_rst_budget``). The partition's own budgets, which the top meets inside
+its outline, are in *Ruteng-POB interface*, section Partition port budgets.
 
 
 Resets
 ======
 
 Every reset is active high and synchronous to its own clock. Each must stay
-asserted for at least its minimum length, counted in cycles of its own clock,
-and works from any start state when it does. Their timing at the pins is
-given under Port timing, and *Ruteng-POB interface*, section Resets, gives
-what each does at the ports.
+asserted for at least its minimum length, counted in cycles of its own
+clock, and works from any start state when it does. Their timing at the
+pins is given under Port timing, and *Ruteng-POB interface*, section Resets,
+gives what each does at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -305,48 +415,85 @@ again only after software has aborted and re-enabled it.
 Scan
 ====
 
-The block has 20 scan chains of ASAP7 scan flip-flops, which drive only
-``QN``, so a chain can invert. The table gives which chains do. A chain
-passes from one clock tree to the next through a lockup latch
-(``scan_lockup_*``), which is transparent while the clock is low.
-Chain lengths below are those traced on ``top-r8``'s final netlist by the
-scan shift check, which flushed 200 bits through every chain (``checks-4``).
+The block has 20 scan chains of ASAP7 scan flip-flops. These drive only
+``QN``, so a chain with an odd number of flip-flops inverts. A chain passes
+from one clock tree to the next through a lockup latch (``scan_lockup_*``),
+which is transparent while the clock of the tree it leaves is low. The
+table gives the chains as the stitch reports list them, for the top on the
+scan database that ``top-r13`` shares with ``top-r11`` and ``top-r12``, and
+for the partition on ``link-f5``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 18 18 20
+   :widths: 14 18 12 10 32 14
 
-   * - Chains
+   * - Chain
      - Owner
      - Flip-flops
      - Lockup latches
+     - Clock trees (flip-flops)
      - Output
-   * - 0, 1, 2
+   * - 0
      - top
-     - 1,695 each
-     - 0, 1, 0
+     - 1,695
+     - 0
+     - ``core_clk``
+     - inverted
+   * - 1
+     - top
+     - 1,695
+     - 1
+     - ``core_clk`` (1,619), ``reg_clk`` (76)
+     - inverted
+   * - 2
+     - top
+     - 1,695
+     - 0
+     - ``core_clk``
      - inverted
    * - 3
      - top
      - 1,696
      - 0
+     - ``core_clk``
      - as shifted in
-   * - 4N+4, 4N+5, 4N+6, 4N+7
-     - link N (``u_linkN`` chains 0 to 3)
-     - 2,715 each
-     - 2, 1, 2, 0
+   * - 4N+4
+     - link N, chain 0
+     - 2,715
+     - 2
+     - ``core_clk`` (1,847), ``rx_clk_0`` (434), ``rx_clk_1`` (434)
+     - inverted
+   * - 4N+5
+     - link N, chain 1
+     - 2,715
+     - 1
+     - ``core_clk`` (2,281), ``rx_clk_2`` (434)
+     - inverted
+   * - 4N+6
+     - link N, chain 2
+     - 2,715
+     - 2
+     - ``core_clk`` (2,096), ``rx_clk_3`` (434), ``tx_clk`` (185)
+     - inverted
+   * - 4N+7
+     - link N, chain 3
+     - 2,715
+     - 0
+     - ``core_clk``
      - inverted
 
-The 20 chains hold 50,221 flip-flops, so a full load takes 2,715 shift
-cycles. ``scan_in[k]`` and ``scan_out[k]`` belong to chain k.
+The 20 chains hold 50,221 flip-flops and 21 lockup latches, so a full load
+takes 2,715 shift cycles. ``scan_in[k]`` and ``scan_out[k]`` belong to
+chain k. The project's scan shift simulation passed through every chain of
+``top-r12``'s final netlist (``checks-6``). It has not been run on
+``top-r13``, whose closing ECO added hold buffers but did not restitch.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and the lane and transmit
 clocks low, and run ``scan_clk`` at 10 ns. ``test_mode`` makes the test
 clock multiplexers at the core and register clock roots and at each
 partition's lane and transmit roots select ``scan_clk``. ``scan_en`` is the
 scan enable of every scan flip-flop and the test enable of every clock gate.
-The scan inputs, and in ``shift`` every other input, are timed 5.0 ns after
-``scan_clk`` and every output is strobed 5.0 ns after it. In ``func``, hold
+The port timing in ``shift`` is given under Port timing. In ``func``, hold
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` at 0.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle with
@@ -360,18 +507,25 @@ The supply pins are the top's M7 straps, 0.544 um wide at a 9.6 um pitch
 over the whole outline: 42 ``VSS`` straps centred at x = 6.528 + 9.6 k um
 and 42 ``VDD`` straps centred at x = 9.728 + 9.6 k um. Connect the die's
 grid to them from M8. Below them the top has M1 and M2 rails, M5 and M6
-straps at 5.4 um, M6 to M7 vias over each partition and M4 to M5 rings
-around each SRAM.
-Each partition has its own M1, M2, M5 and M6 grid with its supply pins on
-M6.
+straps at a 5.4 um pitch, M6 to M7 vias over each partition and M4 to M5
+rings around each SRAM. Each partition has its own M1, M2, M5 and M6 grid
+with its supply pins on M6.
+
+The top's M6 straps stand at an offset of 0.27 um, so that the first pair
+lies inside the port-buffer strip (``VSS`` at y = 1.206 to 1.494 um, ``VDD``
+at 1.590 to 1.878 um) and feeds the strip's rails along its whole width.
+Before commit 3752898 the offset was 0.513 um, the strip's ``VDD`` rails
+were fed only from the channels between the partitions, and ``so-top-5``
+read 7.44% of drop at the east end of the strip on ``top-r11``.
 
 A third of the M7 tracks is kept free for the die's fabric buses. M7 routing
 blockages 3.2 um wide start at x = 1.728 + 9.6 k um (k = 0 to 42, the last
 cut off by the east edge) and run over the full height of the outline,
 clear of the supply straps, and the top routes none of its own wires in
-them. On ``top-r8`` they leave 2,138 of the 6,365
-M7 tracks free (33.6%, ``checks-4``). You can route vertical fabric buses on
-M7 in those stripes across the whole block.
+them. On ``top-r13`` they cover 2,138 of the 6,365 M7 tracks (33.6%). You
+can route vertical fabric buses on M7 in those stripes across the whole
+block. The project's routing layer check passed on ``top-r12``
+(``checks-6``) and has not been run on ``top-r13``.
 
 The static drop is shared between the levels because their drops add: 1.5%
 of the supply in the top and 0.5% in each partition, 2% per rail in all. The
@@ -384,23 +538,26 @@ drop analysis counts 3 mW for each SRAM.
    * - Level
      - VDD
      - VSS
-     - Run and worst point
+     - Run
    * - ``pob_top``, limit 1.5%
-     - 0.89% (6.21 mV)
-     - 1.07% (7.48 mV)
-     - ``so-top-4``, at the clock pin of the hold queue's high SRAM
+     - 0.77% (5.41 mV)
+     - not reported
+     - ``so-top-6`` on ``top-r12``, from the drop check's log before its
+       verdict
    * - ``pob_link``, limit 0.5%
      - 0.29% (2.05 mV)
      - 0.32% (2.21 mV)
-     - ``so-link-6``, at the input buffers along the north edge
+     - ``so-link-8``, worst at input buffers along the north edge
    * - sum, limit 2%
-     - 1.18%
-     - 1.38%
-     - ``checks-4`` (``make sta-ir``), an upper bound since the worst
-       points need not lie above each other
+     - 1.06%
+     - not known
+     - the two worst points added, an upper bound since they need not lie
+       above each other
 
-These figures assume ideal supplies at the M7 pins. The drop in the die's
-grid above M7 comes on top of them.
+``top-r13`` has the grid of ``top-r12``, since its closing ECO works on the
+routed layout. Its own figure comes from ``so-top-7`` and is given in
+runs/top-r13.rst. These figures assume ideal supplies at the M7 pins, and the
+drop in the die's grid above M7 comes on top of them.
 
 
 SRAMs
@@ -417,19 +574,21 @@ SRAMs
    * - write trackers
      - ``fakeram7_256x32``
      - 4
-     - above each partition, MY for links 0 and 1, R0 for links 2 and 3
+     - above each partition at y = 133.92 um, MY for links 0 and 1, R0 for
+       links 2 and 3
    * - fence banks
      - ``fakeram7_256x34``
      - 2
-     - centre column, even bank MY, odd bank R0
+     - centre column at y = 172.8 um, even bank MY, odd bank R0
    * - hold queue halves
      - ``fakeregfile_128x64``
      - 2
-     - centre column under the fence banks, low half MY, high half R0
+     - centre column at y = 133.92 um under the fence banks, low half MY,
+       high half R0
 
 The ASAP7 kit gives these macros a typical Liberty view alone and an
 abstract without layout. Every timing figure on a path through an SRAM is
-therefore an *estimate*: the constraints derate the SRAM cells by 10% each
+therefore an *estimate*. The constraints derate the SRAM cells by 10% each
 way in place of slow and fast views, and sign-off marks those paths as
 estimates. The 3 mW per SRAM in the drop analysis is a figure of the
 specification, not of the model. The top's GDS refers to the three macros
@@ -440,86 +599,52 @@ layouts when you stream out the die.
 What is not signed off
 ======================
 
-The top is not signed off. The partition is (``so-link-6``, SIGNOFF PASS).
-Each row below is an open item of the project's pending list with its
-figure on the layout of record, and names the run that gave it. Rows and
-figures are replaced after the closing run.
+The partition is signed off (``so-link-8``, SIGNOFF PASS). The top is not.
+Each row below is an item of the project's pending list, with its figure
+and the run that gave it. The rows on slack, slew and IR drop give
+``top-r12``'s figures and are brought up to date once ``so-top-7`` on
+``top-r13`` has ended.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 54 26
+   :widths: 20 56 24
 
    * - Item
-     - Miss
+     - Open point
      - Run
-   * - ``pob_top:slack``, setup
-     - -4.0 ps at SS in ``func`` on one endpoint, the scan engine's retire
-       loop (``retire_ptr`` to ``next_passed``)
-     - ``so-top-4`` (``top-r8``)
-   * - ``pob_top:slack``, shift hold
-     - -26.5 ps at SS on 34 register-port inputs (``reg_wdata`` and
-       ``reg_addr`` to ``hold_wdata`` and ``hold_addr``)
-     - ``so-top-4`` (``top-r8``)
-   * - ``pob_top:electrical``, slew
-     - 156 pins over the 0.32 ns limit at SS, worst 0.759 ns
-     - ``so-top-4`` (``top-r8``)
-   * - ``pob_top:electrical``, port buffers
-     - 1,068 lane and transmit ports meet a partition pin with no buffer
-       between
-     - ``so-top-4`` (``top-r8``)
+   * - ``pob_top:slack``
+     - Hold in ``shift`` at top-level inputs, -2.0 ps at SS from
+       ``scan_in[3]`` and -1.1 ps at FF from ``fab_req_data[128]``
+       (15 endpoints). Every setup item and ``func`` hold pass. The closing
+       ECO of ``top-r13`` is aimed at these paths.
+     - ``so-top-6`` (``top-r12``)
+   * - ``pob_top:electrical``
+     - 13 pins over the 0.32 ns slew limit at SS (worst 0.3996 ns at
+       ``_76838_/B``) and 17 at FF, the far loads of long nets. The closing
+       ECO of ``top-r13`` buffers such nets.
+     - ``so-top-6`` (``top-r12``)
+   * - ``pob_top:ir``
+     - VDD drop 0.77% in the check's log, with no verdict and no VSS
+       figure reported when the row was written.
+     - ``so-top-6`` (``top-r12``)
    * - ``flat_timing``
-     - flat setup -4.0 ps at SS in ``func``, flat shift hold -86.2 ps at SS
-       and -21.1 ps at FF inside the partitions
-     - ``checks-4`` (``top-r8``)
+     - Flat hold in ``shift`` at SS misses by 4.3 ps at one scan input fed
+       from ``scan_in[3]``. Flat ``func`` setup and hold and ``shift`` hold
+       at FF pass.
+     - ``checks-6`` (``top-r12``)
+   * - ``tx_rst_budget``
+     - A tool row. The installed ``signoff`` rejects a pin reference for
+       ``tx_rst`` in a run's lock check (see Port timing).
+     - ``so-link-8``
    * - ``make_signoff_unrun``
-     - ``make signoff`` has not been run end to end from a clean checkout
+     - ``make signoff`` has not been run end to end from a clean checkout.
      - none
-   * - ``parity_untested``
-     - ERROR_STATUS bits 14 and 15 (fence and tracker parity) are not
-       exercised by the bench
-     - bench
-   * - ``holdq_fill_seeds``
-     - the hold queue filled for a few hundred cycles in 2 of 160 extra
-       workload seeds
-     - ``bench-w2``
    * - ``top_mutants_unseen``
-     - the top's mutants 96, 99 and 103 survive the bench
-     - ``so-top-4``
-   * - ``release_run_rate``
-     - a run of freed reads leaves at one release per two core cycles, and
-       a check at one per cycle fails (about 1.4 cycles a release)
-     - ``bench-m4``
-
-A later layout on the same placement, ``top-r10``, meets flat shift hold at
-SS (+2.4 ps) but misses it at FF (-22.2 ps), reads -12.5 ps of flat setup
-and 51 slew pins in the flow's own timing, and was left with 518 router
-violations. It has not been through sign-off.
-
-
-Changes after top-r8
-====================
-
-Two changes after ``top-r8`` will show in the next layout. The first is
-made and the second is planned.
-
-Each partition's ``scan_clk`` pin is now driven from the core clock net,
-from the same tap as its ``core_clk`` pin (commit 320d242). The top's
-``scan_clk`` port then reaches the partitions only through the core test
-multiplexer, and no buffer of its own feeds their ``scan_clk`` pins. On the
-shift stage's database of run ``top-c1`` the two pins of each partition are
-0.2 ps apart at SS and FF, against up to 123 ps on ``top-r8``'s, with
-placement estimates in both. ``top-c1`` stopped before routing, so no flat
-figure has been measured with the change.
-
-A strip of port buffers under the partitions is planned, so that every lane
-and transmit port drives a buffer before its partition pin. The outline goal
-of the specification (95,500 um2, about 234 um tall) allows for it, but the
-floorplan of ``top-r8`` has none. Adding it moves the partitions north by
-the strip's height and makes the die taller, within that goal.
-
-These figures come from ``top-r8`` and will change with the next layout:
-the die height and the partitions' y position, every clock figure at the
-top, the top-side column of *Ruteng-POB interface*, section Partition port
-budgets, the IR drop of the top, and the rows of What is not signed off. The
-partition's figures (``link-f5``) and the pin positions along x stay as they
-are unless the partition is built again.
+     - The top's mutants 96 and 99 survive the bench. Mutant 96 is judged
+       equivalent and 99 not visible at the ports.
+     - ``so-top-2`` to ``so-top-4``
+   * - ``holdq_fill_seeds``
+     - The hold queue once filled in 2 of 160 workload seeds. This was not
+       reproduced, and the two seeds with the highest peak are kept as a
+       test.
+     - bench
