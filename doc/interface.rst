@@ -428,11 +428,15 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - ``tx_clk``
      - 100
      - 800
-     - clock pin
+     - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
      - The top's ``linkN_tx_rst`` port straight below the pin.
      - It comes from the PHY beside the lane pins and keeps the lane
-       inputs' timing.
+       inputs' timing. The requirements count it from the transmit clock
+       pin, and the top's SDC does. The partition counts it from the mean
+       arrival of its transmit tree, because sign-off refuses a pin
+       reference that the locked limits do not give (pending row
+       ``tx_rst_budget``).
    * - ``tx_valid``, ``tx_head``, ``tx_data``
      - out
      - func

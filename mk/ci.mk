@@ -13,7 +13,8 @@ CI_FUNCTION = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)m
 
 CI_BENCH_STEPS := ci-link-bench ci-top-bench
 CI_LAYOUT_STEPS := ci-link-place ci-link-early ci-top-early check-floorplan check-floorplan-fails
-CI_STEPS := ci-lock $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
+CI_BUDGET_STEPS := check-port-budgets check-port-budgets-fails
+CI_STEPS := ci-lock $(CI_BUDGET_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 
 .PHONY: ci ci-layout $(CI_STEPS) check-floorplan-top check-floorplan-top-fails
 
@@ -35,6 +36,8 @@ ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/summary.txt
 	$(call ci_step,ci-lock)
+	$(call ci_step,check-port-budgets)
+	$(call ci_step,check-port-budgets-fails)
 	@$(MAKE) --no-print-directory -j 3 ci-bench-link ci-bench-top ci-layout
 	@echo "ci: summary"; \
 	cat $(CI_BUILD)/summary.txt; \
