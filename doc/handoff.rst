@@ -121,16 +121,18 @@ output arc, so three quantities are listed but not judged:
 Every other quantity must agree within 2 ps. A failed or missing session
 fails the check, as does a port that the layout times and the view does not.
 
-Results on top-r8 and link-f5
------------------------------
+Results on top-r13 and link-f5
+------------------------------
 
-``make handoff`` was run twice on the layouts of ``top-r8`` and ``link-f5``,
-at two threads. The first run built every file in 1,754 s of wall time,
-about 16 minutes for the files and 13 for the read-back, and failed only in
-the layout check. That check then counted the SRAM abstracts as undefined
-cells and compared the kit cells by shape count, which the repeated shapes
-below upset. After the check was corrected as described above, the second
-run found every file up to date and passed the whole read-back in 884 s.
+``make handoff`` was run on the layouts of ``top-r13`` (``build/t15``) and
+``link-f5`` (``build/p8``) at two threads, at commit 8abfc4f::
+
+    make handoff HANDOFF_LINK_LAYOUT=build/p8/pob_link HANDOFF_TOP_LAYOUT=build/t15/pob_top \
+      HANDOFF_DIR=build/handoff_t15 THREADS=2
+
+It built every file and read each one back in 2,154 s of wall time, and
+exited with no failure. The partition's timing views were written again from
+``link-f5``'s database with the partition's SDC of this commit.
 
 The layout check passes at both levels:
 
@@ -140,19 +142,19 @@ The layout check passes at both levels:
 
    * - Item
      - ``pob_link`` (``link-f5``)
-     - ``pob_top`` (``top-r8``)
+     - ``pob_top`` (``top-r13``)
    * - GDS top cell and outline
      - ``pob_link``, 92.88 x 115.56 um
-     - ``pob_top``, 407.376 x 228.96 um
+     - ``pob_top``, 407.376 x 234.36 um
    * - Kit cells, all with the kit's geometry
      - 78
-     - 91
+     - 113
    * - Referenced cells without a layout
      - none
      - the three SRAM abstracts
    * - LEF macro size and pins
      - 92.88 x 115.56 um, 957 pins
-     - 407.376 x 228.96 um, 1,876 pins
+     - 407.376 x 234.36 um, 1,876 pins
 
 In the top's stream 78 kit cells carry their shapes twice, once from the kit
 and once from the partition's stream, with the same geometry.
@@ -228,59 +230,59 @@ difference, view minus layout, over the ports of each session.
      - 73.1 ps
      - 14.0 ps
    * - ``pob_top`` SS func
-     - 1,788
+     - 1788
      - 0.0 ps
      - 0.0 ps
-     - 0.4 ps
-     - 0.4 ps
-     - 23.7 ps
-     - 35.2 ps
-     - 34.6 ps
+     - 0.3 ps
+     - 0.3 ps
+     - 24.8 ps
+     - 33.1 ps
+     - 32.7 ps
    * - ``pob_top`` SS shift
      - 73
      - 0.0 ps
      - 0.0 ps
      - 0.4 ps
      - 0.4 ps
-     - 24.3 ps
-     - 44.6 ps
-     - 38.5 ps
+     - 26.4 ps
+     - 39.3 ps
+     - 34.2 ps
    * - ``pob_top`` TT func
-     - 1,788
+     - 1788
      - 0.0 ps
      - 0.0 ps
-     - 0.4 ps
-     - 0.4 ps
-     - 15.8 ps
-     - 25.5 ps
-     - 25.3 ps
+     - 0.3 ps
+     - 0.3 ps
+     - 16.6 ps
+     - 24.0 ps
+     - 24.1 ps
    * - ``pob_top`` TT shift
      - 73
      - 0.0 ps
      - 0.0 ps
-     - 0.4 ps
-     - 0.4 ps
-     - 16.4 ps
-     - 32.0 ps
-     - 27.4 ps
+     - 0.3 ps
+     - 0.3 ps
+     - 18.0 ps
+     - 28.7 ps
+     - 24.9 ps
    * - ``pob_top`` FF func
-     - 1,788
+     - 1788
      - 0.0 ps
      - 0.0 ps
      - 0.3 ps
      - 0.4 ps
-     - 11.1 ps
-     - 19.9 ps
-     - 20.0 ps
+     - 12.2 ps
+     - 18.9 ps
+     - 18.9 ps
    * - ``pob_top`` FF shift
      - 73
      - 0.0 ps
      - 0.0 ps
      - 0.3 ps
      - 0.4 ps
-     - 12.2 ps
-     - 25.0 ps
-     - 21.4 ps
+     - 13.5 ps
+     - 22.5 ps
+     - 19.6 ps
 
 Every unjudged difference is positive, so the view is optimistic there: a
 parent sees a later early output and looser input constraints than the
@@ -330,4 +332,5 @@ What was not checked
   their own. The port timing reads the databases and SPEF files that they
   were written from.
 * The hand-off was run on existing layouts only, not on a fresh
-  ``make signoff`` build.
+  ``make signoff`` build. The only such build so far stopped in the
+  partition's flow (runs/release-1.rst).
