@@ -10,7 +10,14 @@ set test_pins_free [expr {[info exists ::env(POB_TEST_PINS)] && $::env(POB_TEST_
 # core clock
 # The top drives scan_clk from the core clock net as well, so the core clock enters at both pins. Behind
 # scan_clk it reaches only the test multiplexers, which hold the lane and transmit clocks in this mode.
-create_clock -name core_clk -period 1176 [get_ports {core_clk scan_clk}]
+# The flow's view with the test pins free defines it on core_clk alone. There the multiplexers pass it
+# from scan_clk into the lane and transmit trees, which timed the transmit outputs and the chains into
+# those trees at the core period and stopped the routed repair (runs/link-r2.rst).
+set core_clock_pins {core_clk scan_clk}
+if {$test_pins_free} {
+  set core_clock_pins core_clk
+}
+create_clock -name core_clk -period 1176 [get_ports $core_clock_pins]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
