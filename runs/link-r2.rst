@@ -82,11 +82,14 @@ tree before its repair, setup WNS      -57.0 ps         -52.2 ps            -57.
 tree after repair, setup / hold        +4.3 / +1.5 ps   +1.9 / +0.7 ps      +4.3 / +1.7 ps
 shift tree skew at SS                  117.7 ps         85.1 ps             86.6 ps
 global route, before / after repair    +7.0 / +23.4 ps  +6.5 / +10.1 ps     +7.1 / +10.3 ps
-detailed route, violations by pass    13,700 to 0      13,417 to 0         13,467 to 0
+detailed route, violations by pass     13,700 to 0      13,417 to 0         13,467 to 0
 routed, extracted, setup / hold        +15.7 / -48.5    -98.0 / -29.5       +24.4 / -40.6
 routed repair, setup endpoints         none             130, RSZ-0074       none
 routed repair, hold buffers            356              not reached         330
-final setup / hold (flow)              +15.4 / +5.7     not reached         not reached
+routed repair, router passes           1,092 to 0       not reached         15,395 to 0
+final setup / hold (flow)              +15.4 / +5.7     not reached         +18.9 / +1.0
+final cell area (utilization)          6,033.1 um2      not reached         5,955.4 um2
+                                       (58.6%)                              (57.9%)
 =====================================  ===============  ==================  ===============
 
 ``link-f5`` was built at seven threads in two parts (up to the tree on the
@@ -101,18 +104,44 @@ The routed repair found no setup violation, so it never rebuilt a net from
 its global route. It routes more nets again than in ``link-f5`` (780 touched,
 1,827 neighbours and 5,024 nets whose M2 wires run onto their own M2 pins,
 against 707), since commits 4ae0b09 and 087c0d6 came after ``link-f5``. Its
-router began at 15,395 violations, where ``link-f5``'s began at 1,092, and it
-had not finished its second pass 40 minutes into the stage.
+router began at 15,395 violations, where ``link-f5``'s began at 1,092, and the
+stage took 47 minutes. It ended with no violation.
+
+The final database meets the flow's setup with more room than ``link-f5``
+and hold with less. The worst hold path is an ``iss_data`` input into a
+transmit row at FF, as in ``link-f1``::
+
+    Startpoint: iss_data[116] (input port clocked by core_clk)
+    Endpoint: u_tx/g_row[13].data_stored[116]$_DFF_P_
+                                   1.0   slack (MET)
+
+The routed repair keeps 6 ps of hold, so about 5 ps were lost between its
+estimate and the final extraction. Sign-off read hold 0.1 ps below the flow on ``link-f5``
+(+5.6 against +5.7 ps), so ``link-r2`` is close to the limit there.
 
 Not run
 -------
 
-When this record was written, ``link-r2`` was still in the router of its
-routed repair, so it had no ``eco.odb``, ``final.odb``, GDS or views, and
-its final figures are missing from the table. No ``signoff`` run was made on it,
-whole or in part. Until one passes, ``link-f5`` stays the partition of record,
-and the fix is checked only by the flow's own timing up to the routed
-extraction.
+``link-r2`` reached ``final.odb``, its GDS and its views in 2 hours at
+four threads. The whole ``signoff`` run was not made on it, because it takes
+about 45 minutes. Only its slack check was started (``signoff run
+signoff/pob_link.toml -D layout=build/r2/pob_link -j 3 --only slack --out
+build/r2_so_slack``), with the result given below. Until a whole run passes,
+``link-f5`` stays the partition of record.
+
+It fails on two shift-mode hold paths at FF, from lane inputs into their
+capture registers, and passes the other 29 items, with setup +12.8 ps::
+
+    FAIL  slack        29 of 30 items passed, 250 s
+            fail hold/shift/FF: -0.000844 ns (at least 0), rx_data_2[30] to g_lane[2].u_lane/data_pin[30]$_DFF_P_/D;
+              2 of 21804 endpoints miss, by 0.00147 ns in all
+    figures: period_ns=1.176 setup_slack_ns=0.012774 hold_slack_ns=-0.000844
+
+The flow times these inputs in shift only at the shift hold stage, before
+routing. The shift tree of ``link-r2`` differs from ``link-f5``'s (86.6
+against 117.7 ps of skew at SS), and its cause was not looked into. The next
+step is a hold repair of the lane inputs under the shift SDC after routing,
+or a look at why the tree changed.
 
 ``make check-port-budgets`` fails on ``tx_rst`` (the SDC counts it from the
 mean arrival, the table from the pin). It fails the same way with the SDC of
