@@ -125,3 +125,8 @@ and power. It was stopped there, before DRC, IR and the constraint checks
 had reported, since it could no longer end in SIGNOFF PASS. The rows for
 slew, slack, IR and flat timing were removed, and the layout was signed off
 again as a whole (``so-top-8``).
+
+The first start of ``so-top-8`` stopped after 26 minutes when the build
+disk filled (errno 28 in the DRC window streams and the power session), with
+lock to placement passed. Old layouts and sign-off folders were deleted from
+the build folder, and the run was started again from the beginning.
