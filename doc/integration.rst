@@ -16,9 +16,8 @@ and extraction. The ECO repairs hold in ``shift`` on the routed extraction
 and splits slow long nets with buffers (197 hold buffers and 19 buffers on
 ten nets in its log), and it routes with no violation. The partition's
 figures come from layout ``link-f5``, whose sign-off run ``so-link-8`` gives
-SIGNOFF PASS. The top is not signed off. Its sign-off run on ``top-r13``
-(``so-top-7``) had not ended when this page was written, and What is not
-signed off lists the items that were open before it.
+SIGNOFF PASS. The top's whole sign-off run on ``top-r13``, ``so-top-8``,
+gives SIGNOFF PASS as well.
 
 The flow's own timing of the final extraction, in ``func`` alone, gives the
 following. It is not a sign-off result.
@@ -141,9 +140,8 @@ one buffer input on each input pin and each output pin is driven by one
 buffer. The pins on M3 and M5 alternate along the north edge and meet the
 tracks of those layers. The project's floorplan check (strip, one buffer per
 port, pin sides, macro orientation) passed its 58 items on ``top-r12``
-(``checks-6``), and sign-off's port-buffer rule passed in ``so-top-6``. On
-``top-r13`` the floorplan check has not been run, and the sign-off rule
-waits for ``so-top-7``.
+(``checks-6``) and on ``top-r13`` (``checks-7``), and sign-off's
+port-buffer rule passes in ``so-top-8``.
 
 
 Clocks
@@ -541,23 +539,20 @@ drop analysis counts 3 mW for each SRAM.
      - Run
    * - ``pob_top``, limit 1.5%
      - 0.77% (5.41 mV)
-     - not reported
-     - ``so-top-6`` on ``top-r12``, from the drop check's log before its
-       verdict
+     - 0.75% (5.25 mV)
+     - ``so-top-8`` on ``top-r13``, worst beside the hold queue's SRAMs
    * - ``pob_link``, limit 0.5%
      - 0.29% (2.05 mV)
      - 0.32% (2.21 mV)
      - ``so-link-8``, worst at input buffers along the north edge
    * - sum, limit 2%
-     - 1.06%
-     - not known
-     - the two worst points added, an upper bound since they need not lie
-       above each other
+     - 1.07%
+     - 1.07%
+     - the two worst points added (``make sta-ir``), an upper bound since
+       they need not lie above each other
 
-``top-r13`` has the grid of ``top-r12``, since its closing ECO works on the
-routed layout. Its own figure comes from ``so-top-7`` and is given in
-runs/top-r13.rst. These figures assume ideal supplies at the M7 pins, and the
-drop in the die's grid above M7 comes on top of them.
+These figures assume ideal supplies at the M7 pins, and the drop in the
+die's grid above M7 comes on top of them.
 
 
 SRAMs
@@ -599,11 +594,9 @@ layouts when you stream out the die.
 What is not signed off
 ======================
 
-The partition is signed off (``so-link-8``, SIGNOFF PASS). The top is not.
-Each row below is an item of the project's pending list, with its figure
-and the run that gave it. The rows on slack, slew and IR drop give
-``top-r12``'s figures and are brought up to date once ``so-top-7`` on
-``top-r13`` has ended.
+Both levels are signed off, each from its own layout (``so-link-8`` on
+``link-f5``, ``so-top-8`` on ``top-r13``). These items of the project's
+pending list remain open:
 
 .. list-table::
    :header-rows: 1
@@ -612,37 +605,22 @@ and the run that gave it. The rows on slack, slew and IR drop give
    * - Item
      - Open point
      - Run
-   * - ``pob_top:slack``
-     - Hold in ``shift`` at top-level inputs, -2.0 ps at SS from
-       ``scan_in[3]`` and -1.1 ps at FF from ``fab_req_data[128]``
-       (15 endpoints). Every setup item and ``func`` hold pass. The closing
-       ECO of ``top-r13`` is aimed at these paths.
-     - ``so-top-6`` (``top-r12``)
-   * - ``pob_top:electrical``
-     - 13 pins over the 0.32 ns slew limit at SS (worst 0.3996 ns at
-       ``_76838_/B``) and 17 at FF, the far loads of long nets. The closing
-       ECO of ``top-r13`` buffers such nets.
-     - ``so-top-6`` (``top-r12``)
-   * - ``pob_top:ir``
-     - VDD drop 0.77% in the check's log, with no verdict and no VSS
-       figure reported when the row was written.
-     - ``so-top-6`` (``top-r12``)
-   * - ``flat_timing``
-     - Flat hold in ``shift`` at SS misses by 4.3 ps at one scan input fed
-       from ``scan_in[3]``. Flat ``func`` setup and hold and ``shift`` hold
-       at FF pass.
-     - ``checks-6`` (``top-r12``)
+   * - ``make_signoff_unrun``
+     - No ``make signoff`` from a clean checkout has run to its end. The
+       first start stopped in the partition's build, and the rebuilt
+       partition misses shift hold at FF by 0.8 ps on two lane inputs in
+       sign-off's slack check. The levels you get were built and signed
+       off stage by stage.
+     - ``release-1``, ``link-r2``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for
-       ``tx_rst`` in a run's lock check (see Port timing).
+       ``tx_rst`` in a run's lock check (see Port timing). Flat timing
+       covers ``linkN_tx_rst`` from the transmit clock pin.
      - ``so-link-8``
-   * - ``make_signoff_unrun``
-     - ``make signoff`` has not been run end to end from a clean checkout.
-     - none
    * - ``top_mutants_unseen``
      - The top's mutants 96 and 99 survive the bench. Mutant 96 is judged
        equivalent and 99 not visible at the ports.
-     - ``so-top-2`` to ``so-top-4``
+     - ``so-top-2`` to ``so-top-8``
    * - ``holdq_fill_seeds``
      - The hold queue once filled in 2 of 160 workload seeds. This was not
        reproduced, and the two seeds with the highest peak are kept as a

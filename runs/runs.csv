@@ -107,3 +107,4 @@ top-r13,pob_top,final after the closing ECO on top-r12's routed layout (197 shif
 checks-7,both,flat timing clock layers SLVT scan shift floorplan on top-r13 (all PASS; flat shift hold at SS +11.2 ps),6.9,,4.3,,,,,,checks-7.rst
 so-top-7,pob_top,whole sign-off of top-r13 at -j 6 (stopped after power: slew and slack pass; fails only on the stale pending rows electrical and slack),,,,,,,,,top-r13.rst
 release-1,both,first make signoff from a clean clone of 8abfc4f (stopped in the partition's routed repair on RSZ-0074 at -98.0 ps setup),-98.0,-657.1,-29.5,,,,,,release-1.rst
+so-top-8,pob_top,whole sign-off of top-r13 at -j 11 (SIGNOFF PASS: 29 checks; VDD 0.77% VSS 0.75%),12.4,,3.8,,0,6997.7,56.4,51548,top-r13.rst

@@ -130,3 +130,28 @@ The first start of ``so-top-8`` stopped after 26 minutes when the build
 disk filled (errno 28 in the DRC window streams and the power session), with
 lock to placement passed. Old layouts and sign-off folders were deleted from
 the build folder, and the run was started again from the beginning.
+
+The second start ran at eleven jobs from commit 4768d90, with the stale
+rows removed, and signs the top off::
+
+    PASS  electrical   13 of 13 items passed, 2868 s
+    PASS  slack        36 of 36 items passed, 2869 s
+    PASS  drc          3 of 3 items passed, 4013 s
+    PASS  ir           2 of 2 items passed, 5807 s
+    SIGNOFF PASS pob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================================  ========================  ========================
+sign-off figure                         ``so-top-6`` (top-r12)    ``so-top-8`` (top-r13)
+======================================  ========================  ========================
+setup slack, both modes, SS to FF       met                       +12.4 ps
+hold slack, both modes, SS to FF        -2.0 ps (shift, SS)       +3.8 ps
+slew pins over 0.32 ns                  13 at SS, 17 at FF        0
+static drop VDD / VSS                   0.77% / not reported      0.77% / 0.75%
+LVS, DRC                                pass                      pass
+verdict                                 not reached               SIGNOFF PASS
+======================================  ========================  ========================
+
+Sign-off counts 6,997.7 um2 of the top's own cells and 84.23 mW at TT. The
+project's IR sum on the two sign-off reports gives 1.07% on each rail
+against 2% (``make sta-ir``). The run took 108 minutes, beside the
+partition's rebuild (link-r2) for about its first 45 minutes and a CI dry run.

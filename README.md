@@ -9,7 +9,7 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_top routed, run top-r12, with the four pob_link partitions on their port-buffer strip along the south edge](runs/top-r12.png)
+![pob_top routed, run top-r13, with the four pob_link partitions on their port-buffer strip along the south edge](runs/top-r13.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -28,50 +28,46 @@ The partition `pob_link` is routed to GDS with its views (layout `link-f5`),
 and its whole `signoff` run on the current constraints gives **SIGNOFF PASS**
 (`so-link-8`, [runs/so-link-8.rst](runs/so-link-8.rst)).
 
-The top `pob_top` is **not signed off**. Its newest layout, `top-r12`
-([runs/top-r12.rst](runs/top-r12.rst), built from the power grid on with the
-flow of commit e8f067b, on `top-r11`'s netlist and floorplan), feeds the
-port-buffer strip's rails from the grid and sizes slow drivers on the routed
-extraction. It routes with no violation, and its flow's timing meets setup
-(+12.2 ps at SS) and hold (+5.6 ps at FF). Its whole `signoff` run
-(`so-top-6`) passes LVS, which failed on `top-r11`, and reads 0.77% of VDD drop against 1.5% (7.44% on `top-r11`) in its IR check's
-log. Clocks, SDC, constrained and exceptions pass too. The run had not ended
-when this page was written, and its VSS drop, routing, macros, levels,
-goals and record checks had not reported. It fails
-slew on 13 far-end pins of long nets at SS (worst 0.3996 ns against 0.32 ns),
-since the slew repair at global route, which buffered such nets on
-`top-r11`, stopped on a router error (GRT-0183) on this placement and is off
-by default now, and shift-mode hold at two top-level inputs (-2.0 ps at SS
-from `scan_in[3]`, -1.1 ps at FF from `fab_req_data[128]`, 16 endpoints).
-The previous layout, `top-r11`, passed every slack item in `so-top-5` and
-failed LVS, IR drop and slew on 12 pins ([runs/top-r11.rst](runs/top-r11.rst));
-with the driver sizing its routed database ends with no slew pin (`top-r11c`).
-The top's last completed sign-off run before these is `so-top-4` on `top-r8`
-([runs/so-top-4.rst](runs/so-top-4.rst)). Every figure below names its run,
-and what is open stands in [signoff/pending](signoff/pending) and at the end
-of this page.
+The top `pob_top` is routed to GDS as layout `top-r13`
+([runs/top-r13.rst](runs/top-r13.rst)): the routed layout of `top-r12`
+([runs/top-r12.rst](runs/top-r12.rst)) with a closing ECO that repairs
+shift-mode hold under `scan_clk` and splits the four long nets whose far
+loads broke the slew limit, routed with no violation. Its whole `signoff`
+run on `link-f5`'s views, `so-top-8`, gives **SIGNOFF PASS** (29 checks
+passed, frozen, antenna, rebuilt, faults and record not applicable). The project's own
+checks pass on it ([runs/checks-7.rst](runs/checks-7.rst)), and its hand-off
+views read back ([doc/handoff.rst](doc/handoff.rst)).
+
+Both levels were built and signed off stage by stage, not by one
+`make signoff`. Its first start stopped in the partition's build, since the
+partition's SDC with the test pins free carried the core clock into the
+lane and transmit trees ([runs/release-1.rst](runs/release-1.rst)). With
+that fixed, the rebuilt partition (`link-r2`) repeats `link-f5`'s placement
+and reaches GDS, and misses shift hold at FF by 0.8 ps on two lane inputs
+in sign-off's slack check ([runs/link-r2.rst](runs/link-r2.rst)). Every
+figure below names its run, and what is open stands in
+[signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-8` | met |
-| The same at the top | -4.0 ps setup (func, SS, one endpoint on the retire loop), func hold met, -26.5 ps hold in shift on 34 register-port inputs; flat: shift hold -86.2 ps inside the partitions | `so-top-4`, `checks-4` | open |
-| The same, on the newest layout | `top-r12`, sign-off: every setup and func hold item met; shift hold -2.0 ps at SS (`scan_in[3]`) and -1.1 ps at FF (`fab_req_data[128]`, 16 endpoints); flow: setup +12.2 ps at SS, hold +5.6 ps at FF, 0 router violations; flat: func setup +6.6 ps, shift hold -4.3 ps at SS, +3.9 ps at FF (`top-r11` passed every slack item in `so-top-5`) | `so-top-6`, `checks-6` (runs/top-r12.rst, runs/checks-6.rst) | open |
+| The same at the top | setup +12.4 ps, hold +3.8 ps over both modes at SS, TT and FF; flat over the top and its partitions: func setup +6.9 ps, func hold +4.3 ps at FF, shift hold +11.2 ps at SS and +4.3 ps at FF | `so-top-8`, `checks-7` (runs/top-r13.rst, runs/checks-7.rst) | met |
 | One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
 | Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
 | Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
 | Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 90.3 ps skew and 565.2 ps insertion at SS, 63.1 and 414.3 ps at TT, 53.8 and 334.0 ps at FF, over 42,482 registers, and the same skew in shift (`top-r11`: 90.2 and 567.9 ps at SS); the 7,692 lane and transmit registers behind the partitions' `scan_clk` pins are left to the partition's own check | `top-r12`, `top-r11` (make sta-clock-flat, runs/checks-6.rst, runs/checks-5.rst) | met |
-| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes; port registers within 5% of the period | `so-link-8`, `so-top-5` | met |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 90.4 ps skew and 565.2 ps insertion at SS, 63.1 and 414.4 ps at TT, 53.8 and 334.0 ps at FF, over 42,482 registers, and the same skew in shift; the 7,692 lane and transmit registers behind the partitions' `scan_clk` pins are left to the partition's own check | `top-r13` (make sta-clock-flat, runs/checks-7.rst) | met |
+| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes (top 42.2 ps at TT); port registers within 5% of the period | `so-link-8`, `so-top-8` | met |
 | Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5`, `so-link-8` | met |
-| Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `top-r11` | met in the flow |
-| A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.303 um from its port; the floorplan check passes 58 items on the final database | `top-r11` (make check-floorplan-top) | met in the flow, sign-off pending |
-| SLVT at most 28% of cells | 90 of 51,115 top cells (0.2%), none in the partition | `top-r12` (make sta-slvt) | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | partition 0.29% and 0.32% of 0.5%; top VDD 0.77% on `top-r12` (7.44% on `top-r11`, where the strip's rails were fed only between the partitions) | `so-link-8`, `so-top-6` (check log), `so-top-5` | met on VDD; VSS: see runs/top-r12.rst |
+| Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `so-top-8` (`top-r13`) | met |
+| A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.303 um from its port; sign-off's port-buffer rule and the floorplan check (58 items) pass on the final database | `so-top-8`, `checks-7` | met |
+| SLVT at most 28% of cells | 91 of 51,331 top cells (0.2%), none in the partition | `top-r13` (make sta-slvt) | met |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | top VDD 0.77% and VSS 0.75% of 1.5%; partition 0.29% and 0.32% of 0.5%; sums 1.07% on each rail | `so-top-8`, `so-link-8` (make sta-ir) | met |
 | About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
-| Top's own logic, planned size corrected to 38,000 | 37,908 logic cells in the sign-off count (was 62,300); the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-4`, runs/top-s5.rst; the size check of `so-top-5` passed before the rest of that run ended | met against the corrected plan |
-| DRC and LVS | 0 router and deck violations at both levels; LVS passes on the partition and on `top-r12` | `so-link-8`, `so-top-6` | met |
-| Coverage 90% of lines and branches | top 98.4% / 97.2%; partition passes | CI, `so-top-2`, `so-link-6` | met |
-| Mutants 85% | top 29 of 30 and 17 of 20 in control logic, one survivor since caught by the bench and three judged not visible at the ports; partition 26 of 30 | `so-top-4`, runs/bench-m4.rst, `so-link-6` | met |
+| Top's own logic, planned size corrected to 38,000 | 38,144 logic cells in the sign-off count; the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-8`, runs/top-s5.rst | met against the corrected plan |
+| DRC and LVS | 0 router and deck violations at both levels; LVS passes at both | `so-link-8`, `so-top-8` | met |
+| Coverage 90% of lines and branches | top 98.4% / 97.6%; partition 100% / 99.1% | `so-top-8`, `so-link-8` | met |
+| Mutants 85% | top 100% of the draw and 90% in control logic as sign-off counts them, with survivors 96 and 99 in control logic, judged equivalent or not visible at the ports; partition 86.7% (26 of 30) and 100% in control logic | `so-top-8`, runs/bench-m4.rst, `so-link-8` | met |
 
 ## Using the repository
 
@@ -83,13 +79,13 @@ by `make model` if missing).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutant checks of both levels, the partition flow through placement, the early checks of both levels and the floorplan check |
+| `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutant checks of both levels, the port budget check, the partition flow through placement, the early checks of both levels and the floorplan check |
 | `make bench` | Builds the testbench and runs its eleven runs |
 | `make link-test`, `make top-shell`, `make order`, `make scan-unit` | Unit tests of the partition, the top shell, the ordering core and the scan engine, and the proof of the tracker queue bound |
 | `make model` | Runs the two Murphi models (outside CI, about three minutes) |
 | `make ref` | Runs the reference model's tests and its rate figures |
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair and a setup ECO before fill |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-close-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair, a setup ECO and a closing ECO (shift-mode hold and slow long nets) before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (hours; not yet run end to end) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
@@ -122,68 +118,37 @@ hold-queue peak is bounded, with its two highest seeds kept as a test
 (`make bench-hold-seeds`, [runs/bench-v1.rst](runs/bench-v1.rst)); the bench's
 eleven runs take about 28 s together. At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
-([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the two benches and the
-layout steps side by side (dry run on 27fa205 from a fresh clone with an
-empty home folder, beside a top sign-off run: 8 of 8 steps pass in 24 minutes
-at four threads; the later commits change the fill stage, records and
-documents, which CI does not run).
+([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
+and its failing case, then the two benches and the layout steps side by
+side (dry run on 2a00576 from a fresh clone with an empty home folder,
+beside a top sign-off run: 10 of 10 steps pass in 23 minutes at four
+threads; the later commits change only records, documents and the pending
+list).
 
 ## Open items
 
-- The top is not signed off. Its newest whole sign-off run, `so-top-6` on
-  `top-r12`, fails slew on 13 pins at SS (worst 0.3996 ns against 0.32 ns)
-  and shift-mode hold at top-level inputs (-2.0 ps at SS, -1.1 ps at FF),
-  and passes LVS, DRC, the VDD drop and every other slack item
-  ([runs/top-r12.rst](runs/top-r12.rst), pending rows `pob_top:electrical`,
-  `pob_top:slack`). The slew pins are the far loads of 100 to 230 um nets
-  that only the slew repair at global route can buffer, and that repair
-  stopped on a router error (GRT-0183) on this placement. The shift misses
-  come from routing, after the last repair that times the inputs with the
-  shift constraints. The previous layout, `top-r11`, passed every slack item
-  and failed IR, LVS and 12 slew pins (`so-top-5`,
-  [runs/top-r11.rst](runs/top-r11.rst)).
-- Flat shift-mode hold between each partition's two clock pins was the
-  structural miss of `top-r8` to `top-r10` (at best +2.4 ps at SS and -22.2
-  ps at FF on `top-r10`). From commit 320d242 both pins hang on one net, 0.2
-  ps apart at SS and FF at the shift stage ([runs/top-c1.rst](runs/top-c1.rst)).
-  On `top-r11` flat shift-mode hold is +16.1 ps at SS and +4.9 ps at FF; on
-  `top-r12` it is -4.3 ps at SS at one scan input fed from `scan_in[3]`
-  ([runs/checks-6.rst](runs/checks-6.rst)).
-  The project's flat clock check first read 455.4 ps of skew on `top-r11`,
-  since its structural fanout ran from `core_clk` through the partitions'
-  `scan_clk` pins into the lane and transmit trees. The core tree now stops at
-  those pins, and the check passes in both modes at SS, TT and FF over the
-  42,482 core-clock registers ([runs/checks-5.rst](runs/checks-5.rst)).
-- Slew at the top: the scan enable is a buffered tree from commit e66c507,
-  and the band under the SRAM stacks is 16.2 um high, which cut the nets that
-  detour more than 40 um from 239 to 164 at global route
-  ([runs/top-p6.rst](runs/top-p6.rst)); 150 issue-bus nets still route over
-  the stacks, and the die has no height left within its 95,500 um2 goal.
-  The routed repair now sizes the driver of every slow pin on the
-  extraction, which clears `top-r11`'s 12 slew pins on its own routed
-  database (`top-r11c`), but cannot mend the wire's own slew on the long nets
-  of `top-r12`, whose global route ran without its slew repair.
-- The router fix of commit 087c0d6 routed `top-r10`'s layout clean in one
-  pass in both the routed repair and the setup ECO, where `top-r10` had
-  stopped on DRT-1231 ([runs/route-a1.rst](runs/route-a1.rst)); the cause is
-  inferred from where the router stopped, since the router's source is not
-  on this machine. `top-r11` then routed clean in its own routed repair and setup ECO, each in one pass.
+- `make signoff` has not run to its end (pending row `make_signoff_unrun`).
+  Its first start stopped in the partition's build
+  ([runs/release-1.rst](runs/release-1.rst)). After the fix of commit
+  941ed89 the rebuilt partition `link-r2` reaches GDS, and sign-off's slack
+  check alone misses shift hold at FF by 0.8 ps on two lane inputs (2 of
+  21,804 endpoints), since the flow repairs those inputs in shift only
+  before routing; its whole sign-off was not run
+  ([runs/link-r2.rst](runs/link-r2.rst)). On this round's stage times the
+  run needs about six hours, over the five that a session allows.
+- Release 1.0 is not marked, because no `make signoff` has run to its end.
+  `signoff run --release` has not been run at either level.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
   the locked limits give the partition's `tx_rst` no entry, so the
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
-  accept it, and the lock check inside `signoff run` rejects it, so the
-  partition keeps the mean arrival (pending row `tx_rst_budget`, a tool row).
-  The project's flat timing stands in: the top's SDC times each
-  `linkN_tx_rst` from its transmit clock pin through the partition's own
-  netlist, and it passes with the rest of flat timing. Timed from the pin in
-  the partition's sign-off, `tx_rst` meets setup by 1064.4 ps and hold by
-  94.2 ps ([runs/so-link-7.rst](runs/so-link-7.rst)).
-- `make signoff` now runs its steps side by side but has not been run end to
-  end; on the stage times of this session's runs it needs about six hours
-  (partition flow about an hour, top flow about three and a half, top
-  sign-off about an hour and three quarters), over the five that a session
-  allows.
+  accept it, and the lock check inside `signoff run` rejects it (tried again
+  on 9fbcc41 this round), so the partition keeps the mean arrival (pending
+  row `tx_rst_budget`, a tool row). The project's flat timing stands in:
+  the top's SDC times each `linkN_tx_rst` from its transmit clock pin
+  through the partition's own netlist, and it passes with the rest of flat
+  timing. Timed from the pin in the partition's sign-off, `tx_rst` meets
+  setup by 1064.4 ps and hold by 94.2 ps ([runs/so-link-7.rst](runs/so-link-7.rst)).
 - The hand-off views read back within 2 ps on what they carry, but
   `write_timing_model` writes no on-chip variation and only the late delay
   of each output arc, so they are optimistic by up to 106 ps on the input
@@ -195,3 +160,8 @@ documents, which CI does not run).
 - The top's mutants 96 and 99 survive, judged equivalent or not visible at
   the ports, and the partition's mutants 0, 2, 23 and 26 likewise
   ([runs/bench-m4.rst](runs/bench-m4.rst), [runs/bench-m3.rst](runs/bench-m3.rst)).
+- The closing ECO's driver sizing can pick a cell slower than the driver's
+  own when no candidate reaches the 288 ps target (it swapped three SLVT
+  drivers to LVT in its first pass on `top-r13`, and the second pass swapped
+  them back); the result stayed within the limit, but the rule is weaker than
+  it reads.
