@@ -65,7 +65,7 @@ $(FLOW_LINK_DIR)/synth.v: flow/pob_link/config.mk $(LINK_SDC) rtl/common/*.sv rt
 	cp $(FLOW_LINK_DIR)/orfs/reports/asap7/pob_link/base/synth_stat.txt $(FLOW_LINK_DIR)/synth_stat.txt
 
 # run partition stages
-FLOW_LINK_STAGE = POB_TEST_PINS=free POB_DESIGN=pob_link POB_BUILD=$(FLOW_LINK_DIR) POB_SDC=$(LINK_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME)
+FLOW_LINK_STAGE = POB_TEST_PINS=free POB_FINAL_INPUT=close_eco POB_DESIGN=pob_link POB_BUILD=$(FLOW_LINK_DIR) POB_SDC=$(LINK_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME)
 
 $(FLOW_LINK_DIR)/floorplan.odb: $(FLOW_LINK_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(LINK_SDC)
 	rm -f $@
@@ -88,7 +88,13 @@ $(FLOW_LINK_DIR)/routed.spef: $(FLOW_LINK_DIR)/routed.odb flow/scripts/extract.t
 	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract.log flow/scripts/extract.tcl
 	test -f $@
 
-$(eval $(call flow_stage,$(FLOW_LINK_DIR),final,eco,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
+$(FLOW_LINK_DIR)/eco.spef: $(FLOW_LINK_DIR)/eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
+	rm -f $@
+	$(FLOW_LINK_STAGE) POB_EXTRACT=eco $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract_eco.log flow/scripts/extract.tcl
+	test -f $@
+
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),close_eco,eco,close_eco,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_LINK_DIR)/eco.spef))
+$(eval $(call flow_stage,$(FLOW_LINK_DIR),final,close_eco,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 
 $(FLOW_LINK_DIR)/placed.png: $(FLOW_LINK_DIR)/placed.odb flow/scripts/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) POB_DEF=$(FLOW_LINK_DIR)/placed.def POB_PNG=$@ klayout -b -r flow/scripts/layout_image.py
