@@ -44,7 +44,10 @@ partition's SDC with the test pins free carried the core clock into the
 lane and transmit trees ([runs/release-1.rst](runs/release-1.rst)). With
 that fixed, the rebuilt partition (`link-r2`) repeats `link-f5`'s placement
 and reaches GDS, and misses shift hold at FF by 0.8 ps on two lane inputs
-in sign-off's slack check ([runs/link-r2.rst](runs/link-r2.rst)). Every
+in sign-off's slack check ([runs/link-r2.rst](runs/link-r2.rst)). The
+partition's flow now ends with the same closing ECO as the top's, and the
+rebuild taken through it (`link-r3`) gives SIGNOFF PASS in `so-link-9`
+([runs/link-r3.rst](runs/link-r3.rst)). Every
 figure below names its run, and what is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
@@ -132,10 +135,13 @@ list).
   ([runs/release-1.rst](runs/release-1.rst)). After the fix of commit
   941ed89 the rebuilt partition `link-r2` reaches GDS, and sign-off's slack
   check alone misses shift hold at FF by 0.8 ps on two lane inputs (2 of
-  21,804 endpoints), since the flow repairs those inputs in shift only
-  before routing; its whole sign-off was not run
-  ([runs/link-r2.rst](runs/link-r2.rst)). On this round's stage times the
-  run needs about six hours, over the five that a session allows.
+  21,804 endpoints), since the flow repaired those inputs in shift only
+  before routing ([runs/link-r2.rst](runs/link-r2.rst)). With the closing
+  ECO in the partition's flow (commit c7655bd) that rebuild signs off
+  (`link-r3`, `so-link-9`, [runs/link-r3.rst](runs/link-r3.rst)), though its
+  early stages ran at four threads where `make signoff` uses eight. On this
+  round's stage times the run needs about six hours, over the five that a
+  session allows.
 - Release 1.0 is not marked, because no `make signoff` has run to its end.
   `signoff run --release` has not been run at either level.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
