@@ -123,10 +123,8 @@ eleven runs take about 28 s together. At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
-side (dry run on 2a00576 from a fresh clone with an empty home folder,
-beside a top sign-off run: 10 of 10 steps pass in 23 minutes at four
-threads; the later commits change only records, documents and the pending
-list).
+side (dry run on 53cf621 from a fresh clone with an empty home folder:
+10 of 10 steps pass in 20 minutes at four threads).
 
 ## Open items
 
