@@ -56,6 +56,15 @@ $(1)/$(2).odb: $(1)/$(3).odb flow/scripts/$(4).tcl $$(FLOW_SCRIPTS) $(6)
 	test -f $$@
 endef
 
+# extract one stage's database
+# The arguments are the level's folder, the database and the level's settings.
+define flow_extract
+$(1)/$(2).spef: $(1)/$(2).odb flow/scripts/extract.tcl $$(FLOW_SCRIPTS)
+	rm -f $$@
+	$$($(3)) POB_EXTRACT=$(2) $$(FLOW_OPENROAD) -log $(1)/extract_$(2).log flow/scripts/extract.tcl
+	test -f $$@
+endef
+
 # synthesize the partition
 $(FLOW_LINK_DIR)/synth.v: flow/pob_link/config.mk $(LINK_SDC) rtl/common/*.sv rtl/link/*.sv
 	mkdir -p $(FLOW_LINK_DIR)
@@ -83,15 +92,8 @@ $(eval $(call flow_stage,$(FLOW_LINK_DIR),grouted,hold,global_route,FLOW_LINK_ST
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),routed,grouted,detail_route,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),eco,routed,route_hold,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_LINK_DIR)/routed.spef))
 
-$(FLOW_LINK_DIR)/routed.spef: $(FLOW_LINK_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_LINK_STAGE) $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract.log flow/scripts/extract.tcl
-	test -f $@
-
-$(FLOW_LINK_DIR)/eco.spef: $(FLOW_LINK_DIR)/eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_LINK_STAGE) POB_EXTRACT=eco $(FLOW_OPENROAD) -log $(FLOW_LINK_DIR)/extract_eco.log flow/scripts/extract.tcl
-	test -f $@
+$(eval $(call flow_extract,$(FLOW_LINK_DIR),routed,FLOW_LINK_STAGE))
+$(eval $(call flow_extract,$(FLOW_LINK_DIR),eco,FLOW_LINK_STAGE))
 
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),close_eco,eco,close_eco,FLOW_LINK_STAGE,constraints/pob_link.shift.sdc flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_LINK_DIR)/eco.spef))
 $(eval $(call flow_stage,$(FLOW_LINK_DIR),final,close_eco,final,FLOW_LINK_STAGE,$(LINK_SDC) flow/scripts/reports.tcl))

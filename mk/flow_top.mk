@@ -22,20 +22,9 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),close_eco,setup_eco,close_eco,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/setup_eco.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),final,close_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 
-$(FLOW_TOP_DIR)/routed.spef: $(FLOW_TOP_DIR)/routed.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_TOP_STAGE) $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract.log flow/scripts/extract.tcl
-	test -f $@
-
-$(FLOW_TOP_DIR)/eco.spef: $(FLOW_TOP_DIR)/eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_TOP_STAGE) POB_EXTRACT=eco $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract_eco.log flow/scripts/extract.tcl
-	test -f $@
-
-$(FLOW_TOP_DIR)/setup_eco.spef: $(FLOW_TOP_DIR)/setup_eco.odb flow/scripts/extract.tcl $(FLOW_SCRIPTS)
-	rm -f $@
-	$(FLOW_TOP_STAGE) POB_EXTRACT=setup_eco $(FLOW_OPENROAD) -log $(FLOW_TOP_DIR)/extract_setup_eco.log flow/scripts/extract.tcl
-	test -f $@
+$(eval $(call flow_extract,$(FLOW_TOP_DIR),routed,FLOW_TOP_STAGE))
+$(eval $(call flow_extract,$(FLOW_TOP_DIR),eco,FLOW_TOP_STAGE))
+$(eval $(call flow_extract,$(FLOW_TOP_DIR),setup_eco,FLOW_TOP_STAGE))
 
 # stream the top
 # The partition's cell comes from its own stream.
