@@ -101,7 +101,6 @@ top-r12,pob_top,global route without the slew repair after two tries stopped on 
 top-r12,pob_top,final after routed repair and setup ECO with the driver sizing (0 router violations in one pass each; 13 slew pins at SS worst 399.7 ps),12.2,0.0,5.6,0,0,52882.2,56.4,60085,top-r12.rst
 checks-6,both,flat timing clock layers SLVT scan shift floorplan on top-r12 (PASS but flat shift hold at SS -4.3 ps on one scan input),6.6,,-4.3,,,,,,checks-6.rst
 so-top-6,pob_top,whole sign-off of top-r12 (still running at landing: LVS DRC power pass; VDD drop 0.77%; 13 slew pins worst 0.3996 ns; shift hold -2.0 ps at SS),,,-2.0,,0,,,,top-r12.rst
-release-link,pob_link,routed repair of the make signoff rebuild at 8abfc4f (stopped on RSZ-0074),-98.0,-657.1,-29.5,0,0,,,,link-r2.rst
 link-r2,pob_link,final (flow at 941ed89; routed and extracted +24.4 ps before its repair),18.9,0.0,1.0,0,0,5955.4,57.9,28590,link-r2.rst
 top-r13,pob_top,final after the closing ECO on top-r12's routed layout (197 shift hold buffers; 19 buffers on 10 slow nets; 0 router violations in one pass; no slew pin),12.4,0.0,4.6,0,0,52901.8,56.4,60301,top-r13.rst
 checks-7,both,flat timing clock layers SLVT scan shift floorplan on top-r13 (all PASS; flat shift hold at SS +11.2 ps),6.9,,4.3,,,,,,checks-7.rst

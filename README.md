@@ -26,15 +26,16 @@ which synthesis does not read.
 
 The partition `pob_link` is routed to GDS with its views (layout `link-f5`),
 and its whole `signoff` run on the current constraints gives **SIGNOFF PASS**
-(`so-link-8`, [runs/so-link-8.rst](runs/so-link-8.rst)).
+(`so-link-8` at commit 5ae2e63, [runs/so-link-8.rst](runs/so-link-8.rst)).
 
 The top `pob_top` is routed to GDS as layout `top-r13`
-([runs/top-r13.rst](runs/top-r13.rst)): the routed layout of `top-r12`
-([runs/top-r12.rst](runs/top-r12.rst)) with a closing ECO that repairs
-shift-mode hold under `scan_clk` and splits the four long nets whose far
-loads broke the slew limit, routed with no violation. Its whole `signoff`
-run on `link-f5`'s views, `so-top-8`, gives **SIGNOFF PASS** (29 checks
-passed, frozen, antenna, rebuilt, faults and record not applicable). The project's own
+([runs/top-r13.rst](runs/top-r13.rst)), with the flow of commit 8abfc4f:
+the routed layout of `top-r12` ([runs/top-r12.rst](runs/top-r12.rst)) with
+a closing ECO that repairs shift-mode hold under `scan_clk` and splits ten
+slow long nets, the four whose far loads broke the slew limit among them,
+routed with no violation. Its whole `signoff` run on `link-f5`'s views,
+`so-top-8` at commit 4768d90, gives **SIGNOFF PASS** (29 checks passed,
+frozen, antenna, rebuilt, faults and record not applicable). The project's own
 checks pass on it ([runs/checks-7.rst](runs/checks-7.rst)), and its hand-off
 views read back ([doc/handoff.rst](doc/handoff.rst)).
 
@@ -47,7 +48,11 @@ and reaches GDS, and misses shift hold at FF by 0.8 ps on two lane inputs
 in sign-off's slack check ([runs/link-r2.rst](runs/link-r2.rst)). The
 partition's flow now ends with the same closing ECO as the top's, and the
 rebuild taken through it (`link-r3`) gives SIGNOFF PASS in `so-link-9`
-([runs/link-r3.rst](runs/link-r3.rst)). Every
+([runs/link-r3.rst](runs/link-r3.rst)).
+
+Closed: sign-off of both levels, each from its own layout, the project's
+checks and the hand-off views. Open: `make signoff` from a clean checkout,
+and with it release 1.0, and the items at the end of this page. Every
 figure below names its run, and what is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
