@@ -7,6 +7,8 @@ signoff`` rebuild of commit 8abfc4f (``build/release``), whose partition
 build stopped in the routed repair. Both have the netlist of ``link-f5``,
 which differs only in its ``src`` attributes.
 
+.. image:: link-r2.png
+
 Cause
 -----
 

@@ -109,3 +109,4 @@ release-1,both,first make signoff from a clean clone of 8abfc4f (stopped in the 
 so-top-8,pob_top,whole sign-off of top-r13 at -j 11 (SIGNOFF PASS: 29 checks; VDD 0.77% VSS 0.75%),12.4,,3.8,,0,6997.7,56.4,51548,top-r13.rst
 link-r3,pob_link,final after the closing ECO on link-r2 (11 shift hold buffers; 2 buffers on 1 net; 0 router violations),17.8,0.0,1.3,0,0,,57.9,28603,link-r3.rst
 so-link-9,pob_link,whole sign-off of link-r3 at -j 12 without --record (SIGNOFF PASS: 28 checks),12.2,,2.6,,0,,57.9,27130,link-r3.rst
+handoff-t15,both,make handoff on top-r13 and link-f5 at two threads (every view built and read back; port timing within 2 ps; 2154 s),,,,,,,,,handoff-t15.rst
