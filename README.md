@@ -174,3 +174,7 @@ side (dry run on 53cf621 from a fresh clone with an empty home folder:
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
   them back); the result stayed within the limit, but the rule is weaker than
   it reads.
+- The port budget table in [doc/interface.rst](doc/interface.rst) gives the
+  top side of each port group as placed in `top-r8` (its column heading says
+  so). Since `top-r11` every lane and transmit port has a buffer in the strip
+  between the port and the partition pin, which that column does not show.
