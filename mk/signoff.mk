@@ -7,10 +7,12 @@
 # result and wall time go to $(SIGNOFF_BUILD)/steps.
 SIGNOFF_BUILD ?= $(BUILD)/release
 SIGNOFF_STEPS_DIR = $(SIGNOFF_BUILD)/steps
-SIGNOFF_LINK_THREADS ?= 8
-SIGNOFF_TOP_THREADS ?= 8
-SIGNOFF_CHECK_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 8
+# The partition builds alone, so it takes 14 threads. The top's build shares the machine with the
+# partition's sign-off (3 jobs), and the top's sign-off with the project's checks.
+SIGNOFF_LINK_THREADS ?= 14
+SIGNOFF_TOP_THREADS ?= 12
+SIGNOFF_CHECK_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 11
 SIGNOFF_STEPS := build-link signoff-link build-top signoff-top checks-sim checks-sta checks-ir checks-floorplan
 SIGNOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(SIGNOFF_BUILD)
 
