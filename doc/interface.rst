@@ -321,11 +321,20 @@ output carries 5 fF. Minimum delays are the hold side of each budget.
 
 The table is the partition's side of the contract with the top, and the top
 must deliver each input and take each output within it. The top-side column
-gives where the cell at the other end of each group was placed in run
-``top-r8``, the layout that the core-clock figures were set against. It
-follows buffers to the first other cell and gives Manhattan distances from
-the partition pin over all four partitions. The clock ports (``core_clk``,
-``rx_clk_L``, ``tx_clk`` and ``scan_clk``) have no budget.
+gives the top logic at the other end of each group in the signed-off top
+layout, run ``top-r13``, as ``make port-distances`` reports it from that run's
+final database. The target reads ``build/pob_top/final.odb`` unless
+``PORT_DISTANCES_DB`` names another database, and writes
+``build/port_distances.rpt``. The report follows every partition pin through
+buffers and inverters to the first other cells and gives the Manhattan
+distance from the pin to the farthest of them, or to the top port where only
+buffers lie between. Figures are the median and maximum over all four
+partitions. The 18 reserved header bits of each partition are tied off at the
+top and are left out of the distances. The clock ports (``core_clk``,
+``rx_clk_L``, ``tx_clk`` and ``scan_clk``) have no budget. In ``top-r13`` the
+``core_clk`` and ``scan_clk`` pins come from the core clock multiplexer
+through six buffers of the tree, and each lane and transmit clock from its top
+port through one buffer of the port-buffer strip.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +348,7 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - Max (ps)
      - Counted from
      - Drive or load
-     - Top side in top-r8
+     - Top side in top-r13
      - Reason
    * - ``iss_*``, ``cfg_enable``
      - in
@@ -349,11 +358,13 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 600
      - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
-     - ``iss_data`` from the splitter's stage 3 registers in the centre
-       column, 125 um median and 245 um at most. ``iss_hdr`` and both
-       valids through each slice's selection of its share of the issue bus,
-       up to 229 um, with the 18 reserved header bits tied low.
-       ``cfg_enable`` from the slice's link state register, 75 um at most.
+     - ``iss_data`` from the splitter's stage 3 registers, 118 um median
+       and 231 um at most, nearest to link 2 and farthest from link 0.
+       ``iss_hdr`` and both valids through each slice's selection of its
+       share of the issue bus, the header 24 um median and 188 um at most,
+       the valids up to 206 um, with the 18 reserved header bits tied low.
+       ``cfg_enable`` from the slice's link state register, 84 um median
+       and 130 um at most.
      - The issue bus is driven from the stage 3 registers straight to every
        partition in one cycle, so the top's clock-to-output and the route
        across the band take most of the period. 541 ps remain inside.
@@ -365,7 +376,7 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 700
      - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
-     - The grant logic of the merge's first level, 69 um median and 98 um
+     - The grant logic of the merge's first level, 68 um median and 91 um
        at most.
      - The grant is decided in the same cycle from the partition's own
        ``rdc_valid``, so it arrives late. 441 ps remain to the read
@@ -378,8 +389,8 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 600
      - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
-     - One register of the top's reset pipeline near the north edge drives
-       all four partitions, 127 to 286 um away through up to eight
+     - One register of the top's reset pipeline drives all four
+       partitions, 135 to 282 um away (208 um median) through four to seven
        buffers.
      - The retimed reset only has to reach the partition's first retiming
        stage.
@@ -391,8 +402,9 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 850
      - mean clock arrival
      - 5 fF
-     - The window test and bitmap set of the link's scan engine, 79 um
-       median and 133 um at most.
+     - The window test and bitmap set of the link's scan engine, 155 um
+       median and 184 um at most to the farthest of each pin's 13 to 30
+       loads, through one to three buffers.
      - The top sets the bitmap bit in the cycle that the completion
        arrives, so the output is registered at the pin and the top keeps
        850 ps.
@@ -404,10 +416,12 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 600
      - mean clock arrival
      - 5 fF
-     - ``rdc_data`` into the merge's first level (61 um median, 154 um at
-       most), ``rdc_tag`` into the outstanding-read match (111 um),
-       ``sts_up`` into the link state (231 um), ``sts_error`` and
-       ``rdc_status`` within 28 um.
+     - ``rdc_data`` into the merge's first level (61 um median, 164 um at
+       most), ``rdc_tag`` into the outstanding-read match (68 um median,
+       115 um at most), ``rdc_valid`` and ``rdc_last`` up to 101 um,
+       ``sts_up`` into the link state and the register block (157 um
+       median, 234 um at most), ``sts_tx_credit`` up to 123 um,
+       ``rdc_status`` within 73 um and ``sts_error`` within 13 um.
      - Registered at the pin. The merge and the link state use them on
        arrival.
    * - ``rx_data_*``, ``rx_ctrl_*``, ``rx_rst_*``
@@ -419,7 +433,7 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - clock pin
      - ``BUFx4_ASAP7_75t_L``
      - The top's ``linkN`` lane ports on the south edge straight below the
-       pins, with no cell between.
+       pins, 2.2 um away, each through one buffer of the port-buffer strip.
      - The lane timing of the requirements, valid 800 ps after the lane
        clock edge with 100 ps hold.
    * - ``tx_rst``
@@ -430,7 +444,8 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 800
      - mean clock arrival
      - ``BUFx4_ASAP7_75t_L``
-     - The top's ``linkN_tx_rst`` port straight below the pin.
+     - The top's ``linkN_tx_rst`` port straight below the pin, 2.2 um
+       away through one strip buffer.
      - It comes from the PHY beside the lane pins and keeps the lane
        inputs' timing. The requirements count it from the transmit clock
        pin, and the top's SDC does. The partition counts it from the mean
@@ -445,7 +460,8 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 900
      - clock pin
      - 5 fF
-     - The top's ``linkN`` transmit ports straight below the pins.
+     - The top's ``linkN`` transmit ports straight below the pins, 2.2 um
+       away, each through one strip buffer.
      - The transmit output delay of the requirements.
    * - ``scan_out*``
      - out
@@ -455,7 +471,8 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - 600
      - clock pin
      - 5 fF
-     - The top's ``scan_out`` ports of the link's chains, through buffers.
+     - The top's ``scan_out`` ports of the link's chains, through three
+       buffers, 219 um median and 276 um at most.
      - It carries no data in func. The delay keeps the pin timed until the
        chains are stitched, after which its paths are cut.
    * - ``scan_in*``, ``test_mode``, ``scan_en``
@@ -466,8 +483,10 @@ the partition pin over all four partitions. The clock ports (``core_clk``,
      - \-
      - \-
      - ``BUFx4_ASAP7_75t_L``
-     - The top's test ports. ``scan_en`` comes through a buffer tree from
-       the north edge, up to 274 um.
+     - The top's test ports. ``scan_in`` comes through one buffer, 219 um
+       median and 271 um at most, ``test_mode`` through four or five
+       buffers, up to 280 um, and ``scan_en`` through a tree of six to
+       eight buffers, up to 277 um.
      - Constant outside test, by case analysis.
    * - ``scan_in*``, ``scan_out*``
      - in, out
@@ -509,8 +528,8 @@ partition's sign-off configuration. It fails when a port is in no row, a
 row or a budget entry matches no port, or a clock, figure, reference, drive
 or load differs. ``make check-port-budgets-fails`` runs it on a copy of this
 document with the maximum of ``rdc_ready`` changed to 650 ps, which must
-fail on that port alone. The top-side column is read from the layout and is
-not checked.
+fail on that port alone. The top-side column is taken from the report of
+``make port-distances`` and is not checked.
 
 
 Fabric requests

@@ -197,3 +197,10 @@ check-port-budgets-fails:
 	  echo "$@: the check failed on other ports too"; exit 1; fi
 	@grep 'FAIL' $(STA_CASES)/port_budgets.log
 	@echo "$@: the changed rdc_ready budget was caught as expected"
+
+# top side of every partition pin on a top layout
+PORT_DISTANCES_DB ?= $(BUILD)/pob_top/final.odb
+.PHONY: port-distances
+port-distances:
+	PORT_DB=$(PORT_DISTANCES_DB) PORT_REPORT=$(BUILD)/port_distances.rpt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/port_distances.tcl

@@ -13,7 +13,7 @@ import tomllib
 NAME = "PORT-BUDGETS"
 HEADING = "Partition port budgets"
 COLUMNS = ["Ports", "Dir", "Mode", "Clock", "Min (ps)", "Max (ps)", "Counted from",
-           "Drive or load", "Top side in top-r8", "Reason"]
+           "Drive or load", "Top side in top-r13", "Reason"]
 
 # The SDC is read by tclsh with the timer's commands replaced by ones that print what they set.
 # Object queries return their patterns, so every constraint keeps the names that the SDC gives.

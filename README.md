@@ -98,6 +98,7 @@ by `make model` if missing).
 | `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (hours; not yet run end to end) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
+| `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
 | `make bench-hold-seeds` | Runs the two workload seeds with the highest hold-queue peak and fails if the queue fills |
 
 `build/` holds every result and is never committed. Run `make` from the
@@ -174,7 +175,3 @@ side (dry run on 53cf621 from a fresh clone with an empty home folder:
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
   them back); the result stayed within the limit, but the rule is weaker than
   it reads.
-- The port budget table in [doc/interface.rst](doc/interface.rst) gives the
-  top side of each port group as placed in `top-r8` (its column heading says
-  so). Since `top-r11` every lane and transmit port has a buffer in the strip
-  between the port and the partition pin, which that column does not show.
