@@ -33,11 +33,21 @@ proc measure_tree {label port limit} {
 
   set arrivals {}
   set unclocked 0
+  set earliest_pin ""
+  set latest_pin ""
   foreach pin $pins {
     set arrival [clock_latency $pin max]
     if {$arrival eq ""} {
       incr unclocked
       continue
+    }
+    if {![llength $arrivals] || $arrival > $latest_arrival} {
+      set latest_pin $pin
+      set latest_arrival $arrival
+    }
+    if {![llength $arrivals] || $arrival < $earliest_arrival} {
+      set earliest_pin $pin
+      set earliest_arrival $arrival
     }
     lappend arrivals $arrival
   }
@@ -54,6 +64,8 @@ proc measure_tree {label port limit} {
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
   set skew [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  progress [format "%s: earliest %.1f ps at %s, latest %.1f ps at %s" $label \
+    $earliest_arrival [get_full_name $earliest_pin] $latest_arrival [get_full_name $latest_pin]]
   if {[llength $limit]} {
     lassign $limit skew_limit insertion_limit
     judge_max "$label skew" $skew $skew_limit ps "[llength $arrivals] registers"
