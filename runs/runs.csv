@@ -110,3 +110,6 @@ so-top-8,pob_top,whole sign-off of top-r13 at -j 11 (SIGNOFF PASS: 29 checks; VD
 link-r3,pob_link,final after the closing ECO on link-r2 (11 shift hold buffers; 2 buffers on 1 net; 0 router violations),17.8,0.0,1.3,0,0,,57.9,28603,link-r3.rst
 so-link-9,pob_link,whole sign-off of link-r3 at -j 12 without --record (SIGNOFF PASS: 28 checks),12.2,,2.6,,0,,57.9,27130,link-r3.rst
 handoff-t15,both,make handoff on top-r13 and link-f5 at two threads (every view built and read back; port timing within 2 ps; 2154 s),,,,,,,,,handoff-t15.rst
+release-2-link,pob_link,make signoff from a clean clone of efbd38c: partition final at 14 threads (repeats link-r3 exactly; 4397 s),17.8,0.0,1.3,0,0,5956.7,57.9,28603,release-2.rst
+so-link-10,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS in 3469 s),12.2,,2.6,,0,5913.8,57.9,27130,release-2.rst
+release-2-top,pob_top,make signoff: top final at 12 threads (10101 s; flat clock insertion 600.1 ps and flat shift hold -20.1 ps at FF fail),13.5,0.0,4.2,0,0,52920.9,56.4,60464,release-2.rst

@@ -39,21 +39,22 @@ frozen, antenna, rebuilt, faults and record not applicable). The project's own
 checks pass on it ([runs/checks-7.rst](runs/checks-7.rst)), and its hand-off
 views read back ([doc/handoff.rst](doc/handoff.rst)).
 
-Both levels were built and signed off stage by stage, not by one
-`make signoff`. Its first start stopped in the partition's build, since the
-partition's SDC with the test pins free carried the core clock into the
-lane and transmit trees ([runs/release-1.rst](runs/release-1.rst)). With
-that fixed, the rebuilt partition (`link-r2`) repeats `link-f5`'s placement
-and reaches GDS, and misses shift hold at FF by 0.8 ps on two lane inputs
-in sign-off's slack check ([runs/link-r2.rst](runs/link-r2.rst)). The
-partition's flow now ends with the same closing ECO as the top's, and the
-rebuild taken through it (`link-r3`) gives SIGNOFF PASS in `so-link-9`
-([runs/link-r3.rst](runs/link-r3.rst)).
+Both levels were built and signed off stage by stage. The first
+`make signoff` to run to its end (`release-2`, from a fresh clone of commit
+efbd38c, runs/release-2.rst) took over 5 h 53 min and does not sign off the top.
+Its partition repeats `link-r3` exactly and gives SIGNOFF PASS, and its
+`signoff run --release` passes too. Its top reaches GDS with the flow's
+timing met (setup +13.5 ps, hold +4.2 ps, no router violation), but three
+checks fail on it: sign-off's capacitance limit on one pin (23.18 fF
+against 23.04 fF, a driver that the routed sizing moved to SLVT), the flat
+core clock insertion at SS (600.1 ps against 595 ps, set by the hold
+queue's upper SRAM), and flat shift hold on partition lane inputs (-1.3 ps
+at SS, -20.1 ps at FF). `top-r13` met all three.
 
 Closed: sign-off of both levels, each from its own layout, the project's
-checks and the hand-off views. Open: `make signoff` from a clean checkout,
-and with it release 1.0, and the items at the end of this page. Every
-figure below names its run, and what is open stands in
+checks and the hand-off views. Open: a `make signoff` that passes, in under
+five hours, and with it release 1.0, and the items at the end of this page.
+Every figure below names its run, and what is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
@@ -95,7 +96,7 @@ by `make model` if missing).
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-close-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair, a setup ECO and a closing ECO (shift-mode hold and slow long nets) before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (hours; not yet run end to end) |
+| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (over 5 h 53 min in `release-2`) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
 | `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
@@ -129,25 +130,26 @@ eleven runs take about 28 s together. At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
-side (dry run on 53cf621 from a fresh clone with an empty home folder:
-10 of 10 steps pass in 20 minutes at four threads).
+side (dry run on 391bf29 from a fresh clone with an empty home folder:
+10 of 10 steps pass in 23 minutes at three threads, beside other runs).
 
 ## Open items
 
-- `make signoff` has not run to its end (pending row `make_signoff_unrun`).
-  Its first start stopped in the partition's build
-  ([runs/release-1.rst](runs/release-1.rst)). After the fix of commit
-  941ed89 the rebuilt partition `link-r2` reaches GDS, and sign-off's slack
-  check alone misses shift hold at FF by 0.8 ps on two lane inputs (2 of
-  21,804 endpoints), since the flow repaired those inputs in shift only
-  before routing ([runs/link-r2.rst](runs/link-r2.rst)). With the closing
-  ECO in the partition's flow (commit c7655bd) that rebuild signs off
-  (`link-r3`, `so-link-9`, [runs/link-r3.rst](runs/link-r3.rst)), though its
-  early stages ran at four threads where `make signoff` uses eight. On this
-  round's stage times the run needs about six hours, over the five that a
-  session allows.
-- Release 1.0 is not marked, because no `make signoff` has run to its end.
-  `signoff run --release` has not been run at either level.
+- `make signoff` does not yet sign off the top (pending row
+  `make_signoff_misses`, runs/release-2.rst). Three fixes are needed, each
+  in the top's flow: the routed driver sizing must keep each candidate
+  within its output's capacitance limit with a margin, since the flow's
+  extraction read the failing pin under its limit; the clock tree script
+  must bound the SRAMs' clock pins by the latest register and keep the
+  whole tree under 595 ps; and the shift hold of the lane inputs, which the
+  top's flow does not see through the partition's views, must be traced and
+  repaired where it is seen. The run also took over 5 h 53 min, where it must fit in
+  five hours: the top's global placement (1,978 s, 39 routability rounds)
+  and its three routed repair stages (3,374 s) are the first places to
+  look.
+- Release 1.0 is not marked, because no `make signoff` has passed.
+  `signoff run --release` on the `release-2` build gives SIGNOFF PASS for
+  the partition (3,469 s) and fails for the top, on the same capacitance pin.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
   the locked limits give the partition's `tx_rst` no entry, so the
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
@@ -174,4 +176,5 @@ side (dry run on 53cf621 from a fresh clone with an empty home folder:
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
   them back); the result stayed within the limit, but the rule is weaker than
-  it reads.
+  it reads. It also ignores the candidate's capacitance limit, which broke
+  sign-off's limit on one pin of the `release-2` top.
