@@ -605,13 +605,14 @@ pending list remain open:
    * - Item
      - Open point
      - Run
-   * - ``make_signoff_unrun``
-     - No ``make signoff`` from a clean checkout has run to its end. The
-       first start stopped in the partition's build, and the rebuilt
-       partition misses shift hold at FF by 0.8 ps on two lane inputs in
-       sign-off's slack check. The levels you get were built and signed
-       off stage by stage.
-     - ``release-1``, ``link-r2``
+   * - ``make_signoff_misses``
+     - ``make signoff`` from a clean checkout runs to its end, and its
+       partition passes, but its rebuilt top misses one capacitance pin in
+       sign-off, the flat core clock insertion at SS (600.1 ps against
+       595 ps) and flat shift hold on lane inputs (-20.1 ps at FF). The
+       levels you get were built and signed off stage by stage, and
+       ``top-r13`` meets all three.
+     - ``release-2``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for
        ``tx_rst`` in a run's lock check (see Port timing). Flat timing
