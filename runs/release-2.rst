@@ -24,10 +24,13 @@ Steps
     signoff checks-floorplan   PASS    111 s
     signoff checks-sim         PASS   1867 s
     signoff checks-sta         FAIL   3341 s
+    signoff signoff-top        FAIL   6885 s
+    signoff checks-ir          PASS      1 s
+    signoff: wall time 21384 s
+    SIGNOFF RUN FAIL
 
-The top's sign-off started at 13:21:16 and had passed its IR check at
-6,495 s when this record was first written, with its routing check still
-running; the IR sum of both levels (``checks-ir``) waits for it.
+The IR sum of both levels passes, VDD 1.07% and VSS 1.20% against 2%
+(the top 0.77% and 0.88%, the partition 0.30% and 0.32%).
 
 The partition and its sign-off
 ------------------------------
@@ -106,12 +109,15 @@ final database with the flow's SPEF at SS, the LVT cell put back and the
 sizing called with a 270 ps target, OpenSTA's count of capacitance
 violators stays at zero before and after the same move, so a check of that
 count alone would not have stopped it. The sizing needs a margin under each
-candidate's limit. Every other check that had ended passes::
+candidate's limit. Every other check passes, with setup +13.5 ps and hold
++5.6 ps over both modes and SS, TT and FF, 84.11 mW, and a drop of 0.77%
+on VDD and 0.88% on VSS::
 
     PASS  slack        36 of 36 items passed, 3280 s
     PASS  drc          3 of 3 items passed, 3797 s
-    PASS  sdc          44 of 44 items passed, 5725 s
     PASS  ir           2 of 2 items passed, 6495 s
+    PASS  routing      6 of 6 items passed, 6866 s
+    SIGNOFF FAIL pob_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
 
 The release run of the top (``--release``, 3 jobs) fails the same
 electrical items on the same pin.
@@ -177,10 +183,9 @@ the partitions' pins and which from the partition has not been traced yet.
 Wall time
 ---------
 
-The run had taken 5 h 53 min when this record was first written, with the
-top's sign-off still running, against the five hours that it must fit in.
-The critical path is the partition's build (4,397 s), the top's build
-(10,101 s) and the top's sign-off (over 6,500 s). The partition's sign-off
+The run took 21,384 s (5 h 56 min), against the five hours that it must
+fit in. The critical path is the partition's build (4,397 s), the top's
+build (10,101 s) and the top's sign-off (6,885 s). The partition's sign-off
 (3,443 s) and the checks (3,341 s the longest) ran beside them. The top's
 largest stages are global placement (1,978 s, 39 routability rounds whose
 weighted congestion stopped improving near 1.09 after about the 25th),

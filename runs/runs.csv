@@ -113,3 +113,4 @@ handoff-t15,both,make handoff on top-r13 and link-f5 at two threads (every view 
 release-2-link,pob_link,make signoff from a clean clone of efbd38c: partition final at 14 threads (repeats link-r3 exactly; 4397 s),17.8,0.0,1.3,0,0,5956.7,57.9,28603,release-2.rst
 so-link-10,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS in 3469 s),12.2,,2.6,,0,5913.8,57.9,27130,release-2.rst
 release-2-top,pob_top,make signoff: top final at 12 threads (10101 s; flat clock insertion 600.1 ps and flat shift hold -20.1 ps at FF fail),13.5,0.0,4.2,0,0,52920.9,56.4,60464,release-2.rst
+so-top-9,pob_top,make signoff's top sign-off at -j 11 (SIGNOFF FAIL: electrical on 1 pin; 29 passed; VDD 0.77% VSS 0.88%; run wall time 21384 s),13.5,,5.6,,0,7016.8,,51711,release-2.rst

@@ -41,7 +41,7 @@ views read back ([doc/handoff.rst](doc/handoff.rst)).
 
 Both levels were built and signed off stage by stage. The first
 `make signoff` to run to its end (`release-2`, from a fresh clone of commit
-efbd38c, runs/release-2.rst) took over 5 h 53 min and does not sign off the top.
+efbd38c, runs/release-2.rst) took 5 h 56 min and does not sign off the top.
 Its partition repeats `link-r3` exactly and gives SIGNOFF PASS, and its
 `signoff run --release` passes too. Its top reaches GDS with the flow's
 timing met (setup +13.5 ps, hold +4.2 ps, no router violation), but three
@@ -96,7 +96,7 @@ by `make model` if missing).
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-close-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair, a setup ECO and a closing ECO (shift-mode hold and slow long nets) before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (over 5 h 53 min in `release-2`) |
+| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (5 h 56 min in `release-2`) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
 | `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
@@ -143,7 +143,7 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
   must bound the SRAMs' clock pins by the latest register and keep the
   whole tree under 595 ps; and the shift hold of the lane inputs, which the
   top's flow does not see through the partition's views, must be traced and
-  repaired where it is seen. The run also took over 5 h 53 min, where it must fit in
+  repaired where it is seen. The run also took 5 h 56 min, where it must fit in
   five hours: the top's global placement (1,978 s, 39 routability rounds)
   and its three routed repair stages (3,374 s) are the first places to
   look.
