@@ -62,10 +62,10 @@ proc measure_tree {label port limit} {
   if {![llength $arrivals]} {
     return
   }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set skew [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  set latest $latest_arrival
+  set skew [expr {$latest - $earliest_arrival}]
   progress [format "%s: earliest %.1f ps at %s, latest %.1f ps at %s" $label \
-    $earliest_arrival [get_full_name $earliest_pin] $latest_arrival [get_full_name $latest_pin]]
+    $earliest_arrival [get_full_name $earliest_pin] $latest [get_full_name $latest_pin]]
   if {[llength $limit]} {
     lassign $limit skew_limit insertion_limit
     judge_max "$label skew" $skew $skew_limit ps "[llength $arrivals] registers"
