@@ -510,6 +510,20 @@ port through one buffer of the port-buffer strip.
      - As in func.
      - Every test multiplexer selects ``scan_clk`` and every scan
        flip-flop shifts.
+   * - ``rx_data_*``, ``rx_ctrl_*``, ``rx_rst_*``, ``tx_rst``
+     - in
+     - shift
+     - ``scan_clk``
+     - -40
+     - 5000
+     - mean clock arrival
+     - ``BUFx4_ASAP7_75t_L``
+     - As in func.
+     - The tester drives them like the scan ports, but the top's own tree
+       takes ``scan_clk`` to the partition's clock pins, 190 ps (FF) to
+       330 ps (SS) after its root, and the derates on that share are not
+       seen inside the partition. Flat timing read the top's lane data up
+       to 25 ps ahead of the mean arrival at FF.
    * - ``*``
      - in, out
      - shift

@@ -311,13 +311,15 @@ def main():
 
             # budget in the sign-off configuration
             key = "input_ns" if direction == "in" else "output_ns"
-            budgets = {tuple(entry[key]) for entry in entries if key in entry}
+            budgets = [tuple(entry[key]) for entry in entries if key in entry]
             table_budget = (minimum / 1000, maximum / 1000)
             if not budgets:
                 check.fail(f"{label}: the sign-off configuration gives it no {key}")
-            elif any(abs(budget[0] - table_budget[0]) > 1e-9 or abs(budget[1] - table_budget[1]) > 1e-9
-                     for budget in budgets):
-                check.fail(f"{label}: the sign-off configuration gives {key} {sorted(budgets)}, the table {table_budget}")
+            else:
+                # A named entry after "*" can only tighten it, so the lowest minimum and highest maximum bind.
+                binding = (min(budget[0] for budget in budgets), max(budget[1] for budget in budgets))
+                if abs(binding[0] - table_budget[0]) > 1e-9 or abs(binding[1] - table_budget[1]) > 1e-9:
+                    check.fail(f"{label}: the sign-off configuration gives {key} {binding}, the table {table_budget}")
             against = {entry["against"] for entry in entries if "against" in entry}
             if against and against != {counted}:
                 check.fail(f"{label}: the sign-off configuration times it against {sorted(against)}, the table from {counted}")

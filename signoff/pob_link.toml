@@ -108,6 +108,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# the lane ports and tx_rst come through the top's strip buffers on the top's own share of the scan
+# tree, which the partition's ideal clock pins leave out, so their hold side starts 40 ps early
+[[timing.port]]
+name = ["rx_data_*", "rx_ctrl_*", "rx_rst_*", "tx_rst"]
+modes = ["shift"]
+input_ns = [-0.04, 5.0]
+
 # Registers that capture the lane inputs and tx_rst hang on a short branch beside their test
 # multiplexer, ahead of the balanced tree, because those inputs are timed from the clock pin and hold
 # for only 100 ps after the edge.

@@ -76,8 +76,11 @@ while {[llength $waiting]} {
 }
 puts "macro clocks: [llength $leaves] leaf buffers below [$root_net getName]"
 
-# hang each SRAM beside its nearest leaf buffer
+# hang each SRAM from its nearest leaf buffer's input
 # The new buffer takes the leaf buffer's input, so that the SRAM is clocked with that leaf's registers.
+# It stands at the SRAM's clock pin. Placed at the leaf buffer instead, 12.1 um from the pin, it
+# clocked the hold queue's upper SRAM 20 ps after that leaf's registers in release-2, and flat timing
+# read 600.1 ps of insertion there against 595 ps.
 dict for {name iterms} $held_by_inst {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq "pob_link"} {
@@ -96,13 +99,12 @@ dict for {name iterms} $held_by_inst {
       set best_distance $distance
     }
   }
-  lassign [$best getLocation] x y
   set label [string map {/ _ . _ [ _ ] _ \\ {}} $name]_clock
-  set net [place_buffer $tree_master $label $x $y [[$best findITerm A] getNet]]
+  set net [place_buffer $tree_master $label $pin_x $pin_y [[$best findITerm A] getNet]]
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "macro clocks: %s beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "macro clocks: %s from the input of %s, %.1f um from its clock pin" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Buffers from a root net south to just above the given partition pins, which are off their nets,
@@ -168,14 +170,25 @@ if {$block_insertion eq ""} {
   stage_fail "no core_clk ss line in $::env(POB_BLOCK_TREES)"
 }
 
-# The top's register arrivals and each partition's registers' mean arrival at the slow corner, in ps.
+# The top's register and SRAM clock pin arrivals and each partition's registers' mean arrival at the
+# slow corner, in ps.
 proc core_arrivals {} {
-  global block block_insertion
+  global block block_insertion held_by_inst
   set top [list]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
       lappend top [expr {1e12 * [dict get $corners ss]}]
+    }
+  }
+  set srams [list]
+  dict for {name iterms} $held_by_inst {
+    foreach iterm $iterms {
+      if {[[[$iterm getInst] getMaster] getName] eq "pob_link"} {
+        continue
+      }
+      set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+      lappend srams [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]}]
     }
   }
   set links [dict create]
@@ -186,7 +199,7 @@ proc core_arrivals {} {
       dict set links [$inst getName] [expr {1e12 * $at_pin + $block_insertion}]
     }
   }
-  return [list $top $links]
+  return [list $top $links $srams]
 }
 
 # delay the top's tree at its root
@@ -202,16 +215,29 @@ foreach iterm [$root_net getITerms] {
     lassign [[$iterm getInst] getLocation] mux_x mux_y
   }
 }
+# The delay stops where the top's latest register or SRAM pin would pass 575 ps, at the step by which
+# that latest pin moved a buffer in the round before (in release-2 it moved 29 ps a buffer where the
+# mean moved 25). Flat timing's late insertion, judged against 595 ps, came out 0 to 7 ps above this
+# estimate's latest register in top-r13 and release-2.
 set tree_net $root_net
 set buffer_delay 25.0
+set latest_step 25.0
+set insertion_cap 575.0
 set added 0
 for {set round 0} {$round < 4} {incr round} {
-  lassign [core_arrivals] top links
+  lassign [core_arrivals] top links srams
   set latest [tcl::mathfunc::max {*}[dict values $links]]
   set lag [expr {$latest - [mean $top]}]
-  puts [format "macro clocks: top registers %.1f to %.1f ps, mean %.1f, latest partition %.1f ps" \
-    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top] $latest]
+  set top_latest [tcl::mathfunc::max {*}$top {*}$srams]
+  puts [format "macro clocks: top registers %.1f to %.1f ps, mean %.1f, SRAM pins %.1f to %.1f ps, latest partition %.1f ps" \
+    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top] \
+    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] $latest]
   set count [expr {int(floor($lag / $buffer_delay))}]
+  set room [expr {int(floor(($insertion_cap - $top_latest) / $latest_step))}]
+  if {$count > $room} {
+    puts [format "macro clocks: %d buffers would fit the lag, %d fit under %.0f ps" $count $room $insertion_cap]
+    set count $room
+  }
   if {$count < 1} {
     break
   }
@@ -237,9 +263,10 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set before [mean $top]
-  lassign [core_arrivals] top links
+  lassign [core_arrivals] top links srams
   if {$round > 0} {
     set buffer_delay [expr {max(5.0, ([mean $top] - $before) / $count)}]
+    set latest_step [expr {max($buffer_delay, ([tcl::mathfunc::max {*}$top {*}$srams] - $top_latest) / $count)}]
   }
 }
 puts "macro clocks: $added delay buffers at the root of the top's tree"

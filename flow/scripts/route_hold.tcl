@@ -95,7 +95,87 @@ if {!$closing} {
 # A driver that no cell brings to the target gets the smallest one within the limit. The design-wide
 # limit that finds the pins is lifted again afterwards, since the partitions' and the SRAMs' pins
 # carry no limit of their own.
+# Drivers whose load comes within 5% of their cell's max_capacitance are sized up too, and no cell is
+# taken whose limit its load would come that close to. OpenSTA's count and list of capacitance
+# violators stay empty here while its verbose report shows the worst pin over: in release-2 an
+# AOI21x1 drove 23.18 fF against 23.04 fF, which sign-off failed and no stage saw. The limits are
+# read from the Liberty files themselves, since OpenSTA gives no Tcl property for them.
+proc read_load_limits {} {
+  set limits [dict create]
+  foreach corner $::corners {
+    set tag [dict get $::corner_tags $corner]
+    foreach vt $::vt_list {
+      foreach file [glob $::lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
+        set cell ""
+        foreach line [split [exec zcat -f $file | grep -E {^\s*cell \(|max_capacitance}] "\n"] {
+          if {[regexp {cell \((\S+)\)} $line match name]} {
+            set cell $name
+          } elseif {$cell ne "" && [regexp {max_capacitance\s*:\s*([\d.]+)} $line match value]} {
+            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+              dict set limits $cell $value
+            }
+          }
+        }
+      }
+    }
+  }
+  return $limits
+}
+
+# the worst load of each standard-cell output pin over the loaded corners, in fF
+proc driver_loads {limits} {
+  set loads [dict create]
+  set scenes [lmap corner $::corners {sta::find_scene $corner}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -quiet [[$iterm getNet] getName]]
+      if {$net eq ""} {
+        continue
+      }
+      set load [tcl::mathfunc::max {*}[lmap scene $scenes {$net capacitance $scene max}]]
+      dict set loads "[$inst getName]/[[$iterm getMTerm] getName]" [expr {1e15 * $load}]
+    }
+  }
+  return $loads
+}
+
+# Moves every load of a driver's net onto a new net behind one buffer placed at the driver, so that
+# the driver sees only the buffer's input.
+proc buffer_load {driver_name} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin [get_pins $driver_name]]
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_tag]
+  set name load_buffer_${::eco_input}_[incr ::load_buffers]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set load_net [odb::dbNet_create $block ${name}_net]
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  puts "route hold: $driver_name drives its loads through $name"
+}
+
 proc size_slow_drivers {target limit} {
+  set load_margin 0.95
+  if {![info exists ::load_limits]} {
+    set ::load_limits [read_load_limits]
+  }
+  set loads [driver_loads $::load_limits]
   set_max_transition $target [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -max_count 100000
@@ -116,8 +196,26 @@ proc size_slow_drivers {target limit} {
     dict lappend drivers [get_full_name $driver] $pin
   }
 
+  # add the drivers near their load limit
+  set loaded 0
+  dict for {name load} $loads {
+    set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+    if {$load <= $load_margin * [dict get $::load_limits $master]} {
+      continue
+    }
+    incr loaded
+    set driver [get_pins $name]
+    if {[llength [get_property $driver clocks]] || [dict exists $drivers $name]} {
+      continue
+    }
+    set sinks [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    dict set drivers $name [lmap pin $sinks {get_full_name $pin}]
+  }
+  puts "route hold: $loaded driver pins within [expr {round(100 * (1 - $load_margin))}]% of their load limit"
+
   # try stronger cells of the same family
   set sized 0
+  set buffered 0
   set left 0
   dict for {name pins} $drivers {
     set driver [get_pins $name]
@@ -151,7 +249,11 @@ proc size_slow_drivers {target limit} {
     set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     set best $master
     set first_legal ""
+    set load [expr {[dict exists $loads $name] ? [dict get $loads $name] : 0.0}]
     foreach cell_name $candidates {
+      if {[dict exists $::load_limits $cell_name] && $load > $load_margin * [dict get $::load_limits $cell_name]} {
+        continue
+      }
       if {[catch {replace_cell [get_full_name $inst] $cell_name}]} {
         continue
       }
@@ -177,11 +279,27 @@ proc size_slow_drivers {target limit} {
       incr sized
       puts [format "route hold: %s %s to %s, slew %.1f ps" [get_full_name $inst] $master $best $slew]
     }
+
+    # buffer the load where no cell of the family can drive it
+    if {[dict exists $::load_limits $best] && $load > $load_margin * [dict get $::load_limits $best]} {
+      buffer_load $name
+      incr buffered
+    }
     if {$slew > $target} {
       incr left
     }
   }
-  puts "route hold: $sized of [dict size $drivers] drivers sized up for slew, $left still over $target ps"
+  puts "route hold: $sized of [dict size $drivers] drivers sized up for slew and load, $buffered buffered, $left still over $target ps"
+
+  # count the loads still near their limit
+  set loaded 0
+  dict for {name load} [driver_loads $::load_limits] {
+    set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+    if {$load > $load_margin * [dict get $::load_limits $master]} {
+      incr loaded
+    }
+  }
+  puts "route hold: $loaded driver pins still within [expr {round(100 * (1 - $load_margin))}]% of their load limit"
 }
 if {$design eq "pob_top"} {
   size_slow_drivers 288 320
