@@ -100,7 +100,7 @@ every corner and in both modes::
             fail capacitance/func/FF: 1 pins over; worst _64681_/Y 23.49 fF (at most 23.04)
 
 The cell is an ``AOI21x1`` that the routed repair's driver sizing moved to
-its SLVT twin for slew, whose output limit is lower::
+its SLVT twin for slew::
 
     route hold: _64681_ AOI21x1_ASAP7_75t_L to AOI21x1_ASAP7_75t_SL, slew 279.1 ps
 
@@ -108,8 +108,15 @@ The flow's own timer saw no capacitance violation there. Run again on the
 final database with the flow's SPEF at SS, the LVT cell put back and the
 sizing called with a 270 ps target, OpenSTA's count of capacitance
 violators stays at zero before and after the same move, so a check of that
-count alone would not have stopped it. The sizing needs a margin under each
-candidate's limit. Every other check passes, with setup +13.5 ps and hold
+count alone would not have stopped it.
+
+Correction, from the next session's reading of the Liberty files and of the
+final database (runs/release-3.rst): the LVT and SLVT ``AOI21x1`` have the
+same limit, 23.04 fF at SS and FF, so the swap did not lower it. The net
+carries 21.65 fF of wire and reads 23.18 fF with the flow's own SPEF as
+with sign-off's. OpenSTA's verbose report shows the pin over its limit,
+while its count and list of violators stay empty, so no stage of the flow
+saw the miss. Every other check passes, with setup +13.5 ps and hold
 +5.6 ps over both modes and SS, TT and FF, 84.11 mW, and a drop of 0.77%
 on VDD and 0.88% on VSS::
 

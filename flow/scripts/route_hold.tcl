@@ -205,7 +205,7 @@ proc size_slow_drivers {target limit} {
     }
     incr loaded
     set driver [get_pins $name]
-    if {[llength [get_property $driver clocks]] || [dict exists $drivers $name]} {
+    if {[llength [get_property $driver clocks]] || [dict exists $drivers $name] || [info exists ::buffered_loads($name)]} {
       continue
     }
     set sinks [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
@@ -281,8 +281,10 @@ proc size_slow_drivers {target limit} {
     }
 
     # buffer the load where no cell of the family can drive it
-    if {[dict exists $::load_limits $best] && $load > $load_margin * [dict get $::load_limits $best]} {
+    if {[dict exists $::load_limits $best] && $load > $load_margin * [dict get $::load_limits $best] &&
+        ![info exists ::buffered_loads($name)]} {
       buffer_load $name
+      set ::buffered_loads($name) 1
       incr buffered
     }
     if {$slew > $target} {
@@ -292,14 +294,16 @@ proc size_slow_drivers {target limit} {
   puts "route hold: $sized of [dict size $drivers] drivers sized up for slew and load, $buffered buffered, $left still over $target ps"
 
   # count the loads still near their limit
+  # A buffered driver's net keeps its extracted wire until it is routed again, so it is left out here
+  # and in the session's later rounds, which in release-3 buffered the same driver twice.
   set loaded 0
   dict for {name load} [driver_loads $::load_limits] {
     set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
-    if {$load > $load_margin * [dict get $::load_limits $master]} {
+    if {$load > $load_margin * [dict get $::load_limits $master] && ![info exists ::buffered_loads($name)]} {
       incr loaded
     }
   }
-  puts "route hold: $loaded driver pins still within [expr {round(100 * (1 - $load_margin))}]% of their load limit"
+  puts "route hold: $loaded driver pins still within [expr {round(100 * (1 - $load_margin))}]% of their load limit, [array size ::buffered_loads] buffered in this session"
 }
 if {$design eq "pob_top"} {
   size_slow_drivers 288 320

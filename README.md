@@ -155,7 +155,7 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41 and again on efbd38c), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c and f3f9aaf), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
