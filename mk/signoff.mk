@@ -71,9 +71,13 @@ $(eval $(call signoff_step,checks-sta,build-top signoff-link,\
 # add the two levels' IR drop, which needs both sign-off reports
 $(eval $(call signoff_step,checks-ir,signoff-top signoff-link,$(SIGNOFF_MAKE) sta-ir))
 
-# check both levels' floorplans on their final layouts
+# check both levels' floorplans when placed and on their final layouts
+# The partition's utilization band holds for the placed database. release-3 judged it on the final
+# one, where the tree and the repairs had taken it to 58.3%.
 $(eval $(call signoff_step,checks-floorplan,build-top,\
   for level in pob_link pob_top; do \
-    CHECK_DB=$(SIGNOFF_BUILD)/$$$$level/final.odb openroad -no_init -no_splash -threads 1 -exit \
-      -log $(SIGNOFF_STEPS_DIR)/floorplan_$$$$level.log scripts/check_floorplan.tcl || exit 1; \
+    for stage in placed final; do \
+      CHECK_DB=$(SIGNOFF_BUILD)/$$$$level/$$$$stage.odb CHECK_STAGE=$$$$stage openroad -no_init -no_splash -threads 1 -exit \
+        -log $(SIGNOFF_STEPS_DIR)/floorplan_$$$${level}_$$$$stage.log scripts/check_floorplan.tcl || exit 1; \
+    done; \
   done))

@@ -75,7 +75,8 @@ report_item placement [expr {[llength $unplaced] == 0}] \
 
 # check utilization
 # The partition outline is drawn at 58% with 10% left for the clock tree and repair, so a placed
-# partition lies between 50% and 58%.
+# partition lies between 50% and 58%. A routed one carries the tree and the repairs, so at the final
+# stage the figure is reported and the band is judged on the placed database.
 set used 0.0
 foreach inst [concat $cells $macros] {
   set master [$inst getMaster]
@@ -83,7 +84,13 @@ foreach inst [concat $cells $macros] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-if {$design eq "pob_link"} {
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  report_item stage 0 "CHECK_STAGE is $stage, neither placed nor final"
+} elseif {$design eq "pob_link" && $stage eq "final"} {
+  puts [format "note utilization: %.1f%% of a %.0f um2 core after the tree and repairs, the 50 to 58%% band is judged when placed" \
+    $utilization $core_area]
+} elseif {$design eq "pob_link"} {
   report_item utilization [expr {$utilization >= 50.0 && $utilization <= 58.0}] \
     [format "%.1f%% of a %.0f um2 core (50 to 58)" $utilization $core_area]
 } else {
