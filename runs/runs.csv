@@ -114,3 +114,6 @@ release-2-link,pob_link,make signoff from a clean clone of efbd38c: partition fi
 so-link-10,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS in 3469 s),12.2,,2.6,,0,5913.8,57.9,27130,release-2.rst
 release-2-top,pob_top,make signoff: top final at 12 threads (10101 s; flat clock insertion 600.1 ps and flat shift hold -20.1 ps at FF fail),13.5,0.0,4.2,0,0,52920.9,56.4,60464,release-2.rst
 so-top-9,pob_top,make signoff's top sign-off at -j 11 (SIGNOFF FAIL: electrical on 1 pin; 29 passed; VDD 0.77% VSS 0.88%; run wall time 21384 s),13.5,,5.6,,0,7016.8,,51711,release-2.rst
+release-3-link,pob_link,make signoff from a clean clone of 23d391b: partition final at 14 threads (lane shift hold budget 40 ps early: 844 shift hold buffers; 3875 s),12.9,0.0,5.2,0,0,5995.2,58.3,29135,release-3.rst
+so-link-11,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS),9.0,,3.4,,0,5952.2,58.3,27662,release-3.rst
+release-3-top,pob_top,make signoff: top final at 12 threads (9813 s; flat clock insertion 586.7 ps and flat shift hold +5.3 ps at FF pass),16.5,0.0,5.5,0,0,52946.8,56.5,60978,release-3.rst

@@ -39,17 +39,19 @@ frozen, antenna, rebuilt, faults and record not applicable). The project's own
 checks pass on it ([runs/checks-7.rst](runs/checks-7.rst)), and its hand-off
 views read back ([doc/handoff.rst](doc/handoff.rst)).
 
-Both levels were built and signed off stage by stage. The first
-`make signoff` to run to its end (`release-2`, from a fresh clone of commit
-efbd38c, runs/release-2.rst) took 5 h 56 min and does not sign off the top.
-Its partition repeats `link-r3` exactly and gives SIGNOFF PASS, and its
-`signoff run --release` passes too. Its top reaches GDS with the flow's
-timing met (setup +13.5 ps, hold +4.2 ps, no router violation), but three
-checks fail on it: sign-off's capacitance limit on one pin (23.18 fF
-against 23.04 fF, a driver that the routed sizing moved to SLVT), the flat
-core clock insertion at SS (600.1 ps against 595 ps, set by the hold
-queue's upper SRAM), and flat shift hold on partition lane inputs (-1.3 ps
-at SS, -20.1 ps at FF). `top-r13` met all three.
+Both levels were built and signed off stage by stage. The third
+`make signoff` (`release-3`, from a fresh clone of commit 23d391b,
+[runs/release-3.rst](runs/release-3.rst)) carries fixes for the three top
+misses of `release-2` ([runs/release-2.rst](runs/release-2.rst)): the SRAMs'
+clock buffers and the root delay of the top's tree, a load margin in the
+routed driver sizing, and a tighter shift hold budget on the partition's
+lane inputs. Its partition gives SIGNOFF PASS, with `--release` too, and its
+top builds to GDS with setup +16.5 ps and hold +5.5 ps in the flow. Flat
+timing and the flat clock pass (core clock insertion 586.7 ps against
+595 ps, shift hold +5.3 ps at FF), as do the other project checks but one:
+the floorplan step judged the partition's placement utilization band on
+the final database (58.3%, 53.9% placed), and `make signoff` now judges it
+on the placed one (commit 8bc7829). The top's sign-off had not ended when this was written: its first 19 checks had passed, slack and electrical among them.
 
 Closed: sign-off of both levels, each from its own layout, the project's
 checks and the hand-off views. Open: a `make signoff` that passes, in under
@@ -135,21 +137,15 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
 
 ## Open items
 
-- `make signoff` does not yet sign off the top (pending row
-  `make_signoff_misses`, runs/release-2.rst). Three fixes are needed, each
-  in the top's flow: the routed driver sizing must keep each candidate
-  within its output's capacitance limit with a margin, since the flow's
-  extraction read the failing pin under its limit; the clock tree script
-  must bound the SRAMs' clock pins by the latest register and keep the
-  whole tree under 595 ps; and the shift hold of the lane inputs, which the
-  top's flow does not see through the partition's views, must be traced and
-  repaired where it is seen. The run also took 5 h 56 min, where it must fit in
-  five hours: the top's global placement (1,978 s, 39 routability rounds)
-  and its three routed repair stages (3,374 s) are the first places to
-  look.
+- `make signoff` has not yet passed as a whole (pending row
+  `make_signoff_misses`, [runs/release-3.rst](runs/release-3.rst)). In
+  `release-3` the floorplan step failed on the partition's final
+  utilization, a band the check defines for the placed partition, and the
+  run took about five and a half hours where it must fit in five.
+  The top's sign-off of `release-3` had not ended when this was written.
 - Release 1.0 is not marked, because no `make signoff` has passed.
-  `signoff run --release` on the `release-2` build gives SIGNOFF PASS for
-  the partition (3,469 s) and fails for the top, on the same capacitance pin.
+  `signoff run --release` on the `release-3` build gives SIGNOFF PASS for
+  the partition. It has not been run on the `release-3` top.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
   the locked limits give the partition's `tx_rst` no entry, so the
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
@@ -176,5 +172,12 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
   them back); the result stayed within the limit, but the rule is weaker than
-  it reads. It also ignores the candidate's capacitance limit, which broke
-  sign-off's limit on one pin of the `release-2` top.
+  it reads. Until commit 23d391b it also ignored each cell's capacitance
+  limit, which broke sign-off's limit on one pin of the `release-2` top;
+  OpenSTA's own list of capacitance violators stayed empty there, so the
+  sizing reads the limits from the Liberty files.
+- The partition's merged timing view carries no `shift` arcs on its lane
+  inputs, so the top's own timing and its sign-off do not see their shift
+  hold; flat timing is the only check of it. The partition's shift budget
+  on those inputs (40 ps ahead of the mean arrival) rests on two top
+  layouts ([runs/release-3.rst](runs/release-3.rst)).
