@@ -606,13 +606,13 @@ pending list remain open:
      - Open point
      - Run
    * - ``make_signoff_misses``
-     - ``make signoff`` from a clean checkout runs to its end, and its
-       partition passes, but its rebuilt top misses one capacitance pin in
-       sign-off, the flat core clock insertion at SS (600.1 ps against
-       595 ps) and flat shift hold on lane inputs (-20.1 ps at FF). The
-       levels you get were built and signed off stage by stage, and
-       ``top-r13`` meets all three.
-     - ``release-2``
+     - ``make signoff`` has not passed as a whole. In ``release-3`` its
+       partition passes sign-off, with ``--release`` too, and the top's
+       flat clock and flat timing pass, but the floorplan step judged the
+       partition's placement utilization band on the final database
+       (58.3%, 53.9% placed). The levels you get were built and signed off
+       stage by stage.
+     - ``release-3``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for
        ``tx_rst`` in a run's lock check (see Port timing). Flat timing
