@@ -606,12 +606,12 @@ pending list remain open:
      - Open point
      - Run
    * - ``make_signoff_misses``
-     - ``make signoff`` has not passed as a whole. In ``release-3`` its
-       partition passes sign-off, with ``--release`` too, and the top's
-       flat clock and flat timing pass, but the floorplan step judged the
-       partition's placement utilization band on the final database
-       (58.3%, 53.9% placed). The levels you get were built and signed off
-       stage by stage.
+     - ``make signoff`` has not passed as a whole. In ``release-3`` both
+       levels give SIGNOFF PASS and the project's flat checks pass, but the
+       floorplan step judged the partition's placement utilization band on
+       the final database (58.3%, 53.9% placed), and the run took 5 h
+       30 min. The views you get were built from ``top-r13`` and
+       ``link-f5``, each signed off on its own.
      - ``release-3``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for

@@ -22,10 +22,16 @@ Steps
     signoff checks-floorplan   FAIL     51 s
     signoff checks-sim         PASS   1587 s
     signoff checks-sta         PASS   2886 s
+    signoff signoff-top        PASS   6096 s
+    signoff checks-ir          PASS      0 s
+    signoff: wall time 19784 s
+    SIGNOFF RUN FAIL
 
-The top's sign-off (``-j 11``) had not ended when this record was first
-written; its first 19 checks had passed, among them slack (36 items),
-electrical (13 items) and power.
+Both levels give SIGNOFF PASS, and every project check passes but the
+floorplan step, which judged the partition's placement utilization band on
+the final database (see below). The run's verdict is SIGNOFF RUN FAIL. The
+IR sum of both levels passes, VDD 1.07% and VSS 1.05% against 2% (the top
+0.77% and 0.74%, the partition 0.29% and 0.31%).
 
 The partition
 -------------
@@ -103,6 +109,22 @@ cells                              60,464                60,978
 cell area (utilization)            52,920.9 um2 (56.4%)  52,946.8 um2 (56.5%)
 =================================  ====================  ====================
 
+The top's sign-off
+------------------
+
+The top's sign-off (``-j 11``, 6,096 s) passes every check::
+
+    PASS  electrical   13 of 13 items passed, 2572 s
+    PASS  slack        36 of 36 items passed, 2575 s
+    PASS  drc          3 of 3 items passed, 4013 s
+    PASS  ir           2 of 2 items passed, 5710 s
+    SIGNOFF PASS pob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +16.5 ps and hold +5.8 ps over both modes at SS, TT and FF,
+84.18 mW, 0 router and deck violations, 98.4% of lines and 97.6% of
+branches covered, and 100% of the mutant draw (95% in control logic). Its
+``--release`` run was not made in this session.
+
 The project's checks
 --------------------
 
@@ -132,9 +154,15 @@ partition, and the M7 reserve keeps 33.6% of the tracks free.
 Wall time
 ---------
 
-The partition took 3,875 s at 14 threads (4,397 s in ``release-2``) and the
-top 9,813 s at 12. With the top's sign-off at about 6,000 s the whole run
-takes about five and a half hours, over the five it must fit in.
+The run took 19,784 s (5 h 30 min), against 21,384 s in ``release-2`` and
+the five hours it must fit in. The critical path is the partition's build
+(3,875 s at 14 threads), the top's build (9,813 s at 12) and the top's
+sign-off (6,096 s). At 4,530 s into the top's sign-off, after its DRC had
+passed, the machine's load was about one core, so more jobs would not have
+shortened its tail.
+The top's routed stages (routed repair, setup ECO and closing ECO, 4,058 s
+together, each with a detailed route of its own) and its global placement
+(1,415 s) are where the build can be shortened.
 
 Capacitance at the top
 ----------------------

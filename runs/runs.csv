@@ -117,3 +117,4 @@ so-top-9,pob_top,make signoff's top sign-off at -j 11 (SIGNOFF FAIL: electrical 
 release-3-link,pob_link,make signoff from a clean clone of 23d391b: partition final at 14 threads (lane shift hold budget 40 ps early: 844 shift hold buffers; 3875 s),12.9,0.0,5.2,0,0,5995.2,58.3,29135,release-3.rst
 so-link-11,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS),9.0,,3.4,,0,5952.2,58.3,27662,release-3.rst
 release-3-top,pob_top,make signoff: top final at 12 threads (9813 s; flat clock insertion 586.7 ps and flat shift hold +5.3 ps at FF pass),16.5,0.0,5.5,0,0,52946.8,56.5,60978,release-3.rst
+so-top-10,pob_top,make signoff's top sign-off at -j 11 (SIGNOFF PASS: 30 checks; VDD 0.77% VSS 0.74%; run wall time 19784 s; run verdict FAIL on the floorplan step),16.5,,5.8,,0,7042.6,56.5,52225,release-3.rst

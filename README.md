@@ -45,13 +45,15 @@ Both levels were built and signed off stage by stage. The third
 misses of `release-2` ([runs/release-2.rst](runs/release-2.rst)): the SRAMs'
 clock buffers and the root delay of the top's tree, a load margin in the
 routed driver sizing, and a tighter shift hold budget on the partition's
-lane inputs. Its partition gives SIGNOFF PASS, with `--release` too, and its
-top builds to GDS with setup +16.5 ps and hold +5.5 ps in the flow. Flat
-timing and the flat clock pass (core clock insertion 586.7 ps against
-595 ps, shift hold +5.3 ps at FF), as do the other project checks but one:
-the floorplan step judged the partition's placement utilization band on
-the final database (58.3%, 53.9% placed), and `make signoff` now judges it
-on the placed one (commit 8bc7829). The top's sign-off had not ended when this was written: its first 19 checks had passed, slack and electrical among them.
+lane inputs. It gives SIGNOFF PASS at both levels: the partition with
+setup +9.0 ps and hold +3.4 ps, and `--release` on it passes too; the top
+with setup +16.5 ps and hold +5.8 ps over both modes at SS, TT and FF.
+Flat timing and the flat clock pass (core clock insertion 586.7 ps against
+595 ps, shift hold +5.3 ps at FF), as do the other project checks but one,
+so the run's verdict is SIGNOFF RUN FAIL: its floorplan step judged the
+partition's placement utilization band on the final database (58.3%,
+53.9% placed). `make signoff` now judges the band on the placed database
+(commit 8bc7829), where it passes on this build. The run took 5 h 30 min.
 
 Closed: sign-off of both levels, each from its own layout, the project's
 checks and the hand-off views. Open: a `make signoff` that passes, in under
@@ -98,7 +100,7 @@ by `make model` if missing).
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-close-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair, a setup ECO and a closing ECO (shift-mode hold and slow long nets) before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (5 h 56 min in `release-2`) |
+| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (5 h 30 min in `release-3`) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
 | `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
@@ -139,13 +141,14 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
 
 - `make signoff` has not yet passed as a whole (pending row
   `make_signoff_misses`, [runs/release-3.rst](runs/release-3.rst)). In
-  `release-3` the floorplan step failed on the partition's final
-  utilization, a band the check defines for the placed partition, and the
-  run took about five and a half hours where it must fit in five.
-  The top's sign-off of `release-3` had not ended when this was written.
+  `release-3` both levels give SIGNOFF PASS, but the floorplan step failed
+  on the partition's final utilization, a band the check defines for the
+  placed partition, and the run took 5 h 30 min where it must fit in five.
+  A passing run of commit 8bc7829 or later is still to be made.
 - Release 1.0 is not marked, because no `make signoff` has passed.
   `signoff run --release` on the `release-3` build gives SIGNOFF PASS for
-  the partition. It has not been run on the `release-3` top.
+  the partition. It has not been run on the `release-3` top, whose plain
+  sign-off passes.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
   the locked limits give the partition's `tx_rst` no entry, so the
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
