@@ -123,6 +123,8 @@ proc read_load_limits {} {
 }
 
 # the worst load of each standard-cell output pin over the loaded corners, in fF
+# A driver buffered in this session is left out, because its net keeps its extracted wire until it is
+# routed again: in release-3 the routed repair's second round buffered the same driver a second time.
 proc driver_loads {limits} {
   set loads [dict create]
   set scenes [lmap corner $::corners {sta::find_scene $corner}]
@@ -135,12 +137,13 @@ proc driver_loads {limits} {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [get_nets -quiet [[$iterm getNet] getName]]
-      if {$net eq ""} {
+      if {$net eq "" || [info exists ::buffered_loads($name)]} {
         continue
       }
       set load [tcl::mathfunc::max {*}[lmap scene $scenes {$net capacitance $scene max}]]
-      dict set loads "[$inst getName]/[[$iterm getMTerm] getName]" [expr {1e15 * $load}]
+      dict set loads $name [expr {1e15 * $load}]
     }
   }
   return $loads
@@ -205,7 +208,7 @@ proc size_slow_drivers {target limit} {
     }
     incr loaded
     set driver [get_pins $name]
-    if {[llength [get_property $driver clocks]] || [dict exists $drivers $name] || [info exists ::buffered_loads($name)]} {
+    if {[llength [get_property $driver clocks]] || [dict exists $drivers $name]} {
       continue
     }
     set sinks [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
@@ -281,8 +284,7 @@ proc size_slow_drivers {target limit} {
     }
 
     # buffer the load where no cell of the family can drive it
-    if {[dict exists $::load_limits $best] && $load > $load_margin * [dict get $::load_limits $best] &&
-        ![info exists ::buffered_loads($name)]} {
+    if {[dict exists $::load_limits $best] && $load > $load_margin * [dict get $::load_limits $best]} {
       buffer_load $name
       set ::buffered_loads($name) 1
       incr buffered
@@ -294,12 +296,10 @@ proc size_slow_drivers {target limit} {
   puts "route hold: $sized of [dict size $drivers] drivers sized up for slew and load, $buffered buffered, $left still over $target ps"
 
   # count the loads still near their limit
-  # A buffered driver's net keeps its extracted wire until it is routed again, so it is left out here
-  # and in the session's later rounds, which in release-3 buffered the same driver twice.
   set loaded 0
   dict for {name load} [driver_loads $::load_limits] {
     set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
-    if {$load > $load_margin * [dict get $::load_limits $master] && ![info exists ::buffered_loads($name)]} {
+    if {$load > $load_margin * [dict get $::load_limits $master]} {
       incr loaded
     }
   }
