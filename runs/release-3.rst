@@ -97,7 +97,7 @@ The routed repair's load sizing found one driver within 5% of its limit,
 session, because the driver's net keeps its extracted wire until it is
 routed again, so the driver still read as loaded. The second buffer is in
 the final layout. The sizing now buffers a driver once a session (commit
-cec88cf, after this run).
+cec88cf, reworked in 2ed7dbb, after this run).
 
 =================================  ====================  ====================
 flow figure, final                 ``release-2``         ``release-3``
