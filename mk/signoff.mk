@@ -46,8 +46,10 @@ $(eval $(call signoff_step,build-link,,\
   $(SIGNOFF_MAKE) THREADS=$(SIGNOFF_LINK_THREADS) link-final views $(SIGNOFF_BUILD)/pob_link/views/pob_link.gds))
 
 # sign off the partition beside the top's build
+# Both levels are signed off with the release bars, so that an open item fails the step (without them
+# an open item exits 0) and the release needs no second sign-off of the same build.
 $(eval $(call signoff_step,signoff-link,build-link,\
-  signoff run signoff/pob_link.toml -D layout=$(SIGNOFF_BUILD)/pob_link -j $(SIGNOFF_CHECK_JOBS) \
+  signoff run signoff/pob_link.toml -D layout=$(SIGNOFF_BUILD)/pob_link -j $(SIGNOFF_CHECK_JOBS) --release \
     --out $(SIGNOFF_BUILD)/signoff/pob_link))
 
 # build the top to GDS on the partition's views
@@ -57,7 +59,7 @@ $(eval $(call signoff_step,build-top,build-link,\
 # sign off the top, which reads the partition's report
 $(eval $(call signoff_step,signoff-top,build-top signoff-link,\
   signoff run signoff/pob_top.toml -D layout=$(SIGNOFF_BUILD)/pob_top -D link_views=$(SIGNOFF_BUILD)/pob_link/views \
-    -D link_report=$(SIGNOFF_BUILD)/signoff/pob_link/report.json -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_BUILD)/signoff/pob_top))
+    -D link_report=$(SIGNOFF_BUILD)/signoff/pob_link/report.json -j $(SIGNOFF_TOP_JOBS) --release --out $(SIGNOFF_BUILD)/signoff/pob_top))
 
 # simulate the final netlists beside the top's sign-off
 $(eval $(call signoff_step,checks-sim,build-top,$(SIGNOFF_MAKE) checks-sim))
