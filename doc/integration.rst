@@ -10,14 +10,16 @@ register ports are on the north edge, and the lane and transmit ports of the
 four links are on the south edge. You get its layout, abstract, timing
 views, netlist, parasitics and constraints as described in *Hand-off views*.
 
-The top's figures come from layout ``top-r13`` unless a row names another
-run. It is the routed layout of ``top-r12`` with a closing ECO, then fill
-and extraction. The ECO repairs hold in ``shift`` on the routed extraction
-and splits slow long nets with buffers (197 hold buffers and 19 buffers on
-ten nets in its log), and it routes with no violation. The partition's
-figures come from layout ``link-f5``, whose sign-off run ``so-link-8`` gives
-SIGNOFF PASS. The top's whole sign-off run on ``top-r13``, ``so-top-8``,
-gives SIGNOFF PASS as well.
+The figures on this page come from ``release-4`` unless the text names
+another run. That is a ``make signoff`` run from a fresh clone of commit
+eef4391, which builds both levels to GDS in one empty build folder, signs
+each off and runs the project's own checks on the final layouts. The top's
+final layout is its routed layout after a closing ECO, fill and extraction.
+The ECO repairs hold in ``shift`` on the routed extraction and splits slow
+long nets with buffers (3 hold buffers and 13 buffers on six nets in its
+log), and it routes with no violation. The partition's sign-off run in
+``release-4``, ``so-link-12``, gives SIGNOFF PASS with the release bars. The
+top's, ``so-top-11``, gives @@SO_TOP@@.
 
 The flow's own timing of the final extraction, in ``func`` alone, gives the
 following. It is not a sign-off result.
@@ -27,26 +29,26 @@ following. It is not a sign-off result.
    :widths: 40 30 30
 
    * - Figure
-     - ``top-r13``
-     - ``link-f5``
+     - ``pob_top`` (``release-4``)
+     - ``pob_link`` (``release-4``)
    * - Setup WNS at SS
-     - +12.4 ps
-     - +15.4 ps
+     - +15.2 ps
+     - +12.9 ps
    * - Hold WNS at FF
-     - +4.6 ps
-     - +5.7 ps
+     - +5.3 ps
+     - +5.2 ps
    * - Hold WNS at SS
-     - +21.8 ps
-     - +6.6 ps
+     - +10.9 ps
+     - +7.3 ps
    * - Cells
-     - 60,301
-     - 29,635
+     - 60,981
+     - 29,135
    * - Cell area
-     - 52,901.8 um2
-     - 6,033.1 um2
+     - 52,947.5 um2
+     - 5,995.2 um2
    * - Utilization
-     - 56.4%
-     - 58.6%
+     - 56.5%
+     - 58.3%
    * - Router violations
      - 0
      - 0
@@ -54,8 +56,8 @@ following. It is not a sign-off result.
      - none
      - none
 
-In ``so-link-8`` the partition's worst slack over both modes at SS, TT and
-FF is +11.9 ps for setup and +5.6 ps for hold.
+In ``so-link-12`` the partition's worst slack over both modes at SS, TT and
+FF is +9.0 ps for setup and +3.4 ps for hold.
 
 
 Outline and pins
@@ -66,7 +68,7 @@ Outline and pins
    :widths: 30 70
 
    * - Item
-     - Value (``top-r13``)
+     - Value (``release-4``)
    * - Die
      - 407.376 x 234.36 um (95,472.6 um2), origin at the south-west corner
    * - Core
@@ -139,9 +141,9 @@ the strip and a few micrometres of wire, clocks included, so the PHY drives
 one buffer input on each input pin and each output pin is driven by one
 buffer. The pins on M3 and M5 alternate along the north edge and meet the
 tracks of those layers. The project's floorplan check (strip, one buffer per
-port, pin sides, macro orientation) passed its 58 items on ``top-r12``
-(``checks-6``) and on ``top-r13`` (``checks-7``), and sign-off's
-port-buffer rule passes in ``so-top-8``.
+port, pin sides, macro orientation) passes its 58 items on both the placed
+and the final database of the top in ``release-4``, and sign-off's
+port-buffer rule gives @@SO_TOP@@ in ``so-top-11``.
 
 
 Clocks
@@ -178,112 +180,114 @@ partition covers its registers from the partition's pins.
      - Layout
    * - ``core_clk`` (6,706), from the top's pin
      - mean
-     - 487.2 ps
-     - 356.1 ps
-     - 280.2 ps
-     - ``top-r13``
+     - 511.3 ps
+     - 374.4 ps
+     - 294.4 ps
+     - ``release-4``
    * -
      - latest
-     - 552.6 ps
-     - 390.4 ps
-     - 301.4 ps
-     - ``top-r13``
+     - 594.0 ps
+     - 426.5 ps
+     - 331.9 ps
+     - ``release-4``
    * -
      - skew
-     - 93.8 ps
-     - 55.9 ps
-     - 38.8 ps
-     - ``top-r13``
+     - 105.8 ps
+     - 71.4 ps
+     - 54.8 ps
+     - ``release-4``
    * - ``reg_clk`` (76), from the top's pin
      - mean
-     - 157.1 ps
-     - 113.7 ps
-     - 88.9 ps
-     - ``top-r13``
+     - 155.8 ps
+     - 112.8 ps
+     - 88.3 ps
+     - ``release-4``
    * -
      - latest
-     - 158.2 ps
-     - 115.1 ps
-     - 90.5 ps
-     - ``top-r13``
+     - 157.0 ps
+     - 114.4 ps
+     - 90.2 ps
+     - ``release-4``
    * -
      - skew
-     - 2.5 ps
-     - 3.2 ps
-     - 3.6 ps
-     - ``top-r13``
+     - 2.6 ps
+     - 3.4 ps
+     - 4.1 ps
+     - ``release-4``
    * - ``core_clk`` (8,942), from the partition's pin
      - mean
-     - 246.7 ps
-     - 178.4 ps
-     - 139.2 ps
-     - ``link-f5``
+     - 250.4 ps
+     - 181.2 ps
+     - 141.3 ps
+     - ``release-4``
    * -
      - latest
-     - 267.7 ps
-     - 197.7 ps
-     - 156.6 ps
-     - ``link-f5``
+     - 271.5 ps
+     - 200.8 ps
+     - 159.2 ps
+     - ``release-4``
    * -
      - skew
-     - 44.1 ps
-     - 34.0 ps
-     - 27.7 ps
-     - ``link-f5``
+     - 42.6 ps
+     - 33.3 ps
+     - 27.9 ps
+     - ``release-4``
    * - ``rx_clk_L`` (434 or 435 each), from the partition's pin
      - latest
-     - 180.8 to 190.1 ps
-     - 128.6 to 135.1 ps
-     - 99.6 to 104.3 ps
-     - ``link-f5``
+     - 178.4 to 191.8 ps
+     - 127.9 to 137.2 ps
+     - 97.8 to 106.0 ps
+     - ``release-4``
    * -
      - skew
-     - 59.5 to 61.6 ps
-     - 41.8 to 43.4 ps
-     - 32.3 to 34.7 ps
-     - ``link-f5``
+     - 59.3 to 64.7 ps
+     - 41.9 to 46.1 ps
+     - 30.9 to 35.1 ps
+     - ``release-4``
    * - ``tx_clk`` (185), from the partition's pin
      - latest
-     - 122.3 ps
-     - 88.9 ps
-     - 69.8 ps
-     - ``link-f5``
+     - 122.8 ps
+     - 89.1 ps
+     - 69.7 ps
+     - ``release-4``
    * -
      - skew
-     - 42.8 ps
+     - 43.0 ps
      - 31.2 ps
-     - 24.1 ps
-     - ``link-f5``
+     - 24.0 ps
+     - ``release-4``
    * - ``core_clk`` over the top and all partitions (42,482), from the
        top's pin
      - latest
-     - 565.2 ps
-     - 414.3 ps
-     - 334.0 ps
-     - ``top-r12`` (``checks-6``)
+     - 587.0 ps
+     - 438.3 ps
+     - 351.0 ps
+     - ``release-4``, flat clock check
    * -
      - skew
-     - 90.3 ps
-     - 63.1 ps
-     - 53.8 ps
-     - ``top-r12`` (``checks-6``)
+     - 92.2 ps
+     - 68.9 ps
+     - 53.6 ps
+     - ``release-4``, flat clock check
 
 The specification limits ``core_clk`` to 100 ps of skew and 595 ps of
 insertion over the top and all partitions, and each lane and transmit tree
 to 80 ps and 350 ps from the partition's pin. The core limit applies to the
 flat figure of the last two rows, which the project's flat clock check
-gives. That check has not been run on ``top-r13``. On ``top-r12`` it passed
-in both modes, with the same skew in ``shift`` as in ``func``, and the
-closing ECO of ``top-r13`` left every figure of the top's own tree report
-within 0.1 ps of ``top-r12``'s. The lane and transmit registers behind the
-partitions' ``scan_clk`` pins (7,692 in all) are not part of the flat
-figure, and the partition's rows cover them.
+gives. ``make signoff`` runs that check on the final layouts of both levels,
+and in ``release-4`` it passes in both modes, with the same skew in
+``shift`` as in ``func``. Note that the limit is not judged on the top's own
+rows. At SS the top's own spread is 105.8 ps in the flow's report, while the
+flat check reads 92.2 ps over its 42,482 registers. The lane and transmit
+registers behind the partitions' ``scan_clk`` pins (7,692 in all) are not
+part of the flat figure, and the partition's rows cover them.
 
 At the top's pins the port buffer and its wire come before each lane and
-transmit tree. In the final timing reports of ``top-r13`` the partition's
-lane and transmit clock pins follow the top's pins by 29.2 to 31.2 ps at SS
-(late arrival) and by 15.3 to 19.1 ps at FF (early arrival), the same on all
-four links. The lane data and ``linkN_tx_rst`` pass the same kind of buffer.
+transmit tree. In the top's final timing reports of ``release-4`` the
+partition's lane and transmit clock pins follow the top's pins by 28.7 to
+32.0 ps at SS (late arrival) and by 15.6 to 19.8 ps at FF (early arrival),
+over the four links. The lane data and ``linkN_tx_rst`` pass the same kind
+of buffer.
 
 
 Port timing
@@ -294,9 +298,9 @@ and wire outside it, with a ``BUFx4_ASAP7_75t_L`` driving every input and
 5 fF on every output. A core or register budget counts from the mean clock
 arrival over the top's own registers of that clock, which the constraints
 take from the layout they are read with (the ``at_mean_arrival`` procedure).
-On ``top-r13`` these means are the ``core_clk`` and ``reg_clk`` rows marked
-mean under Clocks. A lane or transmit budget counts from the clock edge at
-the top's pin.
+On ``release-4`` these means are the ``core_clk`` and ``reg_clk`` rows
+marked mean under Clocks. A lane or transmit budget counts from the clock
+edge at the top's pin.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +366,8 @@ table gives. The top's sign-off configuration gives these ports the same
 800 ps and 100 ps but keeps its default reference, the mean arrival,
 because the installed ``signoff`` rejects a pin reference in a run's lock
 check. For the same reason the partition's own SDC counts its ``tx_rst``
-from the mean arrival of its transmit tree, 118.3 ps after the pin at SS on
-``link-f5``. The project's flat timing, which times ``linkN_tx_rst`` from
+from the mean arrival of its transmit tree, 119.2 ps after the pin at SS on
+``release-4``. The project's flat timing, which times ``linkN_tx_rst`` from
 the pin through the partition's netlist, covers the port (pending row
 ``tx_rst_budget``). The partition's own budgets, which the top meets inside
 its outline, are in *Ruteng-POB interface*, section Partition port budgets.
@@ -417,9 +421,7 @@ The block has 20 scan chains of ASAP7 scan flip-flops. These drive only
 ``QN``, so a chain with an odd number of flip-flops inverts. A chain passes
 from one clock tree to the next through a lockup latch (``scan_lockup_*``),
 which is transparent while the clock of the tree it leaves is low. The
-table gives the chains as the stitch reports list them, for the top on the
-scan database that ``top-r13`` shares with ``top-r11`` and ``top-r12``, and
-for the partition on ``link-f5``.
+table gives the chains as the stitch reports of ``release-4`` list them.
 
 .. list-table::
    :header-rows: 1
@@ -482,9 +484,9 @@ for the partition on ``link-f5``.
 
 The 20 chains hold 50,221 flip-flops and 21 lockup latches, so a full load
 takes 2,715 shift cycles. ``scan_in[k]`` and ``scan_out[k]`` belong to
-chain k. The project's scan shift simulation passed through every chain of
-``top-r12``'s final netlist (``checks-6``). It has not been run on
-``top-r13``, whose closing ECO added hold buffers but did not restitch.
+chain k. In ``release-4`` the project's scan shift simulation passes on
+the top's final netlist with the partition's final netlist in its four
+places, shifting 200 bits through every one of the 20 chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and the lane and transmit
 clocks low, and run ``scan_clk`` at 10 ns. ``test_mode`` makes the test
@@ -520,10 +522,9 @@ A third of the M7 tracks is kept free for the die's fabric buses. M7 routing
 blockages 3.2 um wide start at x = 1.728 + 9.6 k um (k = 0 to 42, the last
 cut off by the east edge) and run over the full height of the outline,
 clear of the supply straps, and the top routes none of its own wires in
-them. On ``top-r13`` they cover 2,138 of the 6,365 M7 tracks (33.6%). You
+them. On ``release-4`` they cover 2,138 of the 6,365 M7 tracks (33.6%). You
 can route vertical fabric buses on M7 in those stripes across the whole
-block. The project's routing layer check passed on ``top-r12``
-(``checks-6``) and has not been run on ``top-r13``.
+block. The project's routing layer check passes on ``release-4``.
 
 The static drop is shared between the levels because their drops add: 1.5%
 of the supply in the top and 0.5% in each partition, 2% per rail in all. The
@@ -538,16 +539,17 @@ drop analysis counts 3 mW for each SRAM.
      - VSS
      - Run
    * - ``pob_top``, limit 1.5%
-     - 0.77% (5.41 mV)
-     - 0.75% (5.25 mV)
-     - ``so-top-8`` on ``top-r13``, worst beside the hold queue's SRAMs
+     - @@SO_TOP@@
+     - @@SO_TOP@@
+     - ``so-top-11``, worst at @@SO_TOP@@
    * - ``pob_link``, limit 0.5%
-     - 0.29% (2.05 mV)
-     - 0.32% (2.21 mV)
-     - ``so-link-8``, worst at input buffers along the north edge
+     - 0.29% (2.06 mV)
+     - 0.31% (2.19 mV)
+     - ``so-link-12``, worst at the input buffer ``input1308`` on the
+       north edge
    * - sum, limit 2%
-     - 1.07%
-     - 1.07%
+     - @@SO_TOP@@
+     - @@SO_TOP@@
      - the two worst points added (``make sta-ir``), an upper bound since
        they need not lie above each other
 
@@ -594,9 +596,9 @@ layouts when you stream out the die.
 What is not signed off
 ======================
 
-Both levels are signed off, each from its own layout (``so-link-8`` on
-``link-f5``, ``so-top-8`` on ``top-r13``). These items of the project's
-pending list remain open:
+The partition is signed off on ``release-4`` in ``so-link-12``, and the
+top's sign-off on the same run is ``so-top-11``. These items of the
+project's pending list remain open:
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +608,16 @@ pending list remain open:
      - Open point
      - Run
    * - ``make_signoff_misses``
-     - ``make signoff`` has not passed as a whole. In ``release-3`` both
-       levels give SIGNOFF PASS and the project's flat checks pass, but the
-       floorplan step judged the partition's placement utilization band on
-       the final database (58.3%, 53.9% placed), and the run took 5 h
-       30 min. The views you get were built from ``top-r13`` and
-       ``link-f5``, each signed off on its own.
-     - ``release-3``
+     - ``make signoff`` must pass as a whole. In ``release-4`` the
+       partition's build and sign-off, the top's build and the floorplan
+       check of both levels pass, with the partition's utilization band
+       judged on its placed database (53.9%). The simulation checks and the
+       project's timing and layout checks (flat timing, flat clock, Gray-bus
+       spread, the partition's own trees, SLVT share and routing layers)
+       pass as well. The top's sign-off, the IR sum of both levels, the
+       run's verdict and its wall time give @@SO_TOP@@. ``make handoff``
+       builds its views from this run's layouts by default.
+     - ``release-4``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for
        ``tx_rst`` in a run's lock check (see Port timing). Flat timing
