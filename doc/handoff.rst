@@ -306,18 +306,19 @@ layout session of the normal run. The check must fail on the late output
 arrival at ``cpl_valid``. On ``link-f5`` it failed there by 49.7 ps without
 OCV and 52.2 ps with it, and on nothing else.
 
-Results on the release-3 build
+Results on the release-4 build
 ------------------------------
 
-``make handoff THREADS=8`` was run on the layouts of ``make signoff``'s
-``release-3`` build (commit 23d391b), where both levels give SIGNOFF PASS
-(runs/release-3.rst). It built every file and read each one back in
-1,677 s of wall time and exited with no failure. The layout check, the port
-layout check and the port timing check pass at both levels (23, 13 and 97
-items). In the Gray-bus report all ten buses pass, with at most 83.6 ps of
-spread (``g_lane[2].u_lane/u_read_ptr``) and 207.0 ps of datapath delay
-(``g_lane[1].u_lane/u_read_ptr``) at SS. The figures of doc/integration.rst
-still come from ``top-r13`` and ``link-f5``.
+``make handoff THREADS=3`` was run on the layouts of ``make signoff``'s
+``release-4`` build (commit eef4391, runs/release-4.rst), the build of
+release 1.0, beside that run's top sign-off. It built every file
+and read each one back in 1,695 s of wall time and exited with no failure.
+The layout check, the port layout check and the port timing check pass at
+both levels (23, 13 and 97 items). In the Gray-bus report all ten buses
+pass, with at most 83.6 ps of spread (``g_lane[2].u_lane/u_read_ptr``) and
+207.0 ps of datapath delay (``g_lane[1].u_lane/u_read_ptr``) at SS, the
+figures of ``release-3``, whose partition layout is the same. On the
+``release-3`` build it took 1,677 s at 8 threads.
 
 Gray-bus skew report
 ====================
@@ -344,5 +345,5 @@ What was not checked
 * The netlists, SPEF and SDC files are copies and are not read back on
   their own. The port timing reads the databases and SPEF files that they
   were written from.
-* The hand-off was run on a fresh ``make signoff`` build once, on
-  ``release-3``, whose run verdict is FAIL on its floorplan step alone.
+* The hand-off was run on two fresh ``make signoff`` builds, ``release-3``
+  and ``release-4``.

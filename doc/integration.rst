@@ -19,7 +19,8 @@ The ECO repairs hold in ``shift`` on the routed extraction and splits slow
 long nets with buffers (3 hold buffers and 13 buffers on six nets in its
 log), and it routes with no violation. The partition's sign-off run in
 ``release-4``, ``so-link-12``, gives SIGNOFF PASS with the release bars. The
-top's, ``so-top-11``, gives @@SO_TOP@@.
+top's, ``so-top-11``, gives SIGNOFF PASS with the release bars, and the run
+passes as a whole. It is the build of release 1.0.
 
 The flow's own timing of the final extraction, in ``func`` alone, gives the
 following. It is not a sign-off result.
@@ -143,7 +144,7 @@ buffer. The pins on M3 and M5 alternate along the north edge and meet the
 tracks of those layers. The project's floorplan check (strip, one buffer per
 port, pin sides, macro orientation) passes its 58 items on both the placed
 and the final database of the top in ``release-4``, and sign-off's
-port-buffer rule gives @@SO_TOP@@ in ``so-top-11``.
+port-buffer rule finds no port without its buffer in ``so-top-11``.
 
 
 Clocks
@@ -277,8 +278,11 @@ flat figure of the last two rows, which the project's flat clock check
 gives. ``make signoff`` runs that check on the final layouts of both levels,
 and in ``release-4`` it passes in both modes, with the same skew in
 ``shift`` as in ``func``. Note that the limit is not judged on the top's own
-rows. At SS the top's own spread is 105.8 ps in the flow's report, while the
-flat check reads 92.2 ps over its 42,482 registers. The lane and transmit
+rows, which measure differently. The flow's report takes each arrival midway
+between early and late over the sinks that sign-off's clock procedure lists,
+SRAM clock pins included, and gives 105.8 ps of spread at SS, while the flat
+check takes the late latency at the 42,482 registers and reads 92.2 ps. The
+13.6 ps between them has not been traced to single pins. The lane and transmit
 registers behind the partitions' ``scan_clk`` pins (7,692 in all) are not
 part of the flat figure, and the partition's rows cover them.
 
@@ -539,17 +543,17 @@ drop analysis counts 3 mW for each SRAM.
      - VSS
      - Run
    * - ``pob_top``, limit 1.5%
-     - @@SO_TOP@@
-     - @@SO_TOP@@
-     - ``so-top-11``, worst at @@SO_TOP@@
+     - 0.77% (5.41 mV)
+     - 0.74% (5.15 mV)
+     - ``so-top-11``, worst beside the hold queue's SRAMs
    * - ``pob_link``, limit 0.5%
      - 0.29% (2.06 mV)
      - 0.31% (2.19 mV)
      - ``so-link-12``, worst at the input buffer ``input1308`` on the
        north edge
    * - sum, limit 2%
-     - @@SO_TOP@@
-     - @@SO_TOP@@
+     - 1.07%
+     - 1.05%
      - the two worst points added (``make sta-ir``), an upper bound since
        they need not lie above each other
 
@@ -596,8 +600,8 @@ layouts when you stream out the die.
 What is not signed off
 ======================
 
-The partition is signed off on ``release-4`` in ``so-link-12``, and the
-top's sign-off on the same run is ``so-top-11``. These items of the
+Both levels are signed off with the release bars on ``release-4``
+(``so-link-12`` and ``so-top-11``). These items of the
 project's pending list remain open:
 
 .. list-table::
@@ -608,15 +612,11 @@ project's pending list remain open:
      - Open point
      - Run
    * - ``make_signoff_misses``
-     - ``make signoff`` must pass as a whole. In ``release-4`` the
-       partition's build and sign-off, the top's build and the floorplan
-       check of both levels pass, with the partition's utilization band
-       judged on its placed database (53.9%). The simulation checks and the
-       project's timing and layout checks (flat timing, flat clock, Gray-bus
-       spread, the partition's own trees, SLVT share and routing layers)
-       pass as well. The top's sign-off, the IR sum of both levels, the
-       run's verdict and its wall time give @@SO_TOP@@. ``make handoff``
-       builds its views from this run's layouts by default.
+     - ``make signoff`` passes as a whole in ``release-4``, with SIGNOFF
+       PASS at both levels under the release bars and every project check
+       passing, but it took 19,527 s (5 h 25 min), over the five hours it
+       must fit in. The views you get are built by ``make handoff`` from
+       this run's layouts.
      - ``release-4``
    * - ``tx_rst_budget``
      - A tool row. The installed ``signoff`` rejects a pin reference for

@@ -118,3 +118,7 @@ release-3-link,pob_link,make signoff from a clean clone of 23d391b: partition fi
 so-link-11,pob_link,make signoff's partition sign-off at -j 3 (SIGNOFF PASS: 28 checks; --release also SIGNOFF PASS),9.0,,3.4,,0,5952.2,58.3,27662,release-3.rst
 release-3-top,pob_top,make signoff: top final at 12 threads (9813 s; flat clock insertion 586.7 ps and flat shift hold +5.3 ps at FF pass),16.5,0.0,5.5,0,0,52946.8,56.5,60978,release-3.rst
 so-top-10,pob_top,make signoff's top sign-off at -j 11 (SIGNOFF PASS: 30 checks; VDD 0.77% VSS 0.74%; run wall time 19784 s; run verdict FAIL on the floorplan step),16.5,,5.8,,0,7042.6,56.5,52225,release-3.rst
+release-4-link,pob_link,make signoff from a clean clone of eef4391: partition final at 14 threads (the figures of release-3-link; 4215 s),12.9,0.0,5.2,0,0,5995.2,58.3,29135,release-4.rst
+so-link-12,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS: 28 checks; 3144 s),9.0,,3.4,,0,5952.2,58.3,27662,release-4.rst
+release-4-top,pob_top,make signoff: top final at 12 threads (9810 s; the routed repair buffers _47665_/Y once),15.2,0.0,5.3,0,0,52947.5,56.5,60981,release-4.rst
+so-top-11,pob_top,make signoff's top sign-off with the release bars at -j 11 (SIGNOFF PASS: 30 checks; VDD 0.77% VSS 0.74%; run SIGNOFF RUN PASS in 19527 s),15.2,,5.6,,0,7043.4,56.5,52228,release-4.rst
