@@ -9,13 +9,39 @@ a top level, `pob_top`, with its own logic and eight SRAMs, and a link
 partition, `pob_link`, placed four times as `u_link0` to `u_link3`. It has 21
 asynchronous clocks and two modes, `func` and `shift`.
 
-![pob_top routed, run top-r13, with the four pob_link partitions on their port-buffer strip along the south edge](runs/top-r13.png)
+![pob_top final layout of run release-4, with the four pob_link partitions on their port-buffer strip along the south edge](runs/release-4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst). Placing `pob_top` in the die is covered by [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+Release 1.0 (see [VERSION](VERSION) and the release note below) is the
+build of `release-4`, a `make signoff` from a fresh clone of commit eef4391
+([runs/release-4.rst](runs/release-4.rst)). It rebuilds both levels to GDS
+in an empty build folder and signs each off with the release bars:
+
+| Step | Result | Time |
+|---|---|---|
+| `build-link`, the partition to GDS with its views (14 threads) | PASS | 4,215 s |
+| `signoff-link`, `signoff run --release` of the partition (`so-link-12`) | SIGNOFF PASS | 3,144 s |
+| `build-top`, the top to GDS (12 threads) | PASS | 9,810 s |
+| `signoff-top`, `signoff run --release` of the top (`so-top-11`) | SIGNOFF PASS | 5,502 s |
+| `checks-sim`, four-state reset, release latency and scan shift | PASS | 1,574 s |
+| `checks-sta`, flat timing and clock, Gray buses, partition trees, SLVT, layers | PASS | 2,616 s |
+| `checks-ir`, the IR sum of both levels | PASS | 0 s |
+| `checks-floorplan`, both levels placed and final | PASS | 502 s |
+| the run, started 23:08:24 | SIGNOFF RUN PASS | 19,527 s |
+
+The partition gives SIGNOFF PASS (28 checks) with setup +9.0 ps and hold
++3.4 ps over both modes at SS, TT and FF (`so-link-12`), and the top gives
+SIGNOFF PASS (30 checks) with setup +15.2 ps and hold +5.6 ps (`so-top-11`). Every project check passes on the
+final layouts: flat timing and the flat clock, the Gray-bus spread, the
+partitions' lane and transmit trees, SLVT share, routing layers, the IR sum,
+four-state reset, release latency, scan shift and the floorplans of both
+levels, placed and final. The run took 19,527 s (5 h 25 min), over the five hours it must fit
+in, which stays open (pending row `make_signoff_misses`).
 
 The RTL was frozen at commit 4dee83c. One change has been made since, for a
 reason from flat timing and a design review: each partition's `scan_clk` pin
@@ -24,63 +50,55 @@ net (commit 320d242, design review R24, [runs/top-c1.rst](runs/top-c1.rst)).
 The SRAMs' simulation models also take fault-injection plusargs for the bench,
 which synthesis does not read.
 
-The partition `pob_link` is routed to GDS with its views (layout `link-f5`),
-and its whole `signoff` run on the current constraints gives **SIGNOFF PASS**
-(`so-link-8` at commit 5ae2e63, [runs/so-link-8.rst](runs/so-link-8.rst)).
-
-The top `pob_top` is routed to GDS as layout `top-r13`
-([runs/top-r13.rst](runs/top-r13.rst)), with the flow of commit 8abfc4f:
-the routed layout of `top-r12` ([runs/top-r12.rst](runs/top-r12.rst)) with
-a closing ECO that repairs shift-mode hold under `scan_clk` and splits ten
-slow long nets, the four whose far loads broke the slew limit among them,
-routed with no violation. Its whole `signoff` run on `link-f5`'s views,
-`so-top-8` at commit 4768d90, gives **SIGNOFF PASS** (29 checks passed,
-frozen, antenna, rebuilt, faults and record not applicable). The project's own
-checks pass on it ([runs/checks-7.rst](runs/checks-7.rst)), and its hand-off
-views read back ([doc/handoff.rst](doc/handoff.rst)).
-
-Both levels were built and signed off stage by stage. The third
-`make signoff` (`release-3`, from a fresh clone of commit 23d391b,
-[runs/release-3.rst](runs/release-3.rst)) carries fixes for the three top
-misses of `release-2` ([runs/release-2.rst](runs/release-2.rst)): the SRAMs'
-clock buffers and the root delay of the top's tree, a load margin in the
-routed driver sizing, and a tighter shift hold budget on the partition's
-lane inputs. It gives SIGNOFF PASS at both levels: the partition with
-setup +9.0 ps and hold +3.4 ps, and `--release` on it passes too; the top
-with setup +16.5 ps and hold +5.8 ps over both modes at SS, TT and FF.
-Flat timing and the flat clock pass (core clock insertion 586.7 ps against
-595 ps, shift hold +5.3 ps at FF), as do the other project checks but one,
-so the run's verdict is SIGNOFF RUN FAIL: its floorplan step judged the
-partition's placement utilization band on the final database (58.3%,
-53.9% placed). `make signoff` now judges the band on the placed database
-(commit 8bc7829), where it passes on this build. The run took 5 h 30 min.
-
-Closed: sign-off of both levels, each from its own layout, the project's
-checks and the hand-off views. Open: a `make signoff` that passes, in under
-five hours, and with it release 1.0, and the items at the end of this page.
-Every figure below names its run, and what is open stands in
+Every figure below names its run. What is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +11.9 ps, hold +5.6 ps, both modes | `so-link-8` | met |
-| The same at the top | setup +12.4 ps, hold +3.8 ps over both modes at SS, TT and FF; flat over the top and its partitions: func setup +6.9 ps, func hold +4.3 ps at FF, shift hold +11.2 ps at SS and +4.3 ps at FF | `so-top-8`, `checks-7` (runs/top-r13.rst, runs/checks-7.rst) | met |
-| One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` | met |
-| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `make check-release-latency` | met |
-| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 96.7 ps and 301.2 ps over SS, TT and FF | `link-f5` (runs/so-link-5.rst) | met |
-| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 67.1 ps and 205.7 ps | `link-f5` (runs/so-link-5.rst) | met |
-| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 90.4 ps skew and 565.2 ps insertion at SS, 63.1 and 414.4 ps at TT, 53.8 and 334.0 ps at FF, over 42,482 registers, and the same skew in shift; the 7,692 lane and transmit registers behind the partitions' `scan_clk` pins are left to the partition's own check | `top-r13` (make sta-clock-flat, runs/checks-7.rst) | met |
-| Clock-pin slew 60 ps (ASAP7) | met at both levels in both modes (top 42.2 ps at TT); port registers within 5% of the period | `so-link-8`, `so-top-8` | met |
-| Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.6% final; die 92.88 x 115.56 um (10,733 um2) | `link-f5`, `so-link-8` | met |
-| Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `so-top-8` (`top-r13`) | met |
-| A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.303 um from its port; sign-off's port-buffer rule and the floorplan check (58 items) pass on the final database | `so-top-8`, `checks-7` | met |
-| SLVT at most 28% of cells | 91 of 51,331 top cells (0.2%), none in the partition | `top-r13` (make sta-slvt) | met |
-| Static IR drop 2% per rail (0.5% partition, 1.5% top) | top VDD 0.77% and VSS 0.75% of 1.5%; partition 0.29% and 0.32% of 0.5%; sums 1.07% on each rail | `so-top-8`, `so-link-8` (make sta-ir) | met |
-| About 23,000 cells per partition | 23,949 synthesized | `so-link-6` | met within 5% |
-| Top's own logic, planned size corrected to 38,000 | 38,144 logic cells in the sign-off count; the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-8`, runs/top-s5.rst | met against the corrected plan |
-| DRC and LVS | 0 router and deck violations at both levels; LVS passes at both | `so-link-8`, `so-top-8` | met |
-| Coverage 90% of lines and branches | top 98.4% / 97.6%; partition 100% / 99.1% | `so-top-8`, `so-link-8` | met |
-| Mutants 85% | top 100% of the draw and 90% in control logic as sign-off counts them, with survivors 96 and 99 in control logic, judged equivalent or not visible at the ports; partition 86.7% (26 of 30) and 100% in control logic | `so-top-8`, runs/bench-m4.rst, `so-link-8` | met |
+| Core clock 850 MHz, setup and hold at SS and FF with 5% OCV, partition | setup +9.0 ps, hold +3.4 ps, both modes at SS, TT and FF | `so-link-12` | met |
+| The same at the top | setup +15.2 ps, hold +5.6 ps over both modes at SS, TT and FF; flat over the top and its partitions: func setup +8.4 ps at SS, func hold +5.3 ps at FF, shift hold +10.9 ps at SS and +5.3 ps at FF | `so-top-11`, `release-4` (make sta-flat) | met |
+| One 256-bit transfer accepted every core cycle | 1000.0 per 1000 cycles | bench `workload` in `so-top-11` and `so-link-12` | met |
+| Release within 7 core cycles of a completion, one tag and a run of 254 | 5 cycles for both | `release-4` (make check-release-latency) | met |
+| Gray pointer buses: 250 ps bit spread, 1.0 ns datapath | at most 83.6 ps and 207.0 ps over SS, TT and FF | `release-4` (make sta-gray) | met |
+| Lane and transmit trees: skew 80 ps, insertion 350 ps | at most 70.3 ps and 208.2 ps | `release-4` (make sta-clock-link) | met |
+| Core clock skew 100 ps and insertion 595 ps over the top and all partitions | 92.2 ps skew and 587.0 ps insertion at SS, 68.9 and 438.3 ps at TT, 53.6 and 351.0 ps at FF, over 42,482 registers, and the same skew in shift; the 7,692 lane and transmit registers behind the partitions' `scan_clk` pins are left to the partition's own check | `release-4` (make sta-clock-flat) | met |
+| Clock-pin slew 60 ps (ASAP7) | 40.1 ps in the partition, 41.0 ps at the top; port registers within 5% of the period | `so-link-12`, `so-top-11` | met |
+| Partition utilization 58%, die at most 10,800 um2 | 53.9% placed, 58.3% final; die 92.88 x 115.56 um (10,733 um2) | `release-4` (floorplan step), `so-link-12` | met |
+| Channels between partitions at most 12 um, top die at most 95,500 um2 | 10.8 um; top die 407.376 x 234.36 um (95,473 um2) with a 1.08 um port-buffer strip | `release-4` (floorplan step), `so-top-11` | met |
+| A buffer at every lane and transmit port | 1,088 port buffers in the strip, each at most 0.30 um from its port; the floorplan check (58 items) passes on the placed and final database, and sign-off's port-buffer rule finds 0 ports meeting logic with no buffer | `release-4`, `so-top-11` | met |
+| SLVT at most 28% of cells | 67 of 52,011 top cells (0.1%), none in the partition | `release-4` (make sta-slvt) | met |
+| Static IR drop 2% per rail (0.5% partition, 1.5% top) | top VDD 0.77% and VSS 0.74% of 1.5%; partition 0.29% and 0.31% of 0.5%; sums 1.07% and 1.05% | `so-top-11`, `so-link-12`, `release-4` (make sta-ir) | met |
+| About 23,000 cells per partition | 23,949 synthesized | `so-link-12` | met within 5% |
+| Top's own logic, planned size corrected to 38,000 | 38,144 logic cells in the sign-off count; the first estimate of 12,000 was low for the frozen RTL (doc/plan.rst) | `so-top-11`, runs/top-s5.rst | met against the corrected plan |
+| DRC and LVS | 0 router and deck violations at both levels; LVS passes at both | `so-link-12`, `so-top-11` | met |
+| Coverage 90% of lines and branches | top 98.4% / 97.6%; partition 100% / 99.1% | `so-top-11`, `so-link-12` | met |
+| Mutants 85% | top 100% of the draw and 90% in control logic, with survivors 96 and 99 in control logic judged equivalent or not visible at the ports; partition 86.7% (26 of 30) and 100% in control logic | `so-top-11`, runs/bench-m4.rst, `so-link-12` | met |
+
+## Release 1.0
+
+Release 1.0 reports the `make signoff` run `release-4` of commit eef4391
+([runs/release-4.rst](runs/release-4.rst)). In it `pob_link` and `pob_top`
+each give SIGNOFF PASS with `signoff run --release`, and every project check
+passes. The hand-off is built by `make handoff` from that run's layouts:
+GDS, LEF, Liberty for `func` and `shift` at SS, TT and FF, the final
+netlist, SPEF per corner and the SDC of each mode for both levels, and the
+Gray-bus skew report. Each view reads back (`make handoff` on the `release-4` build, 1,695 s at three threads,
+[doc/handoff.rst](doc/handoff.rst)). Placing the block in the die is covered
+by [doc/integration.rst](doc/integration.rst), whose figures come from the
+same run.
+
+The release carries these misses:
+- the `make signoff` run took 19,527 s (5 h 25 min), over the five hours it must fit in
+  (pending row `make_signoff_misses`);
+- `tx_rst` is timed from the mean arrival of the partition's transmit tree,
+  not from its pin, because `signoff` 1.6d rejects the pin reference in a
+  run's lock check; flat timing times it from the pin and passes (pending
+  row `tx_rst_budget`, a tool row);
+- the top's mutants 96 and 99 survive, judged equivalent or not visible at
+  the ports (pending row `top_mutants_unseen`);
+- the hold-queue fill once seen in 2 of 160 workload seeds was not
+  reproduced, and the peak is bounded in the plan with the two highest seeds
+  kept as a test (pending row `holdq_fill_seeds`).
 
 ## Using the repository
 
@@ -100,7 +118,7 @@ by `make model` if missing).
 | `make link-final`, `make views` | Takes the partition to GDS and writes its LEF, GDS and Liberty per corner |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-route-hold`, `make top-setup-eco`, `make top-close-eco`, `make top-final` | Takes the top from synthesis to GDS on the partition's views, with a routed hold repair, a setup ECO and a closing ECO (shift-mode hold and slow long nets) before fill |
 | `make checks-sim`, `make sta-checks` | The project's own checks: four-state reset, release latency, scan shift, Gray-bus skew, clock trees, flat timing, SLVT share, routing layers, IR drop sum ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off and runs the project's checks, with independent steps side by side (5 h 30 min in `release-3`) |
+| `make signoff` | Rebuilds both levels to GDS in `build/release`, signs them off with the release bars and runs the project's checks, with independent steps side by side (19,527 s (5 h 25 min) in `release-4`) |
 | `make handoff` | Writes the hand-off views of both levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode, the Gray-bus report) and reads each back ([doc/handoff.rst](doc/handoff.rst)) |
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
 | `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
@@ -139,16 +157,14 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
 
 ## Open items
 
-- `make signoff` has not yet passed as a whole (pending row
-  `make_signoff_misses`, [runs/release-3.rst](runs/release-3.rst)). In
-  `release-3` both levels give SIGNOFF PASS, but the floorplan step failed
-  on the partition's final utilization, a band the check defines for the
-  placed partition, and the run took 5 h 30 min where it must fit in five.
-  A passing run of commit 8bc7829 or later is still to be made.
-- Release 1.0 is not marked, because no `make signoff` has passed.
-  `signoff run --release` on the `release-3` build gives SIGNOFF PASS for
-  the partition. It has not been run on the `release-3` top, whose plain
-  sign-off passes.
+- `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
+  hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)).
+  Three runs have missed it: `release-2` (5 h 56 min, on a shared
+  machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
+  the partition's build, the top's build and the top's sign-off, whose tail
+  runs on about one core. The top's three routed repairs, each with a
+  detailed route of its own, and its global placement are where the build
+  can be shortened; none of these has been tried in a whole run.
 - `tx_rst`: the requirements budget it against the transmit clock pin, and
   the locked limits give the partition's `tx_rst` no entry, so the
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
@@ -183,4 +199,5 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
   inputs, so the top's own timing and its sign-off do not see their shift
   hold; flat timing is the only check of it. The partition's shift budget
   on those inputs (40 ps ahead of the mean arrival) rests on two top
-  layouts ([runs/release-3.rst](runs/release-3.rst)).
+  layouts ([runs/release-3.rst](runs/release-3.rst)), and `release-4`'s
+  top shares its placement and clock tree with `release-3`'s.
