@@ -78,24 +78,24 @@ sizes the driver to SLVT instead::
     route hold: 0 driver pins still within 5% of their load limit, 1 buffered in this session
     route hold: _47665_ AOI21x1_ASAP7_75t_L to AOI21x1_ASAP7_75t_SL, slew 251.6 ps
 
-==================  =======  ========  =====================================
-stage               time     3 (s)     result
-==================  =======  ========  =====================================
-global placement    1,456 s  1,415     beside the partition's sign-off
+==================  =======  ==========  =====================================
+stage               time     release-3   result
+==================  =======  ==========  =====================================
+global placement    1,456 s  1,415       beside the partition's sign-off
 placement           152 s    139
-clock tree          391 s    306       5 root delay buffers; hold -0.3 ps
-shift hold          131 s    78        14 hold buffers, hold +3.0 ps
-global route        1,240 s  1,215     no overflow; setup -19.7 ps
-detailed route      1,776 s  1,683     0 violations
-routed repair       1,391 s  1,596     2,342 cells added; 0 violations
-setup ECO           1,346 s  1,393     -37.6 ps to +15.6 ps after the
-                                       threshold swap; 0 violations
-closing ECO         1,027 s  1,069     0 violations
-fill, extraction    273 s    295       setup +15.2 ps, hold +5.3 ps
-==================  =======  ========  =====================================
+clock tree          391 s    306         5 root delay buffers; hold -0.3 ps
+shift hold          131 s    78          14 hold buffers, hold +3.0 ps
+global route        1,240 s  1,215       no overflow; setup -19.7 ps
+detailed route      1,776 s  1,683       0 violations
+routed repair       1,391 s  1,596       2,342 cells added; 0 violations
+setup ECO           1,346 s  1,393       -37.6 ps to +15.6 ps after the
+                                         threshold swap; 0 violations
+closing ECO         1,027 s  1,069       0 violations
+fill, extraction    273 s    295         setup +15.2 ps, hold +5.3 ps
+==================  =======  ==========  =====================================
 
-The third column gives ``release-3``'s time for the same stage. Each
-routed stage routed clean in one pass.
+The third column gives ``release-3``'s time for the same stage, in seconds.
+Each routed stage routed clean in one pass.
 
 =================================  ====================  ====================
 flow figure, final                 ``release-3``         ``release-4``
@@ -191,3 +191,7 @@ What was not checked
 No change to shorten the run was tried. The candidates stay those of
 ``release-3``: the top's three routed repairs, each with a detailed route
 of its own (3,764 s together here), and its global placement (1,456 s).
+The top's own tree report gives 105.8 ps of core clock spread at SS, where
+the flat clock check reads 92.2 ps. The two measure differently (midway
+arrivals over sign-off's clock sinks, SRAM pins included, against late
+latency at the registers), and the gap has not been traced to pins.
