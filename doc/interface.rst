@@ -298,7 +298,8 @@ are registered.
      - 3
      -
      - Pulses: [0] alignment lost, [1] bad received flit or control word,
-       [2] read completion dropped because the buffer was full.
+       [2] read completion dropped because the buffer was full. A lane
+       reset, a transmit reset or a cleared ``cfg_enable`` pulses no bit.
    * - ``cfg_enable``
      - in
      - 1
@@ -644,8 +645,10 @@ unknown after reset until the first response.
      - len_m1 + 1 beats of data, ``fab_rsp_last`` on the final beat.
    * - 1
      - completer error
-     - As many beats as the read asked for, with the data the far end
-       returned. The far end's read completion had a nonzero status.
+     - As many beats as the read asked for. A beat has this status with the
+       data the far end returned when the far end's read completion had a
+       nonzero status, and with data 0 when a completion shorter than the
+       read did not supply it.
    * - 2
      - aborted
      - One beat, last 1, data 0. The read was outstanding when its link
@@ -759,7 +762,7 @@ the first marker seen on all four lanes after any reset of the link or after
      - reads: 0 okay, nonzero gives fabric status 1
    * - [14:12]
      - len_m1
-     - reads: beats minus one
+     - reads: beats minus one, 0 to 3
    * - [127:15]
      - reserved
      - ignored
@@ -780,6 +783,10 @@ half of each beat first, with no other flit between them.
      - ``sts_error[1]``, alignment lost
    * - flit of type 0 or 3
      - ``sts_error[1]``, flit dropped
+   * - read completion header with len_m1 4 to 7 (the far end must not send
+       one)
+     - ``sts_error[1]``, header dropped, and the flits that follow it are
+       decoded as flits
    * - read completion that finds the 8-beat buffer full
      - ``sts_error[2]``, whole read dropped
    * - flits while ``cfg_enable`` is low
@@ -843,8 +850,9 @@ Credits follow these rules.
 ``rdc`` is a valid and ready port. The partition offers each beat as soon as
 it is in its buffer, so the beats of one read can come with gaps between
 them, and a read that is cut off when its link leaves ACTIVE stays without its
-last beat. The partition registers ``cfg_enable``, so a beat can still appear
-on ``rdc`` up to two cycles after ``cfg_enable`` falls, and none later. As at
+last beat. The partition registers ``cfg_enable``, so it still stores beats
+received up to two cycles after ``cfg_enable`` falls, and none received
+later. Beats already in the buffer stay and are offered. As at
 the fabric response port, ``rdc_last``, ``rdc_tag``, ``rdc_status`` and
 ``rdc_data`` are defined only while ``rdc_valid`` is high. ``cpl`` has no ready
 and carries at most one completion per cycle.
@@ -1071,7 +1079,7 @@ second table.
    * - ``core_rst`` sampled high to all core registers in reset
      - 4 core cycles
    * - ``core_rst`` first sampled low to ``fab_req_ready`` able to rise
-     - 260 core cycles
+     - 258 core cycles
    * - ``reg_ack`` can still rise after ``core_rst`` is asserted, for an
        access done before the reset reached the core
      - 3 reg cycles
@@ -1126,6 +1134,18 @@ Where requests meet
    * - Read completion with no matching outstanding read
      - Sets ERROR_STATUS bit 13. Its beats are dropped and return no
        credits.
+   * - Read completion of M beats for a read of L beats (matched by rtag
+       alone)
+     - The response has L beats. When M > L it carries the first L beats
+       and the rest are dropped. When M < L it carries the M beats, then
+       L - M beats of status 1 and data 0. No error bit is set, and a later
+       completion with that rtag is unmatched.
+   * - Marker inside a read completion (the far end must not send one)
+     - The partition ends the read and counts a bad flit (``sts_error[1]``).
+       While the link stays ACTIVE, the beats already offered start the
+       read's response, the merge keeps its grant for the missing beats, and
+       the responses of every link wait. Clearing the link's enable bit then
+       ends the response with beats of status 2, as in the row below.
    * - Link leaves ACTIVE in the middle of a read's response
      - The response ends without waiting for the abort, so the responses of
        other links go on. The beats that the partition had received go out

@@ -130,8 +130,8 @@ of the fabric lane hold for one cycle at a time when one of these is true:
   for a flag or read already in stage 3, which cannot hold.
 
 Two releases can follow each other in consecutive cycles, and a run of held
-requests freed together leaves at two in every three cycles (see Release
-rate). A write header whose only eligible link is taken therefore waits one
+requests freed together leaves at least two in every three cycles (see
+Release rate). A write header whose only eligible link is taken therefore waits one
 cycle for each release in a row, not one cycle in all.
 
 The later beats of a multi-beat write follow its header to the same link as
@@ -317,10 +317,14 @@ Reads and responses
 -------------------
 
 Each link has an outstanding-read table of 8 entries (requester tag and
-length), filled in stage 4 of the release lane. A read completion beat on
-``rdc`` is matched by requester tag and length on its first beat. An unmatched
-completion sets ERROR_STATUS bit 13 and its beats are accepted and dropped,
-returning no credits. A matched beat is offered to the response merge straight
+length), filled in stage 4 of the release lane. The first beat of a read
+completion on ``rdc`` is matched by its requester tag alone, because ``rdc``
+carries no length. An unmatched completion sets ERROR_STATUS bit 13 and its
+beats are accepted and dropped, returning no credits. A completion of M beats
+for a read of L beats gives a response of L beats. When M > L the response
+carries the first L beats and the rest are dropped. When M < L it carries the
+M beats and then L - M beats of status 1 with data 0. Neither case sets an
+error bit, and a later completion with that requester tag is unmatched. A matched beat is offered to the response merge straight
 from the partition's ``rdc`` port and leaves the partition only in a cycle in
 which the merge takes it. Each such beat returns one read credit, and the last
 beat frees the entry. A slice asks the merge for a grant whenever a beat waits
@@ -393,25 +397,58 @@ come and can carry a wrong word from that lane. Software must abort the link
 and can enable it again only once the partner is back within the
 specification.
 
+Idle words are not stored, so a buffer fills only while data words arrive.
 Ten entries hold 20 ns of words. The pointers' shortest round trip, from a
 word's write on the lane side to the lane side seeing its pop, takes two core
 cycles and three lane cycles (about 6.5 ns), and the longest about 11.9 ns.
-The buffer therefore overflows once the lead is between 8.1 and 13.5 ns. The
-bench's ``errors`` run checks that the link is DOWN, with ERROR_STATUS bit
-8 + N set, before the fast lane leads the others by 15 ns, which adds 1.5 ns
-for the next marker and the read of LINK_STATE.
+With every word position busy, the buffer therefore overflows once the lead
+is between ``EB_DEPTH`` x 2 ns - 11.9 ns and ``EB_DEPTH`` x 2 ns - 6.5 ns,
+8.1 to 13.5 ns at 10. Deskew holds a marker on an early lane for at most 12
+core cycles (14.1 ns) while a late lane is empty, so a lead beyond that
+loses alignment whatever the depth and the traffic. How far
+beyond depends on when each lane's words reach the core side through its
+pointer synchronizer. The tolerated lead is therefore the smaller of
+``EB_DEPTH`` x 2 ns - 11.9 ns and 14.1 ns. The deskew hold sets it from 14
+entries up, and at every depth when the link carries only idles and markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``EB_DEPTH``
+     - Tolerated lead
+     - Alignment lost, every word position busy
+   * - 8
+     - 4.1 ns
+     - 4.1 to 9.5 ns
+   * - 10
+     - 8.1 ns
+     - 8.1 to 13.5 ns
+   * - 12
+     - 12.1 ns
+     - from 12.1 ns
+   * - 14 to 24
+     - 14.1 ns
+     - beyond 14.1 ns
+
+The bench's ``errors`` run keeps every word position busy at depth 10 and
+checks that the link is DOWN, with ERROR_STATUS bit 8 + N set, before the
+fast lane leads the others by 15 ns, which adds 1.5 ns for the next marker and
+the read of LINK_STATE.
 
 Completion decode turns each flit into a write completion on ``cpl``
 (registered, at most one per cycle) or a read completion header with its data
 flits. Two data flits, low half first, form one 256-bit beat. A flit of any
-other type is a bad flit (``sts_error[1]``) and is dropped. A read completion
-is stored whole in the 8-beat read-completion buffer before its first beat is
-offered on ``rdc``, and ``rdc`` does not carry part of a read. If a beat finds
-the buffer full, the whole read is discarded and ``sts_error[2]`` pulses. A
-read completion that is partly received when the link goes out of alignment,
-enters a reset or sees ``cfg_enable`` fall is discarded. While ``cfg_enable``
-is low, received flits are discarded and the read-completion buffer is
-emptied, so that the read credits restored by an abort never meet stale beats.
+other type is a bad flit (``sts_error[1]``) and is dropped. Each beat of a
+read completion is written into the 8-beat read-completion buffer and offered
+on ``rdc`` as soon as it is there, so ``rdc`` can carry the first beats of a
+read before its last beat has arrived. If a beat finds the buffer full, the
+whole read is discarded and ``sts_error[2]`` pulses. A read completion cut off
+when the link loses alignment, enters a lane reset or sees ``cfg_enable``
+fall ends there. The beats already received stay in the buffer and are
+offered, and the rest never come. While ``cfg_enable`` is low, received flits
+are discarded, and the beats in the buffer stay there and are offered
+whenever ``rdc_ready`` rises.
 
 Transmit
 --------
@@ -462,9 +499,10 @@ These rules hold per link L. All tag arithmetic is modulo 256.
 #. The head is released when its four passed bits are set, the released-flag
    table holds no entry of its stream, and a link is eligible for it. A flag
    head also needs a free table entry.
-#. A head of a poisoned stream is removed under the same conditions, without
-   a link or table entry. A flag is dropped (ERROR_STATUS bit 16) and a read
-   is answered with a one-beat response of status 3.
+#. A head of a poisoned stream is removed once its four passed bits are set
+   and the released-flag table holds no entry of its stream. It needs no
+   eligible link and no free table entry. A flag is dropped (ERROR_STATUS
+   bit 16) and a read is answered with a one-beat response of status 3.
 #. A released-flag entry is written in the cycle of its flag's release
    decision and blocks its stream in every later decision, until the
    completion with its link and tag is accepted or its link is aborted.
@@ -562,12 +600,13 @@ clears inside the design and why its minimum length is enough.
      - The core side, which drops an access that it has not yet performed.
        Core registers are kept.
 
-Core reset passes two register stages in the top, which drive each
-partition's ``core_rst``, and two more in the partition. The top's logic
-takes its reset from two further stages, so the top and all four
-partitions enter and leave core reset in the same cycle. Nothing that a
-partition sends in its last cycle before reset is then counted by a top that
-has already restarted.
+Core reset passes two register stages in the top. The second stage resets
+the top's logic and drives each partition's ``core_rst``, which passes two
+more stages in the partition. The top therefore enters and leaves core reset
+two cycles before the partitions. No transfer is lost by this, because a
+partition's outputs stay at their reset values for those two cycles and the
+top sends nothing to the partitions during the fence sweep, while
+``fab_req_ready`` is low.
 
 At each clock crossing a FIFO half that enters reset, its own or the
 forwarded one, stops at once and keeps its outgoing pointer. It clears the
@@ -1024,9 +1063,11 @@ other cells, about 200 cells in all, so 8 gives about 21,400 cells and 24 about
 tolerates. A word waits in the early lane's buffer for the skew, the late
 lane's write-pointer synchronizer and pop (about 4.7 ns), and the read
 pointer's return to the write side (about 7.2 ns). At 2 ns per word the
-tolerated skew is ``EB_DEPTH`` x 2 ns - 11.9 ns, which is 20 ns at 16. The
-6 ns of skew in the requirements needs at least 10 entries, so of the allowed
-even values from 8 to 24 only 10 and above meet it with the worst phases.
+buffer tolerates ``EB_DEPTH`` x 2 ns - 11.9 ns of skew, and the deskew hold
+caps the tolerated skew at 14.1 ns from 14 entries up (see Elastic-buffer
+overflow). The 6 ns of skew in the requirements needs at least 10 entries, so
+of the allowed even values from 8 to 24 only 10 and above meet it with the
+worst phases.
 The first synthesis (run ``link-s2``) gave 22,718 cells at depth 8, 23,974 at
 10 and 26,310 at 16. ``EB_DEPTH`` is therefore 10, the depth nearest 23,000
 cells that meets the skew.
@@ -1275,7 +1316,9 @@ its decision arrives in cycle 4, and it leaves in cycle 4 behind the third.
 From there the pattern repeats, so the run leaves in pairs, two releases in
 every three core cycles (0.67 per cycle). A run of 16 freed requests takes 22
 cycles (25.9 ns) from its first release to its last, and the ordering unit
-test (``make order``) measures exactly this pattern.
+test (``make order``) measures this pattern. Held requests whose fences have
+passed before they reach the head leave at up to one a cycle, so a freed run
+leaves at least two in every three cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1414,9 +1457,9 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        flag with a bad fence word waits for a write of another stream, a
        completion with a bad tracker word is counted but returns no beats and
        no latency, and an abort walk that meets one marks all 512 streams.
-       Last, one lane of link 1 runs 2,000 ppm ahead of the others until its
-       elastic buffer overflows, and the link must go down before that lane
-       leads by 15 ns.
+       Last, one lane of link 1 runs 2,000 ppm ahead of the others, with
+       every word position busy, until its elastic buffer overflows, and the
+       link must go down before that lane leads by 15 ns.
      - R3
    * - ``wrap``
      - Two links with 255 tags in flight and a held flag, released within one
