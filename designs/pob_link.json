@@ -37,7 +37,8 @@
       "+test=wrap",
       "+test=release_mix",
       "+test=reads",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_core_alone,stale_fences,hold_count,latency_max,state_reads,read_overflow +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/plan.rst",

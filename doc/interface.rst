@@ -298,7 +298,8 @@ are registered.
      - 3
      -
      - Pulses: [0] alignment lost, [1] bad received flit or control word,
-       [2] read completion dropped because the buffer was full. A lane
+       [2] read completion dropped whole because the buffer had no room
+       for it. A lane
        reset, a transmit reset or a cleared ``cfg_enable`` pulses no bit.
    * - ``cfg_enable``
      - in
@@ -787,8 +788,9 @@ half of each beat first, with no other flit between them.
        one)
      - ``sts_error[1]``, header dropped, and the flits that follow it are
        decoded as flits
-   * - read completion that finds the 8-beat buffer full
-     - ``sts_error[2]``, whole read dropped
+   * - read completion whose beats do not all fit in the 8-beat buffer when
+       its header arrives
+     - ``sts_error[2]`` once, whole read dropped
    * - flits while ``cfg_enable`` is low
      - discarded, no error
 
@@ -833,9 +835,9 @@ Credits follow these rules.
 * Each link starts with 16 transmit rows after core reset. The top takes
   rows when it allocates a request: n for an n-beat write and one for a
   header-only request. It steers a request to a link only with rows for the
-  whole request. A release that then shares a data-only row of an open write
-  writes no row of its own, and its row is returned inside the top with no
-  ``sts_tx_credit`` pulse.
+  whole request. A release that shares a data-only row of an open write
+  writes no row of its own and takes none, so it gets no ``sts_tx_credit``
+  pulse.
 * Each row written produces exactly one ``sts_tx_credit`` pulse later: when
   its last flit leaves on ``tx``, when a transmit reset discards it, when it
   is dropped at ``iss`` because the FIFO's core half is in reset, or when the

@@ -119,8 +119,11 @@ A row therefore reaches its partition a cycle before its tag is published.
 Its completion takes at least the far end's round trip, so it cannot meet a
 tag that is not yet published.
 
-Stages 3 and 4 and the release lane do not hold. Stages 1 and 2
-of the fabric lane hold for one cycle at a time when one of these is true:
+Stages 3 and 4 and the release lane do not hold, except that stage 2 of the
+release lane waits when a link has gone down after its release decision and
+no other link is usable for it. HOLD_COUNT counts a request in stage 2 of the
+release lane as held. Stages 1 and 2 of the fabric lane hold for
+one cycle at a time when one of these is true:
 
 * a fence bank conflict occurs (see Fence table),
 * a write header finds no eligible link,
@@ -164,16 +167,27 @@ cycle, the release wins. A release never takes the only link that is
 eligible for a write header waiting in stage 2 while another link is eligible
 for the release.
 
+The release decision pops the head only when the head will find a link in
+stage 2 in the next cycle. The link choices of stage 2 and of a waiting write
+header come too late for the decision, so it counts what they can take in its
+own cycle against the registered counters. A release in stage 2 is counted on
+every link, with a row and its read credits and outstanding-read entry or its
+tag, and a waiting write header with its rows and tag on every link it is
+eligible for. Where either of them can take a tag, a flag head needs room for
+a second one, from a flag registered like the free-tag flag. A flag head also
+needs a tracker that is not busy in the decision cycle. A link whose data-only
+beat will be in stage 2 in the next cycle needs no row.
+
 In one cycle the issue bus carries one fabric row for one link and one
 released header for a different link. The released header can go to the link
 of the fabric row only when that row is a data-only beat of an open write. The
 header then stands between two beats of the write and the write stays open
-across it. The release has already been charged one row in stage 2, like any
-header-only request. No new row is written, so the row is refunded in stage 3
-when ``bus_rel_link & bus_data_link`` is set for the link. A release does not
-share a row with a write's first beat. The bus selects ``bus_hdr_link``,
-``bus_data_link`` and ``bus_rel_link`` are one-hot or zero, and
-``bus_rel_link & bus_hdr_link`` is always zero.
+across it. A data-only beat in stage 2 always moves on, so stage 2 of the
+release lane knows in the same cycle that the row is shared, and such a
+release takes no row. A release does not share a row with a write's first
+beat. The bus selects ``bus_hdr_link``, ``bus_data_link`` and
+``bus_rel_link`` are one-hot or zero, and ``bus_rel_link & bus_hdr_link`` is
+always zero.
 
 Each link allocates at most one tag per cycle, and both lanes take
 two cycles from stage 2 to stage 4, so each link publishes its tags in
@@ -209,17 +223,47 @@ A word read with bad parity sets the fence parity error (ERROR_STATUS bit 14).
 The word is replaced by the last published tag (I - 1) of each link with valid
 set, so the request waits for all writes outstanding at that moment.
 
+The table holds 8-bit tags only. The lap bit of each field (Tag rule 7) is
+formed in stage 3 from the link's I, its lap bit and its publication in the
+same cycle, for the replacement word as for any other, and is written into the
+hold-queue entry with the fence.
+
 Hold queue
 ----------
 
 The hold queue is one 128-entry FIFO of 128-bit entries, held in two
 ``fakeregfile_128x64`` register files (low and high halves). An entry holds the
-four fence tags and their valid bit, kind, stream, address, and either the
-requester tag with the length or the flag value. Entries are written in
-stage 3 in arrival order. The head and the next entry are prefetched into
-registers, and each register carries one passed bit per link. When the head
-leaves, the next entry becomes the head with its passed bits. At most one held
-request leaves per cycle.
+four fence tags with a lap bit each and their valid bit, kind, stream, address,
+and either the requester tag with the length or the flag value. Entries are
+written in stage 3 in arrival order. The head and the next entry are prefetched
+into registers, and each register carries one passed bit per link. When the
+head leaves, the next entry becomes the head with its passed bits. At most one
+held request leaves per cycle.
+
+For each link and each value p of the lap bit, the queue keeps two counts
+(Tag rule 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Count
+     - Contents
+   * - ``lap_count``
+     - Queued entries with a valid fence and lap bit p on the link, 0 to 128.
+   * - ``stale_count``
+     - How many of the oldest of those entries have passed. It is loaded
+       with ``lap_count`` when I's lap bit becomes p and decremented when
+       one of them leaves.
+
+An entry pushed in the cycle that I's lap bit becomes p has the other lap bit,
+so it is never counted as passed. Entries leave in order, so the head has
+passed on the link when its lap bit is p and ``stale_count`` is at least 1,
+and the next entry when the count is at least 1 more if the head is also
+counted. The result is ORed into the registered passed bits. Push, pop and the
+lap toggle are registered before they reach the counts, which keeps the counts
+off the release decision, so the counts act one cycle late and the test takes
+last cycle's pop into account.
 
 Released-flag table
 -------------------
@@ -261,9 +305,10 @@ It looks in the octet at R from R up, then in the first octet above R that is
 not full, then in the first such octet below R after the wrap, and last in the
 octet at R below R. The octet at R is selected
 once, by the one-hot copy of R[7:3], for the retire step and for Z. A fence F
-of the head or the next entry has passed when F lies outside [R, I), or when
-it comes before Z counting up from R. Both tests share Z, so each adds only
-three 8-bit compares. ``head_passed`` and ``next_passed`` are registered and
+of the head or the next entry has passed when F, taken with its lap bit, lies
+outside [R, I), or when it comes before Z counting up from R. Both tests share
+Z, so each adds only three 8-bit compares and a check of the lap bit.
+``head_passed`` and ``next_passed`` are registered and
 are valid in the cycle after the bitmap register holds the completion's bit.
 No SRAM output feeds the retire loop or this decision. On the synthesized
 engine alone the decision takes 744 ps at SS without wires (*estimate*).
@@ -350,6 +395,12 @@ the registers live. The core performs the access, holds ``reg_rdata`` and
 raises its acknowledge, which passes a two-stage synchronizer back to
 ``reg_ack``. Address and data need no synchronizer because the handshake holds
 them stable.
+
+Core reset clears both sides, the ``reg_clk`` side through a two-stage
+synchronizer. The core side leaves core reset as if it had just acknowledged
+an access, so it starts the next one only after it has seen the request low.
+A request that was up across the reset, or that a random start state left up,
+is therefore never performed with the held address and data.
 
 
 Link partition
@@ -442,8 +493,10 @@ flits. Two data flits, low half first, form one 256-bit beat. A flit of any
 other type is a bad flit (``sts_error[1]``) and is dropped. Each beat of a
 read completion is written into the 8-beat read-completion buffer and offered
 on ``rdc`` as soon as it is there, so ``rdc`` can carry the first beats of a
-read before its last beat has arrived. If a beat finds the buffer full, the
-whole read is discarded and ``sts_error[2]`` pulses. A read completion cut off
+read before its last beat has arrived. The buffer takes or drops each read
+whole, when its header arrives. If the beats then held, with the one on
+``rdc``, leave too little room for all of the read's beats, the whole read is
+discarded and ``sts_error[2]`` pulses once. A read completion cut off
 when the link loses alignment, enters a lane reset or sees ``cfg_enable``
 fall ends there. The beats already received stay in the buffer and are
 offered, and the rest never come. While ``cfg_enable`` is low, received flits
@@ -470,7 +523,8 @@ still returns its credit.
 Tag, fence, bitmap and hold-queue rules
 =======================================
 
-These rules hold per link L. All tag arithmetic is modulo 256.
+These rules hold per link L. All tag arithmetic is modulo 256, or modulo 512
+on tags extended by their lap bit (rule 7).
 
 #. A is the allocation pointer, I the published issue pointer and R the
    retire pointer. A tag is allocated in stage 2 only when A - R < 255.
@@ -483,19 +537,33 @@ These rules hold per link L. All tag arithmetic is modulo 256.
    not past I. Retiring does not clear bits. A bit from an earlier lap stays
    set until its tag is published again, and the clamp to I keeps it from
    retiring a tag that is allocated but not yet published.
-#. A fence tag F has passed when (F - R) >= (I - R), or when every tag from R
-   to F is complete in the bitmap. A fence whose valid bit is 0 has passed on
+#. A fence tag F has passed when (F - R) >= (I - R) on the 9-bit tags of
+   rule 7, or when every tag from R to F is complete in the bitmap. A fence
+   whose valid bit is 0 has passed on
    all links.
 #. A held request's fence is compared first in the cycle after its
    stage 3, and not earlier. By then the write that set the fence has been
    published. A tag that is allocated but not published would pass rule 5, so
    a bypass into the head register must keep this spacing.
-#. A fence field of a link the stream has not used for a lap, or a field left
-   at 0 by the sweep, can only make a request wait for the current holder of
-   that tag number. This is safe and ends within one lap.
+#. Tags are extended to 9 bits by a lap bit. I's lap bit toggles when tag 255
+   is published, and R's lap bit is I's, inverted while I < R. When a flag or
+   read is written into the hold queue in stage 3, each fence field F gets the
+   lap bit of the newest tag of its number: I's lap bit if the link publishes
+   F in that cycle or F < I, else the inverted bit. A field that names no
+   write of the stream (left at 0 by the sweep, or from a lap ago) then names
+   a tag no newer than the current holder of its number, which was accepted
+   before the request, so the request never waits for a later write. Rule 5
+   is applied to the 9-bit tags. A fence inside [R, I) by its low eight bits
+   has passed when its lap bit is not the one that the window gives its
+   number (R's lap bit at or above R, the inverted bit below R). This test is
+   exact while the fence is less than 512 tags behind I.
 #. A passed bit is set at the first compare that shows its link passed and
-   holds until the entry leaves. A fence therefore costs at most one lap, even
-   while the link keeps issuing.
+   holds until the entry leaves. Only the head and next entries are compared,
+   and a link can publish 512 tags while an entry waits behind them. When I's
+   lap bit becomes p, every queued entry with a valid fence and lap bit p on
+   that link lies at least 257 tags behind I and has passed. The hold queue
+   counts these entries (see Hold queue) and sets the link's passed bit of the
+   head or next entry when it is one of them.
 #. The head is released when its four passed bits are set, the released-flag
    table holds no entry of its stream, and a link is eligible for it. A flag
    head also needs a free table entry.
@@ -1484,11 +1552,50 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        POISON during an abort, writes during an abort, ``reg_rst`` in mid
        handshake, and no access completing during core reset.
      - R4
+   * - ``reset_core_alone``, ``stale_fences``, ``hold_count``,
+       ``latency_max``, ``state_reads``, ``read_overflow``
+     - One run in that order, with a core reset between two parts, from a
+       power-up state of all ones. Core reset alone for 16 cycles with
+       ``reg_rst`` low, then ID at once and after ``fab_req_ready`` rises,
+       and the writable registers at 0. A held read of a stream whose fence
+       field of link 1 is the sweep's 0, a lap old, or (for a read deeper
+       than the next register) four laps old must leave within the release
+       latency of one completion plus 12 ns while a later write of another
+       stream holds that tag number and the fabric pauses inside it.
+       HOLD_COUNT reads 2 with a read of 1 to 4 beats waiting for read
+       credits on one or two links and a flag behind it. LINK_LATENCY_0 is
+       read 40 times while each completion comes later than the one before,
+       and its maximum never reads below its last. LINK_STATE is read back to
+       back while lane resets take four links down and a LINK_ENABLE write
+       brings them back, with the resets and the first markers timed into
+       single reads, and a link reads usable exactly when it is ACTIVE with
+       ``sts_up`` high.
+       Last, with the fabric response port stalled, the run fills the
+       read-completion buffer of link 0 with one-beat reads, frees 0 to 3
+       beats of it and sends a read completion of 1 to 4 beats that does
+       not fit, unrequested or with the rtag of a waiting read. The
+       partition must report it, the held completions that fit the room
+       left must not be reported, and no beat of it may reach the top.
+       Every read before and after it is answered intact once the port
+       opens.
+       ``make bench-parts`` runs each part alone and
+       ``reset_core_alone`` from four random start states.
+     - R3
    * - pointer unit test
      - Steps the elastic-buffer pointer code over a full wrap at each even
        depth from 8 to 24, checking one bit per step. It is seen to fail once
        on a binary code.
      - R7
+   * - partition receive errors (``make link-tb-receive``)
+     - Drives ``pob_link`` alone, because the top's ports do not show which
+       ``sts_error`` bit pulsed. Control word 0x1234_5678 on all four lanes
+       and on one lane with data on the others must pulse ``sts_error[1]``
+       once and not ``sts_error[0]``, and ``sts_up`` must rise again on the
+       next marker. With ``rdc_ready`` held low, a read completion of 1 to 4
+       beats that does not fit must pulse ``sts_error[2]`` once, with no beat
+       of it on ``rdc``, while the reads before it and a read that fits the
+       room left are delivered whole.
+     - R3
 
 Each counterexample of the protocol models is also a directed test, listed
 with its setup and outcome in *Protocol models*, section Bench tests from the

@@ -131,6 +131,14 @@ both links. The model leaves out reads (they take the fence path of a flag and n
 link down and abort, poison marks, transmit and read credits, the load-based link choice, writes
 of more than two beats and the tracker.
 
+Neither model has the fence lap bits of the specification (Tag, fence, bitmap and hold-queue
+rules 7 and 8). Both hold two entries and compare them in every cycle, so no entry waits behind
+the next register for its first compare. The properties above check that no request leaves
+early, and the deadlock checks do not count a pause that the producer can end, so a request that
+waits for a later write of another stream would not be flagged. The order unit test (``tests/unit/order_tb.sv``) covers these cases with
+``sweep_zero_field``, ``lap_old_field`` and ``deep_entry_two_laps``, and the hold-queue unit test
+checks the lap counts against a model of the queue.
+
 Findings and decisions
 ----------------------
 

@@ -2,8 +2,18 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_PERIOD_NS := 1.176
-BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers
+BENCH_EMPTY :=
+BENCH_SPACE := $(BENCH_EMPTY) $(BENCH_EMPTY)
+BENCH_COMMA := ,
+
+# six parts in one run, since the bench allows twelve runs
+BENCH_PARTS := reset_core_alone stale_fences hold_count latency_max state_reads read_overflow
+BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers \
+  $(subst $(BENCH_SPACE),$(BENCH_COMMA),$(BENCH_PARTS))
 BENCH_ARGS ?=
+
+# Runs that start with reset_core_alone start from a power-up state of all ones, with no register reset.
+BENCH_POWER_UP_ARGS := +verilator+rand+reset+1
 
 # The SRAM models return bad parity at fence index 200 (streams 400 and 401) and on tracker words of
 # stream 402 in this run only, as design.json gives its plusargs.
@@ -40,7 +50,7 @@ bench: $(BENCH_DIR)/obj/Vpob_tb
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  case $$run in errors) faults="$(BENCH_ERRORS_ARGS)";; *) faults="";; esac; \
+	  case $$run in errors) faults="$(BENCH_ERRORS_ARGS)";; reset_core_alone*) faults="$(BENCH_POWER_UP_ARGS)";; *) faults="";; esac; \
 	  timeout 300 $(BENCH_DIR)/obj/Vpob_tb +test=$$run $$faults $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -72,6 +82,32 @@ bench-hold-seeds: $(BENCH_DIR)/obj/Vpob_tb
 	    printf 'bench workload +seed=%-4s PASS  hold queue peak %s\n' $$seed $$peak; \
 	  else \
 	    printf 'bench workload +seed=%-4s FAIL  hold queue peak %s, limit %s, last line: %s\n' $$seed "$$peak" $(BENCH_HOLD_LIMIT) "$$last"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Each part of the combined run alone, and reset_core_alone also from random start states
+BENCH_START_SEEDS := 1 2 3 4
+
+.PHONY: bench-parts
+bench-parts: $(BENCH_DIR)/obj/Vpob_tb
+	@failed=0; \
+	for run in $(BENCH_PARTS) $(addprefix reset_core_alone/,$(BENCH_START_SEEDS)); do \
+	  case $$run in \
+	    reset_core_alone) args="+test=$$run $(BENCH_POWER_UP_ARGS)";; \
+	    reset_core_alone/*) args="+test=reset_core_alone +verilator+rand+reset+2 +verilator+seed+$${run#*/}";; \
+	    *) args="+test=$$run";; \
+	  esac; \
+	  log=$(BENCH_DIR)/part_$$(echo $$run | tr / _).log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $< $$args $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf 'bench %-20s PASS %6.1f s\n' $$run $$seconds; \
+	  else \
+	    printf 'bench %-20s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 ERROR $$log)"; \
 	    failed=1; \
 	  fi; \
 	done; \

@@ -9,11 +9,11 @@ LINK_TEST_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v
 LINK_TEST_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 LINK_TEST_DEPTHS := 8 10 20
 
-.PHONY: link-test link-gray link-gray-binary link-tb link-synth-check
+.PHONY: link-test link-gray link-gray-binary link-tb link-tb-receive link-synth-check
 
 sim: link-test
 
-link-test: link-gray link-gray-binary link-tb
+link-test: link-gray link-gray-binary link-tb link-tb-receive
 
 # pointer code
 $(LINK_TEST_BUILD)/gray/gray_tb: tests/unit/gray_tb.sv rtl/common/pob_pkg.sv rtl/link/pob_gray_ptr.sv rtl/link/pob_gray_decode.sv
@@ -53,6 +53,11 @@ link-tb: $(foreach depth,$(LINK_TEST_DEPTHS),$(LINK_TEST_BUILD)/link_tb_$(depth)
 	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_8/link_tb +ppm=-300 +verilator+seed+3,$(LINK_TEST_BUILD)/link_tb_8/run.log)
 	@echo "link_tb at EB_DEPTH 20, lane clocks +300 ppm"
 	@$(call link_test_run,$(LINK_TEST_BUILD)/link_tb_20/link_tb +ppm=300 +verilator+seed+4,$(LINK_TEST_BUILD)/link_tb_20/run.log)
+
+# receive errors alone: reads that do not fit the read buffer, unknown control words
+link-tb-receive: $(LINK_TEST_BUILD)/link_tb_10/link_tb
+	@echo "link_tb receive errors at EB_DEPTH 10, lane clocks +300 ppm"
+	@$(call link_test_run,$< +receive_errors +ppm=300 +verilator+seed+5,$(LINK_TEST_BUILD)/link_tb_10/receive.log)
 
 # synthesis check, cells and flip-flops per unit
 LINK_TEST_SYNTH_DEPTH ?= 10

@@ -229,4 +229,13 @@ package pob_tb_base_pkg;
   int read_flits_sending [LINKS] = '{default: 0};
   real last_completion_ns [LINKS] = '{default: 0.0};
 
+  // response beats that the fabric takes even while response_ready_percent holds its ready low
+  int response_beats_allowed = 0;
+
+  // register port checks, off until a core reset alone has brought the port out of its power-up state
+  bit reg_ack_checked = 1;
+
+  // time from which a partner sends markers at the shortest spacing, -1 for its own spacing
+  real marker_due_ns [LINKS] = '{default: -1.0};
+
 endpackage

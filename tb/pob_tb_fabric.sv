@@ -220,6 +220,7 @@ module pob_tb_fabric (
       if (req_valid && req_ready) take_transfer();
       if (rsp_valid && rsp_ready) begin
         response_beat(int'(rsp_tag), int'(rsp_status), rsp_last, rsp_data);
+        if (response_beats_allowed > 0) response_beats_allowed--;
         if (core_cycle >= measure_start_cycle && core_cycle < measure_end_cycle) measured_response_beats++;
       end
     end
@@ -227,7 +228,7 @@ module pob_tb_fabric (
     // offer the next cycle
     if (!core_rst || releasing) begin
       drive_next();
-      rsp_ready_q <= chance(response_ready_percent);
+      rsp_ready_q <= chance(response_ready_percent) || response_beats_allowed > 0;
     end else begin
       valid_q <= 0;
       last_q <= 0;

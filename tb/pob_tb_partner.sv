@@ -25,6 +25,7 @@ module pob_tb_partner (
   // markers come at most this many word positions apart, well inside 64 flits
   localparam int MARKER_GAP_MIN = 15;
   localparam int MARKER_GAP_MAX = 40;
+  localparam int MARKER_SPACING_LIMIT = 63;
 
   typedef struct {
     bit is_read;
@@ -306,10 +307,19 @@ module pob_tb_partner (
   // one word position on all four lanes
   function automatic void make_slot(int index);
     int picked;
+    bit marker_due;
     put_control(index, LANE_IDLE);
 
     // send a marker when due, never inside a read completion
-    if (slots_since_marker >= marker_gap && read_flits_left == 0) begin
+    // A run can hold markers back until a given time and send them every 16 word positions from then
+    // on, within the spacing of 16 to 64 positions that the far end must keep.
+    if (marker_due_ns[link] >= 0.0) begin
+      marker_due = (slots_since_marker >= MARKER_GAP_MIN && $realtime >= marker_due_ns[link])
+                || slots_since_marker >= MARKER_SPACING_LIMIT;
+    end else begin
+      marker_due = slots_since_marker >= marker_gap;
+    end
+    if (marker_due && read_flits_left == 0) begin
       put_control(index, LANE_MARKER);
       slots_since_marker = 0;
       marker_gap = random_range(MARKER_GAP_MIN, MARKER_GAP_MAX);

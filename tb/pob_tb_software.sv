@@ -70,9 +70,15 @@ module pob_tb_software (
   bit previous_ack = 0;
   event reset_released;
   longint unsigned accesses = 0;
+  int ack_wait_limit = 3000;
+  real access_start_ns = 0.0;
+  logic [15:0] access_address = '0;
 
+  // A run without a power-up register reset keeps reg_rst low from time 0.
   initial begin
-    reg_rst = 1;
+    reg_rst = 0;
+    wait (config_ready);
+    reg_rst = (reg_reset_request > 0);
     reg_req = 0;
     reg_write = 0;
     reg_addr = '0;
@@ -100,13 +106,17 @@ module pob_tb_software (
       if (reset_cycles >= 2 && reg_ack) fail("reg_ack high during register reset");
       previous_req = 0;
       previous_ack = 0;
-    end else begin
+    end else if (reg_ack_checked) begin
       reset_cycles = 0;
       if (reg_ack && !previous_ack && !reg_req) fail("reg_ack rose without reg_req");
       if (!reg_ack && previous_ack && reg_req && previous_req) fail("reg_ack fell while reg_req was high");
       if (reg_ack && !previous_ack && core_in_reset && $realtime - core_reset_start_ns > 60.0) begin
         fail("register access completed during core reset");
       end
+      previous_req = reg_req;
+      previous_ack = reg_ack;
+    end else begin
+      reset_cycles = 0;
       previous_req = reg_req;
       previous_ack = reg_ack;
     end
@@ -131,6 +141,8 @@ module pob_tb_software (
     addr_q <= address;
     wdata_q <= data;
     req_q <= 1;
+    access_start_ns = $realtime;
+    access_address = address;
 
     // wait for the acknowledge
     waited = 0;
@@ -143,7 +155,7 @@ module pob_tb_software (
       end
       if (reg_ack) break;
       waited++;
-      if (waited > 3000) begin
+      if (waited > ack_wait_limit) begin
         fail($sformatf("register access to %h never acknowledged", address));
         return;
       end
@@ -159,7 +171,7 @@ module pob_tb_software (
       @(posedge reg_clk);
       if (reg_rst || !reg_ack) break;
       waited++;
-      if (waited > 3000) begin
+      if (waited > ack_wait_limit) begin
         fail($sformatf("reg_ack stays high after access to %h", address));
         return;
       end

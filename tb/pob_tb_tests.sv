@@ -1859,11 +1859,17 @@ module pob_tb_tests (
       tx_reset_request[n] = minimum ? 7 : 10;
       for (int l = 0; l < LANES; l++) rx_reset_request[n][l] = minimum ? 7 : 10;
     end
+    if (core_alone_first(name)) begin
+      core_reset_request = 15;
+      reg_reset_request = 0;
+      reg_ack_checked = 0;
+    end
     watchdog_ns = 200000.0;
     note($sformatf("seed %0d, core period %0.3f ns", seed, core_period_ns));
     config_ready = 1;
 
     case (name)
+      "read_overflow": run_read_overflow();
       "workload": run_workload();
       "ordering": run_ordering();
       "short_writes": run_short_writes();
@@ -1875,7 +1881,7 @@ module pob_tb_tests (
       "release_mix": run_release_mix();
       "reads": run_reads();
       "registers": run_registers();
-      default: fail($sformatf("unknown test %s", name));
+      default: run_listed(name);
     endcase
 
     if (!failed) begin
@@ -1885,5 +1891,679 @@ module pob_tb_tests (
     end
     $finish;
   end
+
+  // read_overflow: read completions that find the read-completion buffer of link 0 with too little
+  // room for them while the response port is stalled, unrequested and with the rtag of a waiting
+  // read, and the reads around them (R3)
+  localparam int OVERFLOW_RTAG = 210;
+  localparam int OVERFLOW_STREAM = 320;
+  localparam real OVERFLOW_SETTLE_NS = 150.0;
+
+  int overflow_stream = 0;
+  int unsigned overflow_reads [$];
+
+  task automatic overflow_read(input int len_m1, output int unsigned serial);
+    int unsigned one [$];
+    push(2, OVERFLOW_STREAM + overflow_stream % 64, len_m1);
+    overflow_stream++;
+    take_serials(1, one);
+    serial = one[0];
+    overflow_reads.push_back(serial);
+  endtask
+
+  // Stall the response port and offer one-beat reads until one waits in the bridge for read credit.
+  // Every credit is then held by a beat in the partition's buffer, which is full.
+  task automatic plug_read_buffer(output int unsigned waiting);
+    int unsigned serial;
+    response_ready_percent = 0;
+    response_beats_allowed = 0;
+    for (int i = 0; i < 32; i++) begin
+      overflow_read(0, serial);
+      while (!requests.exists(serial)) @(posedge core_clk);
+      wait_ns(OVERFLOW_SETTLE_NS);
+      if (!is_seen(serial)) begin
+        waiting = serial;
+        return;
+      end
+    end
+    fail("32 one-beat reads left on link 0 with the response port stalled");
+  endtask
+
+  // Let the fabric take as many beats as the full buffer is to have room, while the partner holds
+  // the completions of the reads that this frees. A one-beat read behind them must still wait, which
+  // shows that exactly that many credits came back. Then send a read completion that does not fit,
+  // and let the held completions fill the room again. The waiting read is the next case's.
+  task automatic overflow_case(input int room, input int dropped_beats, input bit waiting_rtag,
+                               inout int unsigned waiting);
+    int unsigned serial;
+    int unsigned released [$];
+    int unsigned next_waiting;
+    int rtag;
+    logic [31:0] status;
+    int state;
+    bit up;
+    bit usable;
+    real start;
+    string source;
+    if (waiting_rtag) source = "with the rtag of a waiting read";
+    else source = "unrequested";
+    note($sformatf("%0d-beat read completion %s, %0d beats free in the read buffer", dropped_beats, source, room));
+    next_waiting = waiting;
+    if (room > 0) begin
+      released.push_back(waiting);
+      if (waiting_rtag) begin
+        overflow_read(room - 2, serial);
+        released.push_back(serial);
+      end else begin
+        for (int i = 1; i < room; i++) begin
+          overflow_read(0, serial);
+          released.push_back(serial);
+        end
+      end
+      overflow_read(0, next_waiting);
+    end
+
+    // free the room
+    hold_completions[0] = 1;
+    response_beats_allowed = room;
+    start = $realtime;
+    foreach (released[i]) begin
+      while (!is_seen(released[i]) && $realtime - start < 2000.0) @(posedge core_clk);
+      if (!is_seen(released[i])) begin
+        fail($sformatf("%s still waits for read credit after the fabric took %0d of %0d beats", describe(released[i]),
+                       room - response_beats_allowed, room));
+      end
+    end
+    wait_ns(OVERFLOW_SETTLE_NS);
+    if (response_beats_allowed != 0) fail($sformatf("fabric took %0d of %0d beats", room - response_beats_allowed, room));
+    if (is_seen(waiting) != (room > 0) || is_seen(next_waiting)) begin
+      fail($sformatf("setup: reads left link 0 for other than %0d read credits", room));
+    end
+
+    // the read completion that does not fit
+    rtag = waiting_rtag ? requests[serial].rtag : OVERFLOW_RTAG;
+    u_software.clear_errors(32'h1_FFFF);
+    injections[0].push_back('{kind: INJECT_READ_COMPLETION, lane: 0, tag: rtag, len_m1: dropped_beats - 1, status: 0});
+    wait (injections[0].size() == 0);
+    wait_ns(50.0);
+    wait (read_flits_sending[0] == 0);
+    wait_ns(OVERFLOW_SETTLE_NS);
+    u_software.error_status(status);
+    if (!status[8]) fail($sformatf("read completion that did not fit not reported (ERROR_STATUS %h)", status));
+    u_software.link_state(0, state, up, usable);
+    if (state != 1 || !usable) fail("link 0 left service after a read completion that did not fit");
+    u_software.clear_errors(32'h1_FFFF);
+
+    // the held completions fill the room
+    hold_completions[0] = 0;
+    while (completions_pending[0] != 0) @(posedge core_clk);
+    wait_ns(OVERFLOW_SETTLE_NS);
+    u_software.error_status(status);
+    if (status[8]) begin
+      fail($sformatf("link 0 reported an error for read completions that fit the room left (ERROR_STATUS %h)", status));
+    end
+    if (is_seen(next_waiting)) fail("setup: the read after the held completions left link 0");
+    waiting = next_waiting;
+  endtask
+
+  task automatic run_read_overflow();
+    int unsigned waiting;
+    int unsigned serial;
+    logic [31:0] status;
+    bring_up(4'b0001);
+    latency(0, 20.0, 40.0, 20.0, 40.0);
+    rtag_busy[OVERFLOW_RTAG] = 1;
+    overflow_reads.delete();
+    plug_read_buffer(waiting);
+    note($sformatf("read buffer of link 0 full after %0d one-beat reads", overflow_reads.size() - 1));
+
+    overflow_case(0, 1, 0, waiting);
+    overflow_case(1, 2, 0, waiting);
+    overflow_case(2, 3, 0, waiting);
+    overflow_case(3, 4, 0, waiting);
+    overflow_case(3, 4, 1, waiting);
+    overflow_case(2, 4, 1, waiting);
+
+    // open the response port
+    note("response port open");
+    response_ready_percent = 100;
+    for (int i = 0; i < 40 && !is_answered(overflow_reads[overflow_reads.size() - 1]); i++) wait_ns(50.0);
+    u_software.error_status(status);
+    if (status[13]) begin
+      fail($sformatf("beats of a read completion that did not fit reached the top (ERROR_STATUS %h)", status));
+    end
+    foreach (overflow_reads[i]) wait_answered(overflow_reads[i], 3000.0);
+    note($sformatf("%0d reads around the dropped ones answered intact", overflow_reads.size()));
+
+    // reads of 1 to 4 beats after the drops
+    overflow_reads.delete();
+    for (int i = 0; i < 8; i++) overflow_read(i % 4, serial);
+    foreach (overflow_reads[i]) wait_answered(overflow_reads[i], 3000.0);
+    note("reads of 1 to 4 beats after the drops answered");
+    settle_and_check(0);
+    check_idle(4'b0001);
+  endtask
+
+  // Runs on the register port after a core reset alone, stale fence fields and status registers
+
+  // an access must finish within this many reg_clk cycles, and a port left busy by its power-up state
+  // must be idle this many cycles after core reset
+  localparam int REG_ACK_LIMIT = 40;
+  localparam int REG_IDLE_LIMIT = 8;
+
+  // laps that link 1 publishes while the deep read of stale_fences waits, so that a lap count of one
+  // or two bits would alias
+  localparam int FENCE_LAPS = 4;
+
+  // HOLD_COUNT with one read waiting for credits and a flag behind it
+  localparam int CREDITS_PER_LINK = 8;
+
+  // LINK_LATENCY reads, with each completion this much later than the one before
+  localparam int LATENCY_READS = 40;
+  localparam real LATENCY_STEP_NS = 1.2;
+
+  // Lane resets requested 8 to 12 ns after a LINK_STATE read starts, and first markers due 76 to 80 ns
+  // after the LINK_ENABLE write starts, change sts_up in the core cycle that the read samples. The
+  // offsets step by one lane cycle from round to round, because a lane reset only acts at a lane edge.
+  localparam int STATE_ROUNDS = 3;
+  localparam real STATE_FALL_FIRST_NS = 8.0;
+  localparam real STATE_RISE_FIRST_NS = 76.0;
+
+  function automatic bit core_alone_first(string name);
+    string first;
+    first = name;
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == ",") begin
+        first = name.substr(0, i - 1);
+        break;
+      end
+    end
+    return first == "reset_core_alone";
+  endfunction
+
+  // run a comma-separated list of the runs below, a core reset between two of them
+  task automatic run_listed(input string name);
+    string names [$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ",") begin
+        names.push_back(name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      int unsigned seed;
+      if (failed) return;
+      if (i > 0) begin
+        core_reset_now(24);
+        wait_resets_done();
+      end
+      test_name = names[i];
+      seed = 32'h811C_9DC5;
+      for (int c = 0; c < names[i].len(); c++) seed = (seed ^ 32'(names[i][c])) * 32'h0100_0193;
+      random_seed(seed);
+      case (names[i])
+        "reset_core_alone": run_reset_core_alone();
+        "stale_fences": run_stale_fences();
+        "hold_count": run_hold_count();
+        "latency_max": run_latency_max();
+        "state_reads": run_state_reads();
+        "read_overflow": run_read_overflow();
+        default: fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
+  endtask
+
+  // reset_core_alone: core reset alone for 16 cycles with reg_rst low, from the power-up state that the
+  // run's plusargs give (all ones, or random with a seed), then ID at once and after fab_req_ready
+  // rises, and the writable registers at their reset values (interface Resets, R1)
+  task automatic run_reset_core_alone();
+    int waited;
+    if (reg_ack_checked) begin
+      note("core reset alone in mid-run");
+      core_reset_now(16);
+    end else begin
+      note("core reset alone from the power-up state, reg_rst low");
+      wait (!core_in_reset);
+    end
+    @(posedge reg_clk);
+
+    // the port must come out idle, since reg_req is low
+    waited = 0;
+    while (reg_ack) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_IDLE_LIMIT) begin
+        fail($sformatf("reg_ack high %0d reg_clk cycles after core reset with reg_req low", waited));
+        return;
+      end
+    end
+    reg_ack_checked = 1;
+
+    // accesses work at once, and again once the fence sweep is over
+    u_software.ack_wait_limit = REG_ACK_LIMIT;
+    u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID right after core reset");
+    if (failed) return;
+    note("ID read right after core reset");
+    wait (last_ready_delay > 0 || failed);
+    u_software.expect_read(REG_ID, 32'h504F_4231, 32'hFFFF_FFFF, "ID after fab_req_ready rose");
+
+    // no register may have changed without an access
+    u_software.expect_read(REG_LINK_ENABLE, 32'h0, 32'hFFFF_FFFF, "LINK_ENABLE after core reset alone");
+    u_software.expect_read(REG_LINK_ABORT, 32'h0, 32'hFFFF_FFFF, "LINK_ABORT after core reset alone");
+    u_software.expect_read(REG_LINK_STATE, 32'h0, 32'hFFFF_FFFF, "LINK_STATE after core reset alone");
+    u_software.expect_read(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF, "ERROR_STATUS after core reset alone");
+    u_software.expect_read(REG_POISON, 32'h0, 32'hFFFF_FFFF, "POISON after core reset alone");
+    u_software.expect_read(REG_HOLD_COUNT, 32'h0, 32'hFFFF_FFFF, "HOLD_COUNT after core reset alone");
+    if (failed) return;
+    note($sformatf("registers at reset values, fab_req_ready rose %0d cycles after core reset", last_ready_delay));
+
+    // the port keeps working with links up
+    bring_up(4'b0001);
+    u_software.expect_read(REG_LINK_STATE, 32'hD, 32'hFFFF_FFFF, "LINK_STATE with link 0 up");
+    u_software.ack_wait_limit = 3000;
+  endtask
+
+  // time at which a held request was freed: the latest completion of an earlier write or flag of its
+  // own stream, or -1 while one is outstanding
+  function automatic real freed_ns(int unsigned serial);
+    int stream;
+    stream = requests[serial].stream;
+    if (pending_writes[stream].size() > 0 && pending_writes[stream][0] < serial) return -1.0;
+    if (pending_flags[stream].size() > 0 && pending_flags[stream][0] < serial) return -1.0;
+    return dependency_done_ns(serial);
+  endfunction
+
+  // Held requests leave in order, each within the release bound of the later of its own freeing
+  // completion and the freeing of every request ahead of it.
+  task automatic check_released(input int unsigned held [$], input real bound_ns, input string part);
+    real ahead;
+    ahead = 0.0;
+    foreach (held[i]) begin
+      real freed;
+      real start;
+      start = $realtime;
+      forever begin
+        freed = freed_ns(held[i]);
+        if (freed >= 0.0 && ahead >= 0.0 && freed < ahead) freed = ahead;
+        if (is_seen(held[i])) break;
+        if (freed >= 0.0 && ahead >= 0.0 && $realtime > freed + bound_ns) begin
+          fail($sformatf("%s: %s still held %0.1f ns after its last dependency completed, bound %0.1f ns",
+                         part, describe(held[i]), $realtime - freed, bound_ns));
+          return;
+        end
+        if ($realtime - start > 5000.0) begin
+          fail($sformatf("%s: no completion freed %s within 5000 ns", part, describe(held[i])));
+          return;
+        end
+        @(posedge core_clk);
+        if (failed) return;
+      end
+      if (requests[held[i]].seen_ns > freed + bound_ns) begin
+        fail($sformatf("%s: %s released %0.1f ns after its last dependency completed, bound %0.1f ns", part,
+                       describe(held[i]), requests[held[i]].seen_ns - freed, bound_ns));
+        return;
+      end
+      note($sformatf("%s: %s released %0.1f ns after its last dependency", part, describe(held[i]),
+                     requests[held[i]].seen_ns - freed));
+      ahead = freed;
+    end
+  endtask
+
+  // one-beat writes, not kept, until the partner of a link has completed every tag it holds
+  task automatic wait_link_drained(input int link, input int left, input real timeout_ns);
+    real start;
+    start = $realtime;
+    @(posedge core_clk);
+    while (!(fabric_idle && directed_queue.size() == 0 && tags_outstanding[link] <= left && completions_pending[link] <= left)) begin
+      @(posedge core_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("link %0d still holds %0d tags", link, tags_outstanding[link]));
+        return;
+      end
+    end
+  endtask
+
+  // W1 of stream s on link 0, withheld; flag F of s; read R1 of an unused stream; read R2 of s; six-beat
+  // write W2 of stream t on link 1 with the given tag, paused by the fabric after three beats
+  task automatic held_behind_paused_write(input int first_stream, input int tag, input real bound_ns,
+                                          input string part);
+    int unsigned serials [$];
+    int unsigned held [$];
+    hold_completions[0] = 1;
+    push(0, first_stream, 0);
+    take_serials(1, serials);
+    wait_seen(serials[0], 3000.0);
+    if (requests[serials[0]].seen_link != 0) fail($sformatf("setup: %s not on link 0", describe(serials[0])));
+    push(1, first_stream, 0);
+    push(2, first_stream + 1, 0);
+    push(2, first_stream, 0);
+    hold_at_beat = 3;
+    push(0, first_stream + 2, 5);
+    take_serials(4, held);
+    wait_seen(held[3], 3000.0);
+    while (open_write_flits[1] < 6) @(posedge core_clk);
+    if (requests[held[3]].seen_link != 1 || requests[held[3]].tag != tag) begin
+      fail($sformatf("setup: %s on link %0d with tag %0d, wanted link 1 tag %0d", describe(held[3]),
+                     requests[held[3]].seen_link, requests[held[3]].tag, tag));
+    end
+    wait_ns(200.0);
+    for (int i = 0; i < 3; i++) begin
+      if (is_seen(held[i])) fail($sformatf("setup: %s left before its write completed", describe(held[i])));
+    end
+    note($sformatf("%s: W2 paused on link 1 with tag %0d, releasing W1", part, tag));
+    hold_completions[0] = 0;
+    held.pop_back();
+    check_released(held, bound_ns, part);
+    hold_at_beat = -1;
+    settle();
+  endtask
+
+  // stale_fences: a held read must not wait for a write of another stream accepted after it, with a
+  // fence field left at 0 by the sweep, a field a lap old, and a request that waits deeper than the
+  // next register while its link publishes many laps (ordering rules 2 and 3, tag rules 6 to 8, R11)
+  task automatic run_stale_fences();
+    int unsigned serials [$];
+    int unsigned held [$];
+    int part;
+    real single;
+    real bound;
+    int tag;
+    longint unsigned base;
+    longint unsigned link0_base;
+    int remaining;
+    if (!$value$plusargs("fence_part=%d", part)) part = 0;
+
+    // release latency of a flag freed by one completion on link 0
+    bring_up(4'b0011);
+    single = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      hold_completions[0] = 1;
+      push(0, 480 + i, 0);
+      push(1, 480 + i, 0);
+      take_serials(2, held);
+      wait_seen(held[0], 3000.0);
+      if (requests[held[0]].seen_link != 0) fail("setup: calibration write not on link 0");
+      wait_ns(200.0);
+      hold_completions[0] = 0;
+      wait_seen(held[1], 3000.0);
+      if (requests[held[1]].seen_ns - dependency_done_ns(held[1]) > single) begin
+        single = requests[held[1]].seen_ns - dependency_done_ns(held[1]);
+      end
+    end
+    bound = single + RELEASE_SLACK_NS;
+    note($sformatf("single release %0.1f ns after its completion, bound %0.1f ns", single, bound));
+    settle();
+
+    // fence fields of link 1 left at 0 by the sweep, with link 1's next tag 0
+    core_reset_now(16);
+    bring_up(4'b0011);
+    if (part == 0 || part == 1) held_behind_paused_write(200, 0, bound, "sweep field");
+
+    // a fence field of link 1 a lap old: the stream's write on link 1, then 255 more tags there
+    if (part == 0 || part == 2) begin
+      u_software.disable_link(0);
+      u_software.abort_link(0);
+      push(0, 210, 0);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      tag = requests[serials[0]].tag;
+      for (int i = 0; i < 255; i++) send(0, 300 + i % 64, 0);
+      wait_link_drained(1, 0, 10000.0);
+      if (last_tag[1] != (tag + 255) % 256) fail($sformatf("setup: link 1 at tag %0d, wanted %0d", last_tag[1], (tag + 255) % 256));
+      u_software.enable_links(4'b0001);
+      held_behind_paused_write(210, tag, bound, "field a lap old");
+    end
+
+    // a read deeper than the next register while link 1 publishes FENCE_LAPS laps; link 0 stays
+    // blocked by a withheld write and runs out of tags, so that the last writes go to link 1 alone
+    if (part == 0 || part == 3) begin
+      hold_completions[0] = 1;
+      push(0, 220, 0);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      hold_tag[0] = requests[serials[0]].tag;
+      hold_tag_valid[0] = 1;
+      hold_completions[0] = 0;
+      link0_base = tagged_headers[0];
+      push(0, 221, 0);
+      take_serials(1, serials);
+      wait_performed(serials[0], 3000.0);
+      if (requests[serials[0]].seen_link != 1) fail("setup: the deep read's write not on link 1");
+      tag = requests[serials[0]].tag;
+      base = tagged_headers[1];
+      push(1, 220, 0);
+      push(2, 222, 0);
+      push(2, 221, 0);
+      take_serials(3, held);
+      while (!requests.exists(held[2])) @(posedge core_clk);
+      note($sformatf("deep read held behind a flag, its fence on link 1 at tag %0d", tag));
+      while (tagged_headers[0] - link0_base < 254) begin
+        for (int i = 0; i < 32; i++) send(0, 300 + i, 0);
+        do @(posedge core_clk); while (!(fabric_idle && directed_queue.size() == 0));
+        if (tagged_headers[1] - base > longint'(256 * FENCE_LAPS - 64)) begin
+          fail("setup: link 0 kept taking writes");
+          return;
+        end
+      end
+      wait_link_drained(1, 0, 10000.0);
+      remaining = 256 * FENCE_LAPS - 1 - int'(tagged_headers[1] - base);
+      for (int i = 0; i < remaining; i++) send(0, 300 + i % 64, 0);
+      wait_link_drained(1, 0, 20000.0);
+      note($sformatf("link 1 published %0d tags since the deep read's write", tagged_headers[1] - base));
+      hold_at_beat = 3;
+      push(0, 223, 5);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      while (open_write_flits[1] < 6) @(posedge core_clk);
+      if (requests[serials[0]].seen_link != 1 || requests[serials[0]].tag != tag) begin
+        fail($sformatf("setup: %s on link %0d with tag %0d, wanted link 1 tag %0d", describe(serials[0]),
+                       requests[serials[0]].seen_link, requests[serials[0]].tag, tag));
+      end
+      wait_ns(200.0);
+      note($sformatf("deep field: W2 paused on link 1 with tag %0d, releasing W1", tag));
+      hold_tag_valid[0] = 0;
+      check_released(held, bound, "deep field");
+      hold_at_beat = -1;
+      settle_and_check(0);
+    end
+  endtask
+
+  // hold_count: HOLD_COUNT counts a read waiting for read credits, with reads of 1 to 4 beats on one
+  // link and on two, every completion withheld (register map)
+  task automatic run_hold_count();
+    int unsigned serials [$];
+    int stream;
+    logic [31:0] count;
+    bring_up(4'b0001);
+    latency(-1, 20.0, 40.0, 20.0, 40.0);
+    stream = 100;
+    for (int links = 1; links <= 2; links++) begin
+      if (links == 2) u_software.enable_links(4'b0010);
+      for (int beats = 1; beats <= 4; beats++) begin
+        int leaving;
+        leaving = links * (CREDITS_PER_LINK / beats);
+        for (int n = 0; n < links; n++) hold_completions[n] = 1;
+        for (int i = 0; i <= leaving; i++) push(2, stream + i, beats - 1);
+        push(1, stream + leaving + 1, 0);
+        stream += leaving + 2;
+        take_serials(leaving + 2, serials);
+        for (int i = 0; i < leaving; i++) wait_seen(serials[i], 3000.0);
+        while (!(fabric_idle && requests.exists(serials[leaving + 1]))) @(posedge core_clk);
+        wait_ns(100.0);
+        if (is_seen(serials[leaving])) fail($sformatf("setup: read %0d of %0d beats left without credits", leaving + 1, beats));
+        u_software.read(REG_HOLD_COUNT, count);
+        note($sformatf("%0d links, %0d-beat reads: %0d left, HOLD_COUNT %0d", links, beats, leaving, count[7:0]));
+        if (count[7:0] != 8'd2) begin
+          fail($sformatf("HOLD_COUNT reads %0d with a %0d-beat read waiting for credits on %0d links and a flag behind it, expected 2",
+                         count[7:0], beats, links));
+        end
+        release_holds();
+        foreach (serials[i]) begin
+          if (i <= leaving) wait_answered(serials[i], 3000.0);
+          else wait_performed(serials[i], 3000.0);
+        end
+      end
+    end
+    settle_and_check(0);
+    check_idle(4'b0011);
+  endtask
+
+  // latency_max: LINK_LATENCY_0 read back to back while one-beat writes complete, each a little later
+  // than the one before; the maximum must never read below the last (register map)
+  task automatic run_latency_max();
+    logic [31:0] data;
+    logic [31:0] previous;
+    int changed;
+    bit ramping;
+    longint unsigned headers;
+    bring_up(4'b0001);
+    latency(0, 100.0, 100.0, 80.0, 120.0);
+    traffic(100, 0, 0, 0, 0, 0, 0, 0, 64);
+    random_traffic = 1;
+    ramping = 1;
+    previous = '0;
+    changed = 0;
+    fork
+      begin
+        headers = tagged_headers[0];
+        while (ramping) begin
+          @(posedge core_clk);
+          if (tagged_headers[0] != headers) begin
+            headers = tagged_headers[0];
+            write_latency_min_ns[0] += LATENCY_STEP_NS;
+            write_latency_max_ns[0] = write_latency_min_ns[0];
+          end
+        end
+      end
+      begin
+        wait_ns(300.0);
+        for (int i = 0; i < LATENCY_READS && !failed; i++) begin
+          u_software.read(u_software.link_latency(0), data);
+          if (data[31:16] < data[15:0]) fail($sformatf("LINK_LATENCY_0 = %h in read %0d, maximum below the last", data, i));
+          if (data != previous) changed++;
+          previous = data;
+        end
+        ramping = 0;
+      end
+    join
+    note($sformatf("%0d reads of LINK_LATENCY_0, %0d of them changed, last %h", LATENCY_READS, changed, data));
+    if (changed < LATENCY_READS / 2) fail($sformatf("only %0d of %0d LINK_LATENCY_0 reads changed", changed, LATENCY_READS));
+    random_traffic = 0;
+    latency(0, 80.0, 120.0, 80.0, 120.0);
+    settle_and_check(0);
+  endtask
+
+  // start time of the next access to the given register
+  // Only the reader of state_reads drives the register port while it runs, and it takes writes from a
+  // queue between its reads.
+  task automatic next_access(input logic [15:0] address, output real start);
+    real previous;
+    previous = u_software.access_start_ns;
+    do @(posedge core_clk);
+    while (u_software.access_start_ns == previous || u_software.access_address != address);
+    start = u_software.access_start_ns;
+  endtask
+
+  // latest LINK_STATE read of state_reads
+  logic [31:0] last_state;
+
+  task automatic wait_state_word(input logic [31:0] value, input logic [31:0] mask, input string what);
+    real start;
+    start = $realtime;
+    while ((last_state & mask) != value) begin
+      @(posedge core_clk);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("LINK_STATE = %h, not %s within 5000 ns", last_state, what));
+        return;
+      end
+    end
+  endtask
+
+  // state_reads: LINK_STATE read back to back while lane resets take the four links down and a
+  // LINK_ENABLE write brings them back; in every read a link is usable exactly when it is ACTIVE with
+  // sts_up high (register map, link states). Each round meets one read with the four sts_up falls and
+  // the read after the enable write with the four rises, at offsets that move by one lane cycle from
+  // round to round.
+  task automatic run_state_reads();
+    bit reading;
+    int reads;
+    logic [47:0] writes [$];
+    bring_up(4'hF);
+    last_state = 32'hDDDD;
+    reading = 1;
+    reads = 0;
+    fork
+      while (reading) begin
+        logic [31:0] data;
+        if (writes.size() > 0) begin
+          u_software.write(writes[0][47:32], writes[0][31:0]);
+          void'(writes.pop_front());
+          continue;
+        end
+        u_software.read(REG_LINK_STATE, data);
+        for (int n = 0; n < LINKS; n++) begin
+          logic [3:0] field;
+          field = data[4*n +: 4];
+          if (field[3] != (field[1:0] == 2'd1 && field[2])) begin
+            fail($sformatf("LINK_STATE = %h: link %0d in state %0d with sts_up %0d reads usable %0d", data, n,
+                           field[1:0], field[2], field[3]));
+          end
+        end
+        last_state = data;
+        reads++;
+      end
+      begin
+        for (int round = 0; round < STATE_ROUNDS && !failed; round++) begin
+          real start;
+
+          // lane resets into one read
+          next_access(REG_LINK_STATE, start);
+          for (int n = 0; n < LINKS; n++) begin
+            real offset;
+            offset = STATE_FALL_FIRST_NS + 2.0 * ((n + round) % STATE_ROUNDS);
+            if (start + offset > $realtime) wait_ns(start + offset - $realtime);
+            link_down_start(n);
+            rx_reset_request[n][(n + round) % LANES] = 8;
+          end
+          for (int n = 0; n < LINKS; n++) begin
+            wait_state_word(32'(2) << (4 * n), 32'(3) << (4 * n), "DOWN after a lane reset");
+            link_down_end(n);
+          end
+          note($sformatf("round %0d: links down", round));
+
+          // abort the links, repeating an abort that met another one running
+          for (int tries = 0; last_state[15:0] != 16'h0000; tries++) begin
+            if (tries == 4) fail($sformatf("LINK_STATE = %h after four rounds of aborts", last_state));
+            for (int n = 0; n < LINKS; n++) begin
+              if (last_state[4*n +: 2] == 2'd2) writes.push_back({REG_LINK_ABORT, 32'(1) << n});
+            end
+            while (writes.size() > 0) @(posedge core_clk);
+            next_access(REG_LINK_STATE, start);
+            while (u_software.access_start_ns == start) @(posedge core_clk);
+          end
+          for (int n = 0; n < LINKS; n++) begin
+            link_abort(n);
+            partner_reset_request[n] = 1;
+            marker_due_ns[n] = 0.0;
+          end
+
+          // markers every 32 ns until the enable write starts, then held back to meet the read after it
+          writes.push_back({REG_LINK_ENABLE, 32'hF});
+          next_access(REG_LINK_ENABLE, start);
+          for (int n = 0; n < LINKS; n++) begin
+            marker_due_ns[n] = start + STATE_RISE_FIRST_NS + 2.0 * ((n + round) % STATE_ROUNDS);
+          end
+          wait_state_word(32'hDDDD, 32'hFFFF_FFFF, "usable after the enable write");
+          marker_due_ns = '{default: -1.0};
+          note($sformatf("round %0d: links up again, %0d LINK_STATE reads", round, reads));
+        end
+        reading = 0;
+      end
+    join
+    u_software.clear_errors(32'h1_FFFF);
+    check_idle(4'hF);
+  endtask
 
 endmodule

@@ -606,7 +606,21 @@ proc drop_pin_track_wires {} {
 }
 set pin_track_nets [drop_pin_track_wires]
 puts "route hold: $pin_track_nets nets with wires on M2 pins to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_route_hold.rpt
+
+# finish the incremental route
+# Around the new cells the incremental route can end with a few edges over capacity (GRT-0116 after 401
+# hold buffers in the partition of rel5-link), so the detailed router is left to clear them. Its
+# violations are counted below, and sign-off fails on any that it leaves.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_route_hold.rpt
+set messages [utl::teeStringEnd]
+set overflow 0
+foreach line [split $messages "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line match total]} {
+    set overflow $total
+  }
+}
+puts "route hold: overflow $overflow after the incremental route"
 
 # route again
 # The router can still stop on a pin that has no access point left among the new cells (DRT-1231 in

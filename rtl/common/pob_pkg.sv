@@ -67,9 +67,11 @@ package pob_pkg;
   localparam logic [1:0] STATUS_POISONED = 2'd3;
 
   // hold-queue entry, stored as two 64-bit halves
-  // A read keeps its requester tag in value[7:0] and its length in value[9:8].
+  // A read keeps its requester tag in value[7:0] and its length in value[9:8]. Each fence tag has a lap bit,
+  // the ninth bit of its place in the link's tag sequence.
   typedef struct packed {
-    logic [4:0] reserved;
+    logic reserved;
+    logic [3:0] fence_lap;
     logic [31:0] value;
     logic [47:0] addr;
     logic [8:0] stream;

@@ -122,7 +122,7 @@ module pob_link #(
 
   // align the lanes
   logic         flit_valid;
-  logic         flit_error;
+  logic         control_error;
   logic         marker;
   logic [127:0] flit;
   logic         aligned;
@@ -138,7 +138,7 @@ module pob_link #(
     .head_word(lane_word),
     .pop(lane_pop),
     .flit_valid(flit_valid),
-    .flit_error(flit_error),
+    .control_error(control_error),
     .marker(marker),
     .flit(flit),
     .aligned(aligned),
@@ -146,38 +146,44 @@ module pob_link #(
   );
 
   // decode completions
+  logic         read_start;
+  logic [1:0]   read_len_m1;
   logic         beat_write;
   logic [255:0] beat_data;
   logic [7:0]   beat_tag;
   logic [1:0]   beat_status;
   logic         beat_last;
-  logic         bad_flit;
+  logic         receive_error;
 
   pob_link_decode u_decode (
     .core_clk(core_clk),
     .core_reset(core_reset),
     .enable(aligned & enable),
     .flit_valid(flit_valid),
-    .flit_error(flit_error),
+    .control_error(control_error),
     .marker(marker),
     .flit(flit),
     .cpl_valid(cpl_valid),
     .cpl_tag(cpl_tag),
+    .read_start(read_start),
+    .read_len_m1(read_len_m1),
     .beat_write(beat_write),
     .beat_data(beat_data),
     .beat_tag(beat_tag),
     .beat_status(beat_status),
     .beat_last(beat_last),
-    .bad_flit(bad_flit)
+    .receive_error(receive_error)
   );
 
   // buffer read beats
-  logic beat_dropped;
+  logic read_dropped;
 
   pob_link_rdc u_rdc (
     .core_clk(core_clk),
     .core_reset(core_reset),
     .scan_en(scan_en),
+    .read_start(read_start),
+    .read_len_m1(read_len_m1),
     .beat_write(beat_write),
     .beat_data(beat_data),
     .beat_tag(beat_tag),
@@ -189,7 +195,7 @@ module pob_link #(
     .rdc_tag(rdc_tag),
     .rdc_status(rdc_status),
     .rdc_data(rdc_data),
-    .drop(beat_dropped)
+    .drop(read_dropped)
   );
 
   // send flits
@@ -221,7 +227,7 @@ module pob_link #(
   );
 
   // report status
-  assign sts_error = {beat_dropped, bad_flit, align_lost};
+  assign sts_error = {read_dropped, receive_error, align_lost};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

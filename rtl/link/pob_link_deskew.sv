@@ -15,7 +15,7 @@ module pob_link_deskew #(
   output logic [3:0]       pop,
 
   output logic             flit_valid,
-  output logic             flit_error,
+  output logic             control_error,
   output logic             marker,
   output logic [127:0]     flit,
   output logic             aligned,
@@ -41,7 +41,8 @@ module pob_link_deskew #(
   logic all_marker;
   logic found;
   logic take_flit;
-  logic lost;
+  logic slipped;
+  logic bad_word;
 
   assign run = cfg_enable & (&lane_active);
   assign all_valid = &head_valid;
@@ -54,9 +55,12 @@ module pob_link_deskew #(
   assign take_flit = aligned & run & all_valid;
 
   // A marker on some lanes only, or a lane that stays empty while another
-  // waits past the limit, means the lanes have slipped. An unknown control
-  // word sends the search back too, since its lane can no longer be trusted.
-  assign lost = aligned & run & ((all_valid & ((|is_marker) & ~all_marker | (|is_bad))) | (~all_valid & (|timeout)));
+  // waits past the limit, means the lanes have slipped.
+  assign slipped = aligned & run & ((all_valid & (|is_marker) & ~all_marker) | (~all_valid & (|timeout)));
+
+  // An unknown control word is a receive error, not a slip, but it sends
+  // the search back too, since its lane can no longer be trusted.
+  assign bad_word = take_flit & (|is_bad);
 
   // Early lanes hold their marker until the late lanes show theirs. A held
   // marker is let go after the limit, so a lane that caught a later marker
@@ -87,9 +91,11 @@ module pob_link_deskew #(
     if (core_reset) begin
       aligned <= 1'b0;
       align_lost <= 1'b0;
+      control_error <= 1'b0;
     end else begin
-      aligned <= found | (aligned & run & ~lost);
-      align_lost <= lost;
+      aligned <= found | (aligned & run & ~slipped & ~bad_word);
+      align_lost <= slipped;
+      control_error <= bad_word;
     end
   end
 
@@ -106,7 +112,6 @@ module pob_link_deskew #(
 
   always_ff @(posedge core_clk) begin
     if (take_flit) begin
-      flit_error <= |is_bad;
       flit <= {head_word[3], head_word[2], head_word[1], head_word[0]};
     end
   end

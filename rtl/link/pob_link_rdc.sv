@@ -5,6 +5,9 @@ module pob_link_rdc (
   input  logic         core_reset,
   input  logic         scan_en,
 
+  input  logic         read_start,
+  input  logic [1:0]   read_len_m1,
+
   input  logic         beat_write,
   input  logic [255:0] beat_data,
   input  logic [7:0]   beat_tag,
@@ -31,12 +34,24 @@ module pob_link_rdc (
   logic [ENTRIES-1:0]    read_select;
   logic [COUNT_BITS-1:0] count;
   logic                  out_load;
-  logic                  full;
+  logic                  room;
+  logic                  keep;
   logic                  store;
 
   assign out_load = (count != '0) & (~rdc_valid | rdc_ready);
-  assign full = (count == COUNT_BITS'(ENTRIES)) & ~out_load;
-  assign store = beat_write & ~full;
+
+  // Take a read whole or drop it whole, deciding at its header from the
+  // beats held then. No other beat arrives before its last one, so a kept
+  // read always finds room. rdc_ready is left out because it arrives late.
+  assign room = ({1'b0, count} + (COUNT_BITS+1)'(rdc_valid) + (COUNT_BITS+1)'(read_len_m1)) < (COUNT_BITS+1)'(pob_pkg::RDC_BEATS);
+
+  always_ff @(posedge core_clk) begin
+    if (read_start) begin
+      keep <= room;
+    end
+  end
+
+  assign store = beat_write & keep;
 
   // move the pointers
   always_ff @(posedge core_clk) begin
@@ -104,12 +119,12 @@ module pob_link_rdc (
     end
   end
 
-  // flag a beat lost to a full buffer
+  // flag a read dropped for want of room
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       drop <= 1'b0;
     end else begin
-      drop <= beat_write & full;
+      drop <= read_start & ~room;
     end
   end
 

@@ -15,8 +15,8 @@ module pob_alloc
   input  logic                       release_flag,
   input  logic [2:0]                 release_beats,
 
-  // shared rows seen on the issue bus
-  input  logic [NUM_LINKS-1:0]       row_refund,
+  // data-only beats in stage 2 that a release can share
+  input  logic [NUM_LINKS-1:0]       share_link,
 
   // returns
   input  logic [NUM_LINKS-1:0]       tx_credit_return,
@@ -30,6 +30,7 @@ module pob_alloc
 
   output logic [NUM_LINKS-1:0][7:0]  alloc_ptr,
   output logic [NUM_LINKS-1:0]       tag_free,
+  output logic [NUM_LINKS-1:0]       tag_spare,
   output logic [NUM_LINKS-1:0][4:0]  rows,
   output logic [NUM_LINKS-1:0][3:0]  read_credits,
   output logic [NUM_LINKS-1:0][3:0]  read_entries,
@@ -56,10 +57,10 @@ module pob_alloc
       tag_take[l] = write_take[l] || (release_take[l] && release_flag);
       read_take[l] = release_take[l] && !release_flag;
 
-      rows_base[l] = rows[l] + 5'(tx_credit_return[l]) + 5'(row_refund[l]);
+      rows_base[l] = rows[l] + 5'(tx_credit_return[l]);
       if (write_take[l]) begin
         rows_next[l] = rows_base[l] - 5'(write_beats);
-      end else if (release_take[l]) begin
+      end else if (release_take[l] && !share_link[l]) begin
         rows_next[l] = rows_base[l] - 5'd1;
       end else begin
         rows_next[l] = rows_base[l];
@@ -96,6 +97,18 @@ module pob_alloc
     end else begin
       for (int l = 0; l < NUM_LINKS; l++) begin
         tag_free[l] <= !tracker_busy[l] && (tag_take[l] ? (in_flight[l] < 8'hFE) : (in_flight[l] != 8'hFF));
+      end
+    end
+  end
+
+  // Flag room for two more tags, one for a take in the cycle of a release decision and one for
+  // the released flag a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_spare <= '1;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        tag_spare[l] <= tag_take[l] ? (in_flight[l] < 8'hFD) : (in_flight[l] < 8'hFE);
       end
     end
   end
@@ -169,7 +182,7 @@ module pob_alloc
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
     assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_take[l] && release_take[l]));
     assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_take[l]) || (rows[l] >= 5'(write_beats)));
-    assert property (@(posedge clk) disable iff (rst || !reset_seen) !release_take[l] || rows[l] >= 5'd1);
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !release_take[l] || share_link[l] || rows[l] >= 5'd1);
     assert property (@(posedge clk) disable iff (rst || !reset_seen) !read_take[l] || (read_credits[l] >= 4'(release_beats) && read_entries[l] != 4'd0));
     assert property (@(posedge clk) disable iff (rst || !reset_seen) rows[l] <= 5'(TX_ROWS));
     assert property (@(posedge clk) disable iff (rst || !reset_seen) read_credits[l] <= 4'(RDC_BEATS));

@@ -20,8 +20,11 @@ module pob_fence
   input  logic [1:0]                update_link,
   input  logic [7:0]                update_tag,
   input  logic [NUM_LINKS-1:0][7:0] issue_ptr,
+  input  logic [NUM_LINKS-1:0]      issue_lap,
+  input  logic [NUM_LINKS-1:0]      publish_valid,
   output logic                      fence_valid,
   output logic [NUM_LINKS-1:0][7:0] fence,
+  output logic [NUM_LINKS-1:0]      fence_lap,
 
   output logic                      parity_error
 );
@@ -56,8 +59,19 @@ module pob_fence
   logic                       from_update;
   logic                       from_buffer;
   logic [WORD_BITS-1:0]       replacement;
+  logic [WORD_BITS-1:0]       forwarded;
   logic [WORD_BITS-1:0]       current;
   logic [WORD_BITS-1:0]       merged;
+  logic [NUM_LINKS-1:0]       read_lap;
+  logic [NUM_LINKS-1:0]       forwarded_lap;
+  logic [NUM_LINKS-1:0]       replacement_lap;
+
+  function automatic logic entry_lap(input logic [7:0] tag, input logic [7:0] issue, input logic lap,
+                                     input logic publish);
+    logic same_lap;
+    same_lap = tag < issue || (publish && tag == issue);
+    return same_lap ? lap : !lap;
+  endfunction
 
   // clear sweep after reset
   always_ff @(posedge clk) begin
@@ -197,11 +211,11 @@ module pob_fence
   assign from_update = update_pending && (update_stream == lookup_stream);
   assign from_buffer = buffer_valid[lookup_stream[0]] && (buffer_index[lookup_stream[0]] == lookup_stream[8:1]);
 
+  assign forwarded = from_update ? update_word : buffer_word[lookup_stream[0]];
+
   always_comb begin
-    if (from_update) begin
-      current = update_word;
-    end else if (from_buffer) begin
-      current = buffer_word[lookup_stream[0]];
+    if (from_update || from_buffer) begin
+      current = forwarded;
     end else if (read_bad) begin
       current = replacement;
     end else begin
@@ -214,6 +228,25 @@ module pob_fence
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       fence[l] = current[8*l +: 8];
+    end
+  end
+
+  // Give each field the lap of the newest tag that can carry its number: the tag that the link publishes in
+  // this cycle, else the one among the last 256 published. A field the stream never wrote, or wrote a lap
+  // ago, then names a tag accepted before this request. The lap is found for each source beside its parity
+  // check, to keep the compare off the path through read_bad.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      read_lap[l] = entry_lap(read_word[8*l +: 8], issue_ptr[l], issue_lap[l], publish_valid[l]);
+      forwarded_lap[l] = entry_lap(forwarded[8*l +: 8], issue_ptr[l], issue_lap[l], publish_valid[l]);
+      replacement_lap[l] = issue_ptr[l] != 8'd0 ? issue_lap[l] : !issue_lap[l];
+      if (from_update || from_buffer) begin
+        fence_lap[l] = forwarded_lap[l];
+      end else if (read_bad) begin
+        fence_lap[l] = replacement_lap[l];
+      end else begin
+        fence_lap[l] = read_lap[l];
+      end
     end
   end
 

@@ -24,10 +24,16 @@ module pob_holdq
   // fences to the scan engines and their decisions
   output logic [NUM_LINKS-1:0]      head_fence_valid,
   output logic [NUM_LINKS-1:0][7:0] head_fence,
+  output logic [NUM_LINKS-1:0]      head_fence_lap,
   output logic [NUM_LINKS-1:0]      next_fence_valid,
   output logic [NUM_LINKS-1:0][7:0] next_fence,
+  output logic [NUM_LINKS-1:0]      next_fence_lap,
   input  logic [NUM_LINKS-1:0]      scan_head_passed,
-  input  logic [NUM_LINKS-1:0]      scan_next_passed
+  input  logic [NUM_LINKS-1:0]      scan_next_passed,
+
+  // lap bit of I and its toggle
+  input  logic [NUM_LINKS-1:0]      issue_lap,
+  input  logic [NUM_LINKS-1:0]      lap_flip
 );
 
   // queue pointers
@@ -70,6 +76,24 @@ module pob_holdq
   logic                   flight_head_to_head;
   logic                   flight_next_to_head;
   logic                   flight_next_to_next;
+
+  // entries per link and lap, one cycle behind the queue
+  logic                           push_last;
+  logic                           pushed_fence_valid;
+  logic [NUM_LINKS-1:0]           pushed_lap;
+  logic                           pop_last;
+  logic                           popped_fence_valid;
+  logic [NUM_LINKS-1:0]           popped_lap;
+  logic [NUM_LINKS-1:0]           flip_last;
+  logic [NUM_LINKS-1:0][1:0]      pushed_counted;
+  logic [NUM_LINKS-1:0][1:0]      popped_counted;
+  logic [NUM_LINKS-1:0][1:0][7:0] lap_count;
+  logic [NUM_LINKS-1:0][1:0][7:0] stale_count;
+  logic [NUM_LINKS-1:0]           head_counted;
+  logic [NUM_LINKS-1:0]           head_stale;
+  logic [NUM_LINKS-1:0]           next_stale;
+  logic [NUM_LINKS-1:0]           head_keep;
+  logic [NUM_LINKS-1:0]           next_keep;
 
   assign have_three = count > 8'd2;
 
@@ -189,8 +213,10 @@ module pob_holdq
   // fences go out straight from the head and next registers
   assign head_fence_valid = {NUM_LINKS{head_valid && head_entry.fence_valid}};
   assign head_fence = head_entry.fence;
+  assign head_fence_lap = head_entry.fence_lap;
   assign next_fence_valid = {NUM_LINKS{next_valid && next_entry.fence_valid}};
   assign next_fence = next_entry.fence;
+  assign next_fence_lap = next_entry.fence_lap;
 
   // Each decision comes back two cycles after its fence went out. Track which register holds the entry it was
   // taken for, so that a decision taken before a pop is credited to the entry that moved up, or to none.
@@ -233,17 +259,84 @@ module pob_holdq
   // the head can leave in the cycle its last decision arrives
   assign head_passed = head_valid && (&head_bits_now);
 
+  // An entry that waits behind the head is not compared, and its link can publish 512 more tags meanwhile, after
+  // which its fence looks outstanding again. Count the entries with a valid fence per link and lap, and when I
+  // enters lap p, mark all entries of lap p then queued as passed, since they lie at least 257 tags behind I.
+  // Queued entries leave in order, so the marked ones are the oldest of their lap. Push, pop and the lap toggle
+  // are registered first to keep the counters off the release decision, so they act a cycle late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_last <= 1'b0;
+      pop_last <= 1'b0;
+      flip_last <= '0;
+    end else begin
+      push_last <= push_valid;
+      pop_last <= pop;
+      flip_last <= lap_flip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pushed_fence_valid <= push_entry.fence_valid;
+    pushed_lap <= push_entry.fence_lap;
+    popped_fence_valid <= head_entry.fence_valid;
+    popped_lap <= head_entry.fence_lap;
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      for (int p = 0; p < 2; p++) begin
+        pushed_counted[l][p] = push_last && pushed_fence_valid && pushed_lap[l] == 1'(p);
+        popped_counted[l][p] = pop_last && popped_fence_valid && popped_lap[l] == 1'(p);
+      end
+    end
+  end
+
+  // After a lap toggle, issue_lap already holds the new lap. An entry pushed in the toggle cycle has the old lap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lap_count <= '0;
+      stale_count <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        for (int p = 0; p < 2; p++) begin
+          lap_count[l][p] <= lap_count[l][p] + 8'(pushed_counted[l][p]) - 8'(popped_counted[l][p]);
+          if (flip_last[l] && issue_lap[l] == 1'(p)) begin
+            stale_count[l][p] <= lap_count[l][p] - 8'(popped_counted[l][p]);
+          end else if (popped_counted[l][p] && stale_count[l][p] != 8'd0) begin
+            stale_count[l][p] <= stale_count[l][p] - 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // The counts still hold last cycle's pop, so a marked entry that left then is taken off first.
+  always_comb begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      head_counted[l] = head_valid && head_entry.fence_valid;
+      head_stale[l] = head_counted[l]
+                   && stale_count[l][head_entry.fence_lap[l]] > 8'(popped_counted[l][head_entry.fence_lap[l]]);
+      next_stale[l] = next_valid && next_entry.fence_valid
+                   && stale_count[l][next_entry.fence_lap[l]] > 8'(popped_counted[l][next_entry.fence_lap[l]])
+                                                              + 8'(head_counted[l] && head_entry.fence_lap[l] == next_entry.fence_lap[l]);
+    end
+  end
+
+  assign head_keep = head_bits_now | head_stale;
+  assign next_keep = next_bits_now | next_stale;
+
   // An entry without a valid fence has passed on every link from the start.
   assign push_bits = {NUM_LINKS{!push_entry.fence_valid}};
   assign third_bits = {NUM_LINKS{!third_entry.fence_valid}};
 
   // passed bits move with their entry
   always_comb begin
-    head_bits_next = head_bits_now;
-    next_bits_next = next_bits_now;
+    head_bits_next = head_keep;
+    next_bits_next = next_keep;
     if (pop) begin
       if (next_valid) begin
-        head_bits_next = next_bits_now;
+        head_bits_next = next_keep;
         next_bits_next = have_three ? third_bits : push_bits;
       end else begin
         head_bits_next = push_bits;
@@ -281,5 +374,16 @@ module pob_holdq
   // queue discipline
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop && !head_valid));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && !pop && count[7]));
+
+  // lap counts stay within the queue and never wrap, and an entry pushed as a lap starts is of the old lap
+  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_lap_check
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      assert property (@(posedge clk) disable iff (rst || !reset_seen) stale_count[l][p] <= lap_count[l][p]);
+      assert property (@(posedge clk) disable iff (rst || !reset_seen) !(popped_counted[l][p] && lap_count[l][p] == 8'd0));
+      assert property (@(posedge clk) disable iff (rst || !reset_seen) !(flip_last[l] && issue_lap[l] == 1'(p) && pushed_counted[l][p]));
+    end
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      9'(lap_count[l][0]) + 9'(lap_count[l][1]) + 9'(pushed_counted[l] != '0) <= 9'(count) + 9'(popped_counted[l] != '0));
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module pob_link_state
   input  logic       abort_start,
 
   output logic [1:0] state,
+  output logic       link_up,
   output logic       link_usable,
   output logic       cfg_enable,
 
@@ -105,11 +106,13 @@ module pob_link_state
     if (rst) begin
       state <= LINK_DISABLED;
       was_up <= 1'b0;
+      link_up <= 1'b0;
       link_usable <= 1'b0;
       cfg_enable <= 1'b0;
     end else begin
       state <= state_next;
       was_up <= active_next && (was_up || sts_up);
+      link_up <= sts_up;
       link_usable <= active_next && sts_up;
       cfg_enable <= active_next;
     end

@@ -88,7 +88,9 @@ module pob_order
   logic [NUM_LINKS-1:0]        release_take;
   logic                        release_flag;
   logic [2:0]                  release_beats;
-  logic [NUM_LINKS-1:0]        row_refund;
+  logic [NUM_LINKS-1:0]        share_link;
+  logic [NUM_LINKS-1:0]        share_next;
+  logic                        share_after_header;
 
   // fence table
   logic                        sweep;
@@ -96,6 +98,7 @@ module pob_order
   logic                        fence_read;
   logic                        fence_taken;
   logic [NUM_LINKS-1:0]        tag_free;
+  logic [NUM_LINKS-1:0]        tag_spare;
   logic [8:0]                  fence_stream;
   logic                        fence_hold;
   logic                        fence_update;
@@ -103,9 +106,14 @@ module pob_order
   logic [7:0]                  fence_tag;
   logic                        fence_valid;
   logic [NUM_LINKS-1:0][7:0]   fence;
+  logic [NUM_LINKS-1:0]        fence_lap;
+  logic [NUM_LINKS-1:0]        issue_lap;
+  logic [NUM_LINKS-1:0]        lap_flip;
 
   // hold queue
   logic                        hold_almost_full;
+  logic [7:0]                  queue_count;
+  logic                        release_stage2;
   logic                        push_valid;
   hold_entry_t                 push_entry;
   logic                        head_valid;
@@ -114,8 +122,10 @@ module pob_order
   logic                        pop;
   logic [NUM_LINKS-1:0]        head_fence_valid;
   logic [NUM_LINKS-1:0][7:0]   head_fence;
+  logic [NUM_LINKS-1:0]        head_fence_lap;
   logic [NUM_LINKS-1:0]        next_fence_valid;
   logic [NUM_LINKS-1:0][7:0]   next_fence;
+  logic [NUM_LINKS-1:0]        next_fence_lap;
   logic [NUM_LINKS-1:0]        scan_head_passed;
   logic [NUM_LINKS-1:0]        scan_next_passed;
 
@@ -171,6 +181,9 @@ module pob_order
     .write_take(write_take),
     .write_beats(write_beats),
     .header_eligible(header_eligible),
+    .share_link(share_link),
+    .share_next(share_next),
+    .share_after_header(share_after_header),
     .sweep(sweep),
     .fence_request(fence_request),
     .fence_read(fence_read),
@@ -182,6 +195,7 @@ module pob_order
     .fence_tag(fence_tag),
     .fence_valid(fence_valid),
     .fence(fence),
+    .fence_lap(fence_lap),
     .hold_almost_full(hold_almost_full),
     .push_valid(push_valid),
     .push_entry(push_entry),
@@ -210,8 +224,11 @@ module pob_order
     .update_link(fence_link),
     .update_tag(fence_tag),
     .issue_ptr(issue_ptr),
+    .issue_lap(issue_lap),
+    .publish_valid(publish_valid),
     .fence_valid(fence_valid),
     .fence(fence),
+    .fence_lap(fence_lap),
     .parity_error(fence_parity_error)
   );
 
@@ -223,7 +240,7 @@ module pob_order
     .push_valid(push_valid),
     .push_entry(push_entry),
     .almost_full(hold_almost_full),
-    .count(hold_count),
+    .count(queue_count),
     .head_valid(head_valid),
     .head_entry(head_entry),
     .head_passed(head_passed),
@@ -232,10 +249,14 @@ module pob_order
     .pop(pop),
     .head_fence_valid(head_fence_valid),
     .head_fence(head_fence),
+    .head_fence_lap(head_fence_lap),
     .next_fence_valid(next_fence_valid),
     .next_fence(next_fence),
+    .next_fence_lap(next_fence_lap),
     .scan_head_passed(scan_head_passed),
-    .scan_next_passed(scan_next_passed)
+    .scan_next_passed(scan_next_passed),
+    .issue_lap(issue_lap),
+    .lap_flip(lap_flip)
   );
 
   // release lane
@@ -248,6 +269,7 @@ module pob_order
     .head_entry(head_entry),
     .head_passed(head_passed),
     .pop(pop),
+    .stage2_valid(release_stage2),
     .flag_hit(flag_hit),
     .flag_used(flag_used),
     .insert_valid(insert_valid),
@@ -258,11 +280,17 @@ module pob_order
     .link_usable(link_usable),
     .alloc_ptr(alloc_ptr),
     .tag_free(tag_free),
+    .tag_spare(tag_spare),
+    .tracker_busy(tracker_busy),
     .rows(rows),
     .read_credits(read_credits),
     .read_entries(read_entries),
     .cheaper(cheaper),
     .header_eligible(header_eligible),
+    .header_beats(write_beats),
+    .share_link(share_link),
+    .share_next(share_next),
+    .share_after_header(share_after_header),
     .release_take(release_take),
     .release_flag(release_flag),
     .release_beats(release_beats),
@@ -279,6 +307,10 @@ module pob_order
     .err_rsp_tag(err_rsp_tag),
     .poison_drop(poison_drop)
   );
+
+  // A request popped into stage 2 of the release lane still counts until it takes its link there,
+  // which it waits for only when a link went down after its release decision.
+  assign hold_count = queue_count + 8'(release_stage2);
 
   pob_relflag u_relflag (
     .clk(clk),
@@ -307,10 +339,6 @@ module pob_order
     .count(poison_count)
   );
 
-  // A release that shares a data-only row of the same link writes no new row, so the row it took
-  // at stage 2 comes back when the two meet on the issue bus in stage 3.
-  assign row_refund = bus_rel_link & bus_data_link;
-
   // link counters
   pob_alloc u_alloc (
     .clk(clk),
@@ -320,7 +348,7 @@ module pob_order
     .release_take(release_take),
     .release_flag(release_flag),
     .release_beats(release_beats),
-    .row_refund(row_refund),
+    .share_link(share_link),
     .tx_credit_return(tx_credit_return),
     .read_credit_return(read_credit_return),
     .read_entry_return(read_entry_return),
@@ -331,6 +359,7 @@ module pob_order
     .retire_ptr(retire_ptr),
     .alloc_ptr(alloc_ptr),
     .tag_free(tag_free),
+    .tag_spare(tag_spare),
     .rows(rows),
     .read_credits(read_credits),
     .read_entries(read_entries),
@@ -363,8 +392,10 @@ module pob_order
       .publish_tag(publish_tag[l]),
       .head_fence_valid(head_fence_valid[l]),
       .head_fence(head_fence[l]),
+      .head_fence_lap(head_fence_lap[l]),
       .next_fence_valid(next_fence_valid[l]),
       .next_fence(next_fence[l]),
+      .next_fence_lap(next_fence_lap[l]),
       .head_passed(scan_head_passed[l]),
       .next_passed(scan_next_passed[l]),
       .abort_retire(abort_retire[l]),
@@ -372,7 +403,9 @@ module pob_order
       .walk_done(walk_done[l]),
       .walk_stall(walk_stall[l]),
       .retire_ptr(retire_ptr[l]),
-      .issue_ptr(issue_ptr[l])
+      .issue_ptr(issue_ptr[l]),
+      .issue_lap(issue_lap[l]),
+      .lap_flip(lap_flip[l])
     );
   end
 
@@ -401,9 +434,27 @@ module pob_order
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_check
     assert property (@(posedge clk) disable iff (rst || !reset_seen) issue_ptr[l] == alloc_delay_2[l]);
     assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write_publish[l] && release_publish[l]));
+
+    // A pushed fence lies 1 to 256 tags behind I as it stands after this cycle's publication, which is the
+    // earliest I that its first compare can see.
+    logic [8:0] issue_after;
+    logic [8:0] fence_behind;
+    assign issue_after = {issue_lap[l], issue_ptr[l]} + 9'(publish_valid[l]);
+    assign fence_behind = issue_after - {push_entry.fence_lap[l], push_entry.fence[l]};
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
+      !(push_valid && push_entry.fence_valid) || (fence_behind != 9'd0 && fence_behind <= 9'd256));
   end
 
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && hold_count == 8'd0 && head_valid));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(push_valid && queue_count == 8'd0 && head_valid));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (bus_rel_link & bus_hdr_link) == '0);
+
+  // a release charged no row meets its data-only beat on the bus
+  logic [NUM_LINKS-1:0] release_shared;
+
+  always_ff @(posedge clk) begin
+    release_shared <= release_take & share_link;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (release_shared & ~(bus_rel_link & bus_data_link)) == '0);
 
 endmodule

@@ -65,6 +65,7 @@ module pob_regs
   logic [16:0] hold_wdata;
   logic        done_seen;
   logic        core_rst_seen;
+  logic        port_reset;
   logic        port_start;
 
   // core side
@@ -124,10 +125,12 @@ module pob_regs
     .q(core_rst_seen)
   );
 
+  // either reset clears the reg_clk side
+  assign port_reset = reg_rst || core_rst_seen;
   assign port_start = (port_state == PORT_IDLE) && reg_req && !done_seen;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (port_reset) begin
       port_state <= PORT_IDLE;
       port_req <= 1'b0;
       reg_ack <= 1'b0;
@@ -141,7 +144,7 @@ module pob_regs
           end
         end
         PORT_WAIT: begin
-          if (done_seen && !core_rst_seen) begin
+          if (done_seen) begin
             reg_rdata <= read_hold;
             reg_ack <= 1'b1;
             port_req <= 1'b0;
@@ -161,7 +164,7 @@ module pob_regs
   // hold the request fields while the core domain samples them
   pob_icg u_hold_gate (
     .clk(reg_clk),
-    .enable(port_start && !reg_rst),
+    .enable(port_start && !port_reset),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
@@ -195,11 +198,13 @@ module pob_regs
 
   assign access_start = req_seen && !reg_rst_seen && !busy && !done;
 
+  // Leave core reset with done set, so that a request that was already up, or random, when the
+  // reset came is not performed. The access starts only after the request has been seen low.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       step <= '0;
-      done <= 1'b0;
+      done <= 1'b1;
     end else begin
       if (access_start) begin
         busy <= 1'b1;

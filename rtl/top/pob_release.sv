@@ -13,6 +13,7 @@ module pob_release
   input  hold_entry_t                head_entry,
   input  logic                       head_passed,
   output logic                       pop,
+  output logic                       stage2_valid,
 
   // released-flag table and poison marks
   input  logic                       flag_hit,
@@ -27,11 +28,17 @@ module pob_release
   input  logic [NUM_LINKS-1:0]       link_usable,
   input  logic [NUM_LINKS-1:0][7:0]  alloc_ptr,
   input  logic [NUM_LINKS-1:0]       tag_free,
+  input  logic [NUM_LINKS-1:0]       tag_spare,
+  input  logic [NUM_LINKS-1:0]       tracker_busy,
   input  logic [NUM_LINKS-1:0][4:0]  rows,
   input  logic [NUM_LINKS-1:0][3:0]  read_credits,
   input  logic [NUM_LINKS-1:0][3:0]  read_entries,
   input  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper,
   input  logic [NUM_LINKS-1:0]       header_eligible,
+  input  logic [3:0]                 header_beats,
+  input  logic [NUM_LINKS-1:0]       share_link,
+  input  logic [NUM_LINKS-1:0]       share_next,
+  input  logic                       share_after_header,
   output logic [NUM_LINKS-1:0]       release_take,
   output logic                       release_flag,
   output logic [2:0]                 release_beats,
@@ -58,6 +65,11 @@ module pob_release
   logic                 head_read;
   logic [7:0]           head_rtag;
   logic [2:0]           head_beats;
+  logic [3:0]           both_beats;
+  logic                 second_flag_valid;
+  logic                 second_read_valid;
+  logic [NUM_LINKS-1:0] rows_left;
+  logic [NUM_LINKS-1:0] row_shared;
   logic                 blocked;
   logic                 table_room;
   logic [NUM_LINKS-1:0] head_eligible;
@@ -103,12 +115,24 @@ module pob_release
   assign blocked = flag_hit || (second_valid && !second_read && second_stream == head_entry.stream);
   assign table_room = ({1'b0, flag_used} + {4'd0, second_valid && !second_read}) < 5'(RELEASED_FLAG_ENTRIES);
 
+  // Count what stage 2 and a waiting write header can take in this cycle against the registered
+  // counters, so that the popped head always finds a link in stage 2. Stage 2 is taken to reach
+  // every link and the header every link it is eligible for, because their link choices come too
+  // late for the decision. A link whose data-only beat is in stage 2 next cycle needs no row, since
+  // the head can share it. A write header of two or more beats leaves its link either rows or such
+  // a beat.
+  assign both_beats = {1'b0, head_beats} + {1'b0, second_beats};
+  assign second_flag_valid = second_valid && !second_read;
+  assign second_read_valid = second_valid && second_read;
+  assign row_shared = share_next | (share_after_header ? header_eligible : '0);
+
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
+      rows_left[l] = header_eligible[l] ? rows[l] > {1'b0, header_beats} : rows[l] > {4'd0, second_valid};
       if (head_read) begin
-        head_eligible[l] = link_usable[l] && rows[l] != 5'd0 && read_credits[l] >= {1'b0, head_beats} && read_entries[l] != 4'd0;
+        head_eligible[l] = link_usable[l] && (rows_left[l] || row_shared[l]) && read_credits[l] >= (second_read_valid ? both_beats : {1'b0, head_beats}) && read_entries[l] > {3'd0, second_read_valid};
       end else begin
-        head_eligible[l] = link_usable[l] && rows[l] != 5'd0 && tag_free[l];
+        head_eligible[l] = link_usable[l] && (rows_left[l] || row_shared[l]) && !tracker_busy[l] && ((header_eligible[l] || second_flag_valid) ? tag_spare[l] : tag_free[l]);
       end
     end
   end
@@ -152,14 +176,14 @@ module pob_release
     second_beats <= head_beats;
   end
 
-  // Choose the link again with this cycle's counters. A write allocated in the decision cycle can
-  // have taken the last row or tag, and then stage 2 waits for a return.
+  // Choose the link again with this cycle's counters and costs. Stage 2 waits only when a link that
+  // the decision counted on has gone down.
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       if (second_read) begin
-        second_eligible[l] = link_usable[l] && rows[l] != 5'd0 && read_credits[l] >= {1'b0, second_beats} && read_entries[l] != 4'd0;
+        second_eligible[l] = link_usable[l] && (rows[l] != 5'd0 || share_link[l]) && read_credits[l] >= {1'b0, second_beats} && read_entries[l] != 4'd0;
       end else begin
-        second_eligible[l] = link_usable[l] && rows[l] != 5'd0 && tag_free[l];
+        second_eligible[l] = link_usable[l] && (rows[l] != 5'd0 || share_link[l]) && tag_free[l];
       end
     end
   end
@@ -180,6 +204,7 @@ module pob_release
   assign release_flag = !second_read;
   assign release_beats = second_beats;
   assign second_moves = release_take != '0;
+  assign stage2_valid = second_valid;
 
   always_comb begin
     second_tag = '0;
@@ -304,8 +329,18 @@ module pob_release
     end
   end
 
+  // usable links at the last decision that issued
+  logic [NUM_LINKS-1:0] decision_usable;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      decision_usable <= link_usable;
+    end
+  end
+
   // check the lane rules
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (release_take & (release_take - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !second_valid || second_moves || (decision_usable & ~link_usable) != '0);
 
 endmodule

@@ -18,8 +18,10 @@ module pob_scan (
   // fences of the hold-queue head and next entry
   input  logic       head_fence_valid,
   input  logic [7:0] head_fence,
+  input  logic       head_fence_lap,
   input  logic       next_fence_valid,
   input  logic [7:0] next_fence,
+  input  logic       next_fence_lap,
   output logic       head_passed,
   output logic       next_passed,
 
@@ -30,7 +32,9 @@ module pob_scan (
   output logic       walk_stall,
 
   output logic [7:0] retire_ptr,
-  output logic [7:0] issue_ptr
+  output logic [7:0] issue_ptr,
+  output logic       issue_lap,
+  output logic       lap_flip
 );
 
   logic [255:0]     bitmap;
@@ -48,6 +52,8 @@ module pob_scan (
   logic [7:0]       bit_select;
   logic [7:0]       bit_select_next;
   logic [7:0]       issue;
+  logic             issue_lap_bit;
+  logic             retire_lap;
   logic [14:0][31:0] pair_column;
   logic [14:0]      window_pair;
   logic [7:0]       lookup_tag;
@@ -173,6 +179,20 @@ module pob_scan (
     end
   end
 
+  // Extend I by a lap bit that toggles when tag 255 is published. R is at most 254 tags behind I, so R's lap
+  // bit is I's, inverted while the window wraps, and the retire loop keeps no lap of its own.
+  assign lap_flip = publish_valid && issue == 8'hFF;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_lap_bit <= 1'b0;
+    end else if (lap_flip) begin
+      issue_lap_bit <= !issue_lap_bit;
+    end
+  end
+
+  assign retire_lap = issue_lap_bit ^ window_wraps;
+
   // completion results
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,11 +276,13 @@ module pob_scan (
     .retire(retire),
     .issue(issue),
     .window_wraps(window_wraps),
+    .retire_lap(retire_lap),
     .zero_tag(zero_tag),
     .zero_above(zero_above),
     .zero_none(zero_none),
     .fence_valid(head_fence_valid),
     .fence(head_fence),
+    .fence_lap(head_fence_lap),
     .passed(head_passed_next)
   );
 
@@ -268,11 +290,13 @@ module pob_scan (
     .retire(retire),
     .issue(issue),
     .window_wraps(window_wraps),
+    .retire_lap(retire_lap),
     .zero_tag(zero_tag),
     .zero_above(zero_above),
     .zero_none(zero_none),
     .fence_valid(next_fence_valid),
     .fence(next_fence),
+    .fence_lap(next_fence_lap),
     .passed(next_passed_next)
   );
 
@@ -289,6 +313,7 @@ module pob_scan (
   // status
   assign retire_ptr = retire;
   assign issue_ptr = issue;
+  assign issue_lap = issue_lap_bit;
 
   // Arm the checks once rst has been high at two edges in a row. Its first two
   // values come from the random start of the retiming stages, and the flags get

@@ -25,6 +25,9 @@ module pob_split
   output logic [NUM_LINKS-1:0]       write_take,
   output logic [3:0]                 write_beats,
   output logic [NUM_LINKS-1:0]       header_eligible,
+  output logic [NUM_LINKS-1:0]       share_link,
+  output logic [NUM_LINKS-1:0]       share_next,
+  output logic                       share_after_header,
 
   // fence table
   input  logic                       sweep,
@@ -38,6 +41,7 @@ module pob_split
   output logic [7:0]                 fence_tag,
   input  logic                       fence_valid,
   input  logic [NUM_LINKS-1:0][7:0]  fence,
+  input  logic [NUM_LINKS-1:0]       fence_lap,
 
   // hold queue
   input  logic                       hold_almost_full,
@@ -278,6 +282,13 @@ module pob_split
   assign choice = ((best & release_take) != '0) ? runner_up : best;
   assign header_eligible = (second_valid && second_write) ? eligible : '0;
 
+  // A data-only beat in stage 2 always moves, so a release can share its row on the bus. A body beat
+  // in stage 1 is in stage 2 next cycle, on the open link, or on the link of the write header ahead of
+  // it if that header moves.
+  assign share_link = (second_valid && second_data) ? open_link : '0;
+  assign share_next = (first_valid && in_body && !(second_valid && second_write)) ? open_link : '0;
+  assign share_after_header = first_valid && in_body && second_valid && second_write;
+
   // stage 2 holds for the fence bank, a missing link or a full hold queue
   assign fence_request = second_valid && !second_data;
   assign second_held = (fence_request && fence_hold)
@@ -368,6 +379,7 @@ module pob_split
   always_comb begin
     push_entry = '0;
     push_entry.fence = fence;
+    push_entry.fence_lap = fence_lap;
     push_entry.fence_valid = fence_valid;
     push_entry.is_read = third_read;
     push_entry.stream = third_stream;

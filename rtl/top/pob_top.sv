@@ -211,6 +211,7 @@ module pob_top
   logic [NUM_LINKS-1:0]         rsp_zero;
   logic [NUM_LINKS-1:0][255:0]  rsp_data;
   logic [NUM_LINKS-1:0][1:0]    link_state;
+  logic [NUM_LINKS-1:0]         link_up;
   logic [NUM_LINKS-1:0]         link_aborted;
   logic [NUM_LINKS-1:0]         receive_error;
   logic [NUM_LINKS-1:0]         unmatched;
@@ -347,7 +348,7 @@ module pob_top
     .rst(rst),
     .scan_en(scan_en),
     .link_state(link_state),
-    .link_up(sts_up),
+    .link_up(link_up),
     .link_usable(link_usable),
     .link_status_word(status_word),
     .status_select(status_select),
@@ -651,6 +652,7 @@ module pob_top
     .status_select(status_select),
     .status_word(status_word[0]),
     .state(link_state[0]),
+    .link_up(link_up[0]),
     .link_aborted(link_aborted[0]),
     .receive_error(receive_error[0]),
     .unmatched(unmatched[0]),
@@ -722,6 +724,7 @@ module pob_top
     .status_select(status_select),
     .status_word(status_word[1]),
     .state(link_state[1]),
+    .link_up(link_up[1]),
     .link_aborted(link_aborted[1]),
     .receive_error(receive_error[1]),
     .unmatched(unmatched[1]),
@@ -793,6 +796,7 @@ module pob_top
     .status_select(status_select),
     .status_word(status_word[2]),
     .state(link_state[2]),
+    .link_up(link_up[2]),
     .link_aborted(link_aborted[2]),
     .receive_error(receive_error[2]),
     .unmatched(unmatched[2]),
@@ -864,6 +868,7 @@ module pob_top
     .status_select(status_select),
     .status_word(status_word[3]),
     .state(link_state[3]),
+    .link_up(link_up[3]),
     .link_aborted(link_aborted[3]),
     .receive_error(receive_error[3]),
     .unmatched(unmatched[3]),

@@ -94,6 +94,7 @@ module pob_tracker
   logic [3:0]  result_beats;
   logic        lookup_good;
   logic        latency_update;
+  logic [15:0] latency_sample;
 
   // credit hold
   logic [4:0]  credit_pending;
@@ -286,12 +287,19 @@ module pob_tracker
       walk_result_error <= result_bad;
       parity_error <= (kind_result != READ_NONE) && result_bad;
       latency_update <= lookup_good;
-      if (lookup_good) begin
-        latency_last <= result_arrival - data_result[29:14];
+      if (latency_update) begin
+        latency_last <= latency_sample;
       end
-      if (latency_update && latency_last > latency_max) begin
-        latency_max <= latency_last;
+      if (latency_update && latency_sample > latency_max) begin
+        latency_max <= latency_sample;
       end
+    end
+  end
+
+  // Stage the latency, so that the last and the maximum take it in one cycle.
+  always_ff @(posedge clk) begin
+    if (lookup_good) begin
+      latency_sample <= result_arrival - data_result[29:14];
     end
   end
 

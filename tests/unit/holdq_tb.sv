@@ -20,10 +20,14 @@ module holdq_tb
   logic                      pop;
   logic [NUM_LINKS-1:0]      head_fence_valid;
   logic [NUM_LINKS-1:0][7:0] head_fence;
+  logic [NUM_LINKS-1:0]      head_fence_lap;
   logic [NUM_LINKS-1:0]      next_fence_valid;
   logic [NUM_LINKS-1:0][7:0] next_fence;
+  logic [NUM_LINKS-1:0]      next_fence_lap;
   logic [NUM_LINKS-1:0]      scan_head_passed;
   logic [NUM_LINKS-1:0]      scan_next_passed;
+  logic [NUM_LINKS-1:0]      issue_lap;
+  logic [NUM_LINKS-1:0]      lap_flip;
 
   // released-flag table
   logic                      insert_valid;
@@ -61,10 +65,14 @@ module holdq_tb
     .pop(pop),
     .head_fence_valid(head_fence_valid),
     .head_fence(head_fence),
+    .head_fence_lap(head_fence_lap),
     .next_fence_valid(next_fence_valid),
     .next_fence(next_fence),
+    .next_fence_lap(next_fence_lap),
     .scan_head_passed(scan_head_passed),
-    .scan_next_passed(scan_next_passed)
+    .scan_next_passed(scan_next_passed),
+    .issue_lap(issue_lap),
+    .lap_flip(lap_flip)
   );
 
   pob_relflag u_relflag (
@@ -97,10 +105,15 @@ module holdq_tb
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  // hold-queue model: entries in order, the cycle each link passes and the cycle the entry reached next or head
+  // Hold-queue model: entries in order, the cycle each link passes, the cycle from which a lap toggle marks it
+  // passed, and the cycle the entry reached next or head. A fence that never passes in the scan stand-in can
+  // only leave by a lap toggle.
+  localparam int NEVER = 32'h7FFF_FFFF;
+
   typedef struct packed {
     hold_entry_t                entry;
     logic [NUM_LINKS-1:0][31:0] pass_cycle;
+    logic [NUM_LINKS-1:0][31:0] stale_cycle;
     int                         first_seen;
   } held_t;
 
@@ -113,6 +126,12 @@ module holdq_tb
   held_t       stage3;
   logic [NUM_LINKS-1:0] answer_head;
   logic [NUM_LINKS-1:0] answer_next;
+  bit          model_lap [NUM_LINKS];
+  int          last_flip [NUM_LINKS];
+  int          flip_percent;
+  int          never_percent;
+  int          flips;
+  int          lap_passes;
 
   // released-flag model
   typedef struct packed {
@@ -164,22 +183,28 @@ module holdq_tb
     item.entry.stream = 9'($urandom_range(511));
     item.entry.is_read = 1'($urandom_range(1));
     item.entry.fence_valid = $urandom_range(9) != 0;
+    item.entry.fence_lap = 4'($urandom_range(15));
     for (int l = 0; l < NUM_LINKS; l++) begin
       item.entry.fence[l] = 8'(id);
-      if ($urandom_range(99) < wait_percent) begin
+      if ($urandom_range(99) < never_percent) begin
+        item.pass_cycle[l] = NEVER;
+      end else if ($urandom_range(99) < wait_percent) begin
         item.pass_cycle[l] = cycle + $urandom_range(40);
       end else begin
         item.pass_cycle[l] = 0;
       end
+      item.stale_cycle[l] = NEVER;
       pass_table[id][l] = item.pass_cycle[l];
     end
     item.first_seen = -1;
     return item;
   endfunction
 
-  // passed when every link's decision has had two cycles to come back
+  // Passed when every link's decision has had two cycles to come back, or when a lap toggle has marked the
+  // link and the entry has been in the head or next register for a cycle since.
   function automatic bit model_head_passed();
     int ready;
+    int marked;
     if (queue.size() == 0) begin
       return 1'b0;
     end
@@ -188,7 +213,8 @@ module holdq_tb
     end
     for (int l = 0; l < NUM_LINKS; l++) begin
       ready = queue[0].pass_cycle[l] > queue[0].first_seen ? queue[0].pass_cycle[l] : queue[0].first_seen;
-      if (ready > cycle - 2) begin
+      marked = queue[0].stale_cycle[l] > queue[0].first_seen ? queue[0].stale_cycle[l] : queue[0].first_seen;
+      if (ready > cycle - 2 && (queue[0].stale_cycle[l] == NEVER || marked > cycle - 1)) begin
         return 1'b0;
       end
     end
@@ -203,6 +229,15 @@ module holdq_tb
     int    pick;
     flag_t item;
     bit    freed;
+
+    // Toggle a lap now and then. An entry pushed in that cycle carries the old lap, as stage 3 gives it.
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      issue_lap[l] = model_lap[l];
+      lap_flip[l] = cycle - last_flip[l] > 4 && $urandom_range(999) < flip_percent;
+      if (lap_flip[l]) begin
+        stage3.entry.fence_lap[l] = model_lap[l];
+      end
+    end
 
     // hold queue: stage 3 pushes, the scan stand-in answers with last cycle's decisions
     push_valid = stage3_full;
@@ -267,6 +302,19 @@ module holdq_tb
     check(almost_full == (queue.size() + int'(push_valid) >= HOLD_ENTRIES), "almost_full");
     expected_passed = model_head_passed();
     check(head_passed == expected_passed, "head_passed");
+    if (queue.size() > 0) begin
+      check(head_fence_lap == queue[0].entry.fence_lap, "head fence lap");
+      if (head_passed && queue[0].entry.fence_valid) begin
+        for (int l = 0; l < NUM_LINKS; l++) begin
+          if (queue[0].pass_cycle[l] == NEVER) begin
+            lap_passes++;
+          end
+        end
+      end
+    end
+    if (queue.size() > 1) begin
+      check(next_fence_lap == queue[1].entry.fence_lap, "next fence lap");
+    end
 
     // scan stand-in: registered decisions on the fences as they are now
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -314,6 +362,20 @@ module holdq_tb
     if (push_valid) begin
       queue.push_back(stage3);
       pushes++;
+    end
+
+    // A toggle into lap p marks every queued entry of lap p on that link, from two cycles on.
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      if (lap_flip[l]) begin
+        model_lap[l] = !model_lap[l];
+        last_flip[l] = cycle;
+        flips++;
+        for (int k = 0; k < queue.size(); k++) begin
+          if (queue[k].entry.fence_valid && queue[k].entry.fence_lap[l] == model_lap[l] && queue[k].stale_cycle[l] == NEVER) begin
+            queue[k].stale_cycle[l] = cycle + 2;
+          end
+        end
+      end
     end
     check(queue.size() <= HOLD_ENTRIES, "hold queue overflow");
     if (queue.size() > max_count) begin
@@ -389,7 +451,15 @@ module holdq_tb
     expected_count = 0;
     for (int l = 0; l < NUM_LINKS; l++) begin
       link_tag[l] = 8'($urandom_range(255));
+      model_lap[l] = 1'b0;
+      last_flip[l] = 0;
     end
+    flip_percent = 0;
+    never_percent = 0;
+    flips = 0;
+    lap_passes = 0;
+    issue_lap = '0;
+    lap_flip = '0;
     push_valid = 1'b0;
     push_entry = '0;
     pop = 1'b0;
@@ -422,8 +492,13 @@ module holdq_tb
           repeat (1500) step(5, 90, 50);
         end
         3: begin
-          $display("holdq_tb: phase %0d, slow fences", phase);
+          $display("holdq_tb: phase %0d, slow fences, laps", phase);
+          flip_percent = 20;
+          never_percent = 5;
           repeat (4000) step(60, 80, 90);
+          never_percent = 0;
+          repeat (1000) step(10, 80, 90);
+          flip_percent = 0;
         end
         default: begin
           $display("holdq_tb: phase %0d, mixed", phase);
@@ -442,9 +517,11 @@ module holdq_tb
     check(flag_inserts > 100 && flag_frees > 100, "too few released-flag inserts or frees");
     check(flag_hits > 100, "too few released-flag hits");
     check(poison_hits > 100, "too few poison hits");
+    check(flips > 100 && lap_passes > 100, "too few lap toggles or heads passed by them");
 
     $display("holdq_tb: %0d cycles, %0d pushes, %0d pops, %0d flag inserts, %0d flag frees", cycle, pushes, pops,
              flag_inserts, flag_frees);
+    $display("holdq_tb: %0d lap toggles, %0d passed links of heads that only a toggle could pass", flips, lap_passes);
     $display("holdq_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $fatal(1, "holdq_tb: FAILED");

@@ -19,6 +19,9 @@ module link_tb #(
   localparam int SYM_FLIT = 2;
   localparam int SYM_MISALIGN = 3;
   localparam int SYM_BAD_CONTROL = 4;
+  localparam int SYM_UNKNOWN = 5;
+
+  localparam logic [31:0] UNKNOWN_WORD = 32'h1234_5678;
 
   localparam int EXPECT_NONE = 0;
   localparam int EXPECT_CPL = 1;
@@ -38,6 +41,7 @@ module link_tb #(
     logic [7:0]   tag;
     beat_t        beat;
     bit           continues;
+    bit [3:0]     control_lanes;
   } symbol_t;
 
   typedef struct {
@@ -181,6 +185,7 @@ module link_tb #(
   int rx_reset_cycles [4] = '{0, 0, 0, 0};
   int silent_lane = -1;
   symbol_t rx_pending [$];
+  int unknown_position = -1;
   bit rx_lossy = 1'b0;
   cpl_expect_t cpl_expected [$];
   beat_expect_t beat_expected [$];
@@ -196,12 +201,14 @@ module link_tb #(
       symbol.tag = '0;
       symbol.beat = '0;
       symbol.continues = 1'b0;
+      symbol.control_lanes = '0;
       if (filled - last_marker >= MARKER_GAP && !inside_completion) begin
         symbol.kind = SYM_MARKER;
         last_marker = filled;
       end else if (rx_pending.size() != 0 && ($urandom % 4) != 0) begin
         symbol = rx_pending.pop_front();
         inside_completion = symbol.continues;
+        if (symbol.kind == SYM_UNKNOWN) unknown_position = filled;
       end
       if (symbol.expect_kind == EXPECT_CPL) begin
         cpl_expected.push_back('{tag: symbol.tag, lossy: rx_lossy, position: filled});
@@ -230,6 +237,10 @@ module link_tb #(
       SYM_BAD_CONTROL: begin
         rx_ctrl[lane] = lane == 1;
         rx_data[lane] = (lane == 1) ? 32'h0000_0055 : symbol.flit[32*lane +: 32];
+      end
+      SYM_UNKNOWN: begin
+        rx_ctrl[lane] = symbol.control_lanes[lane];
+        rx_data[lane] = symbol.control_lanes[lane] ? UNKNOWN_WORD : symbol.flit[32*lane +: 32];
       end
       default: begin
         rx_ctrl[lane] = 1'b0;
@@ -289,7 +300,11 @@ module link_tb #(
     write_tag++;
   endtask
 
-  task automatic send_read_cpl(int len_m1);
+  // A read that is to be dropped whole gets no expected beats, and its tag is
+  // watched on rdc.
+  bit tag_dropped [256] = '{default: 1'b0};
+
+  task automatic send_read_cpl(int len_m1, bit dropped = 1'b0);
     symbol_t symbol;
     logic [1:0] status;
     status = 2'($urandom % 2);
@@ -311,11 +326,12 @@ module link_tb #(
       symbol.expect_kind = EXPECT_NONE;
       rx_pending.push_back(symbol);
       symbol.flit = data[255:128];
-      symbol.expect_kind = EXPECT_BEAT;
+      symbol.expect_kind = dropped ? EXPECT_NONE : EXPECT_BEAT;
       symbol.beat = '{tag: 8'(read_tag), status: status, last: beat == len_m1, data: data};
       symbol.continues = beat != len_m1;
       rx_pending.push_back(symbol);
     end
+    tag_dropped[8'(read_tag)] = dropped;
     read_tag++;
   endtask
 
@@ -342,6 +358,7 @@ module link_tb #(
     symbol.beat = '{tag: 8'(read_tag), status: 2'd0, last: 1'b0, data: data};
     symbol.continues = 1'b0;
     rx_pending.push_back(symbol);
+    tag_dropped[8'(read_tag)] = 1'b0;
     read_tag++;
   endtask
 
@@ -433,12 +450,23 @@ module link_tb #(
     end
   end
 
+  // no beat of a dropped read on rdc
+  always @(posedge core_clk) begin
+    if (rdc_valid && tag_dropped[rdc_tag]) begin
+      fail($sformatf("beat of read tag %0d offered on rdc (last %0d), the read should have been dropped whole",
+                     rdc_tag, rdc_last));
+      tag_dropped[rdc_tag] = 1'b0;
+    end
+  end
+
   // count falls of sts_up
   int up_falls = 0;
   logic up_previous = 1'b0;
+  real up_rise_time = 0.0;
 
   always @(posedge core_clk) begin
     if (up_previous && !sts_up) up_falls++;
+    if (!up_previous && sts_up) up_rise_time = $realtime;
     up_previous = sts_up;
   end
 
@@ -790,6 +818,150 @@ module link_tb #(
     repeat (count) @(negedge core_clk);
   endtask
 
+  // receive error cases
+  localparam int READ_BUFFER_BEATS = 8;
+
+  task automatic wait_sent();
+    while (rx_pending.size() != 0) @(posedge core_clk);
+    #200;
+  endtask
+
+  // Fill the stalled buffer with whole reads, send a read that does not fit,
+  // then a write completion and a read that fills the room left.
+  task automatic read_overflow(input int filler [$], input int dropped_beats, input int after_beats);
+    int errors_before [3];
+    int beats_before;
+    int held;
+    held = 0;
+    foreach (filler[i]) held += filler[i];
+    $display("  %0d beats held, a read of %0d beats against %0d free, then %0d beats",
+             held, dropped_beats, READ_BUFFER_BEATS - held, after_beats);
+    errors_before = error_count;
+    beats_before = beat_matched;
+    rdc_hold = 1'b1;
+    core_cycles(4);
+    foreach (filler[i]) send_read_cpl(filler[i] - 1);
+    send_read_cpl(dropped_beats - 1, 1'b1);
+    send_write_cpl();
+    if (after_beats > 0) send_read_cpl(after_beats - 1);
+    wait_sent();
+    if (error_count[2] - errors_before[2] != 1) begin
+      fail($sformatf("sts_error[2] high in %0d cycles for one read that did not fit, expected 1",
+                     error_count[2] - errors_before[2]));
+    end
+    if (error_count[0] != errors_before[0] || error_count[1] != errors_before[1]) begin
+      fail("sts_error[0] or [1] pulsed for a read that did not fit");
+    end
+    if (!sts_up) fail("link lost alignment on a read that did not fit");
+    rdc_hold = 1'b0;
+    drain($sformatf("a %0d-beat read against %0d free", dropped_beats, READ_BUFFER_BEATS - held));
+    if (beat_matched - beats_before != held + after_beats) begin
+      fail($sformatf("%0d beats delivered around the dropped read, expected %0d", beat_matched - beats_before,
+                     held + after_beats));
+    end
+  endtask
+
+  function automatic int next_marker(int position);
+    for (int scan = position + 1; scan < filled && scan < position + RING; scan++) begin
+      if (stream[scan % RING].kind == SYM_MARKER) return scan;
+    end
+    return -1;
+  endfunction
+
+  // An unknown control word on the lanes of a mask, with data on the others.
+  // It must give one receive error, and the link must align again on the next
+  // marker.
+  task automatic unknown_control(input bit [3:0] lanes);
+    symbol_t symbol;
+    int errors_before [3];
+    int falls_before;
+    int first;
+    int second;
+    real first_time;
+    real second_time;
+    real start;
+    $display("  control word %h on lanes %b", UNKNOWN_WORD, lanes);
+    send_write_cpl();
+    wait_sent();
+    errors_before = error_count;
+    falls_before = up_falls;
+
+    // send the word
+    symbol.kind = SYM_UNKNOWN;
+    symbol.flit = {$urandom, $urandom, $urandom, $urandom};
+    symbol.flit[1:0] = pob_pkg::FLIT_WRITE_CPL;
+    symbol.expect_kind = EXPECT_NONE;
+    symbol.tag = '0;
+    symbol.beat = '0;
+    symbol.continues = 1'b0;
+    symbol.control_lanes = lanes;
+    unknown_position = -1;
+    rx_pending.push_back(symbol);
+    while (unknown_position < 0) @(posedge core_clk);
+
+    // wait for alignment lost and found again
+    start = $realtime;
+    while (up_falls == falls_before && $realtime - start < 1000.0) @(posedge core_clk);
+    if (up_falls == falls_before) fail($sformatf("sts_up stays high after the control word on lanes %b", lanes));
+    wait_up($sformatf("after the control word on lanes %b", lanes));
+    @(negedge core_clk);
+    if (error_count[1] - errors_before[1] != 1) begin
+      fail($sformatf("sts_error[1] high in %0d cycles for the control word on lanes %b, expected 1",
+                     error_count[1] - errors_before[1], lanes));
+    end
+    if (error_count[0] != errors_before[0]) begin
+      fail($sformatf("sts_error[0] high in %0d cycles for the control word on lanes %b, expected none",
+                     error_count[0] - errors_before[0], lanes));
+    end
+    if (error_count[2] != errors_before[2]) fail("sts_error[2] pulsed for a control word");
+
+    // check that sts_up rose between the first and second marker after the word
+    first = next_marker(unknown_position);
+    second = -1;
+    start = $realtime;
+    while (first >= 0 && $realtime - start < 1000.0) begin
+      second = next_marker(first);
+      if (second >= 0 && lane_position[0] > second && lane_position[1] > second && lane_position[2] > second
+          && lane_position[3] > second) break;
+      @(posedge core_clk);
+    end
+    first_time = 0.0;
+    second_time = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first >= 0 && word_time[lane][first % RING] > first_time) first_time = word_time[lane][first % RING];
+      if (second >= 0 && (lane == 0 || word_time[lane][second % RING] < second_time)) begin
+        second_time = word_time[lane][second % RING];
+      end
+    end
+    if (first < 0 || second < 0 || up_rise_time < first_time || up_rise_time > second_time) begin
+      fail($sformatf("sts_up rose at %0.1f ns, the next marker was at the pins at %0.1f ns and the one after at %0.1f ns",
+                     up_rise_time, first_time, second_time));
+    end else begin
+      $display("  sts_up rose %0.1f ns after the next marker, %0.1f ns before the one after", up_rise_time - first_time,
+               second_time - up_rise_time);
+    end
+
+    // the realigned link decodes completions
+    send_write_cpl();
+    send_read_cpl(1);
+    drain($sformatf("the control word on lanes %b", lanes));
+  endtask
+
+  task automatic receive_errors();
+    $display("unknown control words");
+    unknown_control(4'b1111);
+    unknown_control(4'b0001);
+    unknown_control(4'b0100);
+    unknown_control(4'b1000);
+    $display("read completions that find the read buffer too full");
+    read_overflow({4, 1}, 4, 3);
+    read_overflow({4, 4}, 1, 0);
+    read_overflow({4, 3}, 2, 1);
+    read_overflow({2, 2, 2}, 3, 2);
+    read_overflow({1, 1, 1, 1, 1, 1, 1, 1}, 4, 0);
+    read_overflow({3, 4}, 4, 1);
+  endtask
+
   // test sequence
   initial begin
     int errors_before [3];
@@ -808,6 +980,18 @@ module link_tb #(
     #50;
     cfg_enable = 1'b1;
     wait_up("after power-up reset");
+
+    // receive error cases alone
+    if ($test$plusargs("receive_errors")) begin
+      receive_errors();
+      $display("error pulses %0d %0d %0d", error_count[0], error_count[1], error_count[2]);
+      if (errors != 0) begin
+        $fatal(1, "FAIL: %0d errors", errors);
+      end
+      $display("PASS");
+      $finish;
+      @(posedge core_clk);
+    end
 
     // latency of one row and one completion on a quiet link
     $display("measure latencies on a quiet link");
@@ -844,17 +1028,19 @@ module link_tb #(
     rx_traffic = 1'b0;
     drain("realignment");
 
-    // bad control word and bad flit type
+    // bad control word, which loses alignment, then a bad flit type once aligned
     $display("bad control word and bad flit type");
     errors_before = error_count;
     rx_lossy = 1'b1;
     send_special(SYM_BAD_CONTROL, pob_pkg::FLIT_WRITE_CPL);
-    send_special(SYM_FLIT, 2'd3);
     #200;
+    wait_up("after the bad control word");
     rx_lossy = 1'b0;
+    send_special(SYM_FLIT, 2'd3);
     send_write_cpl();
     #200;
     if (error_count[1] - errors_before[1] != 2) fail($sformatf("%0d bad-flit errors, expected 2", error_count[1] - errors_before[1]));
+    if (error_count[0] != errors_before[0]) fail("bad control word counted as alignment lost");
     if (!sts_up) fail("link went down on a bad flit");
     drain("bad flits");
 
@@ -873,15 +1059,13 @@ module link_tb #(
     errors_before = error_count;
     beats_before = beat_matched;
     rdc_hold = 1'b1;
-    rx_lossy = 1'b1;
     send_read_cpl(3);
     send_read_cpl(3);
-    send_read_cpl(3);
+    send_read_cpl(3, 1'b1);
     #400;
-    rx_lossy = 1'b0;
     rdc_hold = 1'b0;
     #200;
-    if (error_count[2] - errors_before[2] != 4) fail($sformatf("%0d beats dropped, expected 4", error_count[2] - errors_before[2]));
+    if (error_count[2] - errors_before[2] != 1) fail($sformatf("%0d reads dropped, expected 1", error_count[2] - errors_before[2]));
     if (beat_matched - beats_before != 8) fail($sformatf("%0d beats delivered, expected 8", beat_matched - beats_before));
     drain("read buffer overflow");
 
@@ -1137,7 +1321,7 @@ module link_tb #(
     $display("credits %0d returned and %0d written off at core reset for %0d rows issued; error pulses %0d %0d %0d",
              credit_count, rows_written_off, rows_issued, error_count[0], error_count[1], error_count[2]);
     if (credit_count + rows_written_off != rows_issued) fail("credits differ from the rows issued");
-    if (error_count[0] != 2 || error_count[1] != 3 || error_count[2] != 4) fail("error pulses differ from the injected errors");
+    if (error_count[0] != 2 || error_count[1] != 3 || error_count[2] != 1) fail("error pulses differ from the injected errors");
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

@@ -1326,6 +1326,124 @@ module order_tb;
     end
   endtask
 
+
+  // A held request whose fence field names a tag number that a later write of another stream takes must not
+  // wait for that write. The field is left at 0 by the sweep, left from a lap ago, or a lap bit gone round
+  // twice while its entry waited behind the head. In each case F waits for W1, R1 of a stream without writes
+  // stands in the next register, and R2 of W1's stream is third and is compared only after the later write
+  // holds the number. R2 must leave right behind F and R1 once W1 completes.
+  task automatic fence_lap_release(input int flag_id, input int cpl_at, input int read_id);
+    int at;
+    auto_complete[0] = 1;
+    auto_complete[1] = 1;
+    complete_min = 6;
+    complete_max = 6;
+    wait_release(flag_id, 40, at);
+    wait_release(read_id, 80, at);
+    if (req_done_cycle[flag_id] >= 0) begin
+      $display("order:   W1 completion in cycle 0, F's completion in cycle %0d, R2 at the iss port in cycle %0d",
+               req_done_cycle[flag_id] - cpl_at, at - cpl_at);
+    end
+    if (req_state[read_id] != STATE_COMPLETED || req_done_cycle[flag_id] < 0 || at - req_done_cycle[flag_id] > 7) begin
+      fail("R2 not released within 7 cycles of F's completion");
+    end
+  endtask
+
+  task automatic test_fence_laps;
+    int w1_id;
+    int w2_id;
+    int flag_id;
+    int r1_id;
+    int r2_id;
+    int cpl_at;
+    transfer_t paused [$];
+
+    start_test("sweep_zero_field");
+    set_usable(4'b0011);
+    auto_complete[0] = 0;
+    auto_complete[1] = 0;
+    w1_id = add_request(0, 20, 0, 0);
+    flag_id = add_request(1, 20, 0, 71);
+    r1_id = add_request(2, 21, 0, 72);
+    r2_id = add_request(2, 20, 0, 73);
+    w2_id = add_request(0, 22, 5, 0);
+    // pause the fabric after W2's header and two more beats
+    repeat (3) begin
+      paused.push_front(fabric.pop_back());
+    end
+    wait_issued(w2_id, 100);
+    wait_cycles(20);
+    if (req_link[w1_id] != 0 || req_link[w2_id] != 1 || req_tag[w2_id] != 0 || hold_count != 8'd3) begin
+      fail("sweep_zero_field: W1 not on link 0 or W2 not tag 0 of link 1");
+    end
+    complete_now(0, req_tag[w1_id], cpl_at);
+    fence_lap_release(flag_id, cpl_at, r2_id);
+    while (paused.size() > 0) begin
+      fabric.push_back(paused.pop_front());
+    end
+    cpl_due[1][req_tag[w2_id]] = cycle + 10;
+    drain(4000);
+
+    start_test("lap_old_field");
+    set_usable(4'b0010);
+    void'(add_request(0, 20, 0, 0));
+    for (int n = 0; n < 255; n++) begin
+      void'(add_request(0, 23, 0, 0));
+    end
+    drain(6000);
+    set_usable(4'b0011);
+    auto_complete[0] = 0;
+    auto_complete[1] = 0;
+    w1_id = add_request(0, 20, 0, 0);
+    flag_id = add_request(1, 20, 0, 81);
+    r1_id = add_request(2, 21, 0, 82);
+    r2_id = add_request(2, 20, 0, 83);
+    w2_id = add_request(0, 22, 0, 0);
+    wait_issued(w2_id, 100);
+    wait_cycles(20);
+    if (req_link[w1_id] != 0 || req_link[w2_id] != 1 || req_tag[w2_id] != 0 || issue_ptr[1] != 8'd1) begin
+      fail("lap_old_field: W1 not on link 0 or W2 not tag 0 of link 1");
+    end
+    complete_now(0, req_tag[w1_id], cpl_at);
+    fence_lap_release(flag_id, cpl_at, r2_id);
+    cpl_due[1][req_tag[w2_id]] = cycle + 10;
+    drain(4000);
+
+    // W0 sets the field of link 1 to tag 0. While R2 waits third, link 1 publishes 511 more tags, and
+    // W2 then takes the tag 512 after W0, the same number with the same lap bit.
+    start_test("deep_entry_two_laps");
+    set_usable(4'b0010);
+    void'(add_request(0, 20, 0, 0));
+    drain(2000);
+    set_usable(4'b0001);
+    auto_complete[0] = 0;
+    w1_id = add_request(0, 20, 0, 0);
+    flag_id = add_request(1, 20, 0, 91);
+    r1_id = add_request(2, 21, 0, 92);
+    r2_id = add_request(2, 20, 0, 93);
+    wait_issued(w1_id, 100);
+    wait_cycles(20);
+    set_usable(4'b0010);
+    for (int n = 0; n < 511; n++) begin
+      void'(add_request(0, 23, 0, 0));
+    end
+    while (fabric.size() > 0 || issue_ptr[1] != 8'd0 || retire_ptr[1] != 8'd0) begin
+      wait_cycles(1);
+    end
+    auto_complete[1] = 0;
+    w2_id = add_request(0, 22, 0, 0);
+    wait_issued(w2_id, 100);
+    wait_cycles(20);
+    if (req_link[w2_id] != 1 || req_tag[w2_id] != 0 || hold_count != 8'd3) begin
+      fail("deep_entry_two_laps: W2 not tag 0 of link 1 or R2 not third");
+    end
+    set_usable(4'b0011);
+    complete_now(0, req_tag[w1_id], cpl_at);
+    fence_lap_release(flag_id, cpl_at, r2_id);
+    cpl_due[1][req_tag[w2_id]] = cycle + 10;
+    drain(4000);
+  endtask
+
   initial begin
     fab_req_valid = 1'b0;
     cpl_valid = '0;
@@ -1347,6 +1465,7 @@ module order_tb;
     test_parity();
     test_abort();
     test_models();
+    test_fence_laps();
     test_mixed();
     if (errors == 0) begin
       $display("ORDER PASS");

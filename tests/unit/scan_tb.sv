@@ -13,8 +13,10 @@ module scan_tb;
   logic [7:0] publish_tag;
   logic       head_fence_valid;
   logic [7:0] head_fence;
+  logic       head_fence_lap;
   logic       next_fence_valid;
   logic [7:0] next_fence;
+  logic       next_fence_lap;
   logic       head_passed;
   logic       next_passed;
   logic       abort_retire;
@@ -23,6 +25,8 @@ module scan_tb;
   logic       walk_stall;
   logic [7:0] retire_ptr;
   logic [7:0] issue_ptr;
+  logic       issue_lap;
+  logic       lap_flip;
 
   pob_scan dut (
     .clk(clk),
@@ -36,8 +40,10 @@ module scan_tb;
     .publish_tag(publish_tag),
     .head_fence_valid(head_fence_valid),
     .head_fence(head_fence),
+    .head_fence_lap(head_fence_lap),
     .next_fence_valid(next_fence_valid),
     .next_fence(next_fence),
+    .next_fence_lap(next_fence_lap),
     .head_passed(head_passed),
     .next_passed(next_passed),
     .abort_retire(abort_retire),
@@ -45,7 +51,9 @@ module scan_tb;
     .walk_done(walk_done),
     .walk_stall(walk_stall),
     .retire_ptr(retire_ptr),
-    .issue_ptr(issue_ptr)
+    .issue_ptr(issue_ptr),
+    .issue_lap(issue_lap),
+    .lap_flip(lap_flip)
   );
 
   initial clk = 1'b0;
@@ -55,6 +63,7 @@ module scan_tb;
   bit  model_bitmap [256];
   int  model_retire;
   int  model_issue;
+  bit  model_issue_lap;
   bit  expect_accepted;
   bit  expect_error;
   int  expect_tag;
@@ -71,6 +80,7 @@ module scan_tb;
   int  abort_count;
   int  head_pass_count;
   int  max_step;
+  int  lap_fences;
 
   function automatic int offset_of(int tag);
     return (tag - model_retire) & 255;
@@ -80,14 +90,28 @@ module scan_tb;
     return (model_issue - model_retire) & 255;
   endfunction
 
-  // a fence has passed when no tag from R up to it is still outstanding
-  function automatic bit model_passed(bit valid, int fence);
+  // I and a fence as 9-bit tags
+  function automatic int issue_tag();
+    return int'(model_issue_lap) * 256 + model_issue;
+  endfunction
+
+  function automatic int fence_tag(logic lap, logic [7:0] fence);
+    return int'(lap) * 256 + int'(fence);
+  endfunction
+
+  // A fence has passed when it lies outside [R, I) in 9 bits, or when no tag from R up to it is still
+  // outstanding. Distances are taken modulo 512, as the engine sees them.
+  function automatic bit model_passed(bit valid, int fence9);
+    int behind;
+    int fence;
     if (!valid) begin
       return 1'b1;
     end
-    if (offset_of(fence) >= in_flight()) begin
+    behind = (issue_tag() - fence9) & 511;
+    if (behind == 0 || behind > in_flight()) begin
       return 1'b1;
     end
+    fence = fence9 & 255;
     for (int k = 0; k <= offset_of(fence); k++) begin
       if (!model_bitmap[(model_retire + k) & 255]) begin
         return 1'b0;
@@ -131,8 +155,9 @@ module scan_tb;
     expect_accepted = cpl_valid && offset_of(tag) < in_flight() && !model_bitmap[tag];
     expect_error = cpl_valid && !expect_accepted;
     expect_tag = tag;
-    expect_head = model_passed(head_fence_valid, int'(head_fence));
-    expect_next = model_passed(next_fence_valid, int'(next_fence));
+    expect_head = model_passed(head_fence_valid, fence_tag(head_fence_lap, head_fence));
+    expect_next = model_passed(next_fence_valid, fence_tag(next_fence_lap, next_fence));
+    check(lap_flip == (publish_valid && model_issue == 255), "lap_flip");
 
     // retire over the run of completed tags, at most eight and not past I
     run = 0;
@@ -162,6 +187,9 @@ module scan_tb;
     end
     if (publish_valid) begin
       model_bitmap[model_issue] = 1'b0;
+      if (model_issue == 255) begin
+        model_issue_lap = !model_issue_lap;
+      end
       model_issue = (model_issue + 1) & 255;
     end
 
@@ -169,6 +197,7 @@ module scan_tb;
     cycle++;
     check(retire_ptr == 8'(model_retire), "retire pointer");
     check(issue_ptr == 8'(model_issue), "issue pointer");
+    check(issue_lap == model_issue_lap, "issue lap");
     check(cpl_accepted == expect_accepted, "cpl_accepted");
     check(cpl_error == expect_error, "cpl_error");
     if (expect_accepted) begin
@@ -198,21 +227,40 @@ module scan_tb;
     return -1;
   endfunction
 
-  // choose a fence near R, inside the window or anywhere
-  function automatic logic [7:0] pick_fence();
+  // Choose a 9-bit fence near R, inside the window, inside it by its low eight bits only (a field left at 0 by the
+  // sweep or a lap old), or anywhere.
+  function automatic int pick_fence();
     int choice;
+    int retire9;
     choice = $urandom_range(99);
-    if (choice < 40 && in_flight() > 0) begin
-      return 8'(model_retire + $urandom_range(in_flight() - 1));
+    retire9 = (issue_tag() - in_flight()) & 511;
+    if (choice < 35 && in_flight() > 0) begin
+      return (retire9 + $urandom_range(in_flight() - 1)) & 511;
+    end
+    if (choice < 50 && in_flight() > 0) begin
+      lap_fences++;
+      return (retire9 + $urandom_range(in_flight() - 1) + 256) & 511;
     end
     if (choice < 70) begin
-      return 8'(model_retire + $urandom_range(9));
+      return (retire9 + $urandom_range(9)) & 511;
     end
     if (choice < 80) begin
-      return 8'(model_issue - $urandom_range(2));
+      return (issue_tag() - $urandom_range(2)) & 511;
     end
-    return 8'($urandom_range(255));
+    return $urandom_range(511);
   endfunction
+
+  task automatic set_head(bit valid, int fence9);
+    head_fence_valid = valid;
+    head_fence = 8'(fence9);
+    head_fence_lap = 1'(fence9 >> 8);
+  endtask
+
+  task automatic set_next(bit valid, int fence9);
+    next_fence_valid = valid;
+    next_fence = 8'(fence9);
+    next_fence_lap = 1'(fence9 >> 8);
+  endtask
 
   // one random cycle
   task automatic random_cycle(int publish_percent, int complete_percent, int error_percent);
@@ -234,12 +282,10 @@ module scan_tb;
       cpl_tag = 8'($urandom_range(255));
     end
     if ($urandom_range(3) == 0) begin
-      head_fence_valid = $urandom_range(9) != 0;
-      head_fence = pick_fence();
+      set_head($urandom_range(9) != 0, pick_fence());
     end
     if ($urandom_range(3) == 0) begin
-      next_fence_valid = $urandom_range(9) != 0;
-      next_fence = pick_fence();
+      set_next($urandom_range(9) != 0, pick_fence());
     end
     walk_tag = in_flight() > 0 ? 8'(model_retire + $urandom_range(in_flight() - 1)) : 8'($urandom_range(255));
     if ($urandom_range(4999) == 0) begin
@@ -291,7 +337,7 @@ module scan_tb;
       step();
     end
 
-    oldest = model_issue;
+    oldest = issue_tag();
     repeat (255) begin
       idle_inputs();
       publish_valid = 1'b1;
@@ -314,10 +360,8 @@ module scan_tb;
       order[other] = swap;
     end
 
-    head_fence_valid = 1'b1;
-    head_fence = 8'(oldest + 254);
-    next_fence_valid = 1'b1;
-    next_fence = 8'(oldest + 253);
+    set_head(1'b1, (oldest + 254) & 511);
+    set_next(1'b1, (oldest + 253) & 511);
     for (int k = 0; k < count; k++) begin
       idle_inputs();
       cpl_valid = 1'b1;
@@ -328,8 +372,21 @@ module scan_tb;
     idle_inputs();
     step();
 
+    // the same numbers a lap earlier have passed
+    set_head(1'b1, (oldest + 254 - 256) & 511);
+    set_next(1'b1, (oldest + 253 + 256) & 511);
+    idle_inputs();
+    step();
+    idle_inputs();
+    step();
+    check(head_passed && next_passed, "fence of the other lap not passed");
+    set_head(1'b1, (oldest + 254) & 511);
+    set_next(1'b1, (oldest + 253) & 511);
+    idle_inputs();
+    step();
+
     // cycle 0: the completion that frees the run of 254
-    last = oldest;
+    last = oldest & 255;
     if (middle != 0) begin
       idle_inputs();
       cpl_valid = 1'b1;
@@ -346,8 +403,8 @@ module scan_tb;
     idle_inputs();
     step();
     check(head_passed && next_passed, "fences not passed in cycle 2 of the long run");
-    $display("scan_tb: run of 254 from tag %0d, last completion %0d, passed in cycle 2 with R at %0d", oldest, last,
-             model_retire);
+    $display("scan_tb: run of 254 from tag %0d, last completion %0d, passed in cycle 2 with R at %0d", oldest & 255,
+             last, model_retire);
 
     drain();
   endtask
@@ -364,16 +421,16 @@ module scan_tb;
     checks = 0;
     cycle = 0;
     idle_inputs();
-    head_fence_valid = 1'b0;
-    head_fence = '0;
-    next_fence_valid = 1'b0;
-    next_fence = '0;
+    set_head(1'b0, 0);
+    set_next(1'b0, 0);
     walk_tag = '0;
     rst = 1'b1;
     repeat (16) @(negedge clk);
     rst = 1'b0;
     model_retire = 0;
     model_issue = 0;
+    model_issue_lap = 1'b0;
+    lap_fences = 0;
     for (int t = 0; t < 256; t++) begin
       model_bitmap[t] = 1'b0;
     end
@@ -416,9 +473,11 @@ module scan_tb;
     check(max_step == 8, "R never moved eight tags in one cycle");
     check(abort_count > 0, "no abort was exercised");
     check(error_count > 0, "no error completion was exercised");
+    check(lap_fences > 1000, "too few fences of the other lap");
 
     $display("scan_tb: %0d cycles, %0d laps, %0d accepted, %0d errors, %0d aborts, %0d head passes",
              cycle, laps, accepted_count, error_count, abort_count, head_pass_count);
+    $display("scan_tb: %0d fences inside the window by their low eight bits only", lap_fences);
     $display("scan_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $fatal(1, "scan_tb: FAILED");
