@@ -122,3 +122,5 @@ release-4-link,pob_link,make signoff from a clean clone of eef4391: partition fi
 so-link-12,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS: 28 checks; 3144 s),9.0,,3.4,,0,5952.2,58.3,27662,release-4.rst
 release-4-top,pob_top,make signoff: top final at 12 threads (9810 s; the routed repair buffers _47665_/Y once),15.2,0.0,5.3,0,0,52947.5,56.5,60981,release-4.rst
 so-top-11,pob_top,make signoff's top sign-off with the release bars at -j 11 (SIGNOFF PASS: 30 checks; VDD 0.77% VSS 0.74%; run SIGNOFF RUN PASS in 19527 s),15.2,,5.6,,0,7043.4,56.5,52228,release-4.rst
+rel5-link,pob_link,partition final at 14 threads on the mended RTL (the routed repair leaves overflow 1 to the detailed router; 2431 s to the first stop and 2204 s from the routed repair),5.7,0.0,3.6,0,0,6005.5,58.9,29319,rel5-link.rst
+so-link-13,pob_link,signoff run --release at -j 3 beside the top's build (SIGNOFF PASS: 28 checks; 3022 s),1.2,,2.5,,0,5963.0,58.9,27860,rel5-link.rst

@@ -17,10 +17,26 @@ plan is [doc/design_review.rst](doc/design_review.rst). Placing `pob_top` in the
 
 ## Status
 
+**This commit is not signed off.** Commit 2cd80b4 mends seven RTL defects
+found at the ports of release 1.0: the register port after a core reset
+alone, a held request that waited for a later write of another stream, the
+partition's read buffer cut beat by beat, the error bit of an unknown
+control word, HOLD_COUNT, the LINK_LATENCY maximum and the LINK_STATE bits.
+Each has a test that fails on release 1.0 and passes now
+([runs/bench-d1.rst](runs/bench-d1.rst)). `make signoff` has not been run on
+this RTL. Of its steps, only these have:
+
+| Step on the mended RTL | Result | Run |
+|---|---|---|
+| `build-link` at 14 threads | PASS after the routed repair was changed to leave its incremental route's overflow to the detailed router; setup +5.7 ps, hold +3.6 ps, 29,319 cells | `rel5-link` |
+| `signoff-link` with the release bars | SIGNOFF PASS (28 checks), setup +1.2 ps, hold +2.5 ps, 5.43 mW, IR 0.28% | `so-link-13` |
+| `build-top` at 12 threads | stopped in the detailed route: no path to ten pins of two tracker SRAMs (DRT-0255) | `rel5-top` |
+
 Release 1.0 (see [VERSION](VERSION) and the release note below) is the
-build of `release-4`, a `make signoff` from a fresh clone of commit eef4391
-([runs/release-4.rst](runs/release-4.rst)). It rebuilds both levels to GDS
-in an empty build folder and signs each off with the release bars:
+build of `release-4`, a `make signoff` from a fresh clone of commit eef4391,
+before the mends ([runs/release-4.rst](runs/release-4.rst)). It rebuilt both
+levels to GDS in an empty build folder and signed each off with the release
+bars:
 
 | Step | Result | Time |
 |---|---|---|
@@ -43,14 +59,16 @@ four-state reset, release latency, scan shift and the floorplans of both
 levels, placed and final. The run took 19,527 s (5 h 25 min), over the five hours it must fit
 in, which stays open (pending row `make_signoff_misses`).
 
-The RTL was frozen at commit 4dee83c. One change has been made since, for a
+The RTL of release 1.0 was frozen at commit 4dee83c, with one change for a
 reason from flat timing and a design review: each partition's `scan_clk` pin
 is driven from the core clock net, so that both of its clock pins hang on one
 net (commit 320d242, design review R24, [runs/top-c1.rst](runs/top-c1.rst)).
 The SRAMs' simulation models also take fault-injection plusargs for the bench,
-which synthesis does not read.
+which synthesis does not read. Commit 2cd80b4 changes the RTL again, for the
+seven mends above.
 
-Every figure below names its run. What is open stands in
+Every figure below names its run, and every run in the table is of release
+1.0, not of the mended RTL. What is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
 
 | Target (requirements) | Measured | Run | State |
@@ -111,7 +129,7 @@ by `make model` if missing).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutant checks of both levels, the port budget check, the partition flow through placement, the early checks of both levels and the floorplan check |
-| `make bench` | Builds the testbench and runs its eleven runs |
+| `make bench` | Builds the testbench and runs its twelve runs |
 | `make link-test`, `make top-shell`, `make order`, `make scan-unit` | Unit tests of the partition, the top shell, the ordering core and the scan engine, and the proof of the tracker queue bound |
 | `make model` | Runs the two Murphi models (outside CI, about three minutes) |
 | `make ref` | Runs the reference model's tests and its rate figures |
@@ -123,6 +141,7 @@ by `make model` if missing).
 | `make check-port-budgets`, `make check-floorplan-top` | Check the partition's port budget table against its SDC and configuration, and the top's floorplan (port-buffer strip, one buffer per lane and transmit port) on its placed database |
 | `make port-distances` | Reports the top logic at the other end of every partition pin, with its distance, on the top's final database (the top-side column of the port budget table) |
 | `make bench-hold-seeds` | Runs the two workload seeds with the highest hold-queue peak and fails if the queue fills |
+| `make bench-parts`, `make link-tb-receive` | Run each part of the bench's combined run alone (with four random start states for the core reset part), and the partition's receive error cases alone |
 
 `build/` holds every result and is never committed. Run `make` from the
 repository root; `THREADS` sets the thread count of a flow run (default 4).
@@ -132,7 +151,7 @@ repository root; `THREADS` sets the thread count of a flow run (default 4).
 The testbench `tb/` is written from the specification. It models four link
 partners with out-of-order completion, lane skew up to 6 ns, alignment markers
 16 to 41 word positions apart, idle words and lane clocks at +/-300 ppm, and
-checks order at the consumer. On the frozen RTL all eleven runs pass (about
+checks order at the consumer. On the RTL frozen for release 1.0 its eleven runs of that time pass (about
 35 s together), `reset_min` passes at 48 extra seeds, and every run passes from
 a random register start at seeds 1 to 3 ([runs/bench-r1.rst](runs/bench-r1.rst)).
 At `pob_top` the whole run (`so-top-4`) passes the bench, gate-level runs
@@ -147,8 +166,14 @@ through plusargs of their simulation models and checks ERROR_STATUS bits 14
 and 15 and what follows them. The release rate is stated as two releases in
 three core cycles in a long run and checked at that rate, and the workload's
 hold-queue peak is bounded, with its two highest seeds kept as a test
-(`make bench-hold-seeds`, [runs/bench-v1.rst](runs/bench-v1.rst)); the bench's
-eleven runs take about 28 s together. At `pob_link` the whole run passes the
+(`make bench-hold-seeds`, [runs/bench-v1.rst](runs/bench-v1.rst)). A twelfth
+run combines the tests of the seven defects of release 1.0: a core reset
+alone from an all-ones start, fence fields left by the sweep, a lap old and
+four laps deep, HOLD_COUNT with a read waiting for credits, LINK_LATENCY and
+LINK_STATE read back to back, and a read completion that does not fit the
+partition's read buffer. Each fails on release 1.0 and passes on commit
+2cd80b4, and the twelve runs take about 32 s together
+([runs/bench-d1.rst](runs/bench-d1.rst)). At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
@@ -157,6 +182,19 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
 
 ## Open items
 
+- The mended RTL of commit 2cd80b4 has not been through `make signoff`
+  (pending row `mended_rtl_signoff`). Its partition gives SIGNOFF PASS with
+  1.2 ps of setup slack at SS (`so-link-13`, against 9.0 ps in release 1.0),
+  and the top's first build on it stopped in its detailed route with no path
+  to ten pins of the tracker SRAMs of slices 0 and 1
+  ([runs/rel5-top.rst](runs/rel5-top.rst)). Its global route also read
+  -51.5 ps of setup, against -19.7 ps in release 1.0, on a path from the
+  splitter's stage 2 into the skid register's clock gate, which the routed
+  repairs have not yet been seen to close.
+- Neither protocol model has the fence lap bits or the release decision's
+  new count of stage 2 and a waiting write header; the ordering, scan and
+  hold-queue unit tests and the bench cover them
+  ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)).
   Three runs have missed it: `release-2` (5 h 56 min, on a shared
@@ -170,7 +208,7 @@ side (dry run on 391bf29 from a fresh clone with an empty home folder:
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41, efbd38c and f3f9aaf), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c, f3f9aaf and 64167fd), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
