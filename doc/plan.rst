@@ -423,7 +423,9 @@ to that lane's next marker and holds each lane at its marker until all four
 show one. It then pops the four lanes together, one flit per core cycle, and
 removes markers from the flit stream. A later marker that is not on all four
 lanes in the same pop means alignment lost (``sts_error[0]``), and an unknown
-control word pulses ``sts_error[1]``. Both send deskew back to search.
+control word pulses ``sts_error[1]`` as soon as it reaches its lane's head,
+whatever the other lanes hold at that position. Both send deskew back to
+search.
 
 Elastic-buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,8 +59,11 @@ module pob_link_deskew #(
   assign slipped = aligned & run & ((all_valid & (|is_marker) & ~all_marker) | (~all_valid & (|timeout)));
 
   // An unknown control word is a receive error, not a slip, but it sends
-  // the search back too, since its lane can no longer be trusted.
-  assign bad_word = take_flit & (|is_bad);
+  // the search back too, since its lane can no longer be trusted. It is taken
+  // from its lane's head alone: at an idle position the other lanes drop
+  // their idles and hold no head, so waiting for all four would let the hold
+  // limit run out and report a slip instead.
+  assign bad_word = aligned & run & (|is_bad);
 
   // Early lanes hold their marker until the late lanes show theirs. A held
   // marker is let go after the limit, so a lane that caught a later marker

@@ -20,6 +20,7 @@ module link_tb #(
   localparam int SYM_MISALIGN = 3;
   localparam int SYM_BAD_CONTROL = 4;
   localparam int SYM_UNKNOWN = 5;
+  localparam int SYM_UNKNOWN_IDLE = 6;
 
   localparam logic [31:0] UNKNOWN_WORD = 32'h1234_5678;
 
@@ -208,7 +209,7 @@ module link_tb #(
       end else if (rx_pending.size() != 0 && ($urandom % 4) != 0) begin
         symbol = rx_pending.pop_front();
         inside_completion = symbol.continues;
-        if (symbol.kind == SYM_UNKNOWN) unknown_position = filled;
+        if (symbol.kind inside {SYM_UNKNOWN, SYM_UNKNOWN_IDLE}) unknown_position = filled;
       end
       if (symbol.expect_kind == EXPECT_CPL) begin
         cpl_expected.push_back('{tag: symbol.tag, lossy: rx_lossy, position: filled});
@@ -241,6 +242,10 @@ module link_tb #(
       SYM_UNKNOWN: begin
         rx_ctrl[lane] = symbol.control_lanes[lane];
         rx_data[lane] = symbol.control_lanes[lane] ? UNKNOWN_WORD : symbol.flit[32*lane +: 32];
+      end
+      SYM_UNKNOWN_IDLE: begin
+        rx_ctrl[lane] = 1'b1;
+        rx_data[lane] = symbol.control_lanes[lane] ? UNKNOWN_WORD : pob_pkg::LANE_IDLE;
       end
       default: begin
         rx_ctrl[lane] = 1'b0;
@@ -868,10 +873,11 @@ module link_tb #(
     return -1;
   endfunction
 
-  // An unknown control word on the lanes of a mask, with data on the others.
+  // An unknown control word on the lanes of a mask, with data on the others,
+  // or with idle words on the others (an idle position with corrupted lanes).
   // It must give one receive error, and the link must align again on the next
   // marker.
-  task automatic unknown_control(input bit [3:0] lanes);
+  task automatic unknown_control(input bit [3:0] lanes, input bit idle_others = 1'b0);
     symbol_t symbol;
     int errors_before [3];
     int falls_before;
@@ -880,14 +886,14 @@ module link_tb #(
     real first_time;
     real second_time;
     real start;
-    $display("  control word %h on lanes %b", UNKNOWN_WORD, lanes);
+    $display("  control word %h on lanes %b, %s on the others", UNKNOWN_WORD, lanes, idle_others ? "idles" : "data");
     send_write_cpl();
     wait_sent();
     errors_before = error_count;
     falls_before = up_falls;
 
     // send the word
-    symbol.kind = SYM_UNKNOWN;
+    symbol.kind = idle_others ? SYM_UNKNOWN_IDLE : SYM_UNKNOWN;
     symbol.flit = {$urandom, $urandom, $urandom, $urandom};
     symbol.flit[1:0] = pob_pkg::FLIT_WRITE_CPL;
     symbol.expect_kind = EXPECT_NONE;
@@ -953,6 +959,9 @@ module link_tb #(
     unknown_control(4'b0001);
     unknown_control(4'b0100);
     unknown_control(4'b1000);
+    for (int lane = 0; lane < 4; lane++) begin
+      unknown_control(4'b0001 << lane, 1'b1);
+    end
     $display("read completions that find the read buffer too full");
     read_overflow({4, 1}, 4, 3);
     read_overflow({4, 4}, 1, 0);
