@@ -274,20 +274,24 @@ if {$design eq "pob_link"} {
   set band_bottom [expr {$link_y + $link_height + $band_gap}]
 
   # place trackers
-  # Each tracker sits above its partition, on the side away from the centre, pins facing inward.
+  # Each tracker sits above its partition, on the side away from the centre, pins facing inward. It
+  # stands on the centre column's 2.16 um grid in y, so that its M4 pins lie on M4 tracks. At 1.08 um
+  # off that grid every pin lay halfway between two tracks, and the router found no path to ten
+  # pins of the two mirrored trackers (DRT-0255, run rel5-top).
   set trackers [instances_of fakeram7_256x32]
   if {[llength $trackers] != 4} {
     stage_fail "expected four write trackers, found [llength $trackers]"
   }
   set sram_width [ord::dbu_to_microns [[$db findMaster fakeram7_256x32] getWidth]]
+  set tracker_bottom [snap_up $band_bottom 2.16]
   for {set link 0} {$link < 4} {incr link} {
     set tracker [lindex $trackers $link]
     set left [expr {$margin + $link * $link_pitch}]
     if {$link < 2} {
-      place_macro -macro_name $tracker -location [list [expr {$left + 4.0}] $band_bottom] -orientation MY -exact
+      place_macro -macro_name $tracker -location [list [expr {$left + 4.0}] $tracker_bottom] -orientation MY -exact
     } else {
       set x [expr {$left + $link_width - 4.0 - $sram_width}]
-      place_macro -macro_name $tracker -location [list $x $band_bottom] -orientation R0 -exact
+      place_macro -macro_name $tracker -location [list $x $tracker_bottom] -orientation R0 -exact
     }
   }
 

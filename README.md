@@ -177,8 +177,11 @@ partition's read buffer. Each fails on release 1.0 and passes on commit
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
-side (dry run on 391bf29 from a fresh clone with an empty home folder:
-10 of 10 steps pass in 23 minutes at three threads, beside other runs).
+side. A dry run on 2cd80b4, from a fresh clone with an empty home folder at
+three threads beside other runs, passes 10 of 10 steps in about 22 minutes.
+In it the top's bench covers 99.0% of lines and 98.4% of branches and kills
+93.3% of its mutants (90% in control logic), and the partition keeps its
+four survivors of runs/bench-m3.rst, numbered 1, 3, 23 and 26 in this draw.
 
 ## Open items
 
