@@ -50,3 +50,42 @@ waiting write header into the enable of the skid register's clock gate
 follow at -24.7 ps (``g_scan[1]``, ``next_passed``) and the response merge at
 -28.7 ps. The routed repairs and the threshold swap of the setup ECO took
 ``release-4`` from -37.6 ps to +15.6 ps; they did not run here.
+
+Second build
+------------
+
+The second build added a 4 um placement keep-out on the pin side of every
+SRAM outside the partitions (2,057 placement blockages against 871), so that
+the nearest cell stood 4.0 um from the trackers' pin edges. It was placed at
+55.9% with setup +44.4 ps, and stopped at the same point:
+
+==================  =========  ===============================================
+stage               time       result
+==================  =========  ===============================================
+global placement    1,848 s
+placement           171 s
+clock tree          396 s
+shift hold          87 s
+global route        915 s      no overflow; setup -55.6 ps
+detailed route      402 s      stopped at 60% with 8,693 violations
+==================  =========  ===============================================
+
+The ten DRT-0255 errors named the same pins of the same two trackers, so the
+cells beside the pins were not the cause, and the keep-out was not kept.
+
+Cause
+-----
+
+The routing grid puts the M4 tracks at y = 12 nm modulo the 48 nm pitch. The
+hold queue and fence banks stand on a 2.16 um grid in y, and their pin
+centres lie at 12, on track. The trackers stood at the band's bottom edge,
+which follows the partition's height, at y = 132.84 um, 1.08 um off that
+grid, so every tracker pin centre lay at 36, halfway between two tracks. The
+mended RTL drew the partition 1.08 um lower than in ``release-4``, which is
+how the same floorplan script came to place them there.
+
+Commit babd6c7 snaps the trackers up to the 2.16 um grid. Its floorplan stage,
+run on this build's netlist and partition views, places all four trackers at
+y = 133.92 um with their pin centres at 12 of 48, keeps the outline
+(407.376 x 233.280 um) and places all 12 macros legally. The routed outcome
+is that of the next ``make signoff``.

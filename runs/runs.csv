@@ -124,3 +124,5 @@ release-4-top,pob_top,make signoff: top final at 12 threads (9810 s; the routed 
 so-top-11,pob_top,make signoff's top sign-off with the release bars at -j 11 (SIGNOFF PASS: 30 checks; VDD 0.77% VSS 0.74%; run SIGNOFF RUN PASS in 19527 s),15.2,,5.6,,0,7043.4,56.5,52228,release-4.rst
 rel5-link,pob_link,partition final at 14 threads on the mended RTL (the routed repair leaves overflow 1 to the detailed router; 2431 s to the first stop and 2204 s from the routed repair),5.7,0.0,3.6,0,0,6005.5,58.9,29319,rel5-link.rst
 so-link-13,pob_link,signoff run --release at -j 3 beside the top's build (SIGNOFF PASS: 28 checks; 3022 s),1.2,,2.5,,0,5963.0,58.9,27860,rel5-link.rst
+rel5-top-1,pob_top,first top build on the mended RTL at 12 threads; global route (no overflow) then the detailed route stopped at 60% on ten DRT-0255 at tracker pins (drc: violations at the stop; other figures of this build were not kept),-51.5,,,0,8445,,,,rel5-top.rst
+rel5-top-2,pob_top,second top build on the mended RTL with a 4 um pin-side keep-out at every SRAM; global route (no overflow) then the detailed route stopped at 60% on ten DRT-0255 at the same tracker pins (drc: violations at the stop),-55.6,-288.2,-11.0,0,8693,52576.2,56.3,60453,rel5-top.rst
