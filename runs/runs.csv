@@ -126,3 +126,6 @@ rel5-link,pob_link,partition final at 14 threads on the mended RTL (the routed r
 so-link-13,pob_link,signoff run --release at -j 3 beside the top's build (SIGNOFF PASS: 28 checks; 3022 s),1.2,,2.5,,0,5963.0,58.9,27860,rel5-link.rst
 rel5-top-1,pob_top,first top build on the mended RTL at 12 threads; global route (no overflow) then the detailed route stopped at 60% on ten DRT-0255 at tracker pins (drc: violations at the stop; other figures of this build were not kept),-51.5,,,0,8445,,,,rel5-top.rst
 rel5-top-2,pob_top,second top build on the mended RTL with a 4 um pin-side keep-out at every SRAM; global route (no overflow) then the detailed route stopped at 60% on ten DRT-0255 at the same tracker pins (drc: violations at the stop),-55.6,-288.2,-11.0,0,8693,52576.2,56.3,60453,rel5-top.rst
+release-5-link,pob_link,make signoff: partition final at 14 threads on the mended RTL (4312 s; the routed repair adds 374 hold buffers),14.3,0.0,4.7,0,0,6000.6,58.9,29230,release-5.rst
+so-link-14,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF FAIL: slew 322.1 ps at FF on 11 loads of one net and shift hold -0.8 ps at FF on rx_data_3[27]; 3111 s),11.3,,-0.8,,0,5958.0,58.9,,release-5.rst
+release-5-top,pob_top,make signoff: top at 12 threads; detailed route clean with the trackers on the M4 grid; stopped in the setup ECO on RSZ-0074 (wns: after the routed repair; 8065 s),-67.1,-2170.2,,0,0,,,,release-5.rst
