@@ -106,3 +106,66 @@ It then had 122 endpoints below its 5 ps margin, the worst
 point). The top's ``size`` check measured 44,749 synthesized cells, 3.4%
 above the 43,288 recorded for release 1.0, so the figure was recorded again
 from this run's netlist (``signoff run --only size --record``).
+
+Mending the partition's misses
+------------------------------
+
+Both runs restart the partition's flow at its closing ECO on the routed
+repair's result of this build (``make BUILD=... THREADS=3 -o eco.odb -o
+eco.spef link-final``, since nothing before the closing ECO changed), and
+run sign-off's timing and electrical checks on the result (``signoff run
+signoff/pob_link.toml --only slack,electrical,...``).
+
+``link-e1`` timed the closing ECO at FF alone, so that it would pick the
+mean-arrival register of the fast corner, and split slow nets a second time
+at 25 um. The split mended the slew (the read select's far loads now come
+through one buffer, and the electrical check passed), but four lane inputs
+missed shift hold at FF by up to 1.0 ps (``tx_rst``, ``rx_data_3[30]``,
+``rx_data_3[27]``, ``rx_data_0[13]``). Timing the same path in a flow
+session and in sign-off's own showed where the difference lies: sign-off's
+extraction puts the capture clock of ``rx_data_3[27]`` 5.3 ps later (168.2
+against 162.9 ps at FF) and its mean-arrival register 2.9 ps earlier (139.9
+against 142.8 ps), so a lane input that the flow reads at +6.5 ps is -0.8 ps
+in sign-off. Timing FF alone does not change that.
+
+``link-e2`` keeps both corners and the 25 um split, and raises the
+partition's closing hold margin from 6 to 14 ps. The repair stops at its 2%
+buffer limit with 585 hold buffers and every shift-mode endpoint at
++11.0 ps or more in the flow's view; the final database has 29,797 cells at
+59.3% with the flow's setup at +16.9 ps and no router violation. Sign-off's
+checks on it::
+
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  lvs          7 of 7 items passed, 152 s
+    PASS  electrical   13 of 13 items passed, 155 s
+    PASS  slack        30 of 30 items passed, 156 s
+
+with setup +13.4 ps (``func`` at SS), hold +4.5 ps (``shift`` at FF, a lane
+input) and the worst slew 291.2 ps at SS. Its routing and DRC checks were
+still running when this record was written, and the whole sign-off with the
+bench, mutants and power was not run on it.
+
+.. image:: link-e2.png
+
+The top's setup ECO
+-------------------
+
+Three runs restart the top at its setup ECO on this build's routed repair
+(``-o eco.odb -o eco.spef``, 12 threads), each with a different answer to
+RSZ-0074. None passed it, and none is kept in the flow.
+
+``top-e1`` kept the net named in the error out of the repair
+(``set_dont_touch``) and ran the repair again. The second attempt went from
+122 to 75 endpoints below the margin, and from -67.1 to -25.0 ps, then
+stopped at ``net6391`` (``place6392/Y``, 1 of 2 pins), a net that drives the
+enable of ``u_order.u_split.u_second_gate``. Keeping that net out did not
+stop the error, which came again at the same pin until the ten attempts ran
+out. ``top-e2`` kept the net's driver out as well, with the same result.
+``top-e3`` ran the repair without buffering after the second stop at one
+net, and RSZ-0074 came again at ``place6392/Y``, so the error does not come
+from the buffering move alone.
+
+The net's stored guides in the routed repair's result cover the driver's
+and the clock gate's gcells on M1 to M3 with nothing between them in the
+first guides read, which suggests a global route that the routed repair left
+in part. Where the routed repair leaves it so was not found.

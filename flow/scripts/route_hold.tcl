@@ -345,6 +345,7 @@ proc buffer_long_nets {target reach} {
 
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::primary_tag]
   set reach_dbu [ord::microns_to_dbu $reach]
+  set pass [expr {round($reach)}]
   set index 0
   set added 0
   dict for {net_name sta_net} $nets {
@@ -403,13 +404,13 @@ proc buffer_long_nets {target reach} {
       set count [expr {max(1, int(ceil($distance / double($reach_dbu))) - 1)}]
       set upstream $net
       for {set step 1} {$step <= $count} {incr step} {
-        set name slew_buffer_${index}_$step
+        set name slew_buffer_${pass}_${index}_$step
         set buffer [odb::dbInst_create $block $master $name]
         set x [expr {$x0 + ($cx - $x0) * $step / ($count + 1) - [$master getWidth] / 2}]
         set y [expr {$y0 + ($cy - $y0) * $step / ($count + 1) - [$master getHeight] / 2}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set next [odb::dbNet_create $block slew_net_${index}_$step]
+        set next [odb::dbNet_create $block slew_net_${pass}_${index}_$step]
         [$buffer findITerm A] connect $upstream
         [$buffer findITerm Y] connect $next
         set upstream $next
@@ -433,8 +434,14 @@ proc buffer_long_nets {target reach} {
 # may add 5% of its cells: top-r8 met 1,367 endpoints short of the margin, most of them scan inputs
 # whose neighbours the branch balance at global route had moved apart, and 2% stopped at -21 ps.
 # The closing ECO, which meets only the shift mode's few misses left by the routing, may add 2%.
+# The partition's closing ECO keeps 14 ps, because sign-off's own extraction reads the lane inputs'
+# shift hold at FF about 7 ps below this stage's: in so-link-14 it put the capture clock of
+# rx_data_3[27] 5.3 ps later and the mean-arrival register that the budget is set against 2.9 ps
+# earlier, so that +6.5 ps here was -0.8 ps in sign-off. Timing FF alone here left four lane inputs
+# at up to -1.0 ps (link-e1).
 set hold_buffers [expr {$design eq "pob_top" && !$closing ? 5 : 2}]
-if {[catch {repair_timing -hold -hold_margin 6 -max_buffer_percent $hold_buffers} message]} {
+set hold_margin [expr {$design eq "pob_link" && $closing ? 14 : 6}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {
   puts "route hold: hold repair stopped: $message"
 }
 if {$design eq "pob_top"} {
@@ -442,6 +449,13 @@ if {$design eq "pob_top"} {
 }
 if {$closing} {
   buffer_long_nets 288 50.0
+
+  # split slow nets again at half the reach
+  # A net whose loads all lie within the reach can still be slow on its own wire: in release-5 a BUFx10
+  # drove 113 loads of a lane's read select, all within 50 um, to 322 ps at FF in so-link-14, and no
+  # stronger driver brought it below 309 ps. Nets split above have no extracted wire here and read fast,
+  # so this pass takes only the slow nets that the first one left.
+  buffer_long_nets 288 25.0
 }
 
 # legalize the new cells only

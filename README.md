@@ -17,20 +17,32 @@ plan is [doc/design_review.rst](doc/design_review.rst). Placing `pob_top` in the
 
 ## Status
 
-**This commit is not signed off.** Commit 2cd80b4 mends seven RTL defects
-found at the ports of release 1.0: the register port after a core reset
-alone, a held request that waited for a later write of another stream, the
-partition's read buffer cut beat by beat, the error bit of an unknown
-control word, HOLD_COUNT, the LINK_LATENCY maximum and the LINK_STATE bits.
-Each has a test that fails on release 1.0 and passes now
-([runs/bench-d1.rst](runs/bench-d1.rst)). `make signoff` has not been run on
-this RTL. Of its steps, only these have:
+**This commit is not signed off.** Commits 2cd80b4 and c78c946 mend eight
+RTL defects found at the ports of release 1.0: the register port after a
+core reset alone, a held request that waited for a later write of another
+stream, the partition's read buffer cut beat by beat, the error bit of an
+unknown control word (two cases), HOLD_COUNT, the LINK_LATENCY maximum and
+the LINK_STATE bits. Each has a test that fails on the RTL before its mend
+and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
+[runs/bench-d2.rst](runs/bench-d2.rst)).
+
+`make signoff` ran once on this RTL, from a fresh clone of commit babd6c7
+(`release-5`, [runs/release-5.rst](runs/release-5.rst)), and did not pass:
 
 | Step on the mended RTL | Result | Run |
 |---|---|---|
-| `build-link` at 14 threads | PASS after the routed repair was changed to leave its incremental route's overflow to the detailed router; setup +5.7 ps, hold +3.6 ps, 29,319 cells | `rel5-link` |
-| `signoff-link` with the release bars | SIGNOFF PASS (28 checks), setup +1.2 ps, hold +2.5 ps, 5.43 mW, IR 0.28% | `so-link-13` |
-| `build-top` at 12 threads | stopped in the detailed route: no path to ten pins of two tracker SRAMs (DRT-0255) | `rel5-top` |
+| `build-link` at 14 threads | PASS in 4,312 s; setup +14.3 ps, hold +4.7 ps, 29,230 cells, no router violation | `release-5` |
+| `signoff-link` with the release bars | SIGNOFF FAIL: slew 322.1 ps against 320 ps at FF on 11 loads of one net, and shift hold -0.8 ps at FF at `rx_data_3[27]`; the other 26 checks pass, setup +11.3 ps | `so-link-14` |
+| `build-top` at 12 threads | FAIL after 8,065 s: the detailed route is clean with the trackers on the M4 track grid, and the setup ECO stops on RSZ-0074 with setup at -67.1 ps | `release-5` |
+| `signoff-top` and the checks | FAIL, with no top layout to judge; the partition's own parts of the checks pass | `release-5` |
+
+The partition's closing ECO now splits a slow net again at half its reach
+and keeps 14 ps of hold margin, since sign-off's extraction reads the lane
+inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-e2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement and LVS checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
+setup ECO is still open: its repair stops at a net whose stored global
+route reaches only some of its pins, and neither keeping that net out of
+the repair nor repairing without buffering got past it (runs `top-e1` to
+`top-e3` in the same record).
 
 Release 1.0 (see [VERSION](VERSION) and the release note below) is the
 build of `release-4`, a `make signoff` from a fresh clone of commit eef4391,
@@ -177,29 +189,28 @@ partition's read buffer. Each fails on release 1.0 and passes on commit
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
-side. A dry run on 2cd80b4, from a fresh clone with an empty home folder at
-three threads beside other runs, passes 10 of 10 steps in about 22 minutes.
-In it the top's bench covers 99.0% of lines and 98.4% of branches and kills
-93.3% of its mutants (90% in control logic), and the partition keeps its
-four survivors of runs/bench-m3.rst, numbered 1, 3, 23 and 26 in this draw.
+side. A dry run on 7838433, from a fresh clone with an empty home folder at
+three threads beside other runs, passes 10 of 10 steps in about 20 minutes.
+In it the top's draw leaves mutants 3, 9, 90 and 100 and the partition's
+leaves 1, 3, 23, 26 and 99, as in `release-5`.
 
 ## Open items
 
-- The mended RTL of commit 2cd80b4 has not been through `make signoff`
-  (pending row `mended_rtl_signoff`). Its partition gives SIGNOFF PASS with
-  1.2 ps of setup slack at SS (`so-link-13`, against 9.0 ps in release 1.0),
-  and the top's first build on it stopped in its detailed route with no path
-  to ten pins of the tracker SRAMs of slices 0 and 1
-  ([runs/rel5-top.rst](runs/rel5-top.rst)). Its global route also read
-  -51.5 ps of setup, against -19.7 ps in release 1.0, on a path from the
-  splitter's stage 2 into the skid register's clock gate, which the routed
-  repairs have not yet been seen to close.
+- The mended RTL has not passed `make signoff` (pending row
+  `mended_rtl_signoff`). In `release-5` the partition missed slew and shift
+  hold at FF by 2.1 ps and 0.8 ps, which the closing ECO now mends, and the
+  top's setup ECO stopped on RSZ-0074 with -67.1 ps of setup left after the
+  routed repair, against -37.6 ps in release 1.0. The worst path runs from
+  the splitter's stage 2 into the enable of its own clock gate
+  (`u_order.u_split.u_second_gate`), whose registers are clocked about
+  200 ps after the gate ([runs/release-5.rst](runs/release-5.rst)).
 - Neither protocol model has the fence lap bits or the release decision's
   new count of stage 2 and a waiting write header; the ordering, scan and
   hold-queue unit tests and the bench cover them
   ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
-  hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)).
+  hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
+  and `release-5` stopped after 3 h 26 min without a top layout.
   Three runs have missed it: `release-2` (5 h 56 min, on a shared
   machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
@@ -211,7 +222,7 @@ four survivors of runs/bench-m3.rst, numbered 1, 3, 23 and 26 in this draw.
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41, efbd38c, f3f9aaf and 64167fd), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c, f3f9aaf, 64167fd and babd6c7), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
@@ -225,9 +236,14 @@ four survivors of runs/bench-m3.rst, numbered 1, 3, 23 and 26 in this draw.
 - The hold queue filled in 2 of 160 workload seeds once (runs/bench-w2.rst);
   that fill was not reproduced, the peak is now bounded in the plan and the
   two highest seeds are kept as a test (pending row `holdq_fill_seeds`).
-- The top's mutants 96 and 99 survive, judged equivalent or not visible at
-  the ports, and the partition's mutants 0, 2, 23 and 26 likewise
-  ([runs/bench-m4.rst](runs/bench-m4.rst), [runs/bench-m3.rst](runs/bench-m3.rst)).
+- The top's mutants 96 and 99 survive in release 1.0, judged equivalent or
+  not visible at the ports, and the partition's mutants 0, 2, 23 and 26
+  likewise ([runs/bench-m4.rst](runs/bench-m4.rst), [runs/bench-m3.rst](runs/bench-m3.rst)).
+  On the mended RTL the top's draw in `release-5` leaves 3 and 9 over all
+  modules and 90 and 100 in control logic (93.3% and 90%), which have
+  neither a better test nor a written verdict yet, and the partition's new
+  control survivor 99 is judged not visible at the ports
+  ([runs/bench-m6.rst](runs/bench-m6.rst)).
 - The closing ECO's driver sizing can pick a cell slower than the driver's
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
