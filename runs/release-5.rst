@@ -20,11 +20,27 @@ Steps
     signoff checks-ir          FAIL      0 s
     signoff checks-sta         FAIL    632 s
 
+    signoff checks-sim         FAIL   1454 s
+    signoff: wall time 13831 s
+    SIGNOFF RUN FAIL
+
 The partition's sign-off failed on two items, and the top's build stopped in
 its setup ECO, so the steps after it had no top layout to judge. The
 partition's own parts of the checks passed (its Gray buses and its floorplan,
-placed and final, with 20 and 19 items). ``checks-sim`` was still running
-when this record was written.
+placed and final, with 20 and 19 items). In ``checks-sim`` the scan shift
+and the partition's four-state reset check passed, and the top's four-state
+check could not compile the mended hold queue: Icarus 13 rejects the lap
+counts' packed arrays indexed by two loop variables, and the index taken
+from the entry's lap field::
+
+    rtl_top_pob_holdq.sv:289: error: A reference to a net or variable (`l') is not allowed in a constant expression.
+    rtl_top_pob_holdq.sv:289: error: Array index expressions must be constant here.
+    FOUR-STATE FAIL pob_top
+
+The check's own rewrite for Icarus (unpacked arrays of vectors, reset word
+by word) clears the first kind in a trial on this tree, and leaves twelve
+errors where the index is the entry's lap field (``stale_count[l][
+head_entry.fence_lap[l]]``); that trial is not kept.
 
 The partition
 -------------
@@ -139,11 +155,12 @@ checks on it::
     PASS  lvs          7 of 7 items passed, 152 s
     PASS  electrical   13 of 13 items passed, 155 s
     PASS  slack        30 of 30 items passed, 156 s
+    PASS  routing      6 of 6 items passed, 378 s
+    PASS  drc          3 of 3 items passed, 579 s
 
 with setup +13.4 ps (``func`` at SS), hold +4.5 ps (``shift`` at FF, a lane
-input) and the worst slew 291.2 ps at SS. Its routing and DRC checks were
-still running when this record was written, and the whole sign-off with the
-bench, mutants and power was not run on it.
+input) and the worst slew 291.2 ps at SS. The whole sign-off, with the
+bench, mutants, power and IR, was not run on it.
 
 .. image:: link-e2.png
 

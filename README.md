@@ -34,11 +34,11 @@ and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 | `build-link` at 14 threads | PASS in 4,312 s; setup +14.3 ps, hold +4.7 ps, 29,230 cells, no router violation | `release-5` |
 | `signoff-link` with the release bars | SIGNOFF FAIL: slew 322.1 ps against 320 ps at FF on 11 loads of one net, and shift hold -0.8 ps at FF at `rx_data_3[27]`; the other 26 checks pass, setup +11.3 ps | `so-link-14` |
 | `build-top` at 12 threads | FAIL after 8,065 s: the detailed route is clean with the trackers on the M4 track grid, and the setup ECO stops on RSZ-0074 with setup at -67.1 ps | `release-5` |
-| `signoff-top` and the checks | FAIL, with no top layout to judge; the partition's own parts of the checks pass | `release-5` |
+| `signoff-top` and the checks | FAIL, with no top layout to judge; the partition's own parts of the checks pass, and the top's four-state reset check cannot compile the mended hold queue under Icarus 13 | `release-5` |
 
 The partition's closing ECO now splits a slow net again at half its reach
 and keeps 14 ps of hold margin, since sign-off's extraction reads the lane
-inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-e2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement and LVS checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
+inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-e2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement, LVS, routing and DRC checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
 setup ECO is still open: its repair stops at a net whose stored global
 route reaches only some of its pins, and neither keeping that net out of
 the repair nor repairing without buffering got past it (runs `top-e1` to
@@ -204,6 +204,11 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
   the splitter's stage 2 into the enable of its own clock gate
   (`u_order.u_split.u_second_gate`), whose registers are clocked about
   200 ps after the gate ([runs/release-5.rst](runs/release-5.rst)).
+- The four-state reset check (`make check-four-state`) fails at the top on
+  the mended RTL: Icarus 13 rejects the hold queue's lap counts, packed
+  arrays indexed by loop variables and by the entry's lap field, and the
+  check's rewrite for Icarus does not cover them yet
+  ([runs/release-5.rst](runs/release-5.rst)).
 - Neither protocol model has the fence lap bits or the release decision's
   new count of stage 2 and a waiting write header; the ordering, scan and
   hold-queue unit tests and the bench cover them
