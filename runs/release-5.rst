@@ -132,7 +132,7 @@ eco.spef link-final``, since nothing before the closing ECO changed), and
 run sign-off's timing and electrical checks on the result (``signoff run
 signoff/pob_link.toml --only slack,electrical,...``).
 
-``link-e1`` timed the closing ECO at FF alone, so that it would pick the
+``link-k1`` timed the closing ECO at FF alone, so that it would pick the
 mean-arrival register of the fast corner, and split slow nets a second time
 at 25 um. The split mended the slew (the read select's far loads now come
 through one buffer, and the electrical check passed), but four lane inputs
@@ -144,7 +144,7 @@ against 162.9 ps at FF) and its mean-arrival register 2.9 ps earlier (139.9
 against 142.8 ps), so a lane input that the flow reads at +6.5 ps is -0.8 ps
 in sign-off. Timing FF alone does not change that.
 
-``link-e2`` keeps both corners and the 25 um split, and raises the
+``link-k2`` keeps both corners and the 25 um split, and raises the
 partition's closing hold margin from 6 to 14 ps. The repair stops at its 2%
 buffer limit with 585 hold buffers and every shift-mode endpoint at
 +11.0 ps or more in the flow's view; the final database has 29,797 cells at
@@ -162,7 +162,7 @@ with setup +13.4 ps (``func`` at SS), hold +4.5 ps (``shift`` at FF, a lane
 input) and the worst slew 291.2 ps at SS. The whole sign-off, with the
 bench, mutants, power and IR, was not run on it.
 
-.. image:: link-e2.png
+.. image:: link-k2.png
 
 The top's setup ECO
 -------------------
@@ -171,14 +171,14 @@ Three runs restart the top at its setup ECO on this build's routed repair
 (``-o eco.odb -o eco.spef``, 12 threads), each with a different answer to
 RSZ-0074. None passed it, and none is kept in the flow.
 
-``top-e1`` kept the net named in the error out of the repair
+``top-k1`` kept the net named in the error out of the repair
 (``set_dont_touch``) and ran the repair again. The second attempt went from
 122 to 75 endpoints below the margin, and from -67.1 to -25.0 ps, then
 stopped at ``net6391`` (``place6392/Y``, 1 of 2 pins), a net that drives the
 enable of ``u_order.u_split.u_second_gate``. Keeping that net out did not
 stop the error, which came again at the same pin until the ten attempts ran
-out. ``top-e2`` kept the net's driver out as well, with the same result.
-``top-e3`` ran the repair without buffering after the second stop at one
+out. ``top-k2`` kept the net's driver out as well, with the same result.
+``top-k3`` ran the repair without buffering after the second stop at one
 net, and RSZ-0074 came again at ``place6392/Y``, so the error does not come
 from the buffering move alone.
 

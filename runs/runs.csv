@@ -129,6 +129,6 @@ rel5-top-2,pob_top,second top build on the mended RTL with a 4 um pin-side keep-
 release-5-link,pob_link,make signoff: partition final at 14 threads on the mended RTL (4312 s; the routed repair adds 374 hold buffers),14.3,0.0,4.7,0,0,6000.6,58.9,29230,release-5.rst
 so-link-14,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF FAIL: slew 322.1 ps at FF on 11 loads of one net and shift hold -0.8 ps at FF on rx_data_3[27]; 3111 s),11.3,,-0.8,,0,5958.0,58.9,,release-5.rst
 release-5-top,pob_top,make signoff: top at 12 threads; detailed route clean with the trackers on the M4 grid; stopped in the setup ECO on RSZ-0074 (wns: after the routed repair; 8065 s),-67.1,-2170.2,,0,0,,,,release-5.rst
-link-e1,pob_link,closing ECO again on release-5's routed repair at 3 threads: FF alone and a second split at 25 um (sign-off: slew passes; shift hold at FF -1.0 ps at four lane inputs),,,-1.0,0,,,,,release-5.rst
-link-e2,pob_link,closing ECO again on release-5's routed repair at 3 threads: both corners; 14 ps hold margin and a second split at 25 um (sign-off slack, electrical, routing and DRC pass; setup +13.4 ps; hold +4.5 ps),16.9,0.0,4.5,0,0,6042.1,59.3,29797,release-5.rst
-top-e1,pob_top,setup ECO again on release-5's routed repair at 12 threads keeping the failing net out of the repair: -67.1 to -25.0 ps then RSZ-0074 at net6391 until the attempts ran out,-25.0,-498.0,,,,,,,release-5.rst
+link-k1,pob_link,closing ECO again on release-5's routed repair at 3 threads: FF alone and a second split at 25 um (sign-off: slew passes; shift hold at FF -1.0 ps at four lane inputs),,,-1.0,0,,,,,release-5.rst
+link-k2,pob_link,closing ECO again on release-5's routed repair at 3 threads: both corners; 14 ps hold margin and a second split at 25 um (sign-off slack, electrical, routing and DRC pass; setup +13.4 ps; hold +4.5 ps),16.9,0.0,4.5,0,0,6042.1,59.3,29797,release-5.rst
+top-k1,pob_top,setup ECO again on release-5's routed repair at 12 threads keeping the failing net out of the repair: -67.1 to -25.0 ps then RSZ-0074 at net6391 until the attempts ran out,-25.0,-498.0,,,,,,,release-5.rst

@@ -438,7 +438,7 @@ proc buffer_long_nets {target reach} {
 # shift hold at FF about 7 ps below this stage's: in so-link-14 it put the capture clock of
 # rx_data_3[27] 5.3 ps later and the mean-arrival register that the budget is set against 2.9 ps
 # earlier, so that +6.5 ps here was -0.8 ps in sign-off. Timing FF alone here left four lane inputs
-# at up to -1.0 ps (link-e1).
+# at up to -1.0 ps (link-k1).
 set hold_buffers [expr {$design eq "pob_top" && !$closing ? 5 : 2}]
 set hold_margin [expr {$design eq "pob_link" && $closing ? 14 : 6}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {

@@ -38,11 +38,11 @@ and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 
 The partition's closing ECO now splits a slow net again at half its reach
 and keeps 14 ps of hold margin, since sign-off's extraction reads the lane
-inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-e2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement, LVS, routing and DRC checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
+inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-k2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement, LVS, routing and DRC checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
 setup ECO is still open: its repair stops at a net whose stored global
 route reaches only some of its pins, and neither keeping that net out of
-the repair nor repairing without buffering got past it (runs `top-e1` to
-`top-e3` in the same record).
+the repair nor repairing without buffering got past it (runs `top-k1` to
+`top-k3` in the same record).
 
 Release 1.0 (see [VERSION](VERSION) and the release note below) is the
 build of `release-4`, a `make signoff` from a fresh clone of commit eef4391,
