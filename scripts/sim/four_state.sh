@@ -64,15 +64,24 @@ done
 rm -rf "$build"
 mkdir -p "$build/rtl"
 
-# Copy the sources and rewrite two constructs that Icarus 13 rejects, so
-# that the RTL itself stays as it is. A 2-D packed array written bit by bit
-# with loop indices becomes an unpacked array of vectors, and an enum
-# assigned from a conditional operator gets an explicit cast.
+# Copy the sources and rewrite the constructs that Icarus 13 rejects, so
+# that the RTL itself stays as it is. Icarus takes a variable index only in
+# the last dimension of a packed array, and none in a packed struct's field.
+# So a multi-dimensional packed array indexed with loop variables becomes an
+# unpacked array (of vectors, or of bytes), its reset to '0 becomes a loop
+# over its elements, and a hold entry's fence_lap field indexed by a link is
+# read from the hold queue's own copy of that field (head_fence_lap and
+# next_fence_lap, assigned from the entries in pob_holdq). An enum assigned
+# from a conditional operator gets an explicit cast.
 compiled=()
 for file in "${sources[@]}"; do
   copy=$build/rtl/$(echo "$file" | tr / _)
   sed -E \
     -e 's/^(\s*)logic \[NUM_LINKS-1:0\]\[NUM_LINKS-1:0\] (beats|loses);/\1logic [NUM_LINKS-1:0] \2 [NUM_LINKS];/' \
+    -e 's/^(\s*)logic \[NUM_LINKS-1:0\]\[1:0\]\s+(pushed_counted|popped_counted);/\1logic [1:0] \2 [NUM_LINKS];/' \
+    -e 's/^(\s*)logic \[NUM_LINKS-1:0\]\[1:0\]\[7:0\] (lap_count|stale_count);/\1logic [7:0] \2 [NUM_LINKS][2];/' \
+    -e "s/^(\s*)(lap_count|stale_count) <= '0;/\1for (int i = 0; i < NUM_LINKS; i++) for (int j = 0; j < 2; j++) \2[i][j] <= '0;/" \
+    -e 's/\b(head|next)_entry\.fence_lap\[l\]/\1_fence_lap[l]/g' \
     -e "s/^(\s*\w+: state_next = )([^;]+\?[^;]+);/\1state_t'(\2);/" \
     "$file" > "$copy"
   if ! cmp -s "$file" "$copy"; then
