@@ -65,10 +65,43 @@ set before [net_pins]
 # limit in sign-off (so-top-1).
 global_route -start_incremental
 
+# repair, routing a net again where its stored global route misses pins
+# The incremental router takes each net's route from the guides that the detailed router saved, and for
+# some nets those reach only part of the pins: in release-5 the top's setup ECO stopped on RSZ-0074 at a
+# placement buffer's net whose route reached 1 of its 43 pins, and again at a net to a clock gate's enable
+# (1 of 2). Neither keeping such a net out of the repair nor repairing without buffering got past it
+# (top-k1 to top-k3). Such a net is marked for the incremental router by reconnecting one of its pins,
+# routed again globally with the nets changed so far, and the repair starts again; on release-5's routed
+# top this took two restarts, and setup went from -67.1 to -3.4 ps before the threshold swap (top-k4).
+proc repair_rerouting {command} {
+  set block [ord::get_db_block]
+  for {set restart 0} {1} {incr restart} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $log match name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    if {$restart >= 20 || $net eq "NULL"} {
+      error "repair stopped on RSZ-0074 at net $name after $restart restarts: $message"
+    }
+    puts "route hold: the global route of $name misses pins, routing it again"
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
+}
+
 # The closing ECO repairs neither setup nor the threshold: its mode's clock runs at 10 ns.
 if {!$closing} {
   if {$design eq "pob_link" || $eco_input ne "routed"} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+    repair_rerouting {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4}
   }
 
   # swap threshold on what the setup ECO's repair left
@@ -81,7 +114,7 @@ if {!$closing} {
   # The setup ECO leaves slew alone: on the routed repair's result, repair_design stopped on RSZ-0074
   # at a net whose stored guides reach one of its two pins (top-r8).
   if {$design eq "pob_top" && $eco_input eq "routed"} {
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_rerouting {repair_design -slew_margin 5 -cap_margin 5}
   }
 }
 
@@ -441,7 +474,7 @@ proc buffer_long_nets {target reach} {
 # at up to -1.0 ps (link-k1).
 set hold_buffers [expr {$design eq "pob_top" && !$closing ? 5 : 2}]
 set hold_margin [expr {$design eq "pob_link" && $closing ? 14 : 6}]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {
+if {[catch {repair_rerouting {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers}} message]} {
   puts "route hold: hold repair stopped: $message"
 }
 if {$design eq "pob_top"} {
