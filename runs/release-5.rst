@@ -186,3 +186,54 @@ The net's stored guides in the routed repair's result cover the driver's
 and the clock gate's gcells on M1 to M3 with nothing between them in the
 first guides read, which suggests a global route that the routed repair left
 in part. Where the routed repair leaves it so was not found.
+
+``top-k4`` restarts the setup ECO on the same routed repair with commit
+25bec93, which marks a net whose stored global route misses pins for the
+incremental router, routes it again and restarts the repair (8 threads,
+later held to 4 cores beside ``release-6``). It got past both nets in two
+restarts, and the repair went from -67.1 ps (122 endpoints) to -3.4 ps, and
+the threshold swap to +15.2 ps, as the session times it. The hold repair
+added 112 buffers, and the detailed route ended with no violation; the stage
+took 2,888 s. Extracted (``make .../setup_eco.spef``) and timed at SS, the
+result reads -38.5 ps (TNS -405.9 ps) at ``u_merge.out_beat_n[1]``, with
+hold +5.2 ps::
+
+    u_link2/rdc_tag[6] (pob_link)      418.4   699.7   6 loads, 25.9 fF
+    _49155_/Y (OA21x2)                  87.2  1112.6
+    place7485/Y (BUFx12f)               74.0  1186.7
+    load_slew15446/Y (BUFx24)           32.9  1219.6   102 loads, 63.9 fF
+    _49828_/Y (AO22x2)                 169.5  1389.1
+    ...
+    u_merge.out_beat_n[1]/D                   1608.0   slack -38.5
+
+The net of ``load_slew15446``, the merge's select, has 102 loads and a long
+wire. The resizer drops the extracted parasitics of every net on a cell
+that it sizes or buffers, and this session has no estimate of its own
+(EST-0027: wire load models), so sizing any one load of that net took its
+wire out of the session's timing.
+
+.. image:: top-k4.png
+
+``top-k5`` runs the same stage with each net first estimated from the
+stored global routes and the extraction read again over them, so that a
+changed net gets its global route's estimate (3,017 s at 4 threads). The
+session read +5.8 ps after the repair and +16.1 ps after the swap, and the
+extraction of its result -34.9 ps at ``u_merge.out_beat_n[18]``, hold
++5.4 ps. Timed in the session after the repair, that path reads +88.0 ps:
+the select net reads 40.2 fF against 60.6 fF extracted, and the AO22x1 on
+it 71.4 ps against 189.3 ps. The estimate cannot serve, since the stored
+guides miss pins on about a thousand nets (EST-0026, 1,001 warnings, 596 of
+them on scan-enable pins), and 67 drivers were left with part of their
+parasitics after the repair (``report_parasitic_annotation``).
+
+``top-k6`` is a probe, not a stage: the same session as ``top-k5`` up to
+the repair, after which the extraction is read again over every net and the
+repair runs again, three rounds. Read again after the first repair, the
+extraction gives -53.6 ps (TNS -1,259.8 ps), where the session had just read
++5.8 ps; each later round repaired to -25.0 ps in the session's own timing
+and read -51.2, -51.5 and -51.0 ps in the extraction (those rounds did not
+route the two nets again and stopped on RSZ-0074). So the top's setup ECO
+cannot take back the 50 to 70 ps that the routed repair leaves on the
+merge's select paths by sizing, and its own figures of ``top-k4`` and
+``top-k5`` were not real. The fix of ``top-k5`` is not kept; the
+reconnection of ``top-k4`` is (commit 25bec93).

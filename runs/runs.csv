@@ -130,5 +130,10 @@ release-5-link,pob_link,make signoff: partition final at 14 threads on the mende
 so-link-14,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF FAIL: slew 322.1 ps at FF on 11 loads of one net and shift hold -0.8 ps at FF on rx_data_3[27]; 3111 s),11.3,,-0.8,,0,5958.0,58.9,,release-5.rst
 release-5-top,pob_top,make signoff: top at 12 threads; detailed route clean with the trackers on the M4 grid; stopped in the setup ECO on RSZ-0074 (wns: after the routed repair; 8065 s),-67.1,-2170.2,,0,0,,,,release-5.rst
 link-k1,pob_link,closing ECO again on release-5's routed repair at 3 threads: FF alone and a second split at 25 um (sign-off: slew passes; shift hold at FF -1.0 ps at four lane inputs),,,-1.0,0,,,,,release-5.rst
-link-k2,pob_link,closing ECO again on release-5's routed repair at 3 threads: both corners; 14 ps hold margin and a second split at 25 um (sign-off slack, electrical, routing and DRC pass; setup +13.4 ps; hold +4.5 ps),16.9,0.0,4.5,0,0,6042.1,59.3,29797,release-5.rst
+link-k2,pob_link,closing ECO again on release-5's routed repair at 3 threads: both corners; 14 ps hold margin and a second split at 25 um (sign-off slack and electrical and routing and DRC pass; setup +13.4 ps; hold +4.5 ps),16.9,0.0,4.5,0,0,6042.1,59.3,29797,release-5.rst
 top-k1,pob_top,setup ECO again on release-5's routed repair at 12 threads keeping the failing net out of the repair: -67.1 to -25.0 ps then RSZ-0074 at net6391 until the attempts ran out,-25.0,-498.0,,,,,,,release-5.rst
+top-k4,pob_top,setup ECO again on release-5's routed repair with 25bec93's reconnection past RSZ-0074 (2888 s; two restarts; +15.2 ps as the session timed it; figures: its extraction at SS),-38.5,-405.9,5.2,0,0,,,,release-5.rst
+top-k5,pob_top,setup ECO again on release-5's routed repair with changed nets estimated from the stored global routes (3017 s; +16.1 ps as the session timed it; not kept; figures: its extraction at SS),-34.9,-525.8,5.4,0,0,,,,release-5.rst
+top-k6,pob_top,probe: setup repair on release-5's routed repair with the extraction read again after each of three rounds (figure: the extraction read again after the first round; -51.0 ps after the third),-53.6,-1259.8,,,,,,,release-5.rst
+release-6-link,pob_link,make signoff: partition final at 14 threads on 25bec93 (3986 s; closing ECO with 14 ps of hold margin and a second split at 25 um),16.9,0.0,4.2,0,0,6042.1,59.3,29797,release-6.rst
+so-link-15,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS; 28 checks; 2885 s),13.4,,4.5,,0,5999.5,59.3,,release-6.rst

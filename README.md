@@ -204,11 +204,12 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
   the splitter's stage 2 into the enable of its own clock gate
   (`u_order.u_split.u_second_gate`), whose registers are clocked about
   200 ps after the gate ([runs/release-5.rst](runs/release-5.rst)).
-- The four-state reset check (`make check-four-state`) fails at the top on
-  the mended RTL: Icarus 13 rejects the hold queue's lap counts, packed
-  arrays indexed by loop variables and by the entry's lap field, and the
-  check's rewrite for Icarus does not cover them yet
-  ([runs/release-5.rst](runs/release-5.rst)).
+- The four-state reset check (`make check-four-state`) failed at the top
+  in `release-5`: Icarus 13 rejected the hold queue's lap counts, packed
+  arrays indexed by loop variables and by the entry's lap field. The check's
+  copy of the RTL now rewrites them (commit 5592a85), and both levels pass
+  it from an all-X start when run by hand on that commit; `release-6` runs
+  it again as part of `make signoff`.
 - Neither protocol model has the fence lap bits or the release decision's
   new count of stage 2 and a waiting write header; the ordering, scan and
   hold-queue unit tests and the bench cover them
@@ -227,7 +228,7 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41, efbd38c, f3f9aaf, 64167fd and babd6c7), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c, f3f9aaf, 64167fd, babd6c7 and 5592a85), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
