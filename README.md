@@ -26,23 +26,37 @@ the LINK_STATE bits. Each has a test that fails on the RTL before its mend
 and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 [runs/bench-d2.rst](runs/bench-d2.rst)).
 
-`make signoff` ran once on this RTL, from a fresh clone of commit babd6c7
-(`release-5`, [runs/release-5.rst](runs/release-5.rst)), and did not pass:
+`make signoff` has run twice on this RTL. The second run, `release-6`, a
+fresh clone of commit 25bec93 ([runs/release-6.rst](runs/release-6.rst)),
+had not ended when this commit was made, so this commit records it only as
+far as it had gone:
 
 | Step on the mended RTL | Result | Run |
 |---|---|---|
-| `build-link` at 14 threads | PASS in 4,312 s; setup +14.3 ps, hold +4.7 ps, 29,230 cells, no router violation | `release-5` |
-| `signoff-link` with the release bars | SIGNOFF FAIL: slew 322.1 ps against 320 ps at FF on 11 loads of one net, and shift hold -0.8 ps at FF at `rx_data_3[27]`; the other 26 checks pass, setup +11.3 ps | `so-link-14` |
-| `build-top` at 12 threads | FAIL after 8,065 s: the detailed route is clean with the trackers on the M4 track grid, and the setup ECO stops on RSZ-0074 with setup at -67.1 ps | `release-5` |
-| `signoff-top` and the checks | FAIL, with no top layout to judge; the partition's own parts of the checks pass, and the top's four-state reset check cannot compile the mended hold queue under Icarus 13 | `release-5` |
+| `build-link` at 14 threads | PASS in 3,986 s; setup +16.9 ps, hold +4.2 ps, 29,797 cells at 59.3%, no router violation | `release-6` |
+| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 2,885 s: setup +13.4 ps (`func` at SS), hold +4.5 ps (`shift` at FF), slew at most 291.2 ps, 5.42 mW, IR 0.23%, mutants 86.7% and 95% in control logic | `so-link-15` |
+| `build-top` at 12 threads | PASS in 9,473 s; setup +15.7 ps, hold +5.9 ps in the flow's final timing, 61,602 cells at 56.4%, no router violation | `release-6` |
+| `checks-sim` | PASS in 1,332 s: four-state reset at both levels, release latency, scan shift at both levels | `release-6` |
+| `checks-floorplan` | PASS in 353 s | `release-6` |
+| `signoff-top` with the release bars | still running at 20:22 (started at 18:53); 23 checks had passed (lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack, corners, power, drc, exceptions, constrained, sdc), 1 had failed (clocks: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes), and 3 were not applicable; sign-off's timing reports read setup +15.7 ps (`func` at SS) and hold +6.2 ps (FF) | `so-top-12` |
+| `checks-sta` | PASS in 2,480 s: flat timing over the top and its partitions (func setup +9.9 ps at SS, hold +4.2 ps at FF in both modes), the flat clock (skew at most 59.7 ps), Gray buses, partition trees, SLVT share, layers | `release-6` |
+| `checks-ir` | waits for the top's sign-off | `release-6` |
 
-The partition's closing ECO now splits a slow net again at half its reach
-and keeps 14 ps of hold margin, since sign-off's extraction reads the lane
-inputs' shift hold about 7 ps below the flow's. Run again from `release-5`'s routed partition (`link-k2`), the closing ECO adds 585 hold buffers, and sign-off's timing, electrical, placement, LVS, routing and DRC checks pass on the result, with setup +13.4 ps at SS, hold +4.5 ps in shift at FF and slew at most 291.2 ps; its whole sign-off was not run. The top's
-setup ECO is still open: its repair stops at a net whose stored global
-route reaches only some of its pins, and neither keeping that net out of
-the repair nor repairing without buffering got past it (runs `top-k1` to
-`top-k3` in the same record).
+The first run, `release-5` from commit babd6c7
+([runs/release-5.rst](runs/release-5.rst)), failed the partition's
+sign-off on slew and shift hold at FF, which the closing ECO now mends with
+a second split at 25 um and 14 ps of hold margin (2a1283f); its top stopped
+in the setup ECO on RSZ-0074, a net whose stored global route reaches only
+some of its pins, which the routed repairs now get past by routing such a
+net again (25bec93, `top-k4`); and the top's four-state reset check could not
+compile the mended hold queue under Icarus 13, which the check's copy of
+the RTL now rewrites (5592a85). Restarted on `release-5`'s routed top, the
+setup ECO read +15.2 ps in its own timing and -38.5 ps in the extraction of
+its result: it times the nets that it changes without their wires
+(`top-k4` to `top-k6`). In `release-6` the top came out of routing at
+-14.2 ps after the routed repair, against -67.1 ps in `release-5`, and the
+extraction of its setup ECO's result read +15.5 ps at SS, timed outside the
+run on the same files.
 
 Release 1.0 (see [VERSION](VERSION) and the release note below) is the
 build of `release-4`, a `make signoff` from a fresh clone of commit eef4391,
@@ -197,26 +211,27 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 ## Open items
 
 - The mended RTL has not passed `make signoff` (pending row
-  `mended_rtl_signoff`). In `release-5` the partition missed slew and shift
-  hold at FF by 2.1 ps and 0.8 ps, which the closing ECO now mends, and the
-  top's setup ECO stopped on RSZ-0074 with -67.1 ps of setup left after the
-  routed repair, against -37.6 ps in release 1.0. The worst path runs from
-  the splitter's stage 2 into the enable of its own clock gate
-  (`u_order.u_split.u_second_gate`), whose registers are clocked about
-  200 ps after the gate ([runs/release-5.rst](runs/release-5.rst)).
-- The four-state reset check (`make check-four-state`) failed at the top
-  in `release-5`: Icarus 13 rejected the hold queue's lap counts, packed
-  arrays indexed by loop variables and by the entry's lap field. The check's
-  copy of the RTL now rewrites them (commit 5592a85), and both levels pass
-  it from an all-X start when run by hand on that commit; `release-6` runs
-  it again as part of `make signoff`.
+  `mended_rtl_signoff`). `release-6` had passed its partition's build and
+  sign-off, the top's build, `checks-sim` and `checks-floorplan` when this
+  commit was made; its top's sign-off was still running (23 checks had passed (lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack, corners, power, drc, exceptions, constrained, sdc), 1 had failed (clocks: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes), and 3 were not applicable), and `checks-ir` waits for it
+  ([runs/release-6.rst](runs/release-6.rst)).
+- The top's setup ECO times the nets that it sizes or buffers without their
+  wires, since the resizer drops their extracted parasitics and this
+  session has no estimate of its own: restarted on `release-5`'s routed
+  top it read +15.2 ps, and the extraction of its result -38.5 ps. Estimates
+  from the stored global routes did not mend it, since those miss pins on
+  about a thousand nets, and reading the extraction again after the repair
+  showed -53.6 ps (`top-k4` to `top-k6`,
+  [runs/release-5.rst](runs/release-5.rst)). Only the final extraction and
+  sign-off judge the top's setup.
 - Neither protocol model has the fence lap bits or the release decision's
   new count of stage 2 and a waiting write header; the ordering, scan and
   hold-queue unit tests and the bench cover them
   ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
-  and `release-5` stopped after 3 h 26 min without a top layout.
+  `release-5` stopped after 3 h 26 min without a top layout, and
+  `release-6` had run for 5 h 13 min without ending when this commit was made.
   Three runs have missed it: `release-2` (5 h 56 min, on a shared
   machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
