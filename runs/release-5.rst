@@ -226,6 +226,8 @@ guides miss pins on about a thousand nets (EST-0026, 1,001 warnings, 596 of
 them on scan-enable pins), and 67 drivers were left with part of their
 parasitics after the repair (``report_parasitic_annotation``).
 
+.. image:: top-k5.png
+
 ``top-k6`` is a probe, not a stage: the same session as ``top-k5`` up to
 the repair, after which the extraction is read again over every net and the
 repair runs again, three rounds. Read again after the first repair, the

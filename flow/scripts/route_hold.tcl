@@ -72,7 +72,8 @@ global_route -start_incremental
 # (1 of 2). Neither keeping such a net out of the repair nor repairing without buffering got past it
 # (top-k1 to top-k3). Such a net is marked for the incremental router by reconnecting one of its pins,
 # routed again globally with the nets changed so far, and the repair starts again; on release-5's routed
-# top this took two restarts, and setup went from -67.1 to -3.4 ps before the threshold swap (top-k4).
+# top this took two restarts (top-k4). The repair's own figures there (-67.1 to -3.4 ps) were not real:
+# the extraction of the result read -38.5 ps, since the resizer times the nets it changes without wires.
 proc repair_rerouting {command} {
   set block [ord::get_db_block]
   for {set restart 0} {1} {incr restart} {
