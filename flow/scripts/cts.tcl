@@ -215,6 +215,21 @@ for {set chain 0} {$chain < 4} {incr chain} {
       rewire [$link findITerm D] $previous
       rewire [$link findITerm CLK] [[[lindex $ordered end] findITerm CLK] getNet]
       set previous [[$link findITerm Q] getNet]
+      # move the lockup latch beside the flip-flop it follows
+      # Placement put the latch between the two trees it joins, but it now hangs on the leaf of the
+      # segment's last flip-flop. In release-6 the top's one latch sat 54 um from that leaf's buffer
+      # and its clock pin saw 62.0 ps of slew at TT, against the 60 ps that sign-off allows. A latch
+      # farther than half a cluster's diameter (20 um) from that flip-flop goes beside it; the
+      # legalization below puts it on a free site.
+      lassign [[lindex $ordered end] getLocation] last_x last_y
+      lassign [$link getLocation] link_x link_y
+      set distance [expr {abs($last_x - $link_x) + abs($last_y - $link_y)}]
+      if {$distance > [ord::microns_to_dbu 20.0]} {
+        $link setLocation $last_x $last_y
+        $link setPlacementStatus PLACED
+        puts [format "lockup latch %s: moved %.1f um to %s" [$link getName] [ord::dbu_to_microns $distance] \
+          [[lindex $ordered end] getName]]
+      }
     } else {
       rewire [$link findITerm A] $previous
     }
