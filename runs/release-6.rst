@@ -12,8 +12,8 @@ routed repairs' reconnection of a net whose stored global route misses pins
 Steps
 -----
 
-As far as it had gone at 20:22, when this record was written, the run's
-summary and step files read::
+The run was stopped at 20:22:46, before the top's sign-off had ended, so it
+has no result as a whole. Its summary and step files read::
 
     signoff: started at 15:08:48 on commit 25bec93
     signoff build-link         PASS   3986 s
@@ -23,8 +23,8 @@ summary and step files read::
     signoff checks-sim         PASS   1332 s
     signoff checks-sta         PASS   2480 s
 
-The top's sign-off (``so-top-12``) was still running, and ``checks-ir``
-waits for it.
+make reported the top's sign-off (``so-top-12``) as killed, and
+``checks-ir``, which waits for it, did not run.
 
 The partition
 -------------
@@ -83,9 +83,25 @@ not act in this run.
 .. image:: release-6.png
 
 The top's sign-off with the release bars (``so-top-12``, 11 jobs, started
-at 18:53) was still running at 20:22: 23 checks had passed (lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack, corners, power, drc, exceptions, constrained, sdc), 1 had failed (clocks: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes), and 3 were not applicable. Its timing reports read setup +15.7 ps (``func`` at SS) and hold +6.2 ps (at FF, both modes), and its
-mutant draw leaves 3 and 9 over all modules and 90 and 100 in control
-logic, as in ``release-5``.
+at 18:53:07) had run 5,352 s when the run was stopped. By then 25 checks had
+passed (lock, design, size, structure, bench, coverage, equiv, placement,
+crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack,
+corners, power, drc, exceptions, constrained, sdc, ir and macros), 3 were
+not applicable, and routing and record had not ended. One check failed::
+
+    FAIL  clocks       11 of 13 items passed, 4645 s
+            fail slew/func/TT: 62.045 ps (at most 60), scan_lockup_1_0/CLK; 1 of 7014 pins over
+            fail slew/shift/TT: 62.045 ps (at most 60), scan_lockup_1_0/CLK; 1 of 7014 pins over
+
+The top's one lockup latch sat 54.2 um from the leaf buffer that clocks it
+and 51.3 um from the flip-flop whose output it takes. Placement put it
+between the two trees that it joins, and the clock tree stage then hung it
+on the leaf of its segment's last flip-flop. The clock tree stage now
+moves such a latch beside that flip-flop (``release-7``).
+
+Its timing reports read setup +15.7 ps (``func`` at SS) and hold +6.2 ps (at
+FF, both modes), and its mutant draw leaves 3 and 9 over all modules and 90
+and 100 in control logic, as in ``release-5``.
 
 ``checks-sta`` passed in 2,480 s: flat timing over the top and its
 partitions reads ``func`` setup +9.9 ps at SS and hold +4.2 ps at FF in both

@@ -138,4 +138,4 @@ top-k6,pob_top,probe: setup repair on release-5's routed repair with the extract
 release-6-link,pob_link,make signoff: partition final at 14 threads on 25bec93 (3986 s; closing ECO with 14 ps of hold margin and a second split at 25 um),16.9,0.0,4.2,0,0,6042.1,59.3,29797,release-6.rst
 so-link-15,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS; 28 checks; 2885 s),13.4,,4.5,,0,5999.5,59.3,,release-6.rst
 release-6-top,pob_top,make signoff: top final at 12 threads on 25bec93 (9473 s; -14.2 ps after the routed repair; the setup ECO's result extracted at +15.5 ps),15.7,0.0,5.9,0,0,52683.1,56.4,61602,release-6.rst
-so-top-12,pob_top,make signoff's top sign-off with the release bars at -j 11 (still running at 20:21; clocks FAIL: clock-pin slew 62.0 ps at TT on scan_lockup_1_0/CLK; slack and DRC pass),15.7,,6.2,,0,,,,release-6.rst
+so-top-12,pob_top,make signoff's top sign-off with the release bars at -j 11 (stopped after 5352 s with routing and record unfinished; clocks FAIL: clock-pin slew 62.0 ps at TT on scan_lockup_1_0/CLK; slack and DRC pass),15.7,,6.2,,0,,,,release-6.rst

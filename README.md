@@ -26,10 +26,11 @@ the LINK_STATE bits. Each has a test that fails on the RTL before its mend
 and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 [runs/bench-d2.rst](runs/bench-d2.rst)).
 
-`make signoff` has run twice on this RTL. The second run, `release-6`, a
-fresh clone of commit 25bec93 ([runs/release-6.rst](runs/release-6.rst)),
-had not ended when this commit was made, so this commit records it only as
-far as it had gone:
+`make signoff` has run three times on this RTL. The third run,
+`release-7`, a fresh clone of commit 7d87def, was still running when this
+commit was made. The second run, `release-6`, a fresh clone of commit
+25bec93 ([runs/release-6.rst](runs/release-6.rst)), was stopped before the
+top's sign-off had ended, and went this far:
 
 | Step on the mended RTL | Result | Run |
 |---|---|---|
@@ -38,9 +39,9 @@ far as it had gone:
 | `build-top` at 12 threads | PASS in 9,473 s; setup +15.7 ps, hold +5.9 ps in the flow's final timing, 61,602 cells at 56.4%, no router violation | `release-6` |
 | `checks-sim` | PASS in 1,332 s: four-state reset at both levels, release latency, scan shift at both levels | `release-6` |
 | `checks-floorplan` | PASS in 353 s | `release-6` |
-| `signoff-top` with the release bars | still running at 20:22 (started at 18:53); 23 checks had passed (lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack, corners, power, drc, exceptions, constrained, sdc), 1 had failed (clocks: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes), and 3 were not applicable; sign-off's timing reports read setup +15.7 ps (`func` at SS) and hold +6.2 ps (FF) | `so-top-12` |
+| `signoff-top` with the release bars | stopped after 5,352 s with routing and record unfinished; 25 checks had passed, 3 were not applicable, and clocks failed: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes; sign-off's timing reports read setup +15.7 ps (`func` at SS) and hold +6.2 ps (FF) | `so-top-12` |
 | `checks-sta` | PASS in 2,480 s: flat timing over the top and its partitions (func setup +9.9 ps at SS, hold +4.2 ps at FF in both modes), the flat clock (skew at most 59.7 ps), Gray buses, partition trees, SLVT share, layers | `release-6` |
-| `checks-ir` | waits for the top's sign-off | `release-6` |
+| `checks-ir` | not run, since it waits for the top's sign-off | `release-6` |
 
 The first run, `release-5` from commit babd6c7
 ([runs/release-5.rst](runs/release-5.rst)), failed the partition's
@@ -212,9 +213,12 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 
 - The mended RTL has not passed `make signoff` (pending row
   `mended_rtl_signoff`). `release-6` had passed its partition's build and
-  sign-off, the top's build, `checks-sim` and `checks-floorplan` when this
-  commit was made; its top's sign-off was still running (23 checks had passed (lock, design, size, structure, bench, coverage, equiv, placement, crossings, gatesim, mutants, grid, rtl, lvs, electrical, parasitics, slack, corners, power, drc, exceptions, constrained, sdc), 1 had failed (clocks: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes), and 3 were not applicable), and `checks-ir` waits for it
-  ([runs/release-6.rst](runs/release-6.rst)).
+  sign-off, the top's build, `checks-sim`, `checks-sta` and
+  `checks-floorplan`, and its top's sign-off failed clocks on one lockup
+  latch's clock-pin slew at TT (62.0 ps against 60 ps) before the run was
+  stopped ([runs/release-6.rst](runs/release-6.rst)). The clock tree stage
+  now moves that latch beside the flip-flop whose leaf clocks it, and
+  `release-7` (commit 7d87def) was still running when this commit was made.
 - The top's setup ECO times the nets that it sizes or buffers without their
   wires, since the resizer drops their extracted parasitics and this
   session has no estimate of its own: restarted on `release-5`'s routed
@@ -231,7 +235,7 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
   `release-5` stopped after 3 h 26 min without a top layout, and
-  `release-6` had run for 5 h 13 min without ending when this commit was made.
+  `release-6` was stopped after 5 h 14 min, before the top's sign-off had ended.
   Three runs have missed it: `release-2` (5 h 56 min, on a shared
   machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
@@ -243,7 +247,7 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41, efbd38c, f3f9aaf, 64167fd, babd6c7 and 5592a85), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c, f3f9aaf, 64167fd, babd6c7, 5592a85 and 7d87def), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
