@@ -1,10 +1,12 @@
-Top mutant 90 on the register port
-==================================
+Top mutants 90 and 100 on the register port
+===========================================
 
-The top's draw on the mended RTL leaves one survivor on the register port::
+The top's draw on the mended RTL leaves two survivors on the register port::
 
     90 (control): rtl/top/pob_regs.sv:147: u_regs.done_seen inverted as the condition of
                   'if (done_seen) begin', in the logic of u_regs.port_req
+    100 (control): rtl/top/pob_regs.sv:341: 'step == 2'd2' stuck at 1, in the logic of
+                  u_regs.u_read_gate.enable
 
 With the mutant, ``port_req`` falls one ``reg_clk`` cycle after it rises
 instead of staying high until the core's ``done`` is seen. ``port_state``,
@@ -20,6 +22,9 @@ mutant      change                                        verdict
 90          the register side holds its request for one   not visible at the ports at the 850 MHz
             ``reg_clk`` cycle, and the core side's        core clock. No check was written
             ``done`` becomes a pulse of 4.7 to 5.9 ns
+100         the read value is captured in every step of   not visible at the ports, as mutant 99
+            the access, so the last capture is one core   of release 1.0's draw
+            cycle later
 ==========  ============================================  ==========================================
 
 
@@ -65,6 +70,21 @@ each reset read correctly. The interface gives no access latency. So a check
 that fails the mutant would hold the RTL to a turnaround that is not
 specified. The bench's software waits one more ``reg_clk`` edge after
 ``reg_ack`` falls, so it does not see even that difference.
+
+
+Read capture (mutant 100)
+-------------------------
+
+Mutant 100 is the change that release 1.0's draw numbered 99, at line 336
+then (runs/bench-m4.rst). The mend of the register port left the read gate,
+the read value and ``read_hold`` as they were, so that verdict stands and no
+bench run was made for it here. A read has no side effect on any register,
+so the value one core cycle later differs only where a counter or status
+bit changes in that cycle, which the port, asynchronous to the core clock,
+cannot tell from a read a cycle later. With the mutant ``read_hold`` changes
+in the core cycle that sets ``done``, and it is still stable for at least a
+``reg_clk`` period before ``reg_rdata`` takes it, because ``done`` crosses
+through a two-flop synchronizer first.
 
 
 Bench runs
