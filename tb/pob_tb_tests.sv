@@ -2262,7 +2262,9 @@ module pob_tb_tests (
 
   // stale_fences: a held read must not wait for a write of another stream accepted after it, with a
   // fence field left at 0 by the sweep, a field a lap old, and a request that waits deeper than the
-  // next register while its link publishes many laps (ordering rules 2 and 3, tag rules 6 to 8, R11)
+  // next register while its link publishes many laps; and a read of the new lap behind the last
+  // entry that a lap change marked as passed must still wait for its write (ordering rules 2 and 3,
+  // tag rules 6 to 8, R11)
   task automatic run_stale_fences();
     int unsigned serials [$];
     int unsigned held [$];
@@ -2366,6 +2368,71 @@ module pob_tb_tests (
       hold_tag_valid[0] = 0;
       check_released(held, bound, "deep field");
       hold_at_beat = -1;
+      settle_and_check(0);
+    end
+
+    // The last passed entry of a lap leaves, and the entry behind it is of the new lap. After core reset,
+    // read E1 of stream 231 is held by its write W1 on link 1 while link 0 publishes two laps, so that E1
+    // is the one queued entry of lap 0 on link 0 that the hold queue marks as passed when link 0's I
+    // enters lap 0 again. Read N of stream 232 then waits behind E1 for its write W2 on link 0, withheld,
+    // in the new lap. When W1 completes, E1 leaves and N becomes the head in the cycle in which the
+    // stale count of lap 0 still holds E1; N must go on waiting for W2 (tag rule 8, ordering rule 2).
+    if (part == 0 || part == 4) begin
+      int unsigned w2;
+      core_reset_now(16);
+      bring_up(4'b0011);
+      link0_base = tagged_headers[0];
+      hold_completions[0] = 1;
+      push(0, 230, 0);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      if (requests[serials[0]].seen_link != 0) fail("setup: the first write after core reset not on link 0");
+      push(0, 231, 0);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      if (requests[serials[0]].seen_link != 1) fail("setup: E1's write W1 not on link 1");
+      hold_tag[1] = requests[serials[0]].tag;
+      hold_tag_valid[1] = 1;
+      hold_completions[0] = 0;
+      push(2, 231, 0);
+      take_serials(1, held);
+      while (!requests.exists(held[0])) @(posedge core_clk);
+
+      // link 1 takes writes until W1's tag stops its R, then link 0 alone goes on into its third lap
+      while (tagged_headers[0] - link0_base < 520) begin
+        for (int i = 0; i < 32; i++) send(0, 300 + i, 0);
+        do @(posedge core_clk); while (!(fabric_idle && directed_queue.size() == 0));
+        if (failed) return;
+      end
+      wait_link_drained(0, 0, 10000.0);
+      if (tagged_headers[0] - link0_base >= 768) begin
+        fail($sformatf("setup: link 0 published %0d tags, past its third lap", tagged_headers[0] - link0_base));
+      end
+      if (is_seen(held[0])) fail("setup: E1 left before W1 completed");
+
+      hold_completions[0] = 1;
+      push(0, 232, 0);
+      take_serials(1, serials);
+      wait_seen(serials[0], 3000.0);
+      if (requests[serials[0]].seen_link != 0) fail("setup: N's write W2 not on link 0");
+      w2 = serials[0];
+      push(2, 232, 0);
+      take_serials(1, serials);
+      held.push_back(serials[0]);
+      serials[0] = w2;
+      while (!requests.exists(held[1])) @(posedge core_clk);
+      wait_ns(200.0);
+      note($sformatf("lap change: link 0 published %0d tags since E1 was queued, W2 has tag %0d, releasing W1",
+                     tagged_headers[0] - link0_base - 1, requests[serials[0]].tag));
+      hold_tag_valid[1] = 0;
+      wait_seen(held[0], 3000.0);
+      wait_ns(300.0);
+      if (is_seen(held[1])) fail("N left behind the last passed entry of the lap while W2 was outstanding");
+      hold_completions[0] = 0;
+      wait_seen(held[1], 3000.0);
+      note($sformatf("lap change: N released %0.1f ns after W2 completed, %0.1f ns after E1",
+                     requests[held[1]].seen_ns - requests[serials[0]].performed_ns,
+                     requests[held[1]].seen_ns - requests[held[0]].seen_ns));
       settle_and_check(0);
     end
   endtask
