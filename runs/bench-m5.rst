@@ -131,6 +131,9 @@ the bench's runs with the tb of main::
     ordering      BENCH PASS
                   MUTANT 9 summary: 0 pops only the mutant takes, 0 cycles of stage 2 waiting
 
+All twelve runs of ``make bench`` (the combined run with its power-up
+plusarg, ``errors`` with its parity plusargs) pass on the mutant 9 copy, and
+each prints ``0 pops only the mutant takes, 0 cycles of stage 2 waiting``.
 So the bench never reaches the condition (link 3 without a row while it is the
 only link with the head's tag or credits); it needs link 3 saturated by writes
 while the other links lack tags or read credits. A directed case could make it
