@@ -10,8 +10,7 @@ over all modules::
              in rows_left[l] || row_shared[l], in the logic of u_order.u_release.head_eligible
 
 As in ``bench-m4``, each mutant was built on a copy of the one RTL file outside
-the repository (``/var/cache/ruteng-pob/mutAbuild/mut3``, ``.../mut9``) with
-the change made by hand, switched on only in the named instance (the copy
+the repository with the change made by hand, switched on only in the named instance (the copy
 compares its own ``%m`` path and prints ``MUTANT on in ...``). The copies also
 print the cycles in which the mutated term changes the result, so that a run
 shows whether it reaches the mutant at all. The bench is built without
@@ -22,8 +21,8 @@ mutant     change                                        verdict
 =========  ============================================  ==========================================
 3          the head is taken as a passed (stale) entry   ordering error at the ports (a read leaves
            of link 0 lap 0 in the cycle after the last   before its write completed); new step
-           such entry left                               ``stale_fences`` part 4, **not yet run in
-                                                         its final form** (see below)
+           such entry left                               ``stale_fences`` part 4, which fails on
+                                                         the mutant and passes on the RTL
 9          a head is popped while link 3 has no row      not visible at the ports as a departure
            for it                                        from the specification; no test
 =========  ============================================  ==========================================
@@ -62,25 +61,25 @@ reaches the mutant. The new part 4 of ``stale_fences`` (last part, run by
 #. W1 is let go: E1 leaves, and N, now the head, must not leave within 300 ns;
    then W2 is let go and N must follow.
 
-On the RTL N passes on link 0 only by W2's completion. On the mutant the copy's
-diagnostic is expected at E1's pop and N to leave about two cycles after E1.
+On the RTL N passes on link 0 only by W2's completion. The step was run
+alone (``+test=stale_fences +fence_part=4``) on the RTL and on the mutant 3
+copy, each built with the same testbench. On the RTL::
 
-State at the time of this commit: the first build of the step had a harness
-error (``take_serials`` empties its output queue, so the second read was looked
-up at ``held[1]``, which did not exist) and both versions stopped at the same
-point on the watchdog::
+    5340.2 ns stale_fences: lap change: link 0 published 547 tags since E1 was queued, W2 has tag 35, releasing W1
+    5709.2 ns stale_fences: lap change: N released 33.4 ns after W2 completed, 335.6 ns after E1
+    5983.3 ns stale_fences: settled: 809 requests, 4 held checked, 2 reads answered, poison 0..0, 0 flags dropped
+    BENCH PASS
 
-    25500.0 ns ERROR watchdog: nothing moved for 20361 ns, open: write #6 of stream 231 (seen on 1)
-      read #7 of stream 231 (seen on -1) write #808 of stream 232 (seen on 0) read #809 of stream 232 (seen on -1)
+On the mutant::
 
-That run shows that the setup works up to step 4 on both versions: W1 on link
-1, E1 held, W2 on link 0, N accepted. The corrected step (W2's serial kept
-apart, N appended to ``held``) is in this commit, but its builds on the RTL
-and on the mutant 3 copy were still running when the three-hour limit was
-reached, so the claim that it fails on the mutant and passes on the RTL is
-**not yet shown**. To finish: build both (``mutAbuild/rtlnew`` and
-``mutAbuild/mut3`` with ``build_mut.sh``), run ``+test=stale_fences
-+fence_part=4`` on each, and ``make bench`` on the RTL.
+    5340.2 ns stale_fences: lap change: link 0 published 547 tags since E1 was queued, W2 has tag 35, releasing W1
+    5361.7 ns MUTANT 3 differs: head stale on link 0 lap 0, stale_count 1
+    5374.4 ns ERROR link 1: read #809 of stream 232 arrived before write #808 of stream 232 had completed
+    BENCH FAIL
+
+An earlier form of the step looked the second read up in the wrong slot of
+its queue and stopped on the watchdog at the same point on both versions,
+after W1, E1, W2 and N had been placed as intended.
 
 
 Row check of the release decision (mutant 9)
@@ -152,15 +151,27 @@ Result
 =========================================  ==============  ==================================
 figure                                     before          after
 =========================================  ==============  ==================================
-survivors at pob_top                       3, 9            9 (judged), 3 pending the run of
-                                                           the corrected step
-``stale_fences`` part 4 on the RTL         (none)          not yet run (first build hung on
-                                                           a harness error, as on the mutant)
-``stale_fences`` part 4 on mutant 3        (none)          not yet run
-``make bench``, twelve runs                                not run on this commit
+survivors at pob_top (all modules)         3, 9            9, judged not visible at the ports
+``stale_fences`` part 4 on the RTL         (none)          BENCH PASS
+``stale_fences`` part 4 on mutant 3        (none)          BENCH FAIL at 5,374.4 ns
+``make bench``, twelve runs on the RTL     12 of 12        12 of 12, 43 s
 =========================================  ==============  ==================================
 
-No run was added; the step is part 4 of ``stale_fences`` inside the twelfth
-run. Bench builds took about 30 minutes each on the loaded machine (a detail
-route with 14 threads ran beside them), and a break in the session took about
-two hours of the three, which is why the corrected step was not run.
+No run was added: the step is part 4 of ``stale_fences`` inside the twelfth
+run, which now takes 6.9 s. ``make bench`` on the RTL with this testbench::
+
+    bench workload       PASS    3.2 s
+    bench ordering       PASS    2.8 s
+    bench short_writes   PASS    2.8 s
+    bench reset_each     PASS    4.5 s
+    bench reset_min      PASS    5.3 s
+    bench link_abort     PASS    2.8 s
+    bench errors         PASS    4.0 s
+    bench wrap           PASS    1.8 s
+    bench release_mix    PASS    2.1 s
+    bench reads          PASS    2.8 s
+    bench registers      PASS    4.2 s
+    bench reset_core_alone,stale_fences,hold_count,latency_max,state_reads,read_overflow PASS    6.9 s
+
+The tool's own mutant draw has not been run with this testbench, and the
+mutant 3 copy was run on part 4 alone.
