@@ -139,3 +139,4 @@ release-6-link,pob_link,make signoff: partition final at 14 threads on 25bec93 (
 so-link-15,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS; 28 checks; 2885 s),13.4,,4.5,,0,5999.5,59.3,,release-6.rst
 release-6-top,pob_top,make signoff: top final at 12 threads on 25bec93 (9473 s; -14.2 ps after the routed repair; the setup ECO's result extracted at +15.5 ps),15.7,0.0,5.9,0,0,52683.1,56.4,61602,release-6.rst
 so-top-12,pob_top,make signoff's top sign-off with the release bars at -j 11 (stopped after 5352 s with routing and record unfinished; clocks FAIL: clock-pin slew 62.0 ps at TT on scan_lockup_1_0/CLK; slack and DRC pass),15.7,,6.2,,0,,,,release-6.rst
+so-top-14,pob_top,"signoff run --only bench,mutants on 6a56318 at -j 2 (bench with stale_fences part 4; mutants 96.7% and 90% control; survivors 9, 90, 100)",,,,,,,,,bench-m5.rst

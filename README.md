@@ -199,8 +199,10 @@ alone from an all-ones start, fence fields left by the sweep, a lap old and
 four laps deep, HOLD_COUNT with a read waiting for credits, LINK_LATENCY and
 LINK_STATE read back to back, and a read completion that does not fit the
 partition's read buffer. Each fails on release 1.0 and passes on commit
-2cd80b4, and the twelve runs take about 32 s together
-([runs/bench-d1.rst](runs/bench-d1.rst)). At `pob_link` the whole run passes the
+2cd80b4 ([runs/bench-d1.rst](runs/bench-d1.rst)). The same run holds a read
+of link 0's new lap behind the last entry that the lap change marked as
+passed, which catches the top's mutant 3, and the twelve runs take 43 s
+together ([runs/bench-m5.rst](runs/bench-m5.rst)). At `pob_link` the whole run passes the
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
@@ -264,11 +266,23 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 - The top's mutants 96 and 99 survive in release 1.0, judged equivalent or
   not visible at the ports, and the partition's mutants 0, 2, 23 and 26
   likewise ([runs/bench-m4.rst](runs/bench-m4.rst), [runs/bench-m3.rst](runs/bench-m3.rst)).
-  On the mended RTL the top's draw in `release-5` leaves 3 and 9 over all
-  modules and 90 and 100 in control logic (93.3% and 90%), which have
-  neither a better test nor a written verdict yet, and the partition's new
-  control survivor 99 is judged not visible at the ports
-  ([runs/bench-m6.rst](runs/bench-m6.rst)).
+  On the mended RTL the top's draw leaves 3 and 9 over all modules and 90
+  and 100 in control logic. A new step of the bench (`stale_fences` part 4)
+  catches 3, which let a read leave before its write in link 0's new lap
+  ([runs/bench-m5.rst](runs/bench-m5.rst)), and with it the draw
+  (`so-top-14`, bench and mutants only, on commit 6a56318) gives 96.7% and
+  90% in control logic. Mutants 9, 90 and 100 are judged not visible at the
+  ports within the specification ([runs/bench-m5.rst](runs/bench-m5.rst),
+  [runs/bench-m7.rst](runs/bench-m7.rst)); 90 hangs the register port below
+  a 700 MHz core clock. The partition's control survivor 99 is judged not
+  visible at the ports ([runs/bench-m6.rst](runs/bench-m6.rst)). `release-7`
+  signed off the bench of 7d87def, which has no part 4.
+- A held flag or read whose only usable link is saturated by one-beat
+  writes of other streams may wait until those writes stop, because the
+  release decision leaves each returning row to a waiting write header
+  first. This was found by reading the release decision while judging
+  mutant 9 and has not been simulated; no bench run reaches that case
+  ([runs/bench-m5.rst](runs/bench-m5.rst)).
 - The closing ECO's driver sizing can pick a cell slower than the driver's
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
