@@ -10,9 +10,18 @@ latch more than 20 um away.
 Steps
 -----
 
-The run's summary reads::
+At 03:37, when this record was written, the run's step files read::
 
-@@SUMMARY@@
+    signoff: started at 21:52:19 on commit 7d87def
+    signoff build-link         PASS   4833 s
+    signoff signoff-link       PASS   3377 s
+    signoff build-top          PASS  10287 s
+    signoff checks-floorplan   PASS    407 s
+    signoff checks-sim         PASS   1521 s
+    signoff checks-sta         PASS   2742 s
+
+The top's sign-off (``so-top-13``) was still running, and ``checks-ir``
+waits for it.
 
 Lockup latch
 ------------
@@ -63,7 +72,7 @@ stages took (s)::
     close_eco 1,172      final 273
 
 ===============================  ==================  ==================
-setup / hold in the flow          ``release-6``       ``release-7``
+setup (/ hold) in the flow        ``release-6``       ``release-7``
 ===============================  ==================  ==================
 global route, after balance       -25.9 ps            -26.5 / -9.0 ps
 routed, extracted                 -13.8 ps            -29.8 / -21.9 ps
@@ -78,14 +87,70 @@ Every routing pass ended with no violation, and no repair met RSZ-0074.
 
 .. image:: release-7.png
 
-@@TOPSIGNOFF@@
+The top's sign-off with the release bars (``so-top-13``, 11 jobs, started
+at 02:04:19) had, by 03:37, passed 23 checks (lock, design, size,
+structure, bench, equiv, coverage, placement, gatesim, grid, crossings,
+mutants, rtl, parasitics, slack, corners, power, lvs, drc, exceptions,
+clocks, constrained and sdc), with 3 not applicable, and failed one::
+
+    FAIL  electrical   11 of 13 items passed, 2399 s
+            fail slew/func/FF: 17 pins over; worst _44717_/A 0.3416 ns (at most 0.32), _44715_/A1 0.3414 ns (at most 0.32)
+            fail slew/shift/FF: 17 pins over; worst _44717_/A 0.3416 ns (at most 0.32), _44715_/A1 0.3414 ns (at most 0.32)
+
+The clocks check passes all 13 items, so the moved lockup latch meets the
+60 ps clock-pin slew. Its mutant draw, on the bench of 7d87def, leaves 3
+and 9 over all modules and 90 and 100 in control logic, as in
+``release-6``.
+
+Both failing pins are on net9676, which placement's repair put behind a
+BUFx24 in SLVT (``place9677``) for 91 loads, all within 25 um of it. The
+closing ECO found the net over its 288 ps target and reported::
+
+    route hold: net9676 has no load beyond 50.0 um of its driver, left to sizing
+    route hold: net9676 has no load beyond 25.0 um of its driver, left to sizing
+
+No larger driver exists, and the ECO split only nets with far loads, so the
+net stayed as it was. The slew is that of the load: 91 pins and their wire
+on one driver. The closing ECO now cuts the loads of such a net into
+columns of at most 24 by x, each behind a BUFx12f. Run alone on this run's
+setup ECO result at 4 threads (``top-k7``), it split the net into four::
+
+    route hold: net9676, 23 loads 13.4 um from the driver, 1 buffers
+    route hold: net9676, 23 loads 13.5 um from the driver, 1 buffers
+    route hold: net9676, 23 loads 8.9 um from the driver, 1 buffers
+    route hold: net9676, 21 loads 17.5 um from the driver, 1 buffers
+
+That stage's routing and its final extraction had not ended when this
+record was written, so its effect on slew and setup is not known yet.
 
 Project checks
 --------------
 
-@@CHECKS@@
+``checks-sim`` passed in 1,521 s (four-state reset, release latency of 5
+cycles against 7, scan shift, at both levels), ``checks-floorplan`` in
+407 s, and ``checks-sta`` in 2,742 s:
+
+==========================================  ==================================
+check                                       ``release-7``
+==========================================  ==================================
+flat timing, top and partitions             func setup +12.6 ps at SS, hold
+                                            +6.4 ps at FF; shift hold +5.0 ps
+                                            at FF
+flat core clock, 42,718 registers           skew 83.0 / 61.7 / 53.3 ps and
+                                            insertion 567.2 / 420.2 / 339.5 ps
+                                            at SS / TT / FF
+Gray pointer buses                          spread at most 77.3 ps, datapath
+                                            at most 193.8 ps
+partition lane and transmit trees           insertion at most 204.7 ps
+SLVT share                                  94 of 52,681 top cells (0.2%),
+                                            none in the partition
+==========================================  ==================================
 
 Time
 ----
 
-@@TIME@@
+The partition's build took 4,833 s, 847 s longer than in ``release-6``,
+while bench builds and a clock tree stage ran beside it at low priority.
+The top's build took 10,287 s and its sign-off had run 5,578 s at 03:37, so
+the run as a whole had taken 5 h 45 min by then and will not fit in five
+hours.

@@ -140,3 +140,8 @@ so-link-15,pob_link,make signoff's partition sign-off with the release bars at -
 release-6-top,pob_top,make signoff: top final at 12 threads on 25bec93 (9473 s; -14.2 ps after the routed repair; the setup ECO's result extracted at +15.5 ps),15.7,0.0,5.9,0,0,52683.1,56.4,61602,release-6.rst
 so-top-12,pob_top,make signoff's top sign-off with the release bars at -j 11 (stopped after 5352 s with routing and record unfinished; clocks FAIL: clock-pin slew 62.0 ps at TT on scan_lockup_1_0/CLK; slack and DRC pass),15.7,,6.2,,0,,,,release-6.rst
 so-top-14,pob_top,"signoff run --only bench,mutants on 6a56318 at -j 2 (bench with stale_fences part 4; mutants 96.7% and 90% control; survivors 9, 90, 100)",,,,,,,,,bench-m5.rst
+release-7-link,pob_link,make signoff: partition final at 14 threads on 7d87def (4833 s; same result as release-6),16.9,0.0,4.2,0,0,6042.1,59.3,29797,release-7.rst
+so-link-16,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS; 28 checks; 3377 s),13.4,,4.5,,0,5999.5,59.3,,release-7.rst
+release-7-top,pob_top,make signoff: top final at 12 threads on 7d87def (10287 s; lockup latch moved beside its flip-flop; -22.0 ps after the routed repair),14.8,0.0,6.1,0,0,52679.3,56.4,61623,release-7.rst
+so-top-13,pob_top,make signoff's top sign-off with the release bars at -j 11 (still running at 03:37; electrical FAIL: slew 341.6 ps at FF on 17 pins of net9676; clocks pass),,,,,0,,,,release-7.rst
+top-k7,pob_top,probe: closing ECO with the split of slow nets whose loads lie near the driver on release-7's setup ECO result at 4 threads (still running at 03:37),,,,,,,,,release-7.rst

@@ -425,6 +425,19 @@ proc buffer_long_nets {target reach} {
         lappend groups [list [list $x $y $iterm]]
       }
     }
+    # split a slow net whose loads all lie near its driver
+    # In release-7 a BUFx24 in SLVT drove 91 loads within 25 um (net9676) and reached 341.6 ps at FF
+    # against 320 ps, with no load far enough to group and no larger driver to take. Its loads are cut
+    # into columns of at most FANOUT by x, and each column gets a buffer at its centre.
+    set fanout 24
+    if {![llength $groups] && [llength $loads] > $fanout} {
+      set columns [expr {int(ceil([llength $loads] / double($fanout)))}]
+      set size [expr {int(ceil([llength $loads] / double($columns)))}]
+      set ordered [lsort -integer -index 0 $loads]
+      for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        lappend groups [lrange $ordered $first [expr {$first + $size - 1}]]
+      }
+    }
     if {![llength $groups]} {
       puts "route hold: $net_name has no load beyond $reach um of its driver, left to sizing"
       continue

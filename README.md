@@ -27,21 +27,37 @@ and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 [runs/bench-d2.rst](runs/bench-d2.rst)).
 
 `make signoff` has run three times on this RTL. The third run,
-`release-7`, a fresh clone of commit 7d87def, was still running when this
-commit was made. The second run, `release-6`, a fresh clone of commit
-25bec93 ([runs/release-6.rst](runs/release-6.rst)), was stopped before the
-top's sign-off had ended, and went this far:
+`release-7`, a fresh clone of commit 7d87def
+([runs/release-7.rst](runs/release-7.rst)), signs off the partition and
+passes every project check that has run, and the top fails sign-off on
+slew at FF:
 
 | Step on the mended RTL | Result | Run |
 |---|---|---|
-| `build-link` at 14 threads | PASS in 3,986 s; setup +16.9 ps, hold +4.2 ps, 29,797 cells at 59.3%, no router violation | `release-6` |
-| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 2,885 s: setup +13.4 ps (`func` at SS), hold +4.5 ps (`shift` at FF), slew at most 291.2 ps, 5.42 mW, IR 0.23%, mutants 86.7% and 95% in control logic | `so-link-15` |
-| `build-top` at 12 threads | PASS in 9,473 s; setup +15.7 ps, hold +5.9 ps in the flow's final timing, 61,602 cells at 56.4%, no router violation | `release-6` |
-| `checks-sim` | PASS in 1,332 s: four-state reset at both levels, release latency, scan shift at both levels | `release-6` |
-| `checks-floorplan` | PASS in 353 s | `release-6` |
-| `signoff-top` with the release bars | stopped after 5,352 s with routing and record unfinished; 25 checks had passed, 3 were not applicable, and clocks failed: clock-pin slew 62.0 ps against 60 ps at TT on scan_lockup_1_0/CLK, 1 of 7,014 pins, in both modes; sign-off's timing reports read setup +15.7 ps (`func` at SS) and hold +6.2 ps (FF) | `so-top-12` |
-| `checks-sta` | PASS in 2,480 s: flat timing over the top and its partitions (func setup +9.9 ps at SS, hold +4.2 ps at FF in both modes), the flat clock (skew at most 59.7 ps), Gray buses, partition trees, SLVT share, layers | `release-6` |
-| `checks-ir` | not run, since it waits for the top's sign-off | `release-6` |
+| `build-link` at 14 threads | PASS in 4,833 s; setup +16.9 ps, hold +4.2 ps, 29,797 cells at 59.3%, no router violation | `release-7` |
+| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 3,377 s: setup +13.4 ps (`func` at SS), hold +4.5 ps (`shift` at FF), clock-pin slew at most 40.8 ps, 5.42 mW, IR 0.23%, 100% of lines and 98.2% of branches, mutants 86.7% and 95% in control logic | `so-link-16` |
+| `build-top` at 12 threads | PASS in 10,287 s; setup +14.8 ps, hold +6.1 ps in the flow's final timing, 61,623 cells at 56.4%, no router violation | `release-7` |
+| `checks-sim` | PASS in 1,521 s: four-state reset, release latency (5 cycles against 7) and scan shift at both levels | `release-7` |
+| `checks-floorplan` | PASS in 407 s | `release-7` |
+| `checks-sta` | PASS in 2,742 s: flat func setup +12.6 ps at SS, hold +6.4 ps at FF (shift +5.0 ps); flat core clock skew 83.0 ps and insertion 567.2 ps at SS; Gray spread at most 77.3 ps; SLVT 0.2% of the top's cells | `release-7` |
+| `signoff-top` with the release bars | still running at 03:37 (started at 02:04:19); 23 checks had passed (lock, design, size, structure, bench, equiv, coverage, placement, gatesim, grid, crossings, mutants, rtl, parasitics, slack, corners, power, lvs, drc, exceptions, clocks, constrained, sdc), 3 were not applicable, and electrical had failed: slew 341.6 ps against 320 ps at FF on 17 pins of net9676, in both modes; sign-off's slack check passed, so with electrical failed the top is not signed off | `so-top-13` |
+| `checks-ir` | waits for the top's sign-off | `release-7` |
+
+The top's sign-off failed electrical: 17 cell pins on one net (net9676, a
+BUFx24 in SLVT that placement put in front of 91 loads, all within 25 um)
+reach 341.6 ps of slew at FF against 320 ps. The closing ECO saw the net
+over its 288 ps target but split only nets with far loads. It now also cuts
+the loads of such a net into groups of at most 24, each behind a buffer of
+its own; on `release-7`'s setup ECO result that split net9676 into four
+(`top-k7`). The lockup latch that failed clocks in `release-6`
+([runs/release-6.rst](runs/release-6.rst)) now sits beside its flip-flop,
+and the top's clocks check passes (13 of 13 items).
+
+The second run, `release-6`, a fresh clone of commit 25bec93, gave SIGNOFF
+PASS for the partition (`so-link-15`) and passed `checks-sim`, `checks-sta`
+and `checks-floorplan`; its top's sign-off (`so-top-12`) failed clocks on
+that latch's clock-pin slew at TT (62.0 ps against 60 ps) before the run was
+stopped.
 
 The first run, `release-5` from commit babd6c7
 ([runs/release-5.rst](runs/release-5.rst)), failed the partition's
@@ -214,13 +230,11 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 ## Open items
 
 - The mended RTL has not passed `make signoff` (pending row
-  `mended_rtl_signoff`). `release-6` had passed its partition's build and
-  sign-off, the top's build, `checks-sim`, `checks-sta` and
-  `checks-floorplan`, and its top's sign-off failed clocks on one lockup
-  latch's clock-pin slew at TT (62.0 ps against 60 ps) before the run was
-  stopped ([runs/release-6.rst](runs/release-6.rst)). The clock tree stage
-  now moves that latch beside the flip-flop whose leaf clocks it, and
-  `release-7` (commit 7d87def) was still running when this commit was made.
+  `mended_rtl_signoff`). In `release-7` the partition is signed off and the
+  project's checks pass, and the top fails electrical on one net's slew at
+  FF ([runs/release-7.rst](runs/release-7.rst)). The closing ECO's split of
+  that net has been run on `release-7`'s setup ECO result only (`top-k7`),
+  not in a whole run or sign-off.
 - The top's setup ECO times the nets that it sizes or buffers without their
   wires, since the resizer drops their extracted parasitics and this
   session has no estimate of its own: restarted on `release-5`'s routed
@@ -237,7 +251,9 @@ leaves 1, 3, 23, 26 and 99, as in `release-5`.
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
   `release-5` stopped after 3 h 26 min without a top layout, and
-  `release-6` was stopped after 5 h 14 min, before the top's sign-off had ended.
+  `release-6` was stopped after 5 h 14 min, before the top's sign-off had ended, and
+  `release-7` had run for 5 h 45 min when this commit was made, with the top's
+  sign-off still going.
   Three runs have missed it: `release-2` (5 h 56 min, on a shared
   machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
