@@ -222,10 +222,10 @@ together ([runs/bench-m5.rst](runs/bench-m5.rst)). At `pob_link` the whole run p
 bench, coverage, gate-level runs from random starts and 26 of 30 mutants
 ([runs/so-link-5.rst](runs/so-link-5.rst)). CI runs the port budget check
 and its failing case, then the two benches and the layout steps side by
-side. A dry run on 7838433, from a fresh clone with an empty home folder at
-three threads beside other runs, passes 10 of 10 steps in about 20 minutes.
-In it the top's draw leaves mutants 3, 9, 90 and 100 and the partition's
-leaves 1, 3, 23, 26 and 99, as in `release-5`.
+side. A dry run on f72057f, from a fresh clone with an empty home folder at two
+threads and low priority beside a release run, passes 10 of 10 steps in
+46 minutes. In it the top's draw leaves mutants 9, 90 and 100 and the
+partition's leaves 1, 3, 23, 26 and 99.
 
 ## Open items
 
