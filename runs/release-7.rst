@@ -10,18 +10,22 @@ latch more than 20 um away.
 Steps
 -----
 
-At 03:37, when this record was written, the run's step files read::
+The run's summary reads::
 
     signoff: started at 21:52:19 on commit 7d87def
     signoff build-link         PASS   4833 s
     signoff signoff-link       PASS   3377 s
     signoff build-top          PASS  10287 s
-    signoff checks-floorplan   PASS    407 s
+    signoff signoff-top        FAIL   6445 s
     signoff checks-sim         PASS   1521 s
     signoff checks-sta         PASS   2742 s
+    signoff checks-ir          PASS      1 s
+    signoff checks-floorplan   PASS    407 s
+    signoff: wall time 21566 s
+    SIGNOFF RUN FAIL
 
-The top's sign-off (``so-top-13``) was still running, and ``checks-ir``
-waits for it.
+The top's sign-off failed electrical and record, and every other step
+passed.
 
 Lockup latch
 ------------
@@ -87,20 +91,31 @@ Every routing pass ended with no violation, and no repair met RSZ-0074.
 
 .. image:: release-7.png
 
-The top's sign-off with the release bars (``so-top-13``, 11 jobs, started
-at 02:04:19) had, by 03:37, passed 23 checks (lock, design, size,
-structure, bench, equiv, coverage, placement, gatesim, grid, crossings,
-mutants, rtl, parasitics, slack, corners, power, lvs, drc, exceptions,
-clocks, constrained and sdc), with 3 not applicable, and failed one::
+The top's sign-off with the release bars (``so-top-13``, 11 jobs, 6,445 s)
+passed 28 checks, found 4 not applicable, and failed two::
 
     FAIL  electrical   11 of 13 items passed, 2399 s
             fail slew/func/FF: 17 pins over; worst _44717_/A 0.3416 ns (at most 0.32), _44715_/A1 0.3414 ns (at most 0.32)
             fail slew/shift/FF: 17 pins over; worst _44717_/A 0.3416 ns (at most 0.32), _44715_/A1 0.3414 ns (at most 0.32)
+    FAIL  record       16 of 18 items passed, 0 s
+            fail cell_area_um2: 7177.2, recorded as 6997.7 (within 140)
+            fail timed_endpoints: 33726, recorded as 32790 (within 656)
+    SIGNOFF FAIL pob_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-The clocks check passes all 13 items, so the moved lockup latch meets the
-60 ps clock-pin slew. Its mutant draw, on the bench of 7d87def, leaves 3
-and 9 over all modules and 90 and 100 in control logic, as in
-``release-6``.
+The clocks check passes all 13 items (clock-pin slew at most 40.1 ps at
+TT), so the moved lockup latch is within the 60 ps limit. Slack passes with
+setup +14.8 ps (``func`` at SS) and hold +5.0 ps (``shift`` at FF, +6.4 ps
+in ``func``). IR drop is 0.77% (VDD) and 0.73% (VSS) of 1.5%, power is
+84.17 mW at TT, and coverage is 99.0% of lines and 98.4% of branches. The mutant draw, on the bench of 7d87def, leaves 3 and 9
+over all modules and 90 and 100 in control logic, as in ``release-6``.
+
+The record check compares the main figures with those recorded for release
+1.0. The mends of 2cd80b4 and c78c946 added logic to the top (the hold
+queue's lap counts among them), and its own cell area and timed endpoints
+now lie 2.6% and 2.9% above the recorded ones. The placement and slack
+figures were renewed from this run's layout with ``--record``
+(``so-top-15``), which leaves the timed endpoints, a figure of the
+constrained check, still to renew.
 
 Both failing pins are on net9676, which placement's repair put behind a
 BUFx24 in SLVT (``place9677``) for 91 loads, all within 25 um of it. The
@@ -120,8 +135,18 @@ setup ECO result at 4 threads (``top-k7``), it split the net into four::
     route hold: net9676, 23 loads 8.9 um from the driver, 1 buffers
     route hold: net9676, 21 loads 17.5 um from the driver, 1 buffers
 
-That stage's routing and its final extraction had not ended when this
-record was written, so its effect on slew and setup is not known yet.
+The stage routed its changes with no violation, and the final stage then
+gave setup +15.5 ps and hold +6.1 ps in the flow's final timing (+14.8 ps
+and +6.1 ps in ``release-7``). The project's own reading of slew, OpenSTA on
+the final database and its FF extraction with cell pins only, gives::
+
+    release-7   _44717_/A      341.61 ps   (17 cell pins over 320 ps)
+    top-k7      _76911_/C      285.39 ps   (none over 320 ps)
+
+This is not a sign-off result; only the next ``make signoff`` will judge
+the change.
+
+.. image:: top-k7.png
 
 Project checks
 --------------
@@ -149,8 +174,7 @@ SLVT share                                  94 of 52,681 top cells (0.2%),
 Time
 ----
 
+The run took 21,566 s (5 h 59 min), over the five hours it must fit in.
 The partition's build took 4,833 s, 847 s longer than in ``release-6``,
-while bench builds and a clock tree stage ran beside it at low priority.
-The top's build took 10,287 s and its sign-off had run 5,578 s at 03:37, so
-the run as a whole had taken 5 h 45 min by then and will not fit in five
-hours.
+while bench builds and a clock tree stage ran beside it at low priority, and
+the top's sign-off took 6,445 s.

@@ -143,5 +143,6 @@ so-top-14,pob_top,"signoff run --only bench,mutants on 6a56318 at -j 2 (bench wi
 release-7-link,pob_link,make signoff: partition final at 14 threads on 7d87def (4833 s; same result as release-6),16.9,0.0,4.2,0,0,6042.1,59.3,29797,release-7.rst
 so-link-16,pob_link,make signoff's partition sign-off with the release bars at -j 3 (SIGNOFF PASS; 28 checks; 3377 s),13.4,,4.5,,0,5999.5,59.3,,release-7.rst
 release-7-top,pob_top,make signoff: top final at 12 threads on 7d87def (10287 s; lockup latch moved beside its flip-flop; -22.0 ps after the routed repair),14.8,0.0,6.1,0,0,52679.3,56.4,61623,release-7.rst
-so-top-13,pob_top,make signoff's top sign-off with the release bars at -j 11 (still running at 03:37; electrical FAIL: slew 341.6 ps at FF on 17 pins of net9676; clocks pass),,,,,0,,,,release-7.rst
-top-k7,pob_top,probe: closing ECO with the split of slow nets whose loads lie near the driver on release-7's setup ECO result at 4 threads (still running at 03:37),,,,,,,,,release-7.rst
+so-top-13,pob_top,"make signoff's top sign-off with the release bars at -j 11 (SIGNOFF FAIL in 6445 s: electrical, slew 341.6 ps at FF on 17 pins of net9676; record, cell area and timed endpoints above release 1.0's; 28 checks pass)",14.8,,5.0,,0,,,,release-7.rst
+top-k7,pob_top,"probe: closing ECO with the split of slow nets whose loads lie near the driver, then the final stage, on release-7's setup ECO result at 4 threads (net9676 split in four; worst cell-pin slew at FF 285.4 ps in OpenSTA)",15.5,0.0,6.1,,0,52680.4,56.4,61627,release-7.rst
+so-top-15,pob_top,"signoff run --only placement,slack --record on release-7's top at -j 8 (renews the top's area and slack figures in runs/signoff.csv; setup +14.8 ps, hold +5.0 ps)",14.8,,5.0,,,7177.2,,,release-7.rst

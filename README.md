@@ -29,8 +29,8 @@ and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 `make signoff` has run three times on this RTL. The third run,
 `release-7`, a fresh clone of commit 7d87def
 ([runs/release-7.rst](runs/release-7.rst)), signs off the partition and
-passes every project check that has run, and the top fails sign-off on
-slew at FF:
+passes every project check, and the top fails sign-off on slew at FF and
+on its recorded figures:
 
 | Step on the mended RTL | Result | Run |
 |---|---|---|
@@ -40,8 +40,9 @@ slew at FF:
 | `checks-sim` | PASS in 1,521 s: four-state reset, release latency (5 cycles against 7) and scan shift at both levels | `release-7` |
 | `checks-floorplan` | PASS in 407 s | `release-7` |
 | `checks-sta` | PASS in 2,742 s: flat func setup +12.6 ps at SS, hold +6.4 ps at FF (shift +5.0 ps); flat core clock skew 83.0 ps and insertion 567.2 ps at SS; Gray spread at most 77.3 ps; SLVT 0.2% of the top's cells | `release-7` |
-| `signoff-top` with the release bars | still running at 03:37 (started at 02:04:19); 23 checks had passed (lock, design, size, structure, bench, equiv, coverage, placement, gatesim, grid, crossings, mutants, rtl, parasitics, slack, corners, power, lvs, drc, exceptions, clocks, constrained, sdc), 3 were not applicable, and electrical had failed: slew 341.6 ps against 320 ps at FF on 17 pins of net9676, in both modes; sign-off's slack check passed, so with electrical failed the top is not signed off | `so-top-13` |
-| `checks-ir` | waits for the top's sign-off | `release-7` |
+| `signoff-top` with the release bars | SIGNOFF FAIL in 6,445 s: 28 checks passed and 4 were not applicable; electrical failed on slew at FF (341.6 ps against 320 ps on 17 pins of net9676, both modes), and record on the top's own cell area and timed endpoints (2.6% and 2.9% above release 1.0's recorded figures); slack passed with setup +14.8 ps (`func` at SS) and hold +5.0 ps (`shift` at FF), clocks with clock-pin slew at most 40.1 ps | `so-top-13` |
+| `checks-ir` | PASS: IR sums 1.00% (VDD) and 0.95% (VSS) of 2% | `release-7` |
+| the run, 21,566 s (5 h 59 min) | SIGNOFF RUN FAIL | `release-7` |
 
 The top's sign-off failed electrical: 17 cell pins on one net (net9676, a
 BUFx24 in SLVT that placement put in front of 91 loads, all within 25 um)
@@ -49,7 +50,12 @@ reach 341.6 ps of slew at FF against 320 ps. The closing ECO saw the net
 over its 288 ps target but split only nets with far loads. It now also cuts
 the loads of such a net into groups of at most 24, each behind a buffer of
 its own; on `release-7`'s setup ECO result that split net9676 into four
-(`top-k7`). The lockup latch that failed clocks in `release-6`
+(`top-k7`), after which the project's own reading of slew at FF found no
+cell pin over 320 ps (worst 285.4 ps) and the flow's final setup read
++15.5 ps. The record check's two figures moved with the mended RTL, which
+added logic to the top. The cell area was renewed from `release-7`'s layout
+(`so-top-15`, placement and slack only), and the timed endpoints, a figure
+of the constrained check, not yet. The lockup latch that failed clocks in `release-6`
 ([runs/release-6.rst](runs/release-6.rst)) now sits beside its flip-flop,
 and the top's clocks check passes (13 of 13 items).
 
@@ -232,9 +238,11 @@ partition's leaves 1, 3, 23, 26 and 99.
 - The mended RTL has not passed `make signoff` (pending row
   `mended_rtl_signoff`). In `release-7` the partition is signed off and the
   project's checks pass, and the top fails electrical on one net's slew at
-  FF ([runs/release-7.rst](runs/release-7.rst)). The closing ECO's split of
+  FF and on the recorded figures of release 1.0
+  ([runs/release-7.rst](runs/release-7.rst)). The closing ECO's split of
   that net has been run on `release-7`'s setup ECO result only (`top-k7`),
-  not in a whole run or sign-off.
+  not in a whole run or sign-off, and the renewed figures have not been
+  judged by a whole sign-off either.
 - The top's setup ECO times the nets that it sizes or buffers without their
   wires, since the resizer drops their extracted parasitics and this
   session has no estimate of its own: restarted on `release-5`'s routed
@@ -252,10 +260,9 @@ partition's leaves 1, 3, 23, 26 and 99.
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
   `release-5` stopped after 3 h 26 min without a top layout, and
   `release-6` was stopped after 5 h 14 min, before the top's sign-off had ended, and
-  `release-7` had run for 5 h 45 min when this commit was made, with the top's
-  sign-off still going.
-  Three runs have missed it: `release-2` (5 h 56 min, on a shared
-  machine), `release-3` (5 h 30 min) and `release-4`. The critical path is
+  `release-7` took 5 h 59 min.
+  Four runs have missed it: `release-2` (5 h 56 min, on a shared
+  machine), `release-3` (5 h 30 min), `release-4` and `release-7`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
   runs on about one core. The top's three routed repairs, each with a
   detailed route of its own, and its global placement are where the build
