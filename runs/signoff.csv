@@ -29,5 +29,5 @@ pob_top,period_ns,1.176
 pob_top,power_mw,84.2296
 pob_top,setup_slack_ns,0.014842
 pob_top,synth_cells,44749
-pob_top,timed_endpoints,32790
+pob_top,timed_endpoints,33726
 pob_top,wire_length_um,853230
