@@ -129,6 +129,9 @@ one cycle at a time when one of these is true:
 * a write header finds no eligible link,
 * the release lane takes the only link that is eligible for a waiting write
   header, because the release has no other eligible link,
+* a head popped in the same cycle needs the link that the write header would
+  take, and the header has no other eligible link (see Link choice and dual
+  issue),
 * a flag or read finds no room in the hold queue (128 entries) for itself and
   for a flag or read already in stage 3, which cannot hold.
 
@@ -168,15 +171,24 @@ eligible for a write header waiting in stage 2 while another link is eligible
 for the release.
 
 The release decision pops the head only when the head will find a link in
-stage 2 in the next cycle. The link choices of stage 2 and of a waiting write
-header come too late for the decision, so it counts what they can take in its
-own cycle against the registered counters. A release in stage 2 is counted on
-every link, with a row and its read credits and outstanding-read entry or its
-tag, and a waiting write header with its rows and tag on every link it is
-eligible for. Where either of them can take a tag, a flag head needs room for
-a second one, from a flag registered like the free-tag flag. A flag head also
-needs a tracker that is not busy in the decision cycle. A link whose data-only
-beat will be in stage 2 in the next cycle needs no row.
+stage 2 in the next cycle. The link choice of stage 2 comes too late for the
+decision, so the decision counts what stage 2 can take in its own cycle
+against the registered counters. A release in stage 2 is counted on every
+link, with a row and its read credits and outstanding-read entry or its tag.
+Where stage 2 holds a flag, a flag head needs room for a second tag, from a
+flag registered like the free-tag flag. A flag head also needs a tracker that
+is not busy in the decision cycle. A link whose data-only beat will be in
+stage 2 in the next cycle needs no row.
+
+A write header waiting in stage 2 of the fabric lane is not counted, so a
+steady run of writes never keeps a held request from its links. Instead, when
+the popped head has exactly one eligible link and the header's rows or tag on
+that link would leave the head none, the header avoids that link in the
+decision cycle and takes its runner-up link or waits. A header whose next beat
+is already in stage 1 may still take the last rows of the link, because the
+head then shares the row of that beat in stage 2. The hold does not wait for
+stage 2 of the release lane to move, which is known late and fails only after
+a link has gone down, so in such a cycle the header can wait without need.
 
 In one cycle the issue bus carries one fabric row for one link and one
 released header for a different link. The released header can go to the link

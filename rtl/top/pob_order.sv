@@ -91,6 +91,7 @@ module pob_order
   logic [NUM_LINKS-1:0]        share_link;
   logic [NUM_LINKS-1:0]        share_next;
   logic                        share_after_header;
+  logic [NUM_LINKS-1:0]        header_hold;
 
   // fence table
   logic                        sweep;
@@ -184,6 +185,7 @@ module pob_order
     .share_link(share_link),
     .share_next(share_next),
     .share_after_header(share_after_header),
+    .header_hold(header_hold),
     .sweep(sweep),
     .fence_request(fence_request),
     .fence_read(fence_read),
@@ -291,6 +293,7 @@ module pob_order
     .share_link(share_link),
     .share_next(share_next),
     .share_after_header(share_after_header),
+    .header_hold(header_hold),
     .release_take(release_take),
     .release_flag(release_flag),
     .release_beats(release_beats),

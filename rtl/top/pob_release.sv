@@ -39,6 +39,7 @@ module pob_release
   input  logic [NUM_LINKS-1:0]       share_link,
   input  logic [NUM_LINKS-1:0]       share_next,
   input  logic                       share_after_header,
+  output logic [NUM_LINKS-1:0]       header_hold,
   output logic [NUM_LINKS-1:0]       release_take,
   output logic                       release_flag,
   output logic [2:0]                 release_beats,
@@ -73,6 +74,8 @@ module pob_release
   logic                 blocked;
   logic                 table_room;
   logic [NUM_LINKS-1:0] head_eligible;
+  logic [NUM_LINKS-1:0] header_short;
+  logic                 only_link;
   logic                 ready;
   logic                 drop_flag;
   logic                 answer_read;
@@ -115,25 +118,28 @@ module pob_release
   assign blocked = flag_hit || (second_valid && !second_read && second_stream == head_entry.stream);
   assign table_room = ({1'b0, flag_used} + {4'd0, second_valid && !second_read}) < 5'(RELEASED_FLAG_ENTRIES);
 
-  // Count what stage 2 and a waiting write header can take in this cycle against the registered
-  // counters, so that the popped head always finds a link in stage 2. Stage 2 is taken to reach
-  // every link and the header every link it is eligible for, because their link choices come too
-  // late for the decision. A link whose data-only beat is in stage 2 next cycle needs no row, since
-  // the head can share it. A write header of two or more beats leaves its link either rows or such
-  // a beat.
+  // Count what stage 2 can take in this cycle against the registered counters, so that the popped
+  // head always finds a link in stage 2. Stage 2 is taken to reach every link, because its link
+  // choice comes too late for the decision. A link whose data-only beat is in stage 2 next cycle
+  // needs no row, since the head can share it. A waiting write header is not counted: it avoids the
+  // link of stage 2, and it leaves the head's only link alone in the decision cycle (header_hold).
   assign both_beats = {1'b0, head_beats} + {1'b0, second_beats};
   assign second_flag_valid = second_valid && !second_read;
   assign second_read_valid = second_valid && second_read;
-  assign row_shared = share_next | (share_after_header ? header_eligible : '0);
+  assign row_shared = share_next;
 
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
-      rows_left[l] = header_eligible[l] ? rows[l] > {1'b0, header_beats} : rows[l] > {4'd0, second_valid};
+      rows_left[l] = rows[l] > {4'd0, second_valid};
       if (head_read) begin
         head_eligible[l] = link_usable[l] && (rows_left[l] || row_shared[l]) && read_credits[l] >= (second_read_valid ? both_beats : {1'b0, head_beats}) && read_entries[l] > {3'd0, second_read_valid};
       end else begin
-        head_eligible[l] = link_usable[l] && (rows_left[l] || row_shared[l]) && !tracker_busy[l] && ((header_eligible[l] || second_flag_valid) ? tag_spare[l] : tag_free[l]);
+        head_eligible[l] = link_usable[l] && (rows_left[l] || row_shared[l]) && !tracker_busy[l] && (second_flag_valid ? tag_spare[l] : tag_free[l]);
       end
+
+      // The header's rows or tag would leave the head nothing on this link. A header with its next
+      // beat behind it in stage 1 can take the last rows, since the head then shares that beat's row.
+      header_short[l] = header_eligible[l] && ((rows[l] <= {1'b0, header_beats} && !share_after_header) || (!head_read && !tag_spare[l]));
     end
   end
 
@@ -148,6 +154,12 @@ module pob_release
   assign answer_read = ready && poison_hit && head_read && !err_rsp_valid;
   assign issue = ready && !poison_hit && (!second_valid || second_moves) && (head_eligible != '0) && (head_read || table_room);
   assign pop = drop_flag || answer_read || issue;
+
+  // Keep a waiting write header off the only link of a head that pops in this cycle. The hold leaves
+  // out whether stage 2 moves, which is late and false only after a link went down, so the header
+  // can also wait in such a cycle.
+  assign only_link = (head_eligible & (head_eligible - 1'b1)) == '0;
+  assign header_hold = (ready && !poison_hit && (head_read || table_room) && only_link) ? (head_eligible & header_short) : '0;
 
   // stage 2 register
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module pob_split
   input  logic [NUM_LINKS-1:0][4:0]  rows,
   input  logic [NUM_LINKS*(NUM_LINKS-1)/2-1:0] cheaper,
   input  logic [NUM_LINKS-1:0]       release_take,
+  input  logic [NUM_LINKS-1:0]       header_hold,
   output logic [NUM_LINKS-1:0]       write_take,
   output logic [3:0]                 write_beats,
   output logic [NUM_LINKS-1:0]       header_eligible,
@@ -108,6 +109,7 @@ module pob_split
   logic [NUM_LINKS-1:0] eligible;
   logic [NUM_LINKS-1:0] best;
   logic [NUM_LINKS-1:0] runner_up;
+  logic [NUM_LINKS-1:0] avoid;
   logic [NUM_LINKS-1:0] choice;
   logic [NUM_LINKS-1:0] open_link;
   logic [NUM_LINKS-1:0] second_link;
@@ -265,7 +267,7 @@ module pob_split
     second_beat <= ~first_data_n;
   end
 
-  // find the write's link, avoiding the link the release takes
+  // find the write's link, avoiding the links of the release lane
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       eligible[l] = link_usable[l] && tag_free[l] && (rows[l] >= {1'b0, 1'b0, 3'(second_len_m1)} + 5'd1);
@@ -279,7 +281,10 @@ module pob_split
     .second(runner_up)
   );
 
-  assign choice = ((best & release_take) != '0) ? runner_up : best;
+  // Stage 2 of the release lane takes its link now, and a head popped now may need its only link
+  // next cycle. The header takes its runner-up or waits a cycle.
+  assign avoid = release_take | header_hold;
+  assign choice = ((best & avoid) == '0) ? best : (((runner_up & avoid) == '0) ? runner_up : '0);
   assign header_eligible = (second_valid && second_write) ? eligible : '0;
 
   // A data-only beat in stage 2 always moves, so a release can share its row on the bus. A body beat
@@ -445,6 +450,7 @@ module pob_split
 
   // check the lane rules
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (write_take & release_take) == '0);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (write_take & header_hold) == '0);
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (write_take & (write_take - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !second_data || open_link != '0);
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !skid_valid || first_valid);

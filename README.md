@@ -252,8 +252,8 @@ partition's leaves 1, 3, 23, 26 and 99.
   showed -53.6 ps (`top-k4` to `top-k6`,
   [runs/release-5.rst](runs/release-5.rst)). Only the final extraction and
   sign-off judge the top's setup.
-- Neither protocol model has the fence lap bits or the release decision's
-  new count of stage 2 and a waiting write header; the ordering, scan and
+- Neither protocol model has the fence lap bits, or the release decision's
+  count of stage 2 and its hold on a waiting write header; the ordering, scan and
   hold-queue unit tests and the bench cover them
   ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - `make signoff` took 19,527 s (5 h 25 min) in `release-4`, where it must fit in five
@@ -300,12 +300,6 @@ partition's leaves 1, 3, 23, 26 and 99.
   a 700 MHz core clock. The partition's control survivor 99 is judged not
   visible at the ports ([runs/bench-m6.rst](runs/bench-m6.rst)). `release-7`
   signed off the bench of 7d87def, which has no part 4.
-- A held flag or read whose only usable link is saturated by one-beat
-  writes of other streams may wait until those writes stop, because the
-  release decision leaves each returning row to a waiting write header
-  first. This was found by reading the release decision while judging
-  mutant 9 and has not been simulated; no bench run reaches that case
-  ([runs/bench-m5.rst](runs/bench-m5.rst)).
 - The closing ECO's driver sizing can pick a cell slower than the driver's
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
