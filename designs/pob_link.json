@@ -38,7 +38,7 @@
       "+test=release_mix",
       "+test=reads",
       "+test=registers",
-      "+test=reset_core_alone,stale_fences,hold_count,latency_max,state_reads,read_overflow +verilator+rand+reset+1"
+      "+test=reset_core_alone,stale_fences,hold_count,held_behind_writes,latency_max,state_reads,read_overflow +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/plan.rst",

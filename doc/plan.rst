@@ -1555,7 +1555,8 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        handshake, and no access completing during core reset.
      - R4
    * - ``reset_core_alone``, ``stale_fences``, ``hold_count``,
-       ``latency_max``, ``state_reads``, ``read_overflow``
+       ``held_behind_writes``, ``latency_max``, ``state_reads``,
+       ``read_overflow``
      - One run in that order, with a core reset between two parts, from a
        power-up state of all ones. Core reset alone for 16 cycles with
        ``reg_rst`` low, then ID at once and after ``fab_req_ready`` rises,
@@ -1565,7 +1566,12 @@ ordering rules. Each run has a watchdog and the runs take under 40 s together.
        latency of one completion plus 12 ns while a later write of another
        stream holds that tag number and the fabric pauses inside it.
        HOLD_COUNT reads 2 with a read of 1 to 4 beats waiting for read
-       credits on one or two links and a flag behind it. LINK_LATENCY_0 is
+       credits on one or two links and a flag behind it. With every
+       completion 60 ns after its request, one-beat writes of other streams
+       offered in every cycle keep the transmit rows of link 0, and then of
+       all four links, full. A flag or a one-beat read held behind one write
+       of its stream must reach its partner within 200 core cycles of the
+       write's completion while the writes go on. LINK_LATENCY_0 is
        read 40 times while each completion comes later than the one before,
        and its maximum never reads below its last. LINK_STATE is read back to
        back while lane resets take four links down and a LINK_ENABLE write

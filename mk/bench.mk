@@ -6,8 +6,8 @@ BENCH_EMPTY :=
 BENCH_SPACE := $(BENCH_EMPTY) $(BENCH_EMPTY)
 BENCH_COMMA := ,
 
-# six parts in one run, since the bench allows twelve runs
-BENCH_PARTS := reset_core_alone stale_fences hold_count latency_max state_reads read_overflow
+# seven parts in one run, since the bench allows twelve runs
+BENCH_PARTS := reset_core_alone stale_fences hold_count held_behind_writes latency_max state_reads read_overflow
 BENCH_RUNS := workload ordering short_writes reset_each reset_min link_abort errors wrap release_mix reads registers \
   $(subst $(BENCH_SPACE),$(BENCH_COMMA),$(BENCH_PARTS))
 BENCH_ARGS ?=

@@ -2058,6 +2058,27 @@ module pob_tb_tests (
   // HOLD_COUNT with one read waiting for credits and a flag behind it
   localparam int CREDITS_PER_LINK = 8;
 
+  // Flag or read held behind one write while one-beat writes of other streams are offered in every
+  // cycle. A link with its 16 transmit rows full sends one such write per three transmit cycles
+  // (6 ns), and the fabric offers more than four links take, so the rows fill soon after the links
+  // come up.
+  localparam int HELD_STREAM = 100;
+  localparam int HELD_FILL_CYCLES = 400;
+  localparam int HELD_RATE_CYCLES = 400;
+  localparam real HELD_WRITE_NS = 6.0;
+  localparam real HELD_LATENCY_NS = 60.0;
+
+  // The held request must reach its partner within HELD_BOUND_CYCLES of its write's completion while
+  // the writes go on. The completion's way in to the partition port and the header's transmit
+  // crossing take about 40 core cycles together (as in LINK_LATENCY), the release at most 7, and the
+  // 16 rows of one-beat writes ahead of the header 96 ns (82 cycles), about 130 cycles in all. A
+  // request still held at the bound is left waiting while the writes go on to HELD_FLOOD_CYCLES, so
+  // that the report shows whether only the end of the writes lets it leave.
+  localparam int HELD_BOUND_CYCLES = 200;
+  localparam int HELD_FLOOD_CYCLES = 3000;
+
+  bit held_flooding = 0;
+
   // LINK_LATENCY reads, with each completion this much later than the one before
   localparam int LATENCY_READS = 40;
   localparam real LATENCY_STEP_NS = 1.2;
@@ -2107,6 +2128,7 @@ module pob_tb_tests (
         "reset_core_alone": run_reset_core_alone();
         "stale_fences": run_stale_fences();
         "hold_count": run_hold_count();
+        "held_behind_writes": run_held_behind_writes();
         "latency_max": run_latency_max();
         "state_reads": run_state_reads();
         "read_overflow": run_read_overflow();
@@ -2475,6 +2497,147 @@ module pob_tb_tests (
     end
     settle_and_check(0);
     check_idle(4'b0011);
+  endtask
+
+  // held_behind_writes: after core reset, one-beat writes of streams 0 to 63, offered in every cycle from
+  // the time the links come up, keep the transmit rows of link 0 and then of all four links full. Write
+  // W of stream 100 and then a flag or a one-beat read of that stream go in between two of them, and the
+  // held request must reach its partner within the bound of W's completion while the writes go on
+  // (ordering rules 1 and 2, release and fabric write for one link in one cycle, R11)
+  task automatic held_behind_flood(input logic [3:0] mask, input int kind, input string part);
+    int unsigned serials [$];
+    int unsigned written;
+    int unsigned held;
+    longint unsigned base [LINKS];
+    longint unsigned taken;
+    int sent;
+    int least;
+    real done;
+    real waited;
+    real stopped;
+
+    // offer the writes as the links come up
+    // The streams take turns in order, so that even and odd alternate and the fence banks never hold
+    // the fabric lane; only the transmit rows can then hold it.
+    bring_up(mask);
+    held_flooding = 1;
+    fork
+      begin
+        int stream;
+        stream = 0;
+        while (held_flooding) begin
+          while (directed_queue.size() < 4) begin
+            send(0, stream, 0);
+            stream = (stream + 1) % 64;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+    wait_cycles(HELD_FILL_CYCLES);
+
+    // check that every usable link sends at its full rate and the fabric is held back
+    base = tagged_headers;
+    taken = accepted_transfers;
+    wait_cycles(HELD_RATE_CYCLES);
+    for (int n = 0; n < LINKS; n++) begin
+      real share;
+      if (!mask[n]) continue;
+      share = real'(tagged_headers[n] - base[n]) * HELD_WRITE_NS / (real'(HELD_RATE_CYCLES) * core_period_ns);
+      if (share < 0.95) begin
+        fail($sformatf("setup: link %0d sent one-beat writes at %0.1f%% of its rate", n, 100.0 * share));
+        return;
+      end
+    end
+    taken = accepted_transfers - taken;
+    if (taken > HELD_RATE_CYCLES * 95 / 100) begin
+      fail($sformatf("setup: the fabric placed %0d writes in %0d cycles, rows not full", taken, HELD_RATE_CYCLES));
+      return;
+    end
+    note($sformatf("%s: links %b send one-beat writes at full rate, the fabric placed %0d in %0d cycles", part, mask,
+                   taken, HELD_RATE_CYCLES));
+
+    // W, then the held request, between two of the writes
+    push(0, HELD_STREAM, 0);
+    push(kind, HELD_STREAM, 0);
+    take_serials(2, serials);
+    written = serials[0];
+    held = serials[1];
+    wait_performed(written, 3000.0);
+    if (failed) return;
+    done = requests[written].performed_ns;
+    base = tagged_headers;
+
+    // wait for the held request while the writes go on
+    while (!is_seen(held) && $realtime - done < real'(HELD_FLOOD_CYCLES) * core_period_ns) begin
+      @(posedge core_clk);
+      if (failed) return;
+    end
+    waited = (is_seen(held) ? requests[held].seen_ns : $realtime) - done;
+    sent = 0;
+    least = -1;
+    for (int n = 0; n < LINKS; n++) begin
+      int count;
+      if (!mask[n]) continue;
+      count = int'(tagged_headers[n] - base[n]);
+      if (kind == 1 && requests[held].seen_link == n) count--;
+      sent += count;
+      if (least < 0 || count < least) least = count;
+    end
+
+    // stop the writes and see how long the request still waits
+    if (!is_seen(held)) begin
+      held_flooding = 0;
+      directed_queue.delete();
+      stopped = $realtime;
+      while (!is_seen(held) && $realtime - stopped < 5000.0) @(posedge core_clk);
+      if (failed) return;
+      fail($sformatf("%s: %s still held %0.0f core cycles after %s completed, while %0d writes of other streams left on links %b (bound %0d cycles); %s",
+                     part, describe(held), waited / core_period_ns, describe(written), sent, mask, HELD_BOUND_CYCLES,
+                     is_seen(held) ? $sformatf("it left %0.0f cycles after the fabric stopped offering writes",
+                                               (requests[held].seen_ns - stopped) / core_period_ns)
+                                   : "it did not leave within 5000 ns after the fabric stopped offering writes"));
+      return;
+    end
+    if (waited > real'(HELD_BOUND_CYCLES) * core_period_ns) begin
+      fail($sformatf("%s: %s left %0.0f core cycles after %s completed, bound %0d cycles, while %0d writes of other streams left on links %b",
+                     part, describe(held), waited / core_period_ns, describe(written), HELD_BOUND_CYCLES, sent, mask));
+      return;
+    end
+    if (real'(least) < waited / (2.0 * HELD_WRITE_NS)) begin
+      fail($sformatf("%s: a usable link sent only %0d writes in the %0.0f core cycles that %s waited, the writes did not go on",
+                     part, least, waited / core_period_ns, describe(held)));
+      return;
+    end
+    note($sformatf("%s: %s left on link %0d %0.0f core cycles after %s completed, while %0d writes of other streams left",
+                   part, describe(held), requests[held].seen_link, waited / core_period_ns, describe(written), sent));
+
+    // drain
+    held_flooding = 0;
+    directed_queue.delete();
+    if (kind == 2) wait_answered(held, 3000.0);
+    settle_and_check(0);
+    check_idle(mask);
+  endtask
+
+  task automatic run_held_behind_writes();
+    int part;
+    bit first;
+    string links;
+    string held;
+    if (!$value$plusargs("held_part=%d", part)) part = 0;
+    latency(-1, HELD_LATENCY_NS, HELD_LATENCY_NS, HELD_LATENCY_NS, HELD_LATENCY_NS);
+    first = 1;
+    for (int c = 1; c <= 4; c++) begin
+      if (part != 0 && part != c) continue;
+      if (!first) core_reset_now(16);
+      first = 0;
+      links = (c <= 2) ? "one link" : "four links";
+      held = (c % 2 == 1) ? "flag" : "read";
+      held_behind_flood(c <= 2 ? 4'b0001 : 4'b1111, c % 2 == 1 ? 1 : 2, {links, ", ", held});
+      if (failed) return;
+    end
+    latency(-1, 80.0, 120.0, 80.0, 120.0);
   endtask
 
   // latency_max: LINK_LATENCY_0 read back to back while one-beat writes complete, each a little later
