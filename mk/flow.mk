@@ -161,7 +161,7 @@ $(FLOW_TOP_DIR)/synth.v: flow/pob_top/config.mk $(TOP_SDC) rtl/common/*.sv rtl/t
 # run top stages
 # The top's gate branches are balanced to the partition's own tree, as its final report gives it.
 FLOW_BLOCK_TREES ?= $(FLOW_LINK_DIR)/reports/final_trees.rpt
-FLOW_TOP_STAGE = POB_TEST_PINS=free POB_GRT_REPAIR=0 POB_FINAL_INPUT=close_eco POB_DESIGN=pob_top POB_BUILD=$(FLOW_TOP_DIR) POB_SDC=$(TOP_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME) \
+FLOW_TOP_STAGE = POB_TEST_PINS=free POB_GRT_REPAIR=0 POB_FINAL_INPUT=timing_eco POB_DESIGN=pob_top POB_BUILD=$(FLOW_TOP_DIR) POB_SDC=$(TOP_SDC) POB_VT="$(FLOW_VT)" FLOW_HOME=$(FLOW_HOME) \
 	POB_MACRO_VIEWS="$(FLOW_SRAMS)" POB_BLOCK_VIEWS=$(FLOW_VIEWS)/pob_link POB_BLOCK_TREES=$(FLOW_BLOCK_TREES)
 
 $(FLOW_TOP_DIR)/floorplan.odb: $(FLOW_TOP_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(TOP_SDC) $(FLOW_VIEWS)/pob_link_ff.lib $(FLOW_VIEWS)/pob_link_tt.lib

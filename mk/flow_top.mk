@@ -1,6 +1,6 @@
 # Top level from clock tree to GDS
 
-.PHONY: top-cts top-groute top-route top-route-hold top-setup-eco top-close-eco top-final
+.PHONY: top-cts top-groute top-route top-route-hold top-setup-eco top-close-eco top-timing-eco top-final
 
 top-cts: $(FLOW_TOP_DIR)/hold.odb
 top-groute: $(FLOW_TOP_DIR)/grouted.odb
@@ -8,6 +8,7 @@ top-route: $(FLOW_TOP_DIR)/routed.odb
 top-route-hold: $(FLOW_TOP_DIR)/eco.odb
 top-setup-eco: $(FLOW_TOP_DIR)/setup_eco.odb
 top-close-eco: $(FLOW_TOP_DIR)/close_eco.odb
+top-timing-eco: $(FLOW_TOP_DIR)/timing_eco.odb
 top-final: $(FLOW_TOP_DIR)/final.odb $(FLOW_TOP_DIR)/final.gds $(FLOW_TOP_DIR)/final.png
 
 # run top stages
@@ -20,11 +21,13 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),routed,grouted,detail_route,FLOW_TOP_ST
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),eco,routed,route_hold,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/routed.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),setup_eco,eco,setup_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/eco.spef))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),close_eco,setup_eco,close_eco,FLOW_TOP_STAGE,constraints/pob_top.shift.sdc flow/scripts/reports.tcl flow/scripts/route_hold.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/setup_eco.spef))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,close_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),timing_eco,close_eco,timing_eco,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl flow/scripts/threshold_swap.tcl $(FLOW_TOP_DIR)/close_eco.spef))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),final,timing_eco,final,FLOW_TOP_STAGE,$(TOP_SDC) flow/scripts/reports.tcl))
 
 $(eval $(call flow_extract,$(FLOW_TOP_DIR),routed,FLOW_TOP_STAGE))
 $(eval $(call flow_extract,$(FLOW_TOP_DIR),eco,FLOW_TOP_STAGE))
 $(eval $(call flow_extract,$(FLOW_TOP_DIR),setup_eco,FLOW_TOP_STAGE))
+$(eval $(call flow_extract,$(FLOW_TOP_DIR),close_eco,FLOW_TOP_STAGE))
 
 # stream the top
 # The partition's cell comes from its own stream.
