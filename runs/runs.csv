@@ -146,3 +146,8 @@ release-7-top,pob_top,make signoff: top final at 12 threads on 7d87def (10287 s;
 so-top-13,pob_top,"make signoff's top sign-off with the release bars at -j 11 (SIGNOFF FAIL in 6445 s: electrical, slew 341.6 ps at FF on 17 pins of net9676; record, cell area and timed endpoints above release 1.0's; 28 checks pass)",14.8,,5.0,,0,,,,release-7.rst
 top-k7,pob_top,"probe: closing ECO with the split of slow nets whose loads lie near the driver, then the final stage, on release-7's setup ECO result at 4 threads (net9676 split in four; worst cell-pin slew at FF 285.4 ps in OpenSTA)",15.5,0.0,6.1,,0,52680.4,56.4,61627,release-7.rst
 so-top-15,pob_top,"signoff run --only placement,slack --record on release-7's top at -j 8 (renews the top's area and slack figures in runs/signoff.csv; setup +14.8 ps, hold +5.0 ps)",14.8,,5.0,,,7177.2,,,release-7.rst
+so-top-16,pob_top,"signoff run --only constrained --record on release-7's top at -j 8 (renews timed_endpoints in runs/signoff.csv: 33726)",,,,,,,,,release-7.rst
+release-8-link,pob_link,steps of make signoff: partition final at 14 threads from a clone of 8eefbcd (2936 s; same RTL and scripts as release-7),16.7,0.0,4.5,0,0,6043.1,59.3,29801,release-8.rst
+so-link-17,pob_link,make signoff's partition sign-off step with the release bars at -j 3 on c2676aa (SIGNOFF PASS; 28 checks; 1873 s),13.7,,4.5,,0,6000.6,59.3,,release-8.rst
+release-8-top,pob_top,"steps of make signoff: top final at 12 threads on c2676aa (5096 s; -114.3 ps at global route through the header hold, -21.1 ps after the closing ECO), then the timing ECO stage of df2df9e (9 cells to SLVT) and the final stage",11.1,0.0,5.0,0,0,52708.2,56.5,61984,release-8.rst
+so-top-17,pob_top,"make signoff's top sign-off step with the release bars at -j 11 on df2df9e (end not seen: 27 checks passed and none failed when the machine was shut down)",,,,,,,,,release-8.rst

@@ -22,50 +22,47 @@ RTL defects found at the ports of release 1.0: the register port after a
 core reset alone, a held request that waited for a later write of another
 stream, the partition's read buffer cut beat by beat, the error bit of an
 unknown control word (two cases), HOLD_COUNT, the LINK_LATENCY maximum and
-the LINK_STATE bits. Each has a test that fails on the RTL before its mend
-and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
-[runs/bench-d2.rst](runs/bench-d2.rst)).
+the LINK_STATE bits. Commit 74490b0 mends the release decision, which from
+2cd80b4 on let one-beat writes of other streams keep a held flag or read
+waiting for as long as they filled its links. Each has a test that fails on
+the RTL before its mend and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
+[runs/bench-d2.rst](runs/bench-d2.rst), bench part `held_behind_writes`).
 
-`make signoff` has run three times on this RTL. The third run,
-`release-7`, a fresh clone of commit 7d87def
-([runs/release-7.rst](runs/release-7.rst)), signs off the partition and
-passes every project check, and the top fails sign-off on slew at FF and
-on its recorded figures:
+`release-8` ([runs/release-8.rst](runs/release-8.rst)) lays out the RTL of
+74490b0 with the steps of `make signoff` in one build folder, the partition
+built from a clone of 8eefbcd (same partition inputs) and the rest from
+c2676aa and df2df9e. The top's flow ended at -21.1 ps, and the timing ECO
+stage of df2df9e (nine cells swapped to SLVT) took it to +11.1 ps:
 
-| Step on the mended RTL | Result | Run |
+| Step on the RTL of 74490b0 | Result | Run |
 |---|---|---|
-| `build-link` at 14 threads | PASS in 4,833 s; setup +16.9 ps, hold +4.2 ps, 29,797 cells at 59.3%, no router violation | `release-7` |
-| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 3,377 s: setup +13.4 ps (`func` at SS), hold +4.5 ps (`shift` at FF), clock-pin slew at most 40.8 ps, 5.42 mW, IR 0.23%, 100% of lines and 98.2% of branches, mutants 86.7% and 95% in control logic | `so-link-16` |
-| `build-top` at 12 threads | PASS in 10,287 s; setup +14.8 ps, hold +6.1 ps in the flow's final timing, 61,623 cells at 56.4%, no router violation | `release-7` |
-| `checks-sim` | PASS in 1,521 s: four-state reset, release latency (5 cycles against 7) and scan shift at both levels | `release-7` |
-| `checks-floorplan` | PASS in 407 s | `release-7` |
-| `checks-sta` | PASS in 2,742 s: flat func setup +12.6 ps at SS, hold +6.4 ps at FF (shift +5.0 ps); flat core clock skew 83.0 ps and insertion 567.2 ps at SS; Gray spread at most 77.3 ps; SLVT 0.2% of the top's cells | `release-7` |
-| `signoff-top` with the release bars | SIGNOFF FAIL in 6,445 s: 28 checks passed and 4 were not applicable; electrical failed on slew at FF (341.6 ps against 320 ps on 17 pins of net9676, both modes), and record on the top's own cell area and timed endpoints (2.6% and 2.9% above release 1.0's recorded figures); slack passed with setup +14.8 ps (`func` at SS) and hold +5.0 ps (`shift` at FF), clocks with clock-pin slew at most 40.1 ps | `so-top-13` |
-| `checks-ir` | PASS: IR sums 1.00% (VDD) and 0.95% (VSS) of 2% | `release-7` |
-| the run, 21,566 s (5 h 59 min) | SIGNOFF RUN FAIL | `release-7` |
+| `build-link` at 14 threads | PASS in 2,936 s; setup +16.7 ps, hold +4.5 ps, 29,801 cells at 59.3%, no router violation | `release-8` |
+| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 1,873 s: setup +13.7 ps (`func` at SS), hold +4.5 ps (`shift` at FF), clock-pin slew at most 39.9 ps, 5.41 mW, IR 0.23%, 100% of lines and 98.2% of branches, mutants 86.7% and 95% in control logic | `so-link-17` |
+| `build-top` at 12 threads, then the timing ECO and final stages | PASS in 5,096 s and 247 s; setup +11.1 ps, hold +5.0 ps in the flow's final timing, 61,984 cells at 56.5%, no router violation | `release-8` |
+| `checks-sim` | PASS in 1,284 s: four-state reset, release latency (5 cycles against 7) and scan shift at both levels | `release-8` |
+| `checks-floorplan` | PASS in 218 s | `release-8` |
+| `checks-sta` | PASS in 1,774 s: flat func setup +5.1 ps at SS, hold +5.9 ps at FF (shift the same); flat core clock skew 60.3 ps and insertion 564.4 ps at SS; Gray spread at most 46.4 ps; SLVT 0.4% of the top's cells | `release-8` |
+| `signoff-top` with the release bars | not seen: when last read, 35 minutes before the machine was shut down, 27 checks had passed and none had failed (electrical 13 of 13, slack 36 of 36, bench 37 of 37, mutants 96.7% and 90%); record, clocks, routing and IR had not reported | `so-top-17` |
+| `checks-ir` | not run: it waits for the top's sign-off | `release-8` |
 
-The top's sign-off failed electrical: 17 cell pins on one net (net9676, a
-BUFx24 in SLVT that placement put in front of 91 loads, all within 25 um)
-reach 341.6 ps of slew at FF against 320 ps. The closing ECO saw the net
-over its 288 ps target but split only nets with far loads. It now also cuts
-the loads of such a net into groups of at most 24, each behind a buffer of
-its own; on `release-7`'s setup ECO result that split net9676 into four
-(`top-k7`), after which the project's own reading of slew at FF found no
-cell pin over 320 ps (worst 285.4 ps) and the flow's final setup read
-+15.5 ps. The record check's two figures moved with the mended RTL, which
-added logic to the top. The cell area was renewed from `release-7`'s layout
-(`so-top-15`, placement and slack only), and the timed endpoints, a figure
-of the constrained check, not yet. The lockup latch that failed clocks in `release-6`
-([runs/release-6.rst](runs/release-6.rst)) now sits beside its flip-flop,
-and the top's clocks check passes (13 of 13 items).
+The last whole `make signoff`, `release-7`, a fresh clone of commit 7d87def
+([runs/release-7.rst](runs/release-7.rst)), took 5 h 59 min and ended
+SIGNOFF RUN FAIL: the partition signed off and every project check passed,
+and the top failed electrical (17 pins of one net at 341.6 ps of slew at FF
+against 320 ps) and record (its cell area and timed endpoints above release
+1.0's). The closing ECO now splits such a net into groups of at most 24
+loads (0e2d954). In `release-8` that split took the top's electrical check
+to 13 of 13 items passed (`so-top-17`), but the machine was shut down before
+the top's sign-off ended, and the build folder was lost with it, so the RTL
+of 74490b0 has no finished sign-off.
 
-The second run, `release-6`, a fresh clone of commit 25bec93, gave SIGNOFF
+`release-6`, a fresh clone of commit 25bec93, gave SIGNOFF
 PASS for the partition (`so-link-15`) and passed `checks-sim`, `checks-sta`
 and `checks-floorplan`; its top's sign-off (`so-top-12`) failed clocks on
 that latch's clock-pin slew at TT (62.0 ps against 60 ps) before the run was
 stopped.
 
-The first run, `release-5` from commit babd6c7
+`release-5`, from commit babd6c7
 ([runs/release-5.rst](runs/release-5.rst)), failed the partition's
 sign-off on slew and shift hold at FF, which the closing ECO now mends with
 a second split at 25 um and 14 ps of hold margin (2a1283f); its top stopped
@@ -239,10 +236,11 @@ partition's leaves 1, 3, 23, 26 and 99.
   `mended_rtl_signoff`). In `release-7` the partition is signed off and the
   project's checks pass, and the top fails electrical on one net's slew at
   FF and on the recorded figures of release 1.0
-  ([runs/release-7.rst](runs/release-7.rst)). The closing ECO's split of
-  that net has been run on `release-7`'s setup ECO result only (`top-k7`),
-  not in a whole run or sign-off, and the renewed figures have not been
-  judged by a whole sign-off either.
+  ([runs/release-7.rst](runs/release-7.rst)). `release-8` laid out the RTL
+  of 74490b0 with the steps of `make signoff`: the partition signed off and
+  `checks-sim`, `checks-sta` and `checks-floorplan` passed, and the top's
+  sign-off had passed 27 checks, electrical among them, when the machine was
+  shut down ([runs/release-8.rst](runs/release-8.rst)).
 - The top's setup ECO times the nets that it sizes or buffers without their
   wires, since the resizer drops their extracted parasitics and this
   session has no estimate of its own: restarted on `release-5`'s routed
@@ -260,7 +258,8 @@ partition's leaves 1, 3, 23, 26 and 99.
   hours (pending row `make_signoff_misses`, [runs/release-4.rst](runs/release-4.rst)),
   `release-5` stopped after 3 h 26 min without a top layout, and
   `release-6` was stopped after 5 h 14 min, before the top's sign-off had ended, and
-  `release-7` took 5 h 59 min.
+  `release-7` took 5 h 59 min. `release-8` ran the steps apart and was
+  not timed as a whole.
   Four runs have missed it: `release-2` (5 h 56 min, on a shared
   machine), `release-3` (5 h 30 min), `release-4` and `release-7`. The critical path is
   the partition's build, the top's build and the top's sign-off, whose tail
@@ -298,8 +297,10 @@ partition's leaves 1, 3, 23, 26 and 99.
   ports within the specification ([runs/bench-m5.rst](runs/bench-m5.rst),
   [runs/bench-m7.rst](runs/bench-m7.rst)); 90 hangs the register port below
   a 700 MHz core clock. The partition's control survivor 99 is judged not
-  visible at the ports ([runs/bench-m6.rst](runs/bench-m6.rst)). `release-7`
-  signed off the bench of 7d87def, which has no part 4.
+  visible at the ports ([runs/bench-m6.rst](runs/bench-m6.rst)). On the
+  mended release decision the draw of `so-top-17` leaves 9, 90 and 100 at
+  96.7% and 90%, and 9 is judged again, by reading, not visible
+  ([runs/release-8.rst](runs/release-8.rst)).
 - The closing ECO's driver sizing can pick a cell slower than the driver's
   own when no candidate reaches the 288 ps target (it swapped three SLVT
   drivers to LVT in its first pass on `top-r13`, and the second pass swapped
