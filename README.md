@@ -271,7 +271,7 @@ partition's leaves 1, 3, 23, 26 and 99.
   partition's own configuration must set `against = "pin"`. `signoff` 1.6d
   disagrees with itself on that entry: `signoff lock` and `signoff validate`
   accept it, and the lock check inside `signoff run` rejects it (tried again
-  on 9fbcc41, efbd38c, f3f9aaf, 64167fd, babd6c7, 5592a85 and 7d87def), so the partition keeps the mean arrival (pending
+  on 9fbcc41, efbd38c, f3f9aaf, 64167fd, babd6c7, 5592a85, 7d87def and 787201f), so the partition keeps the mean arrival (pending
   row `tx_rst_budget`, a tool row). The project's flat timing stands in:
   the top's SDC times each `linkN_tx_rst` from its transmit clock pin
   through the partition's own netlist, and it passes with the rest of flat
