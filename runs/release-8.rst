@@ -146,8 +146,8 @@ survivors of ``so-top-14``::
     survivor 90 (control): rtl/top/pob_regs.sv:147: u_regs.done_seen inverted as the condition of 'if (done_seen) begin'
     survivor 100 (control): rtl/top/pob_regs.sv:341: 'step == 2'd2' stuck at 1
 
-Mutant 9 was judged again by reading the mended decision; it was not
-simulated with a probe. With it, link 3 counts as having a row for the
+Mutant 9 was judged again by reading the mended decision, and then run as a
+probe. With it, link 3 counts as having a row for the
 decision whenever it is usable, so a head whose tag or credits fit there can
 be popped while link 3 has no row. Stage 2 then waits until a row is
 registered on link 3, or another link is eligible, and takes it in that
@@ -158,6 +158,16 @@ a waiting header off it. So the mutant can make a release leave one cycle
 earlier, and a write header on link 3 wait a cycle in a decision cycle. No
 order rule changes, the request counts in HOLD_COUNT in stage 2 as in the
 hold queue, and the release stays within its latency bound, so the mutant
-is judged not visible at the ports. It does break the lane's assertion that
-stage 2 waits only after a link went down, which ``make order`` checks with
-assertions on; the bench is built without them.
+is judged not visible at the ports.
+
+The probe wrote the mutant into both branches of the decision, the read's
+and the flag's (``rows_left[l] || row_shared[l] || l == 3``), in case the
+synthesized netlist shares that term, on a scratch copy of 787201f. The
+ordering core's unit test (``make order``, built with assertions on) passed,
+and so did the twelve runs of ``make bench`` built with ``--assert`` added,
+``held_behind_writes`` among them, with no assertion failing. The wait in
+stage 2 that the reading above describes would break the lane's assertion
+that stage 2 waits only after one of its links went down; that assertion
+did not fire in either run, so no stimulus of the project holds a popped
+head in stage 2 for want of a row on link 3. The bench of the sign-off is built without
+assertions, and building it with them would not have caught this mutant.
