@@ -151,3 +151,6 @@ release-8-link,pob_link,steps of make signoff: partition final at 14 threads fro
 so-link-17,pob_link,make signoff's partition sign-off step with the release bars at -j 3 on c2676aa (SIGNOFF PASS; 28 checks; 1873 s),13.7,,4.5,,0,6000.6,59.3,,release-8.rst
 release-8-top,pob_top,"steps of make signoff: top final at 12 threads on c2676aa (5096 s; -114.3 ps at global route through the header hold, -21.1 ps after the closing ECO), then the timing ECO stage of df2df9e (9 cells to SLVT) and the final stage",11.1,0.0,5.0,0,0,52708.2,56.5,61984,release-8.rst
 so-top-17,pob_top,"make signoff's top sign-off step with the release bars at -j 11 on df2df9e (end not seen: 27 checks passed and none failed when the machine was shut down)",,,,,,,,,release-8.rst
+so-link-18,pob_link,make signoff's partition sign-off with the release bars at -j 3 on df2df9e (SIGNOFF PASS; 28 checks; 3645 s),13.7,,4.5,,0,6000.6,59.3,,release-9.rst
+release-9-top,pob_top,make signoff: top final at 12 threads on df2df9e (11150 s),11.1,0.0,5.0,0,0,52708.2,56.5,61984,release-9.rst
+so-top-18,pob_top,make signoff's top sign-off with the release bars at -j 11 on df2df9e (SIGNOFF PASS; 30 checks; 5330 s),11.1,,5.9,,0,7206,,,release-9.rst

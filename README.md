@@ -17,7 +17,7 @@ plan is [doc/design_review.rst](doc/design_review.rst). Placing `pob_top` in the
 
 ## Status
 
-**This commit is not signed off.** Commits 2cd80b4 and c78c946 mend eight
+**The layout of commit df2df9e is signed off (`release-9`, SIGNOFF RUN PASS); later commits change only records and documents.** Commits 2cd80b4 and c78c946 mend eight
 RTL defects found at the ports of release 1.0: the register port after a
 core reset alone, a held request that waited for a later write of another
 stream, the partition's read buffer cut beat by beat, the error bit of an
@@ -28,55 +28,27 @@ waiting for as long as they filled its links. Each has a test that fails on
 the RTL before its mend and passes now ([runs/bench-d1.rst](runs/bench-d1.rst),
 [runs/bench-d2.rst](runs/bench-d2.rst), bench part `held_behind_writes`).
 
-`release-8` ([runs/release-8.rst](runs/release-8.rst)) lays out the RTL of
-74490b0 with the steps of `make signoff` in one build folder, the partition
-built from a clone of 8eefbcd (same partition inputs) and the rest from
-c2676aa and df2df9e. The top's flow ended at -21.1 ps, and the timing ECO
-stage of df2df9e (nine cells swapped to SLVT) took it to +11.1 ps:
+`release-9` is `make signoff` from a fresh clone of commit df2df9e, which
+carries that RTL, started at 05:45:30 in an empty build folder
+([runs/release-9.rst](runs/release-9.rst)). It built both levels to GDS,
+signed each off with the release bars and ran the project's checks:
 
-| Step on the RTL of 74490b0 | Result | Run |
+| Step on the RTL of 74490b0 | Result | Time |
 |---|---|---|
-| `build-link` at 14 threads | PASS in 2,936 s; setup +16.7 ps, hold +4.5 ps, 29,801 cells at 59.3%, no router violation | `release-8` |
-| `signoff-link` with the release bars | SIGNOFF PASS, 28 checks, in 1,873 s: setup +13.7 ps (`func` at SS), hold +4.5 ps (`shift` at FF), clock-pin slew at most 39.9 ps, 5.41 mW, IR 0.23%, 100% of lines and 98.2% of branches, mutants 86.7% and 95% in control logic | `so-link-17` |
-| `build-top` at 12 threads, then the timing ECO and final stages | PASS in 5,096 s and 247 s; setup +11.1 ps, hold +5.0 ps in the flow's final timing, 61,984 cells at 56.5%, no router violation | `release-8` |
-| `checks-sim` | PASS in 1,284 s: four-state reset, release latency (5 cycles against 7) and scan shift at both levels | `release-8` |
-| `checks-floorplan` | PASS in 218 s | `release-8` |
-| `checks-sta` | PASS in 1,774 s: flat func setup +5.1 ps at SS, hold +5.9 ps at FF (shift the same); flat core clock skew 60.3 ps and insertion 564.4 ps at SS; Gray spread at most 46.4 ps; SLVT 0.4% of the top's cells | `release-8` |
-| `signoff-top` with the release bars | not seen: when last read, 35 minutes before the machine was shut down, 27 checks had passed and none had failed (electrical 13 of 13, slack 36 of 36, bench 37 of 37, mutants 96.7% and 90%); record, clocks, routing and IR had not reported | `so-top-17` |
-| `checks-ir` | not run: it waits for the top's sign-off | `release-8` |
+| `build-link` at 14 threads | PASS: setup +16.7 ps, hold +4.5 ps in the flow's final timing, 29,801 cells at 59.3%, no router violation | 4,160 s |
+| `signoff-link`, `signoff run --release` of the partition (`so-link-18`) | SIGNOFF PASS, 28 checks: setup +13.7 ps (`func` at SS), hold +4.5 ps (`shift` at FF), clock-pin slew at most 39.9 ps, 5.41 mW, IR 0.23%, 100% of lines and 98.2% of branches, mutants 86.7% and 95% in control logic | 3,645 s |
+| `build-top` at 12 threads | PASS: -21.1 ps after the closing ECO, then the timing ECO stage swapped nine cells to SLVT; setup +11.1 ps, hold +5.0 ps in the flow's final timing, 61,984 cells at 56.5%, no router violation | 11,150 s |
+| `signoff-top`, `signoff run --release` of the top (`so-top-18`) | SIGNOFF PASS, 30 checks passed and 4 not applicable: setup +11.1 ps, hold +5.9 ps, recorded figures within 2% (18 of 18), mutants leave 9, 90 and 100 | 5,330 s |
+| `checks-sim`: four-state reset, release latency (5 core cycles against 7, one tag and a run of 254) and scan shift at both levels | PASS | 1,219 s |
+| `checks-sta`: flat func setup +5.1 ps at SS, hold +5.9 ps at FF (shift the same); core clock skew 60.3 ps and insertion 564.4 ps at SS; lane trees at most 69.2 ps skew; Gray spread at most 76.2 ps; SLVT 0.4% of the top's cells | PASS | 2,431 s |
+| `checks-ir`: the IR sum of both levels | PASS | 1 s |
+| `checks-floorplan`: both levels placed and final | PASS | 299 s |
+| the run | SIGNOFF RUN PASS | 20,641 s (5 h 44 min), over the five hours it must fit in |
 
-The last whole `make signoff`, `release-7`, a fresh clone of commit 7d87def
-([runs/release-7.rst](runs/release-7.rst)), took 5 h 59 min and ended
-SIGNOFF RUN FAIL: the partition signed off and every project check passed,
-and the top failed electrical (17 pins of one net at 341.6 ps of slew at FF
-against 320 ps) and record (its cell area and timed endpoints above release
-1.0's). The closing ECO now splits such a net into groups of at most 24
-loads (0e2d954). In `release-8` that split took the top's electrical check
-to 13 of 13 items passed (`so-top-17`), but the machine was shut down before
-the top's sign-off ended, and the build folder was lost with it, so the RTL
-of 74490b0 has no finished sign-off.
-
-`release-6`, a fresh clone of commit 25bec93, gave SIGNOFF
-PASS for the partition (`so-link-15`) and passed `checks-sim`, `checks-sta`
-and `checks-floorplan`; its top's sign-off (`so-top-12`) failed clocks on
-that latch's clock-pin slew at TT (62.0 ps against 60 ps) before the run was
-stopped.
-
-`release-5`, from commit babd6c7
-([runs/release-5.rst](runs/release-5.rst)), failed the partition's
-sign-off on slew and shift hold at FF, which the closing ECO now mends with
-a second split at 25 um and 14 ps of hold margin (2a1283f); its top stopped
-in the setup ECO on RSZ-0074, a net whose stored global route reaches only
-some of its pins, which the routed repairs now get past by routing such a
-net again (25bec93, `top-k4`); and the top's four-state reset check could not
-compile the mended hold queue under Icarus 13, which the check's copy of
-the RTL now rewrites (5592a85). Restarted on `release-5`'s routed top, the
-setup ECO read +15.2 ps in its own timing and -38.5 ps in the extraction of
-its result: it times the nets that it changes without their wires
-(`top-k4` to `top-k6`). In `release-6` the top came out of routing at
--14.2 ps after the routed repair, against -67.1 ps in `release-5`, and the
-extraction of its setup ECO's result read +15.5 ps at SS, timed outside the
-run on the same files.
+The runs of the mended RTL before it are recorded in
+[runs/release-5.rst](runs/release-5.rst) to
+[runs/release-8.rst](runs/release-8.rst); `release-8` ran the same steps
+apart and lost its top's sign-off to a machine shut-down.
 
 Release 1.0 (see [VERSION](VERSION) and the release note below) is the
 build of `release-4`, a `make signoff` from a fresh clone of commit eef4391,
