@@ -18,9 +18,28 @@ top's global route (-114.3 ps setup at SS).
 Steps
 -----
 
-build-link 4,160 s PASS; signoff-link 3,645 s SIGNOFF PASS (so-link-18); build-top 11,150 s PASS;
-signoff-top 5,330 s SIGNOFF PASS (so-top-18, 30 passed, 4 not applicable); checks-sim 1,219 s PASS;
-checks-sta 2,431 s PASS; checks-ir 1 s PASS; checks-floorplan 299 s PASS; wall time 20,641 s, SIGNOFF RUN PASS.
+================  ========  =========================
+step              time      result
+================  ========  =========================
+build-link        4,160 s   PASS
+signoff-link      3,645 s   SIGNOFF PASS (so-link-18)
+build-top         11,150 s  PASS
+signoff-top       5,330 s   SIGNOFF PASS (so-top-18)
+checks-sim        1,219 s   PASS
+checks-sta        2,431 s   PASS
+checks-ir         1 s       PASS
+checks-floorplan  299 s     PASS
+the run           20,641 s  SIGNOFF RUN PASS
+================  ========  =========================
+
+Report excerpts::
+
+    SIGNOFF PASS pob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       18 of 18 items passed
+    func_ss   setup WNS      5.1 ps  >= 0 ps  PASS   (flat timing)
+    func_ff   hold WNS       5.9 ps  >= 0 ps  PASS   (flat timing)
+    func_ss   core_clk tree skew 60.3 ps <= 100 ps, insertion 564.4 ps <= 595 ps
+    release_latency: run of 254 tags 5 cycles, one tag 5 cycles, bound 7
 
 The partition
 -------------
@@ -43,7 +62,10 @@ The top
 
 The top's flow gave the figures of release-8 (-114.3 ps at global route,
 timing ECO of nine cells, final +11.1 ps setup, +5.0 ps hold, 61,984 cells
-at 56.5%); its layout picture is byte for byte release-8.png. so-top-18
+at 56.5%); its layout picture is byte for byte the same file as release-8's.
+
+.. image:: release-8.png
+ so-top-18
 gives SIGNOFF PASS with the release bars: setup +11.1 ps, hold +5.9 ps,
 cell area 7,206 um2, 44,737 synthesized cells, 84.1 mW, recorded figures
 within 2% (18 of 18), mutant survivors 9, 90 and 100.

@@ -85,6 +85,8 @@ The SRAMs' simulation models also take fault-injection plusargs for the bench,
 which synthesis does not read. Commit 2cd80b4 changes the RTL again, for the
 seven mends above.
 
+The targets table below has not been renewed from `release-9`; its figures
+are release 1.0's, and `release-9`'s stand in the Status table above.
 Every figure below names its run, and every run in the table is of release
 1.0, not of the mended RTL. What is open stands in
 [signoff/pending](signoff/pending) and at the end of this page.
